@@ -1,0 +1,20 @@
+{
+  "top": "rnc",
+  "files": ["rtl/rnc_pkg.sv", "rtl/rnc_sync.sv", "rtl/rnc_reset_sync.sv", "rtl/rnc_clock_gate.sv",
+            "rtl/rnc_sram_256x256.sv", "rtl/rnc_sram_256x32.sv", "rtl/rnc_sram_64x21.sv",
+            "rtl/rnc.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+             {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "bench": {"top": "rnc_tb", "files": ["tb/rnc_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=basic"]},
+  "spec": "doc/specification.rst",
+  "model": "model/rnc_model.py",
+  "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x21"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rnc_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_node_test", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
