@@ -1,0 +1,396 @@
+.. ===========================================================================
+.. box_test.rst : box test arithmetic and tester datasheet
+.. ===========================================================================
+
+=======================
+Box tester (rnc_tester)
+=======================
+
+1 Design
+========
+
+The box tester takes one ray and one node line and tests the ray against the
+four child boxes of the node. It moves the ray into the node's quantized frame,
+computes the entry and exit distance of every child on every axis, and reports
+a hit flag and the entry distance of each child. Every rounding is directed
+outward, so that entry distances never grow and exit distances never shrink.
+A child that the exact slab test hits is therefore never missed.
+
+The tester accepts a ray at most every other cycle and returns its result
+exactly seven cycles later. Children 0 and 1 pass through the plane units one
+cycle ahead of children 2 and 3, so that one set of plane units serves all four
+children. The tester has no state beyond its pipeline registers and never
+stalls.
+
+The tester does not order the children. It reports them in child index order,
+and the sort stage orders the hit children by entry distance (ties to the lower
+child index), using the fields defined in section 4.4.
+
+2 Interface
+===========
+
+The ports are listed in the following table. The module has one parameter,
+``TAG_W`` (default 16), the width of a tag that is carried through unchanged.
+
+============  =====  ===========  =======================================================
+Port          Dir    Width        Description
+============  =====  ===========  =======================================================
+clk           in     1            core clock
+rst           in     1            synchronous reset, active high (core reset)
+in_valid      in     1            a ray enters, in pipeline cycle 4
+in_ray        in     256          ray word, stable in cycles 4 and 5
+in_node       in     512          node line, stable in cycles 4 and 5
+in_tag        in     TAG_W        carried unchanged to out_tag, sampled in cycle 4
+out_valid     out    1            result present, in cycle 11, one cycle long
+out_tag       out    TAG_W        tag of the ray
+out_hit       out    4            hit of child c at bit c (valid and slab test passed)
+out_leaf      out    4            leaf bit of child c, copied from the line
+out_ptr       out    4 x 26       pointer of child c at [26*c +: 26], copied from the line
+out_dist      out    4 x 31       reported entry distance of child c at [31*c +: 31]
+============  =====  ===========  =======================================================
+
+The timing rules are:
+
+- in_valid is asserted for one cycle, never in two consecutive cycles.
+- in_ray and in_node hold their values in the cycle of in_valid and the cycle
+  after it.
+- out_valid is asserted exactly seven cycles after in_valid. Every output comes
+  from a flip-flop. out_tag, out_hit, out_leaf, out_ptr and out_dist change only
+  in the cycle in which out_valid is asserted and hold their values until the
+  next result.
+- rst clears out_valid and the valid pipeline. A ray in flight during a reset
+  is lost. The data outputs are not reset.
+- out_dist is reported for every child, valid or not, hit or not.
+
+The tester reads these fields of the ray word (each FP32).
+
+==========  ================
+Bits        Field
+==========  ================
+[31:0]      origin x
+[63:32]     origin y
+[95:64]     origin z
+[127:96]    inverse direction x
+[159:128]   inverse direction y
+[191:160]   inverse direction z
+[223:192]   t_min
+[255:224]   t_max
+==========  ================
+
+The tester reads these fields of the node line.
+
+==================================  ============================================
+Bits                                Field
+==================================  ============================================
+[31:0], [63:32], [95:64]            parent origin p_x, p_y, p_z (FP32)
+[103:96], [111:104], [119:112]      exponents e_x, e_y, e_z (unsigned, bias 127)
+[120 + 48*c + 8*k +: 8]             plane byte k of child c, k = 0 to 5 in the
+                                    order qlo_x, qlo_y, qlo_z, qhi_x, qhi_y, qhi_z
+[312 + 26*c +: 26]                  pointer of child c
+[416 + c]                           valid bit of child c
+[420 + c]                           leaf bit of child c
+==================================  ============================================
+
+Bits [511:424] are ignored.
+
+3 Number formats
+================
+
+3.1 Input decoding
+------------------
+
+Every FP32 field is decoded as shown below, with f the 23-bit fraction
+field and E the 8-bit exponent field. Subnormals are read as zero of the same
+sign. The tester has no infinity or NaN. A field with E = 255 is read as a
+finite number.
+
+==============  ==============================================
+E               Value read
+==============  ==============================================
+0               zero (sign kept, never observable, see 3.2)
+1 to 254        (-1)^sign x (1 + f/2^23) x 2^(E-127)
+255             (-1)^sign x (1 + f/2^23) x 2^128
+==============  ==============================================
+
+The ray inputs are finite by the scheduler's guarantee, so the last row only
+matters for parent origins taken from a corrupt or unwritten line. The node
+exponent e_a is any value from 0 to 255, and s_a = e_a - 127 lies in -127 to
+128. Plane bytes are unsigned integers from 0 to 255.
+
+3.2 Internal values
+-------------------
+
+Every intermediate value is a real number with a sign, an unbounded exponent
+and a significand of a stated width. Zero is exact and its sign never affects
+a result: every comparison treats -0 and +0 as equal, and out_dist carries no
+sign bit. No value overflows or underflows. The RTL stores the exponent as an
+11-bit two's complement number, which holds every value that can occur
+(section 5.4).
+
+3.3 Directed rounding
+---------------------
+
+For a real x other than zero, let E be the integer with 2^E <= abs(x) < 2^(E+1).
+The n-bit grid around x is the set of integer multiples of 2^(E-n+1).
+
+- RD(x, n) is the largest grid value that is less than or equal to x.
+- RU(x, n) is the smallest grid value that is greater than or equal to x.
+- RD(0, n) = RU(0, n) = 0.
+
+Every operation below computes its exact real result first and then rounds it
+once. RD of a negative value can reach the next binade up (RD(-1.11...1, 2) =
+-2), which is a legal result.
+
+4 Arithmetic
+============
+
+The arithmetic below is bit-exact: the RTL and the reference model must give
+identical out_hit and out_dist for every input.
+
+4.1 Transform
+-------------
+
+For each axis a of x, y and z, with o_a the ray origin, p_a the parent origin
+and d_a the inverse direction, all as read:
+
+============  ==================================  =========================
+Value         Definition                          Significand
+============  ==================================  =========================
+diff_dn       RD(o_a - p_a, 24)                   24 bits
+diff_up       RU(o_a - p_a, 24)                   24 bits
+o'_dn         diff_dn x 2^(-s_a)                  exact
+o'_up         diff_up x 2^(-s_a)                  exact
+d'_a          d_a x 2^(s_a)                       exact
+tmin16        RD(t_min, 16)                       16 bits
+tmax16        RU(t_max, 16)                       16 bits
+============  ==================================  =========================
+
+The subtraction o_a - p_a is exact before its rounding. Both roundings of one
+difference are taken from the same exact value, so diff_up = diff_dn when the
+difference fits in 24 bits and diff_up = diff_dn + 2^(E-23) otherwise.
+
+4.2 Planes
+----------
+
+For each child c and axis a, with qlo and qhi the plane bytes of the child:
+
+=========  ============================  ==========================================
+Value      Definition                    Note
+=========  ============================  ==========================================
+A          RD(qlo - o'_up, 16)           never above the exact qlo - o'_a
+B          RU(qhi - o'_dn, 16)           never below the exact qhi - o'_a
+=========  ============================  ==========================================
+
+The entry and exit distances on the axis depend on the sign of d'_a, as the
+following table shows. d'_a = 0 occurs only when d_a is read as zero.
+
+==============  =====================  =====================
+Case            entry_a                exit_a
+==============  =====================  =====================
+d'_a > 0        RD(A x d'_a, 16)       RU(B x d'_a, 16)
+d'_a < 0        RD(B x d'_a, 16)       RU(A x d'_a, 16)
+d'_a = 0        0                      0
+==============  =====================  =====================
+
+4.3 Slab test and hit
+---------------------
+
+For each child c:
+
+- t_entry = max(tmin16, entry_x, entry_y, entry_z)
+- t_exit = min(tmax16, exit_x, exit_y, exit_z)
+- out_hit[c] = valid[c] and (t_entry <= t_exit)
+
+The comparison is on real values. A plane pair with qlo > qhi is tested by the
+same rules and usually misses. Nothing else about a child, such as its leaf
+bit, affects out_hit.
+
+4.4 Reported distance and stack key
+-----------------------------------
+
+out_dist of child c is bits [30:0] of the FP32 encoding of abs(t_entry), with
+the range clamped as shown below. Because t_entry has a 16-bit significand,
+every value inside the FP32 normal range is encoded exactly and bits [7:0] of
+the field are zero.
+
+==============================  =================================
+abs(t_entry)                    out_dist
+==============================  =================================
+0 or below 2^-126               0
+2^-126 up to below 2^128        exact encoding
+2^128 or above                  0x7F7F_FFFF (largest finite FP32)
+==============================  =================================
+
+With inputs inside the scheduler's guarantee (0 <= t_min <= t_max) the value
+t_entry is at least tmin16 >= 0, so abs(t_entry) = t_entry and the field is
+t_entry rounded down to FP32. Outside that guarantee the magnitude is reported.
+
+The sort stage derives two fields from out_dist. The result record carries
+out_dist[30:2]. The stack key is out_dist[30:8] (23 bits). It orders children
+exactly as t_entry does, except that values below 2^-126 and values of 2^128
+or more are each reported as one key.
+
+5 Special cases
+===============
+
+5.1 Sign of d'
+--------------
+
+The sign of d'_a selects which plane distance is the entry (section 4.2). A
+negative d'_a means the ray meets the high plane first, so the entry uses B
+and the exit uses A. Both remain rounded outward: B x d'_a is never above the
+exact entry and A x d'_a never below the exact exit. A zero d'_a of either
+sign makes both products zero, so the axis contributes 0 to both the maximum
+and the minimum.
+
+5.2 Zero and exact values
+-------------------------
+
+An origin equal to the parent origin gives o'_dn = o'_up = 0, and then A = qlo
+and B = qhi exactly. A plane equal to o'_up gives A = 0. A t_min or t_max that
+fits in 16 bits is taken unchanged. When t_min = t_max and both fit in 16 bits,
+a child hits only if its entry interval contains that single distance.
+
+5.3 Children and lines
+----------------------
+
+Every child is computed whether its valid bit is set or not. An invalid child
+never hits, but its out_dist is still the value of section 4.4. out_leaf and
+out_ptr are copied from the line for all four children.
+
+5.4 Exponent range
+------------------
+
+The table below gives the range of every value's exponent E (2^E <= abs(x) <
+2^(E+1)) for inputs read as in section 3.1. Each range fits the RTL's 11-bit
+exponent with room to spare, so no clamping is needed before section 4.4.
+
+============================  =================
+Value                         Exponent range
+============================  =================
+FP32 input as read            -126 to 128
+o_a - p_a, diff_dn, diff_up   -149 to 130
+o'_dn, o'_up                  -277 to 257
+d'_a                          -253 to 256
+A, B                          -277 to 258
+products, entry_a, exit_a     -530 to 515
+tmin16, tmax16                -126 to 128
+============================  =================
+
+6 Accuracy
+==========
+
+The claims below hold for the inputs as read (section 3.1). The exact slab
+test is the computation of sections 4.1 to 4.3 with every rounding removed
+and with the true t_min and t_max. For d'_a > 0 it gives the entry
+(qlo - o'_a) x d'_a and the exit (qhi - o'_a) x d'_a, with o'_a = (o_a - p_a)
+x 2^(-s_a). For d'_a < 0 the two are exchanged, and for d'_a = 0 both are 0.
+
+6.1 No hit is lost
+------------------
+
+Every rounding of section 4 moves an entry down or an exit up. o'_up is not
+below o'_a, so A is not above qlo - o'_a. o'_dn is not above o'_a, so B is
+not below qhi - o'_a. The products keep that order for either sign of d'_a,
+and tmin16 <= t_min, tmax16 >= t_max. Therefore every computed entry is at
+most the exact one and every computed exit at least the exact one, and a child
+that the exact slab test hits is reported as a hit.
+
+6.2 Hits are within one quantization step
+-----------------------------------------
+
+Let the widened box of a child be its box grown by one quantization step
+2^(s_a) on both sides of every axis, that is planes qlo - 1 and qhi + 1 in the
+node frame. If the tester reports a hit, the exact slab test against the
+widened box, with the true t_min and t_max, also hits, provided that
+abs(o'_a) <= 2^K on every axis, with K = 13.
+
+The bound follows from the error of each rounding, measured in steps of the
+node frame (multiply a distance error by 1/abs(d'_a) to get steps). A rounding
+to n bits moves a value x by less than 2^(1-n) abs(x).
+
+- o'_up exceeds o'_a by less than 2^-23 abs(o'_a).
+- A is below qlo - o'_up by less than 2^-15 abs(y), where y = qlo - o'_up and
+  abs(y) <= 255 + abs(o'_a) (1 + 2^-23).
+- The product rounding moves the entry by less than 2^-15 abs(A) steps, and
+  abs(A) <= abs(y) (1 + 2^-15).
+
+The entry on an axis is therefore at most delta steps above the exact entry of
+the box, with
+
+  delta = 2^-23 abs(o') + 2^-15 (2 + 2^-15) (255 + abs(o') (1 + 2^-23)).
+
+The same bound holds for B and every exit. The widened box moves each entry
+down and each exit up by one full step, so the computed test can only pass
+when the widened exact test passes, as long as delta < 1 and the rounding of
+t_min and t_max is covered too. tmin16 is below t_min by less than 2^-15 t_min,
+and tmin16 is at most a computed exit, which lies within (256 + abs(o'))
+steps of the ray origin. The rounding of t_min thus costs at most
+2^-15 (256 + abs(o')) / (1 - 2^-15) steps more, and the rounding of t_max
+costs the same by symmetry. The condition is
+
+  delta + 2^-15 (256 + abs(o')) / (1 - 2^-15) < 1.
+
+The table below evaluates it for the two powers of two around the limit.
+
+==============  =========  ============  =========
+abs(o')         delta      t range       sum
+==============  =========  ============  =========
+2^13            0.5165     0.2578        0.774
+2^14            1.0176     0.5079        1.525
+==============  =========  ============  =========
+
+K = 13 is the largest power of two that meets the condition. Beyond it the
+error grows by about 2^-14 of a step for every step of abs(o'), so a node
+whose children are far from the ray origin in its own frame is tested less
+tightly, but never loses a hit.
+
+7 Pipeline
+==========
+
+The tester has seven register stages. Registers of the data path load in
+every cycle and are not reset. Because a ray's inputs hold for two cycles and
+rays come at most every other cycle, every stage holds one ray's values for
+two consecutive cycles, and the plane stages use the first of them for
+children 0 and 1 and the second for children 2 and 3. The pointers, leaf and
+valid bits and the tag travel in registers that load once per ray and hold
+for two cycles. The output register loads only when out_valid is set.
+
+The work of each cycle is listed below (children 0 and 1 shown; children 2
+and 3 follow one cycle later in the plane stages).
+
+=======  ==========================================================================
+Cycle    Work
+=======  ==========================================================================
+4        decode, difference o - p (swap, alignment, 27-bit add), d' exponent,
+         tmin16 and tmax16, plane pair selection
+5        difference normalization and both roundings, scaling by 2^(-s),
+         plane byte normalization
+6        plane adders for A and B (swap, alignment, add)
+7        plane adders (normalization, rounding to 16 bits)
+8        multipliers, 16 x 24 bits, truncation to 16 bits and inexact flag
+9        multiplier rounding, maximum and minimum, hit, FP32 conversion
+10       children 2 and 3 in the last stage, output register loaded
+=======  ==========================================================================
+
+The plane stages contain the units listed below, each used twice per ray.
+
+=====================  ======  ===================================================
+Unit                   Count   Module
+=====================  ======  ===================================================
+difference adder       3       rnc_fp_add (24-bit operands, both roundings)
+plane adder            12      rnc_fp_add (24-bit operands, 16-bit result)
+multiplier             12      rnc_fp_mul (16 x 24 bits, 16-bit result)
+comparison             26      rnc_fp_compare
+=====================  ======  ===================================================
+
+8 Verification
+==============
+
+The unit testbench in tests/tester runs the RTL under Verilator against a
+golden model of sections 3 and 4 written with exact rational arithmetic. It
+compares every output on random and directed vectors (signs, d' < 0 and d' =
+0, equal origins, large abs(o'), ties, t_min = t_max, subnormals, invalid
+children, exponents 0 and 255) and checks the claims of section 6 on each
+vector against the exact slab test. It also checks the latency and the
+holding of the outputs.
