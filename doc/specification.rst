@@ -1,0 +1,810 @@
+.. ===========================================================================
+.. specification.rst : Matane-RNC block specification
+.. ===========================================================================
+
+=================================
+Matane-RNC ray node cache (rnc)
+=================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The block walks up to 256 rays of one compute unit through a compressed
+four-wide bounding volume hierarchy (BVH). A ray arrives on the launch port
+and is written into a 256-slot ray store. It then fetches one node line at a
+time. Pending fetches wait in a reorder window that groups them by line
+address, so rays that want the same node are tested one after the other from
+a single read of the line. The node cache holds 512 lines of 64 bytes in two
+banks of four ways. The box tester moves the ray into the node's quantized
+frame and tests the four children in two cycles. The stack unit orders the
+hit children by entry distance, emits a record for every leaf hit, continues
+with the nearest internal child and pushes the other internal children onto
+the ray's stack. When no internal child is hit, the nearest stacked entry is
+popped, and a ray with an empty stack completes. Misses leave on the miss
+port and lines return on the fill port. Records leave on the result port,
+out of order between rays.
+
+The block is implemented flat as one hardened level, top module ``rnc``, in
+the ASAP7 kit with 21 fakeram7 macros. It runs on core_clk at 850 MHz.
+Registers are reached through a request/acknowledge port on cfg_clk, which is
+asynchronous to core_clk. The ports, the register map and the external data
+formats are defined in the document Matane-RNC interface. The box test
+arithmetic is defined in the document Box tester (rnc_tester).
+
+1.2 Main figures
+----------------
+
+The main figures of the design are listed below.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+Ray slots                              256
+Window entries (``WINDOW_ENTRIES``)    24, legal 16 to 40
+Node cache                             32 KB, 2 banks x 4 ways x 64 sets, 64-byte lines
+Stack                                  8 entries per ray
+Result queue                           40 records
+Sustained rate                         one node test every two cycles
+Next fetch eligible                    13 cycles after the decision, for the first ray
+                                       of a group on a hit
+core_clk                               1.176 ns (850 MHz)
+cfg_clk                                10 ns (100 MHz), asynchronous
+Standard cells                         about 52,000 (estimate, section 7.1)
+=====================================  ==============================================
+
+2 Units and memories
+====================
+
+The block is divided into the units listed below. The top module ``rnc``
+instantiates them, and ``rnc_fetch`` holds the window, the cache, the fill
+engine and the miss queue.
+
+===================  ===================  ===================================================
+Unit                 Module               Function
+===================  ===================  ===================================================
+launch               rnc_launch           accepts launches, writes the ray store, inserts the
+                                          root into the window or parks it
+ray state            rnc_ray_state        place and restart flag of every slot, parking order,
+                                          distance table of the active rays
+window               rnc_fetch            line entries, merges, held lists, oldest-first
+                                          decisions
+cache                rnc_fetch            tag lookup and parity, bank select, line register
+fill and miss        rnc_fetch            miss queue, victim choice, tag and data writes,
+                                          invalidate walk
+tester               rnc_tester           box test of four children, latency 7 cycles
+stack unit           rnc_stack_unit       sort, records, push, pop, overflow
+result               rnc_result           result queue, credits, result port
+registers            rnc_regs,            register file and the cfg_clk bridge
+                     rnc_reg_bridge
+===================  ===================  ===================================================
+
+Every memory is a single-port fakeram7 macro behind a wrapper with a read
+port and a write port (``rnc_sram_256x256``, ``rnc_sram_256x32``,
+``rnc_sram_64x21``). Read data is valid in the cycle after the read and is
+captured then. Each wrapper contains an assertion that a read and a write never
+meet in one cycle. The memories are listed below.
+
+=============  ==================  =====  ==========  ===========  ==========================
+Memory         Macro               Count  Words       Row          Content
+=============  ==================  =====  ==========  ===========  ==========================
+node data      fakeram7_256x256    4      256 x 256   {set, way}   low or high half of a line
+                                                                   of one bank
+tags           fakeram7_64x21      8      64 x 21     set          tag word of one way of one
+                                                                   bank
+ray stacks     fakeram7_256x32     8      256 x 32    slot         stack level k in macro k
+ray store      fakeram7_256x256    1      256 x 256   slot         ray word
+=============  ==================  =====  ==========  ===========  ==========================
+
+3 Data formats
+==============
+
+The ray word, the node line and the result record are external formats and
+are defined in the document Matane-RNC interface, sections 3 and 7. The
+formats below are internal.
+
+3.1 Line address
+----------------
+
+A node is named by a 26-bit line address. Bit 0 selects the bank, bits 6:1
+the set, and bits 25:7 form the 19-bit tag. Consecutive lines therefore
+alternate between the banks.
+
+3.2 Tag word
+------------
+
+Each tag macro holds one way of one bank, at row set. The word is laid out as
+follows.
+
+=======  =========================================
+Bits     Field
+=======  =========================================
+[18:0]   tag (line address bits 25:7)
+[19]     valid
+[20]     parity, the XOR of bits [19:0]
+=======  =========================================
+
+A tag word whose parity fails is treated as an invalid way, so the lookup
+misses and the line is fetched again, and ERROR[0] is set. While
+CONTROL.parity_inject is set, every tag word written by a fill carries the
+inverted parity.
+
+3.3 Data rows
+-------------
+
+Bank b uses a low macro for line bits [255:0] and a high macro for bits
+[511:256]. A line in set s and way w sits at row {s, w} (set in row bits
+7:2, way in bits 1:0) of both macros of its bank, so one read returns the
+whole 512-bit line.
+
+3.4 Stack word and distance table
+---------------------------------
+
+A stack word holds a node line address in bits [25:0], and bits [31:26] are
+zero. Level k of every ray lives in stack macro k at row slot.
+
+The stack keys of the active rays are held in flip-flops, in a distance table
+of ``WINDOW_ENTRIES`` rows, one per active ray. A row holds, for each of the
+eight levels, a valid bit and a 23-bit key (192 bits a row, 4,608 flip-flops
+at 24 entries). The key of a child is bits [30:8] of its reported entry
+distance in FP32. A parked ray needs no row.
+
+4 Traversal
+===========
+
+4.1 Life of a ray
+-----------------
+
+A launch on a free slot writes the ray word into the ray store and starts the
+ray at its root line. A launch to a busy slot is accepted on the port and
+dropped, sets ERROR[1] and changes nothing else.
+
+Every ray is in exactly one place at a time: parked, in a window entry, in
+the lookup and tester pipeline, or done. A ray in a window entry or in the
+pipeline is active, and at most ``WINDOW_ENTRIES`` rays are active. Each
+active ray holds at most one window entry, so an insert always finds a
+matching or a free entry and the tester never waits for the window. A slot
+becomes free when the ray's completion record enters the result queue.
+
+4.2 Node test
+-------------
+
+One node test proceeds as follows.
+
+1. The tester computes, for every valid child c, hit[c] and the reported entry
+   distance t_entry[c] by the arithmetic of Box tester (rnc_tester), section 4.
+2. The hit children are ordered by t_entry, ascending, with ties to the lower
+   child index.
+3. In that order, every hit leaf child emits a leaf-hit record with its
+   pointer and t_entry.
+4. The first hit internal child in that order is the next node. The other hit
+   internal children are pushed onto the ray's stack (section 4.3).
+5. If no internal child is hit, the stack entry with the smallest key is
+   popped and is the next node. If the stack is empty, the ray emits its
+   completion record, with the restart flag, and ends.
+
+The block never shortens t_max. The reference model implements exactly these
+rules.
+
+4.3 Ray stack
+-------------
+
+The stack of a ray is a set of up to eight entries, one per level. It is not
+a last-in first-out list. The rules below decide which entry is popped and
+which is dropped.
+
+- Pop takes the valid entry with the smallest key, and on equal keys the
+  lowest level.
+- A push of n new children (n at most 3) into a stack with m valid entries
+  drops m + n - 8 candidates when m + n exceeds 8. The dropped candidates are
+  those of largest key among the m stored entries and the n new children. On
+  equal keys a new child is dropped before a stored entry, a higher child
+  index before a lower one, and a higher level before a lower one. The ray's
+  restart flag is then set.
+- The surviving new children take the lowest free levels, in order of child
+  index (the lowest child index takes the lowest free level).
+
+For example, a ray holds keys 10, 20, 30, 40, 50, 60 and 70 at levels 0 to 6,
+and its test pushes child 1 with key 65 and child 3 with key 25. One of the
+nine candidates must go, and it is the stored key 70 at level 6. The restart
+flag is set, child 1 takes level 6 and child 3 takes level 7. Had child 1
+carried key 70, child 1 would have been dropped instead.
+
+The pop candidate is known from the distance table before the ray enters the
+tester, and its level is read from the stack macro in cycle 1. If the test
+finds no internal hit, that entry is the next node and its level becomes
+free in cycle 12. A parked ray's root is written to level 0 of its row, and
+activation reads it from there with an empty distance-table row.
+
+5 Window and cache pipeline
+===========================
+
+5.1 Window entries
+------------------
+
+The window holds ``WINDOW_ENTRIES`` entries, each for one line. At most one
+entry exists for a line, in every state, so an insert either joins the entry
+of its line or takes a free entry. The states are listed below.
+
+===========  ===========================================================  ======================
+State        Meaning                                                      Next state
+===========  ===========================================================  ======================
+free         unused                                                       waiting, on an insert
+waiting      holds rays, no lookup made                                   issued, on a decision
+issued       decision made, lookup in flight (cycles 1 to 3 of the        streaming on a hit,
+             group's first ray)                                           miss on a miss
+streaming    rays of the group enter the tester, one a slot               free, or waiting if
+                                                                          the held list has rays
+miss         miss request queued or outstanding, group waiting            ready, when filled
+ready        line written by a fill, its way kept from replacement        issued, on a decision
+===========  ===========================================================  ======================
+
+An entry stays allocated until its last ray has entered the tester, so a ray
+that merges into an issued or streaming entry goes with that group.
+
+5.2 Decisions and access parity
+-------------------------------
+
+A free-running parity bit, cleared by the core reset, marks even and odd
+cycles. Even cycles are decision slots. In each slot at most one ray enters
+the pipeline, and it is either the next ray of the streaming group or the
+first ray of a new decision. A new decision picks the oldest waiting or ready
+entry. A ray enters only if five result credits are free (section 5.9) and
+the slot is not held for stack macro 0 (section 5.7). The decision, with the
+entry's state change, completes in one cycle, so decisions in consecutive
+slots never name the same line.
+
+The cycle of a ray counts from its slot (cycle 0), so every cycle of a ray
+has the parity of its number. Every macro reads on one parity and writes on
+the other, as the following table shows. An access takes place at the clock
+edge at the end of the named cycle.
+
+===========  ============  ====================================  =====================================
+Macro        Read edges    Reads                                 Writes (on the other parity)
+===========  ============  ====================================  =====================================
+tags         odd           lookup, cycle 1 of a decision         fill engine, invalidate walk
+ray store    odd           cycle 1 of every ray                  launch
+stacks       odd           pop candidate, cycle 1; activation    pushes, cycle 12; park (level 0)
+                           (level 0)
+data         even          cycle 2 of a decision                 fill beats
+===========  ============  ====================================  =====================================
+
+5.3 Pipeline
+------------
+
+The pipeline of one ray is given below. The next-fetch figure is taken from
+it, one stage a cycle.
+
+=======  ===============================================================================
+Cycle    Work
+=======  ===============================================================================
+0        decision: the ray entering is chosen, five credits are taken
+1        tag read (first ray of a decision only), ray store read, read of the pop
+         candidate's stack level
+2        tag compare and parity, way to the data macros, data read (first ray only)
+3        data out, bank select, line register loaded (first ray only); lookup result
+4 to 10  tester: ray and line presented in cycles 4 and 5, result registered at the
+         end of cycle 10
+11       sort, records, next node, push list, pop choice
+12       stack writes, window insert of the next node, records into the result queue,
+         unused credits returned
+13       entry eligible, decision at 14 at the earliest
+=======  ===============================================================================
+
+The first ray of a group is eligible for its next fetch 13 cycles after the
+group's decision on a hit. The k-th later ray of the group enters at slot 2k
+and is eligible at 13 + 2k, which the specification counts as contention.
+
+5.4 Line register
+-----------------
+
+The data macros are read once per decision. The line register is loaded at
+the end of cycle 3 of the group's first ray and holds the line until the
+group's last ray has taken it. The tester copies what it needs in its cycles
+4 and 5. A new decision at slot s loads the register at the end of s + 3,
+after the previous group's last ray, which entered at s - 2 at the latest, has
+used it in s + 2 and s + 3. A fill may therefore replace a way in the data
+macros while a group still streams from its line.
+
+5.5 Speculative streaming and the kill on a miss
+------------------------------------------------
+
+The second ray of a group enters at slot 2, before the lookup result is
+known. The result is known in cycle 3 of the first ray, which is cycle 1 of
+the second. On a miss the first ray, and the second if it entered, are killed.
+They are not tested, they return all five credits each, they are not counted
+as node tests, and they stay in the entry. The entry goes to miss with its whole group and sends the line's
+only miss request. No third ray enters, because the miss is known before
+slot 4.
+
+5.6 Merges and held merges
+--------------------------
+
+An insert matches the entry of its line in any state. The outcome depends on
+that state, as the following table shows.
+
+==============================================  ==============================================
+Entry of the line                               Outcome of the insert
+==============================================  ==============================================
+none                                            a free entry is allocated, as the youngest
+waiting, issued, miss or ready                  the ray joins the group
+streaming, no other entry waiting or ready      the ray joins the stream behind the rays
+                                                already in it
+streaming, another entry waiting or ready       the ray joins the entry's held list
+==============================================  ==============================================
+
+When the streamed rays of an entry with a held list have entered the tester,
+the entry returns to waiting as the youngest entry, with the held rays as its
+group. A line that keeps gaining rays therefore cannot keep the tester from
+other waiting lines.
+
+Next-node inserts (cycle 12) fall on even cycles, and launch and activation
+inserts on odd cycles. At most one insert is made in a cycle, and every
+insert is accepted.
+
+5.7 Parking and activation
+--------------------------
+
+A launch is parked when ``WINDOW_ENTRIES`` rays are active or when any ray is
+parked. Otherwise its root is inserted into the window at once. Parking
+writes the root to level 0 of the slot's stack row and appends the ray to the
+parking order. Because every launch parks while any ray is parked, new
+launches never overtake parked rays.
+
+The oldest parked ray is activated when fewer than ``WINDOW_ENTRIES`` rays are
+active and stack macro 0 is free at a read edge. Activation reads level 0,
+inserts the root into the window in an odd cycle, and starts the ray's
+distance-table row empty. An activation read competes with pop-candidate
+reads of level 0, and a park write with pushes into level 0. Both waits are
+bounded, because the core holds a decision slot for them. A held slot leaves
+the read edge of its cycle 1 and the write edge of its cycle 12 free.
+
+5.8 Fill engine and miss queue
+------------------------------
+
+A miss request carries the line address. At most one miss is outstanding per
+line and per window entry, so at most ``WINDOW_ENTRIES`` misses are queued or
+outstanding. Fills return in request order, two 256-bit beats per line, low
+half first. fill_ready is asserted only while a miss is outstanding.
+
+The fill engine picks the victim way of the head miss's set when the low beat
+arrives, skipping ways that a ready entry still needs. If all four ways are
+needed, fill_ready stays low until one of those entries issues. The engine
+writes the victim's tag invalid on an even edge and waits two cycles, so that
+every lookup that read the old tag has read its data. It then writes the two
+beats on odd edges and the new tag, valid, on an even edge. The entry of the
+line becomes ready. A lookup that reads the tags in between sees the way
+invalid.
+
+5.9 Result credits
+------------------
+
+Each ray takes five record credits from the 40-record result queue at its
+decision slot, and no ray enters without them. Five records cover the worst
+node test, four leaf hits and a completion. Unused credits return in cycle 12,
+with a bypass into the next decision, and killed rays return all five. At one
+ray every two cycles, seven rays are in flight between cycles 0 and 12 (35
+credits), and the remaining five let a new ray enter while the oldest ray's
+records are written. The result port carries one record a cycle, so a
+workload that emits more than two records per node test is limited by the
+port, not the tester.
+
+5.10 Invalidate walk
+--------------------
+
+A write of 1 to CONTROL.invalidate starts the invalidate-all walk. Launches and
+activations are held during the walk, with ray_ready low. The walk starts when
+the fill engine has finished the line it is writing, and no new fill is
+accepted while a walk is pending or running. At the start every ready entry
+returns to waiting, so its next decision looks the line up again. The walk
+writes every tag row invalid on the tag write parity, in 128 cycles. The
+write's acknowledge is returned after the last row. Rays already active go on
+during the walk and may use lines from before it, and a fill for a miss sent
+before the walk may be accepted after it.
+
+The core reset runs the same walk on every cycle, in 64 cycles, with every
+ready output low.
+
+6 Clocks, resets and test
+=========================
+
+6.1 Clocks and modes
+--------------------
+
+The block has two clocks and two timing modes, as listed below.
+
+===========  ======  ===========  ===============================================
+Clock        Mode    Period       Source
+===========  ======  ===========  ===============================================
+core_clk     func    1.176 ns     GPU spine tap at the southwest corner
+core_clk     shift   10 ns        scan tester
+cfg_clk      func    10 ns        register bus clock, asynchronous to core_clk
+cfg_clk      shift   10 ns        scan tester
+===========  ======  ===========  ===============================================
+
+Setup uncertainty is 35 ps on every clock. Hold uncertainty is 5 ps for A0
+and 10 ps for B0. The only crossing between the clocks is the register
+bridge. Its request and acknowledge pass through two-flop synchronizers
+(``rnc_sync``), and its address and data are held stable by the handshake.
+
+6.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous reset. Each reset input enters through its own
+synchronizer (``rnc_reset_sync``), which samples the input like data. Its
+output asserts at the second clock edge that samples the input low and
+releases at the second edge that samples it high. The internal resets
+and what they clear are listed below.
+
+================  ==========  ============  ================================================
+Reset             From        Clock         Clears
+================  ==========  ============  ================================================
+core_rst          core_rst_n  core_clk      every core_clk flip-flop except the bridge's
+                                            core half, then runs the 64-cycle tag walk
+cfg_rst           cfg_rst_n   cfg_clk       the bridge's cfg half
+bridge_core_rst   cfg_rst_n   core_clk      the bridge's core half
+================  ==========  ============  ================================================
+
+The bridge's core half is not on core_rst, so a request that was served
+before a core reset keeps its acknowledge and read data, and a new request
+waits until the walk ends. What each reset does at the ports, and its minimum
+length, is given in Matane-RNC interface, section 8.
+
+6.3 Clock gates
+---------------
+
+Clock gates are ICGx1 cells behind the wrapper ``rnc_clock_gate``. Every
+register group of 16 bits or more that holds its value in most cycles is
+gated (window entries, the line register, distance-table rows, ray-state
+groups, result queue words, fill staging, counters). The wrapper drives the
+cell's enable with the register enable ORed with the domain's synchronized
+reset, so a synchronous reset reaches every gated flip-flop. The cell's test
+enable is scan_en.
+
+6.4 Scan
+--------
+
+Scan is inserted after synthesis. Every flip-flop becomes a mux-D scan
+flip-flop (SDFH) and sits on one of eight chains. Chains 0 to 6 hold the
+core_clk flip-flops and are balanced by placement, and chain 7 holds the
+cfg_clk flip-flops. The SRAMs are not scanned. No chain ends on the first
+stage of a synchronizer. With about 13,800 flip-flops (section 7.1), a core
+chain is about 1,970 flip-flops long (estimate). In shift mode scan_en is 1,
+every clock gate is open through its test enable, and both clocks run at
+100 MHz. In func mode scan_en is 0.
+
+7 Floorplan
+===========
+
+7.1 Core size
+-------------
+
+The core is sized for a starting utilization of 52%, counting standard cells at
+synthesis and macros over the core, in a rectangle of 1.3:1, wide east to
+west. With A_cells the standard-cell area and A_macros the macro area, the
+core area, height and width are
+
+    A_core = (A_cells + A_macros) / 0.52
+
+    H = sqrt(A_core / 1.3),  W = 1.3 H
+
+rounded up to whole rows of 0.27 um and whole sites of 0.054 um. The inputs
+are listed below. A_cells is an estimate until the first synthesis, which
+replaces it in the formula.
+
+==============================  ======  ===============  ============
+Item                            Count   Area each (um2)  Area (um2)
+==============================  ======  ===============  ============
+fakeram7_256x256 (33.25 x 84)   5       2,793.00         13,965.0
+fakeram7_256x32 (8.36 x 42)     8       351.12           2,809.0
+fakeram7_64x21 (5.51 x 11.2)    8       61.71            493.7
+A_macros                                                 17,267.7
+scan flip-flops (est.)          13,800  0.3645           5,030
+other cells (est.)              38,000  0.100            3,800
+A_cells (est.)                                           8,830
+==============================  ======  ===============  ============
+
+The flip-flop count is about 10,800 storage bits, of which 4,608 are the
+distance table, and 3,000 pipeline bits. This gives a core of 728 rows by
+4,732 sites, **255.53 x 196.56 um** (50,227 um2), at 51.96% utilization.
+Every 1,000 um2 of cells beyond the estimate adds 1,923 um2 of core, about
+1.9% on each side.
+
+7.2 Macro placement
+-------------------
+
+Macros keep their pins on a vertical edge, so only R0, MY and their flips
+(MX, R180) are used. Every channel beside a macro is either zero or at least
+15 um wide, because shorter rows get no tap cells. Coordinates are in um from
+the lower-left corner of the core and give the lower-left corner of each
+macro's outline. The placement at the estimated core size is listed below.
+The floorplan script anchors each group to the same edges at the final core
+size.
+
+========================  =====  ======  ================================  =========
+Macros                    Count  Orient  Lower left                        Pins face
+========================  =====  ======  ================================  =========
+ray store                 1      MY      (0.00, 112.56)                    east
+stack levels 0, 1         2      MY      (76.00, 0.00), (76.00, 42.00)     east
+stack levels 2, 3         2      R0      (99.36, 0.00), (99.36, 42.00)     west
+stack levels 4, 5         2      MY      (107.72, 0.00), (107.72, 42.00)   east
+stack levels 6, 7         2      R0      (131.08, 0.00), (131.08, 42.00)   west
+tags, bank 1 ways 0 to 3  4      R0      (159.52, 67.76 + 11.2 w)          west
+tags, bank 0 ways 0 to 3  4      R0      (159.52, 112.56 + 11.2 w)         west
+data, bank 0 low          1      R180    (165.03, 112.56)                  east
+data, bank 0 high         1      MX      (222.28, 112.56)                  west
+data, bank 1 low          1      MY      (165.03, 28.56)                   east
+data, bank 1 high         1      R0      (222.28, 28.56)                   west
+========================  =====  ======  ================================  =========
+
+The data macros form a block of two rows flush with the north and east edges
+of the core. Bank 0 is the north row. In each row the low macro is mirrored so
+that both face a central data channel, which holds the bank multiplexer, the
+line register and the fill staging. Bank 0 is also flipped north to south, so
+that the clock, address and enable pins of all four data macros lie at the
+boundary between the rows, next to the tag column and as close to the clock
+as the block allows. The line leaves the channel westward at that boundary on
+M6, about 40 um over the low column and the tags, into the tester. The eight
+tag macros stand in one column against the back of the low column, centred on
+the row boundary, pins west. The ray store sits in the northwest corner with
+its pins east. The stack macros sit south of the tester in two facing pairs of
+columns, flush with the south edge. The fill and miss pins lie on M6 over the
+high column.
+
+The channels and gaps beside the macros are listed below.
+
+=====================================  ========  ========================================
+Channel                                Width     Holds
+=====================================  ========  ========================================
+data channel, low to high column       24.00     bank mux, line register, fill staging,
+                                                 hold buffers of the data macros
+stack channel, levels 0-1 to 2-3       15.00     stack address and data, hold buffers
+stack channel, levels 4-5 to 6-7       15.00     stack address and data, hold buffers
+data block to south edge               28.56     miss queue, fill engine
+stack block to tag column              20.08     tag compare
+=====================================  ========  ========================================
+
+All other macro edges abut a macro or the core edge. The width of the data
+channel follows from its vertical traffic. About 770 wires cross the row
+boundary inside it (512 read bits of one bank and 256 write bits to the
+other). M3, M5 and M7 offer 64 vertical tracks per um at pitches of 0.036,
+0.048 and 0.064 um, and half of them are taken as usable beside straps and
+cell pins, which gives 24 um. The cells of the channel (about 770
+flip-flops, 512 multiplexers and the hold buffers of 1,064 macro inputs) fill
+about 16% of it, which leaves the room that B0 needs under the 60% density
+cap of section 10.4.
+
+7.3 Pin edges
+-------------
+
+Pins sit on the edges listed below. The pin order is given in Matane-RNC
+integration notes, section 3.
+
+=====  =====================================  =====  ===============  ==========================
+Edge   Interface                              Pins   Layers           Span
+=====  =====================================  =====  ===============  ==========================
+west   core_clk, core_rst_n, launch, result   360    M4, M6           south of the ray store,
+                                                                      core_clk southernmost
+east   miss, fill                             286    M6               over the high data column
+north  register port, cfg_clk, cfg_rst_n,     94     M5, M7           between the ray store and
+       scan                                                           the tag column
+south  none
+=====  =====================================  =====  ===============  ==========================
+
+Signals route on M2 to M7. M8 and M9 carry only the power grid.
+
+8 Clock tree
+============
+
+8.1 Structure
+-------------
+
+core_clk enters at the southwest corner, the corner farthest from the data
+macros. A trunk of large buffers on M6 and M7 carries it east and north to the
+register groups. The macro clock pins are taken off the tree builder and fed
+from a branch of their own, balanced to the register mean within 15 ps. Every
+gated net is balanced with the rest. cfg_clk enters on the north edge and
+drives only the bridge's cfg half, about 40 flip-flops next to its pins.
+
+8.2 Distances
+-------------
+
+The insertion delay is set by the farthest sinks. Their Manhattan distances
+from the clock pin, at the estimated core size, are listed below.
+
+===============================================  ===============  ========
+Sink                                             Location (um)    Distance
+===============================================  ===============  ========
+registers at the north end of the data channel   (222.3, 196.6)   419 um
+registers at the north edge west of the tags     (159.5, 196.6)   356 um
+clock pins of the high data macros               (222.3, 112.6)   335 um
+clock pin of the highest tag macro               (159.5, 157.1)   317 um
+clock pins of the low data macros                (198.3, 112.6)   311 um
+clock pin of the ray store                       (33.3, 196.3)    230 um
+farthest stack clock pin                         (131.1, 83.4)    215 um
+===============================================  ===============  ========
+
+The delay per um of the trunk at SS is the main unknown of the tree. At 0.63
+to 0.88 ps per um, the range of the estimates made during planning, 419 um
+costs 265 to 370 ps. The first clock-tree run measures the rate. Above
+0.71 ps per um the registers are kept out of the northern half of the data
+channel, where only the read wires of bank 0 need to run. That brings the
+farthest register sink to about 356 um, which costs up to 313 ps, inside the
+350 ps limit but not the 300 ps budget.
+
+8.3 Clock budgets
+-----------------
+
+The clock budgets are listed below. The neighbouring blocks balance against
+the insertion and skew limits.
+
+====================================================  ======  ==================
+Item                                                  Limit   Budget
+====================================================  ======  ==================
+core_clk insertion delay at SS                        350 ps  300 ps, 50 ps kept
+skew over every register and macro clock pin          80 ps   50 ps
+macro clock pins against the register mean                    +/-15 ps
+registers on port paths against the register mean     30 ps   +/-30 ps
+clock-pin slew at TT                                  60 ps   60 ps
+====================================================  ======  ==================
+
+9 Power grid and IR drop
+========================
+
+9.1 Grid
+--------
+
+The grid is built from the layers listed below.
+
+==========  ===============================================================
+Layers      Use
+==========  ===============================================================
+M1, M2      standard-cell rails
+M5, M6      straps over the standard cells, and macro grids that reach the
+            fakeram VDD and VSS pins on M4
+M7          vias only, between the M6 and M8 straps
+M8, M9      straps, with the block's VDD and VSS pins on M9
+==========  ===============================================================
+
+9.2 Currents
+------------
+
+Each macro is counted at the power stated in the specification, which at
+the typical supply of 0.7 V gives the currents below. The figures rest on
+the typical-only fakeram views and are estimates.
+
+==================  =====  =======  =======  ========  ========
+Macro               Count  mW each  mA each  mW total  mA total
+==================  =====  =======  =======  ========  ========
+fakeram7_256x256    5      3.0      4.29     15.0      21.43
+fakeram7_256x32     8      0.8      1.14     6.4       9.14
+fakeram7_64x21      8      0.3      0.43     2.4       3.43
+all macros          21                       23.8      34.00
+==================  =====  =======  =======  ========  ========
+
+The four data macros draw 17.1 mA in the northeast block of 90.5 x 168 um, and
+the tag column 3.4 mA beside it, so that corner carries the densest current.
+The standard-cell current is pending the first power run on the routed
+database.
+
+9.3 IR budget
+-------------
+
+The limit is a static drop of 3% per rail at the typical corner, 21 mV on VDD
+and 21 mV on VSS, measured from the block's M9 pins. It is shared between the
+layers as listed below.
+
+=====================================  ==========
+Part of the path                       Budget
+=====================================  ==========
+M9 and M8 straps from the pins         5 mV
+M7 to M5 vias and straps, macro grids  8 mV
+M2 and M1 rails and their vias         6 mV
+kept                                   2 mV
+total per rail                         21 mV
+=====================================  ==========
+
+The drop in the chip's grid up to the block's pins is outside this budget and
+adds to it.
+
+10 Timing budgets
+=================
+
+10.1 Ports
+----------
+
+Every output is driven from a flip-flop, and every input is registered before
+more than a little logic. The outside delays are the specification's, and
+the inside budget is the period less the outside delay and the setup
+uncertainty. Both count from the mean clock arrival at the registers.
+
+========================  ======  ========  ==========  ================================
+Ports                     Mode    Outside   Inside      Reason for the outside delay
+========================  ======  ========  ==========  ================================
+ray_*, res_*              func    470 ps    671 ps      traversal scheduler on the west
+miss_*, fill_*            func    650 ps    491 ps      L2 crossbar across the array
+reg_*                     func    5.0 ns    4.965 ns    register bus on cfg_clk
+scan_in, scan_out         shift   5.0 ns    4.965 ns    scan tester at 100 MHz
+========================  ======  ========  ==========  ================================
+
+Minimum input delays are 0. The inside budget contains the port register's
+setup time and its 30 ps clock allowance of section 8.3. core_rst_n and
+cfg_rst_n are asynchronous inputs, bounded only into their synchronizers.
+scan_en is held by case analysis in each mode.
+
+10.2 Macro paths
+----------------
+
+The fakeram views are typical-only, so sign-off derates them by 10%. A macro
+read costs about 240 ps of the cycle (218 ps in the view), and a macro input
+needs 50 ps of setup and 50 ps of hold at every corner. These figures are
+estimates.
+
+- After a read, 1,176 - 35 - 240 - 15 = 886 ps remain for the logic, the
+  wires and the setup of the capturing flip-flop (15 ps for the macro clock
+  offset of section 8.3).
+- Into a macro, 1,176 - 35 - 50 - 15 = 1,076 ps remain for the launching
+  flip-flop and the path.
+- For hold under B0 rules at FF, a macro input needs about 90 ps of path (50
+  ps hold, 10 ps uncertainty, 15 ps offset, about 15 ps of OCV on the tree).
+  The launching flip-flop covers about 35 ps, which leaves about 55 ps of
+  padding on each of the 1,898 macro inputs.
+
+10.3 Transition and Vt
+----------------------
+
+The data-net transition limit is 120 ps for A0 and 80 ps for B0. The A0 flow
+repairs data nets to 80 ps while A0 is signed off at 120 ps, so B0 needs no
+transition repair.
+
+SLVT cells may make up at most 32% of the cells, and RVT and LVT are free. The
+A0 flow holds SLVT to 28%, so that B0, which changes at most 4% of the cells,
+cannot exceed the limit even if every change is an SLVT cell.
+
+10.4 Hold buffers
+-----------------
+
+Hold buffers must stay under 10% of the standard-cell area of the same
+database, B0 included. Hold repair uses the delay cells HB1xp67 to HB4xp67,
+which the platform's don't-use list bars by default, because they give the
+most delay per area. The hold-buffer area is budgeted by location as listed
+below, as shares of the cap (883 um2 on the cell estimate). The macro channels
+are kept under 60% placement density in A0, so that the B0 buffers have room.
+
+=========================================  ============  =======  ==============
+Location                                   Endpoints     Share    Area (est.)
+=========================================  ============  =======  ==============
+data channel                               1,064 macro   35%      309 um2
+                                           inputs
+stack channels                             336 macro     10%      88 um2
+                                           inputs
+tag column                                 232 macro     7%       62 um2
+                                           inputs
+ray store edge                             266 macro     8%       71 um2
+                                           inputs
+ports, scan paths and other registers                    20%      177 um2
+B0 reserve                                               20%      177 um2
+total                                                    100%     883 um2
+=========================================  ============  =======  ==============
+
+11 B0 stepping
+==============
+
+B0 is a timing ECO script on the signed-off A0 database. It closes hold at 10
+ps uncertainty and data-net transition at 80 ps. RTL, macros, pins, power
+grid and clock tree stay as they are, at most 4% of the standard cells are
+added, resized or moved, setup still closes, the SLVT and hold-buffer caps
+still hold, and the result is equivalent to the A0 netlist.
+
+A0 prepares for it in four ways. The A0 flow repairs data-net transition to
+80 ps. It repairs hold at every macro input and on every scan path to the B0
+uncertainty of 10 ps, so that B0 is left with functional paths between
+flip-flops. A trial B0 run counts its changes before A0 is frozen. The macro
+channels stay under 60% placement density.
+
+The B0 change budget is 4% of the cells, about 2,080 on the estimate of
+section 7.1. Hold work is planned at 2.5% of the cells, and the rest is kept
+for setup recovery around the new buffers.
