@@ -1,0 +1,169 @@
+// ============================================================================
+// rnc_tester_axis.sv : ray transform into the node frame, one axis
+// ============================================================================
+
+module rnc_tester_axis (
+  input  logic               clk,
+  input  logic [31:0]        origin,
+  input  logic [31:0]        parent,
+  input  logic [31:0]        inverse,
+  input  logic [7:0]         scale,
+  input  logic               load_early,
+  input  logic               load_late,
+  output logic               offset_down_sign,
+  output logic signed [10:0] offset_down_exponent,
+  output logic [23:0]        offset_down_significand,
+  output logic               offset_up_sign,
+  output logic signed [10:0] offset_up_exponent,
+  output logic [23:0]        offset_up_significand,
+  output logic               direction_negative,
+  output logic               inverse_sign,
+  output logic signed [10:0] inverse_exponent,
+  output logic [23:0]        inverse_significand
+);
+
+  // --------------------------------------------------------------------------
+  // Cycle 4: origin difference, swap, alignment and sum
+  // --------------------------------------------------------------------------
+  logic               origin_sign;
+  logic signed [10:0] origin_exponent;
+  logic [23:0]        origin_significand;
+  logic               parent_sign;
+  logic signed [10:0] parent_exponent;
+  logic [23:0]        parent_significand;
+  logic signed [10:0] shift_exponent;
+
+  rnc_fp_unpack origin_unpack (
+    .word        (origin),
+    .sign        (origin_sign),
+    .exponent    (origin_exponent),
+    .significand (origin_significand)
+  );
+
+  rnc_fp_unpack parent_unpack (
+    .word        (parent),
+    .sign        (parent_sign),
+    .exponent    (parent_exponent),
+    .significand (parent_significand)
+  );
+
+  assign shift_exponent = $signed({3'b000, scale}) - 11'sd127;
+
+  logic               sum_sign;
+  logic signed [10:0] sum_exponent;
+  logic [27:0]        sum_magnitude;
+
+  rnc_fp_add_align #(.WIDTH(24)) difference_align (
+    .a_sign        (origin_sign),
+    .a_exponent    (origin_exponent),
+    .a_significand (origin_significand),
+    .b_sign        (~parent_sign),
+    .b_exponent    (parent_exponent),
+    .b_significand (parent_significand),
+    .sum_sign      (sum_sign),
+    .sum_exponent  (sum_exponent),
+    .sum_magnitude (sum_magnitude)
+  );
+
+  // Scaling by 2^(-s) is exact, so it is applied to the exponent before rounding
+  logic               sum_sign_q;
+  logic signed [10:0] sum_exponent_q;
+  logic [27:0]        sum_magnitude_q;
+
+  always_ff @(posedge clk) begin
+    sum_sign_q      <= sum_sign;
+    sum_exponent_q  <= sum_exponent - shift_exponent;
+    sum_magnitude_q <= sum_magnitude;
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 5: normalization, rounding down and up
+  // --------------------------------------------------------------------------
+  logic               offset_sign;
+  logic signed [10:0] offset_exponent;
+  logic [23:0]        offset_truncated;
+  logic               offset_inexact;
+  logic signed [10:0] down_exponent;
+  logic [23:0]        down_significand;
+  logic signed [10:0] up_exponent;
+  logic [23:0]        up_significand;
+
+  rnc_fp_add_normalize #(.WIDTH(24), .RESULT_WIDTH(24)) difference_normalize (
+    .sum_sign      (sum_sign_q),
+    .sum_exponent  (sum_exponent_q),
+    .sum_magnitude (sum_magnitude_q),
+    .sign          (offset_sign),
+    .exponent      (offset_exponent),
+    .truncated     (offset_truncated),
+    .inexact       (offset_inexact)
+  );
+
+  rnc_fp_round #(.WIDTH(24), .UP(1'b0)) round_down (
+    .sign                (offset_sign),
+    .exponent            (offset_exponent),
+    .truncated           (offset_truncated),
+    .inexact             (offset_inexact),
+    .rounded_exponent    (down_exponent),
+    .rounded_significand (down_significand)
+  );
+
+  rnc_fp_round #(.WIDTH(24), .UP(1'b1)) round_up (
+    .sign                (offset_sign),
+    .exponent            (offset_exponent),
+    .truncated           (offset_truncated),
+    .inexact             (offset_inexact),
+    .rounded_exponent    (up_exponent),
+    .rounded_significand (up_significand)
+  );
+
+  always_ff @(posedge clk) begin
+    offset_down_sign        <= offset_sign;
+    offset_down_exponent    <= down_exponent;
+    offset_down_significand <= down_significand;
+    offset_up_sign          <= offset_sign;
+    offset_up_exponent      <= up_exponent;
+    offset_up_significand   <= up_significand;
+  end
+
+  // --------------------------------------------------------------------------
+  // Scaled inverse direction
+  // --------------------------------------------------------------------------
+  logic               unpacked_sign;
+  logic signed [10:0] unpacked_exponent;
+  logic [23:0]        unpacked_significand;
+
+  rnc_fp_unpack inverse_unpack (
+    .word        (inverse),
+    .sign        (unpacked_sign),
+    .exponent    (unpacked_exponent),
+    .significand (unpacked_significand)
+  );
+
+  logic               early_sign;
+  logic signed [10:0] early_exponent;
+  logic [23:0]        early_significand;
+
+  // Loaded at the end of cycles 5 and 7, so the multipliers see d' in cycles 8 and 9
+  always_ff @(posedge clk) begin
+    if (load_early) begin
+      early_sign        <= unpacked_sign;
+      early_exponent    <= unpacked_exponent + shift_exponent;
+      early_significand <= unpacked_significand;
+    end
+    if (load_late) begin
+      inverse_sign        <= early_sign;
+      inverse_exponent    <= early_exponent;
+      inverse_significand <= early_significand;
+    end
+  end
+
+  // Sign of d' for the plane operand choice, in cycles 7 and 8
+  logic [1:0] sign_delay;
+
+  always_ff @(posedge clk) begin
+    sign_delay[0]      <= unpacked_sign;
+    sign_delay[1]      <= sign_delay[0];
+    direction_negative <= sign_delay[1];
+  end
+
+endmodule
