@@ -1,0 +1,1075 @@
+// ============================================================================
+// rnc_tb.sv : self-checking top-level testbench of rnc
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rnc_tb;
+
+  // ==========================================================================
+  // Sizes and register map
+  // ==========================================================================
+  localparam int MAX_CASES     = 48;
+  localparam int MAX_NODES     = 8192;
+  localparam int MAX_LAUNCHES  = 8192;
+  localparam int MAX_RECORDS   = 131072;
+  localparam int SLOTS         = 256;
+
+  localparam logic [7:0]  REG_ID          = 8'h00;
+  localparam logic [7:0]  REG_CONTROL     = 8'h01;
+  localparam logic [7:0]  REG_STATUS      = 8'h02;
+  localparam logic [7:0]  REG_ERROR       = 8'h03;
+  localparam logic [7:0]  REG_LAUNCHES    = 8'h04;
+  localparam logic [7:0]  REG_COMPLETIONS = 8'h05;
+  localparam logic [7:0]  REG_NODE_TESTS  = 8'h06;
+  localparam logic [7:0]  REG_HITS        = 8'h07;
+  localparam logic [7:0]  REG_MISSES      = 8'h08;
+  localparam logic [7:0]  REG_RESTARTS    = 8'h09;
+  localparam logic [31:0] ID_VALUE        = 32'h524E_4300;
+
+  localparam logic [31:0] CONTROL_ENABLE     = 32'h1;
+  localparam logic [31:0] CONTROL_INVALIDATE = 32'h2;
+  localparam logic [31:0] CONTROL_PARITY     = 32'h4;
+  localparam logic [31:0] STATUS_IDLE        = 32'h1;
+  localparam logic [31:0] STATUS_WALK        = 32'h2;
+  localparam logic [31:0] ERROR_PARITY       = 32'h1;
+  localparam logic [31:0] ERROR_BUSY         = 32'h2;
+
+  // Both reset synchronizers take two edges, and the flops behind them one
+  // more. One edge of margin is added before the ports must be quiet.
+  localparam int RESET_GRACE   = 4;
+  localparam int CFG_GRACE     = 4;
+
+  localparam real CFG_PERIOD_NS = 10.0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real    core_period_ns = 1.176;
+  real    cfg_phase_ns   = 3.3;
+  bit     phase_chosen   = 1'b0;
+  logic   core_clk       = 1'b0;
+  logic   cfg_clk        = 1'b0;
+  longint cycle          = 0;
+  longint cfg_cycle      = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // cfg_clk starts at an odd phase so that its edges sweep across core_clk
+  initial begin
+    wait (phase_chosen);
+    #(cfg_phase_ns);
+    forever begin
+      #(CFG_PERIOD_NS / 2.0);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic         core_rst_n = 1'b0;
+  logic         cfg_rst_n  = 1'b0;
+  logic         ray_valid  = 1'b0;
+  logic         ray_ready;
+  logic [7:0]   ray_slot   = '0;
+  logic [255:0] ray_data   = '0;
+  logic [25:0]  ray_root   = '0;
+  logic         res_valid;
+  logic         res_ready  = 1'b0;
+  logic [63:0]  res_data;
+  logic         miss_valid;
+  logic         miss_ready = 1'b0;
+  logic [25:0]  miss_addr;
+  logic         fill_valid = 1'b0;
+  logic         fill_ready;
+  logic [255:0] fill_data  = '0;
+  logic         reg_req    = 1'b0;
+  logic         reg_write  = 1'b0;
+  logic [7:0]   reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en    = 1'b0;
+  logic [7:0]   scan_in    = '0;
+  logic [7:0]   scan_out;
+
+  rnc dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ray_valid  (ray_valid),
+    .ray_ready  (ray_ready),
+    .ray_slot   (ray_slot),
+    .ray_data   (ray_data),
+    .ray_root   (ray_root),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_addr  (miss_addr),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_data  (fill_data),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+  int    errors       = 0;
+  string test_name    = "basic";
+  string case_root    = "tests/cases";
+  int    seed         = 1;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors <= 40)
+      $display("ERROR  cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors == 40)
+      $display("ERROR  further errors are counted but not printed");
+  endtask
+
+  task automatic note(input string message);
+    $display("NOTE   cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d launches, %0d records, %0d misses, %0d errors",
+             test_name, seed, cycle, total_launches, total_records, total_misses, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Cases: node image, launches and expected records
+  // ==========================================================================
+  // Every loaded case may be moved by a multiple of 128 lines, which keeps
+  // bank and set. Internal child pointers and roots move with it, leaf
+  // pointers stay, so the expected records are unchanged.
+  logic [511:0] image [int];
+
+  int           case_count = 0;
+  string        case_name        [MAX_CASES];
+  int           case_first_launch[MAX_CASES];
+  int           case_launches    [MAX_CASES];
+  int           case_nodes       [MAX_CASES];
+
+  int           launch_count = 0;
+  int           record_count = 0;
+  logic [255:0] launch_ray     [MAX_LAUNCHES];
+  logic [25:0]  launch_root    [MAX_LAUNCHES];
+  logic [7:0]   launch_slot    [MAX_LAUNCHES];
+  int           launch_first   [MAX_LAUNCHES];
+  int           launch_records [MAX_LAUNCHES];
+  bit           launch_restart [MAX_LAUNCHES];
+  longint       launch_accept  [MAX_LAUNCHES];
+  longint       launch_done    [MAX_LAUNCHES];
+  logic [63:0]  expected       [MAX_RECORDS];
+
+  logic [31:0]  file_counts [0:3];
+  logic [25:0]  file_addr   [0:MAX_NODES-1];
+  logic [511:0] file_node   [0:MAX_NODES-1];
+  logic [295:0] file_ray    [0:MAX_LAUNCHES-1];
+  logic [63:0]  file_record [0:MAX_RECORDS-1];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic logic [511:0] relocate_node(input logic [511:0] node, input int offset);
+    logic [511:0] moved;
+    moved = node;
+    for (int c = 0; c < 4; c++) begin
+      if (node[416 + c] && !node[420 + c])
+        moved[312 + 26*c +: 26] = node[312 + 26*c +: 26] + offset[25:0];
+    end
+    return moved;
+  endfunction
+
+  // Returns the case index, or -1 when a file is missing or inconsistent
+  task automatic load_case(input string name, input int offset, output int index);
+    string        directory;
+    int           nodes;
+    int           launches;
+    int           records;
+    int           position;
+    logic [25:0]  address;
+    logic [511:0] node;
+    string        files [5];
+
+    index     = -1;
+    directory = {case_root, "/", name};
+    files     = '{"counts.hex", "node_addr.hex", "node_data.hex", "rays.hex", "expected.hex"};
+    foreach (files[i]) begin
+      if (!file_exists({directory, "/", files[i]})) begin
+        fail($sformatf("case %s: %s/%s cannot be read", name, directory, files[i]));
+        return;
+      end
+    end
+    if (case_count == MAX_CASES) begin
+      fail($sformatf("case %s: more than %0d cases", name, MAX_CASES));
+      return;
+    end
+
+    file_counts = '{default: '0};
+    $readmemh({directory, "/counts.hex"}, file_counts);
+    nodes    = int'(file_counts[0]);
+    launches = int'(file_counts[1]);
+    records  = int'(file_counts[2]);
+    if (nodes < 1 || nodes > MAX_NODES || launches < 1 || launch_count + launches > MAX_LAUNCHES
+        || records < launches || record_count + records > MAX_RECORDS) begin
+      fail($sformatf("case %s: counts %0d nodes, %0d launches, %0d records out of range",
+                     name, nodes, launches, records));
+      return;
+    end
+
+    $readmemh({directory, "/node_addr.hex"}, file_addr, 0, nodes - 1);
+    $readmemh({directory, "/node_data.hex"}, file_node, 0, nodes - 1);
+    $readmemh({directory, "/rays.hex"}, file_ray, 0, launches - 1);
+    $readmemh({directory, "/expected.hex"}, file_record, 0, records - 1);
+
+    // node image
+    for (int n = 0; n < nodes; n++) begin
+      address = file_addr[n] + offset[25:0];
+      node    = relocate_node(file_node[n], offset);
+      // nested on purpose: Verilator 5.046 folds a wide compare inside && wrongly
+      if (image.exists(int'(address))) begin
+        if (image[int'(address)] != node) begin
+          fail($sformatf("case %s: line 0x%07h already holds another node", name, address));
+          return;
+        end
+      end
+      image[int'(address)] = node;
+    end
+
+    // launches, each with its records up to its completion
+    position = 0;
+    for (int l = 0; l < launches; l++) begin
+      int id;
+      id = launch_count + l;
+      launch_ray[id]     = file_ray[l][255:0];
+      launch_root[id]    = file_ray[l][281:256] + offset[25:0];
+      launch_slot[id]    = file_ray[l][289:282];
+      launch_first[id]   = record_count + position;
+      launch_records[id] = 0;
+      launch_restart[id] = 1'b0;
+      launch_accept[id]  = -1;
+      launch_done[id]    = -1;
+      forever begin
+        logic [63:0] record;
+        if (position >= records) begin
+          fail($sformatf("case %s: launch %0d has no completion record", name, l));
+          return;
+        end
+        record = file_record[position];
+        expected[record_count + position] = record;
+        position = position + 1;
+        launch_records[id] = launch_records[id] + 1;
+        if (record[62:55] != launch_slot[id]) begin
+          fail($sformatf("case %s: record %0d names slot %0d, launch %0d is on slot %0d",
+                         name, position - 1, record[62:55], l, launch_slot[id]));
+          return;
+        end
+        if (!record[63]) begin
+          launch_restart[id] = record[54];
+          break;
+        end
+      end
+    end
+    if (position != records) begin
+      fail($sformatf("case %s: %0d records left after the last completion", name, records - position));
+      return;
+    end
+
+    index                    = case_count;
+    case_name[index]         = name;
+    case_first_launch[index] = launch_count;
+    case_launches[index]     = launches;
+    case_nodes[index]        = nodes;
+    case_count               = case_count + 1;
+    launch_count             = launch_count + launches;
+    record_count             = record_count + records;
+    note($sformatf("case %s: %0d nodes, %0d launches, %0d records, offset 0x%07h",
+                   name, nodes, launches, records, offset));
+  endtask
+
+  // ==========================================================================
+  // Stimulus knobs
+  // ==========================================================================
+  int  ray_gap_pct     = 0;      // chance of idling the launch port a cycle
+  int  res_ready_pct   = 100;    // chance of res_ready each cycle
+  int  miss_ready_pct  = 100;    // chance of miss_ready each cycle
+  int  fill_gap_pct    = 0;      // chance of holding back a fill beat a cycle
+  int  fill_latency_lo = 4;      // cycles from miss acceptance to the first beat
+  int  fill_latency_hi = 4;
+  bit  recycle         = 1'b0;   // relaunch every completed ray on its slot
+  bit  launch_in_reset = 1'b0;   // keep ray_valid high during a core reset
+  bit  launch_disabled = 1'b0;   // CONTROL.enable is known to be 0
+  bit  launch_hold     = 1'b0;   // an invalidate walk is known to be running
+  int  stall_limit     = 20000;  // cycles without progress while rays are owed
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Core-clock bench state
+  // ==========================================================================
+  typedef struct packed {
+    logic [31:0] launch;
+    logic [7:0]  slot;
+    logic        busy;           // sent on purpose to a busy slot
+  } launch_request_t;
+
+  launch_request_t launch_queue [$];
+  launch_request_t presented;
+  bit              presenting = 1'b0;
+
+  bit          slot_active [SLOTS];
+  int          slot_launch [SLOTS];
+  int          slot_next   [SLOTS];
+  int          slot_end    [SLOTS];
+
+  int          active_rays      = 0;
+  longint      last_progress    = 0;
+  longint      total_launches   = 0;
+  longint      total_records    = 0;
+  longint      total_misses     = 0;
+
+  // counts since the last core reset, compared with the event counters
+  longint      count_launches    = 0;
+  longint      count_completions = 0;
+  longint      count_restarts    = 0;
+  longint      count_misses      = 0;
+  longint      count_busy        = 0;
+  longint      count_records     = 0;
+
+  // core reset sequencing
+  int          core_reset_request   = 0;
+  int          core_reset_remaining = 0;
+  bit          core_reset_driven    = 1'b0;
+  int          core_low_edges       = 0;
+  bit          core_checks_on       = 1'b0;
+  longint      core_reset_cycle     = -1;
+  longint      core_release_cycle   = -1;
+  event        core_released;
+
+  // L2 model
+  logic [25:0] l2_addr [$];
+  longint      l2_due  [$];
+  bit          l2_high = 1'b0;
+  longint      last_miss_cycle = -1;
+  logic [25:0] last_miss_addr  = '0;
+  longint      fill_beats      = 0;
+
+  // port history for the protocol checks
+  bit          res_stalled   = 1'b0;
+  logic [63:0] res_held      = '0;
+  bit          miss_stalled  = 1'b0;
+  logic [25:0] miss_held     = '0;
+
+  initial begin
+    foreach (slot_active[s]) begin
+      slot_active[s] = 1'b0;
+      slot_launch[s] = -1;
+      slot_next[s]   = 0;
+      slot_end[s]    = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  function automatic logic [63:0] with_slot(input logic [63:0] record, input logic [7:0] slot);
+    logic [63:0] moved;
+    moved        = record;
+    moved[62:55] = slot;
+    return moved;
+  endfunction
+
+  function automatic string describe(input logic [63:0] record);
+    if (record[63])
+      return $sformatf("leaf slot %0d ptr 0x%07h t 0x%08h", record[62:55], record[54:29],
+                       {1'b0, record[28:0], 2'b00});
+    return $sformatf("done slot %0d restart %0d", record[62:55], record[54]);
+  endfunction
+
+  task automatic start_ray(input launch_request_t request);
+    int slot;
+    slot = int'(request.slot);
+    total_launches = total_launches + 1;
+    if (slot_active[slot]) begin
+      if (!request.busy)
+        fail($sformatf("launch %0d accepted on slot %0d, which the bench still owes records", request.launch, slot));
+      count_busy = count_busy + 1;
+      return;
+    end
+    if (request.busy)
+      fail($sformatf("busy-slot launch %0d on slot %0d found the slot free", request.launch, slot));
+    slot_active[slot] = 1'b1;
+    slot_launch[slot] = int'(request.launch);
+    slot_next[slot]   = launch_first[request.launch];
+    slot_end[slot]    = launch_first[request.launch] + launch_records[request.launch];
+    launch_accept[request.launch] = cycle;
+    launch_done[request.launch]   = -1;
+    active_rays      = active_rays + 1;
+    count_launches   = count_launches + 1;
+  endtask
+
+  task automatic take_record(input logic [63:0] record);
+    int          slot;
+    int          launch;
+    logic [63:0] want;
+    slot = int'(record[62:55]);
+    total_records = total_records + 1;
+    count_records = count_records + 1;
+    last_progress = cycle;
+    if (!slot_active[slot]) begin
+      fail($sformatf("stray record on slot %0d: %s (%016h), no ray owed", slot, describe(record), record));
+      return;
+    end
+    launch = slot_launch[slot];
+    if (slot_next[slot] >= slot_end[slot]) begin
+      fail($sformatf("slot %0d launch %0d: record %s (%016h) after the expected completion",
+                     slot, launch, describe(record), record));
+    end else begin
+      want = with_slot(expected[slot_next[slot]], record[62:55]);
+      if (record !== want)
+        fail($sformatf("slot %0d launch %0d record %0d of %0d: expected %s (%016h), seen %s (%016h)",
+                       slot, launch, slot_next[slot] - launch_first[launch] + 1, launch_records[launch],
+                       describe(want), want, describe(record), record));
+      slot_next[slot] = slot_next[slot] + 1;
+    end
+
+    // a completion ends the ray, early or not
+    if (!record[63]) begin
+      count_completions = count_completions + 1;
+      if (record[54])
+        count_restarts = count_restarts + 1;
+      launch_done[launch] = cycle;
+      slot_active[slot]   = 1'b0;
+      active_rays         = active_rays - 1;
+      if (recycle)
+        launch_queue.push_back('{launch: launch, slot: record[62:55], busy: 1'b0});
+    end
+  endtask
+
+  // Rays in flight at a core reset are lost: nothing is owed for them
+  task automatic drop_all_rays();
+    foreach (slot_active[s]) begin
+      slot_active[s] = 1'b0;
+    end
+    active_rays       = 0;
+    count_launches    = 0;
+    count_completions = 0;
+    count_restarts    = 0;
+    count_misses      = 0;
+    count_busy        = 0;
+    count_records     = 0;
+  endtask
+
+  // ==========================================================================
+  // Launch scheduler
+  // ==========================================================================
+  task automatic enqueue(input int launch, input int slot);
+    launch_request_t request;
+    request.launch = launch;
+    request.slot   = (slot < 0) ? launch_slot[launch] : slot[7:0];
+    request.busy   = 1'b0;
+    launch_queue.push_back(request);
+  endtask
+
+  task automatic enqueue_busy(input int launch, input int slot);
+    launch_request_t request;
+    request.launch = launch;
+    request.slot   = slot[7:0];
+    request.busy   = 1'b1;
+    launch_queue.push_back(request);
+  endtask
+
+  task automatic enqueue_case(input int index);
+    for (int l = 0; l < case_launches[index]; l++)
+      enqueue(case_first_launch[index] + l, -1);
+  endtask
+
+  // First queued request whose slot is free, or a busy-slot request
+  task automatic pick_launch(output bit found, output launch_request_t request);
+    found = 1'b0;
+    foreach (launch_queue[i]) begin
+      if (launch_queue[i].busy || !slot_active[launch_queue[i].slot]) begin
+        request = launch_queue[i];
+        launch_queue.delete(i);
+        found = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic scheduler_edge();
+    bit              found;
+    launch_request_t request;
+
+    if (presenting && ray_valid && ray_ready) begin
+      if (core_low_edges > RESET_GRACE)
+        fail($sformatf("launch on slot %0d accepted during core reset", presented.slot));
+      if (launch_disabled)
+        fail($sformatf("launch on slot %0d accepted while CONTROL.enable is 0", presented.slot));
+      if (launch_hold)
+        fail($sformatf("launch on slot %0d accepted during the invalidate walk", presented.slot));
+      start_ray(presented);
+      last_progress = cycle;
+      presenting    = 1'b0;
+    end
+
+    if (!core_reset_driven && !(launch_in_reset && core_low_edges >= RESET_GRACE)) begin
+      presenting = 1'b0;
+      ray_valid <= 1'b0;
+      return;
+    end
+
+    if (!presenting && launch_queue.size() != 0 && !chance(ray_gap_pct)) begin
+      pick_launch(found, request);
+      if (found) begin
+        presented  = request;
+        presenting = 1'b1;
+      end
+    end
+
+    if (presenting) begin
+      ray_valid <= 1'b1;
+      ray_slot  <= presented.slot;
+      ray_data  <= launch_ray[presented.launch];
+      ray_root  <= launch_root[presented.launch];
+    end else begin
+      ray_valid <= 1'b0;
+      ray_slot  <= 8'($urandom);
+      ray_data  <= {8{$urandom}};
+      ray_root  <= 26'($urandom);
+    end
+  endtask
+
+  // ==========================================================================
+  // Result sink
+  // ==========================================================================
+  task automatic sink_edge();
+    if (res_valid && res_ready && core_checks_on) begin
+      if (core_low_edges > RESET_GRACE)
+        fail($sformatf("record %016h transferred during core reset", res_data));
+      take_record(res_data);
+    end
+    res_ready <= chance(res_ready_pct);
+  endtask
+
+  // ==========================================================================
+  // L2 model
+  // ==========================================================================
+  task automatic l2_reset();
+    l2_addr.delete();
+    l2_due.delete();
+    l2_high = 1'b0;
+    miss_ready <= 1'b0;
+    fill_valid <= 1'b0;
+  endtask
+
+  task automatic l2_edge();
+    bit transferred;
+    if (!core_reset_driven || core_low_edges != 0) begin
+      l2_reset();
+      return;
+    end
+
+    if (miss_valid && miss_ready) begin
+      foreach (l2_addr[i]) begin
+        if (l2_addr[i] == miss_addr)
+          fail($sformatf("second miss for line 0x%07h while one is outstanding", miss_addr));
+      end
+      if (!image.exists(int'(miss_addr)))
+        fail($sformatf("miss for line 0x%07h, which no loaded case holds", miss_addr));
+      l2_addr.push_back(miss_addr);
+      l2_due.push_back(cycle + $urandom_range(fill_latency_hi, fill_latency_lo));
+      last_miss_cycle = cycle;
+      last_miss_addr  = miss_addr;
+      total_misses    = total_misses + 1;
+      count_misses    = count_misses + 1;
+      last_progress   = cycle;
+    end
+
+    transferred = fill_valid && fill_ready;
+    if (transferred) begin
+      fill_beats = fill_beats + 1;
+      if (l2_high) begin
+        void'(l2_addr.pop_front());
+        void'(l2_due.pop_front());
+      end
+      l2_high = !l2_high;
+    end
+
+    if (!fill_valid || transferred) begin
+      if (l2_addr.size() != 0 && l2_due[0] <= cycle && !chance(fill_gap_pct)) begin
+        logic [511:0] line;
+        line = image.exists(int'(l2_addr[0])) ? image[int'(l2_addr[0])] : '0;
+        fill_valid <= 1'b1;
+        fill_data  <= l2_high ? line[511:256] : line[255:0];
+      end else begin
+        fill_valid <= 1'b0;
+        fill_data  <= {8{$urandom}};
+      end
+    end
+
+    miss_ready <= chance(miss_ready_pct);
+  endtask
+
+  // ==========================================================================
+  // Core-port protocol checks
+  // ==========================================================================
+  task automatic protocol_edge();
+    bit quiet;
+    quiet = core_low_edges > RESET_GRACE;
+
+    if (quiet) begin
+      if (ray_ready)
+        fail("ray_ready high during core reset");
+      if (res_valid)
+        fail("res_valid high during core reset");
+      if (miss_valid)
+        fail("miss_valid high during core reset");
+      if (fill_ready)
+        fail("fill_ready high during core reset");
+    end
+
+    if (core_low_edges == 0 && core_reset_driven) begin
+      if (res_stalled && (!res_valid || res_data !== res_held))
+        fail($sformatf("result %016h withdrawn or changed before res_ready (now valid %0d, %016h)",
+                       res_held, res_valid, res_data));
+      if (miss_stalled && (!miss_valid || miss_addr !== miss_held))
+        fail($sformatf("miss 0x%07h withdrawn or changed before miss_ready (now valid %0d, 0x%07h)",
+                       miss_held, miss_valid, miss_addr));
+      if (fill_ready && l2_addr.size() == 0)
+        fail("fill_ready high with no miss outstanding");
+      if ($isunknown({ray_ready, res_valid, miss_valid, fill_ready}))
+        fail("a handshake output is unknown");
+      res_stalled  = res_valid && !res_ready;
+      res_held     = res_data;
+      miss_stalled = miss_valid && !miss_ready;
+      miss_held    = miss_addr;
+    end else begin
+      res_stalled  = 1'b0;
+      miss_stalled = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset sequencing
+  // ==========================================================================
+  task automatic core_reset_edge();
+    if (!core_rst_n)
+      core_low_edges = core_low_edges + 1;
+    else
+      core_low_edges = 0;
+
+    if (core_low_edges == RESET_GRACE)
+      core_checks_on = 1'b1;
+
+    if (core_reset_remaining > 0) begin
+      core_reset_remaining = core_reset_remaining - 1;
+      if (core_reset_remaining == 0) begin
+        core_rst_n        <= 1'b1;
+        core_reset_driven  = 1'b1;
+        core_release_cycle = cycle;
+        -> core_released;
+      end
+    end else if (core_reset_request > 0) begin
+      core_rst_n          <= 1'b0;
+      core_reset_driven    = 1'b0;
+      core_reset_remaining = core_reset_request;
+      core_reset_request   = 0;
+      core_reset_cycle     = cycle;
+      launch_queue.delete();
+      presenting = 1'b0;
+      l2_reset();
+    end
+  endtask
+
+  // Rays owed before the reset may still leave in the grace edges
+  task automatic core_reset_late_edge();
+    if (core_low_edges == RESET_GRACE)
+      drop_all_rays();
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    core_reset_edge();
+    if (core_checks_on)
+      protocol_edge();
+    sink_edge();
+    core_reset_late_edge();
+    scheduler_edge();
+    l2_edge();
+    if (active_rays != 0 && core_reset_driven && cycle - last_progress > stall_limit) begin
+      fail($sformatf("watchdog: %0d rays owed records and nothing moved for %0d cycles", active_rays, stall_limit));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Register port: master and checks (cfg_clk)
+  // ==========================================================================
+  bit          trace_cfg           = 1'b0;
+  int          cfg_reset_request   = 0;
+  int          cfg_reset_remaining = 0;
+  bit          cfg_reset_driven    = 1'b0;
+  int          cfg_low_edges       = 0;
+  bit          cfg_checks_on       = 1'b0;
+  event        cfg_released;
+  bit          req_seen            = 1'b0;
+  bit          ack_seen            = 1'b0;
+  int          acks_this_request   = 0;
+  logic [31:0] rdata_held          = '0;
+  longint      req_rise_cycle      = -1;
+  longint      ack_rise_cycle      = -1;
+  longint      reg_requests        = 0;
+
+  // cfg reset a given number of cfg edges after the next request rises
+  int          cfg_reset_after_req = -1;
+  int          cfg_reset_after_len = 4;
+  int          cfg_reset_countdown = -1;
+
+  // command mailbox between the test sequence and the master
+  bit          command_pending     = 1'b0;
+  bit          command_write       = 1'b0;
+  logic [7:0]  command_addr        = '0;
+  logic [31:0] command_wdata       = '0;
+  bit          command_ok          = 1'b0;
+  logic [31:0] command_rdata       = '0;
+  int          master_state        = 0;
+  int          master_wait         = 0;
+
+  localparam int MASTER_IDLE     = 0;
+  localparam int MASTER_WAIT_ACK = 1;
+  localparam int MASTER_WAIT_LOW = 2;
+  localparam int MASTER_TIMEOUT  = 2000;
+
+  task automatic register_checks();
+    if (cfg_checks_on && cfg_low_edges > CFG_GRACE && reg_ack)
+      fail("reg_ack high during cfg reset");
+    if (cfg_checks_on && cfg_low_edges == 0 && cfg_reset_driven) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack is unknown");
+      if (reg_req && !req_seen) begin
+        acks_this_request = 0;
+        req_rise_cycle    = cycle;
+        reg_requests      = reg_requests + 1;
+      end
+      if (reg_ack && !ack_seen) begin
+        ack_rise_cycle = cycle;
+        if (!reg_req)
+          fail("reg_ack rose with no request");
+        acks_this_request = acks_this_request + 1;
+        if (acks_this_request > 1)
+          fail("second reg_ack for one request");
+      end
+      if (!reg_ack && ack_seen && reg_req)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && ack_seen && reg_rdata !== rdata_held)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", rdata_held, reg_rdata));
+      req_seen   = reg_req;
+      ack_seen   = reg_ack;
+      rdata_held = reg_rdata;
+    end else begin
+      req_seen = 1'b0;
+      ack_seen = 1'b0;
+    end
+  endtask
+
+  task automatic cfg_reset_edge();
+    if (cfg_reset_after_req >= 0 && reg_req && !req_seen && cfg_reset_driven) begin
+      cfg_reset_countdown = cfg_reset_after_req;
+      cfg_reset_after_req = -1;
+    end
+    if (cfg_reset_countdown == 0)
+      cfg_reset_request = cfg_reset_after_len;
+    if (cfg_reset_countdown >= 0)
+      cfg_reset_countdown = cfg_reset_countdown - 1;
+
+    if (cfg_reset_remaining > 0) begin
+      cfg_reset_remaining = cfg_reset_remaining - 1;
+      if (cfg_reset_remaining == 0) begin
+        cfg_rst_n       <= 1'b1;
+        cfg_reset_driven = 1'b1;
+        -> cfg_released;
+      end
+    end else if (cfg_reset_request > 0) begin
+      cfg_rst_n          <= 1'b0;
+      cfg_reset_driven    = 1'b0;
+      cfg_reset_remaining = cfg_reset_request;
+      cfg_reset_request   = 0;
+    end
+  endtask
+
+  // The master is reset with the port: a cfg reset aborts its access, and
+  // a command left pending during the reset starts at the release edge.
+  task automatic master_edge();
+    if (!cfg_reset_driven) begin
+      if (master_state != MASTER_IDLE) begin
+        master_state    = MASTER_IDLE;
+        command_ok      = 1'b0;
+        command_pending = 1'b0;
+      end
+      reg_req <= 1'b0;
+      return;
+    end
+    case (master_state)
+      MASTER_IDLE: begin
+        if (command_pending) begin
+          reg_req      <= 1'b1;
+          reg_write    <= command_write;
+          reg_addr     <= command_addr;
+          reg_wdata    <= command_wdata;
+          master_state  = MASTER_WAIT_ACK;
+          master_wait   = 0;
+        end
+      end
+      MASTER_WAIT_ACK: begin
+        master_wait = master_wait + 1;
+        if (reg_ack === 1'b1) begin
+          command_rdata = reg_rdata;
+          reg_req      <= 1'b0;
+          master_state  = MASTER_WAIT_LOW;
+          master_wait   = 0;
+        end else if (master_wait > MASTER_TIMEOUT) begin
+          fail($sformatf("register %s of index 0x%02h: no acknowledge in %0d cfg cycles",
+                         command_write ? "write" : "read", command_addr, MASTER_TIMEOUT));
+          reg_req        <= 1'b0;
+          master_state    = MASTER_IDLE;
+          command_ok      = 1'b0;
+          command_pending = 1'b0;
+        end
+      end
+      MASTER_WAIT_LOW: begin
+        master_wait = master_wait + 1;
+        if (reg_ack === 1'b0 || master_wait > MASTER_TIMEOUT) begin
+          if (reg_ack !== 1'b0)
+            fail($sformatf("register index 0x%02h: reg_ack stuck high", command_addr));
+          reg_write      <= 1'b0;
+          reg_addr       <= 8'($urandom);
+          reg_wdata      <= $urandom;
+          master_state    = MASTER_IDLE;
+          command_ok      = (reg_ack === 1'b0);
+          command_pending = 1'b0;
+        end
+      end
+      default: master_state = MASTER_IDLE;
+    endcase
+  endtask
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle = cfg_cycle + 1;
+    if (trace_cfg)
+      $display("CFG %0d cycle %0d rst %0d req %0d ack %0d rdata %08h", cfg_cycle, cycle, cfg_rst_n, reg_req,
+               reg_ack, reg_rdata);
+    if (!cfg_rst_n)
+      cfg_low_edges = cfg_low_edges + 1;
+    else
+      cfg_low_edges = 0;
+    if (cfg_low_edges == CFG_GRACE)
+      cfg_checks_on = 1'b1;
+    cfg_reset_edge();
+    register_checks();
+    master_edge();
+  end
+
+  // ok is cleared when a cfg reset aborted the access
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit ok);
+    command_write   = write;
+    command_addr    = address;
+    command_wdata   = data;
+    command_ok      = 1'b0;
+    command_pending = 1'b1;
+    wait (!command_pending);
+    ok    = command_ok;
+    rdata = command_rdata;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit ok;
+    reg_access(1'b0, address, '0, value, ok);
+    if (!ok)
+      fail($sformatf("register read of index 0x%02h did not complete", address));
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit          ok;
+    reg_access(1'b1, address, value, unused, ok);
+    if (!ok)
+      fail($sformatf("register write of index 0x%02h did not complete", address));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input string what);
+    logic [31:0] seen;
+    reg_read(address, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register 0x%02h reads %08h, expected %08h", what, address, seen, value));
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Returns at the edge that pulls core_rst_n low
+  task automatic core_reset_assert(input int length);
+    longint earlier;
+    earlier = core_reset_cycle;
+    core_reset_request = length;
+    wait (core_reset_cycle != earlier);
+  endtask
+
+  task automatic core_reset(input int length);
+    core_reset_assert(length);
+    @(core_released);
+  endtask
+
+  task automatic cfg_reset(input int length);
+    cfg_reset_request = length;
+    @(cfg_released);
+  endtask
+
+  // Waits until every queued ray has launched and every owed record arrived
+  task automatic wait_idle(input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (launch_queue.size() != 0 || presenting || active_rays != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d rays still owed, %0d queued after %0d cycles",
+                       what, active_rays, launch_queue.size(), limit));
+        report_owed();
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic report_owed();
+    int shown;
+    shown = 0;
+    foreach (slot_active[s]) begin
+      if (slot_active[s] && shown < 8) begin
+        note($sformatf("slot %0d owes launch %0d, next expected %s", s, slot_launch[s],
+                       describe(with_slot(expected[slot_next[s]], s[7:0]))));
+        shown = shown + 1;
+      end
+    end
+  endtask
+
+  // Waits for the launch port to open after a reset
+  task automatic wait_ready(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (ray_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s: ray_ready still low %0d cycles after reset", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    reg_read(REG_LAUNCHES, value);
+    if (value !== 32'(count_launches))
+      fail($sformatf("%s: LAUNCHES reads %0d, %0d launches were accepted", what, value, count_launches));
+    reg_read(REG_COMPLETIONS, value);
+    if (value !== 32'(count_completions))
+      fail($sformatf("%s: COMPLETIONS reads %0d, %0d completions were seen", what, value, count_completions));
+    reg_read(REG_RESTARTS, value);
+    if (value !== 32'(count_restarts))
+      fail($sformatf("%s: RESTARTS reads %0d, %0d completions carried the restart flag", what, value, count_restarts));
+    reg_read(REG_MISSES, value);
+    if (value !== 32'(count_misses))
+      fail($sformatf("%s: MISSES reads %0d, %0d miss requests were taken", what, value, count_misses));
+    reg_read(REG_NODE_TESTS, value);
+    if (value < 32'(count_launches))
+      fail($sformatf("%s: NODE_TESTS reads %0d, below the %0d launches", what, value, count_launches));
+  endtask
+
+  // Both resets are low from time 0 and are held for a while longer
+  task automatic start_up();
+    core_reset_request = 16;
+    cfg_reset_request  = 4;
+    wait (core_reset_request == 0 && cfg_reset_request == 0);
+    wait (core_reset_driven && cfg_reset_driven);
+    wait_ready(400, "start-up");
+  endtask
+
+  `include "rnc_tb_tests.svh"
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  longint limit_cycles = 2_000_000;
+
+  initial begin
+    void'($value$plusargs("max_cycles=%d", limit_cycles));
+    wait (cycle >= limit_cycles);
+    fail($sformatf("watchdog: run limit of %0d cycles reached", limit_cycles));
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    trace_cfg = $test$plusargs("trace_cfg");
+    void'($urandom(seed));
+    cfg_phase_ns = 0.5 + 9.0 * ($urandom_range(1000, 0) / 1000.0);
+    phase_chosen = 1'b1;
+    $display("RUN    test %s seed %0d core_clk %.3f ns cfg_clk %.1f ns phase %.3f ns",
+             test_name, seed, core_period_ns, CFG_PERIOD_NS, cfg_phase_ns);
+
+    case (test_name)
+      "basic":      test_basic();
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "misses":     test_misses();
+      "errors":     test_errors();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "protocol":   test_protocol();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
