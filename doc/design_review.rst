@@ -1,0 +1,225 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan, with fixes and tests
+.. ===========================================================================
+
+=========================
+Matane-RNC design review
+=========================
+
+1 Result
+========
+
+The plan of the block was checked before any design work, from the
+requirements and the plan alone. Concrete cases were worked through it, its
+budgets were recomputed, and only faults that a failing case could show were
+kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
+changed the architecture, so the changed plan was checked again in the same
+way, which found six more (R2-1 to R2-6). Every fix is part of the
+specification.
+
+The table below lists each fault with its failing case, its severity, the fix
+and the test or run that covers it. A serious fault breaks function, a target
+or a sign-off condition, and a moderate one gives a wrong result only in a
+corner case or costs margin. The state is that of the test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 24 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-01
+     - Parked rays were activated only when another ray completed. After a
+       reset no ray is active, so the first launch parks and waits for a
+       completion that never comes.
+     - serious
+     - A launch inserts its root at once while fewer than
+       ``WINDOW_ENTRIES`` rays are active. The oldest parked ray is activated
+       in any cycle with room and a free stack read.
+     - Bench run: reset, one ray on a one-node tree, completion expected
+       within a watchdog bound.
+     - planned
+   * - DR-02
+     - Result credit was taken per group, five records a ray, from 32
+       records. A group of 24 rays on one cold root needs 120 and never
+       issues. Taken per ray, 32 records allow only six rays in flight.
+     - serious
+     - Five credits a ray at its decision slot, unused credits returned at
+       the sort stage with a bypass, queue of 40 records.
+     - Bench runs: 24 rays on one root with a 200-cycle fill latency, every
+       completion expected. A leaf-heavy sustained run measuring node tests
+       per cycle.
+     - planned
+   * - DR-03
+     - The 13-cycle next-fetch figure held only for the first ray of a group.
+       A group of three gave 13, 15 and 17 cycles from the group's issue.
+     - serious
+     - A ray's window issue is its group's decision. The first ray meets 13
+       cycles, and each later ray waits two cycles for every ray ahead of it,
+       which is counted as contention.
+     - Bench assertion of at most 13 cycles on a lone ray. Directed group of
+       three expecting 13, 15 and 17.
+     - planned
+   * - DR-04
+     - A stack-top read and a push met on one single-port stack macro. A ray
+       reissued after a loop of odd length read macro 3 in the cycle in which
+       another ray pushed into it.
+     - serious
+     - Decisions only in even cycles. Every macro reads on one parity and
+       writes on the other, and launch and activation accesses take free
+       slots.
+     - Assertion in every SRAM wrapper that a read and a write never meet.
+       Directed two-ray case.
+     - planned
+   * - DR-05
+     - Issued entries were left out of the insert match, so one line could
+       hold two entries. With two matches, a one-hot encoder turned entries 3
+       and 5 into entry 7.
+     - serious
+     - One entry per line in every state. Entries stay allocated while issued
+       and streaming and take merges. Decisions in consecutive slots never
+       name one line.
+     - Directed insert one cycle after its line issues. Assertions that the
+       match vector is at most one-hot, that a line has one entry, and on
+       consecutive decisions.
+     - planned
+   * - DR-06
+     - Fills owed across a core reset landed on the wrong line. After a
+       reset between the two beats of line A, A's high beat was written as
+       the low half of the next miss.
+     - serious
+     - The L2 channel is reset by core_rst_n too, so no fill is owed across a
+       core reset. The interface and the integration notes state it.
+     - Core reset in each cycle of a pending miss and of a two-beat fill, with
+       the bench's L2 model reset alongside, then every cached line compared
+       with memory.
+     - planned
+   * - DR-07
+     - The register bridge could perform a write twice. A core reset cleared
+       the acknowledge while reg_req was still high, and the core performed
+       the write again. A read could return mixed bits.
+     - moderate
+     - The bridge's core half is not on the core reset. It is cleared by the
+       handshake and by the synchronized cfg reset. A served request keeps
+       its acknowledge and data, and a new one waits for the tag walk.
+     - Core reset at each core cycle of one read and one write handshake:
+       one acknowledge per request, read data old or zero, registers at reset
+       values.
+     - planned
+   * - DR-08
+     - A synchronous reset cannot reach flip-flops behind a closed clock gate.
+       A slot whose state was gated kept its busy flag through a reset, and
+       its next launch was dropped as a busy-slot error.
+     - serious
+     - Every clock-gate wrapper ORs its domain's synchronized reset into the
+       enable.
+     - Gate-level simulation from random starts. Reset in mid-traffic, then
+       launches to all 256 slots with no busy error and no stray record.
+     - planned
+   * - DR-09
+     - Clocking the macros 40 ps ahead of the register mean could not fit.
+       The farthest macro clock pin is about 380 um from the corner, about
+       335 ps at SS, so the register mean would need 375 ps against the
+       350 ps limit, and the offset left too little of the 80 ps skew.
+     - serious
+     - No offset. The macro clock pins are fed from their own branch,
+       balanced to the register mean within 15 ps, and every gated net is
+       balanced. Insertion budget 300 ps at SS with 50 ps kept, skew target
+       50 ps.
+     - Post-tree script at SS and FF reporting every macro clock pin and
+       register group against the mean. The sign-off clock figures.
+     - planned
+   * - DR-10
+     - Hold buffers exceeded 10% of the cell area. About 1,900 macro inputs
+       need about 53 ps of padding at FF under B0 rules. Four BUFx2 each,
+       with the platform's don't-use list, come to 553 um2 before shift-mode
+       repairs, against a cap near 610 um2.
+     - serious
+     - Hold repair uses the HB1xp67 to HB4xp67 delay cells. The specification
+       keeps a hold-area budget by location.
+     - Script summing the hold-repair cell area after A0 and after B0 against
+       10% of the cell area.
+     - planned
+   * - DR-11
+     - B0 could not stay within 4% of the cells if A0 closed at 120 ps. A
+       typical flip-flop net slews 90 to 115 ps at SS, so fixing one in four
+       of 8,000 such nets uses the whole B0 allowance.
+     - serious
+     - The A0 flow repairs data-net transition to 80 ps while A0 is signed
+       off at 120 ps. B0 carries the hold work, planned at 2.5% of the cells.
+     - On the routed A0 database, count nets slewing 80 to 120 ps and hold
+       endpoints short at 10 ps uncertainty. The B0 change-count script.
+     - planned
+   * - DR-12
+     - The core was sized for 6,100 um2 of cells, but the planned storage
+       alone is about 8,000 flip-flops (2,900 um2). With the pipeline
+       flip-flops the cells come to about 7,900 um2, 56% utilization in the
+       planned outline.
+     - moderate
+     - The core is sized at the first synthesis for 52%. The specification
+       gives the formula and the current estimate.
+     - The CI floorplan check of utilization. Flip-flop and cell counts of
+       the first synthesis in the run records.
+     - planned
+   * - R2-1
+     - A fill could replace a line in the data macros while later rays of a
+       group were still to read it there, so those rays were tested against
+       the new line.
+     - serious
+     - The data macros are read once a decision into a line register, which
+       holds the line until the group's last ray has taken it.
+     - Directed run in which a fill replaces the way of a streaming group,
+       records compared with the model. Assertion that the line register is
+       not loaded again before the group's last ray has passed cycle 5.
+     - planned
+   * - R2-2
+     - On overflow the oldest stacked entry was dropped, but the oldest entry
+       is not always the farthest, so a near subtree could be lost while a
+       far one stayed.
+     - serious
+     - Each active ray keeps the keys of its stacked entries in a distance
+       table, and overflow drops the largest keys, with fixed tie rules.
+     - Directed overflow in which the oldest entry is the nearest, records and
+       restart flag compared with the model. Random deep-tree runs against the
+       model.
+     - planned
+   * - R2-3
+     - A streaming group that kept gaining rays could keep the tester to its
+       line and starve every other waiting line.
+     - serious
+     - While other entries wait, a ray that merges into a streaming entry goes
+       to a held list, and the entry returns to waiting as the youngest once
+       its streamed rays have entered.
+     - Directed run that feeds one line without pause while another line
+       waits, with a bound on that wait. Liveness in the protocol model.
+     - planned
+   * - R2-4
+     - New launches could go straight into the window whenever there was room,
+       so parked rays could be overtaken without end.
+     - serious
+     - Every launch parks while any ray is parked, and parked rays are
+       activated oldest first.
+     - Run with launches continuing while rays are parked, checking that
+       parked rays are activated in launch order and within a bound.
+     - planned
+   * - R2-5
+     - B0's hold work had no margin in A0 and could exceed the 4% cap on
+       changed cells.
+     - serious
+     - The A0 flow repairs hold at macro inputs and on scan paths to the B0
+       uncertainty of 10 ps, and a trial B0 count runs before A0 is frozen.
+     - A0 hold reports at 10 ps on macro inputs and scan paths. Trial B0
+       change count against 4% of the cells.
+     - planned
+   * - R2-6
+     - Software could not tell when an invalidate-all had taken effect.
+     - moderate
+     - The write to CONTROL.invalidate is acknowledged only after the walk has
+       ended, and launches are held meanwhile.
+     - Invalidate with rays active: acknowledge only after the walk, ray_ready
+       low during it, and every earlier line missing afterwards.
+     - planned
