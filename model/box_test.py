@@ -56,22 +56,23 @@ def ru(x, bits):
 # FP32 encode and decode
 # ----------------------------------------------------------------------------
 def fp32_value(bits):
-    """Value of an FP32 word as the block reads it (subnormals read as zero)."""
+    """Value of an FP32 word as the tester reads it.
+
+    Subnormals read as zero, and an all-ones exponent field reads as a finite
+    2^128 binade, because the tester has no infinity or NaN.
+    """
     sign = (bits >> 31) & 1
     exponent = (bits >> 23) & 0xFF
     fraction = bits & 0x7FFFFF
     if exponent == 0:
         return Fraction(0)
-    if exponent == 0xFF:
-        raise ValueError("FP32 input 0x%08x is not finite" % bits)
     magnitude = Fraction((1 << 23) | fraction) * Fraction(2) ** (exponent - 150)
     return -magnitude if sign else magnitude
 
 
 def fp32_bits_down(x):
-    """Non-negative x to FP32 bits, rounded down, clamped and flushed."""
-    if x < 0:
-        raise ValueError("negative distance")
+    """Magnitude of x to FP32 bits [30:0], rounded down, clamped and flushed."""
+    x = abs(x)
     if x >= FP32_OVERFLOW:
         return FP32_MAX_BITS
     if x < FP32_MIN_NORM:
@@ -168,9 +169,12 @@ def slab(frame, child):
         near = rd(child.low[a] - frame.origin_up[a], PLANE_BITS)
         far = ru(child.high[a] - frame.origin_down[a], PLANE_BITS)
         inverse = frame.inverse[a]
-        if inverse >= 0:
+        if inverse > 0:
             entry_a = rd(near * inverse, PLANE_BITS)
             exit_a = ru(far * inverse, PLANE_BITS)
+        elif inverse == 0:
+            entry_a = Fraction(0)
+            exit_a = Fraction(0)
         else:
             entry_a = rd(far * inverse, PLANE_BITS)
             exit_a = ru(near * inverse, PLANE_BITS)
@@ -194,8 +198,7 @@ def box_test(ray_word, line):
     for child in node.children:
         entry, exit_ = slab(frame, child)
         hit = child.valid and entry <= exit_
-        distance = fp32_bits_down(entry) if hit else 0
-        results.append(ChildResult(hit, child.leaf, child.pointer, distance))
+        results.append(ChildResult(hit, child.leaf, child.pointer, fp32_bits_down(entry)))
     return results
 
 

@@ -54,6 +54,8 @@ def test_fp32_reporting():
     assert fp32_bits_down(Fraction(1, 1 << 126)) == 0x00800000
     assert fp32_value(0x00000001) == 0
     assert fp32_value(0x807FFFFF) == 0
+    assert fp32_value(0x7F800000) == Fraction(1 << 128)
+    assert fp32_bits_down(Fraction(-3)) == 0x40400000
 
 
 def test_transform_rounds_outward():
