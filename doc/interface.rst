@@ -236,13 +236,13 @@ The fields of CONTROL are listed below. Bits [31:3] read 0 and ignore writes.
 =====  ==============  ======  =====  ==============================================================
 Bit    Field           Access  Reset  Description
 =====  ==============  ======  =====  ==============================================================
-0      enable          RW      1      launches are accepted only while set; active and parked rays
-                                      go on when it is cleared
-1      invalidate      W1S     0      a write of 1 starts the invalidate-all walk and is
-                                      acknowledged when the walk has ended; reads 1 while a walk
-                                      runs; a write of 0 has no effect
-2      parity_inject   RW      0      while set, every tag word written by a fill carries inverted
-                                      parity
+0      enable          RW      1      Launches are accepted only while set. Active and parked rays
+                                      go on when it is cleared.
+1      invalidate      W1S     0      A write of 1 starts the invalidate-all walk and is
+                                      acknowledged when the walk has ended. Reads 1 while a walk
+                                      runs. A write of 0 has no effect.
+2      parity_inject   RW      0      While set, every tag word written by a fill carries inverted
+                                      parity.
 =====  ==============  ======  =====  ==============================================================
 
 Because no access is served during a walk, invalidate reads 0 in practice.
@@ -259,8 +259,8 @@ The fields of STATUS are listed below. Bits [31:2] read 0.
 Bit    Field       Access  Description
 =====  ==========  ======  ======================================================================
 0      idle        RO      1 when no ray is active or parked, no miss is outstanding and no walk
-                           runs; records may still wait in the result queue
-1      walk_busy   RO      1 while the reset walk or the invalidate walk runs; reads 0 in practice
+                           runs. Records may still wait in the result queue.
+1      walk_busy   RO      1 while the reset walk or the invalidate walk runs. Reads 0 in practice.
 =====  ==========  ======  ======================================================================
 
 6.4 ERROR
@@ -273,9 +273,9 @@ cleared, the bit stays set. Bits [31:2] read 0.
 =====  ============  ======  ==================================================================
 Bit    Field         Access  Description
 =====  ============  ======  ==================================================================
-0      tag_parity    W1C     a tag word read by a lookup failed its parity; the way was treated
-                             as invalid
-1      busy_launch   W1C     a launch was transferred to a busy slot and dropped
+0      tag_parity    W1C     A tag word read by a lookup failed its parity. The way was treated
+                             as invalid.
+1      busy_launch   W1C     A launch was transferred to a busy slot and dropped.
 =====  ============  ======  ==================================================================
 
 7 Ray and node formats

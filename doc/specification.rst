@@ -266,7 +266,7 @@ Macro        Read edges    Reads                                 Writes (on the 
 ===========  ============  ====================================  =====================================
 tags         odd           lookup, cycle 1 of a decision         fill engine, invalidate walk
 ray store    odd           cycle 1 of every ray                  launch
-stacks       odd           pop candidate, cycle 1; activation    pushes, cycle 12; park (level 0)
+stacks       odd           pop candidate, cycle 1, and           pushes, cycle 12, and park (level 0)
                            (level 0)
 data         even          cycle 2 of a decision                 fill beats
 ===========  ============  ====================================  =====================================
@@ -284,7 +284,7 @@ Cycle    Work
 1        tag read (first ray of a decision only), ray store read, read of the pop
          candidate's stack level
 2        tag compare and parity, way to the data macros, data read (first ray only)
-3        data out, bank select, line register loaded (first ray only); lookup result
+3        data out, bank select, line register loaded (first ray only), lookup result
 4 to 10  tester: ray and line presented in cycles 4 and 5, result registered at the
          end of cycle 10
 11       sort, records, next node, push list, pop choice
