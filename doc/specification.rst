@@ -250,11 +250,12 @@ that merges into an issued or streaming entry goes with that group.
 A free-running parity bit, cleared by the core reset, marks even and odd
 cycles. Even cycles are decision slots. In each slot at most one ray enters
 the pipeline, and it is either the next ray of the streaming group or the
-first ray of a new decision. A new decision picks the oldest waiting or ready
-entry. A ray enters only if five result credits are free (section 5.9) and
-the slot is not held for stack macro 0 (section 5.7). The decision, with the
-entry's state change, completes in one cycle, so decisions in consecutive
-slots never name the same line.
+first ray of a new decision. At most one entry streams, and it takes every
+slot that admits a ray until its streamed rays have entered. A new decision
+picks the oldest waiting or ready entry. A ray enters only if five result
+credits are free (section 5.9) and the slot is not held for stack macro 0
+(section 5.7). The decision, with the entry's state change, completes in one
+cycle, so decisions in consecutive slots never name the same line.
 
 The cycle of a ray counts from its slot (cycle 0), so every cycle of a ray
 has the parity of its number. Every macro reads on one parity and writes on
@@ -267,7 +268,7 @@ Macro        Read edges    Reads                                 Writes (on the 
 tags         odd           lookup, cycle 1 of a decision         fill engine, invalidate walk
 ray store    odd           cycle 1 of every ray                  launch
 stacks       odd           pop candidate, cycle 1, and           pushes, cycle 12, and park (level 0)
-                           (level 0)
+                           activation (level 0)
 data         even          cycle 2 of a decision                 fill beats
 ===========  ============  ====================================  =====================================
 
@@ -315,9 +316,9 @@ The second ray of a group enters at slot 2, before the lookup result is
 known. The result is known in cycle 3 of the first ray, which is cycle 1 of
 the second. On a miss the first ray, and the second if it entered, are killed.
 They are not tested, they return all five credits each, they are not counted
-as node tests, and they stay in the entry. The entry goes to miss with its whole group and sends the line's
-only miss request. No third ray enters, because the miss is known before
-slot 4.
+as node tests, and they stay in the entry. The entry goes to miss with its
+whole group and sends the line's only miss request. No third ray enters,
+because the miss is known before slot 4.
 
 5.6 Merges and held merges
 --------------------------
