@@ -426,9 +426,10 @@ cfg_clk      shift   10 ns        scan tester
 ===========  ======  ===========  ===============================================
 
 Setup uncertainty is 35 ps on every clock. Hold uncertainty is 5 ps for A0
-and 10 ps for B0. The only crossing between the clocks is the register
-bridge. Its request and acknowledge pass through two-flop synchronizers
-(``rnc_sync``), and its address and data are held stable by the handshake.
+and 10 ps for B0. Apart from the reset synchronizers, the only crossing
+between the clocks is the register bridge. Its request and acknowledge pass
+through two-flop synchronizers (``rnc_sync``), and its address and data are
+held stable by the handshake.
 
 6.2 Resets
 ----------
@@ -494,7 +495,9 @@ core area, height and width are
 
 rounded up to whole rows of 0.27 um and whole sites of 0.054 um. The inputs
 are listed below. A_cells is an estimate until the first synthesis, which
-replaces it in the formula.
+replaces it in the formula. Flip-flops are counted at the size of the scan
+flip-flops that replace them before placement, because scan adds about a
+tenth to the cell area.
 
 ==============================  ======  ===============  ============
 Item                            Count   Area each (um2)  Area (um2)
@@ -731,7 +734,7 @@ reg_*                     func    5.0 ns    4.965 ns    register bus on cfg_clk
 scan_in, scan_out         shift   5.0 ns    4.965 ns    scan tester at 100 MHz
 ========================  ======  ========  ==========  ================================
 
-Minimum input delays are 0. The inside budget contains the port register's
+Minimum input and output delays are 0. The inside budget contains the port register's
 setup time and its 30 ps clock allowance of section 8.3. core_rst_n and
 cfg_rst_n are asynchronous inputs, bounded only into their synchronizers.
 scan_en is held by case analysis in each mode.
