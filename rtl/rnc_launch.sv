@@ -1,0 +1,146 @@
+// ============================================================================
+// rnc_launch.sv : launch port, slot check, park or insert
+// ============================================================================
+
+module rnc_launch
+  import rnc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               even,
+  input  logic               scan_en,
+  input  logic               enable,
+  input  logic               walk_busy,
+  input  logic               walk_starting,
+
+  input  logic               ray_valid,
+  output logic               ray_ready,
+  input  logic [SLOT_W-1:0]  ray_slot,
+  input  logic [255:0]       ray_data,
+  input  logic [LINE_W-1:0]  ray_root,
+
+  output logic [SLOT_W-1:0]  launch_slot,
+  input  logic               launch_busy,
+  input  logic               launch_room,
+  input  logic               park_linked,
+  input  logic [SLOT_W-1:0]  park_tail,
+  output logic               launch_insert,
+  output logic               launch_park,
+  output logic               launch_drop,
+  output logic               launch_hold,
+  output logic               launch_pending,
+
+  input  logic               push_low_levels,
+
+  output logic               store_write,
+  output logic [SLOT_W-1:0]  store_address,
+  output logic [255:0]       store_data,
+
+  output logic               root_write,
+  output logic [LINE_W-1:0]  root_data,
+  output logic               link_write,
+  output logic [SLOT_W-1:0]  link_address,
+
+  output logic               insert_valid,
+  output logic [SLOT_W-1:0]  insert_slot,
+  output logic [LINE_W-1:0]  insert_line
+);
+
+  // --------------------------------------------------------------------------
+  // Launch register
+  // --------------------------------------------------------------------------
+  logic              held;
+  logic [255:0]      held_data;
+  logic [LINE_W-1:0] held_root;
+  logic              accept;
+  logic              done;
+  logic              held_clk;
+  logic              reset_seen;
+
+  assign accept = ray_valid && ray_ready;
+
+  rnc_clock_gate held_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (accept) begin
+      launch_slot <= ray_slot;
+      held_data   <= ray_data;
+      held_root   <= ray_root;
+    end
+  end
+
+  // ray_ready stays low for one cycle after reset, until the reset walk
+  // has had a cycle to raise walk_busy.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held       <= 1'b0;
+      ray_ready  <= 1'b0;
+      reset_seen <= 1'b0;
+    end else begin
+      held       <= (held && !done) || accept;
+      ray_ready  <= reset_seen && enable && !walk_busy && !walk_starting && !((held && !done) || accept);
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign launch_pending = held;
+
+  // --------------------------------------------------------------------------
+  // Decision, on the write edge of the ray store and stack macros
+  // --------------------------------------------------------------------------
+  // A park needs stack levels 0 and 1. When the node test in cycle 12 may
+  // push there, the park waits, and one decision is held so that an edge
+  // twelve cycles on is certain to be free.
+  logic try_launch;
+  logic park_wanted;
+  logic reserved;
+
+  assign try_launch    = held && even && !walk_busy;
+  assign launch_drop   = try_launch && launch_busy;
+  assign launch_insert = try_launch && !launch_busy && launch_room;
+  assign park_wanted   = try_launch && !launch_busy && !launch_room;
+  assign launch_park   = park_wanted && !push_low_levels;
+  assign done          = launch_drop || launch_insert || launch_park;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved    <= 1'b0;
+      launch_hold <= 1'b0;
+    end else begin
+      reserved    <= held && !done && (reserved || park_wanted);
+      launch_hold <= park_wanted && push_low_levels && !reserved;
+    end
+  end
+
+  assign store_write   = launch_insert || launch_park;
+  assign store_address = launch_slot;
+  assign store_data    = held_data;
+  assign root_write    = launch_park;
+  assign root_data     = held_root;
+  assign link_write    = launch_park && park_linked;
+  assign link_address  = park_tail;
+
+  // --------------------------------------------------------------------------
+  // Root insert, in the odd cycle after the ray store write
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst)
+      insert_valid <= 1'b0;
+    else
+      insert_valid <= launch_insert;
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_insert) begin
+      insert_slot <= launch_slot;
+      insert_line <= held_root;
+    end
+  end
+
+endmodule

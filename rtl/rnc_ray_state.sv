@@ -1,0 +1,243 @@
+// ============================================================================
+// rnc_ray_state.sv : slot state, active indices, parked list, activation
+// ============================================================================
+
+module rnc_ray_state
+  import rnc_pkg::*;
+#(
+  parameter int INDEX_W = $clog2(WINDOW_ENTRIES)
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      even,
+  input  logic                      scan_en,
+  input  logic                      walk_busy,
+
+  input  logic                      iss_valid,
+  input  logic [SLOT_W-1:0]         iss_slot,
+  output logic [WINDOW_ENTRIES-1:0] iss_match,
+  output logic [INDEX_W-1:0]        iss_index,
+
+  input  logic [SLOT_W-1:0]         launch_slot,
+  output logic                      launch_busy,
+  output logic                      launch_room,
+  output logic                      park_linked,
+  output logic [SLOT_W-1:0]         park_tail,
+  input  logic                      launch_insert,
+  input  logic                      launch_park,
+  input  logic                      launch_hold,
+
+  output logic                      act_read,
+  output logic [SLOT_W-1:0]         act_head,
+  input  logic [LINE_W-1:0]         act_root,
+  input  logic [SLOT_W-1:0]         act_link,
+  output logic                      act_insert,
+  output logic [SLOT_W-1:0]         act_insert_slot,
+  output logic [LINE_W-1:0]         act_insert_line,
+  output logic                      issue_hold,
+
+  input  logic                      done_valid,
+  input  logic [INDEX_W-1:0]        done_index,
+  input  logic [SLOT_W-1:0]         done_slot,
+  input  logic                      overflow_valid,
+  input  logic [INDEX_W-1:0]        overflow_index,
+  output logic [WINDOW_ENTRIES-1:0] restart_flags,
+
+  output logic                      rays_active,
+  output logic                      rays_parked
+);
+
+  // --------------------------------------------------------------------------
+  // Slot busy bits, sixteen gated groups
+  // --------------------------------------------------------------------------
+  logic [SLOTS-1:0] busy;
+  logic             busy_set;
+  logic [SLOTS-1:0] busy_set_decode;
+  logic [SLOTS-1:0] busy_clear_decode;
+
+  assign busy_set          = launch_insert | launch_park;
+  assign busy_set_decode   = busy_set ? (SLOTS'(1) << launch_slot) : '0;
+  assign busy_clear_decode = done_valid ? (SLOTS'(1) << done_slot) : '0;
+
+  for (genvar group = 0; group < SLOTS / 16; group++) begin : g_busy
+    logic group_enable;
+    logic group_clk;
+
+    assign group_enable = |busy_set_decode[16*group +: 16] | |busy_clear_decode[16*group +: 16];
+
+    rnc_clock_gate gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst)
+        busy[16*group +: 16] <= '0;
+      else
+        busy[16*group +: 16] <= (busy[16*group +: 16] | busy_set_decode[16*group +: 16]) & ~busy_clear_decode[16*group +: 16];
+    end
+  end
+
+  assign launch_busy = busy[launch_slot];
+
+  // --------------------------------------------------------------------------
+  // Active index table
+  // --------------------------------------------------------------------------
+  logic [WINDOW_ENTRIES-1:0] index_valid;
+  logic [SLOT_W-1:0]         index_slot [WINDOW_ENTRIES];
+  logic                      free_found;
+  logic [INDEX_W-1:0]        free_index;
+  logic                      allocate;
+  logic [SLOT_W-1:0]         allocate_slot;
+  logic                      act_go;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_index = '0;
+    for (int row = WINDOW_ENTRIES - 1; row >= 0; row--) begin
+      if (!index_valid[row]) begin
+        free_found = 1'b1;
+        free_index = INDEX_W'(row);
+      end
+    end
+  end
+
+  assign allocate      = launch_insert | act_go;
+  assign allocate_slot = launch_insert ? launch_slot : act_head;
+
+  for (genvar row = 0; row < WINDOW_ENTRIES; row++) begin : g_index
+    logic row_allocate;
+    logic row_free;
+    logic row_overflow;
+    logic row_clk;
+
+    assign row_allocate = allocate && free_index == INDEX_W'(row);
+    assign row_free     = done_valid && done_index == INDEX_W'(row);
+    assign row_overflow = overflow_valid && overflow_index == INDEX_W'(row);
+
+    rnc_clock_gate gate (
+      .clk         (clk),
+      .enable      (row_allocate | row_free | row_overflow),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (rst) begin
+        index_valid[row]   <= 1'b0;
+        restart_flags[row] <= 1'b0;
+      end else if (row_allocate) begin
+        index_valid[row]   <= 1'b1;
+        index_slot[row]    <= allocate_slot;
+        restart_flags[row] <= 1'b0;
+      end else begin
+        index_valid[row]   <= index_valid[row] & ~row_free;
+        restart_flags[row] <= restart_flags[row] | row_overflow;
+      end
+    end
+
+    assign iss_match[row] = index_valid[row] && index_slot[row] == iss_slot;
+  end
+
+  always_comb begin
+    iss_index = '0;
+    for (int row = 0; row < WINDOW_ENTRIES; row++) begin
+      if (iss_match[row])
+        iss_index = iss_index | INDEX_W'(row);
+    end
+  end
+
+  assign rays_active = |index_valid;
+
+  // --------------------------------------------------------------------------
+  // Parked list
+  // --------------------------------------------------------------------------
+  // The list is linked through stack level 1, which a parked ray never uses:
+  // the word at row s holds the slot parked after s.
+  logic [SLOT_W-1:0] list_head;
+  logic [SLOT_W-1:0] list_tail;
+  logic [SLOT_W:0]   list_count;
+  logic              act_first;
+  logic              act_second;
+  logic              act_has_next;
+  logic [SLOT_W-1:0] act_slot;
+  logic [LINE_W-1:0] act_line;
+  logic              act_try;
+  logic              act_wait;
+
+  assign act_try  = !even && list_count != '0 && free_found && !walk_busy;
+  assign act_go   = act_try && !iss_valid;
+  assign act_wait = act_try && iss_valid;
+  assign act_read = act_go;
+  assign act_head = list_head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_count   <= '0;
+      act_first    <= 1'b0;
+      act_second   <= 1'b0;
+      act_has_next <= 1'b0;
+      issue_hold   <= 1'b0;
+    end else begin
+      list_count   <= list_count + (SLOT_W + 1)'(launch_park) - (SLOT_W + 1)'(act_go);
+      act_first    <= act_go;
+      act_second   <= act_first;
+      act_has_next <= act_go ? list_count > (SLOT_W + 1)'(1) : act_has_next;
+      issue_hold   <= !even && (act_wait || launch_hold);
+    end
+  end
+
+  // A park into an empty list and the head update of an activation never
+  // meet: the list is empty after an activation only if it had no next.
+  always_ff @(posedge clk) begin
+    if (launch_park && list_count == '0)
+      list_head <= launch_slot;
+    else if (act_first && act_has_next)
+      list_head <= act_link;
+    if (launch_park)
+      list_tail <= launch_slot;
+    if (act_go)
+      act_slot <= list_head;
+    if (act_first)
+      act_line <= act_root;
+  end
+
+  assign park_linked     = list_count != '0;
+  assign park_tail       = list_tail;
+  assign act_insert      = act_second;
+  assign act_insert_slot = act_slot;
+  assign act_insert_line = act_line;
+  assign rays_parked     = list_count != '0 || act_first || act_second;
+  assign launch_room     = free_found && !rays_parked;
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  one_index_per_issued_ray: assert property (@(posedge clk) disable iff (rst)
+    iss_valid |-> $onehot(iss_match));
+
+  function automatic logic slot_indexed(input logic [SLOT_W-1:0] slot);
+    slot_indexed = 1'b0;
+    for (int row = 0; row < WINDOW_ENTRIES; row++) begin
+      if (index_valid[row] && index_slot[row] == slot)
+        slot_indexed = 1'b1;
+    end
+  endfunction
+
+  allocation_unique: assert property (@(posedge clk) disable iff (rst)
+    allocate |-> free_found && !slot_indexed(allocate_slot));
+
+  launch_to_free_slot: assert property (@(posedge clk) disable iff (rst)
+    busy_set |-> !busy[launch_slot]);
+
+  slot_freed_once: assert property (@(posedge clk) disable iff (rst)
+    done_valid |-> busy[done_slot] && index_valid[done_index]);
+
+  launch_and_activation_apart: assert property (@(posedge clk) disable iff (rst)
+    !(act_go && (launch_insert || launch_park)));
+
+endmodule
