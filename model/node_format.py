@@ -27,13 +27,26 @@ def fp32_round(value):
 
 
 def fp32_down(x):
-    """Largest FP32 value <= x (x a Fraction in the normal range or zero)."""
+    """Largest FP32 value <= x that the tester reads unchanged (normal or zero)."""
+    x = Fraction(x)
     bits = fp32_bits(float(x))
-    while fp32_value(bits) > x:
+    while _exact(bits) > x:
         bits = _next_down(bits)
-    while fp32_value(_next_up(bits)) <= x and _next_up(bits) != bits:
+    while _exact(_next_up(bits)) <= x:
         bits = _next_up(bits)
+    if (bits >> 23) & 0xFF == 0:
+        bits = 0 if x >= 0 else 0x80800000
     return bits
+
+
+def _exact(bits):
+    exponent = (bits >> 23) & 0xFF
+    fraction = bits & 0x7FFFFF
+    if exponent == 0:
+        magnitude = Fraction(fraction, 1 << 149)
+    else:
+        magnitude = Fraction((1 << 23) | fraction) * Fraction(2) ** (exponent - 150)
+    return -magnitude if bits >> 31 else magnitude
 
 
 def _next_up(bits):
@@ -112,6 +125,8 @@ def choose_frame(low, high):
     for a in range(3):
         extent = Fraction(high[a]) - fp32_value(origin_bits[a])
         e = 0
+        if extent > 0:
+            e = max(0, math.floor(math.log2(extent / 255)) + 126)
         while extent > 255 * Fraction(2) ** (e - 127):
             e += 1
         if e > 255:

@@ -110,6 +110,7 @@ class Walk(NamedTuple):
     records: list
     node_tests: int
     restart: bool
+    visited: list    # line addresses in test order
     trace: list
 
 
@@ -120,11 +121,13 @@ def walk(memory, slot, ray, root, keep_trace=False):
     restart = False
     node = root
     tests = 0
+    visited = []
 
     while True:
         if node not in memory:
             raise KeyError("slot %d reaches line 0x%07x, which the image lacks" % (slot, node))
         tests += 1
+        visited.append(node)
         if tests > MAX_TESTS:
             raise RuntimeError("slot %d: walk does not end (cycle in the tree?)" % slot)
         results = box_test(ray, memory[node])
@@ -155,7 +158,7 @@ def walk(memory, slot, ray, root, keep_trace=False):
             records.append(completion_record(slot, restart))
             if trace is not None:
                 trace.append(("done", restart))
-            return Walk(records, tests, restart, trace)
+            return Walk(records, tests, restart, visited, trace)
         if trace is not None:
             trace.append(("pop", level, entry.pointer, entry.key, entry.order))
         node = entry.pointer
