@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from box_test import (box_test, decode_node, decode_ray, fp32_bits_down,  # noqa: E402
                       fp32_value, rd, ru, transform)
 from node_format import pack_node, pack_ray  # noqa: E402
-from rnc_model import Stack, completion_record, leaf_record, walk  # noqa: E402
+from rnc_model import Stack, check_case, completion_record, leaf_record, walk  # noqa: E402
 
 BIG   = float(1 << 64)
 UNIT  = (0.0, 0.0, 0.0)
@@ -182,6 +182,32 @@ def test_overflow_ties():
     assert stack.levels[7].pointer == 9
 
 
+def test_specification_example():
+    # keys 10 to 70 on levels 0 to 6, then child 1 at 65 and child 3 at 25
+    for key_child_1, dropped in ((65, ("stored", 6)), (70, ("new", 1))):
+        stack = Stack()
+        stack.push([(1, 10, 0), (2, 20, 1), (3, 30, 2)])
+        stack.push([(1, 40, 3), (2, 50, 4), (3, 60, 5)])
+        stack.push([(1, 70, 6)])
+        trace = []
+        assert stack.push([(1, key_child_1, 7), (3, 25, 8)], trace)
+        drops = [(event[1], event[2]) for event in trace if event[0] == "drop"]
+        assert drops == [dropped]
+        if dropped[0] == "stored":
+            assert stack.levels[6].pointer == 7 and stack.levels[7].pointer == 8
+        else:
+            assert stack.levels[6].pointer == 6 and stack.levels[7].pointer == 8
+
+
+def test_cases_agree_with_model():
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    names = sorted(name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
+    assert names, "no case in tests/cases"
+    for name in names:
+        same, _ = check_case(os.path.join(cases, name))
+        assert same, "tests/cases/%s/expected.hex differs from the model" % name
+
+
 def test_restart_flag_in_walk():
     # a comb of nested nodes, each with four internal children, overflows at depth three
     memory = {}
@@ -206,7 +232,7 @@ TESTS = [test_directed_rounding, test_fp32_reporting, test_transform_rounds_outw
          test_single_leaf, test_sort_and_ties, test_invalid_and_miss, test_negative_direction,
          test_t_min_equals_t_max, test_origin_inside_box, test_traversal_order,
          test_pop_tie_lowest_level, test_overflow_drops_farthest, test_overflow_ties,
-         test_restart_flag_in_walk]
+         test_specification_example, test_restart_flag_in_walk, test_cases_agree_with_model]
 
 
 def main():
