@@ -206,10 +206,25 @@ def check_case(directory):
     return records == expected, len(records)
 
 
+def show_case(directory):
+    memory, launches, _ = read_case(directory)
+    for index, (result, (slot, _, root)) in enumerate(zip(run(memory, launches), launches)):
+        print("launch %d slot %d root 0x%07x: %d node tests, lines %s"
+              % (index, slot, root, result.node_tests,
+                 " ".join("%x" % node for node in result.visited)))
+        for record in result.records:
+            print("  %016x  %s" % (record, describe_record(record)))
+
+
 def main(arguments):
-    if not arguments:
-        print("usage: rnc_model.py CASE_DIRECTORY... (compares expected.hex with the model)")
+    if not arguments or arguments[0] in ("-h", "--help"):
+        print("usage: rnc_model.py [--show] CASE_DIRECTORY...")
+        print("Compares each case's expected.hex with the model, or with --show prints the walks.")
         return 2
+    if arguments[0] == "--show":
+        for directory in arguments[1:]:
+            show_case(directory)
+        return 0
     failed = 0
     for directory in arguments:
         same, count = check_case(directory)
