@@ -130,13 +130,13 @@ def random_parent(rng, exponent):
     roll = rng.random()
     if roll < 0.25:
         return 0
-    if roll < 0.70:
-        scale = 2.0 ** (exponent - 127)
-        return fp32_word(rng.choice((-1.0, 1.0)) * scale * 2.0 ** rng.uniform(-8, 12))
     if roll < 0.27:
         return rng.randint(1, 0x7FFFFF) | (rng.randint(0, 1) << 31)
     if roll < 0.28:
         return (0xFF << 23) | rng.randint(0, 0x7FFFFF) | (rng.randint(0, 1) << 31)
+    if roll < 0.72:
+        scale = 2.0 ** (exponent - 127)
+        return fp32_word(rng.choice((-1.0, 1.0)) * scale * 2.0 ** rng.uniform(-8, 12))
     return fp32_word(rng.choice((-1.0, 1.0)) * 2.0 ** rng.uniform(-20, 20))
 
 
