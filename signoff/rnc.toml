@@ -21,3 +21,70 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram7_64x21"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rnc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rnc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads (as set in both SDC files)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name    = ["ray_*", "res_*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = ["miss_*", "fill_*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = ["reg_*", "scan_*", "core_rst_n", "cfg_rst_n"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = ["core_clk", "cfg_clk"]
+driver  = "BUFx8_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after synthesis and are stitched in the layout"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bridge.request", "bridge.state"]
+reason = "register port request into core_clk and served flag back into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_addr", "reg_wdata", "bridge.result"]
+reason = "held by the four-phase handshake: the core copy is clocked through a gate opened by the synchronized request, the cfg copy of the read data is enabled by the synchronized served flag"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "raw resets enter only through two-flop reset synchronizers, cfg_rst_n into one on each clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizer flops take their scan input and the tester holds both raw resets inactive"

@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile : rnc build from RTL to placement
+# ============================================================================
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(ROOT)/build/rnc
+
+# ----------------------------------------------------------------------------
+# ORFS entry
+# ----------------------------------------------------------------------------
+# DONT_USE_CELLS goes on the command line because the platform assigns it
+# outright. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  NUM_CORES=8 \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  WORK_HOME=$(BUILD) \
+  BUILD_ROOT=$(BUILD) \
+  RESULTS_DIR=$(BUILD)/synth \
+  LOG_DIR=$(BUILD)/logs \
+  REPORTS_DIR=$(BUILD)/reports \
+  OBJECTS_DIR=$(BUILD)/objects
+
+# An own stage runs one script of flow/ in openroad with the ORFS settings
+stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place && $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
+
+.PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
+        check_floorplan early ci clean clean_place
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth/1_synth.odb
+
+$(BUILD)/synth/1_synth.odb: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/design.json $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc
+	$(ORFS) synth
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+floorplan: $(BUILD)/floorplan/2_1_floorplan.odb
+macros:    $(BUILD)/floorplan/2_2_macros.odb
+pins:      $(BUILD)/floorplan/2_3_pins.odb
+pdn:       $(BUILD)/floorplan/2_4_pdn.odb
+taps:      $(BUILD)/floorplan/2_5_taps.odb
+scan:      $(BUILD)/floorplan/2_6_scan.odb
+
+$(BUILD)/floorplan/2_1_floorplan.odb: $(BUILD)/synth/1_synth.odb $(ROOT)/flow/floorplan.tcl $(CONFIG)
+	$(call stage,floorplan)
+
+$(BUILD)/floorplan/2_2_macros.odb: $(BUILD)/floorplan/2_1_floorplan.odb $(ROOT)/flow/macro_place.tcl
+	$(call stage,macro_place)
+
+$(BUILD)/floorplan/2_3_pins.odb: $(BUILD)/floorplan/2_2_macros.odb $(ROOT)/flow/pin_place.tcl
+	$(call stage,pin_place)
+
+$(BUILD)/floorplan/2_4_pdn.odb: $(BUILD)/floorplan/2_3_pins.odb $(ROOT)/flow/pdn.tcl
+	$(call stage,pdn)
+
+$(BUILD)/floorplan/2_5_taps.odb: $(BUILD)/floorplan/2_4_pdn.odb $(ROOT)/flow/tapcell.tcl
+	$(call stage,tapcell)
+
+$(BUILD)/floorplan/2_6_scan.odb: $(BUILD)/floorplan/2_5_taps.odb $(ROOT)/flow/scan_replace.tcl
+	$(call stage,scan_replace)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+global_place: $(BUILD)/place/3_1_global.odb
+detail_place: $(BUILD)/place/3_2_detail.odb
+place:        $(BUILD)/place/3_timing.rpt
+
+$(BUILD)/place/3_1_global.odb: $(BUILD)/floorplan/2_6_scan.odb $(ROOT)/flow/global_place.tcl
+	$(call stage,global_place)
+
+$(BUILD)/place/3_2_detail.odb: $(BUILD)/place/3_1_global.odb $(ROOT)/flow/detail_place.tcl
+	$(call stage,detail_place)
+
+$(BUILD)/place/3_timing.rpt: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/report_place.tcl
+	$(call stage,report_place)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_floorplan: $(BUILD)/place/3_2_detail.odb
+	CHECK_DB=$(BUILD)/place/3_2_detail.odb \
+	CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/2_1_floorplan.odb \
+	CHECK_SETTINGS=$(ROOT)/flow/config.mk \
+	openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+early: $(BUILD)/place/3_2_detail.odb
+	signoff run signoff/rnc.toml --early $(BUILD)/place/3_2_detail.odb --out $(ROOT)/build/flow/early
+
+# Landing checks: sources and bench, then the flow through placement with its
+# own floorplan check and the early sign-off of its constraints and taps
+ci:
+	signoff run signoff/rnc.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) early
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+clean_place:
+	rm -rf $(BUILD)/place
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,45 @@
+# ============================================================================
+# global_place.tcl : timing-driven global placement and design repair
+# ============================================================================
+
+set stage_input $::env(BUILD_ROOT)/floorplan/2_6_scan.odb
+source $::env(FLOW_DIR)/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Netlist preparation
+# ----------------------------------------------------------------------------
+# Synthesis buffers go, so the placer sizes and buffers from the layout.
+remove_buffers
+
+# buffer_ports skips scan_en because of its case analysis, so that one is
+# buffered by hand.
+buffer_ports -inputs -outputs
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_input
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement \
+  -timing_driven \
+  -routability_driven \
+  -density $::env(PLACE_DENSITY) \
+  -pad_left 1 \
+  -pad_right 1 \
+  -force_center_initial_place
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Design repair at both corners
+# ----------------------------------------------------------------------------
+# Data nets are repaired to SLEW_TARGET_PS, below the 120 ps limit, so that a
+# later tightening of the transition rule needs few changes.
+set slew_margin [expr {round(100.0 * (120 - $::env(SLEW_TARGET_PS)) / 120)}]
+repair_design -slew_margin $slew_margin -cap_margin 10
+
+report_design_area
+write_db $::env(BUILD_ROOT)/place/3_1_global.odb

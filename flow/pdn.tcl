@@ -1,0 +1,59 @@
+# ============================================================================
+# pdn.tcl : power grid from M1 rails to M9 supply straps
+# ============================================================================
+
+set stage_input $::env(BUILD_ROOT)/floorplan/2_3_pins.odb
+source $::env(FLOW_DIR)/load.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M8 and M9 carry the block's supply pins. M6 and M8 both run east to west,
+# so narrow M7 straps under each M9 pair join them, which costs M7 about 5%
+# of its signal tracks. The cut pitches keep the V6 and V8 arrays at the
+# deck's spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+# The fakeram supply pins are M4 bars across the macro. The core M5 straps
+# pass over them and drop onto every bar.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram7_256x256 fakeram7_256x32 fakeram7_64x21} \
+  -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_ROOT)/floorplan/2_4_pdn.odb

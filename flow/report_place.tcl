@@ -1,0 +1,97 @@
+# ============================================================================
+# report_place.tcl : timing, cells and congestion after placement
+# ============================================================================
+
+set stage_input $::env(BUILD_ROOT)/place/3_2_detail.odb
+source $::env(FLOW_DIR)/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set reports $::env(BUILD_ROOT)/place
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Logic cells leave out buffers, delay cells, ties, taps and macros.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set counts {}
+set flavors {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macro
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    dict incr counts tap
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match BUF* $name] || [string match HB* $name]} {
+    dict incr counts buffer
+  } elseif {[string match TIE* $name]} {
+    dict incr counts tie
+  } else {
+    dict incr counts logic
+    if {[string match SDF* $name] || [string match DFF* $name]} {
+      dict incr counts flop
+    }
+    if {[string match ICG* $name]} {
+      dict incr counts clock_gate
+    }
+  }
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavor
+  dict incr flavors $flavor
+}
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set total [tcl::mathop::+ {*}[dict values $flavors]]
+
+set out [open $reports/3_cells.rpt w]
+foreach kind {logic flop clock_gate buffer tie tap macro} {
+  puts $out [format "%-12s %8d" $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
+}
+dict for {flavor count} $flavors {
+  puts $out [format "%-12s %8d %6.1f%%" "vt_$flavor" $count [expr {100.0 * $count / $total}]]
+}
+puts $out [format "%-12s %8.1f um2" cell_area $cell_area]
+puts $out [format "%-12s %8.1f um2" core_area $core_area]
+close $out
+
+# ----------------------------------------------------------------------------
+# Timing at SS (setup) and FF (hold)
+# ----------------------------------------------------------------------------
+set out $reports/3_timing.rpt
+report_worst_slack -max -corner slow > $out
+report_tns -max -corner slow >> $out
+report_worst_slack -min -corner fast >> $out
+report_tns -min -corner fast >> $out
+report_design_area >> $out
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $out
+report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 \
+  -digits 1 >> $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow >> $out
+
+# Worst endpoints, one line each
+set out [open $reports/3_endpoints.rpt w]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  puts $out [format "%8.1f  %-60s  %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $reports/3_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -corner slow > $reports/3_timing_grt.rpt
+report_tns -max -corner slow >> $reports/3_timing_grt.rpt
