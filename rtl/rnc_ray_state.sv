@@ -109,10 +109,11 @@ module rnc_ray_state
   assign allocate_slot = launch_insert ? launch_slot : act_head;
 
   for (genvar row = 0; row < WINDOW_ENTRIES; row++) begin : g_index
-    logic row_allocate;
-    logic row_free;
-    logic row_overflow;
-    logic row_clk;
+    logic              row_allocate;
+    logic              row_free;
+    logic              row_overflow;
+    logic              row_clk;
+    logic [SLOT_W-1:0] slot;
 
     assign row_allocate = allocate && free_index == INDEX_W'(row);
     assign row_free     = done_valid && done_index == INDEX_W'(row);
@@ -132,7 +133,7 @@ module rnc_ray_state
         restart_flags[row] <= 1'b0;
       end else if (row_allocate) begin
         index_valid[row]   <= 1'b1;
-        index_slot[row]    <= allocate_slot;
+        slot               <= allocate_slot;
         restart_flags[row] <= 1'b0;
       end else begin
         index_valid[row]   <= index_valid[row] & ~row_free;
@@ -140,7 +141,8 @@ module rnc_ray_state
       end
     end
 
-    assign iss_match[row] = index_valid[row] && index_slot[row] == iss_slot;
+    assign index_slot[row] = slot;
+    assign iss_match[row]  = index_valid[row] && slot == iss_slot;
   end
 
   always_comb begin

@@ -41,8 +41,10 @@ module rnc_reg_bridge (
   // --------------------------------------------------------------------------
   // core_clk half
   // --------------------------------------------------------------------------
-  // This half is reset by cfg_rst_n alone. A core reset cancels an access in
-  // progress, which is then acknowledged once the reset walk has ended.
+  // This half is reset by cfg_rst_n alone. An access waits for the end of a
+  // core reset and its walk before it is performed. A reset that meets an
+  // invalidate write after it was performed ends it, and its acknowledge
+  // follows the reset walk.
   typedef enum logic [2:0] {
     BRIDGE_IDLE,
     BRIDGE_ISSUE,
@@ -65,7 +67,7 @@ module rnc_reg_bridge (
     .q   (request_core)
   );
 
-  assign capture = state == BRIDGE_IDLE && request_core && !core_rst && !walk_busy;
+  assign capture = state == BRIDGE_IDLE && request_core;
 
   rnc_clock_gate data_gate (
     .clk         (core_clk),
@@ -89,8 +91,8 @@ module rnc_reg_bridge (
     end
   end
 
-  assign access_valid = state == BRIDGE_ISSUE && !core_rst;
-  assign finish       = (state == BRIDGE_ISSUE || state == BRIDGE_WAIT) && !core_rst && access_done;
+  assign access_valid = state == BRIDGE_ISSUE && !core_rst && !walk_busy;
+  assign finish       = (access_valid || (state == BRIDGE_WAIT && !core_rst)) && access_done;
 
   always_ff @(posedge core_clk) begin
     if (bridge_rst) begin
@@ -100,14 +102,16 @@ module rnc_reg_bridge (
         BRIDGE_IDLE:
           if (capture)
             state <= BRIDGE_ISSUE;
-        BRIDGE_ISSUE,
+        BRIDGE_ISSUE:
+          if (finish)
+            state <= BRIDGE_SERVED;
+          else if (access_valid)
+            state <= BRIDGE_WAIT;
         BRIDGE_WAIT:
           if (core_rst)
             state <= BRIDGE_ABORTED;
-          else if (access_done)
+          else if (finish)
             state <= BRIDGE_SERVED;
-          else
-            state <= BRIDGE_WAIT;
         BRIDGE_ABORTED:
           if (!core_rst && !walk_busy)
             state <= BRIDGE_SERVED;
@@ -120,7 +124,7 @@ module rnc_reg_bridge (
 
   rnc_clock_gate result_gate (
     .clk         (core_clk),
-    .enable      (finish | core_rst),
+    .enable      (finish),
     .reset       (bridge_rst),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -129,9 +133,9 @@ module rnc_reg_bridge (
   logic [31:0] result;
 
   always_ff @(posedge result_clk) begin
-    if (bridge_rst || (core_rst && state != BRIDGE_SERVED))
+    if (bridge_rst)
       result <= '0;
-    else if (finish)
+    else
       result <= access_rdata;
   end
 

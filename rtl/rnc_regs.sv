@@ -108,8 +108,9 @@ module rnc_regs
   assign counter_event = {event_restart, event_miss, event_hit, event_node_test, event_completion, event_launch};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic counter_write;
-    logic counter_clk;
+    logic        counter_write;
+    logic        counter_clk;
+    logic [31:0] count;
 
     assign counter_write = access_valid && access_write && access_address == REG_LAUNCHES + 8'(index);
 
@@ -123,12 +124,14 @@ module rnc_regs
 
     always_ff @(posedge counter_clk) begin
       if (rst)
-        counter[index] <= '0;
+        count <= '0;
       else if (counter_write)
-        counter[index] <= access_wdata;
+        count <= access_wdata;
       else
-        counter[index] <= counter[index] + 32'd1;
+        count <= count + 32'd1;
     end
+
+    assign counter[index] = count;
   end
 
   // --------------------------------------------------------------------------

@@ -116,7 +116,8 @@ module rnc_result
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      logic entry_clk;
+      logic        entry_clk;
+      logic [63:0] record;
 
       rnc_clock_gate gate (
         .clk         (clk),
@@ -127,8 +128,10 @@ module rnc_result
       );
 
       always_ff @(posedge entry_clk) begin
-        entry[bank][row] <= bank_data[bank];
+        record <= bank_data[bank];
       end
+
+      assign entry[bank][row] = record;
     end
   end
 

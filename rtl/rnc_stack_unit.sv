@@ -105,20 +105,27 @@ module rnc_stack_unit
       .gated_clk   (row_clk)
     );
 
+    logic [LEVELS-1:0] valid_bits;
+    logic [LEVELS-1:0] pop_level;
+
     always_ff @(posedge row_clk) begin
       if (rst) begin
-        table_valid[row] <= '0;
-        table_pop[row]   <= '0;
+        valid_bits <= '0;
+        pop_level  <= '0;
       end else begin
         if (row_selected)
-          table_valid[row] <= row_update_valid;
+          valid_bits <= row_update_valid;
         if (pop_selected)
-          table_pop[row] <= pop_update_level;
+          pop_level <= pop_update_level;
       end
     end
 
+    assign table_valid[row] = valid_bits;
+    assign table_pop[row]   = pop_level;
+
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      logic key_clk;
+      logic             key_clk;
+      logic [KEY_W-1:0] key;
 
       rnc_clock_gate gate (
         .clk         (clk),
@@ -129,8 +136,10 @@ module rnc_stack_unit
       );
 
       always_ff @(posedge key_clk) begin
-        table_key[row][level] <= key_write_data[level];
+        key <= key_write_data[level];
       end
+
+      assign table_key[row][level] = key;
     end
   end
 

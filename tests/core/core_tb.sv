@@ -317,22 +317,32 @@ module core_tb;
     end
   end
 
-  initial begin
-    forever begin
-      @(negedge core_clk);
-      if (core_rst_n && miss_queue.size() != 0 && cycle >= miss_time[0] + fill_latency) begin
-        logic [511:0] line;
-        line = memory[miss_queue[0]];
-        for (int beat = 0; beat < 2; beat++) begin
-          fill_valid = 1'b1;
-          fill_data  = line[256*beat +: 256];
-          while (!fill_ready) @(negedge core_clk);
-          @(negedge core_clk);
-        end
+  int          fill_state = 0;
+  bit          fill_took = 0;
+  logic [511:0] fill_line;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      fill_valid = 1'b0;
+      fill_state = 0;
+      fill_took  = 0;
+    end else begin
+      if (fill_took && fill_state == 1) begin
+        fill_state = 2;
+        fill_data  = fill_line[511:256];
+      end else if (fill_took && fill_state == 2) begin
+        fill_state = 0;
         fill_valid = 1'b0;
         void'(miss_queue.pop_front());
         void'(miss_time.pop_front());
       end
+      if (fill_state == 0 && miss_queue.size() != 0 && cycle >= miss_time[0] + fill_latency) begin
+        fill_line  = memory[miss_queue[0]];
+        fill_state = 1;
+        fill_valid = 1'b1;
+        fill_data  = fill_line[255:0];
+      end
+      fill_took = fill_valid && fill_ready;
     end
   end
 
@@ -342,11 +352,13 @@ module core_tb;
   logic [63:0] expected [256][$];
   int          outstanding = 0;
   bit          random_ready = 0;
+  bit          hold_results = 0;
+  bit          ignore_results = 0;
 
   always @(negedge core_clk) begin
     if (core_rst_n) begin
-      res_ready = random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
-      if (res_valid && res_ready) begin
+      res_ready = hold_results ? 1'b0 : random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+      if (res_valid && res_ready && !ignore_results) begin
         logic [7:0] slot;
         logic [63:0] want;
         slot = res_data[62:55];
@@ -400,6 +412,8 @@ module core_tb;
   int holds = 0;
   int restarts = 0;
   int max_active = 0;
+  int kills = 0;
+  int credit_stalls = 0;
 
   always @(negedge core_clk) begin
     if (core_rst_n) begin
@@ -408,6 +422,8 @@ module core_tb;
       overflows   += int'(dut.overflow_valid);
       holds       += int'(dut.issue_hold);
       restarts    += int'(dut.done_valid && dut.done_restart);
+      kills       += int'(dut.kill_c3 && dut.c3_valid) + int'(dut.kill_c1 && dut.iss_valid);
+      credit_stalls += int'(dut.even && !dut.credit_ok);
       if ($countones(dut.ray_state.index_valid) > max_active)
         max_active = $countones(dut.ray_state.index_valid);
     end
@@ -551,11 +567,58 @@ module core_tb;
     expect_register(8'h05, 32'd43, "COMPLETIONS");
     expect_register(8'h02, 32'h1, "STATUS");
 
+    // Back-pressure: the queue fills and credits stop the tester
+    hold_results = 1;
+    for (int k = 0; k < 12; k++) begin
+      launch(8'(100 + k), make_ray(0.5, 10.5 + real'(k % 4) * 13.75, 10.5), 26'h100);
+    end
+    repeat (600) @(negedge core_clk);
+    checks++;
+    if (dut.result.available >= 6'd5 || dut.result.count + dut.result.available != 6'd40) begin
+      $error("under back-pressure the queue holds %0d records with %0d credits free", dut.result.count, dut.result.available);
+      errors++;
+    end
+    hold_results = 0;
+    wait_done(4000);
+
     // Invalidate all, then a ray that refetches
     register_access(1, 8'h01, 32'h3, value);
     expect_register(8'h01, 32'h1, "CONTROL");
     launch(8'd200, make_ray(0.5, 10.5, 10.5), 26'h100);
     wait_done(2000);
+
+    // Core reset in mid-traffic, with a register read across it
+    random_ready = 1;
+    for (int k = 0; k < 30; k++) begin
+      launch(8'(k), make_ray(0.5 + real'(k % 7), 10.5 + real'(k % 5) * 13.75, 10.5), (k % 3 == 0) ? 26'h1000 : 26'h100);
+    end
+    repeat (60) @(negedge core_clk);
+    fork
+      begin
+        logic [31:0] completions;
+        register_access(0, 8'h05, 0, completions);
+        $display("COMPLETIONS across the core reset reads %0d", completions);
+      end
+      begin
+        repeat (3) @(negedge cfg_clk);
+        ignore_results = 1;
+        core_rst_n = 1'b0;
+        repeat (4) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        for (int slot = 0; slot < 256; slot++) expected[slot].delete();
+        outstanding = 0;
+        repeat (4) @(negedge core_clk);
+        ignore_results = 0;
+      end
+    join
+    while (!ray_ready) @(negedge core_clk);
+    for (int k = 0; k < 30; k++) begin
+      launch(8'(k), make_ray(0.5 + real'(k % 7), 10.5 + real'(k % 5) * 13.75, 10.5), (k % 3 == 0) ? 26'h1000 : 26'h100);
+    end
+    wait_done(20000);
+    random_ready = 0;
+    expect_register(8'h03, 32'h0, "ERROR after the core reset");
+    expect_register(8'h04, 32'd30, "LAUNCHES after the core reset");
 
     repeat (20) @(posedge core_clk);
     for (int slot = 0; slot < 256; slot++) begin
@@ -564,8 +627,8 @@ module core_tb;
         errors++;
       end
     end
-    $display("parks %0d, activations %0d, overflows %0d, restarts %0d, issue holds %0d, most active %0d",
-             parks, activations, overflows, restarts, holds, max_active);
+    $display("parks %0d, activations %0d, overflows %0d, restarts %0d, issue holds %0d, most active %0d, kills %0d, credit stalls %0d",
+             parks, activations, overflows, restarts, holds, max_active, kills, credit_stalls);
     $display("core test: %0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
