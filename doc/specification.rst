@@ -233,16 +233,19 @@ State        Meaning                                                      Next s
 ===========  ===========================================================  ======================
 free         unused                                                       waiting, on an insert
 waiting      holds rays, no lookup made                                   issued, on a decision
-issued       decision made, lookup in flight (cycles 1 to 3 of the        streaming on a hit,
-             group's first ray)                                           miss on a miss
+issued       decision made, lookup in flight until cycle 3 of the         streaming on a hit,
+             group's first ray                                            miss on a miss
 streaming    rays of the group enter the tester, one a slot               free, or waiting if
-                                                                          the held list has rays
+                                                                          it has held rays
 miss         miss request queued or outstanding, group waiting            ready, when filled
 ready        line written by a fill, its way kept from replacement        issued, on a decision
 ===========  ===========================================================  ======================
 
-An entry stays allocated until its last ray has entered the tester, so a ray
-that merges into an issued or streaming entry goes with that group.
+An entry keeps a list of its rays. Rays taken into the pipeline while the
+entry is issued stay on the list and are removed only on a hit, so a miss
+puts the whole group back. An entry stays allocated until its last ray has
+entered the tester, so a ray that merges into an issued or streaming entry
+goes either with that group or with its held rays (section 5.6).
 
 5.2 Decisions and access parity
 -------------------------------
@@ -255,7 +258,9 @@ slot that admits a ray until its streamed rays have entered. A new decision
 picks the oldest waiting or ready entry. A ray enters only if five result
 credits are free (section 5.9) and the slot is not held for stack macro 0
 (section 5.7). The decision, with the entry's state change, completes in one
-cycle, so decisions in consecutive slots never name the same line.
+cycle, so decisions in consecutive slots never name the same line. An
+eligible entry is passed by at most two new decisions for every entry older
+than it, so at most 2 (``WINDOW_ENTRIES`` - 1) times in all.
 
 The cycle of a ray counts from its slot (cycle 0), so every cycle of a ray
 has the parity of its number. Every macro reads on one parity and writes on
@@ -302,8 +307,8 @@ and is eligible at 13 + 2k, which the specification counts as contention.
 -----------------
 
 The data macros are read once per decision. The line register is loaded at
-the end of cycle 3 of the group's first ray and holds the line until the
-group's last ray has taken it. The tester copies what it needs in its cycles
+the end of cycle 3 of the group's first ray, on a hit only, and holds the
+line until the group's last ray has taken it. The tester copies what it needs in its cycles
 4 and 5. A new decision at slot s loads the register at the end of s + 3,
 after the previous group's last ray, which entered at s - 2 at the latest, has
 used it in s + 2 and s + 3. A fill may therefore replace a way in the data
@@ -326,24 +331,36 @@ because the miss is known before slot 4.
 An insert matches the entry of its line in any state. The outcome depends on
 that state, as the following table shows.
 
-==============================================  ==============================================
-Entry of the line                               Outcome of the insert
-==============================================  ==============================================
-none                                            a free entry is allocated, as the youngest
-waiting, issued, miss or ready                  the ray joins the group
-streaming, no other entry waiting or ready      the ray joins the stream behind the rays
-                                                already in it
-streaming, another entry waiting or ready       the ray joins the entry's held list
-==============================================  ==============================================
++----------------------------------------------+----------------------------------------------+
+| Entry of the line                            | Outcome of the insert                        |
++==============================================+==============================================+
+| none                                         | A free entry is allocated, as the youngest.  |
++----------------------------------------------+----------------------------------------------+
+| waiting, miss or ready                       | The ray joins the group.                     |
++----------------------------------------------+----------------------------------------------+
+| issued or streaming, the current stream,     | The ray joins the stream behind the rays     |
+| with no held rays and no other entry waiting | already in it.                               |
+| or ready                                     |                                              |
++----------------------------------------------+----------------------------------------------+
+| issued or streaming, in any other case       | The ray is held.                             |
++----------------------------------------------+----------------------------------------------+
 
-When the streamed rays of an entry with a held list have entered the tester,
-the entry returns to waiting as the youngest entry, with the held rays as its
-group. A line that keeps gaining rays therefore cannot keep the tester from
-other waiting lines.
+Once a ray is held, every later merge into the entry is held too, so the held
+rays are always the tail of the list. A stream ends when its cursor reaches
+the end of the list or the first held ray, or when a newer decision has been
+made. If the entry then has held rays, it returns to waiting as the youngest
+entry with the held rays as its group, and otherwise it is freed. A merge in
+the cycle of the stream's last take is held in the same way, so the entry
+waits instead of being freed. When held rays return to waiting in the cycle
+in which another entry is allocated, the allocated entry is the younger. A
+line that keeps gaining rays therefore cannot keep the tester from other
+waiting lines.
 
 Next-node inserts (cycle 12) fall on even cycles, and launch and activation
 inserts on odd cycles. At most one insert is made in a cycle, and every
-insert is accepted.
+insert is accepted. An insert is registered and takes effect at the end of
+the next cycle, so the next-node insert of cycle 12 is seen by the decision
+of cycle 14.
 
 5.7 Parking and activation
 --------------------------
@@ -370,14 +387,22 @@ line and per window entry, so at most ``WINDOW_ENTRIES`` misses are queued or
 outstanding. Fills return in request order, two 256-bit beats per line, low
 half first. fill_ready is asserted only while a miss is outstanding.
 
-The fill engine picks the victim way of the head miss's set when the low beat
-arrives, skipping ways that a ready entry still needs. If all four ways are
-needed, fill_ready stays low until one of those entries issues. The engine
-writes the victim's tag invalid on an even edge and waits two cycles, so that
-every lookup that read the old tag has read its data. It then writes the two
-beats on odd edges and the new tag, valid, on an even edge. The entry of the
-line becomes ready. A lookup that reads the tags in between sees the way
-invalid.
+The fill engine takes one line at a time. fill_ready comes from a flip-flop,
+and for a new line it rises only after a cycle in which the engine is idle,
+a miss is outstanding, no walk is pending or running, and at least one way of
+the oldest miss's set is not needed by a ready entry. If all four ways are
+needed, fill_ready therefore stays low until one of those entries issues. The
+victim is chosen among the ways that are not needed when the low beat is
+taken.
+
+The engine writes the victim's tag invalid at the first even edge after the
+low beat and then waits two cycles. It writes both halves of the line, from
+the fill staging, at the first odd edge after the wait at which the high beat
+is staged, and writes the tag valid at the next even edge, when the entry
+becomes ready. A lookup that reads the tags in between sees the way invalid.
+A lookup that read the old tag at an odd edge reads its data at the next even
+edge, before any data write, so the wait is margin rather than a need. It
+costs two cycles a fill.
 
 5.9 Result credits
 ------------------
@@ -576,10 +601,10 @@ channel follows from its vertical traffic. About 770 wires cross the row
 boundary inside it (512 read bits of one bank and 256 write bits to the
 other). M3, M5 and M7 offer 64 vertical tracks per um at pitches of 0.036,
 0.048 and 0.064 um, and half of them are taken as usable beside straps and
-cell pins, which gives 24 um. The cells of the channel (about 770
-flip-flops, 512 multiplexers and the hold buffers of 1,064 macro inputs) fill
-about 16% of it, which leaves the room that B0 needs under the 60% density
-cap of section 10.4.
+cell pins, which gives 24 um. The cells of the channel (about 1,020
+flip-flops of line register and fill staging, 512 multiplexers and the hold
+buffers of 1,064 macro inputs) fill about 18% of it, which leaves the room
+that B0 needs under the 60% density cap of section 10.4.
 
 7.3 Pin edges
 -------------
@@ -812,3 +837,41 @@ channels stay under 60% placement density.
 The B0 change budget is 4% of the cells, about 2,080 on the estimate of
 section 7.1. Hold work is planned at 2.5% of the cells, and the rest is kept
 for setup recovery around the new buffers.
+
+12 Protocol model
+=================
+
+The miss, fill and window protocol was model-checked before its RTL was
+written, in two Murphi models described in the document Miss, fill and window
+protocol models, which also records the runs. A message model covers the miss
+port, the two-beat fill, the invalidate-all walk and the core reset. A cycle
+model follows the window, the lookup stages, the line register and the fill
+engine cycle by cycle. Both run at three entries, three lines and two ways of
+one set, the cycle model with three rays. They check ownership (one entry per
+line, one miss per entry, no replacement of a needed way), data (every ray
+reads its own line), order (oldest-first decisions, request-order fills) and
+progress.
+
+The models found the points below, which this specification now states.
+
+- A core reset that leaves the L2 channel running lets a low beat presented
+  before the reset be taken after it with no miss outstanding. The channel is
+  therefore reset by core_rst_n (Matane-RNC interface, section 8.2).
+- The L2 releases a line at the transfer of its high beat, while the fill
+  engine keeps the miss outstanding until its tag-valid write, so the two
+  queues differ by one line while the engine finishes (section 5.8).
+- The two-cycle wait between the tag invalidate and the data write is not
+  needed, and is kept as margin (section 5.8).
+
+Their writer fixed the rules of sections 5.1, 5.4, 5.6, 5.8 and 5.10 on
+registered inserts, group lists, held merges, the end of a stream, the fill
+engine's flip-flop fill_ready, the edges of the fill writes, the walk between
+fill lines and the line register loading on a hit only.
+
+The models leave out several sets and banks, tag parity errors, the walk and
+the core reset in the cycle model, result credits beyond a slot hold, and the
+exact tester latency. At their size no stream lasts long enough to starve a
+waiting entry, so the rule that holds merges while another entry waits is
+covered by an assertion in the RTL instead. Each counterexample and each
+decision above is a directed test of the testbench (cases P1 to P7 of that
+document).
