@@ -20,7 +20,9 @@ specification.
 The table below lists each fault with its failing case, its severity, the fix
 and the test or run that covers it. A serious fault breaks function, a target
 or a sign-off condition, and a moderate one gives a wrong result only in a
-corner case or costs margin. The state is that of the test or run.
+corner case or costs margin. The state is that of the test or run. Protocol
+cases P1 to P7 are the directed tests of the document Miss, fill and window
+protocol models, section 8.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +85,10 @@ corner case or costs margin. The state is that of the test or run.
      - One entry per line in every state. Entries stay allocated while issued
        and streaming and take merges. Decisions in consecutive slots never
        name one line.
-     - Directed insert one cycle after its line issues. Assertions that the
-       match vector is at most one-hot, that a line has one entry, and on
-       consecutive decisions.
+     - Directed insert in the cycle of its line's decision and the next
+       (protocol cases P5 and P7). Assertions that the match vector is at
+       most one-hot, that a line has one entry, and on consecutive decisions.
+       Protocol model.
      - planned
    * - DR-06
      - Fills owed across a core reset landed on the wrong line. After a
@@ -96,7 +99,8 @@ corner case or costs margin. The state is that of the test or run.
        core reset. The interface and the integration notes state it.
      - Core reset in each cycle of a pending miss and of a two-beat fill, with
        the bench's L2 model reset alongside, then every cached line compared
-       with memory.
+       with memory (protocol case P1). Protocol message model, with the
+       expected counterexample when the channel is not reset.
      - planned
    * - DR-07
      - The register bridge could perform a write twice. A core reset cleared
@@ -173,8 +177,9 @@ corner case or costs margin. The state is that of the test or run.
      - The data macros are read once a decision into a line register, which
        holds the line until the group's last ray has taken it.
      - Directed run in which a fill replaces the way of a streaming group,
-       records compared with the model. Assertion that the line register is
-       not loaded again before the group's last ray has passed cycle 5.
+       records compared with the model (protocol case P6). Assertion that the
+       line register is not loaded again before the group's last ray has
+       passed cycle 5. Protocol cycle model.
      - planned
    * - R2-2
      - On overflow the oldest stacked entry was dropped, but the oldest entry
@@ -194,8 +199,11 @@ corner case or costs margin. The state is that of the test or run.
      - While other entries wait, a ray that merges into a streaming entry goes
        to a held list, and the entry returns to waiting as the youngest once
        its streamed rays have entered.
-     - Directed run that feeds one line without pause while another line
-       waits, with a bound on that wait. Liveness in the protocol model.
+     - Directed case in which a ray merged into a streaming line is held and
+       decided after the waiting line (protocol case P4). Run that feeds one
+       line without pause while another waits, with a bound on that wait. RTL
+       assertion on held merges, because the protocol model is too small to
+       reach this case.
      - planned
    * - R2-4
      - New launches could go straight into the window whenever there was room,

@@ -164,7 +164,9 @@ The L2 returns the fills in the order of the miss transfers. Each fill is
 two beats, beat 0 carrying line bits [255:0] and beat 1 line bits
 [511:256]. fill_ready is high only while a miss is outstanding, and may be
 low before either beat, for example while every way of the line's set is
-needed (section 9). The L2 holds fill_valid and fill_data until the transfer.
+needed (section 9). The block takes one line at a time, so fill_ready is low
+for a few cycles after a high beat while that line is written. The L2 holds
+fill_valid and fill_data until the transfer.
 
 5 Register port
 ===============

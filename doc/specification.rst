@@ -863,7 +863,7 @@ The models found the points below, which this specification now states.
 - The two-cycle wait between the tag invalidate and the data write is not
   needed, and is kept as margin (section 5.8).
 
-Their writer fixed the rules of sections 5.1, 5.4, 5.6, 5.8 and 5.10 on
+Writing the models fixed the rules of sections 5.1, 5.4, 5.6, 5.8 and 5.10 on
 registered inserts, group lists, held merges, the end of a stream, the fill
 engine's flip-flop fill_ready, the edges of the fill writes, the walk between
 fill lines and the line register loading on a hit only.
