@@ -145,6 +145,9 @@ whole 512-bit line.
 A stack word holds a node line address in bits [25:0], and bits [31:26] are
 zero. Level k of every ray lives in stack macro k at row slot.
 
+A parked ray uses level 0 for its root and level 1 for the slot of the next
+parked ray, in bits [7:0].
+
 The stack keys of the active rays are held in flip-flops, in a distance table
 of ``WINDOW_ENTRIES`` rows, one per active ray. A row holds, for each of the
 eight levels, a valid bit and a 23-bit key (192 bits a row, 4,608 flip-flops
@@ -272,8 +275,8 @@ Macro        Read edges    Reads                                 Writes (on the 
 ===========  ============  ====================================  =====================================
 tags         odd           lookup, cycle 1 of a decision         fill engine, invalidate walk
 ray store    odd           cycle 1 of every ray                  launch
-stacks       odd           pop candidate, cycle 1, and           pushes, cycle 12, and park (level 0)
-                           activation (level 0)
+stacks       odd           pop candidate, cycle 1, and           pushes, cycle 12, and park (levels
+                           activation (levels 0 and 1)           0 and 1)
 data         even          cycle 2 of a decision                 fill beats
 ===========  ============  ====================================  =====================================
 
@@ -367,17 +370,21 @@ of cycle 14.
 
 A launch is parked when ``WINDOW_ENTRIES`` rays are active or when any ray is
 parked. Otherwise its root is inserted into the window at once. Parking
-writes the root to level 0 of the slot's stack row and appends the ray to the
-parking order. Because every launch parks while any ray is parked, new
+writes the root to level 0 of the slot's stack row. The parking order is a
+list linked through level 1, which a parked ray does not otherwise use, so
+when other rays are parked the slot is also written to level 1 of the last
+parked ray's row. Because every launch parks while any ray is parked, new
 launches never overtake parked rays.
 
 The oldest parked ray is activated when fewer than ``WINDOW_ENTRIES`` rays are
-active and stack macro 0 is free at a read edge. Activation reads level 0,
-inserts the root into the window in an odd cycle, and starts the ray's
-distance-table row empty. An activation read competes with pop-candidate
-reads of level 0, and a park write with pushes into level 0. Both waits are
-bounded, because the core holds a decision slot for them. A held slot leaves
-the read edge of its cycle 1 and the write edge of its cycle 12 free.
+active. Activation reads levels 0 and 1 of its row at the edge of an odd
+cycle in which no ray entered the pipeline, inserts the root into the window,
+takes the next parked ray from level 1 as the new oldest, and starts the ray's
+distance-table row empty. A park write competes with pushes into levels 0
+and 1 in cycle 12, and an activation with the reads of cycle 1. Both waits
+are bounded, because the core holds the next decision slot for them. A held
+slot leaves the read edge of its cycle 1 and the write edge of its cycle 12
+free.
 
 5.8 Fill engine and miss queue
 ------------------------------
