@@ -141,9 +141,9 @@ Bits     Leaf hit                              Completion
 The entry distance is t_entry of the leaf child, rounded down to FP32 as
 defined in Box tester (rnc_tester), section 4.4. It is never negative and has
 a 16-bit significand, so its FP32 encoding is {1'b0, res_data[28:0], 2'b00}.
-The restart flag is set when the ray's stack overflowed at least once, so at
-least one pushed child was dropped. The scheduler then traces the ray again
-from a later start.
+The restart flag is set when the ray's stack overflowed at least once. A
+subtree was then dropped, and the leaf hits inside it are missing from the
+ray's records.
 
 4 Miss and fill ports
 =====================
