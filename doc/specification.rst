@@ -708,8 +708,8 @@ M8, M9      straps, with the block's VDD and VSS pins on M9
 9.2 Currents
 ------------
 
-Each macro is counted at the power stated in the specification, which at
-the typical supply of 0.7 V gives the currents below. The figures rest on
+The IR limit counts each macro at a fixed power, which at the typical supply
+of 0.7 V gives the currents below. The figures rest on
 the typical-only fakeram views and are estimates.
 
 ==================  =====  =======  =======  ========  ========
@@ -753,9 +753,9 @@ adds to it.
 ----------
 
 Every output is driven from a flip-flop, and every input is registered before
-more than a little logic. The outside delays are the specification's, and
-the inside budget is the period less the outside delay and the setup
-uncertainty. Both count from the mean clock arrival at the registers.
+more than a little logic. The outside delays are targets, and the inside
+budget is the period less the outside delay and the setup uncertainty. Both
+count from the mean clock arrival at the registers.
 
 ========================  ======  ========  ==========  ================================
 Ports                     Mode    Outside   Inside      Reason for the outside delay
