@@ -85,6 +85,13 @@ type
     line  : Line;
   end;
 
+  Take : record
+    valid     : boolean;
+    entry     : Entry;
+    ray       : Ray;
+    committed : boolean;
+  end;
+
   State : record
     phase      : 0..1;
     ent        : array [Entry] of EntryRec;
@@ -93,6 +100,7 @@ type
     place      : array [Ray] of RayPlace;
     ray_line   : array [Ray] of Line;
     cur        : EntryPtr;
+    take       : Take;
     ins        : Insert;
     c1         : Stage;
     c2         : Stage;
@@ -265,6 +273,10 @@ begin
     undefine s.ray_line[r];
   end;
   s.cur := ENTRIES;
+  s.take.valid := false;
+  undefine s.take.entry;
+  undefine s.take.ray;
+  undefine s.take.committed;
   s.ins.valid := false;
   undefine s.ins.ray;
   undefine s.ins.line;
@@ -398,25 +410,40 @@ begin
     end;
   end;
 
-  -- Entry change of the decision
+  -- Entry change of the decision. The list pointers follow in the next
+  -- cycle, which has no decision.
   if take then
     s.place[tr] := PIPELINE;
+    s.take.valid := true;
+    s.take.entry := te;
+    s.take.ray := tr;
+    s.take.committed := o.ent[te].state = STREAM;
     if first then
       s.ent[te].state := ISSUED;
-      s.ent[te].cursor := o.next[tr];
+      s.ent[te].cursor := ptr(tr);
       set_none(s.ent[te].stop);
       undefine s.ent[te].way;
       s.cur := te;
       s.overtaken[te] := 0;
-    else
-      s.ent[te].cursor := o.next[tr];
-      if o.ent[te].state = STREAM then
-        s.ent[te].head := o.next[tr];
-        if !o.next[tr].valid then
-          set_none(s.ent[te].tail);
-        end;
-        undefine s.next[tr];
+    end;
+  else
+    s.take.valid := false;
+    undefine s.take.entry;
+    undefine s.take.ray;
+    undefine s.take.committed;
+  end;
+
+  -- Pointer step of the previous cycle's take
+  if o.take.valid then
+    e := o.take.entry;
+    r := o.take.ray;
+    s.ent[e].cursor := o.next[r];
+    if o.take.committed then
+      s.ent[e].head := o.next[r];
+      if !o.next[r].valid then
+        set_none(s.ent[e].tail);
       end;
+      undefine s.next[r];
     end;
   end;
 
@@ -470,17 +497,17 @@ begin
         "a hit reads another line";
       s.line_reg := o.c3_data;
       -- rays before the cursor are now committed
-      p := o.ent[e].head;
+      p := s.ent[e].head;
       for k : Ray do
         if p.valid then
-          if !same(p, o.ent[e].cursor) then
+          if !same(p, s.ent[e].cursor) then
             undefine s.next[p.ray];
             p := o.next[p.ray];
           end;
         end;
       end;
-      s.ent[e].head := o.ent[e].cursor;
-      if !o.ent[e].cursor.valid then
+      s.ent[e].head := s.ent[e].cursor;
+      if !s.ent[e].cursor.valid then
         set_none(s.ent[e].tail);
       end;
       s.ent[e].state := STREAM;
