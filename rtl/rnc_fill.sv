@@ -1,0 +1,262 @@
+// ============================================================================
+// rnc_fill.sv : fill engine, victim choice and tag walks
+// ============================================================================
+
+module rnc_fill
+  import rnc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               even,
+  input  logic               scan_en,
+
+  input  logic               fill_valid,
+  output logic               fill_ready,
+  input  logic [255:0]       fill_data,
+
+  input  logic               outstanding,
+  input  logic [LINE_W-1:0]  head_line,
+  input  logic [WAYS-1:0]    needed_ways,
+  output logic               fill_done,
+  output logic [1:0]         fill_way,
+
+  input  logic               inv_start,
+  input  logic               parity_inject,
+  output logic               walk_busy,
+  output logic               walk_start,
+  output logic               engine_idle,
+
+  output logic [2*WAYS-1:0]  tag_write,
+  output logic [SET_W-1:0]   tag_write_set,
+  output logic [TAG_W+1:0]   tag_write_word,
+
+  output logic               data_write_lo,
+  output logic               data_write_hi,
+  output logic               data_write_bank,
+  output logic [SET_W+1:0]   data_write_row,
+  output logic [255:0]       data_write_lo_data,
+  output logic [255:0]       data_write_hi_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE       = 3'd0,
+    INVALIDATE = 3'd1,
+    WAIT_1     = 3'd2,
+    WAIT_2     = 3'd3,
+    DATA       = 3'd4,
+    VALIDATE   = 3'd5
+  } fill_state_t;
+
+  typedef enum logic [1:0] {
+    WALK_RESET   = 2'd0,
+    WALK_NONE    = 2'd1,
+    WALK_PENDING = 2'd2,
+    WALK_RUN     = 2'd3
+  } walk_state_t;
+
+  fill_state_t       state;
+  fill_state_t       state_n;
+  walk_state_t       walk;
+  logic [SET_W-1:0]  walk_row;
+  logic [LINE_W-1:0] line;
+  logic [1:0]        pointer;
+  logic              hi_staged;
+  logic              lo_written;
+  logic              hi_written;
+
+  // --------------------------------------------------------------------------
+  // Victim: first way from the pointer that no ready entry needs
+  // --------------------------------------------------------------------------
+  logic [1:0] victim;
+
+  always_comb begin
+    victim = pointer;
+    for (int k = WAYS - 1; k >= 0; k--) begin
+      if (!needed_ways[2'(pointer + 2'(k))])
+        victim = 2'(pointer + 2'(k));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill engine
+  // --------------------------------------------------------------------------
+  logic accept;
+  logic accept_low;
+  logic accept_high;
+  logic data_edge;
+
+  assign accept      = fill_valid && fill_ready;
+  assign accept_low  = accept && state == IDLE;
+  assign accept_high = accept && state != IDLE;
+  assign data_edge   = state == DATA && !even;
+
+  always_comb begin
+    state_n = state;
+    case (state)
+      IDLE:       if (accept_low) state_n = INVALIDATE;
+      INVALIDATE: if (even) state_n = WAIT_1;
+      WAIT_1:     state_n = WAIT_2;
+      WAIT_2:     state_n = DATA;
+      DATA:       if (!even && hi_staged) state_n = VALIDATE;
+      VALIDATE:   if (even) state_n = IDLE;
+      default:    state_n = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state      <= IDLE;
+      pointer    <= '0;
+      hi_staged  <= 1'b0;
+      lo_written <= 1'b0;
+      hi_written <= 1'b0;
+      fill_ready <= 1'b0;
+    end else begin
+      state <= state_n;
+      if (accept_low) begin
+        hi_staged  <= 1'b0;
+        lo_written <= 1'b0;
+        hi_written <= 1'b0;
+      end else begin
+        if (accept_high)
+          hi_staged <= 1'b1;
+        if (data_write_lo)
+          lo_written <= 1'b1;
+        if (data_write_hi)
+          hi_written <= 1'b1;
+      end
+      if (fill_done)
+        pointer <= fill_way + 2'd1;
+
+      // High beat while a line is in progress, else a new line only after an
+      // idle cycle, with a miss outstanding, no walk and a way to replace
+      if (state_n != IDLE)
+        fill_ready <= accept_low || !(hi_staged || accept_high);
+      else
+        fill_ready <= state == IDLE && outstanding && !(&needed_ways) && walk == WALK_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_low) begin
+      line     <= head_line;
+      fill_way <= victim;
+    end
+  end
+
+  // Beat staging is the fill port's input register
+  logic low_clk;
+  logic high_clk;
+
+  rnc_clock_gate low_gate (
+    .clk         (clk),
+    .enable      (accept_low),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  rnc_clock_gate high_gate (
+    .clk         (clk),
+    .enable      (accept_high),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (rst)
+      data_write_lo_data <= '0;
+    else
+      data_write_lo_data <= fill_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    if (rst)
+      data_write_hi_data <= '0;
+    else
+      data_write_hi_data <= fill_data;
+  end
+
+  assign data_write_lo   = data_edge && !lo_written;
+  assign data_write_hi   = data_edge && hi_staged && !hi_written;
+  assign data_write_bank = line[0];
+  assign data_write_row  = {line[SET_W:1], fill_way};
+  assign fill_done       = state == VALIDATE && even;
+  assign engine_idle     = state == IDLE;
+
+  // --------------------------------------------------------------------------
+  // Tag walks
+  // --------------------------------------------------------------------------
+  // The reset walk writes a row every cycle, the invalidate walk on the tag
+  // write parity. The invalidate walk starts between fill lines.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk     <= WALK_RESET;
+      walk_row <= '0;
+    end else begin
+      case (walk)
+        WALK_RESET: begin
+          walk_row <= walk_row + 1'b1;
+          if (&walk_row)
+            walk <= WALK_NONE;
+        end
+        WALK_NONE: begin
+          if (inv_start)
+            walk <= WALK_PENDING;
+        end
+        WALK_PENDING: begin
+          if (walk_start)
+            walk <= WALK_RUN;
+        end
+        default: begin
+          if (even) begin
+            walk_row <= walk_row + 1'b1;
+            if (&walk_row)
+              walk <= WALK_NONE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign walk_busy  = walk != WALK_NONE;
+  assign walk_start = walk == WALK_PENDING && state == IDLE && !fill_ready;
+
+  // --------------------------------------------------------------------------
+  // Tag write port
+  // --------------------------------------------------------------------------
+  logic walk_write;
+  logic tag_invalidate;
+  logic tag_validate;
+  logic tag_parity;
+
+  assign walk_write     = walk == WALK_RESET || (walk == WALK_RUN && even);
+  assign tag_invalidate = state == INVALIDATE && even;
+  assign tag_validate   = fill_done;
+  assign tag_parity     = ^{1'b1, line[LINE_W-1:LINE_W-TAG_W]} ^ parity_inject;
+
+  always_comb begin
+    tag_write = '0;
+    if (walk_write)
+      tag_write = '1;
+    else if (tag_invalidate || tag_validate)
+      tag_write[{line[0], fill_way}] = 1'b1;
+  end
+
+  assign tag_write_set  = walk_write ? walk_row : line[SET_W:1];
+  assign tag_write_word = tag_validate ? {tag_parity, 1'b1, line[LINE_W-1:LINE_W-TAG_W]} : '0;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  victim_not_needed: assert property (@(posedge clk) disable iff (rst)
+    accept_low |-> !needed_ways[victim]);
+
+  walk_and_fill_apart: assert property (@(posedge clk) disable iff (rst)
+    walk_write |-> !(tag_invalidate || tag_validate));
+
+  fill_only_when_owed: assert property (@(posedge clk) disable iff (rst)
+    accept_low |-> outstanding);
+
+endmodule
