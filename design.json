@@ -2,7 +2,13 @@
   "top": "rnc",
   "files": ["rtl/rnc_pkg.sv", "rtl/rnc_sync.sv", "rtl/rnc_reset_sync.sv", "rtl/rnc_clock_gate.sv",
             "rtl/rnc_sram_256x256.sv", "rtl/rnc_sram_256x32.sv", "rtl/rnc_sram_64x21.sv",
-            "rtl/rnc.sv"],
+            "rtl/rnc_cache.sv", "rtl/rnc_fetch.sv", "rtl/rnc_fill.sv", "rtl/rnc_fp_add_align.sv",
+            "rtl/rnc_fp_add_normalize.sv", "rtl/rnc_fp_compare.sv", "rtl/rnc_fp_lzc.sv",
+            "rtl/rnc_fp_mul.sv", "rtl/rnc_fp_pack.sv", "rtl/rnc_fp_round.sv", "rtl/rnc_fp_unpack.sv",
+            "rtl/rnc_miss_queue.sv", "rtl/rnc_tester.sv", "rtl/rnc_tester_axis.sv",
+            "rtl/rnc_tester_plane.sv", "rtl/rnc_tester_slab.sv", "rtl/rnc_window.sv",
+            "rtl/rnc_launch.sv", "rtl/rnc_ray_state.sv", "rtl/rnc_stack_unit.sv",
+            "rtl/rnc_result.sv", "rtl/rnc_regs.sv", "rtl/rnc_reg_bridge.sv", "rtl/rnc.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
              {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}],

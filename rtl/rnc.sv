@@ -346,6 +346,7 @@ module rnc
     .clk           (core_clk),
     .rst           (core_rst),
     .even          (even),
+    .scan_en       (scan_en),
     .ins_valid     (fetch_insert_valid),
     .ins_slot      (fetch_insert_slot),
     .ins_line      (fetch_insert_line),

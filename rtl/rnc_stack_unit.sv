@@ -296,7 +296,6 @@ module rnc_stack_unit
   logic [3:0]       top_beats [3];
   logic [3:0]       below_bottom;
   logic [3:0]       equal_bottom;
-  logic             sort_low_levels;
 
   for (genvar child = 0; child < 4; child++) begin : g_child
     assign child_dist[child] = result_dist[31*child +: 31];
@@ -357,8 +356,6 @@ module rnc_stack_unit
       below_bottom[child] = child_key[child] < an_bottom_key;
       equal_bottom[child] = child_key[child] == an_bottom_key;
     end
-
-    sort_low_levels = push != '0 && (!an_valid[0] || !an_valid[1] || an_count + 4'(push_count) > 4'(LEVELS));
   end
 
   assign node_test           = sort_valid;
@@ -391,11 +388,9 @@ module rnc_stack_unit
     if (rst) begin
       s12_valid       <= 1'b0;
       s12_insert      <= 1'b0;
-      push_low_levels <= 1'b0;
     end else begin
       s12_valid       <= sort_valid;
       s12_insert      <= sort_valid && sort_insert;
-      push_low_levels <= sort_valid && sort_low_levels;
     end
   end
 
@@ -440,14 +435,14 @@ module rnc_stack_unit
   logic [LEVELS-1:0] dropped_levels;
   logic [LEVELS-1:0] free_levels;
   logic [3:0]        survive;
-  logic [LEVELS-1:0] free_first;
-  logic [LEVELS-1:0] free_second;
-  logic [LEVELS-1:0] free_third;
   logic [LEVELS-1:0] target [4];
+  logic [LEVELS-1:0] levels_written;
+  logic [LINE_W-1:0] line_written [LEVELS];
 
   always_comb begin
     logic [2:0] count;
-    logic [1:0] order;
+    logic [1:0] order [4];
+    logic [1:0] below [LEVELS];
 
     total    = 5'(an_count) + 5'(s12_push_count);
     overflow = s12_push != '0 && total > 5'(LEVELS);
@@ -476,43 +471,82 @@ module rnc_stack_unit
 
     free_levels = ~an_valid | dropped_levels;
     survive     = s12_push & ~drop_new;
-    free_first  = free_levels & (~free_levels + LEVELS'(1));
-    free_second = (free_levels & ~free_first) & (~(free_levels & ~free_first) + LEVELS'(1));
-    free_third  = (free_levels & ~free_first & ~free_second) & (~(free_levels & ~free_first & ~free_second) + LEVELS'(1));
 
-    order = '0;
-    for (int child = 0; child < 4; child++) begin
-      if (!survive[child])
-        target[child] = '0;
-      else if (order == 2'd0)
-        target[child] = free_first;
-      else if (order == 2'd1)
-        target[child] = free_second;
-      else
-        target[child] = free_third;
-      order = order + 2'(survive[child]);
+    // The j-th surviving child (by index) takes the j-th free level. Free
+    // levels below each level are counted in parallel, saturating at three,
+    // because at most three children survive.
+    for (int level = 0; level < LEVELS; level++) begin
+      below[level] = '0;
+      for (int lower = 0; lower < level; lower++) begin
+        below[level] = below[level] + 2'(free_levels[lower] && below[level] != 2'd3);
+      end
     end
 
-    push_write = '0;
-    push_line  = '0;
+    for (int child = 0; child < 4; child++) begin
+      order[child] = '0;
+      for (int lower = 0; lower < child; lower++) begin
+        order[child] = order[child] + 2'(survive[lower]);
+      end
+      for (int level = 0; level < LEVELS; level++) begin
+        target[child][level] = survive[child] && free_levels[level] && below[level] == order[child];
+      end
+    end
+
+    levels_written = '0;
     for (int level = 0; level < LEVELS; level++) begin
+      line_written[level]   = '0;
       key_write_data[level] = '0;
     end
     for (int child = 0; child < 4; child++) begin
-      push_write = push_write | target[child];
+      levels_written = levels_written | target[child];
       for (int level = 0; level < LEVELS; level++) begin
-        push_line[LINE_W*level +: LINE_W] = push_line[LINE_W*level +: LINE_W] | ({LINE_W{target[child][level]}} & child_ptr[child]);
+        line_written[level]   = line_written[level] | ({LINE_W{target[child][level]}} & child_ptr[child]);
         key_write_data[level] = key_write_data[level] | ({KEY_W{target[child][level]}} & child_key[child]);
       end
     end
-    push_write = push_write & {LEVELS{s12_valid}};
+    levels_written = levels_written & {LEVELS{s12_valid}};
   end
 
-  assign push_slot        = result_slot;
-  assign key_write        = push_write;
+  assign key_write        = levels_written;
   assign row_update       = s12_valid && (s12_pop || s12_push != '0);
   assign row_update_index = s12_index;
-  assign row_update_valid = (an_valid & ~dropped_levels & ~({LEVELS{s12_pop}} & an_bottom)) | push_write;
+  assign row_update_valid = (an_valid & ~dropped_levels & ~({LEVELS{s12_pop}} & an_bottom)) | levels_written;
+
+  // --------------------------------------------------------------------------
+  // Cycle 14: stack writes
+  // --------------------------------------------------------------------------
+  // The pushes are registered and written at the even edge that ends cycle
+  // 14, so the stack macros see only flip-flops. The ray's next pop read is
+  // at the end of cycle 15 at the earliest.
+  logic [LEVELS-1:0] write_pending;
+  logic              write_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= '0;
+      push_write    <= '0;
+    end else begin
+      write_pending <= levels_written;
+      push_write    <= write_pending;
+    end
+  end
+
+  rnc_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (levels_written != '0),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    push_slot <= result_slot;
+    for (int level = 0; level < LEVELS; level++) begin
+      push_line[LINE_W*level +: LINE_W] <= line_written[level];
+    end
+  end
+
+  assign push_low_levels = push_write[0] | push_write[1];
 
   assign overflow_valid = s12_valid && overflow;
   assign overflow_index = s12_index;
@@ -626,6 +660,9 @@ module rnc_stack_unit
 
   overflow_fills_row: assert property (@(posedge clk) disable iff (rst)
     overflow_valid |-> row_update_valid == '1);
+
+  pushes_placed: assert property (@(posedge clk) disable iff (rst)
+    s12_valid |-> $countones(levels_written) == $countones(survive) && (levels_written & an_valid & ~dropped_levels) == '0);
 
   one_pop_candidate: assert property (@(posedge clk) disable iff (rst)
     pop_update |-> $onehot0(pop_update_level));

@@ -3,15 +3,15 @@
 // ============================================================================
 
 module fakeram7_256x32 (
-  input  logic           clk,
-  input  logic           ce_in,
-  input  logic           we_in,
-  input  logic [8-1:0]  addr_in,
-  input  logic [32-1:0] wd_in,
-  output logic [32-1:0] rd_out
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [31:0]  wd_in,
+  output logic [31:0]  rd_out
 );
 
-  logic [32-1:0] memory [2**8];
+  logic [31:0] memory [256];
 
   // Read data is registered and unknown after a cycle without a read
   always_ff @(posedge clk) begin
