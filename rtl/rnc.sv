@@ -109,7 +109,7 @@ module rnc
   logic [STACK_LEVELS-1:0]        pop_read;
 
   logic [SLOT_W-1:0]              launch_slot;
-  logic                           launch_busy;
+  logic                           port_slot_busy;
   logic                           launch_room;
   logic                           park_linked;
   logic [SLOT_W-1:0]              park_tail;
@@ -409,8 +409,8 @@ module rnc
     .ray_slot        (ray_slot),
     .ray_data        (ray_data),
     .ray_root        (ray_root),
+    .port_slot_busy  (port_slot_busy),
     .launch_slot     (launch_slot),
-    .launch_busy     (launch_busy),
     .launch_room     (launch_room),
     .park_linked     (park_linked),
     .park_tail       (park_tail),
@@ -444,8 +444,9 @@ module rnc
     .iss_slot        (iss_slot),
     .iss_match       (iss_match),
     .iss_index       (iss_index),
+    .port_slot       (ray_slot),
+    .port_slot_busy  (port_slot_busy),
     .launch_slot     (launch_slot),
-    .launch_busy     (launch_busy),
     .launch_room     (launch_room),
     .park_linked     (park_linked),
     .park_tail       (park_tail),

@@ -18,8 +18,9 @@ module rnc_ray_state
   output logic [WINDOW_ENTRIES-1:0] iss_match,
   output logic [INDEX_W-1:0]        iss_index,
 
+  input  logic [SLOT_W-1:0]         port_slot,
+  output logic                      port_slot_busy,
   input  logic [SLOT_W-1:0]         launch_slot,
-  output logic                      launch_busy,
   output logic                      launch_room,
   output logic                      park_linked,
   output logic [SLOT_W-1:0]         park_tail,
@@ -81,7 +82,7 @@ module rnc_ray_state
     end
   end
 
-  assign launch_busy = busy[launch_slot];
+  assign port_slot_busy = busy[port_slot];
 
   // --------------------------------------------------------------------------
   // Active index table
