@@ -14,8 +14,10 @@
              {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "rnc_tb", "files": ["tb/rnc_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=basic"]},
+  "bench": {"top": "rnc_tb", "files": ["tb/rnc_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=basic", "+test=workload", "+test=latency", "+test=misses +seed=3",
+                         "+test=errors", "+test=core_reset +seed=5", "+test=reg_reset +seed=7",
+                         "+test=protocol", "+test=random +seed=11", "+test=random +seed=12"]},
   "spec": "doc/specification.rst",
   "model": "model/rnc_model.py",
   "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x21"],

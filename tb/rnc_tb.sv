@@ -36,9 +36,12 @@ module rnc_tb;
   localparam logic [31:0] ERROR_BUSY         = 32'h2;
 
   // Both reset synchronizers take two edges, and the flops behind them one
-  // more. One edge of margin is added before the ports must be quiet.
+  // more. One edge of margin is added before the ports must be quiet. The
+  // synchronizer also holds the reset two edges past the release, so the
+  // ports stay quiet for three sampled edges after it.
   localparam int RESET_GRACE   = 4;
   localparam int CFG_GRACE     = 4;
+  localparam int RELEASE_QUIET = 3;
 
   localparam real CFG_PERIOD_NS = 10.0;
 
@@ -354,6 +357,8 @@ module rnc_tb;
   int          slot_launch [SLOTS];
   int          slot_next   [SLOTS];
   int          slot_end    [SLOTS];
+  longint      slot_accept [SLOTS];
+  longint      slot_done   [SLOTS];
 
   int          active_rays      = 0;
   longint      last_progress    = 0;
@@ -374,10 +379,22 @@ module rnc_tb;
   int          core_reset_remaining = 0;
   bit          core_reset_driven    = 1'b0;
   int          core_low_edges       = 0;
+  int          core_high_edges      = 0;
+  int          core_low_run         = 0;
   bit          core_checks_on       = 1'b0;
   longint      core_reset_cycle     = -1;
   longint      core_release_cycle   = -1;
   event        core_released;
+
+  // core reset a given number of core edges after the next request rises
+  int          core_reset_after_req = -1;
+  int          core_reset_after_len = 4;
+  int          core_reset_countdown = -1;
+  bit          core_req_seen        = 1'b0;
+
+  // logs for directed checks
+  longint      accept_log [$];
+  longint      missed_line [int];
 
   // L2 model
   logic [25:0] l2_addr [$];
@@ -396,6 +413,8 @@ module rnc_tb;
   initial begin
     foreach (slot_active[s]) begin
       slot_active[s] = 1'b0;
+      slot_accept[s] = -1;
+      slot_done[s]   = -1;
       slot_launch[s] = -1;
       slot_next[s]   = 0;
       slot_end[s]    = 0;
@@ -436,6 +455,8 @@ module rnc_tb;
     slot_next[slot]   = launch_first[request.launch];
     slot_end[slot]    = launch_first[request.launch] + launch_records[request.launch];
     launch_accept[request.launch] = cycle;
+    slot_accept[slot] = cycle;
+    accept_log.push_back(cycle);
     launch_done[request.launch]   = -1;
     active_rays      = active_rays + 1;
     count_launches   = count_launches + 1;
@@ -472,6 +493,7 @@ module rnc_tb;
       if (record[54])
         count_restarts = count_restarts + 1;
       launch_done[launch] = cycle;
+      slot_done[slot]     = cycle;
       slot_active[slot]   = 1'b0;
       active_rays         = active_rays - 1;
       if (recycle)
@@ -535,7 +557,7 @@ module rnc_tb;
     launch_request_t request;
 
     if (presenting && ray_valid && ray_ready) begin
-      if (core_low_edges > RESET_GRACE)
+      if (core_quiet())
         fail($sformatf("launch on slot %0d accepted during core reset", presented.slot));
       if (launch_disabled)
         fail($sformatf("launch on slot %0d accepted while CONTROL.enable is 0", presented.slot));
@@ -578,7 +600,7 @@ module rnc_tb;
   // ==========================================================================
   task automatic sink_edge();
     if (res_valid && res_ready && core_checks_on) begin
-      if (core_low_edges > RESET_GRACE)
+      if (core_quiet())
         fail($sformatf("record %016h transferred during core reset", res_data));
       take_record(res_data);
     end
@@ -612,6 +634,7 @@ module rnc_tb;
         fail($sformatf("miss for line 0x%07h, which no loaded case holds", miss_addr));
       l2_addr.push_back(miss_addr);
       l2_due.push_back(cycle + $urandom_range(fill_latency_hi, fill_latency_lo));
+      missed_line[int'(miss_addr)] = cycle;
       last_miss_cycle = cycle;
       last_miss_addr  = miss_addr;
       total_misses    = total_misses + 1;
@@ -647,9 +670,14 @@ module rnc_tb;
   // ==========================================================================
   // Core-port protocol checks
   // ==========================================================================
+  function automatic bit core_quiet();
+    return core_low_edges > RESET_GRACE
+           || (core_low_run >= RESET_GRACE && core_high_edges >= 1 && core_high_edges <= RELEASE_QUIET);
+  endfunction
+
   task automatic protocol_edge();
     bit quiet;
-    quiet = core_low_edges > RESET_GRACE;
+    quiet = core_quiet();
 
     if (quiet) begin
       if (ray_ready)
@@ -687,10 +715,24 @@ module rnc_tb;
   // Core reset sequencing
   // ==========================================================================
   task automatic core_reset_edge();
-    if (!core_rst_n)
-      core_low_edges = core_low_edges + 1;
-    else
-      core_low_edges = 0;
+    if (core_reset_after_req >= 0 && reg_req && !core_req_seen) begin
+      core_reset_countdown = core_reset_after_req;
+      core_reset_after_req = -1;
+    end
+    core_req_seen = reg_req;
+    if (core_reset_countdown == 0)
+      core_reset_request = core_reset_after_len;
+    if (core_reset_countdown >= 0)
+      core_reset_countdown = core_reset_countdown - 1;
+
+    if (!core_rst_n) begin
+      core_low_edges  = core_low_edges + 1;
+      core_high_edges = 0;
+      core_low_run    = core_low_edges;
+    end else begin
+      core_low_edges  = 0;
+      core_high_edges = core_high_edges + 1;
+    end
 
     if (core_low_edges == RESET_GRACE)
       core_checks_on = 1'b1;
@@ -744,6 +786,8 @@ module rnc_tb;
   int          cfg_reset_remaining = 0;
   bit          cfg_reset_driven    = 1'b0;
   int          cfg_low_edges       = 0;
+  int          cfg_high_edges      = 0;
+  int          cfg_low_run         = 0;
   bit          cfg_checks_on       = 1'b0;
   event        cfg_released;
   bit          req_seen            = 1'b0;
@@ -758,6 +802,7 @@ module rnc_tb;
   int          cfg_reset_after_req = -1;
   int          cfg_reset_after_len = 4;
   int          cfg_reset_countdown = -1;
+  bit          cfg_reset_both      = 1'b0;
 
   // command mailbox between the test sequence and the master
   bit          command_pending     = 1'b0;
@@ -775,7 +820,8 @@ module rnc_tb;
   localparam int MASTER_TIMEOUT  = 2000;
 
   task automatic register_checks();
-    if (cfg_checks_on && cfg_low_edges > CFG_GRACE && reg_ack)
+    if (cfg_checks_on && reg_ack && (cfg_low_edges > CFG_GRACE
+        || (cfg_low_run >= CFG_GRACE && cfg_high_edges >= 1 && cfg_high_edges <= RELEASE_QUIET)))
       fail("reg_ack high during cfg reset");
     if (cfg_checks_on && cfg_low_edges == 0 && cfg_reset_driven) begin
       if ($isunknown(reg_ack))
@@ -811,8 +857,12 @@ module rnc_tb;
       cfg_reset_countdown = cfg_reset_after_req;
       cfg_reset_after_req = -1;
     end
-    if (cfg_reset_countdown == 0)
+    if (cfg_reset_countdown == 0) begin
       cfg_reset_request = cfg_reset_after_len;
+      if (cfg_reset_both)
+        core_reset_request = 4;
+      cfg_reset_both = 1'b0;
+    end
     if (cfg_reset_countdown >= 0)
       cfg_reset_countdown = cfg_reset_countdown - 1;
 
@@ -892,10 +942,14 @@ module rnc_tb;
     if (trace_cfg)
       $display("CFG %0d cycle %0d rst %0d req %0d ack %0d rdata %08h", cfg_cycle, cycle, cfg_rst_n, reg_req,
                reg_ack, reg_rdata);
-    if (!cfg_rst_n)
-      cfg_low_edges = cfg_low_edges + 1;
-    else
-      cfg_low_edges = 0;
+    if (!cfg_rst_n) begin
+      cfg_low_edges  = cfg_low_edges + 1;
+      cfg_high_edges = 0;
+      cfg_low_run    = cfg_low_edges;
+    end else begin
+      cfg_low_edges  = 0;
+      cfg_high_edges = cfg_high_edges + 1;
+    end
     if (cfg_low_edges == CFG_GRACE)
       cfg_checks_on = 1'b1;
     cfg_reset_edge();
@@ -903,17 +957,25 @@ module rnc_tb;
     master_edge();
   end
 
-  // ok is cleared when a cfg reset aborted the access
-  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit ok);
+  task automatic reg_issue(input bit write, input logic [7:0] address, input logic [31:0] data);
     command_write   = write;
     command_addr    = address;
     command_wdata   = data;
     command_ok      = 1'b0;
     command_pending = 1'b1;
+  endtask
+
+  // ok is cleared when a cfg reset aborted the access
+  task automatic reg_finish(output logic [31:0] rdata, output bit ok);
     wait (!command_pending);
     ok    = command_ok;
     rdata = command_rdata;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit ok);
+    reg_issue(write, address, data);
+    reg_finish(rdata, ok);
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);

@@ -171,16 +171,35 @@
   // ==========================================================================
   // Chain case N holds a ray that tests N nodes in a row. The difference of
   // completion times between chains N and N+1 is one pass round the loop,
-  // the decision-to-decision time. Decisions fall on even cycles, so a loop
-  // of 14 cycles means the next fetch was eligible 13 cycles after issue.
+  // from decision to decision. Decisions fall on even cycles, so a loop of
+  // 14 cycles means that the next fetch was eligible 13 cycles after issue.
   localparam int CHAIN_FIRST = 2;
   localparam int CHAIN_LAST  = 5;
+  localparam int LOOP_LIMIT  = 14;
+
+  // Completion times of copies launched back to back, from the first launch
+  task automatic timed_group(input int launch, output longint done [3]);
+    longint first;
+    longint times [$];
+    for (int r = 0; r < 3; r++)
+      enqueue(launch, 20 + r);
+    wait_idle(20000, "group of three");
+    first = slot_accept[20];
+    for (int r = 0; r < 3; r++)
+      times.push_back(slot_done[20 + r] - first);
+    times.sort();
+    foreach (times[r])
+      done[r] = times[r];
+  endtask
 
   task automatic test_latency();
-    int     index    [CHAIN_LAST + 1];
-    longint lone     [CHAIN_LAST + 1];
-    longint group    [CHAIN_LAST + 1][3];
-    longint latency;
+    int     index [CHAIN_LAST + 1];
+    longint lone  [CHAIN_LAST + 1];
+    longint group [CHAIN_LAST + 1][3];
+    longint done  [3];
+    longint loop_cycles;
+    longint eligible;
+    longint worst;
     int     launch;
 
     start_up();
@@ -188,22 +207,43 @@
     for (int n = CHAIN_FIRST; n <= CHAIN_LAST; n++)
       load($sformatf("%s_%0d", CASE_CHAIN, n), index[n]);
 
+    // each measurement runs warm, after a first pass has filled the cache
     for (int n = CHAIN_FIRST; n <= CHAIN_LAST; n++) begin
       launch = case_first_launch[index[n]];
-      lone_ray(launch, 1, latency);
-      lone_ray(launch, 2, latency);
-      lone[n] = latency;
+      lone_ray(launch, 1, lone[n]);
+      lone_ray(launch, 2, lone[n]);
+      timed_group(launch, done);
+      timed_group(launch, done);
+      for (int r = 0; r < 3; r++)
+        group[n][r] = done[r];
+      note($sformatf("chain %0d: lone ray %0d cycles, group of three %0d, %0d, %0d cycles",
+                     n, lone[n], group[n][0], group[n][1], group[n][2]));
+    end
 
-      // three copies on back-to-back cycles form one group at every node
-      for (int r = 0; r < 3; r++)
-        enqueue(launch, 10 + r);
-      wait_idle(20000, "group of three");
-      for (int r = 0; r < 3; r++)
-        enqueue(launch, 10 + r);
-      wait_idle(20000, "group of three");
-      for (int r = 0; r < 3; r++)
-        group[n][r] = 0;
-      note($sformatf("chain %0d: lone ray %0d cycles", n, lone[n]));
+    // lone ray: one more node adds one loop
+    worst = 0;
+    for (int n = CHAIN_FIRST; n < CHAIN_LAST; n++) begin
+      loop_cycles = lone[n + 1] - lone[n];
+      if (loop_cycles > worst)
+        worst = loop_cycles;
+      if (loop_cycles > LOOP_LIMIT)
+        fail($sformatf("lone ray: chain %0d to %0d adds %0d cycles, next fetch eligible at %0d, limit 13",
+                       n, n + 1, loop_cycles, loop_cycles - 1));
+    end
+    $display("FIGURE lone_next_fetch_cycles %0d", worst - 1);
+
+    // group: ray k trails the first by its entry slot 2k, and its next
+    // fetch is eligible one loop after its own entry
+    for (int n = CHAIN_FIRST; n < CHAIN_LAST; n++) begin
+      for (int r = 0; r < 3; r++) begin
+        loop_cycles = group[n + 1][r] - group[n][r];
+        eligible    = loop_cycles - 1 + (group[n][r] - group[n][0]);
+        note($sformatf("group ray %0d, chain %0d to %0d: loop %0d cycles, eligible %0d cycles after the group's decision",
+                       r, n, n + 1, loop_cycles, eligible));
+        if (eligible > 13 + 2 * r)
+          fail($sformatf("group ray %0d: next fetch eligible %0d cycles after the group's decision, limit %0d",
+                         r, eligible, 13 + 2 * r));
+      end
     end
   endtask
 
@@ -217,7 +257,7 @@
 
     start_up();
 
-    // 24 rays on one root with a 200-cycle fill latency
+    // 24 rays on one root with a 200-cycle fill latency, cold
     calm_ports();
     fill_latency_lo = 200;
     fill_latency_hi = 200;
@@ -228,7 +268,8 @@
     wait_idle(100000, "24 rays on one root");
     check_counters("24 rays on one root");
 
-    // six copies of the workload share the cache sets and force evictions
+    // six copies of the workload in the same sets force evictions, with
+    // random fill latency and back-pressure on every port
     busy_ports(60);
     for (int k = 0; k < 6; k++)
       load(CASE_WORKLOAD, copies[k]);
@@ -236,66 +277,459 @@
       enqueue_case(copies[k]);
     wait_idle(1000000, "workload copies under back-pressure");
     check_counters("workload copies");
+
+    // long fills keep many misses outstanding while the miss port stalls
+    busy_ports(300);
+    miss_ready_pct  = 10;
+    fill_latency_lo = 100;
+    for (int k = 0; k < 6; k++)
+      enqueue_case(copies[5 - k]);
+    wait_idle(1000000, "long fills");
+    check_counters("long fills");
     expect_reg(REG_ERROR, 32'h0, "misses");
+    expect_reg(REG_STATUS, STATUS_IDLE, "idle after misses");
   endtask
 
   // ==========================================================================
-  // errors: overflow, parity, busy slot, invalidate, enable, register access
+  // errors: overflow, parity, busy slot, invalidate, enable, registers
   // ==========================================================================
   task automatic test_errors();
     int          overflow;
     int          basic;
+    int          root_case;
     logic [31:0] value;
-    longint      earlier;
+    longint      misses_before;
+    longint      window_begin;
+    longint      window_end;
+    longint      walk_request;
+    int          restarts_expected;
 
     start_up();
     calm_ports();
 
-    // stack overflow sets the restart flag and counts it
+    // stack overflow: the restart flag and the RESTARTS counter
     load(CASE_OVERFLOW, overflow);
+    restarts_expected = 0;
+    for (int l = 0; l < case_launches[overflow]; l++)
+      restarts_expected += launch_restart[case_first_launch[overflow] + l];
+    if (restarts_expected == 0)
+      fail("overflow case expects no restart flag");
     enqueue_case(overflow);
     wait_idle(200000, "overflow");
-    if (count_restarts == 0)
-      fail("overflow case gave no completion with the restart flag");
+    if (count_restarts != restarts_expected)
+      fail($sformatf("overflow: %0d restart flags seen, %0d expected", count_restarts, restarts_expected));
     check_counters("overflow");
+    expect_reg(REG_ERROR, 32'h0, "overflow");
+
+    // tag parity: fills under parity_inject leave bad tags, which later
+    // lookups must see as misses, refetch, and flag in ERROR[0]
+    load(BASIC_CASE[3], basic);
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_PARITY);
+    expect_reg(REG_CONTROL, CONTROL_ENABLE | CONTROL_PARITY, "parity_inject set");
+    enqueue_case(basic);
+    wait_idle(200000, "parity_inject set, cold");
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE);
+    misses_before = count_misses;
+    enqueue_case(basic);
+    wait_idle(200000, "lookups of bad tags");
+    reg_read(REG_ERROR, value);
+    if (value !== ERROR_PARITY)
+      fail($sformatf("ERROR reads %08h after lookups of bad tags, expected %08h", value, ERROR_PARITY));
+    if (count_misses == misses_before)
+      fail("no line was fetched again after its tag failed parity");
+    reg_write_word(REG_ERROR, 32'h0);
+    expect_reg(REG_ERROR, ERROR_PARITY, "ERROR after writing 0");
+    reg_write_word(REG_ERROR, ERROR_PARITY);
+    expect_reg(REG_ERROR, 32'h0, "ERROR after clearing bit 0");
+    enqueue_case(basic);
+    wait_idle(200000, "refetched lines");
+    expect_reg(REG_ERROR, 32'h0, "refetched lines");
+    check_counters("parity");
+
+    // launch to a busy slot: accepted, dropped, ERROR[1], no record
+    load(CASE_ONE_ROOT, root_case);
+    fill_latency_lo = 200;
+    fill_latency_hi = 200;
+    enqueue(case_first_launch[root_case], 7);
+    wait (slot_active[7]);
+    core_cycles(20);
+    enqueue_busy(case_first_launch[basic], 7);
+    wait_idle(100000, "busy slot");
+    if (count_busy != 1)
+      fail($sformatf("busy-slot launch accepted %0d times", count_busy));
+    reg_read(REG_ERROR, value);
+    if (value !== ERROR_BUSY)
+      fail($sformatf("ERROR reads %08h after a launch to a busy slot, expected %08h", value, ERROR_BUSY));
+    reg_write_word(REG_ERROR, ERROR_BUSY);
+    expect_reg(REG_ERROR, 32'h0, "ERROR after clearing bit 1");
+    check_counters("busy slot");
+    calm_ports();
+
+    // invalidate all: launches held during the walk, acknowledge after it,
+    // every line fetched again afterwards
+    enqueue_case(basic);
+    wait_idle(200000, "warm before invalidate");
+    accept_log.delete();
+    recycle = 1'b1;
+    for (int s = 0; s < 64; s++)
+      enqueue(case_first_launch[basic] + s % case_launches[basic], s);
+    core_cycles(100);
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
+    walk_request = req_rise_cycle;
+    window_begin = req_rise_cycle + 12;
+    window_end   = ack_rise_cycle - 45;
+    if (ack_rise_cycle - req_rise_cycle < 128)
+      fail($sformatf("invalidate acknowledged %0d cycles after the request, the walk takes 128",
+                     ack_rise_cycle - req_rise_cycle));
+    foreach (accept_log[i]) begin
+      if (accept_log[i] >= window_begin && accept_log[i] <= window_end)
+        fail($sformatf("launch accepted at cycle %0d during the invalidate walk (request at %0d, acknowledge at %0d)",
+                       accept_log[i], walk_request, ack_rise_cycle));
+    end
+    recycle = 1'b0;
+    wait_idle(200000, "rays across the walk");
+    expect_reg(REG_CONTROL, CONTROL_ENABLE, "CONTROL after the walk");
+    expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after the walk");
+    enqueue_case(basic);
+    wait_idle(200000, "after invalidate");
+
+    // launches are held for the walk's 128 cycles, so a root fetched that
+    // late was fetched after the walk
+    for (int l = 0; l < case_launches[basic]; l++) begin
+      int root;
+      root = int'(launch_root[case_first_launch[basic] + l]);
+      if (!missed_line.exists(root) || missed_line[root] < walk_request + 128)
+        fail($sformatf("root 0x%07h was not fetched again after the invalidate walk", root));
+    end
+    check_counters("invalidate");
+
+    // CONTROL.enable low holds every launch, rays in flight go on
+    enqueue_case(basic);
+    core_cycles(30);
+    reg_write_word(REG_CONTROL, 32'h0);
+    launch_disabled = 1'b1;
+    enqueue_case(basic);
+    core_cycles(400);
+    if (launch_queue.size() == 0)
+      fail("the launch queue drained while CONTROL.enable was 0");
+    launch_disabled = 1'b0;
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE);
+    wait_idle(200000, "launches after enable");
+    check_counters("enable");
+
+    // read-only and unused indices ignore writes, counters load on a write
+    reg_write_word(REG_ID, 32'hFFFF_FFFF);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, STATUS_IDLE, "STATUS after a write");
+    reg_write_word(8'h0A, 32'hFFFF_FFFF);
+    expect_reg(8'h0A, 32'h0, "unused index after a write");
+    reg_write_word(8'h80, 32'h1234_5678);
+    expect_reg(8'h80, 32'h0, "unused index after a write");
+    for (int r = REG_LAUNCHES; r <= REG_RESTARTS; r++) begin
+      reg_write_word(8'(r), 32'hC0DE_0000 + r);
+      expect_reg(8'(r), 32'hC0DE_0000 + r, "counter after a write");
+    end
+    reg_write_word(REG_COMPLETIONS, 32'hFFFF_FFFF);
+    enqueue(case_first_launch[basic], 3);
+    wait_idle(20000, "counter wrap");
+    expect_reg(REG_COMPLETIONS, 32'h0, "COMPLETIONS after wrapping");
+    expect_reg(REG_ERROR, 32'h0, "end of errors");
   endtask
 
   // ==========================================================================
   // core_reset: core reset in traffic, in misses and fills, all slots after
   // ==========================================================================
+  localparam int FILL_SWEEP = 16;
+
   task automatic test_core_reset();
-    int index;
+    int          index;
+    int          short_case;
+    int          launch;
+    logic [31:0] value;
+    longint      mark;
+    bit          ok;
 
     start_up();
     calm_ports();
+    fill_latency_lo = 10;
+    fill_latency_hi = 30;
     load(CASE_WORKLOAD, index);
+    load(BASIC_CASE[1], short_case);
+
+    // mid-traffic reset at the minimum length, with a register read and a
+    // launch waiting for the first cycle after it
     enqueue_case(index);
-    core_cycles(400);
+    core_cycles(300);
+    if (active_rays == 0)
+      fail("no ray in flight at the mid-traffic reset");
+    core_reset_assert(4);
+    enqueue(case_first_launch[short_case], 0);
+    reg_issue(1'b0, REG_CONTROL, '0);
+    @(core_released);
+    reg_finish(value, ok);
+    if (!ok || value !== CONTROL_ENABLE)
+      fail($sformatf("CONTROL read across a core reset returned %08h", value));
+    wait_idle(20000, "launch in the first cycle after a core reset");
+    reg_read(REG_LAUNCHES, value);
+    if (value !== 32'h1)
+      fail($sformatf("LAUNCHES reads %0d after one launch since the core reset", value));
+
+    // a longer reset with a launch held on the port throughout
+    enqueue_case(index);
+    core_cycles(500);
+    launch_in_reset = 1'b1;
+    core_reset_assert(20);
+    enqueue(case_first_launch[short_case] + 1, 1);
+    @(core_released);
+    launch_in_reset = 1'b0;
+    wait_idle(20000, "launch held through a core reset");
+    check_reset_values_but_traffic("after a held launch");
+
+    // reset in each cycle of a pending miss and of a two-beat fill; after
+    // it the case must run exactly, cold and then warm from the cache
+    for (int pending = 0; pending < 2; pending++) begin
+      for (int k = 0; k < FILL_SWEEP; k++) begin
+        calm_ports();
+        fill_latency_lo = 6;
+        fill_latency_hi = 6;
+        if (pending)
+          miss_ready_pct = 0;
+        core_reset(4);
+        wait_ready(400, "fill sweep");
+        mark = cycle;
+        enqueue(case_first_launch[short_case], 5);
+        if (pending) begin
+          wait (miss_valid === 1'b1 && cycle > mark);
+        end else begin
+          wait (last_miss_cycle > mark);
+        end
+        core_cycles(k);
+        core_reset(4);
+        calm_ports();
+        wait_ready(400, "fill sweep");
+        enqueue_case(short_case);
+        wait_idle(50000, $sformatf("cold run after a reset %0d cycles into a %s", k, pending ? "pending miss" : "fill"));
+        enqueue_case(short_case);
+        wait_idle(50000, $sformatf("warm run after a reset %0d cycles into a %s", k, pending ? "pending miss" : "fill"));
+        check_counters($sformatf("fill sweep %0d", k));
+      end
+    end
+
+    // mid-traffic reset, then a launch on every one of the 256 slots
+    busy_ports(40);
+    for (int s = 0; s < SLOTS; s++)
+      enqueue(case_first_launch[index] + s % case_launches[index], s);
+    core_cycles(700);
     core_reset(4);
-    wait_ready(400, "after core reset");
-    enqueue_case(index);
-    wait_idle(400000, "after core reset");
-    check_counters("after core reset");
+    wait_ready(400, "all slots");
+    for (int s = 0; s < SLOTS; s++)
+      enqueue(case_first_launch[index] + (s + 7) % case_launches[index], s);
+    wait_idle(400000, "all 256 slots after a core reset");
+    reg_read(REG_ERROR, value);
+    if (value !== 32'h0)
+      fail($sformatf("ERROR reads %08h after launches to all 256 slots", value));
+    check_counters("all 256 slots");
+  endtask
+
+  task automatic check_reset_values_but_traffic(input string what);
+    expect_reg(REG_CONTROL, CONTROL_ENABLE, what);
+    expect_reg(REG_ERROR, 32'h0, what);
+    check_counters(what);
   endtask
 
   // ==========================================================================
   // reg_reset: resets across register transfers
   // ==========================================================================
+  localparam logic [31:0] OLD_WORD = 32'hA5C3_5A3C;
+  localparam logic [31:0] NEW_WORD = 32'h1234_5678;
+
   task automatic test_reg_reset();
+    logic [31:0] value;
+    bit          ok;
+    longint      start;
+    int          span_core;
+    int          span_cfg;
+    int          short_case;
+    longint      write_ack;
+
     start_up();
     check_reset_values("after reset");
+    calm_ports();
+    load(BASIC_CASE[1], short_case);
+
+    // length of one handshake, in both clocks
+    start = cycle;
+    begin
+      longint cfg_start;
+      cfg_start = cfg_cycle;
+      reg_read(REG_ID, value);
+      span_core = int'(cycle - start) + 4;
+      span_cfg  = int'(cfg_cycle - cfg_start) + 2;
+    end
+    note($sformatf("a register read takes %0d core cycles, %0d cfg cycles", span_core, span_cfg));
+
+    // core reset alone in each core cycle of a read and of a write
+    for (int write = 0; write < 2; write++) begin
+      for (int k = 0; k < span_core; k++) begin
+        reg_write_word(REG_RESTARTS, OLD_WORD);
+        core_reset_after_len = 4;
+        core_reset_after_req = k;
+        reg_access(write[0], REG_RESTARTS, NEW_WORD, value, ok);
+        write_ack = ack_rise_cycle;
+        if (!ok)
+          fail($sformatf("register access cut by a core reset %0d cycles in", k));
+        if (!write && value !== OLD_WORD && value !== 32'h0)
+          fail($sformatf("read cut by a core reset %0d cycles in returned %08h, expected %08h or 0",
+                         k, value, OLD_WORD));
+        wait (core_reset_after_req < 0 && core_reset_countdown < 0 && core_reset_driven);
+        reg_read(REG_RESTARTS, value);
+        if (write && core_reset_cycle > write_ack && value !== 32'h0)
+          fail($sformatf("write acknowledged before a core reset %0d cycles in survived it: RESTARTS %08h",
+                         k, value));
+        else if (write && value !== 32'h0 && value !== NEW_WORD)
+          fail($sformatf("write cut by a core reset %0d cycles in left RESTARTS at %08h", k, value));
+        else if (!write && value !== 32'h0)
+          fail($sformatf("RESTARTS reads %08h after a core reset %0d cycles into a read", value, k));
+        expect_reg(REG_CONTROL, CONTROL_ENABLE, $sformatf("core reset %0d cycles into a transfer", k));
+      end
+    end
+    wait_ready(400, "after the core reset sweep");
+
+    // cfg reset alone, then both together, in each cfg cycle of a transfer;
+    // the next access is made in the first cfg cycle after the reset
+    for (int both = 0; both < 2; both++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int k = 0; k < span_cfg; k++) begin
+          logic [31:0] expect_low;
+          reg_write_word(REG_RESTARTS, OLD_WORD);
+          cfg_reset_after_len = 4;
+          cfg_reset_both      = both[0];
+          cfg_reset_after_req = k;
+          reg_access(write[0], REG_RESTARTS, NEW_WORD, value, ok);
+          if (ok && !write && value !== OLD_WORD && value !== 32'h0)
+            fail($sformatf("read cut by a %s reset %0d cfg cycles in returned %08h",
+                           both ? "cfg and core" : "cfg", k, value));
+          wait (cfg_reset_after_req < 0 && cfg_reset_countdown < 0 && !cfg_reset_driven);
+          reg_access(1'b0, REG_RESTARTS, '0, value, ok);
+          if (!ok)
+            fail($sformatf("read in the first cycle after a cfg reset did not complete (reset %0d in)", k));
+          if (both) begin
+            if (value !== 32'h0)
+              fail($sformatf("RESTARTS reads %08h after both resets %0d cfg cycles into a %s",
+                             value, k, write ? "write" : "read"));
+          end else if (write) begin
+            if (value !== OLD_WORD && value !== NEW_WORD)
+              fail($sformatf("RESTARTS reads %08h after a cfg reset %0d cfg cycles into a write", value, k));
+          end else if (value !== OLD_WORD) begin
+            fail($sformatf("RESTARTS reads %08h after a cfg reset %0d cfg cycles into a read, expected %08h",
+                           value, k, OLD_WORD));
+          end
+          if (both) begin
+            wait (core_reset_driven);
+            check_reset_values($sformatf("both resets %0d cfg cycles in", k));
+          end
+        end
+      end
+    end
+
+    // a cfg reset in traffic leaves the rays alone
+    wait_ready(400, "before the cfg reset in traffic");
+    reg_write_word(REG_RESTARTS, 32'h0);
+    busy_ports(30);
+    enqueue_case(short_case);
+    enqueue_case(short_case);
+    core_cycles(60);
+    cfg_reset(4);
+    wait_idle(100000, "cfg reset in traffic");
+    check_counters("cfg reset in traffic");
   endtask
 
   // ==========================================================================
   // protocol: directed pairs and the protocol model's counterexamples
   // ==========================================================================
+  // Two rays on one root reach the window a few cycles apart, so the second
+  // insert meets the line's entry waiting, issued, streaming or retired.
+  // Two different rays a few cycles apart meet their pushes and stack reads
+  // on every relative parity.
   task automatic test_protocol();
+    int basic;
+    int first;
+
     start_up();
+    calm_ports();
+    load(BASIC_CASE[3], basic);
+    first = case_first_launch[basic];
+
+    for (int cold = 0; cold < 2; cold++) begin
+      for (int gap = 0; gap < 18; gap++) begin
+        if (cold) begin
+          core_reset(4);
+          wait_ready(400, "pairs");
+        end
+        enqueue(first, 0);
+        wait (slot_active[0]);
+        core_cycles(gap);
+        enqueue(first, 1);
+        wait_idle(20000, $sformatf("same root, %0d cycles apart", gap));
+        enqueue(first + 1, 2);
+        wait (slot_active[2]);
+        core_cycles(gap);
+        enqueue(first + 2, 3);
+        wait_idle(20000, $sformatf("two rays, %0d cycles apart", gap));
+      end
+    end
+    check_counters("pairs");
   endtask
 
   // ==========================================================================
   // random: seeded mix of cases, timing and register traffic
   // ==========================================================================
   task automatic test_random();
+    int          index [8];
+    int          loaded;
+    logic [31:0] value;
+    int          rounds;
+
     start_up();
+    loaded = 0;
+    for (int c = 0; c < BASIC_CASES; c++) begin
+      load(BASIC_CASE[c], index[loaded]);
+      loaded++;
+    end
+    load(CASE_WORKLOAD, index[loaded]);
+    loaded++;
+    load(CASE_OVERFLOW, index[loaded]);
+    loaded++;
+
+    rounds = 12;
+    for (int round = 0; round < rounds; round++) begin
+      ray_gap_pct     = $urandom_range(60, 0);
+      res_ready_pct   = $urandom_range(100, 30);
+      miss_ready_pct  = $urandom_range(100, 20);
+      fill_gap_pct    = $urandom_range(60, 0);
+      fill_latency_lo = $urandom_range(20, 1);
+      fill_latency_hi = fill_latency_lo + $urandom_range(120, 0);
+      for (int burst = 0; burst < 3; burst++) begin
+        int pick;
+        pick = $urandom_range(loaded - 1, 0);
+        for (int l = 0; l < case_launches[index[pick]]; l++)
+          enqueue(case_first_launch[index[pick]] + l, $urandom_range(SLOTS - 1, 0));
+      end
+      case ($urandom_range(5, 0))
+        0: reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
+        1: begin
+          core_cycles($urandom_range(600, 50));
+          core_reset($urandom_range(12, 4));
+        end
+        2: cfg_reset($urandom_range(6, 4));
+        default: begin
+          reg_read(REG_STATUS, value);
+          reg_read(REG_NODE_TESTS, value);
+        end
+      endcase
+      wait_idle(400000, $sformatf("random round %0d", round));
+      check_counters($sformatf("random round %0d", round));
+    end
+    expect_reg(REG_ERROR, 32'h0, "random");
   endtask
