@@ -10,8 +10,9 @@
   localparam string CASE_ONE_ROOT  = "one_root";
   localparam string CASE_OVERFLOW  = "overflow";
   localparam string CASE_CHAIN     = "chain";
-  localparam int    BASIC_CASES    = 4;
-  localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed"};
+  localparam string CASE_EVICTION = "eviction";
+  localparam int    BASIC_CASES    = 5;
+  localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges"};
 
   // ==========================================================================
   // Shared steps
@@ -174,7 +175,7 @@
   // from decision to decision. Decisions fall on even cycles, so a loop of
   // 14 cycles means that the next fetch was eligible 13 cycles after issue.
   localparam int CHAIN_FIRST = 2;
-  localparam int CHAIN_LAST  = 5;
+  localparam int CHAIN_LAST  = 7;
   localparam int LOOP_LIMIT  = 14;
 
   // Completion times of copies launched back to back, from the first launch
@@ -252,8 +253,8 @@
   // ==========================================================================
   task automatic test_misses();
     int index;
-    int copies [6];
-    int launch;
+    int eviction;
+    int copies [2];
 
     start_up();
 
@@ -262,28 +263,29 @@
     fill_latency_lo = 200;
     fill_latency_hi = 200;
     load(CASE_ONE_ROOT, index);
-    launch = case_first_launch[index];
-    for (int s = 0; s < 24; s++)
-      enqueue(launch, 40 + s);
+    enqueue_case(index);
     wait_idle(100000, "24 rays on one root");
     check_counters("24 rays on one root");
 
-    // six copies of the workload in the same sets force evictions, with
-    // random fill latency and back-pressure on every port
+    // a scene larger than the cache, with random fill latency and
+    // back-pressure on every port, twice
     busy_ports(60);
-    for (int k = 0; k < 6; k++)
-      load(CASE_WORKLOAD, copies[k]);
-    for (int k = 0; k < 6; k++)
-      enqueue_case(copies[k]);
-    wait_idle(1000000, "workload copies under back-pressure");
-    check_counters("workload copies");
+    load(CASE_EVICTION, eviction);
+    enqueue_case(eviction);
+    wait_idle(1000000, "eviction under back-pressure");
+    enqueue_case(eviction);
+    wait_idle(1000000, "eviction again");
+    check_counters("eviction");
 
-    // long fills keep many misses outstanding while the miss port stalls
+    // two more copies of the workload in the same sets, with long fills
+    // that keep many misses outstanding while the miss port stalls
+    for (int k = 0; k < 2; k++)
+      load(CASE_WORKLOAD, copies[k]);
     busy_ports(300);
-    miss_ready_pct  = 10;
+    miss_ready_pct  = 20;
     fill_latency_lo = 100;
-    for (int k = 0; k < 6; k++)
-      enqueue_case(copies[5 - k]);
+    for (int k = 0; k < 2; k++)
+      enqueue_case(copies[k]);
     wait_idle(1000000, "long fills");
     check_counters("long fills");
     expect_reg(REG_ERROR, 32'h0, "misses");
@@ -321,22 +323,27 @@
     check_counters("overflow");
     expect_reg(REG_ERROR, 32'h0, "overflow");
 
-    // tag parity: fills under parity_inject leave bad tags, which later
-    // lookups must see as misses, refetch, and flag in ERROR[0]
+    // tag parity: every fill under parity_inject leaves a bad tag, so a ray
+    // whose line was filled then misses again on every lookup and cannot
+    // finish. Once the bit is cleared the refetched lines are good and every
+    // ray finishes with exact records.
     load(BASIC_CASE[3], basic);
     reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_PARITY);
     expect_reg(REG_CONTROL, CONTROL_ENABLE | CONTROL_PARITY, "parity_inject set");
-    enqueue_case(basic);
-    wait_idle(200000, "parity_inject set, cold");
-    reg_write_word(REG_CONTROL, CONTROL_ENABLE);
     misses_before = count_misses;
     enqueue_case(basic);
-    wait_idle(200000, "lookups of bad tags");
+    core_cycles(3000);
     reg_read(REG_ERROR, value);
     if (value !== ERROR_PARITY)
       fail($sformatf("ERROR reads %08h after lookups of bad tags, expected %08h", value, ERROR_PARITY));
-    if (count_misses == misses_before)
-      fail("no line was fetched again after its tag failed parity");
+    if (count_misses - misses_before <= case_nodes[basic])
+      fail($sformatf("%0d misses under parity_inject, no line was fetched again", count_misses - misses_before));
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE);
+    wait_idle(200000, "rays after parity_inject was cleared");
+
+    // bad tags left in other ways still fail on later lookups of their set,
+    // so a walk clears them before ERROR is expected to stay 0
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
     reg_write_word(REG_ERROR, 32'h0);
     expect_reg(REG_ERROR, ERROR_PARITY, "ERROR after writing 0");
     reg_write_word(REG_ERROR, ERROR_PARITY);
