@@ -129,8 +129,8 @@ module rnc
   logic [SLOT_W-1:0]              launch_insert_slot;
   logic [LINE_W-1:0]              launch_insert_line;
 
-  logic                           act_read;
-  logic [SLOT_W-1:0]              act_head;
+  logic [1:0]                     head_read;
+  logic [SLOT_W-1:0]              head_slot;
   logic                           act_insert;
   logic [SLOT_W-1:0]              act_insert_slot;
   logic [LINE_W-1:0]              act_insert_line;
@@ -194,8 +194,9 @@ module rnc
     .rd_data (store_read_data)
   );
 
-  // Level 0 also takes a parked root and level 1 the parked-list link. Both
-  // are read for an activation in an odd cycle without an issued ray.
+  // Level 0 also takes a parked root and level 1 the parked-list link. The
+  // head of the parked list reads them at odd edges that the issued ray
+  // leaves free.
   for (genvar level = 0; level < STACK_LEVELS; level++) begin : g_stack
     logic              read_enable;
     logic [SLOT_W-1:0] read_address;
@@ -204,14 +205,14 @@ module rnc
     logic [31:0]       write_data;
 
     if (level == 0) begin : g_root
-      assign read_enable   = pop_read[level] | act_read;
-      assign read_address  = act_read ? act_head : iss_slot;
+      assign read_enable   = pop_read[level] | head_read[0];
+      assign read_address  = pop_read[level] ? iss_slot : head_slot;
       assign write_enable  = push_write[level] | root_write;
       assign write_address = root_write ? launch_slot : push_slot;
       assign write_data    = {6'd0, root_write ? root_data : push_line[LINE_W*level +: LINE_W]};
     end else if (level == 1) begin : g_link
-      assign read_enable   = pop_read[level] | act_read;
-      assign read_address  = act_read ? act_head : iss_slot;
+      assign read_enable   = pop_read[level] | head_read[1];
+      assign read_address  = pop_read[level] ? iss_slot : head_slot;
       assign write_enable  = push_write[level] | link_write;
       assign write_address = link_write ? link_address : push_slot;
       assign write_data    = link_write ? {24'd0, launch_slot} : {6'd0, push_line[LINE_W*level +: LINE_W]};
@@ -452,11 +453,13 @@ module rnc
     .park_tail       (park_tail),
     .launch_insert   (launch_insert),
     .launch_park     (launch_park),
+    .launch_root     (root_data),
     .launch_hold     (launch_hold),
-    .act_read        (act_read),
-    .act_head        (act_head),
-    .act_root        (stack_read_data[0][LINE_W-1:0]),
-    .act_link        (stack_read_data[1][SLOT_W-1:0]),
+    .pop_low         (pop_read[1:0]),
+    .head_read       (head_read),
+    .head_slot       (head_slot),
+    .read_root       (stack_read_data[0][LINE_W-1:0]),
+    .read_link       (stack_read_data[1][SLOT_W-1:0]),
     .act_insert      (act_insert),
     .act_insert_slot (act_insert_slot),
     .act_insert_line (act_insert_line),

@@ -99,12 +99,14 @@ module rnc_launch
   // --------------------------------------------------------------------------
   // Decision, on the write edge of the ray store and stack macros
   // --------------------------------------------------------------------------
-  // A park needs stack levels 0 and 1. When the node test in cycle 12 may
-  // push there, the park waits, and one decision is held so that an edge
-  // twelve cycles on is certain to be free.
-  logic try_launch;
-  logic park_wanted;
-  logic reserved;
+  // A park needs stack levels 0 and 1 at a write edge without a push there.
+  // After six blocked edges one decision is held, which frees the write
+  // edge fourteen cycles on, so ray_ready returns within 32 cycles.
+  logic       try_launch;
+  logic       park_wanted;
+  logic       park_blocked;
+  logic [2:0] park_tries;
+  logic       reserved;
 
   assign try_launch    = held && even && !walk_busy;
   assign launch_drop   = try_launch && held_busy;
@@ -113,13 +115,17 @@ module rnc_launch
   assign launch_park   = park_wanted && !push_low_levels;
   assign done          = launch_drop || launch_insert || launch_park;
 
+  assign park_blocked = park_wanted && push_low_levels;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      park_tries  <= '0;
       reserved    <= 1'b0;
       launch_hold <= 1'b0;
     end else begin
-      reserved    <= held && !done && (reserved || park_wanted);
-      launch_hold <= park_wanted && push_low_levels && !reserved;
+      park_tries  <= done ? '0 : park_tries + 3'(park_blocked && park_tries != 3'd5);
+      reserved    <= held && !done && (reserved || (park_blocked && park_tries == 3'd5));
+      launch_hold <= park_blocked && park_tries == 3'd5 && !reserved;
     end
   end
 

@@ -26,12 +26,14 @@ module rnc_ray_state
   output logic [SLOT_W-1:0]         park_tail,
   input  logic                      launch_insert,
   input  logic                      launch_park,
+  input  logic [LINE_W-1:0]         launch_root,
   input  logic                      launch_hold,
 
-  output logic                      act_read,
-  output logic [SLOT_W-1:0]         act_head,
-  input  logic [LINE_W-1:0]         act_root,
-  input  logic [SLOT_W-1:0]         act_link,
+  input  logic [1:0]                pop_low,
+  output logic [1:0]                head_read,
+  output logic [SLOT_W-1:0]         head_slot,
+  input  logic [LINE_W-1:0]         read_root,
+  input  logic [SLOT_W-1:0]         read_link,
   output logic                      act_insert,
   output logic [SLOT_W-1:0]         act_insert_slot,
   output logic [LINE_W-1:0]         act_insert_line,
@@ -94,6 +96,7 @@ module rnc_ray_state
   logic                      allocate;
   logic [SLOT_W-1:0]         allocate_slot;
   logic                      act_go;
+  logic [SLOT_W-1:0]         list_head;
 
   always_comb begin
     free_found = 1'b0;
@@ -107,7 +110,7 @@ module rnc_ray_state
   end
 
   assign allocate      = launch_insert | act_go;
-  assign allocate_slot = launch_insert ? launch_slot : act_head;
+  assign allocate_slot = launch_insert ? launch_slot : list_head;
 
   for (genvar row = 0; row < WINDOW_ENTRIES; row++) begin : g_index
     logic              row_allocate;
@@ -160,62 +163,97 @@ module rnc_ray_state
   // Parked list
   // --------------------------------------------------------------------------
   // The list is linked through stack level 1, which a parked ray never uses:
-  // the word at row s holds the slot parked after s.
-  logic [SLOT_W-1:0] list_head;
+  // the word at row s holds the slot parked after s. The root and the link
+  // of the head are prefetched into registers at odd edges on which the
+  // issued ray does not read the same level, or taken straight from a park,
+  // so an activation needs no macro access of its own.
   logic [SLOT_W-1:0] list_tail;
   logic [SLOT_W:0]   list_count;
-  logic              act_first;
-  logic              act_second;
-  logic              act_has_next;
-  logic [SLOT_W-1:0] act_slot;
-  logic [LINE_W-1:0] act_line;
-  logic              act_try;
-  logic              act_wait;
+  logic [LINE_W-1:0] head_root;
+  logic              head_root_valid;
+  logic [SLOT_W-1:0] head_link;
+  logic              head_link_valid;
+  logic [1:0]        read_granted;
+  logic [1:0]        read_done;
+  logic [2:0]        read_tries;
+  logic              read_stalled;
+  logic              read_hold;
+  logic              one_parked;
+  logic              two_parked;
 
-  assign act_try  = !even && list_count != '0 && free_found && !walk_busy;
-  assign act_go   = act_try && !iss_valid;
-  assign act_wait = act_try && iss_valid;
-  assign act_read = act_go;
-  assign act_head = list_head;
+  assign one_parked   = list_count == (SLOT_W + 1)'(1);
+  assign two_parked   = list_count == (SLOT_W + 1)'(2);
+  assign head_read[0] = !even && list_count != '0 && !head_root_valid && !read_done[0];
+  assign head_read[1] = !even && list_count > (SLOT_W + 1)'(1) && !head_link_valid && !read_done[1];
+  assign head_slot    = list_head;
+  assign read_granted = head_read & ~pop_low;
+  assign read_stalled = head_read != '0 && read_granted != head_read;
+  assign read_hold    = read_stalled && read_tries == 3'd7;
+  assign act_go       = even && list_count != '0 && head_root_valid && (one_parked || head_link_valid) && free_found && !walk_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_count   <= '0;
-      act_first    <= 1'b0;
-      act_second   <= 1'b0;
-      act_has_next <= 1'b0;
-      issue_hold   <= 1'b0;
+      list_count      <= '0;
+      head_root_valid <= 1'b0;
+      head_link_valid <= 1'b0;
+      read_done       <= '0;
+      read_tries      <= '0;
+      act_insert      <= 1'b0;
+      issue_hold      <= 1'b0;
     end else begin
-      list_count   <= list_count + (SLOT_W + 1)'(launch_park) - (SLOT_W + 1)'(act_go);
-      act_first    <= act_go;
-      act_second   <= act_first;
-      act_has_next <= act_go ? list_count > (SLOT_W + 1)'(1) : act_has_next;
-      issue_hold   <= !even && (act_wait || launch_hold);
+      list_count <= list_count + (SLOT_W + 1)'(launch_park) - (SLOT_W + 1)'(act_go);
+      read_done  <= read_granted;
+      act_insert <= act_go;
+      issue_hold <= !even && (read_hold || launch_hold);
+
+      if (!even && read_stalled)
+        read_tries <= read_tries + 3'(read_tries != 3'd7);
+      else if (!even)
+        read_tries <= '0;
+
+      if (act_go) begin
+        head_root_valid <= launch_park && one_parked;
+        head_link_valid <= launch_park && two_parked;
+      end else begin
+        head_root_valid <= head_root_valid || read_done[0] || (launch_park && list_count == '0);
+        head_link_valid <= head_link_valid || read_done[1] || (launch_park && one_parked);
+      end
     end
   end
 
-  // A park into an empty list and the head update of an activation never
-  // meet: the list is empty after an activation only if it had no next.
+  // An activation and a park may meet. The park then refills an emptied list,
+  // or names the link of a head that is the old tail.
   always_ff @(posedge clk) begin
-    if (launch_park && list_count == '0)
+    if (act_go && launch_park && one_parked)
       list_head <= launch_slot;
-    else if (act_first && act_has_next)
-      list_head <= act_link;
+    else if (act_go)
+      list_head <= head_link;
+    else if (launch_park && list_count == '0)
+      list_head <= launch_slot;
+
+    if ((launch_park && list_count == '0 && !act_go) || (act_go && launch_park && one_parked))
+      head_root <= launch_root;
+    else if (read_done[0])
+      head_root <= read_root;
+
+    if (launch_park && ((one_parked && !act_go) || (two_parked && act_go)))
+      head_link <= launch_slot;
+    else if (read_done[1])
+      head_link <= read_link;
+
     if (launch_park)
       list_tail <= launch_slot;
-    if (act_go)
-      act_slot <= list_head;
-    if (act_first)
-      act_line <= act_root;
+
+    if (act_go) begin
+      act_insert_slot <= list_head;
+      act_insert_line <= head_root;
+    end
   end
 
-  assign park_linked     = list_count != '0;
-  assign park_tail       = list_tail;
-  assign act_insert      = act_second;
-  assign act_insert_slot = act_slot;
-  assign act_insert_line = act_line;
-  assign rays_parked     = list_count != '0 || act_first || act_second;
-  assign launch_room     = free_found && !rays_parked;
+  assign park_linked = list_count != '0;
+  assign park_tail   = list_tail;
+  assign rays_parked = list_count != '0 || act_insert;
+  assign launch_room = free_found && !rays_parked;
 
   // --------------------------------------------------------------------------
   // Invariants
@@ -241,6 +279,9 @@ module rnc_ray_state
     done_valid |-> busy[done_slot] && index_valid[done_index]);
 
   launch_and_activation_apart: assert property (@(posedge clk) disable iff (rst)
-    !(act_go && (launch_insert || launch_park)));
+    !(act_go && launch_insert));
+
+  prefetch_settled: assert property (@(posedge clk) disable iff (rst)
+    !(read_done[0] && (act_go || (launch_park && list_count == '0))) && !(read_done[1] && (act_go || (launch_park && one_parked))));
 
 endmodule

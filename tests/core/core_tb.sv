@@ -418,7 +418,7 @@ module core_tb;
   always @(negedge core_clk) begin
     if (core_rst_n) begin
       parks       += int'(dut.launch_park);
-      activations += int'(dut.act_read);
+      activations += int'(dut.act_insert);
       overflows   += int'(dut.overflow_valid);
       holds       += int'(dut.issue_hold);
       restarts    += int'(dut.done_valid && dut.done_restart);
