@@ -423,7 +423,7 @@ module rnc_stack_unit
   assign insert_line  = s12_line;
 
   // --------------------------------------------------------------------------
-  // Cycle 12: overflow, push levels, table update
+  // Cycle 12: overflow choice
   // --------------------------------------------------------------------------
   // Only the three highest stored entries can be dropped, because at most
   // three candidates are dropped. Their keys were compared in cycle 11.
@@ -433,16 +433,10 @@ module rnc_stack_unit
   logic [3:0]        drop_new;
   logic [2:0]        drop_top;
   logic [LEVELS-1:0] dropped_levels;
-  logic [LEVELS-1:0] free_levels;
   logic [3:0]        survive;
-  logic [LEVELS-1:0] target [4];
-  logic [LEVELS-1:0] levels_written;
-  logic [LINE_W-1:0] line_written [LEVELS];
 
   always_comb begin
     logic [2:0] count;
-    logic [1:0] order [4];
-    logic [1:0] below [LEVELS];
 
     total    = 5'(an_count) + 5'(s12_push_count);
     overflow = s12_push != '0 && total > 5'(LEVELS);
@@ -469,84 +463,8 @@ module rnc_stack_unit
       dropped_levels = dropped_levels | ({LEVELS{drop_top[top]}} & an_top[top]);
     end
 
-    free_levels = ~an_valid | dropped_levels;
-    survive     = s12_push & ~drop_new;
-
-    // The j-th surviving child (by index) takes the j-th free level. Free
-    // levels below each level are counted in parallel, saturating at three,
-    // because at most three children survive.
-    for (int level = 0; level < LEVELS; level++) begin
-      below[level] = '0;
-      for (int lower = 0; lower < level; lower++) begin
-        below[level] = below[level] + 2'(free_levels[lower] && below[level] != 2'd3);
-      end
-    end
-
-    for (int child = 0; child < 4; child++) begin
-      order[child] = '0;
-      for (int lower = 0; lower < child; lower++) begin
-        order[child] = order[child] + 2'(survive[lower]);
-      end
-      for (int level = 0; level < LEVELS; level++) begin
-        target[child][level] = survive[child] && free_levels[level] && below[level] == order[child];
-      end
-    end
-
-    levels_written = '0;
-    for (int level = 0; level < LEVELS; level++) begin
-      line_written[level]   = '0;
-      key_write_data[level] = '0;
-    end
-    for (int child = 0; child < 4; child++) begin
-      levels_written = levels_written | target[child];
-      for (int level = 0; level < LEVELS; level++) begin
-        line_written[level]   = line_written[level] | ({LINE_W{target[child][level]}} & child_ptr[child]);
-        key_write_data[level] = key_write_data[level] | ({KEY_W{target[child][level]}} & child_key[child]);
-      end
-    end
-    levels_written = levels_written & {LEVELS{s12_valid}};
+    survive = s12_push & ~drop_new;
   end
-
-  assign key_write        = levels_written;
-  assign row_update       = s12_valid && (s12_pop || s12_push != '0);
-  assign row_update_index = s12_index;
-  assign row_update_valid = (an_valid & ~dropped_levels & ~({LEVELS{s12_pop}} & an_bottom)) | levels_written;
-
-  // --------------------------------------------------------------------------
-  // Cycle 14: stack writes
-  // --------------------------------------------------------------------------
-  // The pushes are registered and written at the even edge that ends cycle
-  // 14, so the stack macros see only flip-flops. The ray's next pop read is
-  // at the end of cycle 15 at the earliest.
-  logic [LEVELS-1:0] write_pending;
-  logic              write_clk;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pending <= '0;
-      push_write    <= '0;
-    end else begin
-      write_pending <= levels_written;
-      push_write    <= write_pending;
-    end
-  end
-
-  rnc_clock_gate write_gate (
-    .clk         (clk),
-    .enable      (levels_written != '0),
-    .reset       (rst),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    push_slot <= result_slot;
-    for (int level = 0; level < LEVELS; level++) begin
-      push_line[LINE_W*level +: LINE_W] <= line_written[level];
-    end
-  end
-
-  assign push_low_levels = push_write[0] | push_write[1];
 
   assign overflow_valid = s12_valid && overflow;
   assign overflow_index = s12_index;
@@ -564,35 +482,45 @@ module rnc_stack_unit
     assign record_data[64*child +: 64]   = {KIND_LEAF_HIT, result_slot, child_ptr[child], child_dist[child][30:2]};
   end
 
-  assign record_valid[4]        = done_valid;
+  assign record_valid[4]          = done_valid;
   assign record_position[12 +: 3] = s12_leaf_count;
-  assign record_data[256 +: 64] = {KIND_COMPLETION, result_slot, done_restart, 54'd0};
+  assign record_data[256 +: 64]   = {KIND_COMPLETION, result_slot, done_restart, 54'd0};
 
   // --------------------------------------------------------------------------
-  // Cycle 13: pop candidate of the updated row
+  // Cycle 13 registers
   // --------------------------------------------------------------------------
+  // The tester may present its next result in cycle 13, so the children's
+  // pointers and keys are copied here. They hold through cycle 14 for the
+  // stack writes.
   logic               s13_valid;
   logic [INDEX_W-1:0] s13_index;
+  logic [SLOT_W-1:0]  s13_slot;
   logic               s13_pop;
-  logic [LEVELS-1:0]  s13_second;
+  logic [LEVELS-1:0]  s13_valid_levels;
+  logic [LEVELS-1:0]  s13_dropped;
   logic [LEVELS-1:0]  s13_bottom;
+  logic [LEVELS-1:0]  s13_second;
   logic [3:0]         s13_survive;
-  logic [LEVELS-1:0]  s13_target [4];
   logic [3:0]         s13_below_bottom;
   logic [3:0]         s13_equal_bottom;
   logic [3:0]         s13_child_beats [4];
+  logic [LINE_W-1:0]  s13_ptr [4];
+  logic [KEY_W-1:0]   s13_key [4];
+  logic               s13_update;
   logic               s13_clk;
+
+  assign s13_update = s12_valid && (s12_pop || s12_push != '0);
 
   always_ff @(posedge clk) begin
     if (rst)
       s13_valid <= 1'b0;
     else
-      s13_valid <= row_update;
+      s13_valid <= s13_update;
   end
 
   rnc_clock_gate s13_gate (
     .clk         (clk),
-    .enable      (row_update),
+    .enable      (s13_update),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (s13_clk)
@@ -600,16 +528,136 @@ module rnc_stack_unit
 
   always_ff @(posedge s13_clk) begin
     s13_index        <= s12_index;
+    s13_slot         <= result_slot;
     s13_pop          <= s12_pop;
-    s13_second       <= an_second;
+    s13_valid_levels <= an_valid;
+    s13_dropped      <= dropped_levels;
     s13_bottom       <= an_bottom;
+    s13_second       <= an_second;
     s13_survive      <= survive;
-    s13_target       <= target;
     s13_below_bottom <= s12_below_bottom;
     s13_equal_bottom <= s12_equal_bottom;
     s13_child_beats  <= s12_child_beats;
+    s13_ptr          <= child_ptr;
+    s13_key          <= child_key;
   end
 
+  // --------------------------------------------------------------------------
+  // Cycle 13: push levels and row update
+  // --------------------------------------------------------------------------
+  // The j-th surviving child (by index) takes the j-th free level. Free
+  // levels below each level are counted in parallel, saturating at three,
+  // because at most three children survive.
+  logic [LEVELS-1:0] free_levels;
+  logic [LEVELS-1:0] target [4];
+  logic [LEVELS-1:0] levels_written;
+
+  always_comb begin
+    logic [1:0] order [4];
+    logic [1:0] below [LEVELS];
+
+    free_levels = ~s13_valid_levels | s13_dropped;
+
+    for (int level = 0; level < LEVELS; level++) begin
+      below[level] = '0;
+      for (int lower = 0; lower < level; lower++) begin
+        below[level] = below[level] + 2'(free_levels[lower] && below[level] != 2'd3);
+      end
+    end
+
+    for (int child = 0; child < 4; child++) begin
+      order[child] = '0;
+      for (int lower = 0; lower < child; lower++) begin
+        order[child] = order[child] + 2'(s13_survive[lower]);
+      end
+      for (int level = 0; level < LEVELS; level++) begin
+        target[child][level] = s13_valid && s13_survive[child] && free_levels[level] && below[level] == order[child];
+      end
+    end
+
+    levels_written = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      key_write_data[level] = '0;
+    end
+    for (int child = 0; child < 4; child++) begin
+      levels_written = levels_written | target[child];
+      for (int level = 0; level < LEVELS; level++) begin
+        key_write_data[level] = key_write_data[level] | ({KEY_W{target[child][level]}} & s13_key[child]);
+      end
+    end
+  end
+
+  assign key_write        = levels_written;
+  assign row_update       = s13_valid;
+  assign row_update_index = s13_index;
+  assign row_update_valid = (s13_valid_levels & ~s13_dropped & ~({LEVELS{s13_pop}} & s13_bottom)) | levels_written;
+
+  // --------------------------------------------------------------------------
+  // Cycle 14 registers
+  // --------------------------------------------------------------------------
+  logic               s14_valid;
+  logic [INDEX_W-1:0] s14_index;
+  logic               s14_pop;
+  logic [LEVELS-1:0]  s14_second;
+  logic [LEVELS-1:0]  s14_bottom;
+  logic [3:0]         s14_survive;
+  logic [LEVELS-1:0]  s14_target [4];
+  logic [3:0]         s14_below_bottom;
+  logic [3:0]         s14_equal_bottom;
+  logic [3:0]         s14_child_beats [4];
+  logic               s14_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s14_valid  <= 1'b0;
+      push_write <= '0;
+    end else begin
+      s14_valid  <= s13_valid;
+      push_write <= levels_written;
+    end
+  end
+
+  rnc_clock_gate s14_gate (
+    .clk         (clk),
+    .enable      (s13_valid),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (s14_clk)
+  );
+
+  always_ff @(posedge s14_clk) begin
+    s14_index        <= s13_index;
+    s14_pop          <= s13_pop;
+    s14_second       <= s13_second;
+    s14_bottom       <= s13_bottom;
+    s14_survive      <= s13_survive;
+    s14_target       <= target;
+    s14_below_bottom <= s13_below_bottom;
+    s14_equal_bottom <= s13_equal_bottom;
+    s14_child_beats  <= s13_child_beats;
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 14: stack writes
+  // --------------------------------------------------------------------------
+  // The pushes are written at the even edge that ends cycle 14, from the
+  // registered levels and the pointers held since cycle 12. The ray's next
+  // pop read is at the end of cycle 15 at the earliest.
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      push_line[LINE_W*level +: LINE_W] = '0;
+      for (int child = 0; child < 4; child++) begin
+        push_line[LINE_W*level +: LINE_W] = push_line[LINE_W*level +: LINE_W] | ({LINE_W{s14_target[child][level]}} & s13_ptr[child]);
+      end
+    end
+  end
+
+  assign push_slot       = s13_slot;
+  assign push_low_levels = push_write[0] | push_write[1];
+
+  // --------------------------------------------------------------------------
+  // Cycle 14: pop candidate of the updated row
+  // --------------------------------------------------------------------------
   // The bottom entry of the old row is never dropped (an overflow needs six
   // stored entries and drops at most three), so it competes with the pushed
   // children. Equal keys go to the lower level.
@@ -619,35 +667,35 @@ module rnc_stack_unit
     logic       bottom_lowest;
 
     for (int child = 0; child < 4; child++) begin
-      before_bottom[child] = s13_below_bottom[child] || (s13_equal_bottom[child] && (s13_target[child] & (s13_bottom - LEVELS'(1))) != '0);
+      before_bottom[child] = s14_below_bottom[child] || (s14_equal_bottom[child] && (s14_target[child] & (s14_bottom - LEVELS'(1))) != '0);
     end
 
-    bottom_lowest = s13_bottom != '0;
+    bottom_lowest = s14_bottom != '0;
     for (int child = 0; child < 4; child++) begin
-      if (s13_survive[child] && before_bottom[child])
+      if (s14_survive[child] && before_bottom[child])
         bottom_lowest = 1'b0;
     end
 
     for (int child = 0; child < 4; child++) begin
-      child_lowest[child] = s13_survive[child] && (s13_bottom == '0 || before_bottom[child]);
+      child_lowest[child] = s14_survive[child] && (s14_bottom == '0 || before_bottom[child]);
       for (int other = 0; other < 4; other++) begin
-        if (s13_survive[other] && s13_child_beats[child][other])
+        if (s14_survive[other] && s14_child_beats[child][other])
           child_lowest[child] = 1'b0;
       end
     end
 
-    if (s13_pop) begin
-      pop_update_level = s13_second;
+    if (s14_pop) begin
+      pop_update_level = s14_second;
     end else begin
-      pop_update_level = bottom_lowest ? s13_bottom : '0;
+      pop_update_level = bottom_lowest ? s14_bottom : '0;
       for (int child = 0; child < 4; child++) begin
-        pop_update_level = pop_update_level | ({LEVELS{child_lowest[child]}} & s13_target[child]);
+        pop_update_level = pop_update_level | ({LEVELS{child_lowest[child]}} & s14_target[child]);
       end
     end
   end
 
-  assign pop_update       = s13_valid;
-  assign pop_update_index = s13_index;
+  assign pop_update       = s14_valid;
+  assign pop_update_index = s14_index;
 
   // --------------------------------------------------------------------------
   // Invariants
@@ -658,11 +706,11 @@ module rnc_stack_unit
   pop_candidate_consistent: assert property (@(posedge clk) disable iff (rst)
     stage_valid[10] |-> stored_bottom == table_pop[stage_index[10]]);
 
-  overflow_fills_row: assert property (@(posedge clk) disable iff (rst)
-    overflow_valid |-> row_update_valid == '1);
-
   pushes_placed: assert property (@(posedge clk) disable iff (rst)
-    s12_valid |-> $countones(levels_written) == $countones(survive) && (levels_written & an_valid & ~dropped_levels) == '0);
+    s13_valid |-> $countones(levels_written) == $countones(s13_survive) && (levels_written & s13_valid_levels & ~s13_dropped) == '0);
+
+  overflow_fills_row: assert property (@(posedge clk) disable iff (rst)
+    s13_valid && s13_dropped != '0 |-> row_update_valid == '1);
 
   one_pop_candidate: assert property (@(posedge clk) disable iff (rst)
     pop_update |-> $onehot0(pop_update_level));
