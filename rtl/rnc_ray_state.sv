@@ -253,7 +253,16 @@ module rnc_ray_state
   assign park_linked = list_count != '0;
   assign park_tail   = list_tail;
   assign rays_parked = list_count != '0 || act_insert;
-  assign launch_room = free_found && !rays_parked;
+
+  // Indices and the list change only in even cycles, and act_insert is low
+  // in every even cycle, so the value registered in an odd cycle is exact
+  // for the launch decision of the even cycle that follows.
+  always_ff @(posedge clk) begin
+    if (rst)
+      launch_room <= 1'b1;
+    else
+      launch_room <= free_found && list_count == '0;
+  end
 
   // --------------------------------------------------------------------------
   // Invariants
@@ -277,6 +286,9 @@ module rnc_ray_state
 
   slot_freed_once: assert property (@(posedge clk) disable iff (rst)
     done_valid |-> busy[done_slot] && index_valid[done_index]);
+
+  launch_room_exact: assert property (@(posedge clk) disable iff (rst)
+    even |-> launch_room == (free_found && !rays_parked));
 
   launch_and_activation_apart: assert property (@(posedge clk) disable iff (rst)
     !(act_go && launch_insert));
