@@ -330,6 +330,7 @@ module rnc_tb;
   int  fill_gap_pct    = 0;      // chance of holding back a fill beat a cycle
   int  fill_latency_lo = 4;      // cycles from miss acceptance to the first beat
   int  fill_latency_hi = 4;
+  int  fill_high_delay = 0;      // cycles between the low beat and the high beat
   bit  recycle         = 1'b0;   // relaunch every completed ray on its slot
   bit  launch_in_reset = 1'b0;   // keep ray_valid high during a core reset
   bit  launch_disabled = 1'b0;   // CONTROL.enable is known to be 0
@@ -395,11 +396,13 @@ module rnc_tb;
   // logs for directed checks
   longint      accept_log [$];
   longint      missed_line [int];
+  int          miss_count  [int];
 
   // L2 model
   logic [25:0] l2_addr [$];
   longint      l2_due  [$];
   bit          l2_high = 1'b0;
+  longint      l2_high_due = 0;
   longint      last_miss_cycle = -1;
   logic [25:0] last_miss_addr  = '0;
   longint      fill_beats      = 0;
@@ -635,6 +638,10 @@ module rnc_tb;
       l2_addr.push_back(miss_addr);
       l2_due.push_back(cycle + $urandom_range(fill_latency_hi, fill_latency_lo));
       missed_line[int'(miss_addr)] = cycle;
+      if (miss_count.exists(int'(miss_addr)))
+        miss_count[int'(miss_addr)] = miss_count[int'(miss_addr)] + 1;
+      else
+        miss_count[int'(miss_addr)] = 1;
       last_miss_cycle = cycle;
       last_miss_addr  = miss_addr;
       total_misses    = total_misses + 1;
@@ -648,12 +655,15 @@ module rnc_tb;
       if (l2_high) begin
         void'(l2_addr.pop_front());
         void'(l2_due.pop_front());
+      end else begin
+        l2_high_due = cycle + fill_high_delay;
       end
       l2_high = !l2_high;
     end
 
     if (!fill_valid || transferred) begin
-      if (l2_addr.size() != 0 && l2_due[0] <= cycle && !chance(fill_gap_pct)) begin
+      if (l2_addr.size() != 0 && l2_due[0] <= cycle && !(l2_high && l2_high_due > cycle)
+          && !chance(fill_gap_pct)) begin
         logic [511:0] line;
         line = image.exists(int'(l2_addr[0])) ? image[int'(l2_addr[0])] : '0;
         fill_valid <= 1'b1;

@@ -493,35 +493,42 @@
     wait_idle(20000, "launch held through a core reset");
     check_reset_values_but_traffic("after a held launch");
 
-    // reset in each cycle of a pending miss and of a two-beat fill; after
-    // it the case must run exactly, cold and then warm from the cache
-    for (int pending = 0; pending < 2; pending++) begin
+    // reset in each cycle of a pending miss and of a two-beat fill, with
+    // and without a gap between the beats (protocol case P1); after it the
+    // case must run exactly, cold with one miss per line, then warm
+    for (int variant = 0; variant < 3; variant++) begin
       for (int k = 0; k < FILL_SWEEP; k++) begin
+        string what;
+        what = $sformatf("a reset %0d cycles into a %s", k,
+                         variant == 0 ? "pending miss" : variant == 1 ? "fill" : "fill with a gap between beats");
         calm_ports();
         fill_latency_lo = 6;
         fill_latency_hi = 6;
-        if (pending)
+        fill_high_delay = (variant == 2) ? 3 : 0;
+        if (variant == 0)
           miss_ready_pct = 0;
         core_reset(4);
         wait_ready(400, "fill sweep");
         mark = cycle;
         enqueue(case_first_launch[short_case], 5);
-        if (pending) begin
+        if (variant == 0)
           wait (miss_valid === 1'b1 && cycle > mark);
-        end else begin
+        else
           wait (last_miss_cycle > mark);
-        end
         core_cycles(k);
         core_reset(4);
         calm_ports();
         wait_ready(400, "fill sweep");
+        miss_count.delete();
         enqueue_case(short_case);
-        wait_idle(50000, $sformatf("cold run after a reset %0d cycles into a %s", k, pending ? "pending miss" : "fill"));
+        wait_idle(50000, {"cold run after ", what});
+        check_single_misses({"cold run after ", what});
         enqueue_case(short_case);
-        wait_idle(50000, $sformatf("warm run after a reset %0d cycles into a %s", k, pending ? "pending miss" : "fill"));
-        check_counters($sformatf("fill sweep %0d", k));
+        wait_idle(50000, {"warm run after ", what});
+        check_counters({"fill sweep, ", what});
       end
     end
+    fill_high_delay = 0;
 
     // mid-traffic reset, then a launch on every one of the 256 slots
     busy_ports(40);
@@ -537,6 +544,15 @@
     if (value !== 32'h0)
       fail($sformatf("ERROR reads %08h after launches to all 256 slots", value));
     check_counters("all 256 slots");
+  endtask
+
+  // In a cold cache whose case has one line per set nothing is evicted,
+  // so every line is fetched exactly once
+  task automatic check_single_misses(input string what);
+    foreach (miss_count[line]) begin
+      if (miss_count[line] != 1)
+        fail($sformatf("%s: line 0x%07h fetched %0d times", what, line, miss_count[line]));
+    end
   endtask
 
   task automatic check_reset_values_but_traffic(input string what);
@@ -653,32 +669,66 @@
   endtask
 
   // ==========================================================================
-  // protocol: directed pairs and the protocol model's counterexamples
+  // protocol: directed cases of the protocol models, seen from the ports
   // ==========================================================================
-  // Two rays on one root reach the window a few cycles apart, so the second
-  // insert meets the line's entry waiting, issued, streaming or retired.
-  // Two different rays a few cycles apart meet their pushes and stack reads
-  // on every relative parity.
+  // Lines of one_node copies moved by multiples of 2^20 share one bank and
+  // set, which gives up to five lines competing for four ways.
+  localparam int SET_LINES = 5;
+
+  task automatic cold_start();
+    calm_ports();
+    core_reset(4);
+    wait_ready(400, "cold start");
+    miss_count.delete();
+  endtask
+
   task automatic test_protocol();
-    int basic;
-    int first;
+    int          basic;
+    int          shared;
+    int          leaves;
+    int          line [SET_LINES];
+    int          first;
+    int          root;
+    longint      beats;
+    longint      mark;
 
     start_up();
     calm_ports();
     load(BASIC_CASE[3], basic);
+    load(CASE_ONE_ROOT, shared);
+    load(BASIC_CASE[2], leaves);
+    for (int k = 0; k < SET_LINES; k++)
+      load(CASE_ONE_NODE, line[k]);
     first = case_first_launch[basic];
 
+    // P2: three rays on one root back to back into a cold cache, then all
+    // 24; the shared root is fetched once
+    root = int'(launch_root[case_first_launch[shared]]);
+    for (int group = 0; group < 2; group++) begin
+      cold_start();
+      for (int l = 0; l < (group ? 24 : 3); l++)
+        enqueue(case_first_launch[shared] + l, -1);
+      wait_idle(50000, "rays on one root, cold");
+      if (!miss_count.exists(root) || miss_count[root] != 1)
+        fail($sformatf("shared root 0x%07h fetched %0d times for %0d rays", root,
+                       miss_count.exists(root) ? miss_count[root] : 0, group ? 24 : 3));
+    end
+
+    // P5, P7 and the review's insert after issue: a second ray on the same
+    // root a few cycles after the first, cold and warm; two different rays
+    // a few cycles apart meet their pushes and stack reads on either parity
     for (int cold = 0; cold < 2; cold++) begin
       for (int gap = 0; gap < 18; gap++) begin
-        if (cold) begin
-          core_reset(4);
-          wait_ready(400, "pairs");
-        end
+        if (cold)
+          cold_start();
         enqueue(first, 0);
         wait (slot_active[0]);
         core_cycles(gap);
         enqueue(first, 1);
         wait_idle(20000, $sformatf("same root, %0d cycles apart", gap));
+        if (cold && miss_count[int'(launch_root[first])] != 1)
+          fail($sformatf("same root %0d cycles apart: root fetched %0d times", gap,
+                         miss_count[int'(launch_root[first])]));
         enqueue(first + 1, 2);
         wait (slot_active[2]);
         core_cycles(gap);
@@ -687,6 +737,60 @@
       end
     end
     check_counters("pairs");
+
+    // P3: four lines of one set filled while no ray can issue (the result
+    // queue is full and res_ready low), so all four ways are needed and the
+    // fifth line's fill must wait for one of them to issue
+    cold_start();
+    enqueue_case(leaves);
+    wait_idle(100000, "leaves, warm-up");
+    fill_latency_lo = 300;
+    fill_latency_hi = 300;
+    mark = count_misses;
+    for (int k = 0; k < SET_LINES; k++)
+      enqueue(case_first_launch[line[k]], 100 + k);
+    wait (count_misses == mark + SET_LINES);
+    res_ready_pct = 0;
+    enqueue_case(leaves);
+    beats = fill_beats;
+    wait (fill_beats == beats + 2 * (SET_LINES - 1));
+    beats = fill_beats;
+    for (int c = 0; c < 400; c++) begin
+      @(posedge core_clk);
+      if (fill_ready === 1'b1) begin
+        fail("fill_ready rose while all four ways of the set were needed by ready entries");
+        break;
+      end
+    end
+    if (fill_beats != beats)
+      fail("the fifth line's fill was taken while all four ways were needed");
+    if (l2_addr.size() == 0 || !fill_valid)
+      fail("no fill was offered while all four ways were needed");
+    res_ready_pct = 100;
+    wait_idle(100000, "five lines of one set");
+
+    // P6: a ray to A while a fill for a fifth line of A's set, whose victim
+    // may be A's way, arrives a few cycles before or after A's decision
+    for (int offset = -8; offset <= 8; offset++) begin
+      cold_start();
+      for (int k = 0; k < SET_LINES - 1; k++)
+        enqueue(case_first_launch[line[k]], 100 + k);
+      wait_idle(20000, "four lines of one set");
+      fill_latency_lo = 20;
+      fill_latency_hi = 20;
+      mark = cycle;
+      enqueue(case_first_launch[line[SET_LINES - 1]], 110);
+      wait (last_miss_cycle > mark);
+      core_cycles(20 - 6 + offset);
+      for (int k = 0; k < SET_LINES - 1; k++)
+        enqueue(case_first_launch[line[k]], 120 + k);
+      wait_idle(20000, $sformatf("fill meeting a decision at offset %0d", offset));
+      for (int k = 0; k < SET_LINES - 1; k++)
+        enqueue(case_first_launch[line[k]], 120 + k);
+      wait_idle(20000, $sformatf("lines of the set after offset %0d", offset));
+    end
+    check_counters("protocol");
+    expect_reg(REG_ERROR, 32'h0, "protocol");
   endtask
 
   // ==========================================================================
