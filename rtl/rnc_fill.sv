@@ -63,6 +63,7 @@ module rnc_fill
   logic              hi_staged;
   logic              lo_written;
   logic              hi_written;
+  logic              line_done;
 
   // --------------------------------------------------------------------------
   // Victim: first way from the pointer that no ready entry needs
@@ -83,12 +84,16 @@ module rnc_fill
   logic accept;
   logic accept_low;
   logic accept_high;
-  logic data_edge;
+  logic hi_staged_n;
+  logic lo_written_n;
+  logic hi_written_n;
 
-  assign accept      = fill_valid && fill_ready;
-  assign accept_low  = accept && state == IDLE;
-  assign accept_high = accept && state != IDLE;
-  assign data_edge   = state == DATA && !even;
+  assign accept       = fill_valid && fill_ready;
+  assign accept_low   = accept && state == IDLE;
+  assign accept_high  = accept && state != IDLE;
+  assign hi_staged_n  = !accept_low && (hi_staged || accept_high);
+  assign lo_written_n = !accept_low && (lo_written || data_write_lo);
+  assign hi_written_n = !accept_low && (hi_written || data_write_hi);
 
   always_comb begin
     state_n = state;
@@ -111,29 +116,23 @@ module rnc_fill
       lo_written <= 1'b0;
       hi_written <= 1'b0;
       fill_ready <= 1'b0;
+      line_done  <= 1'b0;
     end else begin
-      state <= state_n;
-      if (accept_low) begin
-        hi_staged  <= 1'b0;
-        lo_written <= 1'b0;
-        hi_written <= 1'b0;
-      end else begin
-        if (accept_high)
-          hi_staged <= 1'b1;
-        if (data_write_lo)
-          lo_written <= 1'b1;
-        if (data_write_hi)
-          hi_written <= 1'b1;
-      end
+      state      <= state_n;
+      line_done  <= fill_done;
+      hi_staged  <= hi_staged_n;
+      lo_written <= lo_written_n;
+      hi_written <= hi_written_n;
       if (fill_done)
         pointer <= fill_way + 2'd1;
 
-      // High beat while a line is in progress, else a new line only after an
-      // idle cycle, with a miss outstanding, no walk and a way to replace
+      // High beat while a line is in progress, else a new line two cycles
+      // after the last, once the needed ways follow the new head
       if (state_n != IDLE)
-        fill_ready <= accept_low || !(hi_staged || accept_high);
+        fill_ready <= !hi_staged_n;
       else
-        fill_ready <= state == IDLE && outstanding && !(&needed_ways) && walk == WALK_NONE;
+        fill_ready <= state == IDLE && !line_done && outstanding && !(&needed_ways)
+                   && walk == WALK_NONE;
     end
   end
 
@@ -178,45 +177,34 @@ module rnc_fill
       data_write_hi_data <= fill_data;
   end
 
-  assign data_write_lo   = data_edge && !lo_written;
-  assign data_write_hi   = data_edge && hi_staged && !hi_written;
-  assign data_write_bank = line[0];
-  assign data_write_row  = {line[SET_W:1], fill_way};
-  assign fill_done       = state == VALIDATE && even;
-  assign engine_idle     = state == IDLE;
+  assign engine_idle = state == IDLE;
 
   // --------------------------------------------------------------------------
   // Tag walks
   // --------------------------------------------------------------------------
   // The reset walk writes a row every cycle, the invalidate walk on the tag
   // write parity. The invalidate walk starts between fill lines.
+  walk_state_t walk_n;
+  logic        walk_write;
+
+  always_comb begin
+    walk_n = walk;
+    case (walk)
+      WALK_RESET:   if (walk_write && &walk_row) walk_n = WALK_NONE;
+      WALK_NONE:    if (inv_start) walk_n = WALK_PENDING;
+      WALK_PENDING: if (walk_start) walk_n = WALK_RUN;
+      default:      if (walk_write && &walk_row) walk_n = WALK_NONE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk     <= WALK_RESET;
       walk_row <= '0;
     end else begin
-      case (walk)
-        WALK_RESET: begin
-          walk_row <= walk_row + 1'b1;
-          if (&walk_row)
-            walk <= WALK_NONE;
-        end
-        WALK_NONE: begin
-          if (inv_start)
-            walk <= WALK_PENDING;
-        end
-        WALK_PENDING: begin
-          if (walk_start)
-            walk <= WALK_RUN;
-        end
-        default: begin
-          if (even) begin
-            walk_row <= walk_row + 1'b1;
-            if (&walk_row)
-              walk <= WALK_NONE;
-          end
-        end
-      endcase
+      walk <= walk_n;
+      if (walk_write)
+        walk_row <= walk_row + 1'b1;
     end
   end
 
@@ -224,28 +212,46 @@ module rnc_fill
   assign walk_start = walk == WALK_PENDING && state == IDLE && !fill_ready;
 
   // --------------------------------------------------------------------------
-  // Tag write port
+  // Macro writes, decided a cycle ahead so that the macro pins hang on flops
   // --------------------------------------------------------------------------
-  logic walk_write;
-  logic tag_invalidate;
-  logic tag_validate;
-  logic tag_parity;
+  logic             tag_invalidate;
+  logic [TAG_W+1:0] tag_word;
 
-  assign walk_write     = walk == WALK_RESET || (walk == WALK_RUN && even);
-  assign tag_invalidate = state == INVALIDATE && even;
-  assign tag_validate   = fill_done;
-  assign tag_parity     = ^{1'b1, line[LINE_W-1:LINE_W-TAG_W]} ^ parity_inject;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_write     <= 1'b1;
+      tag_invalidate <= 1'b0;
+      fill_done      <= 1'b0;
+      data_write_lo  <= 1'b0;
+      data_write_hi  <= 1'b0;
+    end else begin
+      walk_write     <= walk_n == WALK_RESET || (walk_n == WALK_RUN && !even);
+      tag_invalidate <= state_n == INVALIDATE && !even;
+      fill_done      <= state_n == VALIDATE && !even;
+      data_write_lo  <= state_n == DATA && even && !lo_written_n;
+      data_write_hi  <= state_n == DATA && even && hi_staged_n && !hi_written_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_n == VALIDATE)
+      tag_word <= {^{1'b1, line[LINE_W-1:LINE_W-TAG_W]} ^ parity_inject, 1'b1, line[LINE_W-1:LINE_W-TAG_W]};
+    else
+      tag_word <= '0;
+  end
 
   always_comb begin
     tag_write = '0;
     if (walk_write)
       tag_write = '1;
-    else if (tag_invalidate || tag_validate)
+    else if (tag_invalidate || fill_done)
       tag_write[{line[0], fill_way}] = 1'b1;
   end
 
-  assign tag_write_set  = walk_write ? walk_row : line[SET_W:1];
-  assign tag_write_word = tag_validate ? {tag_parity, 1'b1, line[LINE_W-1:LINE_W-TAG_W]} : '0;
+  assign tag_write_set   = walk_write ? walk_row : line[SET_W:1];
+  assign tag_write_word  = walk_write ? '0 : tag_word;
+  assign data_write_bank = line[0];
+  assign data_write_row  = {line[SET_W:1], fill_way};
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -254,7 +260,7 @@ module rnc_fill
     accept_low |-> !needed_ways[victim]);
 
   walk_and_fill_apart: assert property (@(posedge clk) disable iff (rst)
-    walk_write |-> !(tag_invalidate || tag_validate));
+    walk_write |-> !(tag_invalidate || fill_done));
 
   fill_only_when_owed: assert property (@(posedge clk) disable iff (rst)
     accept_low |-> outstanding);

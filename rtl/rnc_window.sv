@@ -279,7 +279,9 @@ module rnc_window
   // Entry next state
   // --------------------------------------------------------------------------
   // Order within a cycle: decision, pointer step, lookup result, fill,
-  // walk, insert, end of stream.
+  // walk, insert. The end of a stream is decided from the registers, so an
+  // entry with a merge or a pointer step in this cycle is looked at in the
+  // next, and the age update stays off the decision path.
   entry_state_t       state_n      [ENTRIES];
   logic [INDEX_W-1:0] head_n       [ENTRIES];
   logic               head_valid_n [ENTRIES];
@@ -393,13 +395,13 @@ module rnc_window
       end
 
       // end of stream
-      if (state_n[e] == STREAM) begin
-        if (!head_valid_n[e]) begin
+      if (state[e] == STREAM && !(insert_valid && match[e]) && !(step_valid && step_entry[e])) begin
+        if (!head_valid[e]) begin
           state_n[e]      = FREE;
           pick_valid_n[e] = 1'b0;
           stop_valid_n[e] = 1'b0;
           current_n[e]    = 1'b0;
-        end else if ((stop_valid_n[e] && stop_n[e] == pick_n[e]) || !current_n[e]) begin
+        end else if ((stop_valid[e] && stop[e] == pick[e]) || !current[e]) begin
           state_n[e]      = WAIT;
           stop_valid_n[e] = 1'b0;
           current_n[e]    = 1'b0;
@@ -569,10 +571,18 @@ module rnc_window
   assign send_line = line[send_entry];
   assign fill_line = line[fill_entry];
 
+  // The head's bank and set are registered to keep the two read muxes out
+  // of the victim path. The fill engine waits a cycle after each line.
+  logic [SET_W:0] head_set;
+
+  always_ff @(posedge clk) begin
+    head_set <= fill_line[SET_W:0];
+  end
+
   always_comb begin
     needed_ways = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (state[e] == READY && line[e][SET_W:0] == fill_line[SET_W:0])
+      if (state[e] == READY && line[e][SET_W:0] == head_set)
         needed_ways[way[e]] = 1'b1;
     end
   end
@@ -596,6 +606,9 @@ module rnc_window
 
   one_streaming_entry: assert property (@(posedge clk) disable iff (rst)
     $onehot0(state_is(STREAM)));
+
+  stream_is_current: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(current) && (current & ~state_is(ISSUED) & ~state_is(STREAM)) == '0);
 
   // A miss request names a line that no other entry waits a fill for
   for (genvar j = 0; j < ENTRIES; j++) begin : g_miss_owner

@@ -118,6 +118,7 @@ type
     l2         : L2Rec;
     fill       : FillRec;
     fill_ready : boolean;
+    line_done  : boolean;
     last       : Decision;
     overtaken  : array [Entry] of 0..OVERTAKE;
   end;
@@ -307,6 +308,7 @@ begin
   undefine s.fill.lo_written;
   undefine s.fill.hi_written;
   s.fill_ready := false;
+  s.line_done := false;
   s.last.valid := false;
   undefine s.last.line;
 end;
@@ -665,12 +667,14 @@ begin
   end;
 
   -- fill_ready is a flop: high for the high beat of the line in progress, or
-  -- for a new line when the engine was idle, a miss is outstanding and some
-  -- way of its set is not needed by a ready entry.
+  -- for a new line when the engine has been idle for a cycle since its last
+  -- line, a miss is outstanding and some way of its set is not needed by a
+  -- ready entry.
+  s.line_done := o.fill.state = F_TAG_VALID & even;
   if s.fill.state != F_IDLE then
     s.fill_ready := isundefined(s.fill.hi);
   else
-    s.fill_ready := o.fill.state = F_IDLE & s.outst.count > 0 & any_way_free(o);
+    s.fill_ready := o.fill.state = F_IDLE & !o.line_done & s.outst.count > 0 & any_way_free(o);
   end;
 
   -- Insert: merge into the entry of its line, else take the lowest free entry
@@ -725,15 +729,19 @@ begin
     end;
   end;
 
-  -- End of a stream: empty entries are freed, held rays wait as the youngest
+  -- End of a stream, decided from the registers at the start of the cycle:
+  -- empty entries are freed, held rays wait as the youngest. An entry that
+  -- takes a merge or a pointer step in this cycle is looked at in the next.
   for i : Entry do
-    if s.ent[i].state = STREAM then
-      if !s.ent[i].head.valid then
+    if o.ent[i].state = STREAM
+       & !(o.ins.valid & matched & me = i)
+       & !(o.take.valid & o.take.entry = i) then
+      if !o.ent[i].head.valid then
         free_entry(s, i);
         if s.cur = i then
           s.cur := ENTRIES;
         end;
-      elsif same(s.ent[i].cursor, s.ent[i].stop) | s.cur != i then
+      elsif same(o.ent[i].cursor, o.ent[i].stop) | o.cur != i then
         s.ent[i].state := WAIT;
         undefine s.ent[i].cursor;
         undefine s.ent[i].stop;
@@ -869,8 +877,11 @@ invariant "at most one entry streams"
     (e != f & s.ent[e].state = STREAM) -> s.ent[f].state != STREAM
   end end;
 
-invariant "a streaming entry is the current one"
-  forall e : Entry do s.ent[e].state = STREAM -> s.cur = e end;
+invariant "a streaming entry that is not current has been passed over"
+  forall e : Entry do
+    (s.ent[e].state = STREAM & s.cur != e) -> s.cur != ENTRIES | !s.ent[e].cursor.valid
+      | same(s.ent[e].cursor, s.ent[e].stop)
+  end;
 
 invariant "the engine works only for an outstanding miss"
   s.fill.state != F_IDLE -> s.outst.count > 0;
