@@ -147,11 +147,19 @@ module rnc_launch
       insert_valid <= launch_insert;
   end
 
-  always_ff @(posedge clk) begin
-    if (launch_insert) begin
-      insert_slot <= launch_slot;
-      insert_line <= held_root;
-    end
+  logic insert_clk;
+
+  rnc_clock_gate insert_gate (
+    .clk         (clk),
+    .enable      (launch_insert),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
+    insert_slot <= launch_slot;
+    insert_line <= held_root;
   end
 
 endmodule

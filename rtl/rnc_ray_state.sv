@@ -223,7 +223,18 @@ module rnc_ray_state
 
   // An activation and a park may meet. The park then refills an emptied list,
   // or names the link of a head that is the old tail.
-  always_ff @(posedge clk) begin
+  logic head_clk;
+  logic insert_clk;
+
+  rnc_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (act_go | launch_park | read_done != '0),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (act_go && launch_park && one_parked)
       list_head <= launch_slot;
     else if (act_go)
@@ -243,11 +254,19 @@ module rnc_ray_state
 
     if (launch_park)
       list_tail <= launch_slot;
+  end
 
-    if (act_go) begin
-      act_insert_slot <= list_head;
-      act_insert_line <= head_root;
-    end
+  rnc_clock_gate insert_gate (
+    .clk         (clk),
+    .enable      (act_go),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
+    act_insert_slot <= list_head;
+    act_insert_line <= head_root;
   end
 
   assign park_linked = list_count != '0;
