@@ -31,13 +31,15 @@ module rnc_cache
   // --------------------------------------------------------------------------
   // Tag macros, one per way and bank
   // --------------------------------------------------------------------------
+  // Reads are held off during reset, when the reset walk writes the tags
+  // and the issue flops may still hold power-up values.
   logic [TAG_W+1:0] tag_word [2][WAYS];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_tag_bank
     for (genvar w = 0; w < WAYS; w++) begin : g_tag_way
       rnc_sram_64x21 tag (
         .clk     (clk),
-        .rd_en   (lookup_valid && lookup_line[0] == bank[0]),
+        .rd_en   (lookup_valid && !rst && lookup_line[0] == bank[0]),
         .rd_addr (lookup_line[SET_W:1]),
         .wr_en   (tag_write[bank*WAYS+w]),
         .wr_addr (tag_write_set),
@@ -91,7 +93,7 @@ module rnc_cache
     for (genvar half = 0; half < 2; half++) begin : g_data_half
       rnc_sram_256x256 data (
         .clk     (clk),
-        .rd_en   (c2_lookup && c2_line[0] == bank[0]),
+        .rd_en   (c2_lookup && !rst && c2_line[0] == bank[0]),
         .rd_addr ({c2_line[SET_W:1], hit_way}),
         .wr_en   ((half == 0 ? data_write_lo : data_write_hi) && data_write_bank == bank[0]),
         .wr_addr (data_write_row),

@@ -23,13 +23,14 @@ for entries in ${FETCH_SIZES:-24 16 40}; do
   sed "s/localparam int WINDOW_ENTRIES = [0-9]*;/localparam int WINDOW_ENTRIES = $entries;/" \
     rtl/rnc_pkg.sv > "$build/rnc_pkg.sv"
   if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+       --x-assign unique --x-initial unique \
        --top-module fetch_tb --Mdir "$build/obj" -o fetch_tb \
        "$build/rnc_pkg.sv" $rtl $models tests/fetch/fetch_tb.sv > "$build/build.log" 2>&1; then
     echo "FAIL entries=$entries: build failed, see $build/build.log"
     failed=$((failed + 1))
     continue
   fi
-  timeout 120 "$build/obj/fetch_tb" +verilator+seed+${FETCH_SEED:-1} > "$build/run.log" 2>&1
+  timeout 120 "$build/obj/fetch_tb" +verilator+seed+${FETCH_SEED:-1} +verilator+rand+reset+2 > "$build/run.log" 2>&1
   if grep -qx "BENCH PASS" "$build/run.log" \
      && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$build/run.log"; then
     echo "PASS entries=$entries: $(grep -c '^test' "$build/run.log") tests, $(grep 'FIGURE rays_tested' "$build/run.log")"
