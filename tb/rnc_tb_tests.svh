@@ -17,6 +17,43 @@
   // ==========================================================================
   // Shared steps
   // ==========================================================================
+  // Node tests of each case, summed over its launches, as listed in the
+  // table of the test cases document (section 2)
+  function automatic int case_tests(input string name);
+    case (name)
+      "one_node":  return 1;
+      "two_level": return 48;
+      "leaves":    return 240;
+      "mixed":     return 261;
+      "edges":     return 129;
+      "workload":  return 4131;
+      "one_root":  return 112;
+      "overflow":  return 452;
+      "eviction":  return 2889;
+      "chain_2":   return 2;
+      "chain_3":   return 3;
+      "chain_4":   return 4;
+      "chain_5":   return 5;
+      "chain_6":   return 6;
+      "chain_7":   return 7;
+      default:     return -1;
+    endcase
+  endfunction
+
+  // Runs a case alone and compares the change of NODE_TESTS with its total
+  task automatic run_counted(input int index, input int limit);
+    logic [31:0] before_run;
+    logic [31:0] after_run;
+    int          tests;
+    reg_read(REG_NODE_TESTS, before_run);
+    enqueue_case(index);
+    wait_idle(limit, {"case ", case_name[index]});
+    reg_read(REG_NODE_TESTS, after_run);
+    tests = case_tests(case_name[index]);
+    if (tests >= 0 && after_run - before_run != 32'(tests))
+      fail($sformatf("case %s: NODE_TESTS grew by %0d, the case has %0d node tests",
+                     case_name[index], after_run - before_run, tests));
+  endtask
   function automatic int case_offset(input int index);
     return index << 20;
   endfunction
@@ -100,10 +137,8 @@
     fill_latency_lo = 2;
     fill_latency_hi = 30;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int c = 0; c < BASIC_CASES; c++) begin
-        enqueue_case(index[c]);
-        wait_idle(200000, $sformatf("case %s", BASIC_CASE[c]));
-      end
+      for (int c = 0; c < BASIC_CASES; c++)
+        run_counted(index[c], 200000);
     end
     for (int c = 0; c < BASIC_CASES; c++)
       enqueue_case(index[c]);
@@ -135,8 +170,7 @@
     load(CASE_WORKLOAD, index);
 
     // cold pass fills the cache
-    enqueue_case(index);
-    wait_idle(400000, "workload cold pass");
+    run_counted(index, 400000);
 
     // warm pass on every slot, each slot relaunching its ray as it completes
     recycle = 1'b1;
@@ -263,16 +297,14 @@
     fill_latency_lo = 200;
     fill_latency_hi = 200;
     load(CASE_ONE_ROOT, index);
-    enqueue_case(index);
-    wait_idle(100000, "24 rays on one root");
+    run_counted(index, 100000);
     check_counters("24 rays on one root");
 
     // a scene larger than the cache, with random fill latency and
     // back-pressure on every port, twice
     busy_ports(60);
     load(CASE_EVICTION, eviction);
-    enqueue_case(eviction);
-    wait_idle(1000000, "eviction under back-pressure");
+    run_counted(eviction, 1000000);
     enqueue_case(eviction);
     wait_idle(1000000, "eviction again");
     check_counters("eviction");
@@ -316,8 +348,7 @@
       restarts_expected += launch_restart[case_first_launch[overflow] + l];
     if (restarts_expected == 0)
       fail("overflow case expects no restart flag");
-    enqueue_case(overflow);
-    wait_idle(200000, "overflow");
+    run_counted(overflow, 200000);
     if (count_restarts != restarts_expected)
       fail($sformatf("overflow: %0d restart flags seen, %0d expected", count_restarts, restarts_expected));
     check_counters("overflow");
@@ -686,6 +717,7 @@
     int          basic;
     int          shared;
     int          leaves;
+    int          other_set;
     int          line [SET_LINES];
     int          first;
     int          root;
@@ -699,6 +731,7 @@
     load(BASIC_CASE[2], leaves);
     for (int k = 0; k < SET_LINES; k++)
       load(CASE_ONE_NODE, line[k]);
+    load_case(CASE_ONE_NODE, case_offset(case_count) + 2, other_set);
     first = case_first_launch[basic];
 
     // P2: three rays on one root back to back into a cold cache, then all
@@ -738,22 +771,30 @@
     end
     check_counters("pairs");
 
-    // P3: four lines of one set filled while no ray can issue (the result
-    // queue is full and res_ready low), so all four ways are needed and the
-    // fifth line's fill must wait for one of them to issue
+    // P3: lines A, B, C of one set, then X of another set, which moves the
+    // replacement pointer, then D and E of the first set, all cold. A to D
+    // become ready while no ray can issue (the result queue is full and
+    // res_ready low), so the fifth line's fill must wait for one of them,
+    // and every line is fetched once.
     cold_start();
     enqueue_case(leaves);
     wait_idle(100000, "leaves, warm-up");
+    miss_count.delete();
     fill_latency_lo = 300;
     fill_latency_hi = 300;
     mark = count_misses;
-    for (int k = 0; k < SET_LINES; k++)
+    for (int k = 0; k < SET_LINES; k++) begin
+      if (k == 3) begin
+        enqueue(case_first_launch[other_set], 99);
+        wait (count_misses == mark + k + 1);
+      end
       enqueue(case_first_launch[line[k]], 100 + k);
-    wait (count_misses == mark + SET_LINES);
+      wait (count_misses == mark + k + 1 + (k >= 3));
+    end
     res_ready_pct = 0;
     enqueue_case(leaves);
     beats = fill_beats;
-    wait (fill_beats == beats + 2 * (SET_LINES - 1));
+    wait (fill_beats == beats + 2 * SET_LINES);
     beats = fill_beats;
     for (int c = 0; c < 400; c++) begin
       @(posedge core_clk);
@@ -768,6 +809,23 @@
       fail("no fill was offered while all four ways were needed");
     res_ready_pct = 100;
     wait_idle(100000, "five lines of one set");
+    for (int k = 0; k <= SET_LINES; k++) begin
+      int address;
+      address = int'(launch_root[case_first_launch[k == SET_LINES ? other_set : line[k]]]);
+      if (!miss_count.exists(address) || miss_count[address] != 1)
+        fail($sformatf("line 0x%07h of the full set fetched %0d times", address,
+                       miss_count.exists(address) ? miss_count[address] : 0));
+    end
+
+    // P7: two rays on one root stream, and a third joins a few cycles later
+    for (int gap = 0; gap < 12; gap++) begin
+      enqueue(first, 0);
+      enqueue(first, 1);
+      wait (slot_active[1]);
+      core_cycles(gap);
+      enqueue(first, 2);
+      wait_idle(20000, $sformatf("third ray %0d cycles after a pair", gap));
+    end
 
     // P6: a ray to A while a fill for a fifth line of A's set, whose victim
     // may be A's way, arrives a few cycles before or after A's decision
