@@ -4,7 +4,8 @@
 # ============================================================================
 # Run from the repository root: tests/fetch/synth.sh [ENTRIES]. Macros and the
 # clock gate stay black boxes. Maps to the ASAP7 RVT cells at the slow corner
-# and reports cells and the longest path that ABC sees.
+# with the flow's don't-use list, then reports cells and the worst paths with
+# ideal clocks and no wires.
 
 set -eu
 
@@ -24,6 +25,7 @@ sed "s/localparam int WINDOW_ENTRIES = [0-9]*;/localparam int WINDOW_ENTRIES = $
 
 printf 'set_driving_cell BUFx2_ASAP7_75t_R\nset_load 3.898\n' > "$out/abc.constr"
 
+dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4_ASAP7*"
 cells="-liberty $lib/SIMPLE.lib -liberty $lib/AO.lib -liberty $lib/OA.lib -liberty $lib/INVBUF.lib -liberty $lib/SEQ.lib"
 
 cat > "$out/synth.ys" <<SCRIPT
@@ -36,8 +38,8 @@ read_slang --ignore-assertions --compat=vcs --top rnc_fetch $out/rnc_pkg.sv rtl/
 hierarchy -top rnc_fetch
 stat
 synth -top rnc_fetch -flatten
-dfflibmap -liberty $lib/SEQ.lib
-abc -D 1176 -script $FLOW_HOME/scripts/abc_speed.script -constr $out/abc.constr $cells
+dfflibmap -liberty $lib/SEQ.lib $dont_use
+abc -D 1176 -script $FLOW_HOME/scripts/abc_speed.script -constr $out/abc.constr $cells $dont_use
 opt_clean
 stat $cells
 write_verilog -noattr $out/rnc_fetch.v
@@ -55,10 +57,10 @@ read_verilog $out/rnc_fetch.v
 link_design rnc_fetch
 create_clock -name core_clk -period 1176 [get_ports clk]
 set_clock_uncertainty 35 [get_clocks core_clk]
-report_checks -from [all_registers] -to [all_registers] -path_delay max -format end -group_path_count 5
-report_checks -from [all_registers] -to [all_registers] -path_delay max -fields {fanout}
+report_checks -to [get_pins -hierarchical */D] -path_delay max -format end -group_path_count 5
+report_checks -to [get_pins -hierarchical */D] -path_delay max -fields {fanout}
 exit
 SCRIPT
 sta -no_splash -exit "$out/sta.tcl" > "$out/sta.log" 2>&1 || true
-grep -A8 "^Endpoint" "$out/sta.log" | head -10
+grep -A4 "^Endpoint" "$out/sta.log" | head -5
 grep -E "slack" "$out/sta.log" | tail -1
