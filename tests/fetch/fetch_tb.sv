@@ -131,6 +131,8 @@ module fetch_tb;
   logic [25:0] miss_log     [$];
   int          kill_both_cycles [$];
 
+  // Counters start at their declarations. Verilator 5.046 folded the
+  // values set in the initial block into later reads of the same counters.
   int          cycle = 0;
   int          errors = 0;
   bit          trace;
