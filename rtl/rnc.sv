@@ -146,7 +146,7 @@ module rnc
   logic [SLOT_W-1:0]              next_insert_slot;
   logic [LINE_W-1:0]              next_insert_line;
   logic [4:0]                     record_valid;
-  logic [5*3-1:0]                 record_position;
+  logic [5*3-1:0]                 record_position_ahead;
   logic [5*64-1:0]                record_data;
   logic                           credit_return_valid;
   logic [2:0]                     credit_return_count;
@@ -480,59 +480,59 @@ module rnc
   rnc_stack_unit #(
     .INDEX_W (INDEX_W)
   ) stack_unit (
-    .clk                 (core_clk),
-    .rst                 (core_rst),
-    .scan_en             (scan_en),
-    .lookup_valid        (iss_valid),
-    .lookup_match        (iss_match),
-    .pop_read            (pop_read),
-    .test_valid          (test_valid),
-    .test_index          (c4_index),
-    .result_valid        (result_valid),
-    .result_slot         (result_tag[LINE_W +: SLOT_W]),
-    .result_pop_line     (result_tag[LINE_W-1:0]),
-    .result_hit          (result_hit),
-    .result_leaf         (result_leaf),
-    .result_ptr          (result_ptr),
-    .result_dist         (result_dist),
-    .restart_flags       (restart_flags),
-    .push_write          (push_write),
-    .push_slot           (push_slot),
-    .push_line           (push_line),
-    .push_low_levels     (push_low_levels),
-    .insert_valid        (next_insert_valid),
-    .insert_slot         (next_insert_slot),
-    .insert_line         (next_insert_line),
-    .record_valid        (record_valid),
-    .record_position     (record_position),
-    .record_data         (record_data),
-    .credit_return_valid (credit_return_valid),
-    .credit_return_count (credit_return_count),
-    .done_valid          (done_valid),
-    .done_index          (done_index),
-    .done_slot           (done_slot),
-    .done_restart        (done_restart),
-    .overflow_valid      (overflow_valid),
-    .overflow_index      (overflow_index),
-    .node_test           (node_test)
+    .clk                   (core_clk),
+    .rst                   (core_rst),
+    .scan_en               (scan_en),
+    .lookup_valid          (iss_valid),
+    .lookup_match          (iss_match),
+    .pop_read              (pop_read),
+    .test_valid            (test_valid),
+    .test_index            (c4_index),
+    .result_valid          (result_valid),
+    .result_slot           (result_tag[LINE_W +: SLOT_W]),
+    .result_pop_line       (result_tag[LINE_W-1:0]),
+    .result_hit            (result_hit),
+    .result_leaf           (result_leaf),
+    .result_ptr            (result_ptr),
+    .result_dist           (result_dist),
+    .restart_flags         (restart_flags),
+    .push_write            (push_write),
+    .push_slot             (push_slot),
+    .push_line             (push_line),
+    .push_low_levels       (push_low_levels),
+    .insert_valid          (next_insert_valid),
+    .insert_slot           (next_insert_slot),
+    .insert_line           (next_insert_line),
+    .record_valid          (record_valid),
+    .record_position_ahead (record_position_ahead),
+    .record_data           (record_data),
+    .credit_return_valid   (credit_return_valid),
+    .credit_return_count   (credit_return_count),
+    .done_valid            (done_valid),
+    .done_index            (done_index),
+    .done_slot             (done_slot),
+    .done_restart          (done_restart),
+    .overflow_valid        (overflow_valid),
+    .overflow_index        (overflow_index),
+    .node_test             (node_test)
   );
 
   rnc_result result (
-    .clk                 (core_clk),
-    .rst                 (core_rst),
-    .scan_en             (scan_en),
-    .credit_take         (iss_valid),
-    .credit_kill         (credit_kill),
-    .credit_return_valid (credit_return_valid),
-    .credit_return_count (credit_return_count),
-    .credit_ok           (credit_ok),
-    .record_valid        (record_valid),
-    .record_position     (record_position),
-    .record_data         (record_data),
-    .res_valid           (res_valid),
-    .res_data            (res_data),
-    .res_ready           (res_ready),
-    .queue_empty         (queue_empty)
+    .clk                   (core_clk),
+    .rst                   (core_rst),
+    .scan_en               (scan_en),
+    .credit_take           (iss_valid),
+    .credit_kill           (credit_kill),
+    .credit_return_valid   (credit_return_valid),
+    .credit_return_count   (credit_return_count),
+    .credit_ok             (credit_ok),
+    .record_valid          (record_valid),
+    .record_position_ahead (record_position_ahead),
+    .record_data           (record_data),
+    .res_valid             (res_valid),
+    .res_data              (res_data),
+    .res_ready             (res_ready),
+    .queue_empty           (queue_empty)
   );
 
   // --------------------------------------------------------------------------

@@ -16,7 +16,7 @@ module rnc_result
   output logic         credit_ok,
 
   input  logic [4:0]   record_valid,
-  input  logic [5*3-1:0] record_position,
+  input  logic [5*3-1:0] record_position_ahead,
   input  logic [5*64-1:0] record_data,
 
   output logic         res_valid,
@@ -42,6 +42,9 @@ module rnc_result
   logic [5:0] count;
   logic [2:0] write_count;
   logic       move;
+  logic [ROWS-1:0] tail_row_decode;
+
+  assign tail_row_decode = ROWS'(1) << tail_row;
 
   always_comb begin
     write_count = '0;
@@ -83,32 +86,38 @@ module rnc_result
   // --------------------------------------------------------------------------
   // Record storage
   // --------------------------------------------------------------------------
-  logic [63:0] entry [BANKS][ROWS];
-  logic [63:0] bank_data [BANKS];
-  logic [ROWS-1:0] bank_write [BANKS];
+  logic [63:0]      entry [BANKS][ROWS];
+  logic [63:0]      bank_data [BANKS];
+  logic [ROWS-1:0]  bank_write [BANKS];
+  logic [BANKS-1:0] source_bank [5];
+  logic [4:0]       source_wraps;
+
+  // The tail moves only in even cycles, when records are written, so the bank
+  // of every record is found in the cycle before from the positions of the
+  // sort stage.
+  always_ff @(posedge clk) begin
+    logic [3:0] place;
+
+    for (int source = 0; source < 5; source++) begin
+      place = {1'b0, tail_bank} + {1'b0, record_position_ahead[3*source +: 3]};
+      source_wraps[source] <= place >= 4'(BANKS);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        source_bank[source][bank] <= place == 4'(bank) || place == 4'(bank + BANKS);
+      end
+    end
+  end
 
   always_comb begin
-    logic [3:0] place;
-    logic [2:0] bank;
-    logic [2:0] row;
+    logic [ROWS-1:0] next_row;
 
-    for (int target = 0; target < BANKS; target++) begin
-      bank_data[target]  = '0;
-      bank_write[target] = '0;
-    end
-    for (int source = 0; source < 5; source++) begin
-      place = {1'b0, tail_bank} + {1'b0, record_position[3*source +: 3]};
-      if (place >= 4'(BANKS)) begin
-        bank = 3'(place - 4'(BANKS));
-        row  = tail_row + 3'd1;
-      end else begin
-        bank = 3'(place);
-        row  = tail_row;
-      end
-      for (int target = 0; target < BANKS; target++) begin
-        if (record_valid[source] && bank == 3'(target)) begin
-          bank_data[target]       = bank_data[target] | record_data[64*source +: 64];
-          bank_write[target][row] = 1'b1;
+    next_row = {tail_row_decode[ROWS-2:0], tail_row_decode[ROWS-1]};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_data[bank]  = '0;
+      bank_write[bank] = '0;
+      for (int source = 0; source < 5; source++) begin
+        if (record_valid[source] && source_bank[source][bank]) begin
+          bank_data[bank]  = bank_data[bank] | record_data[64*source +: 64];
+          bank_write[bank] = bank_write[bank] | (source_wraps[source] ? next_row : tail_row_decode);
         end
       end
     end
