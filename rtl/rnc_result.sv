@@ -230,6 +230,9 @@ module rnc_result
   credits_cover_queue: assert property (@(posedge clk) disable iff (rst)
     7'(available) + 7'(count) + 7'(moved) <= 7'(RESULT_RECORDS));
 
+  tail_still_in_even_cycles: assert property (@(posedge clk) disable iff (rst)
+    record_valid != '0 |-> $stable(tail_bank) && $stable(tail_row));
+
   record_space_promised: assert property (@(posedge clk) disable iff (rst)
     7'(count) + 7'(write_count) <= 7'(RESULT_RECORDS));
 
