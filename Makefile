@@ -23,8 +23,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(BUILD)/reports \
   OBJECTS_DIR=$(BUILD)/objects
 
-# An own stage runs one script of flow/ in openroad with the ORFS settings
-stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place && $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+# An own stage runs one script of flow/ in openroad with the ORFS settings.
+# Each stage's wall time is added to stage_times.txt.
+stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place && \
+  env time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s" \
+  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
 RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
@@ -39,8 +42,11 @@ all: place
 # ----------------------------------------------------------------------------
 synth: $(BUILD)/synth/1_synth.odb
 
-$(BUILD)/synth/1_synth.odb: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/design.json $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc
-	$(ORFS) synth
+# Synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS, so a change of
+# the constraints alone starts from the floorplan.
+$(BUILD)/synth/1_synth.odb: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/design.json $(ROOT)/flow/config.mk
+	mkdir -p $(BUILD)
+	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s" $(ORFS) synth
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -75,7 +81,7 @@ $(BUILD)/floorplan/2_6_scan.odb: $(BUILD)/floorplan/2_5_taps.odb $(ROOT)/flow/sc
 # ----------------------------------------------------------------------------
 global_place: $(BUILD)/place/3_1_global.odb
 detail_place: $(BUILD)/place/3_2_detail.odb
-place:        $(BUILD)/place/3_timing.rpt
+place:        $(BUILD)/place/3_place.png
 
 $(BUILD)/place/3_1_global.odb: $(BUILD)/floorplan/2_6_scan.odb $(ROOT)/flow/global_place.tcl
 	$(call stage,global_place)
@@ -85,6 +91,9 @@ $(BUILD)/place/3_2_detail.odb: $(BUILD)/place/3_1_global.odb $(ROOT)/flow/detail
 
 $(BUILD)/place/3_timing.rpt: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/report_place.tcl
 	$(call stage,report_place)
+
+$(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py
+	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/place/3_place.boxes $@
 
 # ----------------------------------------------------------------------------
 # Checks

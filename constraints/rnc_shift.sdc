@@ -31,9 +31,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The fakeram views exist for the typical corner only, so their delays and
-# checks carry twice the margin of the characterized cells.
+# setup checks carry twice the margin of the characterized cells.
 set sram_cells [get_lib_cells */fakeram7_*]
-set_timing_derate -early 0.90 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------

@@ -58,11 +58,11 @@ export DATA_CHANNEL     = 20.0
 export STACK_CHANNEL    = 15.0
 export CHANNEL_DENSITY  = 60
 
-# Line macros by instance path: bank digit and high half
-export DATA_MACROS      ?= *data*
-export STORE_MACROS     ?= *store*
-export DATA_BANK_REGEXP ?= {bank[^0-9]*(\d)}
-export DATA_HIGH_REGEXP ?= {hi}
+# Line macros by instance path: bank digit and high half (half 1)
+export DATA_MACROS      ?= *g_data_bank*
+export STORE_MACROS     ?= *ray_store*
+export DATA_BANK_REGEXP ?= g_data_bank[^0-9]*(\d)
+export DATA_HIGH_REGEXP ?= g_data_half[^0-9]*1
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -9,9 +9,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 
-set violations [check_placement -verbose]
-if {$violations} {
-  error "$violations placement violations"
-}
+# Stops the stage on any overlap or off-row cell
+check_placement -verbose
 
 write_db $::env(BUILD_ROOT)/place/3_2_detail.odb

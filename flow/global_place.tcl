@@ -11,14 +11,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # ----------------------------------------------------------------------------
 # Netlist preparation
 # ----------------------------------------------------------------------------
-# Synthesis buffers go, so the placer sizes and buffers from the layout.
-remove_buffers
-
-# buffer_ports skips scan_en because of its case analysis, so that one is
-# buffered by hand.
+# Synthesis buffers stay: removing them leaves the resets and enables with
+# thousands of loads, which the resizer buffers far too slowly (see the scan
+# enable tree). buffer_ports skips scan_en because of its case analysis, and
+# its tree root already sits at the port.
 buffer_ports -inputs -outputs
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_input
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -143,7 +143,9 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # Channels between facing macros stay under the stated density, so that later
-# hold buffers find room next to the macro pins.
+# hold buffers find room next to the macro pins. The blockages are soft: the
+# detailed placer took over ten minutes on hard partial blockages, and the
+# global placer, which spreads by density, already keeps the channels light.
 proc channel_blockage {left bottom right top} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -151,6 +153,7 @@ proc channel_blockage {left bottom right top} {
     [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+  $blockage setSoft
 }
 
 channel_blockage [expr {$low_x + $line_width}] $core_bottom $high_x $block_top

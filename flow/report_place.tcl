@@ -67,22 +67,30 @@ close $out
 # ----------------------------------------------------------------------------
 # Timing at SS (setup) and FF (hold)
 # ----------------------------------------------------------------------------
+# Setup at the slow corner, hold at the fast one, in ps
+proc worst_slack {delay scene} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
+  return [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+}
+
+set out [open $reports/3_summary.rpt w]
+puts $out "setup_wns_slow_ps [worst_slack max slow]"
+puts $out "setup_tns_slow_ps [format %.1f [sta::total_negative_slack -scene slow -max]]"
+puts $out "hold_wns_fast_ps  [worst_slack min fast]"
+puts $out "hold_tns_fast_ps  [format %.1f [sta::total_negative_slack -scene fast -min]]"
+close $out
+
 set out $reports/3_timing.rpt
-report_worst_slack -max -corner slow > $out
-report_tns -max -corner slow >> $out
-report_worst_slack -min -corner fast >> $out
-report_tns -min -corner fast >> $out
-report_design_area >> $out
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $out
-report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 \
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $out
+report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 \
   -digits 1 >> $out
-report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow >> $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow >> $out
 
 # Worst endpoints, one line each
 set out [open $reports/3_endpoints.rpt w]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-  puts $out [format "%8.1f  %-60s  %s" [get_property $path slack] \
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
+  puts $out [format "%8.1f  %-70s  %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $out
@@ -93,5 +101,38 @@ close $out
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $reports/3_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max -corner slow > $reports/3_timing_grt.rpt
-report_tns -max -corner slow >> $reports/3_timing_grt.rpt
+set out [open $reports/3_summary.rpt a]
+puts $out "grt_setup_wns_slow_ps [worst_slack max slow]"
+puts $out "grt_setup_tns_slow_ps [format %.1f [sta::total_negative_slack -scene slow -max]]"
+close $out
+
+# ----------------------------------------------------------------------------
+# Boxes for the layout picture
+# ----------------------------------------------------------------------------
+set out [open $reports/3_place.boxes w]
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    continue
+  } else {
+    set kind cell
+  }
+  set box [$inst getBBox]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $out "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $out

@@ -60,5 +60,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The enable reaches every scan flop and clock gate, over 16,000 pins. The
+# resizer buffers such a net by repeated Steiner trees, which ran for over half
+# an hour, so the tree is built here: loads in name order, which keeps a
+# register's bits together, 32 to a buffer, level by level up to the port.
+set fanout 32
+set level 0
+while {[llength [$scan_enable getITerms]] > $fanout} {
+  set named {}
+  foreach pin [get_pins -of_objects [get_nets [$scan_enable getName]]] {
+    lappend named [list [get_full_name $pin] $pin]
+  }
+  set pins {}
+  foreach entry [lsort -dictionary -index 0 $named] {
+    lappend pins [lindex $entry 1]
+  }
+  set group 0
+  for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+    set cluster [lrange $pins $first [expr {$first + $fanout - 1}]]
+    insert_buffer -net [$scan_enable getName] -load_pins $cluster \
+      -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_tree_${level}_${group} \
+      -net_name scan_en_tree_${level}_${group}
+    incr group
+  }
+  puts "scan enable tree level $level: $group buffers"
+  incr level
+}
+
 global_connect
 write_db $::env(BUILD_ROOT)/floorplan/2_6_scan.odb

@@ -46,8 +46,11 @@ set channel_density    [setting CHANNEL_DENSITY]
 set min_layer          [setting MIN_ROUTING_LAYER]
 set max_layer          [setting MAX_ROUTING_LAYER]
 
-item [expr {$min_layer eq "M2" && $max_layer eq "M7"}] routing_layers \
-  "MIN_ROUTING_LAYER $min_layer, MAX_ROUTING_LAYER $max_layer (M2 to M7 wanted)"
+# Signal routing on M2 to M7
+set lowest_layer  M2
+set highest_layer M7
+item [expr {$min_layer eq $lowest_layer && $max_layer eq $highest_layer}] routing_layers \
+  "MIN_ROUTING_LAYER $min_layer, MAX_ROUTING_LAYER $max_layer ($lowest_layer to $highest_layer wanted)"
 
 # ----------------------------------------------------------------------------
 # Utilization at the floorplan
@@ -245,8 +248,8 @@ set sides {ray_* west res_* west miss_* east fill_* east reg_* north cfg_* north
 set misplaced {}
 set unplaced {}
 set wrong_layer {}
-set min_level [[[ord::get_db_tech] findLayer $min_layer] getRoutingLevel]
-set max_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+set min_level [[[ord::get_db_tech] findLayer $lowest_layer] getRoutingLevel]
+set max_level [[[ord::get_db_tech] findLayer $highest_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -268,7 +271,7 @@ foreach bterm [$block getBTerms] {
 }
 item [expr {![llength $unplaced]}] pins_placed "[llength $unplaced] ports without a pin [lrange $unplaced 0 5]"
 item [expr {![llength $misplaced]}] pin_sides "[llength $misplaced] ports off their edge [lrange $misplaced 0 5]"
-item [expr {![llength $wrong_layer]}] pin_layers "[llength $wrong_layer] pins outside $min_layer..$max_layer [lrange $wrong_layer 0 5]"
+item [expr {![llength $wrong_layer]}] pin_layers "[llength $wrong_layer] pins outside $lowest_layer..$highest_layer [lrange $wrong_layer 0 5]"
 
 # core_clk within 10 um of the southwest corner, on the west or south edge
 set clock [$block findBTerm core_clk]

@@ -56,6 +56,33 @@ name    = ["core_clk", "cfg_clk"]
 driver  = "BUFx8_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift mode (the functional budgets, scan at 2.5 ns)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["ray_*", "res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["miss_*", "fill_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
