@@ -604,8 +604,8 @@ module rnc_window
   consecutive_decisions_differ: assert property (@(posedge clk) disable iff (rst)
     iss_valid && iss_first && $past(iss_valid && iss_first, 2) |-> iss_line != $past(iss_line, 2));
 
-  one_streaming_entry: assert property (@(posedge clk) disable iff (rst)
-    $onehot0(state_is(STREAM)));
+  only_current_streams: assert property (@(posedge clk) disable iff (rst)
+    (can_stream & ~current) == '0);
 
   stream_is_current: assert property (@(posedge clk) disable iff (rst)
     $onehot0(current) && (current & ~state_is(ISSUED) & ~state_is(STREAM)) == '0);

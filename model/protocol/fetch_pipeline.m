@@ -872,10 +872,18 @@ invariant "a line is valid in at most one way"
     (v != w & s.tag[v].valid & s.tag[w].valid) -> s.tag[v].line != s.tag[w].line
   end end;
 
-invariant "at most one entry streams"
-  forall e : Entry do forall f : Entry do
-    (e != f & s.ent[e].state = STREAM) -> s.ent[f].state != STREAM
-  end end;
+function streamable(x : State; e : Entry) : boolean;
+begin
+  if x.ent[e].state != ISSUED & x.ent[e].state != STREAM then
+    return false;
+  end;
+  return x.ent[e].cursor.valid & !same(x.ent[e].cursor, x.ent[e].stop);
+end;
+
+invariant "at most one entry has rays to stream, and it is the current one"
+  forall e : Entry do
+    streamable(s, e) -> s.cur = e
+  end;
 
 invariant "a streaming entry that is not current has been passed over"
   forall e : Entry do

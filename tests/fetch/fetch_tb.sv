@@ -172,6 +172,7 @@ module fetch_tb;
   int          hits = 0;
   int          misses = 0;
   int          parity_errors = 0;
+  int          two_streams = 0;
 
   function automatic bit outstanding_line(logic [25:0] line);
     foreach (l2_queue[i])
@@ -281,6 +282,17 @@ module fetch_tb;
         fail($sformatf("slot %0d waits in the window since cycle %0d", s, window_since[s]));
         window_since[s] = cycle;
       end
+    end
+
+    // coverage: a passed-over stream beside the current one
+    begin
+      int streaming;
+      streaming = 0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (dut.window.state[e] == 3'd3)
+          streaming++;
+      if (streaming > 1)
+        two_streams++;
     end
 
     if (ev_hit)
@@ -663,6 +675,35 @@ module fetch_tb;
       timed_insert[cycle + 2] = '{8'd61, line_a};
       timed_insert[decision_after_insert(cycle + 1) + 1 + late] = '{8'd62, line_a};
       drain(1000);
+      for (int slot = 60; slot < 63; slot++)
+        if (issues_of(slot, start) != 1)
+          fail($sformatf("slot %0d issued %0d times, wants 1", slot, issues_of(slot, start)));
+      launch_enable = 1'b1;
+    end
+  endtask
+
+  // P8: merges in consecutive cycles into a stream that a newer decision has
+  // passed over, while the newer entry streams
+  task automatic test_passed_over_stream();
+    int start;
+    int decision;
+    $display("test P8: merges into a passed-over stream");
+    for (int late = 0; late < 4; late++) begin
+      reset_unit();
+      warm('{line_a, line_b});
+      start = cycle;
+      launch_enable = 1'b0;
+      for (int slot = 80; slot < 84; slot++)
+        hops_left[slot] = 1;
+      decision = decision_after_insert(cycle + 1);
+      timed_insert[cycle + 1]           = '{8'd80, line_a};
+      timed_insert[cycle + 2]           = '{8'd81, line_b};
+      timed_insert[decision + 2 + late] = '{8'd82, line_a};
+      timed_insert[decision + 3 + late] = '{8'd83, line_a};
+      drain(1000);
+      for (int slot = 80; slot < 84; slot++)
+        if (issues_of(slot, start) != 1)
+          fail($sformatf("slot %0d issued %0d times, wants 1", slot, issues_of(slot, start)));
       launch_enable = 1'b1;
     end
   endtask
@@ -780,6 +821,8 @@ module fetch_tb;
       test_replace_around_lookup();
     if (only == "all" || only == "p7")
       test_merge_at_last_take();
+    if (only == "all" || only == "p8")
+      test_passed_over_stream();
     if (only == "all" || only == "parity")
       test_parity();
     if (only == "all" || only == "invalidate")
@@ -799,6 +842,7 @@ module fetch_tb;
     $display("FIGURE lookup_hits %0d", hits);
     $display("FIGURE misses %0d", misses);
     $display("FIGURE fills %0d", fills);
+    $display("FIGURE cycles_with_two_streams %0d", two_streams);
     if (errors == 0)
       $display("BENCH PASS");
     else
