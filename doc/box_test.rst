@@ -58,8 +58,8 @@ The timing rules are:
   from a flip-flop. out_tag, out_hit, out_leaf, out_ptr and out_dist change only
   in the cycle in which out_valid is asserted and hold their values until the
   next result.
-- rst clears out_valid and the valid pipeline. A ray in flight during a reset
-  is lost. The data outputs are not reset.
+- rst clears out_valid, out_hit and the valid pipeline. A ray in flight
+  during a reset is lost. The other data outputs are not reset.
 - out_dist is reported for every child, valid or not, hit or not.
 
 The tester reads these fields of the ray word (each FP32).
@@ -356,32 +356,47 @@ children 0 and 1 and the second for children 2 and 3. The pointers, leaf and
 valid bits and the tag travel in registers that load once per ray and hold
 for two cycles. The output register loads only when out_valid is set.
 
+Three roundings are not applied where they are computed, because an
+increment would lengthen the stage. The rounding of A and B enters the
+multiplier as the bit below its lowest Booth digit, so the multiplier forms
+(A + one unit) x d' directly. The rounding of each product is applied to its
+order key in the last stage, where one unit in the last place is one step of
+the key. The results are the values of section 4 in every case.
+
 The work of each cycle is listed below (children 0 and 1 shown; children 2
-and 3 follow one cycle later in the plane stages).
+and 3 follow one cycle later from cycle 6 on).
 
 =======  ==========================================================================
 Cycle    Work
 =======  ==========================================================================
-4        decode, difference o - p (swap, alignment, 27-bit add), d' exponent,
-         tmin16 and tmax16, plane pair selection
-5        difference normalization and both roundings, scaling by 2^(-s),
-         plane byte normalization
-6        plane adders for A and B (swap, alignment, add)
-7        plane adders (normalization, rounding to 16 bits)
-8        multipliers, 16 x 24 bits, truncation to 16 bits and inexact flag
-9        multiplier rounding, maximum and minimum, hit, FP32 conversion
+4        decode, difference o - p (both operands aligned to each other, sum of
+         magnitudes), tmin16 and tmax16, plane bytes of children 0 and 1
+5        difference normalization, truncation and both roundings, scaling by
+         2^(-s), d' formed, plane bytes of children 2 and 3, byte
+         normalization
+6        plane adders for qlo - o'_up and qhi - o'_dn (alignment, sum)
+7        plane adders (normalization, truncation to 16 bits, inexact flag),
+         entry and exit operands chosen by the sign of d'
+8        multipliers: Booth digits with the pending rounding of A or B,
+         carry-save tree, final add, truncation to 16 bits
+9        product rounding and order keys, 16 entry-exit comparisons for the
+         hit, 6 entry comparisons for the maximum, FP32 packing
 10       children 2 and 3 in the last stage, output register loaded
 =======  ==========================================================================
 
-The plane stages contain the units listed below, each used twice per ray.
+The data path contains the units listed below. Every unit after cycle 5 is
+used twice per ray.
 
 =====================  ======  ===================================================
-Unit                   Count   Module
+Unit                   Count   Modules
 =====================  ======  ===================================================
-difference adder       3       rnc_fp_add (24-bit operands, both roundings)
-plane adder            12      rnc_fp_add (24-bit operands, 16-bit result)
+difference adder       3       rnc_fp_add_align, rnc_fp_add_normalize,
+                               rnc_fp_round (24-bit result, both directions)
+plane adder            12      rnc_fp_add_align, rnc_fp_add_normalize
+                               (16-bit result)
 multiplier             12      rnc_fp_mul (16 x 24 bits, 16-bit result)
-comparison             26      rnc_fp_compare
+rounding and key       16      rnc_fp_key
+comparison             44      rnc_fp_compare (27-bit keys)
 =====================  ======  ===================================================
 
 8 Verification
@@ -392,5 +407,7 @@ golden model of sections 3 and 4 written with exact rational arithmetic. It
 compares every output on random and directed vectors (signs, d' < 0 and d' =
 0, equal origins, large abs(o'), ties, t_min = t_max, subnormals, invalid
 children, exponents 0 and 255) and checks the claims of section 6 on each
-vector against the exact slab test. It also checks the latency and the
-holding of the outputs.
+vector against the exact slab test. It also checks the latency, the holding
+of the outputs, a reset with rays in flight, and that the tester reads its
+inputs only in the two cycles of section 2 (the testbench drives random data
+in every other cycle).

@@ -1,5 +1,5 @@
 // ============================================================================
-// rnc_fp_add_align.sv : floating-point add, swap, alignment and sum
+// rnc_fp_add_align.sv : floating-point add, alignment and sum of magnitudes
 // ============================================================================
 
 module rnc_fp_add_align #(
@@ -18,83 +18,58 @@ module rnc_fp_add_align #(
 
   // A value is zero when its significand is all zeros. The sum keeps two
   // guard bits and a sticky bit below the larger operand, which is enough for
-  // a directed rounding to WIDTH bits or fewer.
+  // a directed rounding to WIDTH bits or fewer. Both operands are aligned
+  // against each other at once, and the order by magnitude only selects.
   localparam int EXTENDED = WIDTH + 3;
-  localparam int SHIFT_W  = $clog2(EXTENDED + 1);
+
+  logic [EXTENDED-1:0] a_aligned;
+  logic [EXTENDED-1:0] b_aligned;
+
+  rnc_fp_align_shift #(.WIDTH(WIDTH)) a_shift (
+    .exponent       (a_exponent),
+    .other_exponent (b_exponent),
+    .significand    (a_significand),
+    .aligned        (a_aligned)
+  );
+
+  rnc_fp_align_shift #(.WIDTH(WIDTH)) b_shift (
+    .exponent       (b_exponent),
+    .other_exponent (a_exponent),
+    .significand    (b_significand),
+    .aligned        (b_aligned)
+  );
 
   // --------------------------------------------------------------------------
   // Order by magnitude
   // --------------------------------------------------------------------------
-  logic [WIDTH+10:0] a_key;
-  logic [WIDTH+10:0] b_key;
-  logic              a_larger;
+  logic a_zero;
+  logic b_zero;
+  logic exponent_greater;
+  logic exponent_equal;
+  logic significand_not_less;
+  logic a_larger;
 
-  assign a_key    = {a_significand[WIDTH-1], a_exponent ^ 11'h400, a_significand[WIDTH-2:0]};
-  assign b_key    = {b_significand[WIDTH-1], b_exponent ^ 11'h400, b_significand[WIDTH-2:0]};
-  assign a_larger = a_key >= b_key;
-
-  logic                      large_sign;
-  logic signed [10:0]        large_exponent;
-  logic [WIDTH-1:0]          large_significand;
-  logic signed [10:0]        small_exponent;
-  logic [WIDTH-1:0]          small_significand;
-
-  assign large_sign        = a_larger ? a_sign : b_sign;
-  assign large_exponent    = a_larger ? a_exponent : b_exponent;
-  assign large_significand = a_larger ? a_significand : b_significand;
-  assign small_exponent    = a_larger ? b_exponent : a_exponent;
-  assign small_significand = a_larger ? b_significand : a_significand;
-
-  // --------------------------------------------------------------------------
-  // Alignment and sticky
-  // --------------------------------------------------------------------------
-  logic signed [11:0] distance;
-  logic [SHIFT_W-1:0] shift;
-  logic [EXTENDED-1:0] shifted;
-  logic [31:0]        reversed;
-  logic               small_zero;
-  logic [4:0]         trailing;
-  logic               sticky;
-  logic [EXTENDED-1:0] small_aligned;
-
-  assign distance = 12'(large_exponent) - 12'(small_exponent);
-  assign shift    = (distance > 12'(EXTENDED)) ? SHIFT_W'(EXTENDED) : distance[SHIFT_W-1:0];
-  assign shifted  = {small_significand, 3'b000} >> shift;
-
-  // Bits shifted out are nonzero when the shift exceeds the trailing zeros
-  for (genvar i = 0; i < 32; i++) begin : g_reverse
-    if (i < WIDTH) begin : g_bit
-      assign reversed[31-i] = small_significand[i];
-    end else begin : g_pad
-      assign reversed[31-i] = 1'b0;
-    end
-  end
-
-  rnc_fp_lzc #(.LEVELS(5)) trailing_zeros (
-    .value (reversed),
-    .zero  (small_zero),
-    .count (trailing)
-  );
-
-  assign sticky        = ~small_zero & (distance > $signed({7'd0, trailing}) + 12'sd3);
-  assign small_aligned = {shifted[EXTENDED-1:1], shifted[0] | sticky};
+  assign a_zero               = ~a_significand[WIDTH-1];
+  assign b_zero               = ~b_significand[WIDTH-1];
+  assign exponent_greater     = a_exponent > b_exponent;
+  assign exponent_equal       = a_exponent == b_exponent;
+  assign significand_not_less = a_significand >= b_significand;
+  assign a_larger             = b_zero | (~a_zero & (exponent_greater | (exponent_equal & significand_not_less)));
 
   // --------------------------------------------------------------------------
   // Sum of magnitudes
   // --------------------------------------------------------------------------
-  logic subtract;
+  logic [EXTENDED-1:0] larger;
+  logic [EXTENDED-1:0] smaller;
+  logic                subtract;
 
+  assign larger    = a_larger ? {a_significand, 3'b000} : {b_significand, 3'b000};
+  assign smaller    = a_larger ? b_aligned : a_aligned;
   assign subtract = a_sign ^ b_sign;
 
-  always_comb begin
-    if (subtract) begin
-      sum_magnitude = {1'b0, large_significand, 3'b000} - {1'b0, small_aligned};
-    end else begin
-      sum_magnitude = {1'b0, large_significand, 3'b000} + {1'b0, small_aligned};
-    end
-  end
+  assign sum_magnitude = {1'b0, larger} + ({1'b0, smaller} ^ {(EXTENDED+1){subtract}}) + (EXTENDED+1)'(subtract);
 
-  assign sum_sign     = large_sign;
-  assign sum_exponent = large_exponent;
+  assign sum_sign     = a_larger ? a_sign : b_sign;
+  assign sum_exponent = a_larger ? a_exponent : b_exponent;
 
 endmodule

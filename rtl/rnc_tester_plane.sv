@@ -85,14 +85,10 @@ module rnc_tester_plane (
   logic signed [10:0] low_exponent_truncated;
   logic [15:0]        low_truncated;
   logic               low_inexact;
-  logic signed [10:0] a_exponent;
-  logic [15:0]        a_significand;
   logic               high_sign;
   logic signed [10:0] high_exponent_truncated;
   logic [15:0]        high_truncated;
   logic               high_inexact;
-  logic signed [10:0] b_exponent;
-  logic [15:0]        b_significand;
 
   rnc_fp_add_normalize #(.WIDTH(24), .RESULT_WIDTH(16)) low_normalize (
     .sum_sign      (low_sum_sign_q),
@@ -102,15 +98,6 @@ module rnc_tester_plane (
     .exponent      (low_exponent_truncated),
     .truncated     (low_truncated),
     .inexact       (low_inexact)
-  );
-
-  rnc_fp_round #(.WIDTH(16), .UP(1'b0)) low_round (
-    .sign                (low_sign),
-    .exponent            (low_exponent_truncated),
-    .truncated           (low_truncated),
-    .inexact             (low_inexact),
-    .rounded_exponent    (a_exponent),
-    .rounded_significand (a_significand)
   );
 
   rnc_fp_add_normalize #(.WIDTH(24), .RESULT_WIDTH(16)) high_normalize (
@@ -123,38 +110,42 @@ module rnc_tester_plane (
     .inexact       (high_inexact)
   );
 
-  rnc_fp_round #(.WIDTH(16), .UP(1'b1)) high_round (
-    .sign                (high_sign),
-    .exponent            (high_exponent_truncated),
-    .truncated           (high_truncated),
-    .inexact             (high_inexact),
-    .rounded_exponent    (b_exponent),
-    .rounded_significand (b_significand)
-  );
+  // A is rounded down and B up. The multiplier adds the last-place unit, and
+  // a negative d' meets the high plane first.
+  logic               low_increment;
+  logic               high_increment;
 
-  // A negative d' meets the high plane first
+  assign low_increment  = low_inexact & low_sign;
+  assign high_increment = high_inexact & ~high_sign;
+
   logic               entry_operand_sign;
   logic signed [10:0] entry_operand_exponent;
-  logic [15:0]        entry_operand_significand;
+  logic [15:0]        entry_operand_truncated;
+  logic               entry_operand_increment;
   logic               exit_operand_sign;
   logic signed [10:0] exit_operand_exponent;
-  logic [15:0]        exit_operand_significand;
+  logic [15:0]        exit_operand_truncated;
+  logic               exit_operand_increment;
 
   always_ff @(posedge clk) begin
     if (direction_negative) begin
-      entry_operand_sign        <= high_sign;
-      entry_operand_exponent    <= b_exponent;
-      entry_operand_significand <= b_significand;
-      exit_operand_sign         <= low_sign;
-      exit_operand_exponent     <= a_exponent;
-      exit_operand_significand  <= a_significand;
+      entry_operand_sign      <= high_sign;
+      entry_operand_exponent  <= high_exponent_truncated;
+      entry_operand_truncated <= high_truncated;
+      entry_operand_increment <= high_increment;
+      exit_operand_sign       <= low_sign;
+      exit_operand_exponent   <= low_exponent_truncated;
+      exit_operand_truncated  <= low_truncated;
+      exit_operand_increment  <= low_increment;
     end else begin
-      entry_operand_sign        <= low_sign;
-      entry_operand_exponent    <= a_exponent;
-      entry_operand_significand <= a_significand;
-      exit_operand_sign         <= high_sign;
-      exit_operand_exponent     <= b_exponent;
-      exit_operand_significand  <= b_significand;
+      entry_operand_sign      <= low_sign;
+      entry_operand_exponent  <= low_exponent_truncated;
+      entry_operand_truncated <= low_truncated;
+      entry_operand_increment <= low_increment;
+      exit_operand_sign       <= high_sign;
+      exit_operand_exponent   <= high_exponent_truncated;
+      exit_operand_truncated  <= high_truncated;
+      exit_operand_increment  <= high_increment;
     end
   end
 
@@ -173,7 +164,8 @@ module rnc_tester_plane (
   rnc_fp_mul entry_multiply (
     .a_sign        (entry_operand_sign),
     .a_exponent    (entry_operand_exponent),
-    .a_significand (entry_operand_significand),
+    .a_truncated   (entry_operand_truncated),
+    .a_increment   (entry_operand_increment),
     .b_sign        (inverse_sign),
     .b_exponent    (inverse_exponent),
     .b_significand (inverse_significand),
@@ -186,7 +178,8 @@ module rnc_tester_plane (
   rnc_fp_mul exit_multiply (
     .a_sign        (exit_operand_sign),
     .a_exponent    (exit_operand_exponent),
-    .a_significand (exit_operand_significand),
+    .a_truncated   (exit_operand_truncated),
+    .a_increment   (exit_operand_increment),
     .b_sign        (inverse_sign),
     .b_exponent    (inverse_exponent),
     .b_significand (inverse_significand),

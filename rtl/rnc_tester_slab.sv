@@ -1,5 +1,5 @@
 // ============================================================================
-// rnc_tester_slab.sv : slab minimum and maximum, hit and entry distance
+// rnc_tester_slab.sv : slab maximum and minimum, hit and entry distance
 // ============================================================================
 
 module rnc_tester_slab (
@@ -22,144 +22,118 @@ module rnc_tester_slab (
 );
 
   // --------------------------------------------------------------------------
-  // Candidates: index 0 is the t range bound, 1 to 3 the axes
+  // Rounded magnitudes and order keys: index 0 is the t range bound
   // --------------------------------------------------------------------------
-  logic               near_sign        [4];
-  logic signed [10:0] near_exponent    [4];
-  logic [15:0]        near_significand [4];
-  logic               far_sign         [4];
-  logic signed [10:0] far_exponent     [4];
-  logic [15:0]        far_significand  [4];
+  logic [25:0] near_magnitude [4];
+  logic [26:0] near_key       [4];
+  logic [25:0] far_magnitude  [4];
+  logic [26:0] far_key        [4];
 
-  assign near_sign[0]        = lower_sign;
-  assign near_exponent[0]    = lower_exponent;
-  assign near_significand[0] = lower_significand;
-  assign far_sign[0]         = upper_sign;
-  assign far_exponent[0]     = upper_exponent;
-  assign far_significand[0]  = upper_significand;
+  rnc_fp_key #(.UP(1'b0)) lower_key (
+    .sign      (lower_sign),
+    .exponent  (lower_exponent),
+    .truncated (lower_significand),
+    .inexact   (1'b0),
+    .magnitude (near_magnitude[0]),
+    .key       (near_key[0])
+  );
+
+  rnc_fp_key #(.UP(1'b1)) upper_key (
+    .sign      (upper_sign),
+    .exponent  (upper_exponent),
+    .truncated (upper_significand),
+    .inexact   (1'b0),
+    .magnitude (far_magnitude[0]),
+    .key       (far_key[0])
+  );
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    assign near_sign[axis+1] = entry_sign[axis];
-    assign far_sign[axis+1]  = exit_sign[axis];
-
-    rnc_fp_round #(.WIDTH(16), .UP(1'b0)) entry_round (
-      .sign                (entry_sign[axis]),
-      .exponent            (entry_exponent[axis]),
-      .truncated           (entry_truncated[axis]),
-      .inexact             (entry_inexact[axis]),
-      .rounded_exponent    (near_exponent[axis+1]),
-      .rounded_significand (near_significand[axis+1])
+    rnc_fp_key #(.UP(1'b0)) entry_key (
+      .sign      (entry_sign[axis]),
+      .exponent  (entry_exponent[axis]),
+      .truncated (entry_truncated[axis]),
+      .inexact   (entry_inexact[axis]),
+      .magnitude (near_magnitude[axis+1]),
+      .key       (near_key[axis+1])
     );
 
-    rnc_fp_round #(.WIDTH(16), .UP(1'b1)) exit_round (
-      .sign                (exit_sign[axis]),
-      .exponent            (exit_exponent[axis]),
-      .truncated           (exit_truncated[axis]),
-      .inexact             (exit_inexact[axis]),
-      .rounded_exponent    (far_exponent[axis+1]),
-      .rounded_significand (far_significand[axis+1])
+    rnc_fp_key #(.UP(1'b1)) exit_key (
+      .sign      (exit_sign[axis]),
+      .exponent  (exit_exponent[axis]),
+      .truncated (exit_truncated[axis]),
+      .inexact   (exit_inexact[axis]),
+      .magnitude (far_magnitude[axis+1]),
+      .key       (far_key[axis+1])
     );
   end
 
   // --------------------------------------------------------------------------
-  // Pairwise order
+  // Hit: every entry at most every exit
   // --------------------------------------------------------------------------
-  // near_order[i][j] is near i >= near j, far_order[i][j] is far i <= far j (i < j)
+  logic [15:0] pair_order;
+
+  for (genvar i = 0; i < 4; i++) begin : g_near
+    for (genvar j = 0; j < 4; j++) begin : g_far
+      rnc_fp_compare pair_compare (
+        .a_key      (near_key[i]),
+        .b_key      (far_key[j]),
+        .less_equal (pair_order[4*i+j])
+      );
+    end
+  end
+
+  assign hit = &pair_order;
+
+  // --------------------------------------------------------------------------
+  // Maximum entry, ties to the lower index
+  // --------------------------------------------------------------------------
+  // near_order[i][j] is near i >= near j, for i < j
   logic [3:0] near_order [4];
-  logic [3:0] far_order  [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_row
     for (genvar j = 0; j < 4; j++) begin : g_column
       if (i < j) begin : g_pair
-        rnc_fp_compare #(.WIDTH(16)) near_compare (
-          .a_sign        (near_sign[j]),
-          .a_exponent    (near_exponent[j]),
-          .a_significand (near_significand[j]),
-          .b_sign        (near_sign[i]),
-          .b_exponent    (near_exponent[i]),
-          .b_significand (near_significand[i]),
-          .less_equal    (near_order[i][j])
-        );
-
-        rnc_fp_compare #(.WIDTH(16)) far_compare (
-          .a_sign        (far_sign[i]),
-          .a_exponent    (far_exponent[i]),
-          .a_significand (far_significand[i]),
-          .b_sign        (far_sign[j]),
-          .b_exponent    (far_exponent[j]),
-          .b_significand (far_significand[j]),
-          .less_equal    (far_order[i][j])
+        rnc_fp_compare near_compare (
+          .a_key      (near_key[j]),
+          .b_key      (near_key[i]),
+          .less_equal (near_order[i][j])
         );
       end else begin : g_unused
         assign near_order[i][j] = 1'b1;
-        assign far_order[i][j]  = 1'b1;
       end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Maximum entry and minimum exit, ties to the lower index
-  // --------------------------------------------------------------------------
   logic [3:0] near_select;
-  logic [3:0] far_select;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       near_select[i] = 1'b1;
-      far_select[i]  = 1'b1;
       for (int j = 0; j < 4; j++) begin
         if (j > i) begin
           near_select[i] = near_select[i] & near_order[i][j];
-          far_select[i]  = far_select[i] & far_order[i][j];
         end else if (j < i) begin
           near_select[i] = near_select[i] & ~near_order[j][i];
-          far_select[i]  = far_select[i] & ~far_order[j][i];
         end
       end
     end
   end
 
-  logic               entry_max_sign;
-  logic signed [10:0] entry_max_exponent;
-  logic [15:0]        entry_max_significand;
-  logic               exit_min_sign;
-  logic signed [10:0] exit_min_exponent;
-  logic [15:0]        exit_min_significand;
+  // --------------------------------------------------------------------------
+  // Reported distance
+  // --------------------------------------------------------------------------
+  logic [25:0] entry_magnitude;
 
   always_comb begin
-    entry_max_sign        = 1'b0;
-    entry_max_exponent    = '0;
-    entry_max_significand = '0;
-    exit_min_sign         = 1'b0;
-    exit_min_exponent     = '0;
-    exit_min_significand  = '0;
+    entry_magnitude = '0;
     for (int i = 0; i < 4; i++) begin
-      entry_max_sign        = entry_max_sign | (near_select[i] & near_sign[i]);
-      entry_max_exponent    = entry_max_exponent | ({11{near_select[i]}} & near_exponent[i]);
-      entry_max_significand = entry_max_significand | ({16{near_select[i]}} & near_significand[i]);
-      exit_min_sign         = exit_min_sign | (far_select[i] & far_sign[i]);
-      exit_min_exponent     = exit_min_exponent | ({11{far_select[i]}} & far_exponent[i]);
-      exit_min_significand  = exit_min_significand | ({16{far_select[i]}} & far_significand[i]);
+      entry_magnitude = entry_magnitude | ({26{near_select[i]}} & near_magnitude[i]);
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Hit and reported distance
-  // --------------------------------------------------------------------------
-  rnc_fp_compare #(.WIDTH(16)) hit_compare (
-    .a_sign        (entry_max_sign),
-    .a_exponent    (entry_max_exponent),
-    .a_significand (entry_max_significand),
-    .b_sign        (exit_min_sign),
-    .b_exponent    (exit_min_exponent),
-    .b_significand (exit_min_significand),
-    .less_equal    (hit)
-  );
-
   rnc_fp_pack distance_pack (
-    .exponent    (entry_max_exponent),
-    .significand (entry_max_significand),
-    .word        (distance)
+    .magnitude (entry_magnitude),
+    .word      (distance)
   );
 
 endmodule
