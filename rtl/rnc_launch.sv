@@ -19,8 +19,8 @@ module rnc_launch
   input  logic [255:0]       ray_data,
   input  logic [LINE_W-1:0]  ray_root,
 
-  input  logic               port_slot_busy,
   output logic [SLOT_W-1:0]  launch_slot,
+  input  logic               launch_slot_busy,
   input  logic               launch_room,
   input  logic               park_linked,
   input  logic [SLOT_W-1:0]  park_tail,
@@ -50,7 +50,6 @@ module rnc_launch
   // Launch register
   // --------------------------------------------------------------------------
   logic              held;
-  logic              held_busy;
   logic [255:0]      held_data;
   logic [LINE_W-1:0] held_root;
   logic              accept;
@@ -68,16 +67,10 @@ module rnc_launch
     .gated_clk   (held_clk)
   );
 
-  // The slot is checked at the transfer, which keeps the 256-way lookup out
-  // of the decision. Only one launch is held at a time, so no earlier
-  // launch can still be on its way to the busy bits.
   always_ff @(posedge held_clk) begin
-    if (accept) begin
-      launch_slot <= ray_slot;
-      held_busy   <= port_slot_busy;
-      held_data   <= ray_data;
-      held_root   <= ray_root;
-    end
+    launch_slot <= ray_slot;
+    held_data   <= ray_data;
+    held_root   <= ray_root;
   end
 
   // ray_ready stays low for one cycle after reset, until the reset walk
@@ -109,9 +102,9 @@ module rnc_launch
   logic       reserved;
 
   assign try_launch    = held && even && !walk_busy;
-  assign launch_drop   = try_launch && held_busy;
-  assign launch_insert = try_launch && !held_busy && launch_room;
-  assign park_wanted   = try_launch && !held_busy && !launch_room;
+  assign launch_drop   = try_launch && launch_slot_busy;
+  assign launch_insert = try_launch && !launch_slot_busy && launch_room;
+  assign park_wanted   = try_launch && !launch_slot_busy && !launch_room;
   assign launch_park   = park_wanted && !push_low_levels;
   assign done          = launch_drop || launch_insert || launch_park;
 

@@ -18,9 +18,8 @@ module rnc_ray_state
   output logic [WINDOW_ENTRIES-1:0] iss_match,
   output logic [INDEX_W-1:0]        iss_index,
 
-  input  logic [SLOT_W-1:0]         port_slot,
-  output logic                      port_slot_busy,
   input  logic [SLOT_W-1:0]         launch_slot,
+  output logic                      launch_slot_busy,
   output logic                      launch_room,
   output logic                      park_linked,
   output logic [SLOT_W-1:0]         park_tail,
@@ -53,13 +52,28 @@ module rnc_ray_state
   // --------------------------------------------------------------------------
   // Slot busy bits, sixteen gated groups
   // --------------------------------------------------------------------------
-  logic [SLOTS-1:0] busy;
-  logic             busy_set;
-  logic [SLOTS-1:0] busy_set_decode;
-  logic [SLOTS-1:0] busy_clear_decode;
+  logic [SLOTS-1:0]  busy;
+  logic              busy_set;
+  logic [SLOTS-1:0]  busy_set_decode;
+  logic [SLOTS-1:0]  busy_clear_decode;
+  logic              busy_set_delayed;
+  logic [SLOT_W-1:0] busy_set_slot;
 
-  assign busy_set          = launch_insert | launch_park;
-  assign busy_set_decode   = busy_set ? (SLOTS'(1) << launch_slot) : '0;
+  // A launch sets its busy bit one cycle late. The next launch decision is
+  // two cycles later, and completions clear bits only in even cycles.
+  always_ff @(posedge clk) begin
+    if (rst)
+      busy_set_delayed <= 1'b0;
+    else
+      busy_set_delayed <= launch_insert | launch_park;
+  end
+
+  always_ff @(posedge clk) begin
+    busy_set_slot <= launch_slot;
+  end
+
+  assign busy_set          = busy_set_delayed;
+  assign busy_set_decode   = busy_set ? (SLOTS'(1) << busy_set_slot) : '0;
   assign busy_clear_decode = done_valid ? (SLOTS'(1) << done_slot) : '0;
 
   for (genvar group = 0; group < SLOTS / 16; group++) begin : g_busy
@@ -84,7 +98,7 @@ module rnc_ray_state
     end
   end
 
-  assign port_slot_busy = busy[port_slot];
+  assign launch_slot_busy = busy[launch_slot];
 
   // --------------------------------------------------------------------------
   // Active index table
@@ -301,7 +315,10 @@ module rnc_ray_state
     allocate |-> free_found && !slot_indexed(allocate_slot));
 
   launch_to_free_slot: assert property (@(posedge clk) disable iff (rst)
-    busy_set |-> !busy[launch_slot]);
+    busy_set |-> !busy[busy_set_slot]);
+
+  busy_set_apart_from_clear: assert property (@(posedge clk) disable iff (rst)
+    busy_set |-> !even);
 
   slot_freed_once: assert property (@(posedge clk) disable iff (rst)
     done_valid |-> busy[done_slot] && index_valid[done_index]);

@@ -16,7 +16,7 @@ module rnc_result
   output logic         credit_ok,
 
   input  logic [4:0]   record_valid,
-  input  logic [5*3-1:0] record_position_ahead,
+  input  logic [5*3-1:0] record_position,
   input  logic [5*64-1:0] record_data,
 
   output logic         res_valid,
@@ -89,20 +89,17 @@ module rnc_result
   logic [63:0]      entry [BANKS][ROWS];
   logic [63:0]      bank_data [BANKS];
   logic [ROWS-1:0]  bank_write [BANKS];
-  logic [BANKS-1:0] source_bank [5];
-  logic [4:0]       source_wraps;
+  logic [BANKS-1:0] tail_turn [BANKS];
+  logic [BANKS-1:0] tail_turn_wraps;
 
-  // The tail moves only in even cycles, when records are written, so the bank
-  // of every record is found in the cycle before from the positions of the
-  // sort stage.
+  // The tail moves only in even cycles, when records are written, so the
+  // bank of each position after the tail is registered in the cycle before
+  // and the write selects it by the record's position.
   always_ff @(posedge clk) begin
-    logic [3:0] place;
-
-    for (int source = 0; source < 5; source++) begin
-      place = {1'b0, tail_bank} + {1'b0, record_position_ahead[3*source +: 3]};
-      source_wraps[source] <= place >= 4'(BANKS);
+    for (int offset = 0; offset < BANKS; offset++) begin
+      tail_turn_wraps[offset] <= 4'(tail_bank) + 4'(offset) >= 4'(BANKS);
       for (int bank = 0; bank < BANKS; bank++) begin
-        source_bank[source][bank] <= place == 4'(bank) || place == 4'(bank + BANKS);
+        tail_turn[offset][bank] <= (4'(tail_bank) + 4'(offset)) % 4'(BANKS) == 4'(bank);
       end
     end
   end
@@ -115,9 +112,9 @@ module rnc_result
       bank_data[bank]  = '0;
       bank_write[bank] = '0;
       for (int source = 0; source < 5; source++) begin
-        if (record_valid[source] && source_bank[source][bank]) begin
+        if (record_valid[source] && tail_turn[record_position[3*source +: 3]][bank]) begin
           bank_data[bank]  = bank_data[bank] | record_data[64*source +: 64];
-          bank_write[bank] = bank_write[bank] | (source_wraps[source] ? next_row : tail_row_decode);
+          bank_write[bank] = bank_write[bank] | (tail_turn_wraps[record_position[3*source +: 3]] ? next_row : tail_row_decode);
         end
       end
     end

@@ -37,7 +37,7 @@ module rnc_stack_unit
   output logic [LINE_W-1:0]              insert_line,
 
   output logic [4:0]                     record_valid,
-  output logic [5*3-1:0]                 record_position_ahead,
+  output logic [5*3-1:0]                 record_position,
   output logic [5*64-1:0]                record_data,
   output logic                           credit_return_valid,
   output logic [2:0]                     credit_return_count,
@@ -358,13 +358,7 @@ module rnc_stack_unit
     end
   end
 
-  // Record positions within the node test, one cycle ahead of the records
-  for (genvar child = 0; child < 4; child++) begin : g_position
-    assign record_position_ahead[3*child +: 3] = {1'b0, leaf_rank[child]};
-  end
-
-  assign record_position_ahead[12 +: 3] = leaf_count;
-  assign node_test                      = sort_valid;
+  assign node_test           = sort_valid;
   assign credit_return_valid = sort_valid;
   assign credit_return_count = 3'(RAY_CREDITS) - leaf_count - 3'(sort_complete);
 
@@ -382,6 +376,7 @@ module rnc_stack_unit
   logic               s12_pop;
   logic               s12_complete;
   logic [3:0]         s12_leaf_hit;
+  logic [1:0]         s12_leaf_rank [4];
   logic [2:0]         s12_leaf_count;
   logic [3:0]         s12_top_beats [3];
   logic [3:0]         s12_child_beats [4];
@@ -415,6 +410,7 @@ module rnc_stack_unit
     s12_pop          <= sort_pop;
     s12_complete     <= sort_complete;
     s12_leaf_hit     <= leaf_hit;
+    s12_leaf_rank    <= leaf_rank;
     s12_leaf_count   <= leaf_count;
     s12_top_beats    <= top_beats;
     s12_child_beats  <= child_beats;
@@ -482,10 +478,12 @@ module rnc_stack_unit
   // --------------------------------------------------------------------------
   for (genvar child = 0; child < 4; child++) begin : g_record
     assign record_valid[child]           = s12_valid && s12_leaf_hit[child];
+    assign record_position[3*child +: 3] = {1'b0, s12_leaf_rank[child]};
     assign record_data[64*child +: 64]   = {KIND_LEAF_HIT, result_slot, child_ptr[child], child_dist[child][30:2]};
   end
 
   assign record_valid[4]          = done_valid;
+  assign record_position[12 +: 3] = s12_leaf_count;
   assign record_data[256 +: 64]   = {KIND_COMPLETION, result_slot, done_restart, 54'd0};
 
   // --------------------------------------------------------------------------
