@@ -166,9 +166,10 @@ module rnc_tb;
   // ==========================================================================
   // Cases: node image, launches and expected records
   // ==========================================================================
-  // Every loaded case may be moved by a multiple of 128 lines, which keeps
-  // bank and set. Internal child pointers and roots move with it, leaf
-  // pointers stay, so the expected records are unchanged.
+  // A case may be loaded at an offset. Its lines, internal child pointers
+  // and roots move with it and leaf pointers stay, so the expected records
+  // are unchanged. An offset that is a multiple of 128 lines keeps each
+  // line's bank and set.
   logic [511:0] image [int];
 
   int           case_count = 0;
@@ -331,10 +332,11 @@ module rnc_tb;
   int  fill_latency_lo = 4;      // cycles from miss acceptance to the first beat
   int  fill_latency_hi = 4;
   int  fill_high_delay = 0;      // cycles between the low beat and the high beat
+  int  launch_parity   = -1;     // present launches only on this parity of cycles since reset
+  bit  parity_once     = 1'b0;   // only the next launch waits for that parity
   bit  recycle         = 1'b0;   // relaunch every completed ray on its slot
   bit  launch_in_reset = 1'b0;   // keep ray_valid high during a core reset
   bit  launch_disabled = 1'b0;   // CONTROL.enable is known to be 0
-  bit  launch_hold     = 1'b0;   // an invalidate walk is known to be running
   int  stall_limit     = 20000;  // cycles without progress while rays are owed
 
   function automatic bit chance(input int percent);
@@ -564,8 +566,6 @@ module rnc_tb;
         fail($sformatf("launch on slot %0d accepted during core reset", presented.slot));
       if (launch_disabled)
         fail($sformatf("launch on slot %0d accepted while CONTROL.enable is 0", presented.slot));
-      if (launch_hold)
-        fail($sformatf("launch on slot %0d accepted during the invalidate walk", presented.slot));
       start_ray(presented);
       last_progress = cycle;
       presenting    = 1'b0;
@@ -577,11 +577,16 @@ module rnc_tb;
       return;
     end
 
-    if (!presenting && launch_queue.size() != 0 && !chance(ray_gap_pct)) begin
+    if (!presenting && launch_queue.size() != 0 && !chance(ray_gap_pct)
+        && (launch_parity < 0 || (cycle - core_release_cycle) % 2 == longint'(launch_parity))) begin
       pick_launch(found, request);
       if (found) begin
         presented  = request;
         presenting = 1'b1;
+        if (parity_once) begin
+          launch_parity = -1;
+          parity_once   = 1'b0;
+        end
       end
     end
 

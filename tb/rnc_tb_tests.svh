@@ -54,8 +54,11 @@
       fail($sformatf("case %s: NODE_TESTS grew by %0d, the case has %0d node tests",
                      case_name[index], after_run - before_run, tests));
   endtask
+  // Offsets are multiples of 128 lines with scattered high bits, so every
+  // bit of a line address toggles across the loaded cases while bank and
+  // set stay as the case has them
   function automatic int case_offset(input int index);
-    return index << 20;
+    return ((index + 1) * 32'h0002_D4B5 % 32'h0008_0000) << 7;
   endfunction
 
   task automatic load(input string name, output int index);
@@ -99,6 +102,8 @@
     enqueue(launch, slot);
     wait_idle(20000, "lone ray");
     latency = launch_done[launch] - launch_accept[launch];
+    if (launch_parity >= 0 && (launch_accept[launch] - core_release_cycle) % 2 == longint'(launch_parity))
+      fail("a timed launch was not accepted on the cycle it was presented");
   endtask
 
   // ==========================================================================
@@ -216,15 +221,34 @@
   task automatic timed_group(input int launch, output longint done [3]);
     longint first;
     longint times [$];
+    launch_parity = 0;
+    parity_once   = 1'b1;
     for (int r = 0; r < 3; r++)
       enqueue(launch, 20 + r);
     wait_idle(20000, "group of three");
+    launch_parity = 0;
+    times.delete();
     first = slot_accept[20];
+    if ((first - core_release_cycle) % 2 == longint'(launch_parity))
+      fail("the first launch of a timed group was not accepted on the cycle it was presented");
     for (int r = 0; r < 3; r++)
       times.push_back(slot_done[20 + r] - first);
     times.sort();
     foreach (times[r])
       done[r] = times[r];
+  endtask
+
+  task automatic read_events(output logic [31:0] hits, output logic [31:0] tests);
+    reg_read(REG_HITS, hits);
+    reg_read(REG_NODE_TESTS, tests);
+  endtask
+
+  task automatic check_events(input string what, input logic [31:0] hits, input int hits_expected,
+                              input logic [31:0] tests, input int tests_expected);
+    if (hits != 32'(hits_expected))
+      fail($sformatf("%s, warm: HITS grew by %0d, expected %0d lookups", what, hits, hits_expected));
+    if (tests != 32'(tests_expected))
+      fail($sformatf("%s: NODE_TESTS grew by %0d, expected %0d", what, tests, tests_expected));
   endtask
 
   task automatic test_latency();
@@ -236,19 +260,37 @@
     longint eligible;
     longint worst;
     int     launch;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] tests_before;
+    logic [31:0] tests_after;
 
     start_up();
     calm_ports();
     for (int n = CHAIN_FIRST; n <= CHAIN_LAST; n++)
       load($sformatf("%s_%0d", CASE_CHAIN, n), index[n]);
 
-    // each measurement runs warm, after a first pass has filled the cache
+    // Decisions fall on even cycles, so a launch on the other parity waits
+    // a cycle longer. Every timed launch is presented on one parity and,
+    // with the block idle, taken at the next edge.
+    launch_parity = 0;
+
+    // each measurement runs warm, after a first pass has filled the cache;
+    // one lookup serves the whole group at every node
     for (int n = CHAIN_FIRST; n <= CHAIN_LAST; n++) begin
       launch = case_first_launch[index[n]];
       lone_ray(launch, 1, lone[n]);
+      read_events(hits_before, tests_before);
       lone_ray(launch, 2, lone[n]);
+      read_events(hits_after, tests_after);
+      check_events($sformatf("lone ray on chain %0d", n), hits_after - hits_before, n,
+                   tests_after - tests_before, n);
       timed_group(launch, done);
+      read_events(hits_before, tests_before);
       timed_group(launch, done);
+      read_events(hits_after, tests_after);
+      check_events($sformatf("group of three on chain %0d", n), hits_after - hits_before, n,
+                   tests_after - tests_before, 3 * n);
       for (int r = 0; r < 3; r++)
         group[n][r] = done[r];
       note($sformatf("chain %0d: lone ray %0d cycles, group of three %0d, %0d, %0d cycles",
@@ -745,6 +787,19 @@
       if (!miss_count.exists(root) || miss_count[root] != 1)
         fail($sformatf("shared root 0x%07h fetched %0d times for %0d rays", root,
                        miss_count.exists(root) ? miss_count[root] : 0, group ? 24 : 3));
+    end
+
+    // cold groups again and again with no reset between them, only walks,
+    // so a credit lost on a killed ray adds up until nothing can issue
+    for (int round = 0; round < 12; round++) begin
+      reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
+      miss_count.delete();
+      for (int l = 0; l < 3; l++)
+        enqueue(case_first_launch[shared] + l, -1);
+      wait_idle(20000, $sformatf("cold group of three after walk %0d", round));
+      if (!miss_count.exists(root) || miss_count[root] != 1)
+        fail($sformatf("shared root 0x%07h fetched %0d times after walk %0d", root,
+                       miss_count.exists(root) ? miss_count[root] : 0, round));
     end
 
     // P5, P7 and the review's insert after issue: a second ray on the same
