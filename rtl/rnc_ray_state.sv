@@ -215,7 +215,10 @@ module rnc_ray_state
       act_insert      <= 1'b0;
       issue_hold      <= 1'b0;
     end else begin
-      list_count <= list_count + (SLOT_W + 1)'(launch_park) - (SLOT_W + 1)'(act_go);
+      if (launch_park && !act_go)
+        list_count <= list_count + (SLOT_W + 1)'(1);
+      else if (act_go && !launch_park)
+        list_count <= list_count - (SLOT_W + 1)'(1);
       read_done  <= read_granted;
       act_insert <= act_go;
       issue_hold <= !even && (read_hold || launch_hold);

@@ -193,13 +193,23 @@ module rnc_result
   logic       return_valid;
   logic [2:0] return_count;
   logic [7:0] available_next;
-  logic [7:0] available_ahead;
+  logic [7:0] available_base;
+  logic [7:0] ahead_base;
+  logic [2:0] credit_change;
 
+  // Rays taken and killed arrive late in the cycle, so they only select
+  // among sums prepared without them (each counts five credits).
   always_comb begin
-    available_next = 8'(available) + 8'(moved) + (return_valid ? 8'(return_count) : 8'd0);
-    available_next = available_next + 8'(credit_kill) * 8'(RAY_CREDITS);
-    available_next = available_next - (credit_take ? 8'(RAY_CREDITS) : 8'd0);
-    available_ahead = available_next + (credit_return_valid ? 8'(credit_return_count) : 8'd0);
+    available_base = 8'(available) + 8'(moved) + (return_valid ? 8'(return_count) : 8'd0);
+    ahead_base     = available_base + (credit_return_valid ? 8'(credit_return_count) : 8'd0);
+    credit_change  = {1'b0, credit_kill} - 3'(credit_take);
+
+    case (credit_change)
+      3'b111:  available_next = available_base - 8'(RAY_CREDITS);
+      3'b001:  available_next = available_base + 8'(RAY_CREDITS);
+      3'b010:  available_next = available_base + 8'(2 * RAY_CREDITS);
+      default: available_next = available_base;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -214,7 +224,12 @@ module rnc_result
       moved        <= move;
       return_valid <= credit_return_valid;
       return_count <= credit_return_count;
-      credit_ok    <= available_ahead >= 8'(RAY_CREDITS);
+      case (credit_change)
+        3'b111:  credit_ok <= ahead_base >= 8'(2 * RAY_CREDITS);
+        3'b001,
+        3'b010:  credit_ok <= 1'b1;
+        default: credit_ok <= ahead_base >= 8'(RAY_CREDITS);
+      endcase
     end
   end
 
