@@ -35,13 +35,21 @@ module rnc_tb;
   localparam logic [31:0] ERROR_PARITY       = 32'h1;
   localparam logic [31:0] ERROR_BUSY         = 32'h2;
 
-  // Both reset synchronizers take two edges, and the flops behind them one
-  // more. One edge of margin is added before the ports must be quiet. The
-  // synchronizer also holds the reset two edges past the release, so the
-  // ports stay quiet for three sampled edges after it.
-  localparam int RESET_GRACE   = 4;
-  localparam int CFG_GRACE     = 4;
+  // A reset takes effect at the third edge that samples it low, so the
+  // ports may still transfer at the first three such edges and are quiet
+  // from the fourth. The synchronizer holds the reset for two edges after
+  // the release, and the core's tag walk follows for 64 cycles, during which
+  // ray_ready stays low. ray_ready must be back within 80 cycles, reg_ack
+  // within 8 cfg cycles of the request (9 sampled edges), and ray_ready
+  // must not stay low for more than 32 cycles while launches are allowed.
+  localparam int RESET_GRACE   = 3;
+  localparam int CFG_GRACE     = 3;
   localparam int RELEASE_QUIET = 3;
+  localparam int WALK_QUIET    = 64;
+  localparam int READY_AFTER   = 80;
+  localparam int READY_GAP     = 32;
+  localparam int ACK_EDGES     = 9;
+  localparam int MISS_LIMIT    = 24;
 
   localparam real CFG_PERIOD_NS = 10.0;
 
@@ -397,6 +405,7 @@ module rnc_tb;
 
   // logs for directed checks
   longint      accept_log [$];
+  longint      low_beat_log [$];
   longint      missed_line [int];
   int          miss_count  [int];
 
@@ -408,6 +417,11 @@ module rnc_tb;
   longint      last_miss_cycle = -1;
   logic [25:0] last_miss_addr  = '0;
   longint      fill_beats      = 0;
+
+  // ray_ready history
+  bit          ready_since_reset = 1'b0;
+  int          ready_gap         = 0;
+  bit          control_busy      = 1'b0;   // a CONTROL write is in flight
 
   // port history for the protocol checks
   bit          res_stalled   = 1'b0;
@@ -640,6 +654,8 @@ module rnc_tb;
       end
       if (!image.exists(int'(miss_addr)))
         fail($sformatf("miss for line 0x%07h, which no loaded case holds", miss_addr));
+      if (l2_addr.size() >= MISS_LIMIT)
+        fail($sformatf("miss for line 0x%07h with %0d misses already outstanding", miss_addr, l2_addr.size()));
       l2_addr.push_back(miss_addr);
       l2_due.push_back(cycle + $urandom_range(fill_latency_hi, fill_latency_lo));
       missed_line[int'(miss_addr)] = cycle;
@@ -662,6 +678,7 @@ module rnc_tb;
         void'(l2_due.pop_front());
       end else begin
         l2_high_due = cycle + fill_high_delay;
+        low_beat_log.push_back(cycle);
       end
       l2_high = !l2_high;
     end
@@ -693,6 +710,23 @@ module rnc_tb;
   task automatic protocol_edge();
     bit quiet;
     quiet = core_quiet();
+
+    if (core_low_run >= RESET_GRACE && core_high_edges > RELEASE_QUIET && core_high_edges <= WALK_QUIET
+        && ray_ready)
+      fail($sformatf("ray_ready high %0d cycles after the core reset, during the tag walk", core_high_edges));
+    if (core_high_edges == 1)
+      ready_since_reset = 1'b0;
+    if (ray_ready)
+      ready_since_reset = 1'b1;
+    if (core_low_run >= RESET_GRACE && core_high_edges == READY_AFTER + 1 && !ready_since_reset)
+      fail($sformatf("ray_ready still low %0d cycles after the core reset", READY_AFTER));
+
+    if (ray_ready || !core_reset_driven || core_high_edges <= READY_AFTER || launch_disabled || control_busy)
+      ready_gap = 0;
+    else
+      ready_gap = ready_gap + 1;
+    if (ready_gap == READY_GAP + 1)
+      fail($sformatf("ray_ready low for more than %0d cycles with launches enabled", READY_GAP));
 
     if (quiet) begin
       if (ray_ready)
@@ -812,6 +846,9 @@ module rnc_tb;
   longint      req_rise_cycle      = -1;
   longint      ack_rise_cycle      = -1;
   longint      reg_requests        = 0;
+  int          ack_wait            = 0;
+  int          drop_wait           = 0;
+  bit          ack_excused         = 1'b0;
 
   // cfg reset a given number of cfg edges after the next request rises
   int          cfg_reset_after_req = -1;
@@ -845,6 +882,22 @@ module rnc_tb;
         acks_this_request = 0;
         req_rise_cycle    = cycle;
         reg_requests      = reg_requests + 1;
+        ack_wait          = 0;
+        ack_excused       = reg_write && reg_addr == REG_CONTROL && reg_wdata[1];
+      end
+      if (!core_reset_driven || core_high_edges <= READY_AFTER)
+        ack_excused = 1'b1;
+      if (reg_req && !reg_ack && acks_this_request == 0) begin
+        ack_wait = ack_wait + 1;
+        if (ack_wait == ACK_EDGES + 1 && !ack_excused)
+          fail($sformatf("reg_ack not raised within 8 cfg cycles of the request (index 0x%02h)", reg_addr));
+      end
+      if (!reg_req && req_seen)
+        drop_wait = 0;
+      if (!reg_req && reg_ack) begin
+        drop_wait = drop_wait + 1;
+        if (drop_wait == ACK_EDGES + 1)
+          fail("reg_ack not lowered within 8 cfg cycles of the request's fall");
       end
       if (reg_ack && !ack_seen) begin
         ack_rise_cycle = cycle;
@@ -856,7 +909,7 @@ module rnc_tb;
       end
       if (!reg_ack && ack_seen && reg_req)
         fail("reg_ack fell while reg_req was still high");
-      if (reg_ack && ack_seen && reg_rdata !== rdata_held)
+      if (reg_ack && ack_seen && !reg_write && reg_rdata !== rdata_held)
         fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", rdata_held, reg_rdata));
       req_seen   = reg_req;
       ack_seen   = reg_ack;
@@ -1003,7 +1056,10 @@ module rnc_tb;
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] value);
     logic [31:0] unused;
     bit          ok;
+    if (address == REG_CONTROL)
+      control_busy = 1'b1;
     reg_access(1'b1, address, value, unused, ok);
+    control_busy = 1'b0;
     if (!ok)
       fail($sformatf("register write of index 0x%02h did not complete", address));
   endtask

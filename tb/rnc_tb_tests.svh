@@ -450,13 +450,16 @@
     enqueue_case(basic);
     wait_idle(200000, "warm before invalidate");
     accept_log.delete();
+    low_beat_log.delete();
+    fill_latency_lo = 30;
+    fill_latency_hi = 90;
     recycle = 1'b1;
     for (int s = 0; s < 64; s++)
       enqueue(case_first_launch[basic] + s % case_launches[basic], s);
     core_cycles(100);
     reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
     walk_request = req_rise_cycle;
-    window_begin = req_rise_cycle + 12;
+    window_begin = req_rise_cycle + 6;
     window_end   = ack_rise_cycle - 45;
     if (ack_rise_cycle - req_rise_cycle < 128)
       fail($sformatf("invalidate acknowledged %0d cycles after the request, the walk takes 128",
@@ -465,6 +468,11 @@
       if (accept_log[i] >= window_begin && accept_log[i] <= window_end)
         fail($sformatf("launch accepted at cycle %0d during the invalidate walk (request at %0d, acknowledge at %0d)",
                        accept_log[i], walk_request, ack_rise_cycle));
+    end
+    foreach (low_beat_log[i]) begin
+      if (low_beat_log[i] >= window_begin && low_beat_log[i] <= window_end)
+        fail($sformatf("low fill beat taken at cycle %0d during the invalidate walk (request at %0d, acknowledge at %0d)",
+                       low_beat_log[i], walk_request, ack_rise_cycle));
     end
     recycle = 1'b0;
     wait_idle(200000, "rays across the walk");
