@@ -120,20 +120,22 @@ module rnc_tester_slab (
   end
 
   // --------------------------------------------------------------------------
-  // Reported distance
+  // Reported distance, every candidate packed before the selection
   // --------------------------------------------------------------------------
-  logic [25:0] entry_magnitude;
+  logic [30:0] candidate [4];
 
-  always_comb begin
-    entry_magnitude = '0;
-    for (int i = 0; i < 4; i++) begin
-      entry_magnitude = entry_magnitude | ({26{near_select[i]}} & near_magnitude[i]);
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_candidate
+    rnc_fp_pack candidate_pack (
+      .magnitude (near_magnitude[i]),
+      .word      (candidate[i])
+    );
   end
 
-  rnc_fp_pack distance_pack (
-    .magnitude (entry_magnitude),
-    .word      (distance)
-  );
+  always_comb begin
+    distance = '0;
+    for (int i = 0; i < 4; i++) begin
+      distance = distance | ({31{near_select[i]}} & candidate[i]);
+    end
+  end
 
 endmodule
