@@ -110,6 +110,8 @@ module rnc
 
   logic [SLOT_W-1:0]              launch_slot;
   logic                           launch_slot_busy;
+  logic [15:0]                    launch_group;
+  logic [15:0]                    launch_member;
   logic                           launch_room;
   logic                           park_linked;
   logic [SLOT_W-1:0]              park_tail;
@@ -208,14 +210,14 @@ module rnc
       assign read_enable   = pop_read[level] | head_read[0];
       assign read_address  = pop_read[level] ? iss_slot : head_slot;
       assign write_enable  = push_write[level] | root_write;
-      assign write_address = root_write ? launch_slot : push_slot;
-      assign write_data    = {6'd0, root_write ? root_data : push_line[LINE_W*level +: LINE_W]};
+      assign write_address = push_write[level] ? push_slot : launch_slot;
+      assign write_data    = {6'd0, push_write[level] ? push_line[LINE_W*level +: LINE_W] : root_data};
     end else if (level == 1) begin : g_link
       assign read_enable   = pop_read[level] | head_read[1];
       assign read_address  = pop_read[level] ? iss_slot : head_slot;
       assign write_enable  = push_write[level] | link_write;
-      assign write_address = link_write ? link_address : push_slot;
-      assign write_data    = link_write ? {24'd0, launch_slot} : {6'd0, push_line[LINE_W*level +: LINE_W]};
+      assign write_address = push_write[level] ? push_slot : link_address;
+      assign write_data    = push_write[level] ? {6'd0, push_line[LINE_W*level +: LINE_W]} : {24'd0, launch_slot};
     end else begin : g_plain
       assign read_enable   = pop_read[level];
       assign read_address  = iss_slot;
@@ -411,6 +413,8 @@ module rnc
     .ray_data         (ray_data),
     .ray_root         (ray_root),
     .launch_slot      (launch_slot),
+    .launch_group     (launch_group),
+    .launch_member    (launch_member),
     .launch_slot_busy (launch_slot_busy),
     .launch_room      (launch_room),
     .park_linked      (park_linked),
@@ -446,6 +450,8 @@ module rnc
     .iss_match        (iss_match),
     .iss_index        (iss_index),
     .launch_slot      (launch_slot),
+    .launch_group     (launch_group),
+    .launch_member    (launch_member),
     .launch_slot_busy (launch_slot_busy),
     .launch_room      (launch_room),
     .park_linked      (park_linked),

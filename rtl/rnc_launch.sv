@@ -20,6 +20,8 @@ module rnc_launch
   input  logic [LINE_W-1:0]  ray_root,
 
   output logic [SLOT_W-1:0]  launch_slot,
+  output logic [15:0]        launch_group,
+  output logic [15:0]        launch_member,
   input  logic               launch_slot_busy,
   input  logic               launch_room,
   input  logic               park_linked,
@@ -67,10 +69,14 @@ module rnc_launch
     .gated_clk   (held_clk)
   );
 
+  // The slot is also held as two one-hot halves, which keeps the busy
+  // lookup of the decision shallow.
   always_ff @(posedge held_clk) begin
-    launch_slot <= ray_slot;
-    held_data   <= ray_data;
-    held_root   <= ray_root;
+    launch_slot   <= ray_slot;
+    launch_group  <= 16'(1) << ray_slot[7:4];
+    launch_member <= 16'(1) << ray_slot[3:0];
+    held_data     <= ray_data;
+    held_root     <= ray_root;
   end
 
   // ray_ready stays low for one cycle after reset, until the reset walk

@@ -19,6 +19,8 @@ module rnc_ray_state
   output logic [INDEX_W-1:0]        iss_index,
 
   input  logic [SLOT_W-1:0]         launch_slot,
+  input  logic [15:0]               launch_group,
+  input  logic [15:0]               launch_member,
   output logic                      launch_slot_busy,
   output logic                      launch_room,
   output logic                      park_linked,
@@ -98,7 +100,12 @@ module rnc_ray_state
     end
   end
 
-  assign launch_slot_busy = busy[launch_slot];
+  always_comb begin
+    launch_slot_busy = 1'b0;
+    for (int group = 0; group < SLOTS / 16; group++) begin
+      launch_slot_busy = launch_slot_busy | (launch_group[group] && (busy[16*group +: 16] & launch_member) != '0);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Active index table
@@ -316,6 +323,9 @@ module rnc_ray_state
 
   allocation_unique: assert property (@(posedge clk) disable iff (rst)
     allocate |-> free_found && !slot_indexed(allocate_slot));
+
+  launch_busy_lookup: assert property (@(posedge clk) disable iff (rst)
+    launch_slot_busy == busy[launch_slot]);
 
   launch_to_free_slot: assert property (@(posedge clk) disable iff (rst)
     busy_set |-> !busy[busy_set_slot]);
