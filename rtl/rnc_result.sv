@@ -35,13 +35,13 @@ module rnc_result
   // --------------------------------------------------------------------------
   // Pointers and occupancy
   // --------------------------------------------------------------------------
-  logic [2:0] tail_bank;
-  logic [2:0] tail_row;
-  logic [2:0] head_bank;
-  logic [2:0] head_row;
-  logic [5:0] count;
-  logic [2:0] write_count;
-  logic       move;
+  logic [2:0]      tail_bank;
+  logic [2:0]      tail_row;
+  logic [2:0]      head_bank;
+  logic [2:0]      head_row;
+  logic [5:0]      count;
+  logic [2:0]      write_count;
+  logic            move;
   logic [ROWS-1:0] tail_row_decode;
 
   assign tail_row_decode = ROWS'(1) << tail_row;
