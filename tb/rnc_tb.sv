@@ -223,8 +223,37 @@ module rnc_tb;
     return moved;
   endfunction
 
+  // The box test treats the three axes alike, so turning x, y and z round
+  // in every ray and node leaves every record unchanged. A turned case runs
+  // the same values through other axis units of the tester.
+  function automatic logic [255:0] turn_ray(input logic [255:0] ray, input int turn);
+    logic [255:0] turned;
+    turned = ray;
+    for (int a = 0; a < 3; a++) begin
+      turned[32 * ((a + turn) % 3) +: 32]      = ray[32 * a +: 32];
+      turned[96 + 32 * ((a + turn) % 3) +: 32] = ray[96 + 32 * a +: 32];
+    end
+    return turned;
+  endfunction
+
+  function automatic logic [511:0] turn_node(input logic [511:0] node, input int turn);
+    logic [511:0] turned;
+    turned = node;
+    for (int a = 0; a < 3; a++) begin
+      int b;
+      b = (a + turn) % 3;
+      turned[32 * b +: 32]     = node[32 * a +: 32];
+      turned[96 + 8 * b +: 8]  = node[96 + 8 * a +: 8];
+      for (int c = 0; c < 4; c++) begin
+        turned[120 + 48 * c + 8 * b +: 8]       = node[120 + 48 * c + 8 * a +: 8];
+        turned[120 + 48 * c + 8 * (b + 3) +: 8] = node[120 + 48 * c + 8 * (a + 3) +: 8];
+      end
+    end
+    return turned;
+  endfunction
+
   // Returns the case index, or -1 when a file is missing or inconsistent
-  task automatic load_case(input string name, input int offset, output int index);
+  task automatic load_case(input string name, input int offset, output int index, input int turn = 0);
     string        directory;
     int           nodes;
     int           launches;
@@ -268,7 +297,7 @@ module rnc_tb;
     // node image
     for (int n = 0; n < nodes; n++) begin
       address = file_addr[n] + offset[25:0];
-      node    = relocate_node(file_node[n], offset);
+      node    = turn_node(relocate_node(file_node[n], offset), turn);
       // nested on purpose: Verilator 5.046 folds a wide compare inside && wrongly
       if (image.exists(int'(address))) begin
         if (image[int'(address)] != node) begin
@@ -284,7 +313,7 @@ module rnc_tb;
     for (int l = 0; l < launches; l++) begin
       int id;
       id = launch_count + l;
-      launch_ray[id]     = file_ray[l][255:0];
+      launch_ray[id]     = turn_ray(file_ray[l][255:0], turn);
       launch_root[id]    = file_ray[l][281:256] + offset[25:0];
       launch_slot[id]    = file_ray[l][289:282];
       launch_first[id]   = record_count + position;
@@ -326,8 +355,8 @@ module rnc_tb;
     case_count               = case_count + 1;
     launch_count             = launch_count + launches;
     record_count             = record_count + records;
-    note($sformatf("case %s: %0d nodes, %0d launches, %0d records, offset 0x%07h",
-                   name, nodes, launches, records, offset));
+    note($sformatf("case %s: %0d nodes, %0d launches, %0d records, offset 0x%07h, axes turned %0d",
+                   name, nodes, launches, records, offset, turn));
   endtask
 
   // ==========================================================================

@@ -61,8 +61,8 @@
     return ((index + 1) * 32'h0002_D4B5 % 32'h0008_0000) << 7;
   endfunction
 
-  task automatic load(input string name, output int index);
-    load_case(name, case_offset(case_count), index);
+  task automatic load(input string name, output int index, input int turn = 0);
+    load_case(name, case_offset(case_count), index, turn);
     if (index < 0)
       finish_run();
   endtask
@@ -111,6 +111,7 @@
   // ==========================================================================
   task automatic test_basic();
     int          index [BASIC_CASES];
+    int          turned [BASIC_CASES];
     logic [31:0] value;
     longint      latency;
 
@@ -144,6 +145,14 @@
     for (int pass = 0; pass < 2; pass++) begin
       for (int c = 0; c < BASIC_CASES; c++)
         run_counted(index[c], 200000);
+    end
+
+    // the same cases with the axes turned once and twice
+    for (int turn = 1; turn < 3; turn++) begin
+      for (int c = 0; c < BASIC_CASES; c++) begin
+        load(BASIC_CASE[c], turned[c], turn);
+        run_counted(turned[c], 200000);
+      end
     end
     for (int c = 0; c < BASIC_CASES; c++)
       enqueue_case(index[c]);
@@ -345,7 +354,7 @@
     // a scene larger than the cache, with random fill latency and
     // back-pressure on every port, twice
     busy_ports(60);
-    load(CASE_EVICTION, eviction);
+    load(CASE_EVICTION, eviction, 1);
     run_counted(eviction, 1000000);
     enqueue_case(eviction);
     wait_idle(1000000, "eviction again");
@@ -354,7 +363,7 @@
     // two more copies of the workload in the same sets, with long fills
     // that keep many misses outstanding while the miss port stalls
     for (int k = 0; k < 2; k++)
-      load(CASE_WORKLOAD, copies[k]);
+      load(CASE_WORKLOAD, copies[k], k + 1);
     busy_ports(300);
     miss_ready_pct  = 20;
     fill_latency_lo = 100;
@@ -371,6 +380,7 @@
   // ==========================================================================
   task automatic test_errors();
     int          overflow;
+    int          overflow_turned;
     int          basic;
     int          root_case;
     logic [31:0] value;
@@ -391,6 +401,9 @@
     if (restarts_expected == 0)
       fail("overflow case expects no restart flag");
     run_counted(overflow, 200000);
+    load(CASE_OVERFLOW, overflow_turned, 2);
+    run_counted(overflow_turned, 200000);
+    restarts_expected = 2 * restarts_expected;
     if (count_restarts != restarts_expected)
       fail($sformatf("overflow: %0d restart flags seen, %0d expected", count_restarts, restarts_expected));
     check_counters("overflow");
@@ -768,6 +781,7 @@
     int          shared;
     int          leaves;
     int          other_set;
+    int          chain;
     int          line [SET_LINES];
     int          first;
     int          root;
@@ -782,6 +796,7 @@
     for (int k = 0; k < SET_LINES; k++)
       load(CASE_ONE_NODE, line[k]);
     load_case(CASE_ONE_NODE, case_offset(case_count) + 2, other_set);
+    load($sformatf("%s_%0d", CASE_CHAIN, 7), chain);
     first = case_first_launch[basic];
 
     // P2: three rays on one root back to back into a cold cache, then all
@@ -808,6 +823,21 @@
       if (!miss_count.exists(root) || miss_count[root] != 1)
         fail($sformatf("shared root 0x%07h fetched %0d times after walk %0d", root,
                        miss_count.exists(root) ? miss_count[root] : 0, round));
+    end
+
+    // a group of three walking a cold chain: at every node the second ray
+    // enters before the miss is known and is killed in cycle 1, the first
+    // in cycle 3, and both return their credits; walks between the rounds
+    // keep the credits from being restored by a reset
+    for (int round = 0; round < 4; round++) begin
+      reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
+      miss_count.delete();
+      launch_parity = 0;
+      parity_once   = 1'b1;
+      for (int r = 0; r < 3; r++)
+        enqueue(case_first_launch[chain], 20 + r);
+      wait_idle(20000, $sformatf("cold group on a chain, round %0d", round));
+      check_single_misses($sformatf("cold group on a chain, round %0d", round));
     end
 
     // P5, P7 and the review's insert after issue: a second ray on the same
@@ -918,7 +948,7 @@
   // random: seeded mix of cases, timing and register traffic
   // ==========================================================================
   task automatic test_random();
-    int          index [8];
+    int          index [9];
     int          loaded;
     logic [31:0] value;
     int          rounds;
@@ -926,12 +956,14 @@
     start_up();
     loaded = 0;
     for (int c = 0; c < BASIC_CASES; c++) begin
-      load(BASIC_CASE[c], index[loaded]);
+      load(BASIC_CASE[c], index[loaded], $urandom_range(2, 0));
       loaded++;
     end
-    load(CASE_WORKLOAD, index[loaded]);
+    load(CASE_WORKLOAD, index[loaded], $urandom_range(2, 0));
     loaded++;
-    load(CASE_OVERFLOW, index[loaded]);
+    load(CASE_OVERFLOW, index[loaded], $urandom_range(2, 0));
+    loaded++;
+    load(CASE_EVICTION, index[loaded], $urandom_range(2, 0));
     loaded++;
 
     rounds = 12;
