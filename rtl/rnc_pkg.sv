@@ -7,7 +7,7 @@ package rnc_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int WINDOW_ENTRIES = 24;
+  localparam int WINDOW_ENTRIES = 16;
   localparam int SLOTS          = 256;
   localparam int SLOT_W         = 8;
   localparam int LINE_W         = 26;
