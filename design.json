@@ -5,9 +5,10 @@
             "rtl/rnc_cache.sv", "rtl/rnc_fetch.sv", "rtl/rnc_fill.sv", "rtl/rnc_fp_add_align.sv",
             "rtl/rnc_fp_add_normalize.sv", "rtl/rnc_fp_align_shift.sv", "rtl/rnc_fp_carry_tree.sv",
             "rtl/rnc_fp_compare.sv", "rtl/rnc_fp_key.sv", "rtl/rnc_fp_lzc.sv", "rtl/rnc_fp_mul.sv",
-            "rtl/rnc_fp_pack.sv", "rtl/rnc_fp_round.sv", "rtl/rnc_fp_unpack.sv",
+            "rtl/rnc_fp_pack.sv", "rtl/rnc_fp_round.sv", "rtl/rnc_fp_unpack.sv", "rtl/rnc_fp_window_shift.sv",
             "rtl/rnc_miss_queue.sv", "rtl/rnc_tester.sv", "rtl/rnc_tester_axis.sv",
-            "rtl/rnc_tester_plane.sv", "rtl/rnc_tester_slab.sv", "rtl/rnc_window.sv",
+            "rtl/rnc_tester_offset.sv", "rtl/rnc_tester_plane.sv", "rtl/rnc_tester_plane_sum.sv",
+            "rtl/rnc_tester_slab.sv", "rtl/rnc_window.sv",
             "rtl/rnc_launch.sv", "rtl/rnc_ray_state.sv", "rtl/rnc_stack_unit.sv",
             "rtl/rnc_result.sv", "rtl/rnc_regs.sv", "rtl/rnc_reg_bridge.sv", "rtl/rnc.sv"],
   "inc": [],

@@ -40,36 +40,62 @@ module rnc_tester #(
   // --------------------------------------------------------------------------
   // Transform, cycles 4 and 5
   // --------------------------------------------------------------------------
-  logic               offset_down_sign        [3];
-  logic signed [10:0] offset_down_exponent    [3];
-  logic [23:0]        offset_down_significand [3];
-  logic               offset_up_sign          [3];
-  logic signed [10:0] offset_up_exponent      [3];
-  logic [23:0]        offset_up_significand   [3];
-  logic               direction_negative      [3];
-  logic               inverse_sign            [3];
-  logic signed [10:0] inverse_exponent        [3];
-  logic [23:0]        inverse_significand     [3];
+  logic               subtract                 [3];
+  logic [32:0]        up_window                [3];
+  logic [10:0]        up_plane_shift           [3];
+  logic               up_dominant              [3];
+  logic [7:0]         up_whole                 [3];
+  logic signed [10:0] up_anchor_q              [3];
+  logic               up_negated_sign_q        [3];
+  logic signed [10:0] up_negated_exponent_q    [3];
+  logic [15:0]        up_negated_truncated_q   [3];
+  logic               up_negated_inexact_q     [3];
+  logic [32:0]        down_window              [3];
+  logic [10:0]        down_plane_shift         [3];
+  logic               down_dominant            [3];
+  logic [7:0]         down_whole               [3];
+  logic signed [10:0] down_anchor_q            [3];
+  logic               down_negated_sign_q      [3];
+  logic signed [10:0] down_negated_exponent_q  [3];
+  logic [15:0]        down_negated_truncated_q [3];
+  logic               down_negated_inexact_q   [3];
+  logic               direction_negative       [3];
+  logic               inverse_sign             [3];
+  logic signed [10:0] inverse_exponent         [3];
+  logic [23:0]        inverse_significand      [3];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     rnc_tester_axis transform (
-      .clk                     (clk),
-      .origin                  (in_ray[rnc_pkg::RAY_ORIGIN_X + 32*axis +: 32]),
-      .parent                  (in_node[rnc_pkg::NODE_ORIGIN + 32*axis +: 32]),
-      .inverse                 (in_ray[rnc_pkg::RAY_INVERSE_X + 32*axis +: 32]),
-      .scale                   (in_node[rnc_pkg::NODE_EXPONENT + 8*axis +: 8]),
-      .load_early              (stage_valid[5]),
-      .load_late               (stage_valid[7]),
-      .offset_down_sign        (offset_down_sign[axis]),
-      .offset_down_exponent    (offset_down_exponent[axis]),
-      .offset_down_significand (offset_down_significand[axis]),
-      .offset_up_sign          (offset_up_sign[axis]),
-      .offset_up_exponent      (offset_up_exponent[axis]),
-      .offset_up_significand   (offset_up_significand[axis]),
-      .direction_negative      (direction_negative[axis]),
-      .inverse_sign            (inverse_sign[axis]),
-      .inverse_exponent        (inverse_exponent[axis]),
-      .inverse_significand     (inverse_significand[axis])
+      .clk                      (clk),
+      .origin                   (in_ray[rnc_pkg::RAY_ORIGIN_X + 32*axis +: 32]),
+      .parent                   (in_node[rnc_pkg::NODE_ORIGIN + 32*axis +: 32]),
+      .inverse                  (in_ray[rnc_pkg::RAY_INVERSE_X + 32*axis +: 32]),
+      .scale                    (in_node[rnc_pkg::NODE_EXPONENT + 8*axis +: 8]),
+      .load_early               (stage_valid[5]),
+      .load_late                (stage_valid[7]),
+      .subtract                 (subtract[axis]),
+      .up_window                (up_window[axis]),
+      .up_plane_shift           (up_plane_shift[axis]),
+      .up_dominant              (up_dominant[axis]),
+      .up_whole                 (up_whole[axis]),
+      .up_anchor_q              (up_anchor_q[axis]),
+      .up_negated_sign_q        (up_negated_sign_q[axis]),
+      .up_negated_exponent_q    (up_negated_exponent_q[axis]),
+      .up_negated_truncated_q   (up_negated_truncated_q[axis]),
+      .up_negated_inexact_q     (up_negated_inexact_q[axis]),
+      .down_window              (down_window[axis]),
+      .down_plane_shift         (down_plane_shift[axis]),
+      .down_dominant            (down_dominant[axis]),
+      .down_whole               (down_whole[axis]),
+      .down_anchor_q            (down_anchor_q[axis]),
+      .down_negated_sign_q      (down_negated_sign_q[axis]),
+      .down_negated_exponent_q  (down_negated_exponent_q[axis]),
+      .down_negated_truncated_q (down_negated_truncated_q[axis]),
+      .down_negated_inexact_q   (down_negated_inexact_q[axis]),
+      .direction_negative       (direction_negative[axis]),
+      .inverse_sign             (inverse_sign[axis]),
+      .inverse_exponent         (inverse_exponent[axis]),
+      .inverse_significand      (inverse_significand[axis])
     );
   end
 
@@ -152,37 +178,14 @@ module rnc_tester #(
   // --------------------------------------------------------------------------
   logic [95:0] pair_planes;
   logic [95:0] pair_planes_q;
+  logic [95:0] pair_planes_qq;
 
   assign pair_planes = in_valid ? in_node[rnc_pkg::NODE_PLANES +: 96]
                                 : in_node[rnc_pkg::NODE_PLANES + 96 +: 96];
 
   always_ff @(posedge clk) begin
-    pair_planes_q <= pair_planes;
-  end
-
-  // Normalized as floats: value = significand * 2^(exponent - 7)
-  logic [2:0] plane_exponent      [12];
-  logic [7:0] plane_significand   [12];
-  logic [2:0] plane_exponent_q    [12];
-  logic [7:0] plane_significand_q [12];
-
-  for (genvar plane = 0; plane < 12; plane++) begin : g_plane_byte
-    logic [2:0] leading;
-
-    // A zero byte stays zero after the shift
-    rnc_fp_lzc #(.LEVELS(3)) leading_zeros (
-      .value (pair_planes_q[8*plane +: 8]),
-      .zero  (),
-      .count (leading)
-    );
-
-    assign plane_exponent[plane]    = 3'd7 - leading;
-    assign plane_significand[plane] = pair_planes_q[8*plane +: 8] << leading;
-
-    always_ff @(posedge clk) begin
-      plane_exponent_q[plane]    <= plane_exponent[plane];
-      plane_significand_q[plane] <= plane_significand[plane];
-    end
+    pair_planes_q  <= pair_planes;
+    pair_planes_qq <= pair_planes_q;
   end
 
   // --------------------------------------------------------------------------
@@ -203,29 +206,40 @@ module rnc_tester #(
       localparam int HIGH = 6 * member + 3 + axis;
 
       rnc_tester_plane plane (
-        .clk                     (clk),
-        .low_exponent            (11'(plane_exponent_q[LOW])),
-        .low_significand         (plane_significand_q[LOW]),
-        .high_exponent           (11'(plane_exponent_q[HIGH])),
-        .high_significand        (plane_significand_q[HIGH]),
-        .offset_down_sign        (offset_down_sign[axis]),
-        .offset_down_exponent    (offset_down_exponent[axis]),
-        .offset_down_significand (offset_down_significand[axis]),
-        .offset_up_sign          (offset_up_sign[axis]),
-        .offset_up_exponent      (offset_up_exponent[axis]),
-        .offset_up_significand   (offset_up_significand[axis]),
-        .direction_negative      (direction_negative[axis]),
-        .inverse_sign            (inverse_sign[axis]),
-        .inverse_exponent        (inverse_exponent[axis]),
-        .inverse_significand     (inverse_significand[axis]),
-        .entry_sign              (entry_sign[member][axis]),
-        .entry_exponent          (entry_exponent[member][axis]),
-        .entry_truncated         (entry_truncated[member][axis]),
-        .entry_inexact           (entry_inexact[member][axis]),
-        .exit_sign               (exit_sign[member][axis]),
-        .exit_exponent           (exit_exponent[member][axis]),
-        .exit_truncated          (exit_truncated[member][axis]),
-        .exit_inexact            (exit_inexact[member][axis])
+        .clk                      (clk),
+        .low_plane                (pair_planes_qq[8*LOW +: 8]),
+        .high_plane               (pair_planes_qq[8*HIGH +: 8]),
+        .subtract                 (subtract[axis]),
+        .up_window                (up_window[axis]),
+        .up_plane_shift           (up_plane_shift[axis]),
+        .up_dominant              (up_dominant[axis]),
+        .up_whole                 (up_whole[axis]),
+        .up_anchor_q              (up_anchor_q[axis]),
+        .up_negated_sign_q        (up_negated_sign_q[axis]),
+        .up_negated_exponent_q    (up_negated_exponent_q[axis]),
+        .up_negated_truncated_q   (up_negated_truncated_q[axis]),
+        .up_negated_inexact_q     (up_negated_inexact_q[axis]),
+        .down_window              (down_window[axis]),
+        .down_plane_shift         (down_plane_shift[axis]),
+        .down_dominant            (down_dominant[axis]),
+        .down_whole               (down_whole[axis]),
+        .down_anchor_q            (down_anchor_q[axis]),
+        .down_negated_sign_q      (down_negated_sign_q[axis]),
+        .down_negated_exponent_q  (down_negated_exponent_q[axis]),
+        .down_negated_truncated_q (down_negated_truncated_q[axis]),
+        .down_negated_inexact_q   (down_negated_inexact_q[axis]),
+        .direction_negative       (direction_negative[axis]),
+        .inverse_sign             (inverse_sign[axis]),
+        .inverse_exponent         (inverse_exponent[axis]),
+        .inverse_significand      (inverse_significand[axis]),
+        .entry_sign               (entry_sign[member][axis]),
+        .entry_exponent           (entry_exponent[member][axis]),
+        .entry_truncated          (entry_truncated[member][axis]),
+        .entry_inexact            (entry_inexact[member][axis]),
+        .exit_sign                (exit_sign[member][axis]),
+        .exit_exponent            (exit_exponent[member][axis]),
+        .exit_truncated           (exit_truncated[member][axis]),
+        .exit_inexact             (exit_inexact[member][axis])
       );
     end
   end

@@ -10,12 +10,25 @@ module rnc_tester_axis (
   input  logic [7:0]         scale,
   input  logic               load_early,
   input  logic               load_late,
-  output logic               offset_down_sign,
-  output logic signed [10:0] offset_down_exponent,
-  output logic [23:0]        offset_down_significand,
-  output logic               offset_up_sign,
-  output logic signed [10:0] offset_up_exponent,
-  output logic [23:0]        offset_up_significand,
+  output logic               subtract,
+  output logic [32:0]        up_window,
+  output logic [10:0]        up_plane_shift,
+  output logic               up_dominant,
+  output logic [7:0]         up_whole,
+  output logic signed [10:0] up_anchor_q,
+  output logic               up_negated_sign_q,
+  output logic signed [10:0] up_negated_exponent_q,
+  output logic [15:0]        up_negated_truncated_q,
+  output logic               up_negated_inexact_q,
+  output logic [32:0]        down_window,
+  output logic [10:0]        down_plane_shift,
+  output logic               down_dominant,
+  output logic [7:0]         down_whole,
+  output logic signed [10:0] down_anchor_q,
+  output logic               down_negated_sign_q,
+  output logic signed [10:0] down_negated_exponent_q,
+  output logic [15:0]        down_negated_truncated_q,
+  output logic               down_negated_inexact_q,
   output logic               direction_negative,
   output logic               inverse_sign,
   output logic signed [10:0] inverse_exponent,
@@ -116,13 +129,77 @@ module rnc_tester_axis (
     .rounded_significand (up_significand)
   );
 
+  logic               offset_sign_q;
+  logic signed [10:0] down_exponent_q;
+  logic [23:0]        down_significand_q;
+  logic signed [10:0] up_exponent_q;
+  logic [23:0]        up_significand_q;
+
   always_ff @(posedge clk) begin
-    offset_down_sign        <= offset_sign;
-    offset_down_exponent    <= down_exponent;
-    offset_down_significand <= down_significand;
-    offset_up_sign          <= offset_sign;
-    offset_up_exponent      <= up_exponent;
-    offset_up_significand   <= up_significand;
+    offset_sign_q      <= offset_sign;
+    down_exponent_q    <= down_exponent;
+    down_significand_q <= down_significand;
+    up_exponent_q      <= up_exponent;
+    up_significand_q   <= up_significand;
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycles 6 and 7: o'_up and o'_dn placed in the plane window
+  // --------------------------------------------------------------------------
+  logic               up_subtract;
+  logic signed [10:0] up_anchor;
+  logic               up_negated_sign;
+  logic [15:0]        up_negated_truncated;
+  logic               up_negated_inexact;
+  logic signed [10:0] down_anchor;
+  logic               down_negated_sign;
+  logic [15:0]        down_negated_truncated;
+  logic               down_negated_inexact;
+
+  rnc_tester_offset up_offset (
+    .sign              (offset_sign_q),
+    .exponent          (up_exponent_q),
+    .significand       (up_significand_q),
+    .window            (up_window),
+    .anchor            (up_anchor),
+    .plane_shift       (up_plane_shift),
+    .dominant          (up_dominant),
+    .whole             (up_whole),
+    .subtract          (up_subtract),
+    .negated_sign      (up_negated_sign),
+    .negated_truncated (up_negated_truncated),
+    .negated_inexact   (up_negated_inexact)
+  );
+
+  rnc_tester_offset down_offset (
+    .sign              (offset_sign_q),
+    .exponent          (down_exponent_q),
+    .significand       (down_significand_q),
+    .window            (down_window),
+    .anchor            (down_anchor),
+    .plane_shift       (down_plane_shift),
+    .dominant          (down_dominant),
+    .whole             (down_whole),
+    .subtract          (),
+    .negated_sign      (down_negated_sign),
+    .negated_truncated (down_negated_truncated),
+    .negated_inexact   (down_negated_inexact)
+  );
+
+  assign subtract = up_subtract;
+
+  // One cycle later for the normalization of each child pair
+  always_ff @(posedge clk) begin
+    up_anchor_q              <= up_anchor;
+    up_negated_sign_q        <= up_negated_sign;
+    up_negated_exponent_q    <= up_exponent_q;
+    up_negated_truncated_q   <= up_negated_truncated;
+    up_negated_inexact_q     <= up_negated_inexact;
+    down_anchor_q            <= down_anchor;
+    down_negated_sign_q      <= down_negated_sign;
+    down_negated_exponent_q  <= down_exponent_q;
+    down_negated_truncated_q <= down_negated_truncated;
+    down_negated_inexact_q   <= down_negated_inexact;
   end
 
   // --------------------------------------------------------------------------

@@ -4,16 +4,27 @@
 
 module rnc_tester_plane (
   input  logic               clk,
-  input  logic signed [10:0] low_exponent,
-  input  logic [7:0]         low_significand,
-  input  logic signed [10:0] high_exponent,
-  input  logic [7:0]         high_significand,
-  input  logic               offset_down_sign,
-  input  logic signed [10:0] offset_down_exponent,
-  input  logic [23:0]        offset_down_significand,
-  input  logic               offset_up_sign,
-  input  logic signed [10:0] offset_up_exponent,
-  input  logic [23:0]        offset_up_significand,
+  input  logic [7:0]         low_plane,
+  input  logic [7:0]         high_plane,
+  input  logic               subtract,
+  input  logic [32:0]        up_window,
+  input  logic [10:0]        up_plane_shift,
+  input  logic               up_dominant,
+  input  logic [7:0]         up_whole,
+  input  logic signed [10:0] up_anchor_q,
+  input  logic               up_negated_sign_q,
+  input  logic signed [10:0] up_negated_exponent_q,
+  input  logic [15:0]        up_negated_truncated_q,
+  input  logic               up_negated_inexact_q,
+  input  logic [32:0]        down_window,
+  input  logic [10:0]        down_plane_shift,
+  input  logic               down_dominant,
+  input  logic [7:0]         down_whole,
+  input  logic signed [10:0] down_anchor_q,
+  input  logic               down_negated_sign_q,
+  input  logic signed [10:0] down_negated_exponent_q,
+  input  logic [15:0]        down_negated_truncated_q,
+  input  logic               down_negated_inexact_q,
   input  logic               direction_negative,
   input  logic               inverse_sign,
   input  logic signed [10:0] inverse_exponent,
@@ -29,57 +40,7 @@ module rnc_tester_plane (
 );
 
   // --------------------------------------------------------------------------
-  // First plane cycle: qlo - o'_up and qhi - o'_dn, swap, alignment and sum
-  // --------------------------------------------------------------------------
-  logic               low_sum_sign;
-  logic signed [10:0] low_sum_exponent;
-  logic [27:0]        low_sum_magnitude;
-  logic               high_sum_sign;
-  logic signed [10:0] high_sum_exponent;
-  logic [27:0]        high_sum_magnitude;
-
-  rnc_fp_add_align #(.WIDTH(24)) low_align (
-    .a_sign        (1'b0),
-    .a_exponent    (low_exponent),
-    .a_significand ({low_significand, 16'h0000}),
-    .b_sign        (~offset_up_sign),
-    .b_exponent    (offset_up_exponent),
-    .b_significand (offset_up_significand),
-    .sum_sign      (low_sum_sign),
-    .sum_exponent  (low_sum_exponent),
-    .sum_magnitude (low_sum_magnitude)
-  );
-
-  rnc_fp_add_align #(.WIDTH(24)) high_align (
-    .a_sign        (1'b0),
-    .a_exponent    (high_exponent),
-    .a_significand ({high_significand, 16'h0000}),
-    .b_sign        (~offset_down_sign),
-    .b_exponent    (offset_down_exponent),
-    .b_significand (offset_down_significand),
-    .sum_sign      (high_sum_sign),
-    .sum_exponent  (high_sum_exponent),
-    .sum_magnitude (high_sum_magnitude)
-  );
-
-  logic               low_sum_sign_q;
-  logic signed [10:0] low_sum_exponent_q;
-  logic [27:0]        low_sum_magnitude_q;
-  logic               high_sum_sign_q;
-  logic signed [10:0] high_sum_exponent_q;
-  logic [27:0]        high_sum_magnitude_q;
-
-  always_ff @(posedge clk) begin
-    low_sum_sign_q       <= low_sum_sign;
-    low_sum_exponent_q   <= low_sum_exponent;
-    low_sum_magnitude_q  <= low_sum_magnitude;
-    high_sum_sign_q      <= high_sum_sign;
-    high_sum_exponent_q  <= high_sum_exponent;
-    high_sum_magnitude_q <= high_sum_magnitude;
-  end
-
-  // --------------------------------------------------------------------------
-  // Second plane cycle: A rounded down, B rounded up, entry and exit choice
+  // First and second plane cycles: qlo - o'_up and qhi - o'_dn
   // --------------------------------------------------------------------------
   logic               low_sign;
   logic signed [10:0] low_exponent_truncated;
@@ -90,24 +51,42 @@ module rnc_tester_plane (
   logic [15:0]        high_truncated;
   logic               high_inexact;
 
-  rnc_fp_add_normalize #(.WIDTH(24), .RESULT_WIDTH(16)) low_normalize (
-    .sum_sign      (low_sum_sign_q),
-    .sum_exponent  (low_sum_exponent_q),
-    .sum_magnitude (low_sum_magnitude_q),
-    .sign          (low_sign),
-    .exponent      (low_exponent_truncated),
-    .truncated     (low_truncated),
-    .inexact       (low_inexact)
+  rnc_tester_plane_sum low_sum (
+    .clk                 (clk),
+    .plane               (low_plane),
+    .window              (up_window),
+    .plane_shift         (up_plane_shift),
+    .dominant            (up_dominant),
+    .whole               (up_whole),
+    .subtract            (subtract),
+    .anchor_q            (up_anchor_q),
+    .negated_sign_q      (up_negated_sign_q),
+    .negated_exponent_q  (up_negated_exponent_q),
+    .negated_truncated_q (up_negated_truncated_q),
+    .negated_inexact_q   (up_negated_inexact_q),
+    .sign                (low_sign),
+    .exponent            (low_exponent_truncated),
+    .truncated           (low_truncated),
+    .inexact             (low_inexact)
   );
 
-  rnc_fp_add_normalize #(.WIDTH(24), .RESULT_WIDTH(16)) high_normalize (
-    .sum_sign      (high_sum_sign_q),
-    .sum_exponent  (high_sum_exponent_q),
-    .sum_magnitude (high_sum_magnitude_q),
-    .sign          (high_sign),
-    .exponent      (high_exponent_truncated),
-    .truncated     (high_truncated),
-    .inexact       (high_inexact)
+  rnc_tester_plane_sum high_sum (
+    .clk                 (clk),
+    .plane               (high_plane),
+    .window              (down_window),
+    .plane_shift         (down_plane_shift),
+    .dominant            (down_dominant),
+    .whole               (down_whole),
+    .subtract            (subtract),
+    .anchor_q            (down_anchor_q),
+    .negated_sign_q      (down_negated_sign_q),
+    .negated_exponent_q  (down_negated_exponent_q),
+    .negated_truncated_q (down_negated_truncated_q),
+    .negated_inexact_q   (down_negated_inexact_q),
+    .sign                (high_sign),
+    .exponent            (high_exponent_truncated),
+    .truncated           (high_truncated),
+    .inexact             (high_inexact)
   );
 
   // A is rounded down and B up. The multiplier adds the last-place unit, and
