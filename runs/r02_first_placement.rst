@@ -91,7 +91,13 @@ stack macro turned to R90 failed three (orientation, a channel of 8.36 um, and
 1,008 cells inside the halo), and a copy of the settings with
 ``MAX_ROUTING_LAYER = M9`` failed the layer item; both exited with 1.
 ``signoff run signoff/rnc.toml --early`` gave SIGNOFF PARTIAL with lock,
-placement (taps), constrained, exceptions and sdc passing.
+placement (taps), constrained, exceptions and sdc passing. Two copies of the
+configuration, each with one fault in a copy of the functional SDC, failed:
+
+.. code-block:: text
+
+   fail paths: 1 of 17 exceptions match no path in any mode: set_false_path at .../unmatched.sdc:131
+   fail output_delay/func: 28 outputs have no set_output_delay: fill_ready, miss_addr[0], ...
 
 Not checked
 -----------
