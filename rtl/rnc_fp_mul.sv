@@ -10,6 +10,7 @@ module rnc_fp_mul (
   input  logic               b_sign,
   input  logic signed [10:0] b_exponent,
   input  logic [23:0]        b_significand,
+  input  logic [25:0]        b_triple,
   output logic               sign,
   output logic signed [10:0] exponent,
   output logic [15:0]        truncated,
@@ -18,61 +19,67 @@ module rnc_fp_mul (
 
   // The operand a is a_truncated plus one unit in its last place when
   // a_increment is set. The increment enters as the bit below the lowest
-  // Booth digit, so the rounding of a costs no adder.
+  // Booth digit, so the rounding of a costs no adder. b_triple is 3 x b,
+  // formed once per axis.
 
   // --------------------------------------------------------------------------
-  // Radix-4 Booth digits of a
+  // Radix-8 Booth digits of a
   // --------------------------------------------------------------------------
   logic [18:0] digit_bits;
 
   assign digit_bits = {2'b00, a_truncated, a_increment};
 
-  logic [8:0] negative;
-  logic [8:0] one;
-  logic [8:0] two;
+  logic [5:0] negative;
+  logic [5:0] one;
+  logic [5:0] two;
+  logic [5:0] three;
+  logic [5:0] four;
 
-  for (genvar i = 0; i < 9; i++) begin : g_digit
-    logic high;
-    logic middle;
-    logic low;
+  // A negative digit takes the magnitude from its inverted low bits
+  for (genvar i = 0; i < 6; i++) begin : g_digit
+    logic [2:0] low;
 
-    assign high        = digit_bits[2*i+2];
-    assign middle      = digit_bits[2*i+1];
-    assign low         = digit_bits[2*i];
-    assign one[i]      = middle ^ low;
-    assign two[i]      = (high & ~middle & ~low) | (~high & middle & low);
-    assign negative[i] = high & ~(middle & low);
+    assign low         = digit_bits[3*i +: 3] ^ {3{digit_bits[3*i+3]}};
+    assign negative[i] = digit_bits[3*i+3] & ~&digit_bits[3*i +: 3];
+    assign one[i]      = ~low[2] & (low[1] ^ low[0]);
+    assign two[i]      = (~low[2] & low[1] & low[0]) | (low[2] & ~low[1] & ~low[0]);
+    assign three[i]    = low[2] & (low[1] ^ low[0]);
+    assign four[i]     = low[2] & low[1] & low[0];
   end
 
   // --------------------------------------------------------------------------
   // Partial product rows, sign extension folded into constant bits
   // --------------------------------------------------------------------------
-  logic [39:0] rows [9];
+  logic [39:0] rows [6];
 
-  for (genvar i = 0; i < 9; i++) begin : g_row
-    logic [24:0] multiple;
-    logic [24:0] value;
+  for (genvar i = 0; i < 6; i++) begin : g_row
+    logic [26:0] multiple;
+    logic [26:0] value;
 
-    assign multiple = one[i] ? {1'b0, b_significand} : (two[i] ? {b_significand, 1'b0} : 25'd0);
-    assign value    = multiple ^ {25{negative[i]}};
+    assign multiple = ({27{one[i]}}   & {3'b000, b_significand})
+                    | ({27{two[i]}}   & {2'b00, b_significand, 1'b0})
+                    | ({27{three[i]}} & {1'b0, b_triple})
+                    | ({27{four[i]}}  & {1'b0, b_significand, 2'b00});
+    assign value    = multiple ^ {27{negative[i]}};
 
+    // Row 0 also carries the constant of every row's sign extension
     if (i == 0) begin : g_first
-      assign rows[i] = {12'd0, ~negative[i], negative[i], negative[i], value};
-    end else if (i < 8) begin : g_middle
-      assign rows[i] = 40'({1'b1, ~negative[i], value, 1'b0, negative[i-1]}) << (2 * i - 2);
+      assign rows[i] = {1'b0, 2'b11, 1'b0, 2'b11, 1'b0, 2'b11, ~negative[i],
+                        {3{negative[i]}}, value};
+    end else if (i < 5) begin : g_middle
+      assign rows[i] = 40'({~negative[i], value, 2'b00, negative[i-1]}) << (3 * i - 3);
     end else begin : g_last
       // The top digit is never negative because a is unsigned
-      assign rows[i] = {value[23:0], 1'b0, negative[i-1], 14'd0};
+      assign rows[i] = {value[24:0], 2'b00, negative[i-1], 12'd0};
     end
   end
 
   // --------------------------------------------------------------------------
-  // Carry-save tree, 9 rows to 2 in four levels
+  // Carry-save tree, 6 rows to 2 in three levels
   // --------------------------------------------------------------------------
-  logic [39:0] level_one   [6];
-  logic [39:0] level_two   [4];
-  logic [39:0] level_three [3];
-  logic [39:0] level_four  [2];
+  logic [39:0] level_one   [4];
+  logic [39:0] level_two   [3];
+  logic [39:0] level_three [2];
 
   function automatic logic [79:0] compress(input logic [39:0] x, input logic [39:0] y,
                                            input logic [39:0] z);
@@ -85,20 +92,16 @@ module rnc_fp_mul (
 
   assign {level_one[1], level_one[0]} = compress(rows[0], rows[1], rows[2]);
   assign {level_one[3], level_one[2]} = compress(rows[3], rows[4], rows[5]);
-  assign {level_one[5], level_one[4]} = compress(rows[6], rows[7], rows[8]);
 
   assign {level_two[1], level_two[0]} = compress(level_one[0], level_one[1], level_one[2]);
-  assign {level_two[3], level_two[2]} = compress(level_one[3], level_one[4], level_one[5]);
+  assign level_two[2]                 = level_one[3];
 
   assign {level_three[1], level_three[0]} = compress(level_two[0], level_two[1], level_two[2]);
-  assign level_three[2]                   = level_two[3];
-
-  assign {level_four[1], level_four[0]} = compress(level_three[0], level_three[1], level_three[2]);
 
   logic [39:0] product;
   logic        carry;
 
-  assign product = level_four[0] + level_four[1];
+  assign product = level_three[0] + level_three[1];
   assign carry   = product[39];
 
   // --------------------------------------------------------------------------

@@ -63,6 +63,7 @@ module rnc_tester #(
   logic               inverse_sign             [3];
   logic signed [10:0] inverse_exponent         [3];
   logic [23:0]        inverse_significand      [3];
+  logic [25:0]        inverse_triple           [3];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     rnc_tester_axis transform (
@@ -72,7 +73,6 @@ module rnc_tester #(
       .inverse                  (in_ray[rnc_pkg::RAY_INVERSE_X + 32*axis +: 32]),
       .scale                    (in_node[rnc_pkg::NODE_EXPONENT + 8*axis +: 8]),
       .load_early               (stage_valid[5]),
-      .load_late                (stage_valid[7]),
       .subtract                 (subtract[axis]),
       .up_window                (up_window[axis]),
       .up_plane_shift           (up_plane_shift[axis]),
@@ -95,7 +95,8 @@ module rnc_tester #(
       .direction_negative       (direction_negative[axis]),
       .inverse_sign             (inverse_sign[axis]),
       .inverse_exponent         (inverse_exponent[axis]),
-      .inverse_significand      (inverse_significand[axis])
+      .inverse_significand      (inverse_significand[axis]),
+      .inverse_triple           (inverse_triple[axis])
     );
   end
 
@@ -228,10 +229,12 @@ module rnc_tester #(
         .down_negated_exponent_q  (down_negated_exponent_q[axis]),
         .down_negated_truncated_q (down_negated_truncated_q[axis]),
         .down_negated_inexact_q   (down_negated_inexact_q[axis]),
+        .load_inverse             (stage_valid[7]),
         .direction_negative       (direction_negative[axis]),
         .inverse_sign             (inverse_sign[axis]),
         .inverse_exponent         (inverse_exponent[axis]),
         .inverse_significand      (inverse_significand[axis]),
+        .inverse_triple           (inverse_triple[axis]),
         .entry_sign               (entry_sign[member][axis]),
         .entry_exponent           (entry_exponent[member][axis]),
         .entry_truncated          (entry_truncated[member][axis]),

@@ -9,7 +9,6 @@ module rnc_tester_axis (
   input  logic [31:0]        inverse,
   input  logic [7:0]         scale,
   input  logic               load_early,
-  input  logic               load_late,
   output logic               subtract,
   output logic [32:0]        up_window,
   output logic [10:0]        up_plane_shift,
@@ -32,7 +31,8 @@ module rnc_tester_axis (
   output logic               direction_negative,
   output logic               inverse_sign,
   output logic signed [10:0] inverse_exponent,
-  output logic [23:0]        inverse_significand
+  output logic [23:0]        inverse_significand,
+  output logic [25:0]        inverse_triple
 );
 
   // --------------------------------------------------------------------------
@@ -129,37 +129,26 @@ module rnc_tester_axis (
     .rounded_significand (up_significand)
   );
 
-  logic               offset_sign_q;
-  logic signed [10:0] down_exponent_q;
-  logic [23:0]        down_significand_q;
-  logic signed [10:0] up_exponent_q;
-  logic [23:0]        up_significand_q;
-
-  always_ff @(posedge clk) begin
-    offset_sign_q      <= offset_sign;
-    down_exponent_q    <= down_exponent;
-    down_significand_q <= down_significand;
-    up_exponent_q      <= up_exponent;
-    up_significand_q   <= up_significand;
-  end
-
   // --------------------------------------------------------------------------
-  // Cycles 6 and 7: o'_up and o'_dn placed in the plane window
+  // Cycles 5 to 7: o'_up and o'_dn placed in the plane window
   // --------------------------------------------------------------------------
   logic               up_subtract;
   logic signed [10:0] up_anchor;
   logic               up_negated_sign;
+  logic signed [10:0] up_negated_exponent;
   logic [15:0]        up_negated_truncated;
   logic               up_negated_inexact;
   logic signed [10:0] down_anchor;
   logic               down_negated_sign;
+  logic signed [10:0] down_negated_exponent;
   logic [15:0]        down_negated_truncated;
   logic               down_negated_inexact;
 
   rnc_tester_offset up_offset (
-    .sign              (offset_sign_q),
-    .exponent          (up_exponent_q),
-    .significand       (up_significand_q),
+    .clk               (clk),
+    .sign              (offset_sign),
+    .exponent          (up_exponent),
+    .significand       (up_significand),
     .window            (up_window),
     .anchor            (up_anchor),
     .plane_shift       (up_plane_shift),
@@ -167,14 +156,16 @@ module rnc_tester_axis (
     .whole             (up_whole),
     .subtract          (up_subtract),
     .negated_sign      (up_negated_sign),
+    .negated_exponent  (up_negated_exponent),
     .negated_truncated (up_negated_truncated),
     .negated_inexact   (up_negated_inexact)
   );
 
   rnc_tester_offset down_offset (
-    .sign              (offset_sign_q),
-    .exponent          (down_exponent_q),
-    .significand       (down_significand_q),
+    .clk               (clk),
+    .sign              (offset_sign),
+    .exponent          (down_exponent),
+    .significand       (down_significand),
     .window            (down_window),
     .anchor            (down_anchor),
     .plane_shift       (down_plane_shift),
@@ -182,6 +173,7 @@ module rnc_tester_axis (
     .whole             (down_whole),
     .subtract          (),
     .negated_sign      (down_negated_sign),
+    .negated_exponent  (down_negated_exponent),
     .negated_truncated (down_negated_truncated),
     .negated_inexact   (down_negated_inexact)
   );
@@ -192,12 +184,12 @@ module rnc_tester_axis (
   always_ff @(posedge clk) begin
     up_anchor_q              <= up_anchor;
     up_negated_sign_q        <= up_negated_sign;
-    up_negated_exponent_q    <= up_exponent_q;
+    up_negated_exponent_q    <= up_negated_exponent;
     up_negated_truncated_q   <= up_negated_truncated;
     up_negated_inexact_q     <= up_negated_inexact;
     down_anchor_q            <= down_anchor;
     down_negated_sign_q      <= down_negated_sign;
-    down_negated_exponent_q  <= down_exponent_q;
+    down_negated_exponent_q  <= down_negated_exponent;
     down_negated_truncated_q <= down_negated_truncated;
     down_negated_inexact_q   <= down_negated_inexact;
   end
@@ -216,23 +208,18 @@ module rnc_tester_axis (
     .significand (unpacked_significand)
   );
 
-  logic               early_sign;
-  logic signed [10:0] early_exponent;
-  logic [23:0]        early_significand;
-
-  // Loaded at the end of cycles 5 and 7, so the multipliers see d' in cycles 8 and 9
+  // Loaded at the end of cycle 5. Each plane unit loads its own copy at the
+  // end of cycle 7, which keeps the fanout of the multiplier operand low.
   always_ff @(posedge clk) begin
     if (load_early) begin
-      early_sign        <= unpacked_sign;
-      early_exponent    <= unpacked_exponent + shift_exponent;
-      early_significand <= unpacked_significand;
-    end
-    if (load_late) begin
-      inverse_sign        <= early_sign;
-      inverse_exponent    <= early_exponent;
-      inverse_significand <= early_significand;
+      inverse_sign        <= unpacked_sign;
+      inverse_exponent    <= unpacked_exponent + shift_exponent;
+      inverse_significand <= unpacked_significand;
     end
   end
+
+  // Radix-8 multiple 3 x d', in cycles 6 and 7
+  assign inverse_triple = {2'b00, inverse_significand} + {1'b0, inverse_significand, 1'b0};
 
   // Sign of d' for the plane operand choice, in cycles 7 and 8
   logic [1:0] sign_delay;

@@ -25,10 +25,12 @@ module rnc_tester_plane (
   input  logic signed [10:0] down_negated_exponent_q,
   input  logic [15:0]        down_negated_truncated_q,
   input  logic               down_negated_inexact_q,
+  input  logic               load_inverse,
   input  logic               direction_negative,
   input  logic               inverse_sign,
   input  logic signed [10:0] inverse_exponent,
   input  logic [23:0]        inverse_significand,
+  input  logic [25:0]        inverse_triple,
   output logic               entry_sign,
   output logic signed [10:0] entry_exponent,
   output logic [15:0]        entry_truncated,
@@ -131,6 +133,21 @@ module rnc_tester_plane (
   // --------------------------------------------------------------------------
   // Third plane cycle: products with d', truncated to 16 bits
   // --------------------------------------------------------------------------
+  logic               scaled_sign;
+  logic signed [10:0] scaled_exponent;
+  logic [23:0]        scaled_significand;
+  logic [25:0]        scaled_triple;
+
+  // d' for cycles 8 and 9
+  always_ff @(posedge clk) begin
+    if (load_inverse) begin
+      scaled_sign        <= inverse_sign;
+      scaled_exponent    <= inverse_exponent;
+      scaled_significand <= inverse_significand;
+      scaled_triple      <= inverse_triple;
+    end
+  end
+
   logic               entry_product_sign;
   logic signed [10:0] entry_product_exponent;
   logic [15:0]        entry_product_truncated;
@@ -145,9 +162,10 @@ module rnc_tester_plane (
     .a_exponent    (entry_operand_exponent),
     .a_truncated   (entry_operand_truncated),
     .a_increment   (entry_operand_increment),
-    .b_sign        (inverse_sign),
-    .b_exponent    (inverse_exponent),
-    .b_significand (inverse_significand),
+    .b_sign        (scaled_sign),
+    .b_exponent    (scaled_exponent),
+    .b_significand (scaled_significand),
+    .b_triple      (scaled_triple),
     .sign          (entry_product_sign),
     .exponent      (entry_product_exponent),
     .truncated     (entry_product_truncated),
@@ -159,9 +177,10 @@ module rnc_tester_plane (
     .a_exponent    (exit_operand_exponent),
     .a_truncated   (exit_operand_truncated),
     .a_increment   (exit_operand_increment),
-    .b_sign        (inverse_sign),
-    .b_exponent    (inverse_exponent),
-    .b_significand (inverse_significand),
+    .b_sign        (scaled_sign),
+    .b_exponent    (scaled_exponent),
+    .b_significand (scaled_significand),
+    .b_triple      (scaled_triple),
     .sign          (exit_product_sign),
     .exponent      (exit_product_exponent),
     .truncated     (exit_product_truncated),

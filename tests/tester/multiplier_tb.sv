@@ -11,6 +11,7 @@ module multiplier_tb;
   logic               b_sign;
   logic signed [10:0] b_exponent;
   logic [23:0]        b_significand;
+  logic [25:0]        b_triple;
   logic               sign;
   logic signed [10:0] exponent;
   logic [15:0]        truncated;
@@ -24,6 +25,7 @@ module multiplier_tb;
     .b_sign        (b_sign),
     .b_exponent    (b_exponent),
     .b_significand (b_significand),
+    .b_triple      (b_triple),
     .sign          (sign),
     .exponent      (exponent),
     .truncated     (truncated),
@@ -32,6 +34,8 @@ module multiplier_tb;
 
   int errors = 0;
   int checked = 0;
+
+  assign b_triple = 26'(b_significand) * 26'd3;
 
   task automatic check();
     logic [40:0]        product;
