@@ -64,11 +64,65 @@ module rnc_fill
   logic              lo_written;
   logic              hi_written;
   logic              line_done;
+  logic              accept;
+  logic              accept_low;
 
   // --------------------------------------------------------------------------
-  // Victim: first way from the pointer that no ready entry needs
+  // Way valid bits
   // --------------------------------------------------------------------------
-  logic [1:0] victim;
+  // A copy of the tags' valid bits, one row of both banks per set, written
+  // with the tag macros. Every row write takes its word from one bus, so a
+  // fill keeps its own row from the read made at the low beat. No other
+  // write reaches that row before the fill's tag is valid again.
+  logic [2*WAYS-1:0] row_valid [1 << SET_W];
+  logic [SET_W:0]    head_row;
+  logic [2*WAYS-1:0] head_valid;
+  logic [2*WAYS-1:0] line_valid;
+  logic [2*WAYS-1:0] row_word;
+
+  // The head is known two cycles before its low beat can be taken
+  always_ff @(posedge clk) begin
+    head_row   <= head_line[SET_W:0];
+    head_valid <= row_valid[head_row[SET_W:1]];
+  end
+
+  assign row_word = (line_valid & ~tag_write) | ({2*WAYS{tag_write_word[TAG_W]}} & tag_write);
+
+  always_ff @(posedge clk) begin
+    if (accept_low)
+      line_valid <= head_valid;
+    else if (|tag_write)
+      line_valid <= row_word;
+  end
+
+  for (genvar set = 0; set < (1 << SET_W); set++) begin : g_row
+    logic              row_clk;
+    logic [2*WAYS-1:0] value;
+
+    rnc_clock_gate row_gate (
+      .clk         (clk),
+      .enable      (|tag_write && tag_write_set == SET_W'(set)),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      value <= row_word;
+    end
+
+    assign row_valid[set] = value;
+  end
+
+  // --------------------------------------------------------------------------
+  // Victim: first invalid way, else first way from the pointer, not needed
+  // --------------------------------------------------------------------------
+  // One pointer serves every set. It only decides in a full set, where it
+  // acts as a cheap pseudo-random choice.
+  logic [WAYS-1:0] free_ways;
+  logic [1:0]      victim;
+
+  assign free_ways = ~head_valid[head_row[0]*WAYS +: WAYS] & ~needed_ways;
 
   always_comb begin
     victim = pointer;
@@ -76,13 +130,15 @@ module rnc_fill
       if (!needed_ways[2'(pointer + 2'(k))])
         victim = 2'(pointer + 2'(k));
     end
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (free_ways[w])
+        victim = 2'(w);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Fill engine
   // --------------------------------------------------------------------------
-  logic accept;
-  logic accept_low;
   logic accept_high;
   logic hi_staged_n;
   logic lo_written_n;
@@ -258,6 +314,12 @@ module rnc_fill
   // --------------------------------------------------------------------------
   victim_not_needed: assert property (@(posedge clk) disable iff (rst)
     accept_low |-> !needed_ways[victim]);
+
+  head_valid_current: assert property (@(posedge clk) disable iff (rst)
+    accept_low |-> head_row == head_line[SET_W:0] && head_valid == row_valid[head_line[SET_W:1]]);
+
+  invalid_way_first: assert property (@(posedge clk) disable iff (rst)
+    accept_low && !(&head_valid[head_row[0]*WAYS +: WAYS]) |-> !head_valid[{head_row[0], victim}]);
 
   walk_and_fill_apart: assert property (@(posedge clk) disable iff (rst)
     walk_write |-> !(tag_invalidate || fill_done));

@@ -173,6 +173,7 @@ module fetch_tb;
   int          misses = 0;
   int          parity_errors = 0;
   int          two_streams = 0;
+  int          pointer_skips = 0;
 
   function automatic bit outstanding_line(logic [25:0] line);
     foreach (l2_queue[i])
@@ -362,6 +363,9 @@ module fetch_tb;
       $display("%0d even=%0d iss=%0d/%0d first=%0d kill=%0d%0d ins=%0d/%0d/%h miss=%0d%0d/%h fill=%0d%0d beat=%0d",
                cycle, even, iss_valid, iss_slot, iss_first, kill_c1, kill_c3, ins_valid, ins_slot,
                ins_line, miss_valid, miss_ready, miss_addr, fill_valid, fill_ready, l2_beat);
+    if (fill_valid && fill_ready && l2_beat == 0
+        && dut.fill.free_ways == '0 && dut.fill.needed_ways[dut.fill.pointer])
+      pointer_skips++;
     if (fill_valid && fill_ready) begin
       l2_presenting = 1'b0;
       if (l2_beat == 1) begin
@@ -540,12 +544,16 @@ module fetch_tb;
     int waited;
     int misses_before;
     int fills_before;
+    int skips_before;
     $display("test P3: fill_ready low while every way of the set is needed");
     reset_unit();
+    // The set starts full, so the fills replace valid lines, and a line of
+    // another set between the third and fourth moves the replacement
+    // pointer onto a needed way
+    warm('{make_line(90, 9, 1), make_line(91, 9, 1), make_line(92, 9, 1), make_line(93, 9, 1)});
     misses_before = misses;
     fills_before  = fills;
-    // A line of another set between the third and fourth moves the
-    // replacement pointer onto a needed way
+    skips_before  = pointer_skips;
     for (int i = 0; i < 5; i++)
       lines[i] = make_line(100 + i, 9, 1);
     launch(20, lines[0], 1);
@@ -569,6 +577,8 @@ module fetch_tb;
       fail("fill_ready rose while all four ways were needed");
     if (fills - fills_before != 5)
       fail("the fifth line of the set was filled while all ways were needed");
+    if (pointer_skips == skips_before)
+      fail("no fill skipped a needed way under the pointer");
     force_hold = 1'b0;
     drain(2000);
     if (misses - misses_before != 6)
@@ -708,6 +718,45 @@ module fetch_tb;
     end
   endtask
 
+  // Sets with fewer than four lines keep them all. Fills of other sets move
+  // the replacement pointer onto a valid way of the set between its fills.
+  task automatic test_sparse_sets();
+    logic [25:0] lines [$];
+    int          count [2][8];
+    int          misses_before;
+    $display("test sparse: a set with fewer than four lines never loses a valid line");
+    reset_unit();
+    lines = '{make_line(20, 4, 0), make_line(30, 5, 0), make_line(31, 6, 0), make_line(32, 7, 0),
+              make_line(21, 4, 0), make_line(33, 8, 1), make_line(22, 4, 0)};
+    warm(lines);
+    misses_before = misses;
+    warm(lines);
+    if (misses != misses_before)
+      fail($sformatf("%0d misses on a warm pass over sets of at most three lines",
+                     misses - misses_before));
+
+    // random spread over eight sets of each bank, at most three lines each
+    for (int round = 0; round < 4; round++) begin
+      reset_unit();
+      lines.delete();
+      for (int bank = 0; bank < 2; bank++)
+        for (int set = 0; set < 8; set++)
+          count[bank][set] = $urandom_range(3);
+      for (int bank = 0; bank < 2; bank++)
+        for (int set = 0; set < 8; set++)
+          for (int i = 0; i < count[bank][set]; i++)
+            lines.push_back(make_line(400 + 4 * round + i, 16 + set, bank));
+      lines.shuffle();
+      warm(lines);
+      misses_before = misses;
+      lines.shuffle();
+      warm(lines);
+      if (misses != misses_before)
+        fail($sformatf("round %0d: %0d misses on a warm pass over %0d lines",
+                       round, misses - misses_before, lines.size()));
+    end
+  endtask
+
   // Tag parity: an injected error reads as a miss and is refetched
   task automatic test_parity();
     int errors_before;
@@ -823,6 +872,8 @@ module fetch_tb;
       test_merge_at_last_take();
     if (only == "all" || only == "p8")
       test_passed_over_stream();
+    if (only == "all" || only == "sparse")
+      test_sparse_sets();
     if (only == "all" || only == "parity")
       test_parity();
     if (only == "all" || only == "invalidate")
@@ -843,6 +894,7 @@ module fetch_tb;
     $display("FIGURE misses %0d", misses);
     $display("FIGURE fills %0d", fills);
     $display("FIGURE cycles_with_two_streams %0d", two_streams);
+    $display("FIGURE pointer_skips %0d", pointer_skips);
     if (errors == 0)
       $display("BENCH PASS");
     else
