@@ -400,7 +400,11 @@ a miss is outstanding, no walk is pending or running, and at least one way of
 the oldest miss's set is not needed by a ready entry. If all four ways are
 needed, fill_ready therefore stays low until one of those entries issues. The
 victim is chosen among the ways that are not needed when the low beat is
-taken.
+taken. The first invalid way is taken if there is one, so a set that holds
+fewer than four lines never replaces a valid line. In a full set the victim is
+the first way from a replacement pointer shared by all sets, which moves past
+each filled way. The valid bits come from a flip-flop copy of the tags, read a
+cycle ahead.
 
 The engine writes the victim's tag invalid at the first even edge after the
 low beat and then waits two cycles. It writes both halves of the line, from
