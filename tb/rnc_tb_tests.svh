@@ -574,10 +574,19 @@
     reg_finish(value, ok);
     if (!ok || value !== CONTROL_ENABLE)
       fail($sformatf("CONTROL read across a core reset returned %08h", value));
+
     wait_idle(20000, "launch in the first cycle after a core reset");
     reg_read(REG_LAUNCHES, value);
     if (value !== 32'h1)
       fail($sformatf("LAUNCHES reads %0d after one launch since the core reset", value));
+
+    // a request raised right after a reset ends waits for the walk
+    core_reset_assert(4);
+    @(core_released);
+    reg_issue(1'b0, REG_ERROR, '0);
+    reg_finish(value, ok);
+    if (!ok || value !== 32'h0)
+      fail($sformatf("ERROR read right after a core reset returned %08h", value));
 
     // a longer reset with a launch held on the port throughout
     enqueue_case(index);
