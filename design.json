@@ -3,7 +3,7 @@
   "files": ["rtl/rnc_pkg.sv", "rtl/rnc_sync.sv", "rtl/rnc_reset_sync.sv", "rtl/rnc_clock_gate.sv",
             "rtl/rnc_sram_256x256.sv", "rtl/rnc_sram_256x32.sv", "rtl/rnc_sram_64x21.sv",
             "rtl/rnc_cache.sv", "rtl/rnc_fetch.sv", "rtl/rnc_fill.sv", "rtl/rnc_fp_add_align.sv",
-            "rtl/rnc_fp_add_normalize.sv", "rtl/rnc_fp_align_shift.sv", "rtl/rnc_fp_carry_tree.sv",
+            "rtl/rnc_fp_add_normalize.sv", "rtl/rnc_fp_adder.sv", "rtl/rnc_fp_align_shift.sv", "rtl/rnc_fp_carry_tree.sv",
             "rtl/rnc_fp_compare.sv", "rtl/rnc_fp_key.sv", "rtl/rnc_fp_lzc.sv", "rtl/rnc_fp_mul.sv",
             "rtl/rnc_fp_pack.sv", "rtl/rnc_fp_round.sv", "rtl/rnc_fp_unpack.sv", "rtl/rnc_fp_window_shift.sv",
             "rtl/rnc_miss_queue.sv", "rtl/rnc_tester.sv", "rtl/rnc_tester_axis.sv",

@@ -359,9 +359,29 @@ for two cycles. The output register loads only when out_valid is set.
 Three roundings are not applied where they are computed, because an
 increment would lengthen the stage. The rounding of A and B enters the
 multiplier as the bit below its lowest Booth digit, so the multiplier forms
-(A + one unit) x d' directly. The rounding of each product is applied to its
-order key in the last stage, where one unit in the last place is one step of
-the key. The results are the values of section 4 in every case.
+(A + one unit) x d' directly. The rounding of each product moves its order
+key by one step, where one unit in the last place is one step of the key.
+The comparisons of the last stage take that step as a low addend of their
+difference, and only the reported distance is incremented. The results are
+the values of section 4 in every case.
+
+The multipliers use radix-8 Booth digits of A, so each product has six
+partial product rows and three carry-save levels. The multiple 3 x d' is
+formed once per axis in cycles 6 and 7, and every plane unit holds its own
+copy of d' and 3 x d' for cycles 8 and 9. The carry-propagate adders and
+the comparisons of the data path are built on Kogge-Stone or reduction carry
+trees whose levels are kept nets, and so are the carry-save levels of the
+multipliers. Logic mapping of the flat design therefore keeps the depth of
+the trees and cannot turn them into ripple chains.
+
+The plane adders share the alignment of o'. For each axis, o'_up and o'_dn
+are placed once in a window of 33 bits whose bit 32 weighs 2^W, with
+W = max(E, 7) for o' in binade E, and whose bit 0 is a sticky bit. For W = 7
+a plane byte is an integer at a fixed place in the window (bits 32 to 25). For
+W > 7 o' exceeds every plane byte, and the byte is shifted instead. The order
+of byte and o' follows from the byte and the integer part of o', so a single
+adder forms the magnitude of the difference. A zero byte takes -o' directly,
+because the window drops the low bits of an o' below 2^-1.
 
 The work of each cycle is listed below (children 0 and 1 shown; children 2
 and 3 follow one cycle later from cycle 6 on).
@@ -372,15 +392,17 @@ Cycle    Work
 4        decode, difference o - p (both operands aligned to each other, sum of
          magnitudes), tmin16 and tmax16, plane bytes of children 0 and 1
 5        difference normalization, truncation and both roundings, scaling by
-         2^(-s), d' formed, plane bytes of children 2 and 3, byte
-         normalization
-6        plane adders for qlo - o'_up and qhi - o'_dn (alignment, sum)
-7        plane adders (normalization, truncation to 16 bits, inexact flag),
-         entry and exit operands chosen by the sign of d'
-8        multipliers: Booth digits with the pending rounding of A or B,
-         carry-save tree, final add, truncation to 16 bits
-9        product rounding and order keys, 16 entry-exit comparisons for the
-         hit, 6 entry comparisons for the maximum, FP32 packing
+         2^(-s), window shift distances, d' formed, plane bytes of children 2
+         and 3
+6        o'_up and o'_dn placed in the plane window (once per axis, used in
+         cycles 6 and 7), plane byte shift, order of byte and o', sums for
+         qlo - o'_up and qhi - o'_dn, 3 x d' (once per axis)
+7        plane sums normalized and truncated to 16 bits with the inexact flag,
+         -o' for a zero byte, entry and exit operands chosen by the sign of d'
+8        multipliers: radix-8 Booth digits with the pending rounding of A or
+         B, carry-save tree, final add, truncation to 16 bits
+9        order keys with their rounding steps, 16 entry-exit comparisons for
+         the hit, 6 entry comparisons for the maximum, FP32 packing
 10       children 2 and 3 in the last stage, output register loaded
 =======  ==========================================================================
 
@@ -392,11 +414,14 @@ Unit                   Count   Modules
 =====================  ======  ===================================================
 difference adder       3       rnc_fp_add_align, rnc_fp_add_normalize,
                                rnc_fp_round (24-bit result, both directions)
-plane adder            12      rnc_fp_add_align, rnc_fp_add_normalize
-                               (16-bit result)
-multiplier             12      rnc_fp_mul (16 x 24 bits, 16-bit result)
+plane window           6       rnc_tester_offset, rnc_fp_window_shift
+plane adder            12      rnc_tester_plane_sum, rnc_fp_window_shift
+                               (34-bit sum, 16-bit result)
+multiplier             12      rnc_fp_mul (16 x 24 bits, radix 8, 16-bit
+                               result)
 rounding and key       16      rnc_fp_key
-comparison             44      rnc_fp_compare (27-bit keys)
+comparison             44      rnc_fp_compare (27-bit keys with steps)
+carry tree             all     rnc_fp_adder, rnc_fp_carry_tree
 =====================  ======  ===================================================
 
 8 Verification

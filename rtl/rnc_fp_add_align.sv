@@ -67,7 +67,12 @@ module rnc_fp_add_align #(
   assign smaller    = a_larger ? b_aligned : a_aligned;
   assign subtract = a_sign ^ b_sign;
 
-  assign sum_magnitude = {1'b0, larger} + ({1'b0, smaller} ^ {(EXTENDED+1){subtract}}) + (EXTENDED+1)'(subtract);
+  rnc_fp_adder #(.WIDTH(EXTENDED+1)) magnitude_add (
+    .x        ({1'b0, larger}),
+    .y        ({1'b0, smaller} ^ {(EXTENDED+1){subtract}}),
+    .carry_in (subtract),
+    .sum      (sum_magnitude)
+  );
 
   assign sum_sign     = a_larger ? a_sign : b_sign;
   assign sum_exponent = a_larger ? a_exponent : b_exponent;

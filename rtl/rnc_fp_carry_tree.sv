@@ -1,9 +1,10 @@
 // ============================================================================
-// rnc_fp_carry_tree.sv : parallel-prefix carries of a two-operand sum
+// rnc_fp_carry_tree.sv : Kogge-Stone carries of a two-operand sum
 // ============================================================================
 
 module rnc_fp_carry_tree #(
-  parameter int WIDTH = 28
+  parameter int WIDTH = 28,
+  parameter bit KEEP  = 1'b1
 ) (
   input  logic [WIDTH-1:0] x,
   input  logic [WIDTH-1:0] y,
@@ -11,8 +12,10 @@ module rnc_fp_carry_tree #(
   output logic [WIDTH:0]   carry
 );
 
-  // Kogge-Stone tree. Position 0 holds the carry in, position i + 1 bit i
-  // of the operands, so carry[i] is the carry into bit i.
+  // Position 0 holds the carry in, position i + 1 bit i of the operands, so
+  // carry[i] is the carry into bit i. With KEEP the levels are kept nets, so
+  // that logic mapping of the flat design cannot turn the tree into a ripple
+  // chain.
   localparam int SPAN   = WIDTH + 1;
   localparam int LEVELS = $clog2(SPAN);
 
@@ -35,6 +38,14 @@ module rnc_fp_carry_tree #(
         assign propagate_level[level+1][i] = propagate_level[level][i];
       end
     end
+  end
+
+  if (KEEP) begin : g_kept
+    (* keep *) logic [SPAN-1:0] generate_kept  [LEVELS+1];
+    (* keep *) logic [SPAN-1:0] propagate_kept [LEVELS+1];
+
+    assign generate_kept  = generate_level;
+    assign propagate_kept = propagate_level;
   end
 
   assign carry = generate_level[LEVELS];

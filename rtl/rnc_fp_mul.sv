@@ -77,9 +77,10 @@ module rnc_fp_mul (
   // --------------------------------------------------------------------------
   // Carry-save tree, 6 rows to 2 in three levels
   // --------------------------------------------------------------------------
-  logic [39:0] level_one   [4];
-  logic [39:0] level_two   [3];
-  logic [39:0] level_three [2];
+  // Kept nets, so that logic mapping of the flat design keeps three levels
+  (* keep *) logic [39:0] level_one   [4];
+  (* keep *) logic [39:0] level_two   [3];
+  (* keep *) logic [39:0] level_three [2];
 
   function automatic logic [79:0] compress(input logic [39:0] x, input logic [39:0] y,
                                            input logic [39:0] z);
@@ -101,7 +102,12 @@ module rnc_fp_mul (
   logic [39:0] product;
   logic        carry;
 
-  assign product = level_three[0] + level_three[1];
+  rnc_fp_adder #(.WIDTH(40)) final_add (
+    .x        (level_three[0]),
+    .y        (level_three[1]),
+    .carry_in (1'b0),
+    .sum      (product)
+  );
   assign carry   = product[39];
 
   // --------------------------------------------------------------------------

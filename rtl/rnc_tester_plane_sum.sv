@@ -44,9 +44,12 @@ module rnc_tester_plane_sum (
 
   logic [33:0] sum;
 
-  assign sum = ({1'b0, plane_window} ^ {34{invert_plane}})
-             + ({1'b0, window} ^ {34{invert_offset}})
-             + 34'(subtract);
+  rnc_fp_adder #(.WIDTH(34)) magnitude_add (
+    .x        ({1'b0, plane_window} ^ {34{invert_plane}}),
+    .y        ({1'b0, window} ^ {34{invert_offset}}),
+    .carry_in (subtract),
+    .sum      (sum)
+  );
 
   logic [33:0] sum_q;
   logic        sign_q;

@@ -26,8 +26,10 @@ module rnc_tester_slab (
   // --------------------------------------------------------------------------
   logic [25:0] near_magnitude [4];
   logic [26:0] near_key       [4];
+  logic        near_step      [4];
   logic [25:0] far_magnitude  [4];
   logic [26:0] far_key        [4];
+  logic        far_step       [4];
 
   rnc_fp_key #(.UP(1'b0)) lower_key (
     .sign      (lower_sign),
@@ -35,7 +37,8 @@ module rnc_tester_slab (
     .truncated (lower_significand),
     .inexact   (1'b0),
     .magnitude (near_magnitude[0]),
-    .key       (near_key[0])
+    .key       (near_key[0]),
+    .step      (near_step[0])
   );
 
   rnc_fp_key #(.UP(1'b1)) upper_key (
@@ -44,7 +47,8 @@ module rnc_tester_slab (
     .truncated (upper_significand),
     .inexact   (1'b0),
     .magnitude (far_magnitude[0]),
-    .key       (far_key[0])
+    .key       (far_key[0]),
+    .step      (far_step[0])
   );
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
@@ -54,7 +58,8 @@ module rnc_tester_slab (
       .truncated (entry_truncated[axis]),
       .inexact   (entry_inexact[axis]),
       .magnitude (near_magnitude[axis+1]),
-      .key       (near_key[axis+1])
+      .key       (near_key[axis+1]),
+      .step      (near_step[axis+1])
     );
 
     rnc_fp_key #(.UP(1'b1)) exit_key (
@@ -63,7 +68,8 @@ module rnc_tester_slab (
       .truncated (exit_truncated[axis]),
       .inexact   (exit_inexact[axis]),
       .magnitude (far_magnitude[axis+1]),
-      .key       (far_key[axis+1])
+      .key       (far_key[axis+1]),
+      .step      (far_step[axis+1])
     );
   end
 
@@ -76,7 +82,10 @@ module rnc_tester_slab (
     for (genvar j = 0; j < 4; j++) begin : g_far
       rnc_fp_compare pair_compare (
         .a_key      (near_key[i]),
+        .a_down     (near_step[i]),
         .b_key      (far_key[j]),
+        .b_down     (1'b0),
+        .b_up       (far_step[j]),
         .less_equal (pair_order[4*i+j])
       );
     end
@@ -95,7 +104,10 @@ module rnc_tester_slab (
       if (i < j) begin : g_pair
         rnc_fp_compare near_compare (
           .a_key      (near_key[j]),
+          .a_down     (near_step[j]),
           .b_key      (near_key[i]),
+          .b_down     (near_step[i]),
+          .b_up       (1'b0),
           .less_equal (near_order[i][j])
         );
       end else begin : g_unused

@@ -24,10 +24,10 @@ $(BUILD)/sim/Vtester_tb: $(RTL) tester_tb.sv
 	verilator --binary --timing -j 4 $(LINT) --top-module tester_tb \
 	  --Mdir $(BUILD)/sim -o Vtester_tb $(RTL) tester_tb.sv
 
-$(BUILD)/multiplier/Vmultiplier_tb: $(ROOT)/rtl/rnc_fp_mul.sv multiplier_tb.sv
+$(BUILD)/multiplier/Vmultiplier_tb: $(ROOT)/rtl/rnc_fp_mul.sv $(ROOT)/rtl/rnc_fp_adder.sv $(ROOT)/rtl/rnc_fp_carry_tree.sv multiplier_tb.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 $(LINT) --top-module multiplier_tb \
-	  --Mdir $(BUILD)/multiplier -o Vmultiplier_tb $(ROOT)/rtl/rnc_fp_mul.sv multiplier_tb.sv
+	  --Mdir $(BUILD)/multiplier -o Vmultiplier_tb $(ROOT)/rtl/rnc_fp_mul.sv $(ROOT)/rtl/rnc_fp_adder.sv $(ROOT)/rtl/rnc_fp_carry_tree.sv multiplier_tb.sv
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/multiplier $(BUILD)/vectors.hex $(BUILD)/sim.log $(BUILD)/multiplier.log
