@@ -13,7 +13,7 @@ module rnc_fp_carry_tree #(
 );
 
   // Position 0 holds the carry in, position i + 1 bit i of the operands, so
-  // carry[i] is the carry into bit i. With KEEP the levels are kept nets, so
+  // carry[i] is the carry into bit i. With KEEP some levels are kept nets, so
   // that logic mapping of the flat design cannot turn the tree into a ripple
   // chain.
   localparam int SPAN   = WIDTH + 1;
@@ -40,12 +40,15 @@ module rnc_fp_carry_tree #(
     end
   end
 
-  if (KEEP) begin : g_kept
-    (* keep *) logic [SPAN-1:0] generate_kept  [LEVELS+1];
-    (* keep *) logic [SPAN-1:0] propagate_kept [LEVELS+1];
+  // Every second level and the last one are enough to bound the depth
+  for (genvar level = 2; level <= LEVELS; level++) begin : g_kept
+    if (KEEP && (level % 2 == 0 || level == LEVELS)) begin : g_level
+      (* keep *) logic [SPAN-1:0] generate_kept;
+      (* keep *) logic [SPAN-1:0] propagate_kept;
 
-    assign generate_kept  = generate_level;
-    assign propagate_kept = propagate_level;
+      assign generate_kept  = generate_level[level];
+      assign propagate_kept = propagate_level[level];
+    end
   end
 
   assign carry = generate_level[LEVELS];
