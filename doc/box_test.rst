@@ -424,6 +424,29 @@ comparison             44      rnc_fp_compare (27-bit keys with steps)
 carry tree             all     rnc_fp_adder, rnc_fp_carry_tree
 =====================  ======  ===================================================
 
+7.1 Trial synthesis
+-------------------
+
+tests/tester/synth.sh synthesizes the tester alone with the flow's synthesis
+steps (slang front end, Kogge-Stone adder map, no adder cells, ABC speed
+script) and times it with OpenSTA at the slow corner. The clock is 1176 ps
+with 35 ps setup uncertainty and a 5 % late derate, inputs arrive 60 ps
+after the clock, and wires are ideal. The flat run corresponds to the flow's
+default, the hierarchical run to SYNTH_HIERARCHICAL=1 with
+SYNTH_MINIMUM_KEEP_SIZE=0. The results are given in the following table.
+
+==============  ====  ======  ===========  ==================================
+Netlist         VT    Cells   Worst slack  Worst path
+==============  ====  ======  ===========  ==================================
+flat            LVT   70,006  +113 ps      cycle 4 difference adder
+flat            RVT   70,384  -262 ps      cycle 8 multiplier
+hierarchical    LVT   71,991  -69 ps       cycle 8 multiplier
+hierarchical    RVT   72,069  -491 ps      cycle 8 multiplier
+==============  ====  ======  ===========  ==================================
+
+The flat LVT netlist contains 3,221 flip-flops. Wire delay, placement
+buffering and scan are not included in these figures.
+
 8 Verification
 ==============
 
