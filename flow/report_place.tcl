@@ -95,6 +95,28 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 6
 }
 close $out
 
+# Worst setup path and failing endpoints by unit (first name of the endpoint)
+set worst {}
+set failing {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set unit [lindex [split [get_full_name [get_property $path endpoint]] .] 0]
+  dict incr failing $unit
+  if {![dict exists $worst $unit] || [get_property $path slack] < [get_property [dict get $worst $unit] slack]} {
+    dict set worst $unit $path
+  }
+}
+set out [open $reports/3_units.rpt w]
+dict for {unit path} $worst {
+  puts $out [format "%-12s %8.1f ps %6d failing  %s -> %s" $unit [get_property $path slack] \
+    [dict get $failing $unit] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+close $out
+dict for {unit path} $worst {
+  report_checks -path_delay max -scenes slow -to [get_property $path endpoint] -digits 1 \
+    >> $reports/3_units.rpt
+}
+
 # ----------------------------------------------------------------------------
 # Congestion estimate
 # ----------------------------------------------------------------------------
