@@ -20,9 +20,11 @@ buffer_ports -inputs -outputs
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Routability mode added eight minutes and changed neither slack nor the
+# global route overflow (zero either way), so congestion is judged by the
+# global route estimate of the report stage instead.
 global_placement \
   -timing_driven \
-  -routability_driven \
   -density $::env(PLACE_DENSITY) \
   -pad_left 1 \
   -pad_right 1 \
