@@ -43,6 +43,8 @@ Cell area                    15,675 um2  15,567 um2
 SLVT share                   9.3%        9.4%
 ===========================  ==========  ==========
 
+``make check_floorplan`` passed all twelve items on the R04 database.
+
 Not checked
 -----------
 
