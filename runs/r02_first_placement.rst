@@ -24,7 +24,7 @@ through all nets in steps instead of stalling on one:
    [INFO RSZ-0038] Inserted 1349 buffers in 712 nets.
    Design area 35927 um^2 58% utilization.
 
-The stage times were these (wall clock, 8 threads on a shared machine).
+The stage times were these (wall clock, 8 threads, other jobs running).
 
 =============  ========
 Stage          Time

@@ -73,4 +73,4 @@ Not checked
 As in R02: no clock tree, no stitched chains, no routing, DRC, IR drop or
 power, and the fakeram views are typical only, so figures through a macro
 are estimates. The run was made from a clean export of the commit because
-the shared working tree held uncommitted tester edits at the time.
+the working tree held uncommitted tester edits at the time.
