@@ -139,7 +139,14 @@ module rnc_reg_bridge (
       result <= access_rdata;
   end
 
-  assign served = state == BRIDGE_SERVED;
+  // The flag crosses to cfg_clk, so it comes from its own flop rather than
+  // a decode of the state register, which could glitch between states.
+  always_ff @(posedge core_clk) begin
+    if (bridge_rst)
+      served <= 1'b0;
+    else
+      served <= state == BRIDGE_SERVED;
+  end
 
   // --------------------------------------------------------------------------
   // Acknowledge, back in cfg_clk
