@@ -33,7 +33,7 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        check_floorplan early ci clean clean_place
+        check_floorplan early test model ci clean clean_place
 
 all: place
 
@@ -107,10 +107,24 @@ check_floorplan: $(BUILD)/place/3_2_detail.odb
 early: $(BUILD)/place/3_2_detail.odb
 	signoff run signoff/rnc.toml --early $(BUILD)/place/3_2_detail.odb --out $(ROOT)/build/flow/early
 
-# Landing checks: sources and bench, then the flow through placement with its
-# own floorplan check and the early sign-off of its constraints and taps
+# Own tests: reference model, exact arithmetic, unit tests
+test:
+	python3 $(ROOT)/model/test_model.py
+	python3 $(ROOT)/model/test_exact.py
+	python3 $(ROOT)/model/rnc_model.py $(ROOT)/tests/cases/*/
+	$(MAKE) -C $(ROOT)/tests/tester test
+	bash $(ROOT)/tests/fetch/run.sh
+	bash $(ROOT)/tests/core/run.sh
+
+# Protocol models, outside CI (needs rumur)
+model:
+	bash $(ROOT)/model/protocol/run.sh
+
+# Landing checks: own tests, sources, bench, coverage and mutants, then the
+# flow through placement with its floorplan check and the early sign-off
 ci:
-	signoff run signoff/rnc.toml --only lock,design,bench
+	$(MAKE) test
+	signoff run signoff/rnc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(ROOT)/build/ci/signoff
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) early
