@@ -153,7 +153,7 @@ ray's records.
 
 The block sends a miss request for a line that is not in the cache. At most
 one miss per line is outstanding at any time, and at most
-``WINDOW_ENTRIES`` (24) misses are outstanding in all. A miss is outstanding
+``WINDOW_ENTRIES`` (16) misses are outstanding in all. A miss is outstanding
 from its transfer until the second beat of its fill has been transferred.
 miss_ready may be held low for any number of cycles.
 

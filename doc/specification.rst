@@ -43,7 +43,7 @@ The main figures of the design are listed below.
 Figure                                 Value
 =====================================  ==============================================
 Ray slots                              256
-Window entries (``WINDOW_ENTRIES``)    24, legal 16 to 40
+Window entries (``WINDOW_ENTRIES``)    16, legal 16 to 40
 Node cache                             32 KB, 2 banks x 4 ways x 64 sets, 64-byte lines
 Stack                                  8 entries per ray
 Result queue                           40 records
@@ -52,7 +52,8 @@ Next fetch eligible                    13 cycles after the decision, for the fir
                                        of a group on a hit
 core_clk                               1.176 ns (850 MHz)
 cfg_clk                                10 ns (100 MHz), asynchronous
-Standard cells                         about 52,000 (estimate, section 7.1)
+Logic cells                            89,291 (run R03), plan estimate 50,000
+Flip-flops                             13,919 (run R03)
 =====================================  ==============================================
 
 2 Units and memories
@@ -67,15 +68,16 @@ Unit                 Module               Function
 ===================  ===================  ===================================================
 launch               rnc_launch           accepts launches, writes the ray store, inserts the
                                           root into the window or parks it
-ray state            rnc_ray_state        place and restart flag of every slot, parking order,
-                                          distance table of the active rays
+ray state            rnc_ray_state        place and restart flag of every slot, active
+                                          indices, parked list and activation
 window               rnc_fetch            line entries, merges, held lists, oldest-first
                                           decisions
 cache                rnc_fetch            tag lookup and parity, bank select, line register
 fill and miss        rnc_fetch            miss queue, victim choice, tag and data writes,
                                           invalidate walk
 tester               rnc_tester           box test of four children, latency 7 cycles
-stack unit           rnc_stack_unit       sort, records, push, pop, overflow
+stack unit           rnc_stack_unit       distance table, sort, records, push, pop,
+                                          overflow
 result               rnc_result           result queue, credits, result port
 registers            rnc_regs,            register file and the cfg_clk bridge
                      rnc_reg_bridge
@@ -148,11 +150,12 @@ zero. Level k of every ray lives in stack macro k at row slot.
 A parked ray uses level 0 for its root and level 1 for the slot of the next
 parked ray, in bits [7:0].
 
-The stack keys of the active rays are held in flip-flops, in a distance table
-of ``WINDOW_ENTRIES`` rows, one per active ray. A row holds, for each of the
-eight levels, a valid bit and a 23-bit key (192 bits a row, 4,608 flip-flops
-at 24 entries). The key of a child is bits [30:8] of its reported entry
-distance in FP32. A parked ray needs no row.
+The stack keys of the active rays are held in flip-flops of the stack unit, in
+a distance table of ``WINDOW_ENTRIES`` rows, one per active ray. A row holds,
+for each of the eight levels, a valid bit and a 23-bit key (192 bits a row,
+3,072 flip-flops at 16 entries), and the level of the ray's pop candidate. The
+key of a child is bits [30:8] of its reported entry distance in FP32. A parked
+ray needs no row.
 
 4 Traversal
 ===========
@@ -215,11 +218,12 @@ nine candidates must go, and it is the stored key 70 at level 6. The restart
 flag is set, child 1 takes level 6 and child 3 takes level 7. Had child 1
 carried key 70, child 1 would have been dropped instead.
 
-The pop candidate is known from the distance table before the ray enters the
-tester, and its level is read from the stack macro in cycle 1. If the test
-finds no internal hit, that entry is the next node and its level becomes
-free in cycle 12. A parked ray's root is written to level 0 of its row, and
-activation reads it from there with an empty distance-table row.
+The pop candidate is kept in the ray's distance-table row, so it is known
+before the ray enters the tester, and its level is read from the stack macro
+in cycle 1. If the test finds no internal hit, that entry is the next node,
+and its level is cleared in the row update of cycle 13. A parked ray's root is
+written to level 0 of its stack row, and activation takes it with an empty
+distance-table row (section 5.7).
 
 5 Window and cache pipeline
 ===========================
@@ -259,8 +263,8 @@ the pipeline, and it is either the next ray of the streaming group or the
 first ray of a new decision. At most one entry streams, and it takes every
 slot that admits a ray until its streamed rays have entered. A new decision
 picks the oldest waiting or ready entry. A ray enters only if five result
-credits are free (section 5.9) and the slot is not held for stack macro 0
-(section 5.7). The decision, with the entry's state change, completes in one
+credits are free (section 5.9) and the slot is not held for a park or an
+activation (section 5.7). The decision, with the entry's state change, completes in one
 cycle, so decisions in consecutive slots never name the same line. An
 eligible entry is passed by at most two new decisions for every entry older
 than it, so at most 2 (``WINDOW_ENTRIES`` - 1) times in all.
@@ -275,8 +279,9 @@ Macro        Read edges    Reads                                 Writes (on the 
 ===========  ============  ====================================  =====================================
 tags         odd           lookup, cycle 1 of a decision         fill engine, invalidate walk
 ray store    odd           cycle 1 of every ray                  launch
-stacks       odd           pop candidate, cycle 1, and           pushes, cycle 12, and park (levels
-                           activation (levels 0 and 1)           0 and 1)
+stacks       odd           pop candidate, cycle 1, and           pushes, cycle 14, and park (levels
+                           read-ahead of the parked head         0 and 1)
+                           (levels 0 and 1)
 data         even          cycle 2 of a decision                 fill beats
 ===========  ============  ====================================  =====================================
 
@@ -296,15 +301,23 @@ Cycle    Work
 3        data out, bank select, line register loaded (first ray only), lookup result
 4 to 10  tester: ray and line presented in cycles 4 and 5, result registered at the
          end of cycle 10
-11       sort, records, next node, push list, pop choice
-12       stack writes, window insert of the next node, records into the result queue,
-         unused credits returned
-13       entry eligible, decision at 14 at the earliest
+11       sort, next node, push list
+12       overflow choice, window insert of the next node, records into the result
+         queue, unused credits returned
+13       entry eligible, push levels and distance-table row update
+14       decision at the earliest, stack writes at the end of the cycle, pop candidate
+         of the updated row
 =======  ===============================================================================
 
 The first ray of a group is eligible for its next fetch 13 cycles after the
 group's decision on a hit. The k-th later ray of the group enters at slot 2k
 and is eligible at 13 + 2k, which the specification counts as contention.
+
+The pushes are written from flip-flops at the even edge that ends cycle 14,
+two cycles after the next-node insert, so that the macro inputs are driven
+from flip-flops. A ray's next decision falls in cycle 14 at the earliest, so its next
+pop read is at the end of cycle 15 at the earliest and always sees its own
+pushes. The delay therefore shows nowhere in the traversal.
 
 5.4 Line register
 -----------------
@@ -376,15 +389,20 @@ when other rays are parked the slot is also written to level 1 of the last
 parked ray's row. Because every launch parks while any ray is parked, new
 launches never overtake parked rays.
 
-The oldest parked ray is activated when fewer than ``WINDOW_ENTRIES`` rays are
-active. Activation reads levels 0 and 1 of its row at the edge of an odd
-cycle in which no ray entered the pipeline, inserts the root into the window,
-takes the next parked ray from level 1 as the new oldest, and starts the ray's
-distance-table row empty. A park write competes with pushes into levels 0
-and 1 in cycle 12, and an activation with the reads of cycle 1. Both waits
-are bounded, because the core holds the next decision slot for them. A held
-slot leaves the read edge of its cycle 1 and the write edge of its cycle 12
-free.
+The root and the link of the oldest parked ray, the head of the list, are
+read ahead into registers at odd edges at which the issued ray does not read
+the same level, or are taken straight from the park when the list was empty.
+An activation therefore needs no macro access of its own. The head is
+activated when fewer than ``WINDOW_ENTRIES`` rays are active. Its root is
+inserted into the window, the link names the new head, and the ray's
+distance-table row starts empty.
+
+A park needs a write edge at which no push is written into levels 0 and 1
+(cycle 14), and the read-ahead needs a read edge that the issued ray leaves
+free (cycle 1). Both waits are bounded. After 8 refused read edges, or 6 write
+edges at which a park was blocked, the core holds one decision slot, which
+leaves the read edge of its cycle 1 or the write edge of its cycle 14 free. A
+blocked park therefore lets ray_ready return within 32 cycles.
 
 5.8 Fill engine and miss queue
 ------------------------------
@@ -400,11 +418,13 @@ a miss is outstanding, no walk is pending or running, and at least one way of
 the oldest miss's set is not needed by a ready entry. If all four ways are
 needed, fill_ready therefore stays low until one of those entries issues. The
 victim is chosen among the ways that are not needed when the low beat is
-taken. The first invalid way is taken if there is one, so a set that holds
-fewer than four lines never replaces a valid line. In a full set the victim is
-the first way from a replacement pointer shared by all sets, which moves past
-each filled way. The valid bits come from a flip-flop copy of the tags, read a
-cycle ahead.
+taken. The first invalid way that is not needed is taken if there is one,
+so a set that holds fewer than four lines never replaces a valid line. In a
+full set the victim is the first way not needed from a replacement pointer
+shared by all sets, which moves past each filled way. The valid bits come from
+a flip-flop copy of the tag valid bits (64 rows covering both banks, written
+with the tag macros), and the row of the oldest miss's set is read two cycles
+before its low beat can be taken.
 
 The engine writes the victim's tag invalid at the first even edge after the
 low beat and then waits two cycles. It writes both halves of the line, from
@@ -421,7 +441,11 @@ costs two cycles a fill.
 Each ray takes five record credits from the 40-record result queue at its
 decision slot, and no ray enters without them. Five records cover the worst
 node test, four leaf hits and a completion. Unused credits return in cycle 12,
-with a bypass into the next decision, and killed rays return all five. At one
+with a bypass into the next decision, and killed rays return all five. The
+credit check (credit_ok) is registered one cycle ahead of the decision that
+uses it and includes the credits returned in that cycle. The credit of a
+record that leaves on the port returns a cycle late, to keep res_ready off the
+adder. At one
 ray every two cycles, seven rays are in flight between cycles 0 and 12 (35
 credits), and the remaining five let a new ray enter while the oldest ray's
 records are written. The result port carries one record a cycle, so a
@@ -463,9 +487,12 @@ cfg_clk      shift   10 ns        scan tester
 
 Setup uncertainty is 35 ps on every clock. Hold uncertainty is 5 ps for A0
 and 10 ps for B0. Apart from the reset synchronizers, the only crossing
-between the clocks is the register bridge. Its request and acknowledge pass
-through two-flop synchronizers (``rnc_sync``), and its address and data are
-held stable by the handshake.
+between the clocks is the register bridge. Its request and its served flag
+pass through two-flop synchronizers (``rnc_sync``), and its address and data
+are held stable by the handshake. The served flag is registered in a flip-flop
+of its own in the core_clk half rather than decoded from the bridge's state
+register, because a decode can glitch between states and the synchronizer
+would sample the glitch.
 
 6.2 Resets
 ----------
@@ -509,8 +536,8 @@ Scan is inserted after synthesis. Every flip-flop becomes a mux-D scan
 flip-flop (SDFH) and sits on one of eight chains. Chains 0 to 6 hold the
 core_clk flip-flops and are balanced by placement, and chain 7 holds the
 cfg_clk flip-flops. The SRAMs are not scanned. No chain ends on the first
-stage of a synchronizer. With about 13,800 flip-flops (section 7.1), a core
-chain is about 1,970 flip-flops long (estimate). In shift mode scan_en is 1,
+stage of a synchronizer. With 13,919 flip-flops (run R03), a core chain is
+about 1,980 flip-flops long (estimate). In shift mode scan_en is 1,
 every clock gate is open through its test enable, and both clocks run at
 100 MHz. In func mode scan_en is 0.
 
@@ -520,20 +547,18 @@ every clock gate is open through its test enable, and both clocks run at
 7.1 Core size
 -------------
 
-The core is sized for a starting utilization of 52%, counting standard cells at
-synthesis and macros over the core, in a rectangle of 1.3:1, wide east to
-west. With A_cells the standard-cell area and A_macros the macro area, the
-core area, height and width are
+The core is sized by the floorplan stage for a utilization of 52%, counting
+the standard cells of the synthesized netlist and the macros, in a rectangle
+of 1.3:1, wide east to west. With A_cells the standard-cell area and A_macros
+the macro area, the core area, width and height are
 
     A_core = (A_cells + A_macros) / 0.52
 
-    H = sqrt(A_core / 1.3),  W = 1.3 H
+    W = sqrt(1.3 A_core),  H = A_core / W
 
-rounded up to whole rows of 0.27 um and whole sites of 0.054 um. The inputs
-are listed below. A_cells is an estimate until the first synthesis, which
-replaces it in the formula. Flip-flops are counted at the size of the scan
-flip-flops that replace them before placement, because scan adds about a
-tenth to the cell area.
+rounded up to whole sites of 0.054 um and whole rows of 0.27 um. The die adds
+a margin of 2.16 um on every side. The inputs of run R03 (commit 357c78c) are
+listed below.
 
 ==============================  ======  ===============  ============
 Item                            Count   Area each (um2)  Area (um2)
@@ -542,80 +567,99 @@ fakeram7_256x256 (33.25 x 84)   5       2,793.00         13,965.0
 fakeram7_256x32 (8.36 x 42)     8       351.12           2,809.0
 fakeram7_64x21 (5.51 x 11.2)    8       61.71            493.7
 A_macros                                                 17,267.7
-scan flip-flops (est.)          13,800  0.3645           5,030
-other cells (est.)              38,000  0.100            3,800
-A_cells (est.)                                           8,830
+A_cells, synthesis (run R03)    96,646                   12,943.5
 ==============================  ======  ===============  ============
 
-The flip-flop count is about 10,800 storage bits, of which 4,608 are the
-distance table, and 3,000 pipeline bits. This gives a core of 728 rows by
-4,732 sites, **255.53 x 196.56 um** (50,227 um2), at 51.96% utilization.
-Every 1,000 um2 of cells beyond the estimate adds 1,923 um2 of core, about
-1.9% on each side.
+This gives a core of 5,090 sites by 783 rows, **274.86 x 211.41 um** (58,108
+um2), at 52.0% utilization (runs R03 and R04, which share the floorplan).
+A_cells is taken before scan replacement and placement buffering, so the
+utilization rises during placement, to 56.7% in R03. Every 1,000 um2 of cells
+adds 1,923 um2 of core, about 1.6% on each side.
+
+The plan's estimate was 50,000 cells. The first synthesis, at 24 window
+entries, gave 103,961 logic cells (run R01), so ``WINDOW_ENTRIES`` was set to
+16, the end of the accepted range of 16 to 40 nearest that estimate. R03 has
+89,291 logic cells and 13,919 flip-flops. The count stays far above the
+estimate because the tester alone takes about 70,000 cells in its own trial
+synthesis (Box tester (rnc_tester), section 7.1), against the 20,000 of the
+plan.
 
 7.2 Macro placement
 -------------------
 
-Macros keep their pins on a vertical edge, so only R0, MY and their flips
-(MX, R180) are used. Every channel beside a macro is either zero or at least
-15 um wide, because shorter rows get no tap cells. Coordinates are in um from
-the lower-left corner of the core and give the lower-left corner of each
-macro's outline. The placement at the estimated core size is listed below.
-The floorplan script anchors each group to the same edges at the final core
-size.
+The macros are placed by the flow from the core outline, so the placement
+follows the core size of section 7.1. Macros keep their pins on a vertical
+edge, so only R0 and MY are used, pins west and east respectively. Every
+channel between facing macros is at least 15 um wide, because shorter rows get
+no tap cells, and rows are cut with a halo of 2 um around every macro.
+Coordinates are in um from the lower-left corner of the core and give the
+lower-left corner of each macro's outline. The placement in R03 and R04 is
+listed below.
 
-========================  =====  ======  ================================  =========
-Macros                    Count  Orient  Lower left                        Pins face
-========================  =====  ======  ================================  =========
-ray store                 1      MY      (0.00, 112.56)                    east
-stack levels 0, 1         2      MY      (76.00, 0.00), (76.00, 42.00)     east
-stack levels 2, 3         2      R0      (99.36, 0.00), (99.36, 42.00)     west
-stack levels 4, 5         2      MY      (107.72, 0.00), (107.72, 42.00)   east
-stack levels 6, 7         2      R0      (131.08, 0.00), (131.08, 42.00)   west
-tags, bank 1 ways 0 to 3  4      R0      (159.52, 67.76 + 11.2 w)          west
-tags, bank 0 ways 0 to 3  4      R0      (159.52, 112.56 + 11.2 w)         west
-data, bank 0 low          1      R180    (165.03, 112.56)                  east
-data, bank 0 high         1      MX      (222.28, 112.56)                  west
-data, bank 1 low          1      MY      (165.03, 28.56)                   east
-data, bank 1 high         1      R0      (222.28, 28.56)                   west
-========================  =====  ======  ================================  =========
+========================  =====  ======  ==================================  =========
+Macros                    Count  Orient  Lower left                          Pins face
+========================  =====  ======  ==================================  =========
+ray store                 1      MY      (0.00, 127.44)                      east
+stack levels 0, 1         2      MY      (59.724, 0.00), (59.724, 42.00)     east
+stack levels 2, 3         2      R0      (83.084, 0.00), (83.084, 42.00)     west
+stack levels 4, 5         2      MY      (91.444, 0.00), (91.444, 42.00)     east
+stack levels 6, 7         2      R0      (114.804, 0.00), (114.804, 42.00)   west
+tags, bank 0 ways 0 to 3  4      R0      (182.85, 117.696 - 11.232 w)        west
+tags, bank 1 ways 0 to 3  4      R0      (182.85, 72.768 - 11.232 w)         west
+data, bank 0 low          1      MY      (188.36, 84.00)                     east
+data, bank 0 high         1      R0      (241.61, 84.00)                     west
+data, bank 1 low          1      MY      (188.36, 0.00)                      east
+data, bank 1 high         1      R0      (241.61, 0.00)                      west
+========================  =====  ======  ==================================  =========
 
-The data macros form a block of two rows flush with the north and east edges
-of the core. Bank 0 is the north row. In each row the low macro is mirrored so
-that both face a central data channel, which holds the bank multiplexer, the
-line register and the fill staging. Bank 0 is also flipped north to south, so
-that the clock, address and enable pins of all four data macros lie at the
-boundary between the rows, next to the tag column and as close to the clock
-as the block allows. The line leaves the channel westward at that boundary on
-M6, about 40 um over the low column and the tags, into the tester. The eight
-tag macros stand in one column against the back of the low column, centred on
-the row boundary, pins west. The ray store sits in the northwest corner with
-its pins east. The stack macros sit south of the tester in two facing pairs of
-columns, flush with the south edge. The fill and miss pins lie on M6 over the
-high column.
+The four data macros form a block of 86.5 x 168 um in the southeast corner,
+flush with the south and east edges, bank 1 in the south row and bank 0 above
+it. In each row the low macro is mirrored, so that both halves face a central
+data channel, which holds the bank multiplexer, the line register and the fill
+staging. Neither row is flipped north to south, so the clock pins of each row
+lie near its top edge, at 83.7 and 167.7 um. Placing the block on the south
+edge keeps its clock pins closer to the clock pin in the southwest corner than
+a block in the northeast corner would, and leaves a strip of 43.4 um north of
+it for standard cells. The line leaves the channel westward on M6, about 40 um
+over the low column and the tags, into the tester.
+
+The eight tag macros stand in one column against the back of the low column,
+centred on the seam between the banks, bank 0 above it, pins west. A tag is
+11.2 um high, which is off the M4 track pitch of 0.048 um, so the tags step by
+11.232 um (234 tracks) to keep every pin on a track. The slits of 32 nm
+between them hold no row. The ray store sits in the northwest corner with its
+pins east, next to the launch pins of the west edge. The stack macros stand in
+four columns flush with the south edge, centred between the west edge and the
+tag column, south of the tester. The columns are mirrored, plain, mirrored and
+plain, so that levels 0 and 1 face levels 2 and 3 across one channel, levels 4
+and 5 face levels 6 and 7 across another, and the two pairs stand back to
+back. The fill and miss pins lie on M6 over the high column.
 
 The channels and gaps beside the macros are listed below.
 
 =====================================  ========  ========================================
 Channel                                Width     Holds
 =====================================  ========  ========================================
-data channel, low to high column       24.00     bank mux, line register, fill staging,
+data channel, low to high column       20.00     bank mux, line register, fill staging,
                                                  hold buffers of the data macros
 stack channel, levels 0-1 to 2-3       15.00     stack address and data, hold buffers
 stack channel, levels 4-5 to 6-7       15.00     stack address and data, hold buffers
-data block to south edge               28.56     miss queue, fill engine
-stack block to tag column              20.08     tag compare
+west edge to stack block               59.72     standard cells
+stack block to tag column              59.69     standard cells, tag compare
+data block to north edge               43.41     standard cells
 =====================================  ========  ========================================
 
 All other macro edges abut a macro or the core edge. The width of the data
-channel follows from its vertical traffic. About 770 wires cross the row
-boundary inside it (512 read bits of one bank and 256 write bits to the
-other). M3, M5 and M7 offer 64 vertical tracks per um at pitches of 0.036,
-0.048 and 0.064 um, and half of them are taken as usable beside straps and
-cell pins, which gives 24 um. The cells of the channel (about 1,020
-flip-flops of line register and fill staging, 512 multiplexers and the hold
-buffers of 1,064 macro inputs) fill about 18% of it, which leaves the room
-that B0 needs under the 60% density cap of section 10.4.
+channel follows from its vertical traffic. About 770 wires cross the seam
+inside it (512 read bits of one bank and 256 write bits to the other). M3, M5
+and M7 offer 64 vertical tracks per um at pitches of 0.036, 0.048 and 0.064
+um, before the power straps, so the 20 um channel offers about 1,280 tracks,
+of which the crossing takes about 60%. The three facing channels carry soft
+placement blockages with a density limit of 60%, which keep room for the hold
+buffers of the macro inputs. The blockages are soft because the detailed
+placer took over ten minutes on hard partial blockages, while the global
+placer already keeps the channels light. In R02 and R03 the channels held 19
+to 21% of their area in cells.
 
 7.3 Pin edges
 -------------
@@ -629,8 +673,9 @@ Edge   Interface                              Pins   Layers           Span
 west   core_clk, core_rst_n, launch, result   360    M4, M6           south of the ray store,
                                                                       core_clk southernmost
 east   miss, fill                             286    M6               over the high data column
-north  register port, cfg_clk, cfg_rst_n,     94     M5, M7           between the ray store and
-       scan                                                           the tag column
+north  register port, cfg_clk, cfg_rst_n,     94     M5, M7           from 30% of the way from the
+       scan                                                           west edge to the data block,
+                                                                      to 4 um short of the block
 south  none
 =====  =====================================  =====  ===============  ==========================
 
@@ -642,8 +687,8 @@ Signals route on M2 to M7. M8 and M9 carry only the power grid.
 8.1 Structure
 -------------
 
-core_clk enters at the southwest corner, the corner farthest from the data
-macros. A trunk of large buffers on M6 and M7 carries it east and north to the
+core_clk enters at the southwest corner, 3 um above the die's lower edge. A
+trunk of large buffers on M6 and M7 carries it east and north to the
 register groups. The macro clock pins are taken off the tree builder and fed
 from a branch of their own, balanced to the register mean within 15 ps. Every
 gated net is balanced with the rest. cfg_clk enters on the north edge and
@@ -653,27 +698,28 @@ drives only the bridge's cfg half, about 40 flip-flops next to its pins.
 -------------
 
 The insertion delay is set by the farthest sinks. Their Manhattan distances
-from the clock pin, at the estimated core size, are listed below.
+from the clock pin, measured on the placed database of run R03, are listed
+below. The placement is not final, so the distances are estimates.
 
 ===============================================  ===============  ========
 Sink                                             Location (um)    Distance
 ===============================================  ===============  ========
-registers at the north end of the data channel   (222.3, 196.6)   419 um
-registers at the north edge west of the tags     (159.5, 196.6)   356 um
-clock pins of the high data macros               (222.3, 112.6)   335 um
-clock pin of the highest tag macro               (159.5, 157.1)   317 um
-clock pins of the low data macros                (198.3, 112.6)   311 um
-clock pin of the ray store                       (33.3, 196.3)    230 um
-farthest stack clock pin                         (131.1, 83.4)    215 um
+tester registers north of the data block         (264.6, 183.1)   449 um
+clock pin of the bank 0 high data macro          (241.6, 167.7)   411 um
+clock pin of the bank 0 low data macro           (221.6, 167.7)   391 um
+clock pin of the bank 1 high data macro          (241.6, 83.7)    327 um
+clock pin of the highest tag macro               (182.9, 128.7)   313 um
+clock pin of the bank 1 low data macro           (221.6, 83.7)    307 um
+clock pin of the ray store                       (33.2, 211.2)    246 um
+farthest stack clock pin                         (114.8, 83.4)    199 um
 ===============================================  ===============  ========
 
 The delay per um of the trunk at SS is the main unknown of the tree. At 0.63
-to 0.88 ps per um, the range of the estimates made during planning, 419 um
-costs 265 to 370 ps. The first clock-tree run measures the rate. Above
-0.71 ps per um the registers are kept out of the northern half of the data
-channel, where only the read wires of bank 0 need to run. That brings the
-farthest register sink to about 356 um, which costs up to 313 ps, inside the
-350 ps limit but not the 300 ps budget.
+to 0.88 ps per um, the range of the estimates made during planning, 449 um
+costs 283 to 395 ps. The 350 ps limit holds up to 0.78 ps per um and the
+300 ps budget up to 0.67 ps per um. The first clock-tree run measures the
+rate. Above 0.78 ps per um the registers that placement puts north of the data
+block must be moved closer to the clock pin, which the flow does not do yet.
 
 8.3 Clock budgets
 -----------------
@@ -705,7 +751,8 @@ Layers      Use
 M1, M2      standard-cell rails
 M5, M6      straps over the standard cells, and macro grids that reach the
             fakeram VDD and VSS pins on M4
-M7          vias only, between the M6 and M8 straps
+M7          narrow straps under each M9 pair, joining the M6 and M8 straps,
+            which both run east to west (about 5% of the M7 signal tracks)
 M8, M9      straps, with the block's VDD and VSS pins on M9
 ==========  ===============================================================
 
@@ -725,7 +772,7 @@ fakeram7_64x21      8      0.3      0.43     2.4       3.43
 all macros          21                       23.8      34.00
 ==================  =====  =======  =======  ========  ========
 
-The four data macros draw 17.1 mA in the northeast block of 90.5 x 168 um, and
+The four data macros draw 17.1 mA in the southeast block of 86.5 x 168 um, and
 the tag column 3.4 mA beside it, so that corner carries the densest current.
 The standard-cell current is pending the first power run on the routed
 database.
@@ -811,23 +858,25 @@ Hold buffers must stay under 10% of the standard-cell area of the same
 database, B0 included. Hold repair uses the delay cells HB1xp67 to HB4xp67,
 which the platform's don't-use list bars by default, because they give the
 most delay per area. The hold-buffer area is budgeted by location as listed
-below, as shares of the cap (883 um2 on the cell estimate). The macro channels
-are kept under 60% placement density in A0, so that the B0 buffers have room.
+below, as shares of the cap (1,567 um2 on the 15,675 um2 of cells placed in
+run R03, an estimate until the clock tree and hold repair are built). The
+macro channels are kept under 60% placement density in A0, so that the B0
+buffers have room.
 
 =========================================  ============  =======  ==============
 Location                                   Endpoints     Share    Area (est.)
 =========================================  ============  =======  ==============
-data channel                               1,064 macro   35%      309 um2
+data channel                               1,064 macro   35%      549 um2
                                            inputs
-stack channels                             336 macro     10%      88 um2
+stack channels                             336 macro     10%      157 um2
                                            inputs
-tag column                                 232 macro     7%       62 um2
+tag column                                 232 macro     7%       110 um2
                                            inputs
-ray store edge                             266 macro     8%       71 um2
+ray store edge                             266 macro     8%       125 um2
                                            inputs
-ports, scan paths and other registers                    20%      177 um2
-B0 reserve                                               20%      177 um2
-total                                                    100%     883 um2
+ports, scan paths and other registers                    20%      313 um2
+B0 reserve                                               20%      313 um2
+total                                                    100%     1,567 um2
 =========================================  ============  =======  ==============
 
 11 B0 stepping
@@ -845,8 +894,9 @@ uncertainty of 10 ps, so that B0 is left with functional paths between
 flip-flops. A trial B0 run counts its changes before A0 is frozen. The macro
 channels stay under 60% placement density.
 
-The B0 change budget is 4% of the cells, about 2,080 on the estimate of
-section 7.1. Hold work is planned at 2.5% of the cells, and the rest is kept
+The B0 change budget is 4% of the cells, about 4,570 on the 114,223
+standard cells placed in run R03, a figure that the clock tree and hold repair
+will change. Hold work is planned at 2.5% of the cells, and the rest is kept
 for setup recovery around the new buffers.
 
 12 Protocol model
