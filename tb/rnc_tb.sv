@@ -252,8 +252,58 @@ module rnc_tb;
     return turned;
   endfunction
 
+  // Scaling the scene by 2^k is exact as well: origins and parent origins
+  // times 2^k, node exponents plus k, inverse directions times 2^-k. The
+  // node frame and every distance stay the same. Zero and subnormal fields
+  // read as zero and stay as they are.
+  function automatic logic [31:0] scale_word(input logic [31:0] word, input int k);
+    logic [31:0] scaled;
+    scaled = word;
+    if (word[30:23] != 8'd0)
+      scaled[30:23] = 8'(int'(word[30:23]) + k);
+    return scaled;
+  endfunction
+
+  function automatic logic [255:0] scale_ray(input logic [255:0] ray, input int k);
+    logic [255:0] scaled;
+    scaled = ray;
+    for (int a = 0; a < 3; a++) begin
+      scaled[32 * a +: 32]      = scale_word(ray[32 * a +: 32], k);
+      scaled[96 + 32 * a +: 32] = scale_word(ray[96 + 32 * a +: 32], -k);
+    end
+    return scaled;
+  endfunction
+
+  function automatic logic [511:0] scale_node(input logic [511:0] node, input int k);
+    logic [511:0] scaled;
+    scaled = node;
+    for (int a = 0; a < 3; a++) begin
+      scaled[32 * a +: 32]    = scale_word(node[32 * a +: 32], k);
+      scaled[96 + 8 * a +: 8] = 8'(int'(node[96 + 8 * a +: 8]) + k);
+    end
+    return scaled;
+  endfunction
+
+  // Narrows k so that no normal field leaves the normal range and no node
+  // exponent leaves 0 to 255
+  function automatic void fit_field(input int value, input int low, input int high, input int sign,
+                                    inout int k_low, inout int k_high);
+    if (sign > 0) begin
+      if (low - value > k_low)
+        k_low = low - value;
+      if (high - value < k_high)
+        k_high = high - value;
+    end else begin
+      if (value - high > k_low)
+        k_low = value - high;
+      if (value - low < k_high)
+        k_high = value - low;
+    end
+  endfunction
+
   // Returns the case index, or -1 when a file is missing or inconsistent
-  task automatic load_case(input string name, input int offset, output int index, input int turn = 0);
+  task automatic load_case(input string name, input int offset, output int index, input int turn = 0,
+                           input int scale = 0);
     string        directory;
     int           nodes;
     int           launches;
@@ -294,10 +344,37 @@ module rnc_tb;
     $readmemh({directory, "/rays.hex"}, file_ray, 0, launches - 1);
     $readmemh({directory, "/expected.hex"}, file_record, 0, records - 1);
 
+    // the scale that every field allows, nearest the one asked for
+    if (scale != 0) begin
+      int k_low;
+      int k_high;
+      k_low  = -1000;
+      k_high = 1000;
+      for (int n = 0; n < nodes; n++) begin
+        for (int a = 0; a < 3; a++) begin
+          if (file_node[n][32 * a + 23 +: 8] != 8'd0)
+            fit_field(int'(file_node[n][32 * a + 23 +: 8]), 1, 254, 1, k_low, k_high);
+          fit_field(int'(file_node[n][96 + 8 * a +: 8]), 0, 255, 1, k_low, k_high);
+        end
+      end
+      for (int l = 0; l < launches; l++) begin
+        for (int a = 0; a < 3; a++) begin
+          if (file_ray[l][32 * a + 23 +: 8] != 8'd0)
+            fit_field(int'(file_ray[l][32 * a + 23 +: 8]), 1, 254, 1, k_low, k_high);
+          if (file_ray[l][96 + 32 * a + 23 +: 8] != 8'd0)
+            fit_field(int'(file_ray[l][96 + 32 * a + 23 +: 8]), 1, 254, -1, k_low, k_high);
+        end
+      end
+      if (scale > k_high)
+        scale = k_high;
+      if (scale < k_low)
+        scale = k_low;
+    end
+
     // node image
     for (int n = 0; n < nodes; n++) begin
       address = file_addr[n] + offset[25:0];
-      node    = turn_node(relocate_node(file_node[n], offset), turn);
+      node    = scale_node(turn_node(relocate_node(file_node[n], offset), turn), scale);
       // nested on purpose: Verilator 5.046 folds a wide compare inside && wrongly
       if (image.exists(int'(address))) begin
         if (image[int'(address)] != node) begin
@@ -313,7 +390,7 @@ module rnc_tb;
     for (int l = 0; l < launches; l++) begin
       int id;
       id = launch_count + l;
-      launch_ray[id]     = turn_ray(file_ray[l][255:0], turn);
+      launch_ray[id]     = scale_ray(turn_ray(file_ray[l][255:0], turn), scale);
       launch_root[id]    = file_ray[l][281:256] + offset[25:0];
       launch_slot[id]    = file_ray[l][289:282];
       launch_first[id]   = record_count + position;
@@ -355,8 +432,8 @@ module rnc_tb;
     case_count               = case_count + 1;
     launch_count             = launch_count + launches;
     record_count             = record_count + records;
-    note($sformatf("case %s: %0d nodes, %0d launches, %0d records, offset 0x%07h, axes turned %0d",
-                   name, nodes, launches, records, offset, turn));
+    note($sformatf("case %s: %0d nodes, %0d launches, %0d records, offset 0x%07h, axes turned %0d, scaled 2^%0d",
+                   name, nodes, launches, records, offset, turn, scale));
   endtask
 
   // ==========================================================================

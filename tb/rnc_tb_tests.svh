@@ -61,8 +61,8 @@
     return ((index + 1) * 32'h0002_D4B5 % 32'h0008_0000) << 7;
   endfunction
 
-  task automatic load(input string name, output int index, input int turn = 0);
-    load_case(name, case_offset(case_count), index, turn);
+  task automatic load(input string name, output int index, input int turn = 0, input int scale = 0);
+    load_case(name, case_offset(case_count), index, turn, scale);
     if (index < 0)
       finish_run();
   endtask
@@ -147,10 +147,10 @@
         run_counted(index[c], 200000);
     end
 
-    // the same cases with the axes turned once and twice
+    // the same cases with the axes turned once and twice, scaled up and down
     for (int turn = 1; turn < 3; turn++) begin
       for (int c = 0; c < BASIC_CASES; c++) begin
-        load(BASIC_CASE[c], turned[c], turn);
+        load(BASIC_CASE[c], turned[c], turn, turn == 1 ? 9 : -11);
         run_counted(turned[c], 200000);
       end
     end
@@ -357,7 +357,7 @@
     // a scene larger than the cache, with random fill latency and
     // back-pressure on every port, twice
     busy_ports(60);
-    load(CASE_EVICTION, eviction, 1);
+    load(CASE_EVICTION, eviction, 1, -7);
     run_counted(eviction, 1000000);
     enqueue_case(eviction);
     wait_idle(1000000, "eviction again");
@@ -404,7 +404,7 @@
     if (restarts_expected == 0)
       fail("overflow case expects no restart flag");
     run_counted(overflow, 200000);
-    load(CASE_OVERFLOW, overflow_turned, 2);
+    load(CASE_OVERFLOW, overflow_turned, 2, 6);
     run_counted(overflow_turned, 200000);
     restarts_expected = 2 * restarts_expected;
     if (count_restarts != restarts_expected)
@@ -788,6 +788,26 @@
     miss_count.delete();
   endtask
 
+  // A one-node ray takes five credits and leaves two records, so with
+  // res_ready low rays enter until fewer than five of the 40 credits are
+  // free: 18 to 20 node tests. Credits lost on kills stop them sooner.
+  task automatic check_queue_fills(input int index, input string what);
+    logic [31:0] tests_before;
+    logic [31:0] tests_after;
+    wait_idle(100000, what);
+    reg_read(REG_NODE_TESTS, tests_before);
+    res_ready_pct = 0;
+    for (int s = 0; s < 40; s++)
+      enqueue(case_first_launch[index], 60 + s);
+    core_cycles(1500);
+    reg_read(REG_NODE_TESTS, tests_after);
+    res_ready_pct = 100;
+    if (tests_after - tests_before < 18 || tests_after - tests_before > 20)
+      fail($sformatf("%s: %0d one-node tests while res_ready was low, the 40-record queue takes 18 to 20",
+                     what, tests_after - tests_before));
+    wait_idle(100000, what);
+  endtask
+
   task automatic test_protocol();
     int          basic;
     int          shared;
@@ -851,6 +871,9 @@
       wait_idle(20000, $sformatf("cold group on a chain, round %0d", round));
       check_single_misses($sformatf("cold group on a chain, round %0d", round));
     end
+
+    // the result queue still takes 40 records after all those kills
+    check_queue_fills(line[0], "after the cold groups");
 
     // P5, P7 and the review's insert after issue: a second ray on the same
     // root a few cycles after the first, cold and warm; two different rays
@@ -968,14 +991,14 @@
     start_up();
     loaded = 0;
     for (int c = 0; c < BASIC_CASES; c++) begin
-      load(BASIC_CASE[c], index[loaded], $urandom_range(2, 0));
+      load(BASIC_CASE[c], index[loaded], $urandom_range(2, 0), int'($urandom_range(40, 0)) - 20);
       loaded++;
     end
     load(CASE_WORKLOAD, index[loaded], $urandom_range(2, 0));
     loaded++;
     load(CASE_OVERFLOW, index[loaded], $urandom_range(2, 0));
     loaded++;
-    load(CASE_EVICTION, index[loaded], $urandom_range(2, 0));
+    load(CASE_EVICTION, index[loaded], $urandom_range(2, 0), int'($urandom_range(40, 0)) - 20);
     loaded++;
 
     rounds = 12;
