@@ -15,18 +15,23 @@ budgets were recomputed, and only faults that a failing case could show were
 kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
-specification.
+specification. Faults found later in the RTL and the flow are listed after
+them (I-01 to I-05).
 
 The table below lists each fault with its failing case, its severity, the fix
 and the test or run that covers it. A serious fault breaks function, a target
 or a sign-off condition, and a moderate one gives a wrong result only in a
-corner case or costs margin. The state is that of the test or run. Protocol
-cases P1 to P7 are the directed tests of the document Miss, fill and window
+corner case or costs margin. The state is that of the test or run on the
+current RTL and flow, and names the bench run (by its test plusarg), the unit
+testbench or the flow run. The bench's ten runs all pass on the current RTL,
+and so does the fetch unit testbench at 16 entries. A row stays planned, with
+the stage that will give it, while its test or run does not exist. Protocol
+cases P1 to P8 are the directed tests of the document Miss, fill and window
 protocol models, section 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 28 24 6
+   :widths: 6 26 8 24 20 16
 
    * - ID
      - Failing case
@@ -44,7 +49,7 @@ protocol models, section 8.
        in any cycle with room and a free stack read.
      - Bench run: reset, one ray on a one-node tree, completion expected
        within a watchdog bound.
-     - planned
+     - passes: bench run test=basic
    * - DR-02
      - Result credit was taken per group, five records a ray, from 32
        records. A group of 24 rays on one cold root needs 120 and never
@@ -55,7 +60,7 @@ protocol models, section 8.
      - Bench runs: 24 rays on one root with a 200-cycle fill latency, every
        completion expected. A leaf-heavy sustained run measuring node tests
        per cycle.
-     - planned
+     - 24 rays passes: bench run test=misses. Leaf-heavy rate planned (bench)
    * - DR-03
      - The 13-cycle next-fetch figure held only for the first ray of a group.
        A group of three gave 13, 15 and 17 cycles from the group's issue.
@@ -65,7 +70,7 @@ protocol models, section 8.
        which is counted as contention.
      - Bench assertion of at most 13 cycles on a lone ray. Directed group of
        three expecting 13, 15 and 17.
-     - planned
+     - passes: bench run test=latency
    * - DR-04
      - A stack-top read and a push met on one single-port stack macro. A ray
        reissued after a loop of odd length read macro 3 in the cycle in which
@@ -76,7 +81,7 @@ protocol models, section 8.
        slots.
      - Assertion in every SRAM wrapper that a read and a write never meet.
        Directed two-ray case.
-     - planned
+     - passes: test=protocol. Tag and data wrapper assertions pass in the fetch unit test
    * - DR-05
      - Issued entries were left out of the insert match, so one line could
        hold two entries. With two matches, a one-hot encoder turned entries 3
@@ -89,7 +94,7 @@ protocol models, section 8.
        (protocol cases P5 and P7). Assertions that the match vector is at
        most one-hot, that a line has one entry, and on consecutive decisions.
        Protocol model.
-     - planned
+     - passes: test=protocol, fetch unit P5 and P7 with the window assertions, protocol models
    * - DR-06
      - Fills owed across a core reset landed on the wrong line. After a
        reset between the two beats of line A, A's high beat was written as
@@ -101,7 +106,7 @@ protocol models, section 8.
        the bench's L2 model reset alongside, then every cached line compared
        with memory (protocol case P1). Protocol message model, with the
        expected counterexample when the channel is not reset.
-     - planned
+     - passes: test=core_reset, fetch unit P1, message model
    * - DR-07
      - The register bridge could perform a write twice. A core reset cleared
        the acknowledge while reg_req was still high, and the core performed
@@ -113,7 +118,7 @@ protocol models, section 8.
      - Core reset at each core cycle of one read and one write handshake:
        one acknowledge per request, read data old or zero, registers at reset
        values.
-     - planned
+     - passes: bench run test=reg_reset
    * - DR-08
      - A synchronous reset cannot reach flip-flops behind a closed clock gate.
        A slot whose state was gated kept its busy flag through a reset, and
@@ -123,7 +128,7 @@ protocol models, section 8.
        enable.
      - Gate-level simulation from random starts. Reset in mid-traffic, then
        launches to all 256 slots with no busy error and no stray record.
-     - planned
+     - RTL part passes: test=core_reset. Gate-level simulation planned (routed A0 netlist)
    * - DR-09
      - Clocking the macros 40 ps ahead of the register mean could not fit.
        The farthest macro clock pin is about 380 um from the corner, about
@@ -136,7 +141,7 @@ protocol models, section 8.
        50 ps.
      - Post-tree script at SS and FF reporting every macro clock pin and
        register group against the mean. The sign-off clock figures.
-     - planned
+     - planned: clock-tree stage
    * - DR-10
      - Hold buffers exceeded 10% of the cell area. About 1,900 macro inputs
        need about 53 ps of padding at FF under B0 rules. Four BUFx2 each,
@@ -147,7 +152,7 @@ protocol models, section 8.
        keeps a hold-area budget by location.
      - Script summing the hold-repair cell area after A0 and after B0 against
        10% of the cell area.
-     - planned
+     - planned: clock-tree stage (hold repair), then B0
    * - DR-11
      - B0 could not stay within 4% of the cells if A0 closed at 120 ps. A
        typical flip-flop net slews 90 to 115 ps at SS, so fixing one in four
@@ -157,7 +162,7 @@ protocol models, section 8.
        off at 120 ps. B0 carries the hold work, planned at 2.5% of the cells.
      - On the routed A0 database, count nets slewing 80 to 120 ps and hold
        endpoints short at 10 ps uncertainty. The B0 change-count script.
-     - planned
+     - planned: routed A0 run, then B0 trial
    * - DR-12
      - The core was sized for 6,100 um2 of cells, but the planned storage
        alone is about 8,000 flip-flops (2,900 um2). With the pipeline
@@ -168,7 +173,7 @@ protocol models, section 8.
        gives the formula and the current estimate.
      - The CI floorplan check of utilization. Flip-flop and cell counts of
        the first synthesis in the run records.
-     - planned
+     - passes: make check_floorplan in R02, R03 and R04 (52.0%), counts in R01 and R03
    * - R2-1
      - A fill could replace a line in the data macros while later rays of a
        group were still to read it there, so those rays were tested against
@@ -180,7 +185,7 @@ protocol models, section 8.
        records compared with the model (protocol case P6). Assertion that the
        line register is not loaded again before the group's last ray has
        passed cycle 5. Protocol cycle model.
-     - planned
+     - passes: test=protocol and fetch unit P6, cycle model. Line-register assertion planned (RTL)
    * - R2-2
      - On overflow the oldest stacked entry was dropped, but the oldest entry
        is not always the farthest, so a near subtree could be lost while a
@@ -191,7 +196,7 @@ protocol models, section 8.
      - Directed overflow in which the oldest entry is the nearest, records and
        restart flag compared with the model. Random deep-tree runs against the
        model.
-     - planned
+     - passes: test=errors, test=random (seeds 11 and 12)
    * - R2-3
      - A streaming group that kept gaining rays could keep the tester to its
        line and starve every other waiting line.
@@ -204,7 +209,7 @@ protocol models, section 8.
        line without pause while another waits, with a bound on that wait. RTL
        assertion on held merges, because the protocol model is too small to
        reach this case.
-     - planned
+     - passes: fetch unit P4. Bench run and RTL assertion planned
    * - R2-4
      - New launches could go straight into the window whenever there was room,
        so parked rays could be overtaken without end.
@@ -213,7 +218,7 @@ protocol models, section 8.
        activated oldest first.
      - Run with launches continuing while rays are parked, checking that
        parked rays are activated in launch order and within a bound.
-     - planned
+     - planned: bench run with an order check
    * - R2-5
      - B0's hold work had no margin in A0 and could exceed the 4% cap on
        changed cells.
@@ -222,7 +227,7 @@ protocol models, section 8.
        uncertainty of 10 ps, and a trial B0 count runs before A0 is frozen.
      - A0 hold reports at 10 ps on macro inputs and scan paths. Trial B0
        change count against 4% of the cells.
-     - planned
+     - planned: clock-tree stage
    * - R2-6
      - Software could not tell when an invalidate-all had taken effect.
      - moderate
@@ -230,4 +235,60 @@ protocol models, section 8.
        ended, and launches are held meanwhile.
      - Invalidate with rays active: acknowledge only after the walk, ray_ready
        low during it, and every earlier line missing afterwards.
-     - planned
+     - passes: bench run test=errors
+   * - I-01
+     - The fill victim was the first way from the replacement pointer shared
+       by all sets, even in a set with invalid ways. The pointer moves with
+       the fills of every set, so it evicted valid lines of sparse sets while
+       their invalid ways stayed empty, and those lines missed again. The
+       warm workload held the sustained rate above 2.0 cycles per node test.
+     - serious
+     - The victim is the first invalid way of the set that no ready entry
+       needs, else the pointer's first way that is not needed. The valid bits
+       are kept in flip-flops beside the tag macros.
+     - Fetch unit test of a sparse-set warm pass with no miss, which fails on
+       the earlier RTL. P3 from a full set for the pointer path. Bench run
+       test=workload for the rate.
+     - passes: fetch unit test (sparse, P3), bench run test=workload
+   * - I-02
+     - The register bridge's served flag, which crosses to cfg_clk, was a
+       decode of the bridge's state register. A glitch between states could
+       be sampled by the synchronizer as a false acknowledge.
+     - serious
+     - The flag is registered in a flip-flop of its own in the core_clk half.
+     - Bench run test=reg_reset for the handshake across resets. A structural
+       check that every synchronizer input comes from a flip-flop.
+     - fixed in RTL, test=reg_reset passes. Structural clock-crossing check
+       planned (sign-off)
+   * - I-03
+     - The first synthesis, at 24 window entries, gave 103,961 logic cells
+       against the plan's estimate of 50,000 (run R01), so the core grew past
+       the planned outline.
+     - moderate
+     - ``WINDOW_ENTRIES`` set to 16, the end of the accepted range nearest the
+       estimate. The core is sized from the synthesized area. The tester
+       alone takes about 70,000 cells in its own trial synthesis, against
+       the 20,000 of the plan, and sets the count.
+     - Cell counts of each run. The CI floorplan check of utilization.
+     - open: 89,291 logic cells (run R03)
+   * - I-04
+     - Global placement stalled for over 40 minutes in the resizer on the scan
+       enable net (16,533 pins with no buffer), because its Steiner tree was
+       rebuilt after every added buffer (run R01).
+     - serious
+     - The synthesis buffers are kept, and the scan stage builds the scan
+       enable tree, 32 loads to a buffer.
+     - Placement runs to completion.
+     - passes: runs R02, R03 and R04
+   * - I-05
+     - Setup fails at SS after placement, in the tester's plane and exit
+       paths (-482 ps in run R02) and in the stack unit's compare of stored
+       keys (-128 ps in run R04). Both are logic depth, not wire.
+     - serious
+     - Tester reworked (Booth multiplier, one alignment window per axis),
+       which gave -218 ps in run R04. Later tester changes (radix-8 Booth,
+       roundings as low addends, Kogge-Stone carry trees) give +113 ps in
+       the tester's own trial synthesis with ideal wires and are not placed
+       yet. The stack unit's compare is still to be shortened.
+     - Placement timing report by unit in each flow run.
+     - open: -217.9 ps in run R04, which predates the later tester changes
