@@ -155,8 +155,11 @@ module rnc_stack_unit
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 9: row read
+  // Cycle 8: row read
   // --------------------------------------------------------------------------
+  // The row register holds through cycle 10, because the next test enters
+  // two cycles later. The ray's own row was last written in cycle 14 of its
+  // previous pass, before its decision.
   logic [LEVELS-1:0] read_valid;
   logic [KEY_W-1:0]  read_key [LEVELS];
   logic [LEVELS-1:0] row_valid;
@@ -169,7 +172,7 @@ module rnc_stack_unit
       read_key[level] = '0;
     end
     for (int row = 0; row < WINDOW_ENTRIES; row++) begin
-      if (stage_index[9] == INDEX_W'(row)) begin
+      if (stage_index[8] == INDEX_W'(row)) begin
         read_valid = read_valid | table_valid[row];
         for (int level = 0; level < LEVELS; level++) begin
           read_key[level] = read_key[level] | table_key[row][level];
@@ -180,7 +183,7 @@ module rnc_stack_unit
 
   rnc_clock_gate row_gate (
     .clk         (clk),
-    .enable      (stage_valid[9]),
+    .enable      (stage_valid[8]),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
@@ -189,6 +192,43 @@ module rnc_stack_unit
   always_ff @(posedge row_clk) begin
     row_valid <= read_valid;
     row_key   <= read_key;
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 9: key compare of the stored entries
+  // --------------------------------------------------------------------------
+  logic [LEVELS-1:0] compare_beats [LEVELS];
+  logic [3:0]        compare_count;
+  logic [LEVELS-1:0] row_beats [LEVELS];
+  logic [3:0]        row_count;
+  logic              beats_clk;
+
+  always_comb begin
+    // Lower triangle only, the rest is its complement
+    for (int high = 0; high < LEVELS; high++) begin
+      compare_beats[high] = '0;
+      for (int low = 0; low < high; low++) begin
+        compare_beats[high][low] = row_key[high] >= row_key[low];
+      end
+    end
+
+    compare_count = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      compare_count = compare_count + 4'(row_valid[level]);
+    end
+  end
+
+  rnc_clock_gate beats_gate (
+    .clk         (clk),
+    .enable      (stage_valid[9]),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (beats_clk)
+  );
+
+  always_ff @(posedge beats_clk) begin
+    row_beats <= compare_beats;
+    row_count <= compare_count;
   end
 
   // --------------------------------------------------------------------------
@@ -209,15 +249,12 @@ module rnc_stack_unit
     for (int low = 0; low < LEVELS; low++) begin
       stored_beats[low][low] = 1'b0;
       for (int high = low + 1; high < LEVELS; high++) begin
-        stored_beats[high][low] = row_key[high] >= row_key[low];
-        stored_beats[low][high] = !stored_beats[high][low];
+        stored_beats[high][low] = row_beats[high][low];
+        stored_beats[low][high] = !row_beats[high][low];
       end
     end
 
-    stored_count = '0;
-    for (int level = 0; level < LEVELS; level++) begin
-      stored_count = stored_count + 4'(row_valid[level]);
-    end
+    stored_count = row_count;
 
     for (int level = 0; level < LEVELS; level++) begin
       stored_rank[level] = '0;
