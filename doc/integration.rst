@@ -12,8 +12,9 @@ Matane-RNC integration notes
 Matane-RNC is the ray node cache of one compute unit. It holds up to 256 rays,
 walks them through the BVH from a 32 KB node cache, and returns leaf hits and
 completions. The GPU carries 60 instances, one per compute unit, of one
-hardened block, ``rnc``, built flat in ASAP7 with 21 fakeram7 macros and about
-52,000 standard cells. Two revisions are delivered, A0 on the current timing
+hardened block, ``rnc``, built flat in ASAP7 with 21 fakeram7 macros and
+89,291 logic cells in run R03, against the plan's estimate of 50,000 cells.
+Two revisions are delivered, A0 on the current timing
 rules and B0, a timing ECO of A0 on the rules that the first silicon of the
 neighbouring blocks set. Both have the same outline, pins, macros, power grid
 and clock tree.
@@ -24,9 +25,25 @@ The block meets three neighbours. The traversal scheduler abuts the west edge
 core_clk comes from the GPU spine tap at the southwest corner. The ports, the
 register map and every protocol are defined in Matane-RNC interface.
 
-The core measures 255.5 x 196.6 um on the current cell estimate. The first
-synthesis fixes it, and the die outline, which adds the floorplan margin, is
-pending the first floorplan run.
+The core is sized from the synthesized cell area and the macro area at 52%
+utilization, in a rectangle of 1.3:1 (the specification, section 7.1), and
+the die adds a margin of 2.16 um on every side. The figures of the
+latest placed runs are listed below. They change with every netlist until the
+RTL is frozen, and they include no clock tree or routing.
+
+=================================  ===================  ===================
+Figure                             Run R03              Run R04
+=================================  ===================  ===================
+RTL                                357c78c              357c78c
+logic cells                        89,291               89,291
+flip-flops                         13,919               13,919
+buffers after placement            24,931               24,048
+cell area after placement          15,675 um2           15,567 um2
+core                               274.86 x 211.41 um   274.86 x 211.41 um
+die                                279.18 x 215.73 um   279.18 x 215.73 um
+utilization at the floorplan       52.0%                52.0%
+utilization after placement        56.7%                56.5%
+=================================  ===================  ===================
 
 2 Placement of the instance
 ===========================
@@ -48,8 +65,10 @@ routed run.
 ======
 
 Every pin sits on the outline, on the layers and in the order listed below.
-Buses are in ascending bit order. The pin order file delivered with the views
-gives the exact positions and is pending the first floorplan run.
+Buses are in ascending bit order. The flow places the pins in this order
+(runs R02 to R04). The pin order file delivered with the views gives the exact
+positions and is pending the A0 routed run, because the positions follow the
+core size.
 
 =====  ==============  ======  ================================================================
 Edge   Direction       Layers  Order
@@ -180,8 +199,8 @@ The specification's static IR limit is 3% per rail at the typical corner,
 The drop in the chip's grid up to those pins is outside this share and adds
 to it. The chip must hold its own share so that the sum meets the chip's
 limit. The macros draw 23.8 mW, 34.0 mA at 0.7 V (estimate on the
-typical-only SRAM views), of which the four node-data macros in the northeast
-part of the block draw 17.1 mA. The block's total power and current, the
+typical-only SRAM views), of which the four node-data macros in the southeast
+corner of the block draw 17.1 mA. The block's total power and current, the
 measured IR drop and the positions and pitch of the M9 pins are pending the
 first power and IR runs on the routed database.
 
@@ -189,8 +208,9 @@ first power and IR runs on the routed database.
 ================
 
 The views below are delivered for A0 and for B0. Each is built by the
-repository's Makefile from a clean checkout. None exists yet, and each is
-pending the run named.
+repository's Makefile from a clean checkout. The flow runs so far end at
+detailed placement, with no clock tree, routing or GDS, so none of the views
+exists yet, and each is pending the run named.
 
 =====================  =======================================  ===========================
 View                   Content                                  Pending
@@ -203,7 +223,7 @@ Liberty                one file per corner (SS, TT, FF), each   A0 and B0 sign-o
 netlist                final Verilog netlist with scan          A0 and B0 routed runs
 SPEF                   parasitics per corner                    A0 and B0 sign-off runs
 SDC                    one file per mode (func, shift)          constraints by mode
-pin order              edge, layer and position of every pin    first floorplan run
+pin order              edge, layer and position of every pin    A0 routed run
 chain description      length and polarity of each scan chain   scan insertion
 =====================  =======================================  ===========================
 
@@ -213,12 +233,14 @@ chain description      length and polarity of each scan chain   scan insertion
 The following figures and views do not exist yet, and no value is given for
 them here. They will be added with the run that produces each.
 
-- Die outline, keep-out and the exact pin positions (first floorplan run).
+- Final die outline, keep-out and the exact pin positions (A0 routed run).
+  The outline and pins of runs R03 and R04 follow their netlist.
 - Measured clock insertion delay and skew at SS, TT and FF (first clock-tree
   run, then sign-off).
 - Total power, current and IR drop (power and IR runs on the routed
   database).
-- Cell count, cell area and utilization (first synthesis and routed runs).
+- Final cell count, cell area and utilization (routed runs). Section 1 gives
+  the figures after placement.
 - Scan chain lengths and polarities (scan insertion).
 - Every hand-off view of section 8, for A0 and B0.
 - The sign-off result of each revision.
