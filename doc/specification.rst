@@ -225,6 +225,11 @@ and its level is cleared in the row update of cycle 13. A parked ray's root is
 written to level 0 of its stack row, and activation takes it with an empty
 distance-table row (section 5.7).
 
+For the sort, the stack unit reads the ray's distance-table row again in
+cycle 8, compares the stored keys in pairs in cycle 9 and ranks them in cycle
+10. The pop choice and the entries that an overflow can drop are therefore
+taken from flip-flops in cycle 11.
+
 5 Window and cache pipeline
 ===========================
 
