@@ -261,7 +261,7 @@ protocol models, section 8.
      - fixed in RTL, test=reg_reset passes. Structural clock-crossing check
        planned (sign-off)
    * - I-03
-     - The first synthesis, at 24 window entries, gave 103,961 logic cells
+     - The first synthesis, at 24 window entries, gave 103,982 logic cells
        against the plan's estimate of 50,000 (run R01), so the core grew past
        the planned outline.
      - moderate

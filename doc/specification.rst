@@ -269,10 +269,10 @@ first ray of a new decision. At most one entry streams, and it takes every
 slot that admits a ray until its streamed rays have entered. A new decision
 picks the oldest waiting or ready entry. A ray enters only if five result
 credits are free (section 5.9) and the slot is not held for a park or an
-activation (section 5.7). The decision, with the entry's state change, completes in one
-cycle, so decisions in consecutive slots never name the same line. An
-eligible entry is passed by at most two new decisions for every entry older
-than it, so at most 2 (``WINDOW_ENTRIES`` - 1) times in all.
+activation (section 5.7). The decision, with the entry's state change,
+completes in one cycle, so decisions in consecutive slots never name the same
+line. An eligible entry is passed by at most two new decisions for every entry
+older than it, so at most 2 (``WINDOW_ENTRIES`` - 1) times in all.
 
 The cycle of a ray counts from its slot (cycle 0), so every cycle of a ray
 has the parity of its number. Every macro reads on one parity and writes on
@@ -318,11 +318,11 @@ The first ray of a group is eligible for its next fetch 13 cycles after the
 group's decision on a hit. The k-th later ray of the group enters at slot 2k
 and is eligible at 13 + 2k, which the specification counts as contention.
 
-The pushes are written from flip-flops at the even edge that ends cycle 14,
-two cycles after the next-node insert, so that the macro inputs are driven
-from flip-flops. A ray's next decision falls in cycle 14 at the earliest, so its next
-pop read is at the end of cycle 15 at the earliest and always sees its own
-pushes. The delay therefore shows nowhere in the traversal.
+The pushes are written at the even edge that ends cycle 14, two cycles after
+the next-node insert, so that the macro inputs are driven from flip-flops. A
+ray's next decision falls in cycle 14 at the earliest, so its next pop read is
+at the end of cycle 15 at the earliest and always sees its own pushes. The
+delay therefore shows nowhere in the traversal.
 
 5.4 Line register
 -----------------
@@ -450,11 +450,10 @@ with a bypass into the next decision, and killed rays return all five. The
 credit check (credit_ok) is registered one cycle ahead of the decision that
 uses it and includes the credits returned in that cycle. The credit of a
 record that leaves on the port returns a cycle late, to keep res_ready off the
-adder. At one
-ray every two cycles, seven rays are in flight between cycles 0 and 12 (35
-credits), and the remaining five let a new ray enter while the oldest ray's
-records are written. The result port carries one record a cycle, so a
-workload that emits more than two records per node test is limited by the
+adder. At one ray every two cycles, seven rays are in flight between cycles 0
+and 12 (35 credits), and the remaining five let a new ray enter while the
+oldest ray's records are written. The result port carries one record a cycle,
+so a workload that emits more than two records per node test is limited by the
 port, not the tester.
 
 5.10 Invalidate walk
@@ -582,7 +581,7 @@ utilization rises during placement, to 56.7% in R03. Every 1,000 um2 of cells
 adds 1,923 um2 of core, about 1.6% on each side.
 
 The plan's estimate was 50,000 cells. The first synthesis, at 24 window
-entries, gave 103,961 logic cells (run R01), so ``WINDOW_ENTRIES`` was set to
+entries, gave 103,982 logic cells (run R01), so ``WINDOW_ENTRIES`` was set to
 16, the end of the accepted range of 16 to 40 nearest that estimate. R03 has
 89,291 logic cells and 13,919 flip-flops. The count stays far above the
 estimate because the tester alone takes about 70,000 cells in its own trial
