@@ -60,7 +60,7 @@ protocol models, section 8.
      - Bench runs: 24 rays on one root with a 200-cycle fill latency, every
        completion expected. A leaf-heavy sustained run measuring node tests
        per cycle.
-     - 24 rays passes: bench run test=misses. Leaf-heavy rate planned (bench)
+     - passes: test=misses (24 rays, 200-cycle fills). Leaf-heavy rate run planned (bench)
    * - DR-03
      - The 13-cycle next-fetch figure held only for the first ray of a group.
        A group of three gave 13, 15 and 17 cycles from the group's issue.
