@@ -10,7 +10,7 @@
   localparam string CASE_ONE_ROOT  = "one_root";
   localparam string CASE_OVERFLOW  = "overflow";
   localparam string CASE_CHAIN     = "chain";
-  localparam string CASE_EVICTION = "eviction";
+  localparam string CASE_EVICTION  = "eviction";
   localparam int    BASIC_CASES    = 5;
   localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges"};
 
@@ -54,6 +54,7 @@
       fail($sformatf("case %s: NODE_TESTS grew by %0d, the case has %0d node tests",
                      case_name[index], after_run - before_run, tests));
   endtask
+
   // Offsets are multiples of 128 lines with scattered high bits, so every
   // bit of a line address toggles across the loaded cases while bank and
   // set stay as the case has them
