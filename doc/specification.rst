@@ -621,10 +621,11 @@ flush with the south and east edges, bank 1 in the south row and bank 0 above
 it. In each row the low macro is mirrored, so that both halves face a central
 data channel, which holds the bank multiplexer, the line register and the fill
 staging. Neither row is flipped north to south, so the clock pins of each row
-lie near its top edge, at 83.7 and 167.7 um. Placing the block on the south
-edge keeps its clock pins closer to the clock pin in the southwest corner than
-a block in the northeast corner would, and leaves a strip of 43.4 um north of
-it for standard cells. The line leaves the channel westward on M6, about 40 um
+lie near its top edge, at 83.7 and 167.7 um. The earlier plan put the block
+in the northeast corner with bank 0 flipped, so that all four clock pins met
+at the seam. The flow does neither, so the clock pins of bank 0 are about
+84 um farther from the clock pin than those of bank 1 (section 8.2). A strip
+of 43.4 um north of the block holds standard cells. The line leaves the channel westward on M6, about 40 um
 over the low column and the tags, into the tester.
 
 The eight tag macros stand in one column against the back of the low column,
