@@ -249,7 +249,8 @@ protocol models, section 8.
      - Fetch unit test of a sparse-set warm pass with no miss, which fails on
        the earlier RTL. P3 from a full set for the pointer path. Bench run
        test=workload for the rate.
-     - passes: fetch unit test (sparse, P3), bench run test=workload
+     - passes: fetch unit test (sparse, P3). test=workload gives 2.0000 cycles
+       per node test
    * - I-02
      - The register bridge's served flag, which crosses to cfg_clk, was a
        decode of the bridge's state register. A glitch between states could
