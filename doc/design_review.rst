@@ -289,7 +289,8 @@ protocol models, section 8.
      - Tester reworked (Booth multiplier, one alignment window per axis),
        which gave -218 ps in run R04. Later tester changes (radix-8 Booth,
        roundings as low addends, Kogge-Stone carry trees) give +113 ps in
-       the tester's own trial synthesis with ideal wires and are not placed
-       yet. The stack unit's compare is still to be shortened.
+       the tester's own trial synthesis with ideal wires. The stack unit now
+       registers its stored-key compares in cycle 9, with +527 ps in its own
+       trial synthesis with ideal wires. Neither change is placed yet.
      - Placement timing report by unit in each flow run.
      - open: -217.9 ps in run R04, which predates the later tester changes
