@@ -939,5 +939,5 @@ the core reset in the cycle model, result credits beyond a slot hold, and the
 exact tester latency. At their size no stream lasts long enough to starve a
 waiting entry, so the rule that holds merges while another entry waits is
 covered by an assertion in the RTL instead. Each counterexample and each
-decision above is a directed test of the testbench (cases P1 to P7 of that
+decision above is a directed test of the testbench (cases P1 to P8 of that
 document).
