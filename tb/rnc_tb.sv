@@ -1146,10 +1146,14 @@ module rnc_tb;
     rdata = command_rdata;
   endtask
 
+  // A CONTROL write may hold launches (enable, walk) until it is acknowledged
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit ok);
+    if (write && address == REG_CONTROL)
+      control_busy = 1'b1;
     reg_issue(write, address, data);
     reg_finish(rdata, ok);
+    control_busy = 1'b0;
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
@@ -1162,10 +1166,7 @@ module rnc_tb;
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] value);
     logic [31:0] unused;
     bit          ok;
-    if (address == REG_CONTROL)
-      control_busy = 1'b1;
     reg_access(1'b1, address, value, unused, ok);
-    control_busy = 1'b0;
     if (!ok)
       fail($sformatf("register write of index 0x%02h did not complete", address));
   endtask

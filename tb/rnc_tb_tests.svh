@@ -637,6 +637,24 @@
     end
     fill_high_delay = 0;
 
+    // core reset while an invalidate write waits for its walk: the write is
+    // acknowledged once, after the reset's own walk, on the reset values
+    calm_ports();
+    for (int k = 0; k < 160; k += 8) begin
+      enqueue_case(short_case);
+      core_reset_after_len = 4;
+      core_reset_after_req = k;
+      reg_access(1'b1, REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE, value, ok);
+      if (!ok)
+        fail($sformatf("invalidate write cut by a core reset %0d cycles in did not complete", k));
+      wait (core_reset_after_req < 0 && core_reset_countdown < 0 && core_reset_driven);
+      wait_ready(400, "core reset in an invalidate walk");
+      expect_reg(REG_CONTROL, CONTROL_ENABLE, $sformatf("core reset %0d cycles into an invalidate walk", k));
+      enqueue_case(short_case);
+      wait_idle(50000, $sformatf("core reset %0d cycles into an invalidate walk", k));
+      check_counters($sformatf("core reset %0d cycles into an invalidate walk", k));
+    end
+
     // mid-traffic reset, then a launch on every one of the 256 slots
     busy_ports(40);
     for (int s = 0; s < SLOTS; s++)
@@ -903,8 +921,7 @@
     // P3: lines A, B, C of one set, then X of another set, which moves the
     // replacement pointer, then D and E of the first set, all cold. A to D
     // become ready while no ray can issue (the result queue is full and
-    // res_ready low), so the fifth line's fill must wait for one of them,
-    // and every line is fetched once.
+    // res_ready low), so the fifth line's fill must wait for one of them.
     cold_start();
     enqueue_case(leaves);
     wait_idle(100000, "leaves, warm-up");
@@ -936,14 +953,20 @@
       fail("the fifth line's fill was taken while all four ways were needed");
     if (l2_addr.size() == 0 || !fill_valid)
       fail("no fill was offered while all four ways were needed");
+    // an invalidate walk now sends the ready entries back to waiting, so
+    // A to D and X are looked up and fetched again; E's fill was owed from
+    // before the walk and is taken after it
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE | CONTROL_INVALIDATE);
     res_ready_pct = 100;
     wait_idle(100000, "five lines of one set");
     for (int k = 0; k <= SET_LINES; k++) begin
       int address;
+      int fetches;
       address = int'(launch_root[case_first_launch[k == SET_LINES ? other_set : line[k]]]);
-      if (!miss_count.exists(address) || miss_count[address] != 1)
-        fail($sformatf("line 0x%07h of the full set fetched %0d times", address,
-                       miss_count.exists(address) ? miss_count[address] : 0));
+      fetches = (k == SET_LINES - 1) ? 1 : 2;
+      if (!miss_count.exists(address) || miss_count[address] != fetches)
+        fail($sformatf("line 0x%07h of the full set fetched %0d times, expected %0d", address,
+                       miss_count.exists(address) ? miss_count[address] : 0, fetches));
     end
 
     // P7: two rays on one root stream, and a third joins a few cycles later
