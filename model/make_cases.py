@@ -1027,7 +1027,7 @@ def readme(cases, stats, notes):
 
 
 ARITH_PARAGRAPHS = [
-    "Cases arith_a and arith_b test the box arithmetic through the ports. Each of their 256 "
+    "Cases arith_a to arith_d test the box arithmetic through the ports. Each of their 256 "
     "launches has its own single-node tree on its own line, so every launch is one node test, "
     "and all four children are valid leaves, so the records give the hit and the distance of "
     "every hit child. Each ray passes a point T on an edge shared by two children, one "
@@ -1066,7 +1066,9 @@ def all_cases():
              case_overflow(random.Random(17)),
              case_eviction(random.Random(18)),
              case_arith(random.Random(19), "arith_a", 0x4000, ARITH_TEXT),
-             case_arith(random.Random(20), "arith_b", 0x4100, ARITH_TEXT)]
+             case_arith(random.Random(20), "arith_b", 0x4100, ARITH_TEXT),
+             case_arith(random.Random(21), "arith_c", 0x4200, ARITH_TEXT),
+             case_arith(random.Random(22), "arith_d", 0x4300, ARITH_TEXT)]
     cases += [case_chain(length) for length in range(2, 8)]
     return cases
 
