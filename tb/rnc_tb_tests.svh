@@ -11,8 +11,8 @@
   localparam string CASE_OVERFLOW  = "overflow";
   localparam string CASE_CHAIN     = "chain";
   localparam string CASE_EVICTION  = "eviction";
-  localparam int    BASIC_CASES    = 5;
-  localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges"};
+  localparam int    BASIC_CASES    = 9;
+  localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges", "arith_a", "arith_b", "arith_c", "arith_d"};
 
   // ==========================================================================
   // Shared steps
@@ -26,6 +26,10 @@
       "leaves":    return 240;
       "mixed":     return 261;
       "edges":     return 129;
+      "arith_a":   return 256;
+      "arith_b":   return 256;
+      "arith_c":   return 256;
+      "arith_d":   return 256;
       "workload":  return 4131;
       "one_root":  return 112;
       "overflow":  return 452;
@@ -1007,7 +1011,7 @@
   // random: seeded mix of cases, timing and register traffic
   // ==========================================================================
   task automatic test_random();
-    int          index [9];
+    int          index [BASIC_CASES + 3];
     int          loaded;
     logic [31:0] value;
     int          rounds;
