@@ -9,17 +9,20 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Placed layout](runs/r03_place.png)
+![Placed layout](runs/r05_place.png)
 
-The picture is the placed database of run R03 (macros blue, standard cells
+The picture is the placed database of run R05 (macros blue, standard cells
 green, channel blockages hatched, pins red).
 
 ## 1 Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-its testbench; the flow reaches detailed placement. Clock tree, routing, GDS,
-the full sign-off run and the B0 ECO have not been run. Open items stand in
-`signoff/pending`.
+its testbench, and the flow reaches detailed placement with setup met at the
+slow corner (run R05). The clock tree, scan stitching, routing, GDS, the full
+sign-off run and the B0 ECO have not been built or run yet. Open items stand
+in `signoff/pending`. The standard-cell count is about twice the plan's
+estimate because the box tester is about 68,000 cells against the 20,000
+planned; the window is at the low end of its range (16 entries).
 
 The table gives each target against its measured figure and the run that gave it.
 
@@ -27,18 +30,31 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | about 50,000 (estimate) | 100,744 logic cells at `WINDOW_ENTRIES` = 16 | R03 synthesis |
-| Utilization at floorplan | 52% | 51.9% | R03 |
-| Outline | about 1.3:1, wide east to west | 281.9 x 217.1 um core (1.30:1) | R03 |
-| Setup at SS, placement (within 5% of the period) | -59 ps or better | see runs/ | R03 |
+| Standard cells | about 50,000 (the plan's estimate) | 101,696 logic cells at `WINDOW_ENTRIES` = 16 (103,982 at 24) | R05 (R01) |
+| Utilization at floorplan | 52% | 52.0% | R05 |
+| Outline | about 1.3:1, wide east to west | 282.6 x 217.4 um core (1.30:1) | R05 |
+| Setup at SS, placement (within 5% of the period) | -59 ps or better | +8.2 ps (-20.5 ps at global route) | R05 |
 | Setup uncertainty / hold uncertainty | 35 ps / 5 ps (A0), 10 ps (B0) | in the constraints | - |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | repaired to 80 ps at placement | R03 |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | repaired to 80 ps at placement | R05 |
 | Port budgets | 470 ps (ray, res), 650 ps (miss, fill), 5 ns (reg) | in the constraints | early sign-off |
-| SLVT share | 32% of cells at most | see runs/ | R03 |
+| SLVT share | 32% of cells at most | 15.9% at placement | R05 |
 | Clock insertion / skew | 350 ps / 80 ps at most | not built | - |
 | Hold buffers | under 10% of cell area | not built | - |
 | Static IR drop | 3% per rail | not run | - |
 | Routing layers | M1 to M7 (signals M2 to M7) | in the settings, checked | `make check_floorplan` |
+
+The verification figures come from `signoff run signoff/rnc.toml --only
+lock,design,bench,coverage,mutants`, the checks that CI runs on every landing.
+
+| Check | Bar | Result |
+|---|---|---|
+| Bench | every run ends in BENCH PASS | 10 of 10 runs pass |
+| Coverage | 90% of lines and branches | passes |
+| Mutants, all logic | 26 of 30 caught | 25 of 30, open in `signoff/pending` |
+| Mutants, control logic | 14 of 20 caught | passes |
+
+The block is flat, one hardened level, so the sign-off's level check and flat
+timing across levels have nothing to judge.
 
 ## 2 Tools
 
