@@ -291,6 +291,7 @@ protocol models, section 8.
        roundings as low addends, Kogge-Stone carry trees) give +113 ps in
        the tester's own trial synthesis with ideal wires. The stack unit now
        registers its stored-key compares in cycle 9, with +527 ps in its own
-       trial synthesis with ideal wires. Neither change is placed yet.
+       trial synthesis with ideal wires. Run R05 placed the tester change.
      - Placement timing report by unit in each flow run.
-     - open: -217.9 ps in run R04, which predates the later tester changes
+     - passes at placement: +8.2 ps in run R05 (-20.5 ps at global route),
+       before the stack unit change
