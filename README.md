@@ -11,7 +11,7 @@ and transition rules.
 
 ![Placed layout](runs/r05_place.png)
 
-The picture is the placed database of run R05 (macros blue, standard cells
+The picture is the placed database of run R06 (macros blue, standard cells
 green, channel blockages hatched, pins red).
 
 ## 1 Status
@@ -30,14 +30,14 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | about 50,000 (the plan's estimate) | 101,696 logic cells at `WINDOW_ENTRIES` = 16 (103,982 at 24) | R05 (R01) |
+| Standard cells | about 50,000 (the plan's estimate) | 100,549 logic cells at `WINDOW_ENTRIES` = 16 (103,982 at 24) | R06 (R01) |
 | Utilization at floorplan | 52% | 52.0% | R05 |
 | Outline | about 1.3:1, wide east to west | 282.6 x 217.4 um core (1.30:1) | R05 |
-| Setup at SS, placement (within 5% of the period) | -59 ps or better | +8.2 ps (-20.5 ps at global route) | R05 |
+| Setup at SS, placement (within 5% of the period) | -59 ps or better | +17.5 ps (-14.5 ps at global route) | R06 |
 | Setup uncertainty / hold uncertainty | 35 ps / 5 ps (A0), 10 ps (B0) | in the constraints | - |
 | Data-net transition | 120 ps (A0), 80 ps (B0) | repaired to 80 ps at placement | R05 |
 | Port budgets | 470 ps (ray, res), 650 ps (miss, fill), 5 ns (reg) | in the constraints | early sign-off |
-| SLVT share | 32% of cells at most | 15.9% at placement | R05 |
+| SLVT share | 32% of cells at most | 17.0% at placement | R06 |
 | Clock insertion / skew | 350 ps / 80 ps at most | not built | - |
 | Hold buffers | under 10% of cell area | not built | - |
 | Static IR drop | 3% per rail | not run | - |
