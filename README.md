@@ -9,7 +9,7 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Placed layout](runs/r05_place.png)
+![Placed layout](runs/r06_place.png)
 
 The picture is the placed database of run R06 (macros blue, standard cells
 green, channel blockages hatched, pins red).
@@ -18,7 +18,7 @@ green, channel blockages hatched, pins red).
 
 The design is **not signed off**. The RTL is complete at full size and passes
 its testbench, and the flow reaches detailed placement with setup met at the
-slow corner (run R05). The clock tree, scan stitching, routing, GDS, the full
+slow corner (runs R05 and R06). The clock tree, scan stitching, routing, GDS, the full
 sign-off run and the B0 ECO have not been built or run yet. Open items stand
 in `signoff/pending`. The standard-cell count is about twice the plan's
 estimate because the box tester is about 68,000 cells against the 20,000
