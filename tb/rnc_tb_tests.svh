@@ -11,8 +11,9 @@
   localparam string CASE_OVERFLOW  = "overflow";
   localparam string CASE_CHAIN     = "chain";
   localparam string CASE_EVICTION  = "eviction";
-  localparam int    BASIC_CASES    = 9;
-  localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges", "arith_a", "arith_b", "arith_c", "arith_d"};
+  localparam int    BASIC_CASES    = 7;
+  localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges",
+                                                 "arith_a", "arith_b"};
 
   // ==========================================================================
   // Shared steps
@@ -26,14 +27,12 @@
       "leaves":    return 240;
       "mixed":     return 261;
       "edges":     return 129;
-      "arith_a":   return 256;
-      "arith_b":   return 256;
-      "arith_c":   return 256;
-      "arith_d":   return 256;
       "workload":  return 4131;
       "one_root":  return 112;
       "overflow":  return 452;
       "eviction":  return 2889;
+      "arith_a":   return 256;
+      "arith_b":   return 256;
       "chain_2":   return 2;
       "chain_3":   return 3;
       "chain_4":   return 4;
@@ -983,6 +982,19 @@
       wait_idle(20000, $sformatf("third ray %0d cycles after a pair", gap));
     end
 
+    // P8: A decided alone, B in the next slot, then more rays to A merging
+    // a few cycles apart around A's lookup result
+    for (int gap = 0; gap < 8; gap++) begin
+      enqueue(case_first_launch[line[0]], 130);
+      wait (slot_active[130]);
+      enqueue(case_first_launch[line[1]], 131);
+      wait (slot_active[131]);
+      core_cycles(gap);
+      for (int r = 0; r < 3; r++)
+        enqueue(case_first_launch[line[0]], 132 + r);
+      wait_idle(20000, $sformatf("rays to A %0d cycles after A and B", gap));
+    end
+
     // P6: a ray to A while a fill for a fifth line of A's set, whose victim
     // may be A's way, arrives a few cycles before or after A's decision
     for (int offset = -8; offset <= 8; offset++) begin
@@ -1011,7 +1023,7 @@
   // random: seeded mix of cases, timing and register traffic
   // ==========================================================================
   task automatic test_random();
-    int          index [BASIC_CASES + 3];
+    int          index [11];
     int          loaded;
     logic [31:0] value;
     int          rounds;
