@@ -835,6 +835,7 @@
     int          shared;
     int          leaves;
     int          other_set;
+    int          other_bank [SET_LINES];
     int          chain;
     int          line [SET_LINES];
     int          first;
@@ -850,6 +851,8 @@
     for (int k = 0; k < SET_LINES; k++)
       load(CASE_ONE_NODE, line[k]);
     load_case(CASE_ONE_NODE, case_offset(case_count) + 2, other_set);
+    for (int k = 0; k < SET_LINES; k++)
+      load_case(CASE_ONE_NODE, case_offset(case_count) + 1, other_bank[k]);
     load($sformatf("%s_%0d", CASE_CHAIN, 7), chain);
     first = case_first_launch[basic];
 
@@ -993,6 +996,34 @@
       for (int r = 0; r < 3; r++)
         enqueue(case_first_launch[line[0]], 132 + r);
       wait_idle(20000, $sformatf("rays to A %0d cycles after A and B", gap));
+    end
+
+    // victim choice: from a cold cache, five lines of one set filled one
+    // after another take ways 0 to 3 as first invalid ways, and the fifth
+    // replaces the way under the shared pointer, which has moved past way
+    // 3 to way 0. A must be fetched again and D must still hit. Both banks.
+    for (int bank = 0; bank < 2; bank++) begin
+      cold_start();
+      for (int k = 0; k < SET_LINES; k++) begin
+        enqueue(case_first_launch[bank ? other_bank[k] : line[k]], 140 + k);
+        wait_idle(20000, "filling one set");
+      end
+      miss_count.delete();
+      enqueue(case_first_launch[bank ? other_bank[3] : line[3]], 150);
+      wait_idle(20000, "line D after the fifth fill");
+      enqueue(case_first_launch[bank ? other_bank[0] : line[0]], 151);
+      wait_idle(20000, "line A after the fifth fill");
+      begin
+        int line_a;
+        int line_d;
+        line_a = int'(launch_root[case_first_launch[bank ? other_bank[0] : line[0]]]);
+        line_d = int'(launch_root[case_first_launch[bank ? other_bank[3] : line[3]]]);
+        if (miss_count.exists(line_d))
+          fail($sformatf("bank %0d: line D (0x%07h, way 3) was replaced by the fifth line of its set", bank, line_d));
+        if (!miss_count.exists(line_a))
+          fail($sformatf("bank %0d: line A (0x%07h, way 0 under the pointer) still hit after the fifth line of its set",
+                         bank, line_a));
+      end
     end
 
     // P6: a ray to A while a fill for a fifth line of A's set, whose victim
