@@ -889,7 +889,9 @@ module rnc_tb;
       core_high_edges = core_high_edges + 1;
     end
 
-    if (core_low_edges == RESET_GRACE)
+    // outputs sampled at the edge where the reset acts still hold the
+    // start state, so the first checks come one edge later
+    if (core_low_edges == RESET_GRACE + 1)
       core_checks_on = 1'b1;
 
     if (core_reset_remaining > 0) begin
@@ -1124,7 +1126,7 @@ module rnc_tb;
       cfg_low_edges  = 0;
       cfg_high_edges = cfg_high_edges + 1;
     end
-    if (cfg_low_edges == CFG_GRACE)
+    if (cfg_low_edges == CFG_GRACE + 1)
       cfg_checks_on = 1'b1;
     cfg_reset_edge();
     register_checks();
