@@ -49,7 +49,7 @@ module rnc_tb;
   localparam int READY_AFTER   = 80;
   localparam int READY_GAP     = 32;
   localparam int ACK_EDGES     = 9;
-  localparam int MISS_LIMIT    = 24;
+  localparam int MISS_LIMIT    = 16;
 
   localparam real CFG_PERIOD_NS = 10.0;
 
