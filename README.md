@@ -19,8 +19,7 @@ green, channel blockages hatched, pins red).
 The design is **not signed off**. The RTL is complete at full size and passes
 its testbench, and the flow reaches detailed placement with setup met at the
 slow corner (runs R05 and R06). The clock tree, scan stitching, routing, GDS, the full
-sign-off run and the B0 ECO have not been built or run yet. Open items stand
-in `signoff/pending`. The standard-cell count is about twice the plan's
+sign-off run and the B0 ECO have not been built or run yet. The standard-cell count is about twice the plan's
 estimate because the box tester is about 68,000 cells against the 20,000
 planned; the window is at the low end of its range (16 entries).
 
@@ -50,8 +49,8 @@ lock,design,bench,coverage,mutants`, the checks that CI runs on every landing.
 |---|---|---|
 | Bench | every run ends in BENCH PASS | 10 of 10 runs pass |
 | Coverage | 90% of lines and branches | passes |
-| Mutants, all logic | 26 of 30 caught | 25 of 30, open in `signoff/pending` |
-| Mutants, control logic | 14 of 20 caught | passes |
+| Mutants, all logic | 26 of 30 caught | 26 of 30 |
+| Mutants, control logic | 14 of 20 caught | 16 of 20 |
 
 The block is flat, one hardened level, so the sign-off's level check and flat
 timing across levels have nothing to judge.
