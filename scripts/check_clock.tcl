@@ -1,0 +1,236 @@
+# ============================================================================
+# check_clock.tcl : clock insertion, skew and macro clock offsets
+# ============================================================================
+# Usage: CHECK_DB=4_1_cts.odb CHECK_MODE=func CHECK_CORNER=slow
+#        [CHECK_SPEF=6_final.spef] CHECK_OUT=build/checks
+#        openroad -no_init -exit check_clock.tcl
+
+set_thread_count 4
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+set failures 0
+set items    0
+proc item {name figure limit ok {detail ""}} {
+  incr ::items
+  if {$figure eq ""} {
+    set figure "none"
+    set ok 0
+  }
+  set line [format "%-4s  %-58s %12s  %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $limit $detail]
+  puts $line
+  puts $::report $line
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc note {text} {
+  puts "NOTE  $text"
+  puts $::report "NOTE  $text"
+}
+
+proc figure {value pattern} {
+  if {$value eq ""} {
+    return ""
+  }
+  return [format $pattern $value]
+}
+
+proc finish {} {
+  if {$::failures} {
+    set verdict "CHECK FAIL ($::failures of $::items items)"
+  } else {
+    set verdict "CHECK PASS ($::items items)"
+  }
+  puts $verdict
+  puts $::report $verdict
+  close $::report
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+foreach variable {CHECK_OUT CHECK_MODE CHECK_CORNER} {
+  if {![info exists ::env($variable)]} {
+    puts "FAIL  $variable is not set"
+    exit 1
+  }
+}
+set mode   $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+file mkdir $::env(CHECK_OUT)
+set report [open [file join $::env(CHECK_OUT) clock_${mode}_${corner}.rpt] w]
+puts $report "mode $mode, corner $corner"
+
+set corner_tags {slow SS fast FF typical TT}
+set sdc $root/constraints/rnc_$mode.sdc
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set bad {}
+if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
+  lappend bad "CHECK_DB names no file"
+}
+if {![dict exists $corner_tags $corner]} {
+  lappend bad "corner $corner is none of [dict keys $corner_tags]"
+}
+if {![file isfile $sdc]} {
+  lappend bad "no constraints for mode $mode ($sdc)"
+}
+if {$spef ne "" && ![file isfile $spef]} {
+  lappend bad "CHECK_SPEF $spef names no file"
+}
+if {![info exists ::env(FLOW_HOME)]} {
+  lappend bad "FLOW_HOME is not set"
+}
+if {[llength $bad]} {
+  item inputs "" "" 0 [join $bad ", "]
+  finish
+}
+puts $report "database $::env(CHECK_DB)"
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+# One corner per session, because a session with several mixes their clock
+# latencies.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get $corner_tags $corner]
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    lappend libraries $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+  }
+}
+foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_64x21} {
+  lappend libraries $lib_dir/$macro.lib
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# A built tree leaves the clock port driving its root buffer alone
+set port_loads [llength [[[$block findBTerm core_clk] getNet] getITerms]]
+set tree [expr {$port_loads <= 4}]
+
+if {$spef ne ""} {
+  read_spef $spef
+  puts $report "parasitics $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  note "parasitics estimated from placement (no SPEF given), clock wires at M5"
+}
+
+set ::clock_tree_built $tree
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+item clock_tree [expr {$tree ? "built" : "none"}] "built" $tree "core_clk port drives $port_loads pins"
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Late arrivals are judged. Each sink is timed with one kind of arrival, so
+# the skew carries no derate difference. Early figures are noted beside them.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [sta::find_pin [$inst getName]/clk]
+    dict set macro_pins [get_full_name $pin] $pin
+  }
+}
+set sinks [lsort -unique [concat [all_registers -edge_triggered -clock_pins] [dict values $macro_pins]]]
+
+set late_arrivals  {}
+set early_arrivals {}
+set unclocked {}
+foreach pin $sinks {
+  set name    [get_full_name $pin]
+  set clocks  [get_property $pin clocks]
+  set late    [get_property $pin arrival_max_rise]
+  set early   [get_property $pin arrival_min_rise]
+  if {[llength $clocks] != 1 || $late eq "" || abs($late) > 1e6 || $early eq "" || abs($early) > 1e6} {
+    lappend unclocked $name
+    continue
+  }
+  set clock [get_name $clocks]
+  dict lappend late_arrivals  $clock [list $late $name]
+  dict lappend early_arrivals $clock $early
+}
+item sinks [llength $sinks] "all clocked" [expr {[llength $sinks] > 0 && ![llength $unclocked]}] \
+  "[llength $unclocked] without exactly one clock arrival [lrange $unclocked 0 3]"
+
+# ----------------------------------------------------------------------------
+# Insertion and skew per clock
+# ----------------------------------------------------------------------------
+# The port's arrival is zero, so a sink's arrival is its insertion, driver
+# delay at the port included.
+foreach clock {core_clk cfg_clk} {
+  set port_arrival [get_property [sta::get_port_pin [get_ports $clock]] arrival_max_rise]
+  set late {}
+  if {[dict exists $late_arrivals $clock]} {
+    set late [lsort -real -index 0 [dict get $late_arrivals $clock]]
+  }
+  set insertion ""
+  set skew ""
+  set latest   ""
+  set earliest ""
+  if {[llength $late]} {
+    lassign [lindex $late 0] first earliest
+    lassign [lindex $late end] last latest
+    set insertion [expr {$last - $port_arrival}]
+    set skew      [expr {$last - $first}]
+  }
+  item insertion/$clock [figure $insertion "%.1f ps"] "<= 350 ps" \
+    [expr {$insertion ne "" && $insertion <= 350.0}] "[llength $late] sinks, latest $latest"
+  item skew/$clock [figure $skew "%.1f ps"] "<= 80 ps" \
+    [expr {$skew ne "" && $skew <= 80.0}] "earliest $earliest"
+
+  if {$insertion ne ""} {
+    set early [lsort -real [dict get $early_arrivals $clock]]
+    note [format "%s insertion %.1f ps against the budget of 300 ps (%s)" \
+      $clock $insertion [expr {$insertion <= 300.0 ? "within" : "over"}]]
+    note [format "%s early arrivals %.1f to %.1f ps, skew %.1f ps" \
+      $clock [lindex $early 0] [lindex $early end] [expr {[lindex $early end] - [lindex $early 0]}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock offsets
+# ----------------------------------------------------------------------------
+set sum 0.0
+set count 0
+if {[dict exists $late_arrivals core_clk]} {
+  foreach entry [dict get $late_arrivals core_clk] {
+    lassign $entry arrival name
+    if {[dict exists $macro_pins $name]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+set mean [expr {$count ? $sum / $count : ""}]
+item register_mean/core_clk [figure $mean "%.1f ps"] "reference" [expr {$count > 0}] "$count register clock pins"
+
+if {![dict size $macro_pins]} {
+  item macro_offset "" "<= 15 ps" 0 "no macros in the database"
+}
+dict for {name pin} $macro_pins {
+  set macro [file dirname $name]
+  set arrival [get_property $pin arrival_max_rise]
+  set offset ""
+  if {$mean ne "" && $arrival ne "" && abs($arrival) < 1e6} {
+    set offset [expr {$arrival - $mean}]
+  }
+  item macro_offset/$macro [figure $offset "%+.1f ps"] "<= 15 ps" \
+    [expr {$offset ne "" && abs($offset) <= 15.0}] [figure $arrival "arrival %.1f ps"]
+}
+
+finish
