@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # An own stage runs one script of flow/ in openroad with the ORFS settings.
 # Each stage's wall time is added to stage_times.txt.
-stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place && \
+stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final && \
   env time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s" \
   $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
@@ -33,6 +33,7 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
+        scan_stitch cts global_route detail_route final \
         check_floorplan early test model ci clean clean_place
 
 all: place
@@ -91,6 +92,46 @@ $(BUILD)/place/3_2_detail.odb: $(BUILD)/place/3_1_global.odb $(ROOT)/flow/detail
 
 $(BUILD)/place/3_timing.rpt: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/report_place.tcl
 	$(call stage,report_place)
+
+scan_stitch: $(BUILD)/place/3_3_scan.odb
+
+$(BUILD)/place/3_3_scan.odb: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/scan_stitch.tcl
+	$(call stage,scan_stitch)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts: $(BUILD)/cts/4_1_cts.odb
+
+$(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(ROOT)/flow/cts.tcl
+	$(call stage,cts)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+global_route: $(BUILD)/route/5_1_grt.odb
+detail_route: $(BUILD)/route/5_2_route.odb
+
+$(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.tcl
+	$(call stage,global_route)
+
+$(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
+	$(call stage,detail_route)
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+final: $(BUILD)/final/6_final.gds
+
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/final.tcl
+	$(call stage,final)
+
+# The stock merge streams the DEF with the cell GDS. The fakeram macros have
+# no layout and stay as empty cells (GDS_ALLOW_EMPTY).
+$(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb
+	rm -f $(BUILD)/final/6_1_merged.gds
+	env time -a -o $(BUILD)/stage_times.txt -f "gds %e s" \
+	  $(ORFS) RESULTS_DIR=$(BUILD)/final do-gds
 
 $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/place/3_place.boxes $@

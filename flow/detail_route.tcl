@@ -1,0 +1,31 @@
+# ============================================================================
+# detail_route.tcl : detailed routing on M2 to M7
+# ============================================================================
+
+set stage_input $::env(BUILD_ROOT)/route/5_1_grt.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+
+set reports $::env(BUILD_ROOT)/route
+
+if {![grt::have_routes]} {
+  error "no global routes in $stage_input"
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -output_drc           $reports/5_2_route_drc.rpt \
+  -droute_end_iter      64 \
+  -drc_report_iter_step 8 \
+  -verbose 1
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+report_design_area
+write_db $::env(BUILD_ROOT)/route/5_2_route.odb

@@ -1,0 +1,73 @@
+# ============================================================================
+# global_route.tcl : global routing with repair on routed parasitics
+# ============================================================================
+
+set stage_input $::env(BUILD_ROOT)/cts/4_1_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+
+set reports $::env(BUILD_ROOT)/route
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_wire_rc -clock -layer M5
+
+# Shift paths stay under repair, as in the clock-tree stage
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations 30 \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+set slew_margin [expr {round(100.0 * (120 - $::env(SLEW_TARGET_PS)) / 120)}]
+repair_design -slew_margin $slew_margin -cap_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use $::env(HOLD_CELLS)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc worst_slack {delay scene} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
+  return [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+}
+
+set out [open $reports/5_1_summary.rpt w]
+puts $out "setup_wns_slow_ps [worst_slack max slow]"
+puts $out "setup_tns_slow_ps [format %.1f [sta::total_negative_slack -scene slow -max]]"
+puts $out "hold_wns_fast_ps  [worst_slack min fast]"
+puts $out "hold_wns_slow_ps  [worst_slack min slow]"
+puts $out "hold_tns_fast_ps  [format %.1f [sta::total_negative_slack -scene fast -min]]"
+close $out
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/5_1_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 >> $reports/5_1_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow >> $reports/5_1_timing.rpt
+report_design_area
+
+write_guides $reports/5_1_route.guide
+write_db $::env(BUILD_ROOT)/route/5_1_grt.odb
