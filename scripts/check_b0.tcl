@@ -207,6 +207,14 @@ if {$spef ne ""} {
 set ::clock_tree_built [expr {[llength [[[$block findBTerm core_clk] getNet] getITerms]] <= 4}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# which leaves every gated register unclocked in shift. The case analysis
+# moves from the port to the select pins of the scan flops.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SE"]
+}
 if {!$::clock_tree_built} {
   note "no clock tree in the database"
 }

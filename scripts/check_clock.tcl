@@ -133,6 +133,14 @@ set ::clock_tree_built $tree
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# which leaves every gated register unclocked in shift. The case analysis
+# moves from the port to the select pins of the scan flops.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SE"]
+}
+
 item clock_tree [expr {$tree ? "built" : "none"}] "built" $tree "core_clk port drives $port_loads pins"
 
 # ----------------------------------------------------------------------------
@@ -163,7 +171,7 @@ foreach pin $sinks {
   }
   set clock [get_name $clocks]
   dict lappend late_arrivals  $clock [list $late $name]
-  dict lappend early_arrivals $clock $early
+  dict lappend early_arrivals $clock [list $early $name]
 }
 item sinks [llength $sinks] "all clocked" [expr {[llength $sinks] > 0 && ![llength $unclocked]}] \
   "[llength $unclocked] without exactly one clock arrival [lrange $unclocked 0 3]"
@@ -195,42 +203,53 @@ foreach clock {core_clk cfg_clk} {
     [expr {$skew ne "" && $skew <= 80.0}] "earliest $earliest"
 
   if {$insertion ne ""} {
-    set early [lsort -real [dict get $early_arrivals $clock]]
+    set early [lsort -real -index 0 [dict get $early_arrivals $clock]]
+    set first [lindex $early 0 0]
+    set last  [lindex $early end 0]
     note [format "%s insertion %.1f ps against the budget of 300 ps (%s)" \
       $clock $insertion [expr {$insertion <= 300.0 ? "within" : "over"}]]
-    note [format "%s early arrivals %.1f to %.1f ps, skew %.1f ps" \
-      $clock [lindex $early 0] [lindex $early end] [expr {[lindex $early end] - [lindex $early 0]}]]
+    note [format "%s early arrivals %.1f to %.1f ps, skew %.1f ps" $clock $first $last [expr {$last - $first}]]
   }
 }
 
 # ----------------------------------------------------------------------------
 # Macro clock offsets
 # ----------------------------------------------------------------------------
-set sum 0.0
-set count 0
-if {[dict exists $late_arrivals core_clk]} {
-  foreach entry [dict get $late_arrivals core_clk] {
-    lassign $entry arrival name
-    if {[dict exists $macro_pins $name]} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
+proc register_mean {arrivals} {
+  set sum 0.0
+  set count 0
+  if {[dict exists $arrivals core_clk]} {
+    foreach entry [dict get $arrivals core_clk] {
+      lassign $entry arrival name
+      if {[dict exists $::macro_pins $name]} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
   }
+  return [list [expr {$count ? $sum / $count : ""}] $count]
 }
-set mean [expr {$count ? $sum / $count : ""}]
-item register_mean/core_clk [figure $mean "%.1f ps"] "reference" [expr {$count > 0}] "$count register clock pins"
+
+lassign [register_mean $late_arrivals] mean count
+lassign [register_mean $early_arrivals] early_mean
+item register_mean/core_clk [figure $mean "%.1f ps"] "reference" [expr {$count > 0}] \
+  "$count register clock pins, early mean [figure $early_mean {%.1f ps}]"
 
 if {![dict size $macro_pins]} {
   item macro_offset "" "<= 15 ps" 0 "no macros in the database"
 }
 dict for {name pin} $macro_pins {
-  set macro [file dirname $name]
+  set macro   [file dirname $name]
   set arrival [get_property $pin arrival_max_rise]
+  set early   [get_property $pin arrival_min_rise]
   set offset ""
-  if {$mean ne "" && $arrival ne "" && abs($arrival) < 1e6} {
-    set offset [expr {$arrival - $mean}]
+  set early_offset ""
+  if {$mean ne "" && $arrival ne "" && abs($arrival) < 1e6 && $early ne "" && abs($early) < 1e6} {
+    set offset       [expr {$arrival - $mean}]
+    set early_offset [expr {$early - $early_mean}]
   }
   item macro_offset/$macro [figure $offset "%+.1f ps"] "<= 15 ps" \
-    [expr {$offset ne "" && abs($offset) <= 15.0}] [figure $arrival "arrival %.1f ps"]
+    [expr {$offset ne "" && abs($offset) <= 15.0}] \
+    "[figure $arrival {arrival %.1f ps}], early offset [figure $early_offset {%+.1f ps}]"
 }
 
 finish
