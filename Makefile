@@ -26,14 +26,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # An own stage runs one script of flow/ in openroad with the ORFS settings.
 # Each stage's wall time is added to stage_times.txt.
 stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final && \
-  env time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s" \
+  env time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s %M KB" \
   $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
 RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        scan_stitch cts global_route detail_route final \
+        scan_stitch cts global_route detail_route final views signoff \
         check_floorplan early test model ci clean clean_place
 
 all: place
@@ -47,7 +47,7 @@ synth: $(BUILD)/synth/1_synth.odb
 # the constraints alone starts from the floorplan.
 $(BUILD)/synth/1_synth.odb: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/design.json $(ROOT)/flow/config.mk
 	mkdir -p $(BUILD)
-	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s" $(ORFS) synth
+	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s %M KB" $(ORFS) synth
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -130,8 +130,36 @@ $(BUILD)/final/6_final.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/final.tcl
 # no layout and stay as empty cells (GDS_ALLOW_EMPTY).
 $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb
 	rm -f $(BUILD)/final/6_1_merged.gds
-	env time -a -o $(BUILD)/stage_times.txt -f "gds %e s" \
+	env time -a -o $(BUILD)/stage_times.txt -f "gds %e s %M KB" \
 	  $(ORFS) RESULTS_DIR=$(BUILD)/final do-gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF abstract, netlist, SPEF, SDC by mode, pin order, and Liberty for
+# each corner written in a session of its own
+views: $(BUILD)/views/rnc_typical.lib
+
+$(BUILD)/views/rnc_slow.lib: $(BUILD)/final/6_final.gds $(ROOT)/flow/views.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
+
+$(BUILD)/views/rnc_fast.lib: $(BUILD)/views/rnc_slow.lib
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+
+$(BUILD)/views/rnc_typical.lib: $(BUILD)/views/rnc_fast.lib
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The full sign-off and the own checks on the final database, outside CI.
+# A failing check does not stop the others: the target fails at the end.
+signoff: views
+	env time -f "signoff %e s %M KB" -a -o $(BUILD)/stage_times.txt \
+	  signoff run signoff/rnc.toml -j 8 > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/signoff.log; \
+	bash $(ROOT)/scripts/run_checks.sh -o $(ROOT)/build/checks || status=1; \
+	exit $$status
 
 $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/place/3_place.boxes $@
