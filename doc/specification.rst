@@ -533,17 +533,38 @@ cell's enable with the register enable ORed with the domain's synchronized
 reset, so a synchronous reset reaches every gated flip-flop. The cell's test
 enable is scan_en.
 
+The clock-tree stage makes every gate an ICGx4 in SLVT and clones each gate
+that drives more than 20 registers, so that every gate drives its registers
+directly from the depth of a leaf buffer. A clone takes the gate's clock,
+enable and test enable, and one group of its registers from a bisection by
+location. The synthesized netlist of run R07 has 322 gates, and the clock-tree
+stage added 366 clones.
+
 6.4 Scan
 --------
 
 Scan is inserted after synthesis. Every flip-flop becomes a mux-D scan
-flip-flop (SDFH) and sits on one of eight chains. Chains 0 to 6 hold the
-core_clk flip-flops and are balanced by placement, and chain 7 holds the
-cfg_clk flip-flops. The SRAMs are not scanned. No chain ends on the first
-stage of a synchronizer. With 13,919 flip-flops (run R03), a core chain is
-about 1,980 flip-flops long (estimate). In shift mode scan_en is 1,
-every clock gate is open through its test enable, and both clocks run at
-100 MHz. In func mode scan_en is 0.
+flip-flop (SDFH) after the floorplan, and the chains are stitched after
+detailed placement. SDFH has only an inverting output, so every link of a
+chain inverts. The SRAMs are not scanned. In shift mode scan_en is 1, every
+clock gate is open through its test enable, and both clocks run at 100 MHz.
+In func mode scan_en is 0.
+
+The chains of run R07 are listed below.
+
+=========  ==========  ===========  ================================================
+Chain      Clock       Flip-flops   Order
+=========  ==========  ===========  ================================================
+0 to 6     core_clk    2,103 or     one vertical band each, west to east, walked
+                       2,104        down its west half and up its east half in
+                                    strips 4 um high
+7          cfg_clk     38           the register bridge's cfg half, north to south
+=========  ==========  ===========  ================================================
+
+Each chain starts at a buffer beside its scan_in pin and ends at a buffer
+beside its scan_out pin, all on the north edge. No chain ends on the first
+stage of a synchronizer. The flow writes the order of every chain to
+``3_scan_chains.txt`` beside the placed database, for the shift simulation.
 
 7 Floorplan
 ===========
@@ -692,12 +713,21 @@ Signals route on M2 to M7. M8 and M9 carry only the power grid.
 8.1 Structure
 -------------
 
-core_clk enters at the southwest corner, 3 um above the die's lower edge. A
-trunk of large buffers on M6 and M7 carries it east and north to the
-register groups. The macro clock pins are taken off the tree builder and fed
-from a branch of their own, balanced to the register mean within 15 ps. Every
-gated net is balanced with the rest. cfg_clk enters on the north edge and
-drives only the bridge's cfg half, about 40 flip-flops next to its pins.
+core_clk enters at the southwest corner, 3 um above the die's lower edge.
+Three buffers (two BUFx6f and a BUFx12f in SLVT), placed by the placement
+repair along the clock net, carry it to the root of the tree near the centre
+of the core. The tree builder then builds one tree over every register and
+every clock gate of core_clk, in SLVT buffers, with leaf clusters of up to 30
+sinks within 60 um and buffers at branch points only where a branch is 200 um
+long. Its depth is 3 or 4 buffers below the root. No tree is built below a
+gate, because each gate drives at most 20 registers itself (section 6.3).
+
+The 21 macro clock pins are taken off before the tree is built. Afterwards
+each gets its own BUFx8 beside its pin, fed from the output of an ungated
+tree buffer within 120 um whose arrival plus the branch delay lies nearest the
+register mean. The choice is corrected in three rounds from the measured
+arrival. cfg_clk enters on the north edge and drives only the bridge's cfg
+half, 38 flip-flops next to its pins, through a tree of its own.
 
 8.2 Distances
 -------------

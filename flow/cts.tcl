@@ -200,7 +200,7 @@ proc best_tap {taps x y target delay} {
   set best_error 1e9
   foreach tap $taps {
     lassign $tap inst net arrival tap_x tap_y
-    if {abs($tap_x - $x) + abs($tap_y - $y) > 80.0} continue
+    if {abs($tap_x - $x) + abs($tap_y - $y) > 120.0} continue
     set error [expr {abs($arrival + $delay - $target)}]
     if {$error < $best_error} {
       set best $tap
@@ -242,14 +242,14 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Two rounds of correction with each branch's own measured delay
-for {set round 0} {$round < 2} {incr round} {
+# Three rounds of correction with each branch's own measured delay
+for {set round 0} {$round < 3} {incr round} {
   set target [register_mean]
   foreach branch $branches {
     lassign $branch macro buffer x y
     set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
     set source  [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-    if {abs($arrival - $target) <= 8.0} continue
+    if {abs($arrival - $target) <= 6.0} continue
     set tap [best_tap $taps $x $y $target [expr {$arrival - $source}]]
     set input [$buffer findITerm A]
     $input disconnect

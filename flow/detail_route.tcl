@@ -6,6 +6,10 @@ set stage_input $::env(BUILD_ROOT)/route/5_1_grt.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
+# Detailed routing is most of the run time, so it takes 12 of the 15 cores.
+# The count is fixed because the router's result depends on it.
+set_thread_count 12
+
 set reports $::env(BUILD_ROOT)/route
 
 if {![grt::have_routes]} {

@@ -56,6 +56,15 @@ name    = ["core_clk", "cfg_clk"]
 driver  = "BUFx8_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------------
+# Scan port budgets in func mode (chain 7 is timed on cfg_clk at 5 ns)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# ----------------------------------------------------------------------------
 # Port budgets in shift mode (the functional budgets, scan at 2.5 ns)
 # ----------------------------------------------------------------------------
 [[timing.port]]
