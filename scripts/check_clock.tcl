@@ -146,8 +146,10 @@ item clock_tree [expr {$tree ? "built" : "none"}] "built" $tree "core_clk port d
 # ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
-# Late arrivals are judged. Each sink is timed with one kind of arrival, so
-# the skew carries no derate difference. Early figures are noted beside them.
+# At a clock pin, arrival_max_rise is the launch arrival of a setup path and
+# arrival_min_rise that of a hold path, derates included. Late arrivals are
+# judged, and early ones are noted beside them. Each figure uses one kind of
+# arrival, so a skew carries no derate difference.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
