@@ -235,14 +235,15 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     start = time.time()
 
+    if not arguments.prepare_only:
+        if not arguments.chains:
+            raise Failure("no chain file given")
+        chains = read_chains(arguments.chains)
     cells = prepare_netlist(arguments.netlist, arguments.work)
     prepare_cells(arguments.work)
     if arguments.prepare_only:
         return 0
-    if not arguments.chains:
-        raise Failure("no chain file given")
 
-    chains = read_chains(arguments.chains)
     write_include(chains, cells, arguments.work)
     flops = sum(chain["count"] for chain in chains)
 
@@ -271,7 +272,7 @@ def main():
         if match:
             chain, position = int(match.group(1)), int(match.group(2))
             print(f"{line} ({names[chain][position]})")
-        elif line.startswith(("SCAN ", "chain ")):
+        elif line.startswith(("SCAN ", "chain ", "MISMATCH ")):
             print(line)
     finished = time.time()
     timing = f"compile {compiled - start:.0f} s, shift {finished - compiled:.0f} s"
