@@ -33,7 +33,7 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        scan_stitch cts global_route detail_route final views signoff \
+        scan_stitch cts global_route detail_route eco final views signoff checks checks_cts \
         check_floorplan early test model ci clean clean_place
 
 all: place
@@ -118,12 +118,18 @@ $(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.t
 $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
 	$(call stage,detail_route)
 
+# Scripted closure on the routed database: macro clock taps, repair, reroute
+eco: $(BUILD)/route/5_3_eco.odb
+
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_balance.tcl
+	$(call stage,eco)
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/final.tcl
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/final.tcl
 	$(call stage,final)
 
 # The stock merge streams the DEF with the cell GDS. The fakeram macros have
@@ -150,6 +156,21 @@ $(BUILD)/views/rnc_typical.lib: $(BUILD)/views/rnc_fast.lib
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
 
 # ----------------------------------------------------------------------------
+# Own post-layout checks
+# ----------------------------------------------------------------------------
+# Utilization, outline, SLVT share, hold-buffer area, clock insertion and skew
+# with the macro clock pins, and the B0 precheck, on any database
+CHECK_DB ?= $(BUILD)/final/6_final.odb
+
+checks:
+	CHECK_SYNTH_DB=$(BUILD)/synth/1_synth.odb \
+	CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/2_1_floorplan.odb \
+	bash $(ROOT)/scripts/run_checks.sh -o $(ROOT)/build/checks $(CHECK_DB)
+
+checks_cts: $(BUILD)/cts/4_1_cts.odb
+	$(MAKE) checks CHECK_DB=$<
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The full sign-off and the own checks on the final database, outside CI.
@@ -158,7 +179,7 @@ signoff: views
 	env time -f "signoff %e s %M KB" -a -o $(BUILD)/stage_times.txt \
 	  signoff run signoff/rnc.toml -j 8 > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff.log; \
-	bash $(ROOT)/scripts/run_checks.sh -o $(ROOT)/build/checks || status=1; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py

@@ -19,9 +19,10 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $reports/5_2_route_drc.rpt \
   -droute_end_iter      64 \
   -drc_report_iter_step 8 \

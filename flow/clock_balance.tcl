@@ -1,0 +1,199 @@
+# ============================================================================
+# clock_balance.tcl : leaf drivers moved between taps toward the mean
+# ============================================================================
+
+# Shared by the clock-tree stage and the ECO. A unit is one leaf driver of
+# core_clk: a clock gate, a leaf buffer of the tree, or a macro's own clock
+# buffer. Its input can be moved to the output of another ungated tree
+# buffer (a tap). Each round measures the mean late arrival at each unit's
+# sinks, and moves every unit that lies more than the tolerance after the
+# register mean, as first measured, to the tap that brings it nearest, within
+# reach. The mean stays fixed and only late units move, because every move
+# loads a tap and delays its other sinks. With both set, early units move
+# too, which suits the 21 macro buffers, whose moves load the taps little. The unit's delay from its tap is
+# taken as measured, plus per_um for each um that the new tap lies farther
+# away. A tap takes no more loads once it drives max_fanout pins.
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc instance_point {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Mean late arrival at the register clock pins, in ps. The 38 cfg_clk
+# registers move it by under 1 ps.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Taps and units
+# ----------------------------------------------------------------------------
+# True for a tree buffer with only buffers between it and the core_clk port
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set inst [driver_of $net]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Ungated tree buffers of core_clk: {instance arrival x y}
+proc tap_points {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+    if {![ungated $inst]} continue
+    lappend taps [list $inst [pin_arrival $name/Y] {*}[instance_point $inst]]
+  }
+  return $taps
+}
+
+# Leaf drivers of core_clk: {instance input_pin sink_pins}. A tree buffer is
+# a leaf when it drives no buffer. Gates and macro buffers are always leaves.
+# Kinds: gate, leaf (tree buffer) and macro (a macro's own buffer).
+proc clock_units {kinds} {
+  set units {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match ICG* $master]} {
+      set kind gate
+      set input CLK
+      set output GCLK
+    } elseif {[string match BUF* $master] && [string match clkbuf* $name]} {
+      set kind leaf
+      set input A
+      set output Y
+    } elseif {[string match BUF* $master] && [string match macro_clock_buffer* $name]} {
+      set kind macro
+      set input A
+      set output Y
+    } else {
+      continue
+    }
+    if {$kind ni $kinds} continue
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set load [[$pin getInst] getMaster]
+      if {[string match BUF* [$load getName]] || [string match ICG* [$load getName]]} {
+        set leaf 0
+        break
+      }
+      if {[$load isBlock] || [string match SDFH* [$load getName]]} {
+        lappend sinks "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+    }
+    if {!$leaf || [llength $sinks] == 0} continue
+    if {$input eq "A" && ![ungated $inst]} continue
+    if {$input eq "CLK" && ![ungated [driver_of [[$inst findITerm CLK] getNet]]]} continue
+    lappend units [list $inst $input $sinks]
+  }
+  return $units
+}
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+proc balance_clock {units rounds tolerance reach per_um max_fanout {both 0}} {
+  estimate_parasitics -placement
+  set target [register_mean]
+  set moved 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set taps [tap_points]
+    set round_moved 0
+    foreach unit $units {
+      lassign $unit inst input sinks
+      set sum 0.0
+      foreach sink $sinks {
+        set sum [expr {$sum + [pin_arrival $sink]}]
+      }
+      set arrival [expr {$sum / [llength $sinks]}]
+      set off [expr {$both ? abs($arrival - $target) : $arrival - $target}]
+      if {$off <= $tolerance} continue
+
+      set tap_now [driver_of [[$inst findITerm $input] getNet]]
+      lassign [instance_point $inst] x y
+      lassign [instance_point $tap_now] now_x now_y
+      set distance_now [expr {abs($now_x - $x) + abs($now_y - $y)}]
+      set delay [expr {$arrival - [pin_arrival [$tap_now getName]/Y]}]
+
+      set best ""
+      set best_error $off
+      foreach tap $taps {
+        lassign $tap tap_inst tap_arrival tap_x tap_y
+        if {$tap_inst eq $inst || $tap_inst eq $tap_now} continue
+        if {[llength [[[$tap_inst findITerm Y] getNet] getITerms]] > $max_fanout} continue
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $reach} continue
+        set predicted [expr {$tap_arrival + $delay + $per_um * ($distance - $distance_now)}]
+        set error [expr {abs($predicted - $target)}]
+        if {$error < $best_error - 5.0} {
+          set best $tap_inst
+          set best_error $error
+        }
+      }
+      if {$best eq ""} continue
+      set pin [$inst findITerm $input]
+      $pin disconnect
+      $pin connect [[$best findITerm Y] getNet]
+      incr round_moved
+    }
+    incr moved $round_moved
+    estimate_parasitics -placement
+    puts [format "clock balance round %d: target %.1f ps, register mean now %.1f ps, %d units moved" \
+      $round $target [register_mean] $round_moved]
+    if {$round_moved == 0} break
+  }
+  return $moved
+}
+
+# Writes each macro's late arrival against the register mean
+proc report_macros {file} {
+  set target [register_mean]
+  set out [open $file w]
+  puts $out [format "register_mean_ps %.1f" $target]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set arrival [pin_arrival [$inst getName]/clk]
+    puts $out [format "%-60s %8.1f ps %+7.1f ps" [$inst getName] $arrival [expr {$arrival - $target}]]
+  }
+  close $out
+}
