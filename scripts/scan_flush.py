@@ -78,8 +78,8 @@ def prepare_netlist(netlist, work):
 # The kit ships RVT models only, so every module is repeated for the LVT and
 # SLVT names. Flip-flops and latches get 20 ps from clock to output through a
 # wrapper, because with zero-delay models a flop behind a deeper clock branch
-# can sample its neighbour's new value in the same time step. The clock tree
-# netlist of the first placement also shifted cleanly without the wrapper.
+# can sample its neighbour's new value in the same time step. A netlist after
+# clock tree synthesis (14,765 flops) also shifted cleanly without the wrapper.
 def prepare_cells(work):
     if "FLOW_HOME" not in os.environ:
         raise Failure("FLOW_HOME is not set")
