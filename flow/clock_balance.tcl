@@ -9,8 +9,7 @@
 # sinks, and moves every unit that lies more than the tolerance after the
 # register mean, as first measured, to the tap that brings it nearest, within
 # reach. The mean stays fixed and only late units move, because every move
-# loads a tap and delays its other sinks. With both set, early units move
-# too, which suits the 21 macro buffers, whose moves load the taps little. The unit's delay from its tap is
+# loads a tap and delays its other sinks. The unit's delay from its tap is
 # taken as measured, plus per_um for each um that the new tap lies farther
 # away. A tap takes no more loads once it drives max_fanout pins.
 
@@ -132,7 +131,7 @@ proc clock_units {kinds} {
 # ----------------------------------------------------------------------------
 # Balancing
 # ----------------------------------------------------------------------------
-proc balance_clock {units rounds tolerance reach per_um max_fanout {both 0}} {
+proc balance_clock {units rounds tolerance reach per_um max_fanout} {
   estimate_parasitics -placement
   set target [register_mean]
   set moved 0
@@ -146,7 +145,7 @@ proc balance_clock {units rounds tolerance reach per_um max_fanout {both 0}} {
         set sum [expr {$sum + [pin_arrival $sink]}]
       }
       set arrival [expr {$sum / [llength $sinks]}]
-      set off [expr {$both ? abs($arrival - $target) : $arrival - $target}]
+      set off [expr {$arrival - $target}]
       if {$off <= $tolerance} continue
 
       set tap_now [driver_of [[$inst findITerm $input] getNet]]
