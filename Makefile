@@ -33,7 +33,7 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        scan_stitch cts global_route detail_route eco final views signoff checks checks_cts \
+        scan_stitch cts global_route detail_route eco final views signoff checks checks_cts scan_flush reset_x \
         check_floorplan early test model ci clean clean_place
 
 all: place
@@ -171,6 +171,22 @@ checks_cts: $(BUILD)/cts/4_1_cts.odb
 	$(MAKE) checks CHECK_DB=$<
 
 # ----------------------------------------------------------------------------
+# Gate-level simulations
+# ----------------------------------------------------------------------------
+# Scan shift through every chain against the flow's chain file (about 20
+# minutes), and the four-state reset on the RTL and the final netlist
+GATESIM := $(ROOT)/build/gatesim
+
+scan_flush: $(BUILD)/final/6_final.v $(BUILD)/place/3_scan_chains.txt
+	python3 $(ROOT)/scripts/scan_flush.py $^ --work $(GATESIM)/scan
+
+reset_x: $(BUILD)/final/6_final.v
+	bash $(ROOT)/scripts/reset_x.sh --work $(GATESIM)/reset_x_rtl rtl
+	bash $(ROOT)/scripts/reset_x.sh --work $(GATESIM)/reset_x_final $<
+
+$(BUILD)/final/6_final.v: $(BUILD)/final/6_final.odb
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The full sign-off and the own checks on the final database, outside CI.
@@ -180,6 +196,8 @@ signoff: views
 	  signoff run signoff/rnc.toml -j 8 > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) reset_x || status=1; \
+	$(MAKE) scan_flush || status=1; \
 	exit $$status
 
 $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py

@@ -33,9 +33,10 @@ set pins_before [net_pins]
 # Clock balance
 # ----------------------------------------------------------------------------
 # Macro clock buffers more than 5 ps after the register mean move to an
-# earlier tap. Moving early ones as well made them swing by 40 ps either way. Placement estimates serve here, as in the clock-tree stage, so
-# that the measure is the one the tree was built to. Gates and leaf buffers
-# stay, because moving them loads the taps and delays every other sink.
+# earlier tap. Moving early ones as well made them swing by 40 ps either
+# way. Placement estimates serve here, as in the clock-tree stage, so that
+# the measure is the one the tree was built to. Gates and leaf buffers stay,
+# because moving them loads the taps and delays every other sink.
 source $::env(FLOW_DIR)/clock_balance.tcl
 global_route -start_incremental
 set moved [balance_clock [clock_units macro] 3 5.0 150.0 0.33 16]
