@@ -118,7 +118,11 @@ $(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.t
 $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
 	$(call stage,detail_route)
 
-# Scripted closure on the routed database: macro clock taps, repair, reroute
+# Scripted closure on the routed database: dead buffers, tie fanout, macro
+# clock taps, repair and reroute. It is not in the chain to the final
+# database yet: its trial on the global-route database stopped in setup
+# repair with GRT-0703 (run R07 record). `make final FINAL_INPUT=...` takes
+# its output once it runs.
 eco: $(BUILD)/route/5_3_eco.odb
 
 $(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_balance.tcl
@@ -129,7 +133,7 @@ $(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl $(
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/final.tcl
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/final.tcl
 	$(call stage,final)
 
 # The stock merge streams the DEF with the cell GDS. The fakeram macros have

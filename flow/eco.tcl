@@ -28,6 +28,30 @@ proc net_pins {} {
   return $pins
 }
 set pins_before [net_pins]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Dead buffers and tie fanout
+# ----------------------------------------------------------------------------
+# The tester's kept carry-tree nets that are constant come out of synthesis
+# as 2,319 buffers fed from one TIELO cell, with nothing on their outputs.
+# They go, and each remaining tie load gets a tie cell of its own, because
+# the one tie net slewed at 40 ns.
+set dead 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[string match clkload* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  odb::dbInst_destroy $inst
+  incr dead
+}
+puts "dead buffers removed: $dead"
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 # ----------------------------------------------------------------------------
 # Clock balance
@@ -38,7 +62,6 @@ set pins_before [net_pins]
 # the measure is the one the tree was built to. Gates and leaf buffers stay,
 # because moving them loads the taps and delays every other sink.
 source $::env(FLOW_DIR)/clock_balance.tcl
-global_route -start_incremental
 set moved [balance_clock [clock_units macro] 3 5.0 150.0 0.33 16]
 puts "clock units moved: $moved"
 report_macros $reports/5_3_macro_clock.rpt
@@ -46,8 +69,9 @@ report_macros $reports/5_3_macro_clock.rpt
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Global-route parasitics of the old routes and the moved clock nets
-estimate_parasitics -global_routing
+# Placement parasitics: the incremental router holds no routes for the
+# edited nets until it ends (EST-0005).
+estimate_parasitics -placement
 set slew_margin [expr {round(100.0 * (120 - $::env(SLEW_TARGET_PS)) / 120)}]
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5

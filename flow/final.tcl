@@ -2,7 +2,11 @@
 # final.tcl : filler, final database, netlist, DEF and SPEF
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_3_eco.odb
+# The routed database, or the ECO's when FINAL_INPUT names it
+set stage_input $::env(BUILD_ROOT)/route/5_2_route.odb
+if {[info exists ::env(FINAL_INPUT)]} {
+  set stage_input $::env(FINAL_INPUT)
+}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
@@ -15,6 +19,24 @@ set final $::env(BUILD_ROOT)/final
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
+
+# ----------------------------------------------------------------------------
+# Instance names
+# ----------------------------------------------------------------------------
+# insert_buffer gave each scan enable buffer the name of its output net, which
+# Verilog readers reject. Such buffers are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  if {![regsub {^scan_en_tree_} $name scan_en_buffer_ new_name]} {
+    error "instance $name has the name of a net"
+  }
+  $inst rename $new_name
+  incr renamed
+}
+puts "instances renamed: $renamed"
 
 # ----------------------------------------------------------------------------
 # Database and views
