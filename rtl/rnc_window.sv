@@ -58,19 +58,21 @@ module rnc_window
   // next ray to enter the tester: the head while the entry waits, the stream
   // cursor while it is issued or streaming. Rays from head up to the pick
   // pointer of an issued entry are in flight until the lookup result.
-  entry_state_t       state       [ENTRIES];
-  logic [LINE_W-1:0]  line        [ENTRIES];
-  logic [INDEX_W-1:0] head        [ENTRIES];
-  logic               head_valid  [ENTRIES];
-  logic [INDEX_W-1:0] tail        [ENTRIES];
-  logic [INDEX_W-1:0] pick        [ENTRIES];
-  logic               pick_valid  [ENTRIES];
-  logic [SLOT_W-1:0]  pick_slot   [ENTRIES];
-  logic [INDEX_W-1:0] stop        [ENTRIES];
-  logic               stop_valid  [ENTRIES];
-  logic [1:0]         way         [ENTRIES];
-  logic [ENTRIES-1:0] current;
-  logic               older       [ENTRIES][ENTRIES];
+  // Entry registers are packed arrays: synthesis folds unpacked arrays with
+  // indexed reads into memories, whose flip-flops then lose the entry names.
+  entry_state_t [ENTRIES-1:0]                state;
+  logic [LINE_W-1:0]                         line        [ENTRIES];
+  logic [ENTRIES-1:0][INDEX_W-1:0]           head;
+  logic [ENTRIES-1:0]                        head_valid;
+  logic [ENTRIES-1:0][INDEX_W-1:0]           tail;
+  logic [ENTRIES-1:0][INDEX_W-1:0]           pick;
+  logic [ENTRIES-1:0]                        pick_valid;
+  logic [ENTRIES-1:0][SLOT_W-1:0]            pick_slot;
+  logic [ENTRIES-1:0][INDEX_W-1:0]           stop;
+  logic [ENTRIES-1:0]                        stop_valid;
+  logic [ENTRIES-1:0][1:0]                   way;
+  logic [ENTRIES-1:0]                        current;
+  logic [ENTRIES-1:0][ENTRIES-1:0]           older;
 
   logic [SLOT_W-1:0]  cell_slot       [ENTRIES];
   logic [INDEX_W-1:0] cell_next       [ENTRIES];
