@@ -54,6 +54,7 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.3
 export CORE_MARGIN      = 2.16
 export MACRO_HALO       = 2.0
+export MACRO_GAP        = 1.0
 export DATA_CHANNEL     = 20.0
 export STACK_CHANNEL    = 15.0
 export CHANNEL_DENSITY  = 60

@@ -67,22 +67,28 @@ lassign [macro_size [lindex $store_macros 0]] store_width store_height
 set data_channel  $::env(DATA_CHANNEL)
 set stack_channel $::env(STACK_CHANNEL)
 
+# Vertical gap between stacked macros, in whole M4 tracks. Abutted macros
+# left the router's access to a bottom rd_data pin 6 M4 spacing errors
+# against the macro below (run R07).
+set track [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+set gap   [expr {ceil($::env(MACRO_GAP) / $track - 1e-6) * $track}]
+
 # ----------------------------------------------------------------------------
 # Line macros: east block, one row per bank
 # ----------------------------------------------------------------------------
 # Each bank's low macro is mirrored so that both halves face the central
 # channel, which holds the bank multiplexer, line register and fill staging.
-# Bank 1 is flush with the south edge, bank 0 abuts it from above.
+# Bank 1 is flush with the south edge, bank 0 sits one gap above it.
 set high_x [expr {$core_right - $line_width}]
 set low_x  [expr {$high_x - $data_channel - $line_width}]
 
 foreach bank [lsort [dict keys $banks]] {
   set row [expr {[llength [dict keys $banks]] - 1 - $bank}]
-  set y [expr {$core_bottom + $row * $line_height}]
+  set y [expr {$core_bottom + $row * ($line_height + $gap)}]
   place_macro -macro_name [dict get $banks $bank low]  -location [list $low_x $y]  -orientation MY
   place_macro -macro_name [dict get $banks $bank high] -location [list $high_x $y] -orientation R0
 }
-set block_top [expr {$core_bottom + 2 * $line_height}]
+set block_top [expr {$core_bottom + 2 * $line_height + $gap}]
 
 # ----------------------------------------------------------------------------
 # Tag macros: one column against the back of the low column, pins west
@@ -91,10 +97,9 @@ set block_top [expr {$core_bottom + 2 * $line_height}]
 # A tag is 11.2 um high, off the M4 track pitch, so the tags step by the next
 # whole number of tracks to keep every pin on a track. The 32 nm slits hold
 # no row.
-set track [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set tag_step [expr {ceil($tag_height / $track - 1e-6) * $track}]
 set tag_x [expr {$low_x - $tag_width}]
-set tag_y [expr {$core_bottom + $line_height + 4 * $tag_step}]
+set tag_y [expr {$core_bottom + $line_height + round($gap / 2 / $track) * $track + 4 * $tag_step}]
 foreach name $tag_macros {
   set tag_y [expr {$tag_y - $tag_step}]
   place_macro -macro_name $name -location [list $tag_x $tag_y] -orientation R0
@@ -125,7 +130,7 @@ set column_orientation {MY R0 MY R0}
 set level 0
 foreach name $stack_macros {
   set column [expr {$level / 2}]
-  set y [expr {$core_bottom + ($level % 2) * $stack_height}]
+  set y [expr {$core_bottom + ($level % 2) * ($stack_height + $gap)}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $column_orientation $column]
   incr level
@@ -158,9 +163,9 @@ proc channel_blockage {left bottom right top} {
 
 channel_blockage [expr {$low_x + $line_width}] $core_bottom $high_x $block_top
 channel_blockage [expr {[lindex $column_x 0] + $stack_width}] $core_bottom \
-  [lindex $column_x 1] [expr {$core_bottom + 2 * $stack_height}]
+  [lindex $column_x 1] [expr {$core_bottom + 2 * $stack_height + $gap}]
 channel_blockage [expr {[lindex $column_x 2] + $stack_width}] $core_bottom \
-  [lindex $column_x 3] [expr {$core_bottom + 2 * $stack_height}]
+  [lindex $column_x 3] [expr {$core_bottom + 2 * $stack_height + $gap}]
 
 report_design_area
 write_db $::env(BUILD_ROOT)/floorplan/2_2_macros.odb
