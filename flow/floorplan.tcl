@@ -10,6 +10,43 @@ source $::env(FLOW_DIR)/load.tcl
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Dead buffers
+# ----------------------------------------------------------------------------
+# The tester's kept carry-tree nets that are constant come out of synthesis
+# as about 2,300 buffers fed from one tie cell, with nothing on their
+# outputs. They go before the outline is sized (run R07: the tie net had
+# 2,380 loads and slewed at 35 ns).
+proc unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set dead 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+    if {![unloaded $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        odb::dbNet_destroy [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr dead
+    set found 1
+  }
+}
+puts "Dead buffers and ties removed: $dead"
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -33,6 +33,13 @@ global_placement \
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Each constant load gets a tie cell of its own next to it
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# ----------------------------------------------------------------------------
 # Design repair at both corners
 # ----------------------------------------------------------------------------
 # Data nets are repaired to SLEW_TARGET_PS, below the 120 ps limit, so that a
