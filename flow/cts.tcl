@@ -43,24 +43,30 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 # Clock gate cloning
 # ----------------------------------------------------------------------------
 # A gate drives its registers directly, at the depth of a leaf buffer, so no
-# tree is built below it. Gates with more than gate_limit registers are
-# cloned, each clone taking one group of a bisection by location with the
-# same enable, test enable and clock. Every gate becomes ICGx4 in SLVT.
+# tree is built below it. Gates with more than gate_limit registers, or with
+# registers spread wider than gate_span, are cloned, each clone taking one
+# group of a bisection by location with the same enable, test enable and
+# clock. Every gate becomes ICGx4 in SLVT. Without the span bound a clone
+# drove 17 registers over 90 x 80 um and its pins slewed at 91 ps typical
+# (run R07), over the 60 ps limit.
 set gate_limit  20
+set gate_span   30.0
 set gate_master ICGx4_ASAP7_75t_SL
 
-proc bisect {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc bisect {sinks limit span} {
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
-  set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+  set groups [expr {max(2, int(ceil([llength $sinks] / double($limit))))}]
   set half   [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 proc centroid {group} {
@@ -94,7 +100,7 @@ foreach gate $gates {
     if {$iterm eq $output} continue
     lappend sinks [list $iterm {*}[instance_point [$iterm getInst]]]
   }
-  set groups [bisect $sinks $gate_limit]
+  set groups [bisect $sinks $gate_limit $gate_span]
   place_at $gate [centroid [lindex $groups 0]]
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block [$db findMaster $gate_master] gate_clone_$clones]
@@ -257,6 +263,13 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Late macro buffers move once more, by the shared balance procedure: on the
+# R07 tree database it left 6 macros over 15 ps instead of 16.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set moved [balance_clock [clock_units macro] 3 5.0 150.0 0.33 16]
+puts "macro clock buffers moved: $moved"
+estimate_parasitics -placement
 
 set out [open $reports/4_macro_clock.rpt w]
 set target [register_mean]
