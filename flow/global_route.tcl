@@ -36,8 +36,11 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_passes 10
+
+# Hold margin 10 ps: at 5 ps the extracted routes left 12 port paths
+# 4.5 ps short at the fast corner (run R07).
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use $::env(HOLD_CELLS)
 
 global_route -start_incremental
