@@ -33,7 +33,7 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT
 CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        scan_stitch cts global_route detail_route eco final views signoff checks checks_cts scan_flush reset_x \
+        scan_stitch cts global_route detail_route eco final picture views signoff checks checks_cts scan_flush reset_x \
         check_floorplan early test model ci clean clean_place
 
 all: place
@@ -143,6 +143,13 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb
 	env time -a -o $(BUILD)/stage_times.txt -f "gds %e s %M KB" \
 	  $(ORFS) RESULTS_DIR=$(BUILD)/final do-gds
 
+# Layout picture of the final database for the run record
+picture: $(BUILD)/final/6_final.png
+
+$(BUILD)/final/6_final.png: $(BUILD)/final/6_final.odb $(ROOT)/flow/final_boxes.tcl $(ROOT)/flow/layout_image.py
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_boxes.tcl RUN_LOG_NAME_STEM=final_boxes
+	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/final/6_final.boxes $@
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -195,7 +202,7 @@ $(BUILD)/final/6_final.v: $(BUILD)/final/6_final.odb
 # ----------------------------------------------------------------------------
 # The full sign-off and the own checks on the final database, outside CI.
 # A failing check does not stop the others: the target fails at the end.
-signoff: views
+signoff: views picture
 	env time -f "signoff %e s %M KB" -a -o $(BUILD)/stage_times.txt \
 	  signoff run signoff/rnc.toml -j 8 > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff.log; \

@@ -19,6 +19,8 @@ styles = {
     "macro": ("#3a5fa8", 0),
     "blockage": ("#e0a030", 5),
     "pin": ("#c02020", 0),
+    "hold": ("#d08020", 0),
+    "clock": ("#101010", 0),
 }
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(styles)}
 
