@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clock.tcl : clock insertion, skew and macro clock offsets
+# check_clock.tcl : clock insertion, skew, macro offsets and tree slew
 # ============================================================================
 # Usage: CHECK_DB=4_1_cts.odb CHECK_MODE=func CHECK_CORNER=slow
 #        [CHECK_SPEF=6_final.spef] CHECK_OUT=build/checks
@@ -252,6 +252,146 @@ dict for {name pin} $macro_pins {
   item macro_offset/$macro [figure $offset "%+.1f ps"] "<= 15 ps" \
     [expr {$offset ne "" && abs($offset) <= 15.0}] \
     "[figure $arrival {arrival %.1f ps}], early offset [figure $early_offset {%+.1f ps}]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew
+# ----------------------------------------------------------------------------
+# Limits come from the timer's slew check of the whole design, so they hold
+# the design and clock-path limits of the constraints and the libraries' own.
+# A check by net would leave out the ports and the floating outputs of the
+# tree's dummy loads. The -max_count is above the design's pin count, so
+# that every pin is listed.
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 10000000
+set slew_report [sta::redirect_string_end]
+set slew_limits [dict create]
+foreach line [split $slew_report \n] {
+  if {[scan $line "%s %f %f %f" name limit slew slack] == 4} {
+    dict set slew_limits $name $limit
+  }
+}
+unset slew_report
+
+# Each network is traced from the clock's port along the wire and
+# combinational arcs that case analysis leaves enabled, so it crosses
+# buffers, inverters and clock gates and ends at register and macro clock
+# pins. Every clocked sink must be reached, or the trace missed a branch.
+# Any other cell that passes the clock on is counted with the clock gates.
+foreach clock {core_clk cfg_clk} {
+  set network [dict create]
+  set crossed [dict create]
+  set front {}
+  if {[llength [get_clocks -quiet $clock]]} {
+    set front [get_property [get_clocks $clock] sources]
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach pin $front {
+      set name [get_full_name $pin]
+      if {[dict exists $network $name]} continue
+      dict set network $name $pin
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          set edge [$edges next]
+          set role [$edge role]
+          if {$role ni {wire combinational} || [$edge is_disabled_constant]} continue
+          if {$role eq "combinational"} {
+            dict set crossed [get_full_name [$pin instance]] 1
+          }
+          lappend next [$edge to_pin]
+        }
+        $edges finish
+      }
+    }
+    set front $next
+  }
+
+  set clocked {}
+  if {[dict exists $late_arrivals $clock]} {
+    set clocked [dict get $late_arrivals $clock]
+  }
+  set missed 0
+  foreach entry $clocked {
+    if {![dict exists $network [lindex $entry 1]]} {
+      incr missed
+    }
+  }
+
+  # Pin groups
+  set groups [dict create port 0 buffer 0 gate 0 register 0 macro 0 other 0]
+  set over {}
+  set unread 0
+  set unlimited 0
+  set worst ""
+  dict for {name pin} $network {
+    set instance [$pin instance]
+    set cell [$instance liberty_cell]
+    if {[$pin is_top_level_port]} {
+      dict incr groups port
+    } elseif {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+      dict incr groups buffer
+    } elseif {[dict exists $crossed [get_full_name $instance]]} {
+      dict incr groups gate
+    } elseif {[dict exists $macro_pins $name]} {
+      dict incr groups macro
+    } elseif {[get_property $pin is_register_clock]} {
+      dict incr groups register
+    } else {
+      dict incr groups other
+    }
+
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      incr unread
+      continue
+    }
+    if {![dict exists $slew_limits $name]} {
+      incr unlimited
+      continue
+    }
+    set limit  [dict get $slew_limits $name]
+    set margin [expr {$slew - $limit}]
+    if {$margin > 0.0} {
+      lappend over [list $margin $name $slew $limit]
+    }
+    if {$worst eq "" || $margin > [lindex $worst 0]} {
+      set worst [list $margin $name $slew $limit]
+    }
+  }
+
+  # Verdict
+  lassign $worst margin worst_pin worst_slew worst_limit
+  set visited [dict size $network]
+  set problems {}
+  if {!$visited} {
+    lappend problems "cannot run, no source of $clock to trace from"
+  }
+  if {$unlimited} {
+    lappend problems "cannot run, no slew limit at $unlimited pins"
+  }
+  if {$unread} {
+    lappend problems "$unread pins without a slew"
+  }
+  if {![llength $clocked]} {
+    lappend problems "no clocked sinks"
+  } elseif {$missed} {
+    lappend problems "$missed of [llength $clocked] clocked sinks not reached"
+  }
+  set ok [expr {$worst ne "" && ![llength $over] && ![llength $problems]}]
+  set detail "[llength $over] of $visited pins over, worst [expr {$worst eq "" ? "none" : $worst_pin}]"
+  if {[llength $problems]} {
+    append detail ", [join $problems {, }]"
+  }
+  item clock_slew/$clock [figure $worst_slew "%.1f ps"] \
+    [expr {$worst eq "" ? "no limit" : [format "<= %g ps" $worst_limit]}] $ok $detail
+  note [format "%s tree pins: %d port, %d buffer and inverter, %d clock gate, %d register clock, %d macro clock, %d other" \
+    $clock {*}[dict values $groups]]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    lassign $entry margin name slew limit
+    puts $report [format "      %-58s %9.1f ps  limit %g ps" $name $slew $limit]
+  }
 }
 
 finish
