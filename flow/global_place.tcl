@@ -33,19 +33,21 @@ global_placement \
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Tie cells
-# ----------------------------------------------------------------------------
-# Each constant load gets a tie cell of its own next to it
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
-
-# ----------------------------------------------------------------------------
 # Design repair at both corners
 # ----------------------------------------------------------------------------
 # Data nets are repaired to SLEW_TARGET_PS, below the 120 ps limit, so that a
 # later tightening of the transition rule needs few changes.
 set slew_margin [expr {round(100.0 * (120 - $::env(SLEW_TARGET_PS)) / 120)}]
 repair_design -slew_margin $slew_margin -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Each constant load gets a tie cell of its own next to it. This comes after
+# the repair, because the parasitics estimate does not follow the tie edits
+# (EST-0104).
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
 report_design_area
 write_db $::env(BUILD_ROOT)/place/3_1_global.odb
