@@ -48,9 +48,11 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 # group of a bisection by location with the same enable, test enable and
 # clock. Every gate becomes ICGx4 in SLVT. Without the span bound a clone
 # drove 17 registers over 90 x 80 um and its pins slewed at 91 ps typical
-# (run R07), over the 60 ps limit.
-set gate_limit  20
-set gate_span   30.0
+# (run R07), over the 60 ps limit. At 12 registers within 20 um the trial
+# tree on the R07 placement had 81 ps late skew and 371 ps insertion, against
+# 86 ps and 379 ps at 20 within 30 um.
+set gate_limit  12
+set gate_span   20.0
 set gate_master ICGx4_ASAP7_75t_SL
 
 proc bisect {sinks limit span} {
