@@ -117,9 +117,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # core_clk flops, which open only after the request has passed the cfg_clk
 # request flop and the two-flop core synchronizer, at least one cfg_clk period
 # after their launch. The bound is their 5000 ps outside budget plus one
-# core_clk period inside the block.
-set held_fields [get_ports {reg_write reg_addr* reg_wdata*}]
-set_max_delay 6176 -ignore_clock_latency -from $held_fields -to [get_clocks core_clk]
+# core_clk period inside the block. It runs from cfg_clk to the core copies,
+# rather than from the ports, so that the ports stay timed inputs of cfg_clk.
+set held_copies [get_cells {bridge.access_write* bridge.access_address* bridge.access_wdata*}]
+set_max_delay 6176 -ignore_clock_latency -from [get_clocks cfg_clk] -to $held_copies
 
 # Hold is not checked between the unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

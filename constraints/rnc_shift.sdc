@@ -114,8 +114,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 
 # The held address, write data and write flag keep their functional bound of
 # the 5000 ps outside budget plus 1176 ps inside.
-set held_fields [get_ports {reg_write reg_addr* reg_wdata*}]
-set_max_delay 6176 -ignore_clock_latency -from $held_fields -to [get_clocks core_clk]
+set held_copies [get_cells {bridge.access_write* bridge.access_address* bridge.access_wdata*}]
+set_max_delay 6176 -ignore_clock_latency -from [get_clocks cfg_clk] -to $held_copies
 
 # Hold is not checked between the unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -105,7 +105,7 @@ reason = "scan flops replace the plain flops after synthesis and are stitched in
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["bridge.request", "bridge.state"]
+from   = ["bridge.request", "bridge.served"]
 reason = "register port request into core_clk and served flag back into cfg_clk, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -119,8 +119,5 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "raw resets enter only through two-flop reset synchronizers, cfg_rst_n into one on each clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizer flops take their scan input and the tester holds both raw resets inactive"
+# Shift mode has no entry: sign-off searches only the functional mode, since
+# shift only moves the scan chains.
