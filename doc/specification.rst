@@ -534,8 +534,9 @@ reset, so a synchronous reset reaches every gated flip-flop. The cell's test
 enable is scan_en.
 
 The clock-tree stage makes every gate an ICGx4 in SLVT and clones each gate
-that drives more than 20 registers, so that every gate drives its registers
-directly from the depth of a leaf buffer. A clone takes the gate's clock,
+that drives more than 12 registers, or registers spread over more than 20 um,
+so that every gate drives its registers directly from the depth of a leaf
+buffer. A clone takes the gate's clock,
 enable and test enable, and one group of its registers from a bisection by
 location. The synthesized netlist of run R07 has 322 gates, and the clock-tree
 stage added 366 clones.
@@ -618,35 +619,35 @@ edge, so only R0 and MY are used, pins west and east respectively. Every
 channel between facing macros is at least 15 um wide, because shorter rows get
 no tap cells, and rows are cut with a halo of 2 um around every macro.
 Coordinates are in um from the lower-left corner of the core and give the
-lower-left corner of each macro's outline. The placement in R03 and R04 is
+lower-left corner of each macro's outline. The placement of run R08 is
 listed below.
 
 ========================  =====  ======  ==================================  =========
 Macros                    Count  Orient  Lower left                          Pins face
 ========================  =====  ======  ==================================  =========
-ray store                 1      MY      (0.00, 127.44)                      east
-stack levels 0, 1         2      MY      (59.724, 0.00), (59.724, 42.00)     east
-stack levels 2, 3         2      R0      (83.084, 0.00), (83.084, 42.00)     west
-stack levels 4, 5         2      MY      (91.444, 0.00), (91.444, 42.00)     east
-stack levels 6, 7         2      R0      (114.804, 0.00), (114.804, 42.00)   west
-tags, bank 0 ways 0 to 3  4      R0      (182.85, 117.696 - 11.232 w)        west
-tags, bank 1 ways 0 to 3  4      R0      (182.85, 72.768 - 11.232 w)         west
-data, bank 0 low          1      MY      (188.36, 84.00)                     east
-data, bank 0 high         1      R0      (241.61, 84.00)                     west
-data, bank 1 low          1      MY      (188.36, 0.00)                      east
-data, bank 1 high         1      R0      (241.61, 0.00)                      west
+ray store                 1      MY      (0.00, 132.288)                     east
+stack levels 0, 1         2      MY      (62.694, 0.00), (62.694, 43.008)    east
+stack levels 2, 3         2      R0      (86.054, 0.00), (86.054, 43.008)    west
+stack levels 4, 5         2      MY      (94.414, 0.00), (94.414, 43.008)    east
+stack levels 6, 7         2      R0      (117.774, 0.00), (117.774, 43.008)  west
+tags, bank 0 ways 0 to 3  4      R0      (188.844, 118.224 - 11.232 w)       west
+tags, bank 1 ways 0 to 3  4      R0      (188.844, 73.296 - 11.232 w)        west
+data, bank 0 low          1      MY      (194.354, 85.008)                   east
+data, bank 0 high         1      R0      (247.604, 85.008)                   west
+data, bank 1 low          1      MY      (194.354, 0.00)                     east
+data, bank 1 high         1      R0      (247.604, 0.00)                     west
 ========================  =====  ======  ==================================  =========
 
-The four data macros form a block of 86.5 x 168 um in the southeast corner,
+The four data macros form a block of 86.5 x 169 um in the southeast corner,
 flush with the south and east edges, bank 1 in the south row and bank 0 above
-it. In each row the low macro is mirrored, so that both halves face a central
+it, 1.008 um (21 M4 tracks) higher. In each row the low macro is mirrored, so that both halves face a central
 data channel, which holds the bank multiplexer, the line register and the fill
 staging. Neither row is flipped north to south, so the clock pins of each row
-lie near its top edge, at 83.7 and 167.7 um. The earlier plan put the block
+lie near its top edge, at 83.7 and 168.7 um. The earlier plan put the block
 in the northeast corner with bank 0 flipped, so that all four clock pins met
 at the seam. The flow does neither, so the clock pins of bank 0 are about
-84 um farther from the clock pin than those of bank 1 (section 8.2). A strip
-of 43.4 um north of the block holds standard cells. The line leaves the channel westward on M6, about 40 um
+85 um farther from the clock pin than those of bank 1 (section 8.2). A strip
+of 47.3 um north of the block holds standard cells. The line leaves the channel westward on M6, about 40 um
 over the low column and the tags, into the tester.
 
 The eight tag macros stand in one column against the back of the low column,
@@ -670,12 +671,14 @@ data channel, low to high column       20.00     bank mux, line register, fill s
                                                  hold buffers of the data macros
 stack channel, levels 0-1 to 2-3       15.00     stack address and data, hold buffers
 stack channel, levels 4-5 to 6-7       15.00     stack address and data, hold buffers
-west edge to stack block               59.72     standard cells
-stack block to tag column              59.69     standard cells, tag compare
-data block to north edge               43.41     standard cells
+west edge to stack block               62.69     standard cells
+stack block to tag column              62.71     standard cells, tag compare
+data block to north edge               47.26     standard cells
 =====================================  ========  ========================================
 
-All other macro edges abut a macro or the core edge. The width of the data
+The stacked macros (data banks and stack levels) stand 1.008 um apart, and
+all other macro edges abut a macro or the core edge. Abutted, they left M4
+spacing errors at the lowest read-data pin of each upper macro (run R07). The width of the data
 channel follows from its vertical traffic. About 770 wires cross the seam
 inside it (512 read bits of one bank and 256 write bits to the other). M3, M5
 and M7 offer 64 vertical tracks per um at pitches of 0.036, 0.048 and 0.064
@@ -720,13 +723,15 @@ of the core. The tree builder then builds one tree over every register and
 every clock gate of core_clk, in SLVT buffers, with leaf clusters of up to 30
 sinks within 60 um and buffers at branch points only where a branch is 200 um
 long. Its depth is 3 or 4 buffers below the root. No tree is built below a
-gate, because each gate drives at most 20 registers itself (section 6.3).
+gate, because each gate drives at most 12 registers within 20 um itself
+(section 6.3).
 
 The 21 macro clock pins are taken off before the tree is built. Afterwards
 each gets its own BUFx8 beside its pin, fed from the output of an ungated
 tree buffer within 120 um whose arrival plus the branch delay lies nearest the
 register mean. The choice is corrected in three rounds from the measured
-arrival. cfg_clk enters on the north edge and drives only the bridge's cfg
+arrival, and a last step moves the buffers still more than 5 ps late to an
+earlier tap. cfg_clk enters on the north edge and drives only the bridge's cfg
 half, 38 flip-flops next to its pins, through a tree of its own.
 
 8.2 Distances
@@ -791,6 +796,10 @@ M7          narrow straps under each M9 pair, joining the M6 and M8 straps,
 M8, M9      straps, with the block's VDD and VSS pins on M9
 ==========  ===============================================================
 
+The M5 straps are 0.216 um wide at a pitch of 5.4 um. At 0.12 um the M5 to M6
+via over each tag macro had two cuts and carried 1.9 mA, and the tags saw a
+static drop of 3.5% (run R07). The wider strap gives that via four cuts.
+
 9.2 Currents
 ------------
 
@@ -807,7 +816,7 @@ fakeram7_64x21      8      0.3      0.43     2.4       3.43
 all macros          21                       23.8      34.00
 ==================  =====  =======  =======  ========  ========
 
-The four data macros draw 17.1 mA in the southeast block of 86.5 x 168 um, and
+The four data macros draw 17.1 mA in the southeast block of 86.5 x 169 um, and
 the tag column 3.4 mA beside it, so that corner carries the densest current.
 The standard-cell current is pending the first power run on the routed
 database.
