@@ -202,9 +202,11 @@ $(BUILD)/final/6_final.v: $(BUILD)/final/6_final.odb
 # ----------------------------------------------------------------------------
 # The full sign-off and the own checks on the final database, outside CI.
 # A failing check does not stop the others: the target fails at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
+SIGNOFF_FLAGS ?=
 signoff: views picture
 	env time -f "signoff %e s %M KB" -a -o $(BUILD)/stage_times.txt \
-	  signoff run signoff/rnc.toml -j 8 > $(BUILD)/signoff.log 2>&1; \
+	  signoff run signoff/rnc.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) reset_x || status=1; \

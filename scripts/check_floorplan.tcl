@@ -110,10 +110,21 @@ proc pins_east {inst} {
   return [expr {[$inst getOrient] in {MY R180}}]
 }
 
-# A gap under one row height holds no cell and counts as abutted. Every other
-# gap between macros that overlap across it, and between a macro and the core
-# edge, must be at least 15 um.
+# A gap under one row height, or one that no row crosses after the macro
+# halos are cut, holds no cell and counts as abutted. Every other gap between
+# macros that overlap across it, and between a macro and the core edge, must
+# be at least 15 um.
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+proc holds_row {lx ly hx hy} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $hx && [$box xMax] > $lx && [$box yMin] < $hy && [$box yMax] > $ly} {
+      return 1
+    }
+  }
+  return 0
+}
 set narrow {}
 set facing {}
 set count [llength $macros]
@@ -151,7 +162,7 @@ for {set i 0} {$i < $count} {incr i} {
       }
     }
     if {$between} continue
-    if {$gap >= $row_height && $gap < 15.0} {
+    if {$gap >= $row_height && $gap < 15.0 && [holds_row $lx $ly $hx $hy]} {
       lappend narrow [format "%s/%s %.2f" [[lindex $macros $i] getName] [[lindex $macros $j] getName] $gap]
     }
     if {$axis eq "x" && $gap >= 15.0 && $gap < 40.0} {
