@@ -51,7 +51,8 @@ if {$corner eq "slow"} {
   set die   [$block getDieArea]
   set out [open $views/rnc_pins.csv w]
   puts $out "port,direction,edge,layer,x_um,y_um"
-  foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} [$block getBTerms]] {
+  foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    set bterm [$block findBTerm $name]
     foreach bpin [$bterm getBPins] {
       set box [$bpin getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
