@@ -9,19 +9,20 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r07_final.png)
+![Final layout](runs/r08_final.png)
 
-The picture is the final layout of run R07 (macros blue, standard cells green,
+The picture is the final layout of run R08 (macros blue, standard cells green,
 hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R07 took the full-size design through
-scan, clock tree, routing, extraction and GDS, and ran the whole sign-off in
-both modes: `SIGNOFF FAIL`, with 21 checks passed and rtl, crossings, routing,
-ir, slack, clocks, electrical and record failed. Each failing item stands in
-`signoff/pending` with its figure, and `runs/r07_first_routed.rst` gives the
-cause of each class and the fix that followed. The B0 ECO has not been run.
+The design is **not signed off**. Run R08 took the full-size design from
+synthesis through scan, clock tree, routing, extraction and GDS, and ran the
+whole sign-off in both modes. Four sign-off items and two own items miss, and
+each stands in `signoff/pending` with its figure: the static VSS drop, hold
+at FF on 17 port paths, slew on the outputs of hold delay cells, the
+clock-pin slew at TT, the clock skew and one macro clock offset.
+`runs/r08_fixes_routed.rst` gives their causes. The B0 ECO has not been run.
 
 The table gives each target against its measured figure and the run that gave it.
 
@@ -29,22 +30,23 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | about 50,000 (the plan's estimate) | 100,549 logic cells, 126,497 placed | R07 |
-| Utilization at floorplan | 52% | 51.99% | R07 |
-| Outline | about 1.3:1, wide east to west | 281.9 x 216.8 um core (1.300:1) | R07 |
-| Setup at SS, routed | 0 ps or better | +16.9 ps | R07 |
-| Hold at FF, routed | 0 ps or better | -4.5 ps (12 port paths) | R07 |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | 4,646 pins over, on one tie net | R07 |
-| Clock-pin slew at TT | 60 ps | 90.9 ps (626 pins over) | R07 |
-| Clock insertion at SS | 350 ps | 368.4 ps | R07, own check |
-| Clock skew, registers and macros | 80 ps | 111.9 ps (SS), 99.7 ps (FF) | R07, own check |
-| Macro clock pins against the register mean | 15 ps | 8 of 21 over, worst +41.2 ps | R07, own check |
-| Static IR drop | 3% per rail | 3.51% VDD, 3.26% VSS | R07 |
-| SLVT share | 32% of cells at most | 17.07% | R07 |
-| Hold buffers | under 10% of cell area | 2.21% | R07 |
-| B0 precheck | 4% of cells (5,059) | 832 changes | R07 |
-| Routing | M2 to M7, no violation | 6 M4 spacing violations | R07 |
-| Power | - | 110.4 mW (macros 75.1 mW, estimate) | R07 |
+| Standard cells | about 50,000 (the plan's estimate) | 100,585 logic cells, 125,644 placed | R08 |
+| Utilization at floorplan | 52% | 52.36% | R08 |
+| Outline | about 1.3:1, wide east to west | 280.9 x 216.3 um core (1.299:1) | R08 |
+| Setup at SS, routed | 0 ps or better | +8.3 ps | R08 |
+| Hold at FF, routed | 0 ps or better | -5.0 ps (17 port paths) | R08, open |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | 44 pins over at SS, worst 220 ps | R08, open |
+| Clock-pin slew at TT | 60 ps | 69.7 ps (11 pins over) | R08, open |
+| Clock insertion at SS | 350 ps | 347.2 ps | R08, own check |
+| Clock skew, registers and macros | 80 ps | 88.4 ps (SS), 85.0 ps (FF) | R08, own check, open |
+| Macro clock pins against the register mean | 15 ps | 1 of 21 over, -16.9 ps | R08, own check, open |
+| Clock-tree slew | 120 ps (SDC) | 113.8 ps at SS, 117.2 ps at FF | R08, own check |
+| Static IR drop | 3% per rail | 2.86% VDD, 3.02% VSS | R08, open |
+| SLVT share | 32% of cells at most | 16.78% | R08 |
+| Hold buffers | under 10% of cell area | 2.88% | R08 |
+| B0 precheck | 4% of cells (5,025) | 578 changes | R08 |
+| Routing | M2 to M7, no violation | 0 violations | R08 |
+| Power | - | 112.0 mW (macros 75.0 mW, estimate) | R08 |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -52,26 +54,25 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. The checks of run R07 are listed below.
+`SIGNOFF PASS` counts as signed off. The checks of run R08 are listed below.
 
-| Check | R07 | Note |
+| Check | R08 | Note |
 |---|---|---|
 | lock, size, placement, structure, grid, design | pass | |
 | bench, coverage, equiv, mutants, gatesim | pass | bench runs on both netlists from random starts |
-| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, drc | pass | DRC deck on 134 of 667 windows |
-| crossings | fail | crossing entries out of date; 5 of 5 pass with the current entries |
-| rtl | fail | window registers folded into memory words by synthesis |
-| routing | fail | 6 M4 spacing errors between abutted macros |
-| ir | fail | 3.51% at the tag macros |
-| slack | fail | hold -4.5 ps at FF on 12 port paths |
-| clocks | fail | clock-pin slew 90.9 ps at TT |
-| electrical | fail | one tie net with 2,380 loads |
-| record | fail | no recorded row yet |
+| rtl, crossings, routing, drc | pass | RTL check: 8 of 47,199 points rest on random cycles |
+| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals, record | pass | DRC deck on a sample of windows |
+| ir | open | VSS 3.021% at the tag macros |
+| slack | open | hold -5.0 ps at FF on 17 port paths |
+| clocks | open | clock-pin slew 69.7 ps at TT |
+| electrical | open | 44 pins over 120 ps at SS |
 | antenna, frozen, rebuilt, faults | not applicable | the kit has no antenna rules; no fix, rebuilt view or fault is listed |
 | levels | not applicable | the block is flat, one hardened level |
 
-The block is flat, so the level check and flat timing across levels have
-nothing to judge.
+The full run printed FAIL on rtl, crossings, routing and record only for the
+pending rows of R07 under which nothing failed any more; those rows were
+removed. The block is flat, so the level check and flat timing across levels
+have nothing to judge.
 
 ## 3 Own checks
 
@@ -90,10 +91,10 @@ a bad input. `make checks` runs the first group on any database.
 
 ## 4 RTL freeze
 
-The RTL is frozen at commit 4671bc7. The only change after run R07 declares
-the window's per-entry registers as packed arrays, for the sign-off's RTL
-check. A later RTL change needs a reason from a report, a review finding or a
-failing test.
+The RTL is frozen at commit 4671bc7, the RTL of run R08. The only change after
+run R07 declares the window's per-entry registers as packed arrays, for the
+sign-off's RTL check, which R08 passes. A later RTL change needs a reason from
+a report, a review finding or a failing test.
 
 ## 5 Tools
 
@@ -120,8 +121,10 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make early` | `signoff run --early` on the placed database |
 
 `build/` may be a link to a cache folder; every stage rebuilds from committed
-files. A whole `make signoff` takes about four hours on 8 threads, with a peak
-of 45 GB in detailed routing (12 threads).
+files. The stages of R08 add up to about four hours on 8 threads (global route
+50 minutes, detailed route 52 minutes on 12 threads with a peak of 45 GB, the
+sign-off 36 minutes with a peak of 12 GB); they were run stage by stage, not
+as one `make signoff` from a clean checkout.
 
 ## 7 Layout of the repository
 
