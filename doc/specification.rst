@@ -538,8 +538,8 @@ that drives more than 12 registers, or registers spread over more than 20 um,
 so that every gate drives its registers directly from the depth of a leaf
 buffer. A clone takes the gate's clock,
 enable and test enable, and one group of its registers from a bisection by
-location. The synthesized netlist of run R07 has 322 gates, and the clock-tree
-stage added 366 clones.
+location. The synthesized netlist of run R08 has 322 gates, and the clock-tree
+stage added 874 clones.
 
 6.4 Scan
 --------
@@ -551,7 +551,7 @@ chain inverts. The SRAMs are not scanned. In shift mode scan_en is 1, every
 clock gate is open through its test enable, and both clocks run at 100 MHz.
 In func mode scan_en is 0.
 
-The chains of run R07 are listed below.
+The chains of run R08 are listed below.
 
 =========  ==========  ===========  ================================================
 Chain      Clock       Flip-flops   Order
