@@ -34,7 +34,10 @@ failed any more, or is open on a row of R08.
 
 The RTL check now pairs every register, the crossings pass 5 of 5 items, and
 routing and DRC have no violation. The pending list was then rewritten for
-R08 (``signoff/pending``).
+R08 (``signoff/pending``). A rerun of the affected checks on the same layout
+(``--only crossings,routing,rtl,ir,slack,clocks,electrical,record``) passed
+crossings, routing, rtl and record and left ir, slack, clocks and electrical
+open on those rows (``SIGNOFF PARTIAL``, nothing failed).
 
 Causes and fixes
 ----------------
