@@ -129,16 +129,18 @@ detailed_placement
 # Register trees
 # ----------------------------------------------------------------------------
 # Only the root nets get a tree. SLVT buffers keep the insertion short.
-# Leaf clusters of up to 30 sinks within 60 um, and buffers at branch points
+# Leaf clusters of up to 20 sinks within 45 um, and buffers at branch points
 # only where the branches are 200 um long, take the depth from 6 or 7 levels
-# to 3 or 4.
+# to 3 or 4. At 30 sinks within 60 um, a 31-sink leaf net 38 um wide slewed
+# 69.7 ps at TT (run R08), and a trial tree on the R08 placement spread the
+# register arrivals over 110 ps, against 83 ps at 20 within 45 um.
 clock_tree_synthesis \
   -clk_nets "core_clk cfg_clk" \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 45 \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 40 \
   -distance_between_buffers 100 \

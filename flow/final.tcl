@@ -50,7 +50,11 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final/6_final.spef
-read_spef $final/6_final.spef
+
+# One read per corner. Read once, the SPEF reached only the first corner,
+# and fast-corner hold read 7 ps better than the sign-off's (run R08).
+read_spef -corner slow $final/6_final.spef
+read_spef -corner fast $final/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Reports

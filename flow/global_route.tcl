@@ -37,11 +37,32 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_passes 10
 
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
 # Hold margin 10 ps: at 5 ps the extracted routes left 12 port paths
 # 4.5 ps short at the fast corner (run R07).
+#
+# Input ports get 15 ps more. Their budgets hang on one register clock pin
+# near the tree's mean, and from this estimate to extraction that pin and
+# the capture pins drifted apart by 15 ps (run R08: 17 ray_data paths at
+# -5.0 ps at FF). The lowered minimum input delay holds for this repair
+# only; the constraints' own value returns after it.
+set core_ports [get_ports -filter "direction == input" {ray_* res_* miss_* fill_*}]
+set core_ref   [at_mean_arrival core_clk]
+set_input_delay {*}$core_ref -min -15 $core_ports
+
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+# Delay cells on long wires broke the slew limit after the last slew
+# repair (44 pins at SS, run R08). A second slew repair follows, with the
+# delay cells still free so that resizing keeps them, and a short hold
+# pass mends what the new buffers undo.
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use $::env(HOLD_CELLS)
+set_input_delay {*}$core_ref -min 0 $core_ports
 
 global_route -start_incremental
 detailed_placement

@@ -18,18 +18,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # M8 and M9 carry the block's supply pins. M6 and M8 both run east to west,
-# so narrow M7 straps under each M9 pair join them, which costs M7 about 5%
-# of its signal tracks. The cut pitches keep the V6 and V8 arrays at the
-# deck's spacing. M5 is 0.216 um wide: at 0.12 the two-cut M5 to M6 via over
-# each tag macro carried 1.9 mA and the tags saw 3.5% static drop (run R07).
-# The wider strap gives that via four cuts.
+# so narrow M7 straps join them, two pairs under each M9 pair, which costs
+# M7 about 10% of its signal tracks (3.8% of M7 was used in run R08). The
+# cut pitches keep the V6 and V8 arrays at the deck's spacing. M5 is 0.216
+# um wide: at 0.12 the two-cut M5 to M6 via over each tag macro carried
+# 1.9 mA and the tags saw 3.5% static drop (run R07). The wider strap gives
+# that via four cuts. With one M7 pair each 21.6 um, the tag column's
+# current still ran up to 10 um along M6 to reach M7, and VSS dropped
+# 3.02% there (run R08); at 10.8 um the same layout read 2.25%.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -offset 4.528
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 
