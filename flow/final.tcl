@@ -56,6 +56,9 @@ write_spef $final/6_final.spef
 read_spef -corner slow $final/6_final.spef
 read_spef -corner fast $final/6_final.spef
 
+# Port budgets again, on the extracted clock tree
+read_sdc $::env(SDC_FILE)
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

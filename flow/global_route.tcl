@@ -24,6 +24,13 @@ global_route -congestion_iterations 30 \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# Port budgets hang on the register clock pin nearest the tree's mean,
+# chosen when the constraints are read. Read at load, before any
+# parasitics, they took a pin 30 ps off the sign-off's at the fast corner
+# (run R08), so they are read again on routed estimates.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
@@ -43,11 +50,10 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 # Hold margin 10 ps: at 5 ps the extracted routes left 12 port paths
 # 4.5 ps short at the fast corner (run R07).
 #
-# Input ports get 15 ps more. Their budgets hang on one register clock pin
-# near the tree's mean, and from this estimate to extraction that pin and
-# the capture pins drifted apart by 15 ps (run R08: 17 ray_data paths at
-# -5.0 ps at FF). The lowered minimum input delay holds for this repair
-# only; the constraints' own value returns after it.
+# Input ports get 15 ps more. Here one reference pin serves both corners
+# on estimated routes, where the sign-off chooses one for each corner on
+# extracted parasitics (run R08: 17 ray_data paths at -5.0 ps at FF). The
+# lowered minimum input delay holds for this repair only.
 set core_ports [get_ports -filter "direction == input" {ray_* res_* miss_* fill_*}]
 set core_ref   [at_mean_arrival core_clk]
 set_input_delay {*}$core_ref -min -15 $core_ports
