@@ -118,14 +118,13 @@ $(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.t
 $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
 	$(call stage,detail_route)
 
-# Scripted closure on the routed database: dead buffers, tie fanout, macro
-# clock taps, repair and reroute. It is not in the chain to the final
-# database yet: its trial on the global-route database stopped in setup
-# repair with GRT-0703 (run R07 record). `make final FINAL_INPUT=...` takes
-# its output once it runs.
+# Slew and hold repair on the routed database with extracted parasitics. It
+# is not in the chain to the final database yet: on the R08 database its
+# edits and legalization ran, and its detailed route was stopped unfinished
+# for memory (run R09 record). `make final FINAL_INPUT=...` takes its output.
 eco: $(BUILD)/route/5_3_eco.odb
 
-$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_balance.tcl
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl
 	$(call stage,eco)
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # clock_balance.tcl : leaf drivers moved between taps toward the mean
 # ============================================================================
 
-# Shared by the clock-tree stage and the ECO. A unit is one leaf driver of
+# Used by the clock-tree stage. A unit is one leaf driver of
 # core_clk: a clock gate, a leaf buffer of the tree, or a macro's own clock
 # buffer. Its input can be moved to the output of another ungated tree
 # buffer (a tap). Each round measures the mean late arrival at each unit's
