@@ -720,9 +720,10 @@ core_clk enters at the southwest corner, 3 um above the die's lower edge.
 Three buffers (two BUFx6f and a BUFx12f in SLVT), placed by the placement
 repair along the clock net, carry it to the root of the tree near the centre
 of the core. The tree builder then builds one tree over every register and
-every clock gate of core_clk, in SLVT buffers, with leaf clusters of up to 30
-sinks within 60 um and buffers at branch points only where a branch is 200 um
-long. Its depth is 3 or 4 buffers below the root. No tree is built below a
+every clock gate of core_clk, in SLVT buffers, with leaf clusters of up to 20
+sinks within 45 um and buffers at branch points only where a branch is 200 um
+long. Clusters of 30 within 60 um left a leaf net 38 um wide at 69.7 ps of
+slew at TT (run R08). Its depth is 3 or 4 buffers below the root. No tree is built below a
 gate, because each gate drives at most 12 registers within 20 um itself
 (section 6.3).
 
@@ -791,14 +792,22 @@ Layers      Use
 M1, M2      standard-cell rails
 M5, M6      straps over the standard cells, and macro grids that reach the
             fakeram VDD and VSS pins on M4
-M7          narrow straps under each M9 pair, joining the M6 and M8 straps,
-            which both run east to west (about 5% of the M7 signal tracks)
+M7          narrow straps at 10.8 um, two pairs under each M9 pair, joining
+            the M6 and M8 straps, which both run east to west (about 10% of
+            the M7 signal tracks)
 M8, M9      straps, with the block's VDD and VSS pins on M9
 ==========  ===============================================================
 
 The M5 straps are 0.216 um wide at a pitch of 5.4 um. At 0.12 um the M5 to M6
 via over each tag macro had two cuts and carried 1.9 mA, and the tags saw a
 static drop of 3.5% (run R07). The wider strap gives that via four cuts.
+
+The M7 straps stand at a pitch of 10.8 um. At 21.6 um the current of the tag
+column ran up to 10 um along the M6 straps to the nearest M7 pair, and the
+tags saw 3.02% of VSS drop (run R08). The R08 layout with its grid rebuilt at
+10.8 um read 2.25% on VSS and 2.20% on VDD in a trial with the sign-off's
+currents. M7 carried 3.8% of the global-route demand in R08, so the extra
+straps cost no routing.
 
 9.2 Currents
 ------------
