@@ -129,7 +129,8 @@ protocol models, section 8.
      - Gate-level simulation from random starts. Reset in mid-traffic, then
        launches to all 256 slots with no busy error and no stray record.
      - passes: test=core_reset, and the sign-off's gate-level runs of every
-       bench test on the final netlist of run R08 from four random starts
+       bench test on the final netlists of runs R08 and R09 from four random
+       starts
    * - DR-09
      - Clocking the macros 40 ps ahead of the register mean could not fit.
        The farthest macro clock pin is about 380 um from the corner, about
@@ -142,8 +143,8 @@ protocol models, section 8.
        50 ps.
      - Post-tree script at SS and FF reporting every macro clock pin and
        register group against the mean. The sign-off clock figures.
-     - open: 1 of 21 macro clock pins outside 15 ps (-16.9 ps), skew 88.4 ps
-       and insertion 347.2 ps at SS (run R08, own clock check)
+     - open: 2 of 21 macro clock pins outside 15 ps (+16.2 ps), skew 93.4 ps
+       and insertion 348.2 ps at SS (run R09, own clock check)
    * - DR-10
      - Hold buffers exceeded 10% of the cell area. About 1,900 macro inputs
        need about 53 ps of padding at FF under B0 rules. Four BUFx2 each,
@@ -154,7 +155,7 @@ protocol models, section 8.
        keeps a hold-area budget by location.
      - Script summing the hold-repair cell area after A0 and after B0 against
        10% of the cell area.
-     - passes A0: hold cells 2.88% of the cell area (run R08). B0 planned
+     - passes A0: hold cells 3.03% of the cell area (run R09). B0 planned
    * - DR-11
      - B0 could not stay within 4% of the cells if A0 closed at 120 ps. A
        typical flip-flop net slews 90 to 115 ps at SS, so fixing one in four
@@ -164,7 +165,7 @@ protocol models, section 8.
        off at 120 ps. B0 carries the hold work, planned at 2.5% of the cells.
      - On the routed A0 database, count nets slewing 80 to 120 ps and hold
        endpoints short at 10 ps uncertainty. The B0 change-count script.
-     - passes A0: 578 changes against 5,025 (run R08). B0 trial planned
+     - passes A0: 423 changes against 5,057 (run R09). B0 trial planned
    * - DR-12
      - The core was sized for 6,100 um2 of cells, but the planned storage
        alone is about 8,000 flip-flops (2,900 um2). With the pipeline
@@ -229,8 +230,8 @@ protocol models, section 8.
        uncertainty of 10 ps, and a trial B0 count runs before A0 is frozen.
      - A0 hold reports at 10 ps on macro inputs and scan paths. Trial B0
        change count against 4% of the cells.
-     - passes: trial B0 count of 578 changes against 5,025, with hold at
-       10 ps uncertainty short on 79 func and 106 shift endpoints (run R08)
+     - passes: trial B0 count of 423 changes against 5,057, with hold at
+       10 ps uncertainty short on 5 func and 5 shift endpoints (run R09)
    * - R2-6
      - Software could not tell when an invalidate-all had taken effect.
      - moderate
@@ -263,7 +264,7 @@ protocol models, section 8.
      - Bench run test=reg_reset for the handshake across resets. A structural
        check that every synchronizer input comes from a flip-flop.
      - fixed in RTL, test=reg_reset passes. Structural clock-crossing check
-       passes in sign-off (run R08)
+       passes in sign-off (run R09)
    * - I-03
      - The first synthesis, at 24 window entries, gave 103,982 logic cells
        against the plan's estimate of 50,000 (run R01), so the core grew past
@@ -274,7 +275,7 @@ protocol models, section 8.
        alone takes about 70,000 cells in its own trial synthesis, against
        the 20,000 of the plan, and sets the count.
      - Cell counts of each run. The CI floorplan check of utilization.
-     - open: 100,585 logic cells (run R08)
+     - open: 113,907 synthesized cells in the sign-off's count (run R09)
    * - I-04
      - Global placement stalled for over 40 minutes in the resizer on the scan
        enable net (16,533 pins with no buffer), because its Steiner tree was
@@ -296,7 +297,8 @@ protocol models, section 8.
        registers its stored-key compares in cycle 9, with +527 ps in its own
        trial synthesis with ideal wires. Run R05 placed the tester change.
      - Placement timing report by unit in each flow run.
-     - passes routed: +8.3 ps at SS in run R08
+     - open routed: -27.4 ps at SS on 13 tester endpoints in run R09, from
+       clock skew, not depth (+8.3 ps in run R08)
    * - I-06
      - The tester's kept carry-tree nets that are constant left 2,319
        unloaded buffers on one tie cell. The tie net had 2,380 loads and
@@ -305,7 +307,7 @@ protocol models, section 8.
      - The floorplan stage deletes unloaded buffers and ties, and global
        placement gives every constant load its own tie cell.
      - Sign-off electrical check on the next routed run.
-     - passes: no tie net among the 44 slew violations of run R08
+     - passes: no slew violation in run R09
    * - I-07
      - Synthesis folded the window's unpacked per-entry register arrays into
        two 32-bit memory words, so the sign-off could not pair 5,659 of
@@ -314,7 +316,7 @@ protocol models, section 8.
      - The window declares those registers as packed arrays.
      - Sign-off RTL check on the next routed run. Lockstep run of the old
        and new window RTL.
-     - passes: sign-off RTL check (run R08); lockstep of 4 x 400,000 random
+     - passes: sign-off RTL check (runs R08, R09); lockstep of 4 x 400,000 random
        cycles shows no output difference
    * - I-08
      - Abutted stacked macros left six M4 spacing errors at the lowest
@@ -322,7 +324,7 @@ protocol models, section 8.
      - moderate
      - Stacked macros stand 1.008 um apart.
      - Sign-off routing check on the next routed run.
-     - passes: no router violation (run R08)
+     - passes: no router violation (runs R08, R09)
    * - I-09
      - Gate clones were split by count alone. One clone drove 17 registers
        over 90 x 80 um, and clock pins slewed at up to 91 ps at TT against
@@ -330,5 +332,5 @@ protocol models, section 8.
      - serious
      - Clones take at most 12 registers within 20 um.
      - Sign-off clock-pin slew, own clock-tree slew item.
-     - open: 69.7 ps at TT on 11 pins; tree slew 113.8 ps at SS passes (run
-       R08)
+     - passes: 41.8 ps at TT with leaf clusters of 20 within 45 um; tree
+       slew 103.6 ps at SS (run R09)
