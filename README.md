@@ -9,20 +9,20 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r08_final.png)
+![Final layout](runs/r09_final.png)
 
-The picture is the final layout of run R08 (macros blue, standard cells green,
+The picture is the final layout of run R09 (macros blue, standard cells green,
 hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R08 took the full-size design from
-synthesis through scan, clock tree, routing, extraction and GDS, and ran the
-whole sign-off in both modes. Four sign-off items and two own items miss, and
-each stands in `signoff/pending` with its figure: the static VSS drop, hold
-at FF on 17 port paths, slew on the outputs of hold delay cells, the
-clock-pin slew at TT, the clock skew and one macro clock offset.
-`runs/r08_fixes_routed.rst` gives their causes. The B0 ECO has not been run.
+The design is **not signed off**. Run R09 rebuilt it as one `make signoff`
+from a clean checkout of commit 06faf52: synthesis, scan, clock tree,
+routing, GDS, hand-off views, the whole sign-off in both modes, the own
+checks, the four-state reset and the scan flush. One sign-off item and two
+own items miss, and each stands in `signoff/pending` with its figure: setup
+at SS on 13 tester endpoints, the clock skew and two macro clock offsets.
+`runs/r09_clean_signoff.rst` gives their causes. The B0 ECO has not been run.
 
 The table gives each target against its measured figure and the run that gave it.
 
@@ -30,23 +30,23 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | about 50,000 (the plan's estimate) | 100,585 logic cells, 125,644 placed | R08 |
-| Utilization at floorplan | 52% | 52.36% | R08 |
-| Outline | about 1.3:1, wide east to west | 280.9 x 216.3 um core (1.299:1) | R08 |
-| Setup at SS, routed | 0 ps or better | +8.3 ps | R08 |
-| Hold at FF, routed | 0 ps or better | -5.0 ps (17 port paths) | R08, open |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | 44 pins over at SS, worst 220 ps | R08, open |
-| Clock-pin slew at TT | 60 ps | 69.7 ps (11 pins over) | R08, open |
-| Clock insertion at SS | 350 ps | 347.2 ps | R08, own check |
-| Clock skew, registers and macros | 80 ps | 88.4 ps (SS), 85.0 ps (FF) | R08, own check, open |
-| Macro clock pins against the register mean | 15 ps | 1 of 21 over, -16.9 ps | R08, own check, open |
-| Clock-tree slew | 120 ps (SDC) | 113.8 ps at SS, 117.2 ps at FF | R08, own check |
-| Static IR drop | 3% per rail | 2.86% VDD, 3.02% VSS | R08, open |
-| SLVT share | 32% of cells at most | 16.78% | R08 |
-| Hold buffers | under 10% of cell area | 2.88% | R08 |
-| B0 precheck | 4% of cells (5,025) | 578 changes | R08 |
-| Routing | M2 to M7, no violation | 0 violations | R08 |
-| Power | - | 112.0 mW (macros 75.0 mW, estimate) | R08 |
+| Standard cells | about 50,000 (the plan's estimate) | 113,907 synthesized (sign-off count), 126,448 placed | R09 |
+| Utilization at floorplan | 52% | 52.36% | R09 |
+| Outline | about 1.3:1, wide east to west | 280.9 x 216.3 um core (1.299:1) | R09 |
+| Setup at SS, routed | 0 ps or better | -27.4 ps (13 endpoints) | R09, open |
+| Hold at FF, routed | 0 ps or better | +3.9 ps | R09 |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | 113.6 ps worst at SS, none over | R09 |
+| Clock-pin slew at TT | 60 ps | 41.8 ps | R09 |
+| Clock insertion at SS | 350 ps | 348.2 ps | R09, own check |
+| Clock skew, registers and macros | 80 ps | 93.4 ps (SS), 83.3 ps (FF) | R09, own check, open |
+| Macro clock pins against the register mean | 15 ps | 2 of 21 over, +16.2 ps | R09, own check, open |
+| Clock-tree slew | 120 ps (SDC) | 103.6 ps at SS, 104.3 ps at FF | R09, own check |
+| Static IR drop | 3% per rail | 2.20% VDD, 2.25% VSS | R09 |
+| SLVT share | 32% of cells at most | 16.83% | R09 |
+| Hold buffers | under 10% of cell area | 3.03% | R09 |
+| B0 precheck | 4% of cells (5,057) | 423 changes | R09 |
+| Routing | M2 to M7, no violation | 0 violations | R09 |
+| Power | - | 113.2 mW (macros 75.0 mW, estimate) | R09 |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -54,25 +54,22 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. The checks of run R08 are listed below.
+`SIGNOFF PASS` counts as signed off. The checks of run R09 are listed below.
 
-| Check | R08 | Note |
+| Check | R09 | Note |
 |---|---|---|
-| lock, size, placement, structure, grid, design | pass | |
+| size, placement, structure, grid, design | pass | |
 | bench, coverage, equiv, mutants, gatesim | pass | bench runs on both netlists from random starts |
 | rtl, crossings, routing, drc | pass | RTL check: 8 of 47,199 points rest on random cycles |
-| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals, record | pass | DRC deck on a sample of windows |
-| ir | open | VSS 3.021% at the tag macros |
-| slack | open | hold -5.0 ps at FF on 17 port paths |
-| clocks | open | clock-pin slew 69.7 ps at TT |
-| electrical | open | 44 pins over 120 ps at SS |
-| antenna, frozen, rebuilt, faults | not applicable | the kit has no antenna rules; no fix, rebuilt view or fault is listed |
+| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals | pass | DRC deck on a sample of windows |
+| ir, clocks, electrical | pass | failed in the run only on R08 pending rows; passed in a rerun on the R09 layout |
+| slack | open | setup -27.4 ps at SS on 13 endpoints |
+| lock | pass in CI | not applicable in a clone outside the project folder |
+| antenna, frozen, rebuilt, faults, record | not applicable | the kit has no antenna rules; no fix, rebuilt view or fault is listed; `--record` writes figures |
 | levels | not applicable | the block is flat, one hardened level |
 
-The full run printed FAIL on rtl, crossings, routing and record only for the
-pending rows of R07 under which nothing failed any more; those rows were
-removed. The block is flat, so the level check and flat timing across levels
-have nothing to judge.
+The block is flat, so the level check and flat timing across levels have
+nothing to judge.
 
 ## 3 Own checks
 
@@ -91,9 +88,9 @@ a bad input. `make checks` runs the first group on any database.
 
 ## 4 RTL freeze
 
-The RTL is frozen at commit 4671bc7, the RTL of run R08. The only change after
-run R07 declares the window's per-entry registers as packed arrays, for the
-sign-off's RTL check, which R08 passes. A later RTL change needs a reason from
+The RTL is frozen at commit 4671bc7, the RTL of runs R08 and R09. The only
+change after run R07 declares the window's per-entry registers as packed
+arrays, for the sign-off's RTL check, which R08 and R09 pass. A later RTL change needs a reason from
 a report, a review finding or a failing test.
 
 ## 5 Tools
@@ -116,15 +113,16 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset (outside CI) |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | scripted ECO on the routed database (not in the chain) |
+| `make eco` | slew and hold repair on the routed database (not in the chain) |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
 `build/` may be a link to a cache folder; every stage rebuilds from committed
-files. The stages of R08 add up to about four hours on 8 threads (global route
-50 minutes, detailed route 52 minutes on 12 threads with a peak of 45 GB, the
-sign-off 36 minutes with a peak of 12 GB); they were run stage by stage, not
-as one `make signoff` from a clean checkout.
+files. One `make signoff` from a clean checkout (run R09) took 4 hours 18
+minutes of wall time with a peak of 45 GB (47,174,684 KB), in detailed
+routing, and ended with status 2 on the misses listed above. Global route took 62 minutes on 8
+threads, detailed route 54 minutes on 12 threads and the sign-off 39 minutes
+with a peak of 12 GB. The detailed route, and the ECO's, must run alone.
 
 ## 7 Layout of the repository
 
