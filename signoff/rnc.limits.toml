@@ -56,3 +56,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_cycles_per_node_test"
 max = 2.0
+
+# Outline at RTL freeze: 52% utilization, 1.3:1 (die 62,906.5 um2 in run R09)
+[[goal]]
+figure = "die_area_um2"
+max = 63000
