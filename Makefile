@@ -103,7 +103,7 @@ $(BUILD)/place/3_3_scan.odb: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/scan_sti
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/4_1_cts.odb
 
-$(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(ROOT)/flow/cts.tcl
+$(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_balance.tcl
 	$(call stage,cts)
 
 # ----------------------------------------------------------------------------
@@ -118,10 +118,8 @@ $(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.t
 $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
 	$(call stage,detail_route)
 
-# Slew and hold repair on the routed database with extracted parasitics. It
-# is not in the chain to the final database yet: on the R08 database its
-# edits and legalization ran, and its detailed route was stopped unfinished
-# for memory (run R09 record). `make final FINAL_INPUT=...` takes its output.
+# Setup, slew and hold repair on the routed database with extracted
+# parasitics, legalizing and rerouting only what it touches
 eco: $(BUILD)/route/5_3_eco.odb
 
 $(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl
@@ -132,7 +130,7 @@ $(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/final.tcl
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/final.tcl
 	$(call stage,final)
 
 # The stock merge streams the DEF with the cell GDS. The fakeram macros have

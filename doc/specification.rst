@@ -717,15 +717,33 @@ Signals route on M2 to M7. M8 and M9 carry only the power grid.
 -------------
 
 core_clk enters at the southwest corner, 3 um above the die's lower edge.
-Three buffers (two BUFx6f and a BUFx12f in SLVT), placed by the placement
-repair along the clock net, carry it to the root of the tree near the centre
-of the core. The tree builder then builds one tree over every register and
+Three buffers, placed by the placement repair along the clock net and sized
+up to BUFx16f (SLVT) after the tree is built, carry it to the root of the
+tree near the centre of the core. The tree builder then builds one tree over every register and
 every clock gate of core_clk, in SLVT buffers, with leaf clusters of up to 20
 sinks within 45 um and buffers at branch points only where a branch is 200 um
 long. Clusters of 30 within 60 um left a leaf net 38 um wide at 69.7 ps of
 slew at TT (run R08). Its depth is 3 or 4 buffers below the root. No tree is built below a
 gate, because each gate drives at most 12 registers within 20 um itself
 (section 6.3).
+
+The clock reaches every sink through the root, so the sinks near the root
+arrive first and those in the southwest corner, next to the clock pin, last.
+In run R09 the routed tree spread the arrivals at SS over 93.4 ps, the sinks
+in the centre 19 ps before the register mean and those in the southwest
+corner 20 ps after it, at the same depth of buffers everywhere. Every clock
+gate and leaf buffer whose registers arrive more than 25 ps before the
+register mean therefore gets a chain of BUFx4 (SLVT) at its clock input, one
+for each 21 ps of the shortfall (one stage at SS, 13 ps at FF) and at most
+three. A chain delays every path that its registers launch, so it is cut to
+the setup slack of those paths less 10 ps, and the registers of the line
+register, which launch the line, get none. On the R09 placement, before
+timing repair, the plain chains took the estimated spread at SS from 87.9 to
+68.3 ps, with 273 buffers, all on clock gates. The chains do not lower the
+insertion, which the late southwest corner sets, and they raise the register
+mean by about 2 ps, so the macro branches are chosen after them. The late
+corner cannot be made earlier by moving its drivers to earlier taps, because
+the added load delays every other sink below those taps.
 
 The 21 macro clock pins are taken off before the tree is built. Afterwards
 each gets its own BUFx8 beside its pin, fed from the output of an ungated
@@ -761,6 +779,17 @@ costs 283 to 395 ps. The 350 ps limit holds up to 0.78 ps per um and the
 300 ps budget up to 0.67 ps per um. The first clock-tree run measures the
 rate. Above 0.78 ps per um the registers that placement puts north of the data
 block must be moved closer to the clock pin, which the flow does not do yet.
+
+The routed tree of run R09 showed that the distance from the clock pin does
+not set the insertion, so the rate above is not the measure of the tree.
+The latest sinks were the result buffer's registers in the southwest corner,
+within 40 um of the clock pin, which the clock reaches only through the
+root. The clock took 129 ps from the pin to the root at (125, 115) and up to
+219 ps more from the root down to them, through three tree buffers and a
+clock gate, 348.2 ps in all. The registers north of the data block arrived
+4 ps after the register mean on average and at most 21.5 ps after it. The
+insertion is therefore set by the trunk to the root and the branch from the
+root to the southwest corner.
 
 8.3 Clock budgets
 -----------------

@@ -196,3 +196,62 @@ proc report_macros {file} {
   }
   close $out
 }
+
+# ----------------------------------------------------------------------------
+# Delay of early units
+# ----------------------------------------------------------------------------
+# Early units get a chain of delay buffers at their clock input, one for
+# each stage_ps of the shortfall. A chain delays the launch of every path
+# from the unit's registers, so it is cut to what the worst setup slack of
+# those paths leaves with margin_ps kept, and a unit on critical launches
+# (the line register) gets none.
+proc launch_slack {sinks} {
+  set path [lindex [find_timing_paths -from [get_pins $sinks] -path_delay max \
+    -sort_by_slack -group_path_count 1] 0]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+
+proc delay_early_units {units early master stage_ps max_stages margin_ps} {
+  set block  [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $master]
+  set target [register_mean]
+  set added  0
+  set held   0
+  set index  0
+  foreach unit $units {
+    lassign $unit inst input sinks
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [pin_arrival $sink]}]
+    }
+    set off [expr {$sum / [llength $sinks] - $target}]
+    if {$off >= -$early} continue
+    set stages [expr {min($max_stages, int(round(-$off / $stage_ps)))}]
+    set room   [expr {int(floor(([launch_slack $sinks] - $margin_ps) / $stage_ps))}]
+    if {$room < $stages} {
+      incr held
+      set stages [expr {max(0, $room)}]
+    }
+    if {$stages < 1} continue
+
+    set pin [$inst findITerm $input]
+    set net [$pin getNet]
+    set location [$inst getLocation]
+    $pin disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [odb::dbInst_create $block $buffer clock_delay_$index]
+      set out   [odb::dbNet_create $block clock_delay_${index}_net]
+      $out setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $out
+      $delay setLocation {*}$location
+      $delay setPlacementStatus PLACED
+      set net $out
+      incr index
+      incr added
+    }
+    $pin connect $net
+  }
+  puts "clock delay buffers: $added, units cut short by launch slack: $held"
+  return $added
+}

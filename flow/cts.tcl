@@ -151,6 +151,42 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The placement repair buffers the net from the clock port to the root with
+# BUFx6f. As BUFx16f they take about 6 ps off the insertion at SS (estimate
+# on the R09 placement), while FF gains 5 ps, far inside its limit.
+set trunk_net [[$block findBTerm core_clk] getNet]
+while {$trunk_net ne ""} {
+  set next ""
+  foreach pin [$trunk_net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal] || ![string match wire* [$inst getName]]} continue
+    $inst swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+    set next [[$inst findITerm Y] getNet]
+  }
+  set trunk_net $next
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Delay of early branches
+# ----------------------------------------------------------------------------
+# The clock enters at the southwest corner and reaches every sink through the
+# root near the centre, so the sinks near the root come first and those in
+# the southwest corner last. Gates and leaf buffers whose registers arrive
+# more than 25 ps before the register mean get one BUFx4 for each 21 ps
+# (one stage at SS) of the shortfall, at most three, within the setup slack
+# of the paths that they launch less 10 ps. Late drivers moved to earlier
+# taps made the southwest corner later still, because the moves loaded the
+# taps above it.
+source $::env(FLOW_DIR)/clock_balance.tcl
+delay_early_units [clock_units {gate leaf}] 25.0 BUFx4_ASAP7_75t_SL 21.0 3 10.0
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Macro clock branches
 # ----------------------------------------------------------------------------
 # Mean late arrival at the register clock pins of core_clk, in ps
@@ -270,7 +306,6 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Late macro buffers move once more, by the shared balance procedure: on the
 # R07 tree database it left 6 macros over 15 ps instead of 16.
-source $::env(FLOW_DIR)/clock_balance.tcl
 set moved [balance_clock [clock_units macro] 3 5.0 150.0 0.33 16]
 puts "macro clock buffers moved: $moved"
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : slew and hold repair on the routed database
+# eco.tcl : setup, slew and hold repair on the routed database
 # ============================================================================
 
 set stage_input $::env(BUILD_ROOT)/route/5_2_route.odb
@@ -67,11 +67,21 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Slew to 108 ps (10% margin) and hold to 10 ps, with the delay cells free
-unset_dont_use $::env(HOLD_CELLS)
+# Slew to 108 ps (10% margin), setup with 5 ps kept, then hold to 10 ps
+# with the delay cells free
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set_dont_use $::env(HOLD_CELLS)
+
+# One pass only: a miss left here stops the flow
+eco_summary $reports/5_3_eco_after.rpt
+set setup_after [worst_slack max slow]
+set hold_after  [expr {min([worst_slack min fast], [worst_slack min slow])}]
+if {$setup_after < 0.0 || $hold_after < 0.0} {
+  error "ECO repair left setup $setup_after ps at SS and hold $hold_after ps"
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

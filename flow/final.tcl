@@ -2,11 +2,7 @@
 # final.tcl : filler, final database, netlist, DEF and SPEF
 # ============================================================================
 
-# The routed database, or the ECO's when FINAL_INPUT names it
-set stage_input $::env(BUILD_ROOT)/route/5_2_route.odb
-if {[info exists ::env(FINAL_INPUT)]} {
-  set stage_input $::env(FINAL_INPUT)
-}
+set stage_input $::env(BUILD_ROOT)/route/5_3_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
