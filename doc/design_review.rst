@@ -16,7 +16,10 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-09).
+them (I-01 to I-09). The change of the clock plan for run R10 (delay chains
+on early clock gates and leaf buffers, section 8.1 of the specification) was
+checked in the same way before its first run, on the probe databases of the
+R09 placement, which found seven faults (C-01 to C-07).
 
 The table below lists each fault with its failing case, its severity, the fix
 and the test or run that covers it. A serious fault breaks function, a target
@@ -334,3 +337,69 @@ protocol models, section 8.
      - Sign-off clock-pin slew, own clock-tree slew item.
      - passes: 41.8 ps at TT with leaf clusters of 20 within 45 um; tree
        slew 103.6 ps at SS (run R09)
+   * - C-01
+     - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
+       13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the
+       units with 2 stages went from -30.4 to +10.1 ps against the mean and
+       those with 3 from -39.3 to +20.8 ps.
+     - moderate
+     - One stage for each 21 ps of the shortfall.
+     - Clock arrival table by depth of run R10 (clock_arrival.py).
+     - planned: run R10
+   * - C-02
+     - The chains delayed 93 of the 424 line-register flops, which launch
+       the line into the tester and the stack. Before repair the setup
+       misses at SS went from 138 to 166 endpoints, and the worst path from
+       ``line_q[23]`` from +23.1 to -25.5 ps.
+     - serious
+     - Each chain is cut to the worst setup slack of the paths that its
+       registers launch, less 10 ps.
+     - Setup at SS after the clock-tree stage and in sign-off, paths
+       launched from the line register.
+     - planned: run R10
+   * - C-03
+     - The chains move hold misses rather than add them (FF func before
+       repair: 3,506 to 3,440 endpoints, 243 new and 309 cleared), but the
+       endpoints within 5 ps of a miss, which B0's 10 ps uncertainty turns
+       into misses, rise from 4,968 to 5,152 in shift.
+     - moderate
+     - Hold stays repaired to 10 ps in A0.
+     - Own hold-buffer area check and the B0 precheck count.
+     - planned: run R10
+   * - C-04
+     - The chains raise the register mean by about 2 ps and shift 883
+       registers without a chain of their own by 10 to 23 ps. The worst
+       macro offset grew from 7.6 to 12.0 ps in the estimate.
+     - moderate
+     - The macro branches are chosen after the chains, against the new mean.
+     - Own macro-offset check at SS and FF.
+     - planned: run R10
+   * - C-05
+     - The chains do not lower the insertion, which the late southwest
+       corner sets (370.6 ps estimated, 348.2 ps routed in run R09, against
+       the 350 ps limit).
+     - serious
+     - The three trunk buffers become BUFx16f, about 6 ps less at SS in the
+       estimate.
+     - Own insertion check at SS.
+     - planned: run R10
+   * - C-06
+     - A chain's stage is 1.60 times slower at SS than at FF, against 1.46
+       for the tree, so balance at SS leaves the delayed units early at FF.
+       On-chip variation of 5% adds about 3 ps of setup pessimism at SS on
+       a 3-stage chain, and sibling clones of one gate get chains of their
+       own.
+     - moderate
+     - None beyond C-01. The skew is judged at both corners.
+     - Own skew check at FF.
+     - planned: run R10
+   * - C-07
+     - The specification's first text of the change gave the 18 ps stage,
+       claimed buffers on leaf buffers where only gates qualified, gave
+       estimate figures without saying that they came before timing repair,
+       and omitted the unchanged insertion and the shift of the macro
+       offsets.
+     - moderate
+     - Sections 8.1 and 8.2 rewritten.
+     - Reading of the specification against the R10 figures.
+     - fixed in the specification

@@ -206,7 +206,11 @@ proc report_macros {file} {
 # those paths leaves with margin_ps kept, and a unit on critical launches
 # (the line register) gets none.
 proc launch_slack {sinks} {
-  set path [lindex [find_timing_paths -from [get_pins $sinks] -path_delay max \
+  set pins {}
+  foreach sink $sinks {
+    lappend pins {*}[get_pins $sink]
+  }
+  set path [lindex [find_timing_paths -from $pins -path_delay max \
     -sort_by_slack -group_path_count 1] 0]
   return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
 }
