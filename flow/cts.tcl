@@ -306,6 +306,9 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Late macro buffers move once more, by the shared balance procedure: on the
 # R07 tree database it left 6 macros over 15 ps instead of 16.
+# The file is read again, since the procedures above of the same names
+# return taps in another form.
+source $::env(FLOW_DIR)/clock_balance.tcl
 set moved [balance_clock [clock_units macro] 3 5.0 150.0 0.33 16]
 puts "macro clock buffers moved: $moved"
 estimate_parasitics -placement
