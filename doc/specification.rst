@@ -52,8 +52,8 @@ Next fetch eligible                    13 cycles after the decision, for the fir
                                        of a group on a hit
 core_clk                               1.176 ns (850 MHz)
 cfg_clk                                10 ns (100 MHz), asynchronous
-Logic cells                            89,291 (run R03), plan estimate 50,000
-Flip-flops                             13,919 (run R03)
+Standard cells after synthesis         113,928, of which 14,765 flip-flops
+                                       (run R09, frozen RTL)
 =====================================  ==============================================
 
 2 Units and memories
@@ -602,13 +602,14 @@ A_cells is taken before scan replacement and placement buffering, so the
 utilization rises during placement, to 56.7% in R03. Every 1,000 um2 of cells
 adds 1,923 um2 of core, about 1.6% on each side.
 
-The plan's estimate was 50,000 cells. The first synthesis, at 24 window
-entries, gave 103,982 logic cells (run R01), so ``WINDOW_ENTRIES`` was set to
-16, the end of the accepted range of 16 to 40 nearest that estimate. R03 has
-89,291 logic cells and 13,919 flip-flops. The count stays far above the
-estimate because the tester alone takes about 70,000 cells in its own trial
-synthesis (Box tester (rnc_tester), section 7.1), against the 20,000 of the
-plan.
+The planned size is the measured one. The synthesis of the frozen RTL has
+113,928 standard cells, 99,163 logic cells and 14,765 flip-flops (run R09),
+against the plan's estimate of 50,000. The difference is the tester, which
+alone takes about 70,000 cells in its own trial synthesis (Box tester
+(rnc_tester), section 7.1), against the 20,000 of the plan. The first
+synthesis, at 24 window entries, gave 103,982 logic cells (run R01), so
+``WINDOW_ENTRIES`` was set to 16, the end of the accepted range of 16 to 40
+nearest the estimate.
 
 7.2 Macro placement
 -------------------
