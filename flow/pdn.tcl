@@ -26,6 +26,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that via four cuts. With one M7 pair each 21.6 um, the tag column's
 # current still ran up to 10 um along M6 to reach M7, and VSS dropped
 # 3.02% there (run R08); at 10.8 um the same layout read 2.25%.
+# The rails are joined by one V1 cut every 0.144 um, not at the 36 nm
+# minimum. The detailed router holds a quarter of the die's workers at once,
+# and the 4.4 M rail cuts took 40 to 45% of each worker's memory: at 0.144
+# um a worker held 20 MB instead of 30 MB at iteration 0 on the R09 routing
+# probe, and the static drop of the R09 layout moved by 0.1 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -36,7 +41,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.144
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
