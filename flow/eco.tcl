@@ -18,9 +18,16 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # ----------------------------------------------------------------------------
 # One read per corner, then the constraints again, so that the port
 # budgets take their reference pin on the extracted tree.
+# The nets that repair changes get placement estimates: without them the
+# resizer takes wire load models (EST-0027), and with global routes alone
+# it failed to build a tree for a routed net (RSZ-0074, run R10). Every
+# other net keeps its extracted parasitics, read over the estimates.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/5_3_eco_input.spef
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner slow $reports/5_3_eco_input.spef
 read_spef -corner fast $reports/5_3_eco_input.spef
 read_sdc $::env(SDC_FILE)
@@ -59,18 +66,16 @@ proc net_pins {} {
   return $pins
 }
 
-remove_fillers
 set pins_before [net_pins]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # Slew to 108 ps (10% margin), setup with 5 ps kept, then hold to 10 ps
 # with the delay cells free
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100 -max_passes 10
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set_dont_use $::env(HOLD_CELLS)
