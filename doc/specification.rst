@@ -737,8 +737,9 @@ gate and leaf buffer whose registers arrive more than 25 ps before the
 register mean therefore gets a chain of BUFx4 (SLVT) at its clock input, one
 for each 21 ps of the shortfall (one stage at SS, 13 ps at FF) and at most
 three. A chain delays every path that its registers launch, so it is cut to
-the setup slack of those paths less 10 ps, and the registers of the line
-register, which launch the line, get none. On the R09 placement, before
+the setup slack of those paths less 10 ps, read before timing repair. In
+run R10 this left 76 of the 424 line-register flops, which launch the line,
+behind one or two stages. On the R09 placement, before
 timing repair, the plain chains took the estimated spread at SS from 87.9 to
 68.3 ps, with 273 buffers, all on clock gates. The chains do not lower the
 insertion, which the late southwest corner sets, and they raise the register
