@@ -122,7 +122,10 @@ $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_rou
 # parasitics, legalizing and rerouting only what it touches
 eco: $(BUILD)/route/5_3_eco.odb
 
-$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/eco.tcl
+$(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
+	$(call stage,extract)
+
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl
 	$(call stage,eco)
 
 # ----------------------------------------------------------------------------

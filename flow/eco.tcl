@@ -21,15 +21,13 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # The nets that repair changes get placement estimates: without them the
 # resizer takes wire load models (EST-0027), and with global routes alone
 # it failed to build a tree for a routed net (RSZ-0074, run R10). Every
-# other net keeps its extracted parasitics, read over the estimates.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/5_3_eco_input.spef
+# other net keeps the parasitics extracted by extract.tcl, read over the
+# estimates.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner slow $reports/5_3_eco_input.spef
-read_spef -corner fast $reports/5_3_eco_input.spef
+read_spef -corner slow $reports/5_2_route.spef
+read_spef -corner fast $reports/5_2_route.spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
