@@ -7,9 +7,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
 # Extraction runs in a session of its own, because it drops the router's
-# patches from the wires in memory: the ECO's detailed route on the same
+# patches from the wires in memory. The ECO's detailed route in the same
 # session found 3 million violations at 60% of its first iteration (run
-# R10), against none on a freshly read database.
+# R10), where the trial on the R08 database, which read its parasitics from
+# a file, had 101 at 30%.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_ROOT)/route/5_2_route.spef
