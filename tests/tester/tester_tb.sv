@@ -83,6 +83,7 @@ module tester_tb;
   int cycle = 0;
   int errors = 0;
   int checked = 0;
+  int lost = 0;
   int expected_index [$];
   int expected_cycle [$];
   logic            flush;
@@ -114,12 +115,9 @@ module tester_tb;
   logic [4*31-1:0]  held_dist;
   logic             held_known = 1'b0;
 
+  // A result registered at the edge before the reset edge is still valid, so
+  // it is checked before the rays still in flight are dropped.
   always @(negedge clk) begin
-    if (flush) begin
-      expected_index.delete();
-      expected_cycle.delete();
-      held_known = 1'b0;
-    end
     if (out_valid) begin
       if (expected_index.size() == 0) begin
         $display("ERROR cycle %0d: out_valid without a ray", cycle);
@@ -168,6 +166,12 @@ module tester_tb;
       void'(expected_cycle.pop_front());
       errors++;
     end
+    if (flush) begin
+      lost = lost + expected_index.size();
+      expected_index.delete();
+      expected_cycle.delete();
+      held_known = 1'b0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -197,9 +201,22 @@ module tester_tb;
     #1;
   endtask
 
+  // Mid-run resets, one for each distance from the last ray's entry, so
+  // that a reset edge meets every stage of a ray and its output cycle
+  localparam int PHASES = LATENCY + 3;
+
+  task automatic reset_in_flight();
+    rst = 1'b1;
+    flush = 1'b1;
+    idle();
+    flush = 1'b0;
+    idle();
+    rst = 1'b0;
+  endtask
+
   initial begin
     string path;
-    int    reset_at;
+    int    phase;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "missing +vectors=<file>");
     end
@@ -207,7 +224,7 @@ module tester_tb;
     if (vector_ray.size() == 0) begin
       $fatal(1, "no vectors in %s", path);
     end
-    reset_at = vector_ray.size() / 2;
+    phase = 0;
 
     flush = 1'b0;
     rst   = 1'b1;
@@ -221,13 +238,10 @@ module tester_tb;
 
     for (int index = 0; index < vector_ray.size(); index++) begin
       // Reset with rays in flight: they are lost and out_valid stays low
-      if (index == reset_at) begin
-        rst = 1'b1;
-        flush = 1'b1;
-        idle();
-        flush = 1'b0;
-        idle();
-        rst = 1'b0;
+      if (phase < PHASES && index == (phase + 1) * vector_ray.size() / (PHASES + 1)) begin
+        repeat (phase) idle();
+        reset_in_flight();
+        phase++;
       end
       issue(index);
       if ($urandom_range(3) == 0) begin
@@ -236,11 +250,14 @@ module tester_tb;
     end
     repeat (LATENCY + 2) idle();
 
-    if (checked != vector_ray.size() - 0 && errors == 0) begin
-      $display("NOTE: %0d of %0d results checked (rays lost to the reset are not)",
-               checked, vector_ray.size());
+    if (checked + lost != vector_ray.size()) begin
+      $display("ERROR: %0d results checked and %0d rays lost to resets, %0d issued",
+               checked, lost, vector_ray.size());
+      errors++;
     end
-    if (errors == 0 && checked > 0) begin
+    $display("NOTE: %0d of %0d results checked, %0d rays lost to %0d resets", checked,
+             vector_ray.size(), lost, phase);
+    if (errors == 0 && checked > 0 && phase == PHASES) begin
       $display("tester_tb: PASS, %0d results checked", checked);
     end else begin
       $display("tester_tb: FAIL, %0d errors, %0d results checked", errors, checked);
