@@ -13,6 +13,7 @@ mkdir -p "$out"
 rtl="rtl/rnc_clock_gate.sv rtl/rnc_sram_64x21.sv rtl/rnc_sram_256x256.sv
      rtl/rnc_window.sv rtl/rnc_cache.sv rtl/rnc_fill.sv rtl/rnc_miss_queue.sv rtl/rnc_fetch.sv"
 models="tests/fetch/fakeram7_64x21.sv tests/fetch/fakeram7_256x256.sv tests/fetch/ICGx1_ASAP7_75t_R.sv"
+checks="tests/checks/rnc_window_checks.sv tests/checks/rnc_line_checks.sv"
 
 failed=0
 passed=0
@@ -25,7 +26,7 @@ for entries in ${FETCH_SIZES:-24 16 40}; do
   if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
        --x-assign unique --x-initial unique \
        --top-module fetch_tb --Mdir "$build/obj" -o fetch_tb \
-       "$build/rnc_pkg.sv" $rtl $models tests/fetch/fetch_tb.sv > "$build/build.log" 2>&1; then
+       "$build/rnc_pkg.sv" $rtl $models $checks tests/fetch/fetch_tb.sv > "$build/build.log" 2>&1; then
     echo "FAIL entries=$entries: build failed, see $build/build.log"
     failed=$((failed + 1))
     continue
