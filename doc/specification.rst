@@ -947,10 +947,27 @@ uncertainty of 10 ps, so that B0 is left with functional paths between
 flip-flops. A trial B0 run counts its changes before A0 is frozen. The macro
 channels stay under 60% placement density.
 
-The B0 change budget is 4% of the cells, about 4,570 on the 114,223
-standard cells placed in run R03, a figure that the clock tree and hold repair
-will change. Hold work is planned at 2.5% of the cells, and the rest is kept
-for setup recovery around the new buffers.
+11.1 Change budget
+------------------
+
+The 4% is taken of the standard cells of the A0 final database, counted
+without tap, fill and decap cells, which carry no logic. Every other cell
+counts, clock-tree cells and hold buffers included. A change is a cell added,
+resized or moved, as the sign-off counts them in cells_added, cells_resized
+and cells_moved, so a cell that is resized and moved counts twice. The budget
+on the A0 final database of run R09 is listed below.
+
+=================================  =========
+Figure                             Run R09
+=================================  =========
+A0 standard cells                  126,448
+change budget, 4% rounded down     5,057
+=================================  =========
+
+The B0 sign-off bounds the sum of the three counts by this figure, and the B0
+stage stops before routing when its own count exceeds it. The figure is taken
+again from the A0 database that is signed off. Hold work is planned at 2.5%
+of the cells, and the rest is kept for setup recovery around the new buffers.
 
 12 Protocol model
 =================

@@ -1,0 +1,131 @@
+# ============================================================================
+# rnc_b0.toml : sign-off configuration of the rnc B0 stepping
+# ============================================================================
+
+include = "signoff/rnc_b0.limits.toml"
+design  = "design.json"
+
+# The A0 final netlist is the reference of the equivalence check
+[files]
+synth = "build/rnc/final/6_final.v"
+odb   = "build/rnc_b0/final/6_final.odb"
+gds   = "build/rnc_b0/final/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen A0 layout
+# ----------------------------------------------------------------------------
+[frozen]
+start = "build/rnc/final/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rnc_b0_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rnc_b0_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads (as set in both SDC files)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name    = ["ray_*", "res_*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = ["miss_*", "fill_*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = ["reg_*", "scan_*", "core_rst_n", "cfg_rst_n"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = ["core_clk", "cfg_clk"]
+driver  = "BUFx8_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Scan port budgets in func mode (chain 7 is timed on cfg_clk at 5 ns)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift mode (the functional budgets, scan at 2.5 ns)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["ray_*", "res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["miss_*", "fill_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "synthesis"
+reason = "scan flops replace the plain flops after synthesis and are stitched in the A0 layout, which the reference netlist holds"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bridge.request", "bridge.served"]
+reason = "register port request into core_clk and served flag back into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_addr", "reg_wdata", "bridge.result"]
+reason = "held by the four-phase handshake: the core copy is clocked through a gate opened by the synchronized request, the cfg copy of the read data is enabled by the synchronized served flag"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "raw resets enter only through two-flop reset synchronizers, cfg_rst_n into one on each clock"
+
+# Shift mode has no entry: sign-off searches only the functional mode, since
+# shift only moves the scan chains.
