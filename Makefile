@@ -210,10 +210,107 @@ signoff: views picture
 	$(MAKE) checks || status=1; \
 	$(MAKE) reset_x || status=1; \
 	$(MAKE) scan_flush || status=1; \
+	$(MAKE) signoff_b0 || status=1; \
 	exit $$status
 
 $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py
 	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/place/3_place.boxes $@
+
+# ----------------------------------------------------------------------------
+# B0 stepping
+# ----------------------------------------------------------------------------
+# B0 repairs hold and data-net transition on a copy of the A0 final
+# database under the B0 constraints, in a build folder of its own.
+BUILD_B0 ?= $(BUILD)_b0
+
+ORFS_B0 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  WORK_HOME=$(BUILD_B0) \
+  BUILD_ROOT=$(BUILD_B0) \
+  RESULTS_DIR=$(BUILD_B0)/final \
+  LOG_DIR=$(BUILD_B0)/logs \
+  REPORTS_DIR=$(BUILD_B0)/reports \
+  OBJECTS_DIR=$(BUILD_B0)/objects \
+  SDC_FILE=$(ROOT)/constraints/rnc_b0_func.sdc \
+  SHIFT_SDC_FILE=$(ROOT)/constraints/rnc_b0_shift.sdc \
+  B0_START=$(BUILD)/final/6_final.odb \
+  B0_START_SPEF=$(BUILD)/final/6_final.spef
+
+stage_b0 = mkdir -p $(BUILD_B0)/eco $(BUILD_B0)/final && \
+  env time -a -o $(BUILD_B0)/stage_times.txt -f "$(1) %e s %M KB" \
+  $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+B0_CONFIG := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/b0_figures.tcl \
+  $(ROOT)/constraints/rnc_b0_func.sdc $(ROOT)/constraints/rnc_func.sdc
+
+.PHONY: b0_repair b0 picture_b0 views_b0 checks_b0 signoff_b0
+
+b0_repair: $(BUILD_B0)/eco/7_1_b0_grt.odb
+b0:        $(BUILD_B0)/final/6_final.gds
+
+# Repair, legalization of the touched cells and global route of their nets
+$(BUILD_B0)/eco/7_1_b0_grt.odb: $(BUILD)/final/6_final.odb $(BUILD)/final/6_final.spef $(ROOT)/flow/b0.tcl $(B0_CONFIG)
+	$(call stage_b0,b0)
+
+# Detailed route, fill and extraction, which stop unless B0 closes
+$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_route.tcl
+	$(call stage_b0,b0_route)
+
+$(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb
+	rm -f $(BUILD_B0)/final/6_1_merged.gds
+	env time -a -o $(BUILD_B0)/stage_times.txt -f "gds %e s %M KB" $(ORFS_B0) do-gds
+
+$(BUILD)/final/6_final.spef: $(BUILD)/final/6_final.odb
+$(BUILD_B0)/final/6_final.v $(BUILD_B0)/final/6_final.spef: $(BUILD_B0)/final/6_final.odb
+
+picture_b0: $(BUILD_B0)/final/6_final.png
+
+$(BUILD_B0)/final/6_final.png: $(BUILD_B0)/final/6_final.odb $(ROOT)/flow/final_boxes.tcl $(ROOT)/flow/layout_image.py
+	$(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/final_boxes.tcl RUN_LOG_NAME_STEM=final_boxes
+	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD_B0)/final/6_final.boxes $@
+
+# Hand-off views of B0. Each B0 SDC reads the A0 file of its mode, which
+# goes beside it.
+B0_VIEWS = $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/views.tcl \
+  VIEW_SDC_SOURCES="$(ROOT)/constraints/rnc_func.sdc $(ROOT)/constraints/rnc_shift.sdc"
+
+views_b0: $(BUILD_B0)/views/rnc_typical.lib
+
+$(BUILD_B0)/views/rnc_slow.lib: $(BUILD_B0)/final/6_final.gds $(ROOT)/flow/views.tcl
+	$(B0_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
+
+$(BUILD_B0)/views/rnc_fast.lib: $(BUILD_B0)/views/rnc_slow.lib
+	$(B0_VIEWS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+
+$(BUILD_B0)/views/rnc_typical.lib: $(BUILD_B0)/views/rnc_fast.lib
+	$(B0_VIEWS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
+
+# Own B0 checks: macros and power grid against A0, data-net transition at
+# each corner, SLVT share and hold-buffer area
+B0_CHECKS ?= $(ROOT)/build/checks_b0
+B0_CHECK = CHECK_OUT=$(B0_CHECKS) CHECK_DB=$(BUILD_B0)/final/6_final.odb
+
+checks_b0: $(BUILD_B0)/final/6_final.odb
+	mkdir -p $(B0_CHECKS); status=0; \
+	$(B0_CHECK) CHECK_START_DB=$(BUILD)/final/6_final.odb \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/check_b0_frozen.tcl || status=1; \
+	for corner in slow fast; do \
+	  $(B0_CHECK) CHECK_SPEF=$(BUILD_B0)/final/6_final.spef CHECK_CORNER=$$corner \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/check_b0_slew.tcl || status=1; \
+	done; \
+	$(B0_CHECK) CHECK_SYNTH_DB=$(BUILD)/synth/1_synth.odb CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/2_1_floorplan.odb \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/check_cells.tcl || status=1; \
+	exit $$status
+
+# The B0 sign-off and own checks, run by make signoff after A0's
+signoff_b0: views_b0 picture_b0
+	env time -f "signoff %e s %M KB" -a -o $(BUILD_B0)/stage_times.txt \
+	  signoff run signoff/rnc_b0.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD_B0)/signoff.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD_B0)/signoff.log; \
+	$(MAKE) checks_b0 || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -42,8 +42,15 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/rnc.v
   file copy -force $::env(BUILD_ROOT)/final/6_final.spef $views/rnc.spef
   file copy -force $::env(BUILD_ROOT)/final/6_final.gds  $views/rnc.gds
-  file copy -force $::env(SDC_FILE)       $views/rnc_func.sdc
-  file copy -force $::env(SHIFT_SDC_FILE) $views/rnc_shift.sdc
+
+  # SDC of each mode, and the files that they read
+  set sdc_files [list $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)]
+  if {[info exists ::env(VIEW_SDC_SOURCES)]} {
+    lappend sdc_files {*}$::env(VIEW_SDC_SOURCES)
+  }
+  foreach sdc $sdc_files {
+    file copy -force $sdc $views/[file tail $sdc]
+  }
 
   # Pin order: port, direction, edge, layer and centre in um
   set block [ord::get_db_block]
