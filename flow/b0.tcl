@@ -148,10 +148,10 @@ puts "change cap: $cap of $standard_cells standard cells"
 # Repair
 # ----------------------------------------------------------------------------
 # Data nets to 76 ps (5% under the 80 ps limit), setup recovery around
-# the new buffers, then hold to 3 ps beyond the 10 ps uncertainty
-unset_dont_use $::env(HOLD_CELLS)
+# the new buffers, then hold to 3 ps beyond the 10 ps uncertainty. The
+# delay cells stay barred until hold repair, or the slew repair takes them
+# as buffers (348 on the R09 database).
 repair_design -slew_margin 5 -cap_margin 10
-set_dont_use $::env(HOLD_CELLS)
 repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 3 -max_buffer_percent 3
