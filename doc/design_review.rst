@@ -300,8 +300,8 @@ protocol models, section 8.
        registers its stored-key compares in cycle 9, with +527 ps in its own
        trial synthesis with ideal wires. Run R05 placed the tester change.
      - Placement timing report by unit in each flow run.
-     - open routed: -27.4 ps at SS on 13 tester endpoints in run R09, from
-       clock skew, not depth (+8.3 ps in run R08)
+     - passes: setup at SS met in sign-off after the clock-tree delay chains
+       and the ECO stage (run R10); -27.4 ps in run R09
    * - I-06
      - The tester's kept carry-tree nets that are constant left 2,319
        unloaded buffers on one tie cell. The tie net had 2,380 loads and
@@ -335,8 +335,9 @@ protocol models, section 8.
      - serious
      - Clones take at most 12 registers within 20 um.
      - Sign-off clock-pin slew, own clock-tree slew item.
-     - passes: 41.8 ps at TT with leaf clusters of 20 within 45 um; tree
-       slew 103.6 ps at SS (run R09)
+     - passes for the clock pins: 52.6 ps at TT (run R10). Open for the
+       tree: one macro buffer input at 142.2 ps at SS, fed from a tap 148 um
+       away by the macro balance (run R10)
    * - C-01
      - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
        13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the
@@ -345,7 +346,8 @@ protocol models, section 8.
      - moderate
      - One stage for each 21 ps of the shortfall.
      - Clock arrival table by depth of run R10 (clock_arrival.py).
-     - planned: run R10
+     - fixed: chained units at +5.0 and +8.5 ps against the mean at SS,
+       routed, against +4.1 ps for the unchained gated registers (run R10)
    * - C-02
      - The chains delayed 93 of the 424 line-register flops, which launch
        the line into the tester and the stack. Before repair the setup
@@ -356,7 +358,8 @@ protocol models, section 8.
        registers launch, less 10 ps.
      - Setup at SS after the clock-tree stage and in sign-off, paths
        launched from the line register.
-     - planned: run R10
+     - passes: setup at SS met in sign-off, +3.7 ps in the final report
+       (run R10); 76 line-register flops kept one or two stages
    * - C-03
      - The chains move hold misses rather than add them (FF func before
        repair: 3,506 to 3,440 endpoints, 243 new and 309 cleared), but the
@@ -365,7 +368,7 @@ protocol models, section 8.
      - moderate
      - Hold stays repaired to 10 ps in A0.
      - Own hold-buffer area check and the B0 precheck count.
-     - planned: run R10
+     - passes: hold buffers 3.02% of cell area, against 3.03% (run R10)
    * - C-04
      - The chains raise the register mean by about 2 ps and shift 883
        registers without a chain of their own by 10 to 23 ps. The worst
@@ -373,7 +376,8 @@ protocol models, section 8.
      - moderate
      - The macro branches are chosen after the chains, against the new mean.
      - Own macro-offset check at SS and FF.
-     - planned: run R10
+     - open: tag bank 0 way 0 at -20.8 ps and stack level 6 at -18.3 ps at
+       SS, way 3 at -17.0 ps at FF (run R10)
    * - C-05
      - The chains do not lower the insertion, which the late southwest
        corner sets (370.6 ps estimated, 348.2 ps routed in run R09, against
@@ -382,7 +386,7 @@ protocol models, section 8.
      - The three trunk buffers become BUFx16f, about 6 ps less at SS in the
        estimate.
      - Own insertion check at SS.
-     - planned: run R10
+     - passes: 348.0 ps at SS, against 348.2 ps (run R10)
    * - C-06
      - A chain's stage is 1.60 times slower at SS than at FF, against 1.46
        for the tree, so balance at SS leaves the delayed units early at FF.
@@ -392,7 +396,7 @@ protocol models, section 8.
      - moderate
      - None beyond C-01. The skew is judged at both corners.
      - Own skew check at FF.
-     - planned: run R10
+     - passes: 79.3 ps at SS and 74.3 ps at FF (run R10)
    * - C-07
      - The specification's first text of the change gave the 18 ps stage,
        claimed buffers on leaf buffers where only gates qualified, gave

@@ -154,8 +154,8 @@ estimate_parasitics -placement
 # Trunk
 # ----------------------------------------------------------------------------
 # The placement repair buffers the net from the clock port to the root with
-# BUFx6f. As BUFx16f they take about 6 ps off the insertion at SS (estimate
-# on the R09 placement), while FF gains 5 ps, far inside its limit.
+# BUFx6f. As BUFx16f they took 6 ps off the insertion at SS in the estimate
+# on the R09 placement, and 2.5 ps at the root once routed (run R10).
 set trunk_net [[$block findBTerm core_clk] getNet]
 while {$trunk_net ne ""} {
   set next ""

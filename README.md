@@ -9,20 +9,22 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r09_final.png)
+![Final layout](runs/r10_final.png)
 
-The picture is the final layout of run R09 (macros blue, standard cells green,
+The picture is the final layout of run R10 (macros blue, standard cells green,
 hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R09 rebuilt it as one `make signoff`
-from a clean checkout of commit 06faf52: synthesis, scan, clock tree,
-routing, GDS, hand-off views, the whole sign-off in both modes, the own
-checks, the four-state reset and the scan flush. One sign-off item and two
-own items miss, and each stands in `signoff/pending` with its figure: setup
-at SS on 13 tester endpoints, the clock skew and two macro clock offsets.
-`runs/r09_clean_signoff.rst` gives their causes. The B0 ECO has not been run.
+The design is **not signed off**. Run R10 rebuilt it from the clock tree on
+the placement of run R09, with delay chains on the early branches of the
+clock tree and the ECO stage in the chain (`runs/r10_clock_balance.rst`).
+Setup at SS now closes, and the clock skew and insertion meet their limits.
+One sign-off item and two own items miss, each in `signoff/pending` with its
+figure: the slew at the input of one macro clock buffer, which the macro
+balance fed from a tap 148 um away, and the clock offsets of three macros.
+B0 has a flow stage, constraints and a sign-off configuration, tried up to
+its route on R09 (`runs/b0_r09_trial.rst`), and has not been signed off.
 
 The table gives each target against its measured figure and the run that gave it.
 
@@ -30,23 +32,23 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | about 50,000 (the plan's estimate) | 113,907 synthesized (sign-off count), 126,448 placed | R09 |
-| Utilization at floorplan | 52% | 52.36% | R09 |
-| Outline | about 1.3:1, wide east to west | 280.9 x 216.3 um core (1.299:1) | R09 |
-| Setup at SS, routed | 0 ps or better | -27.4 ps (13 endpoints) | R09, open |
-| Hold at FF, routed | 0 ps or better | +3.9 ps | R09 |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | 113.6 ps worst at SS, none over | R09 |
-| Clock-pin slew at TT | 60 ps | 41.8 ps | R09 |
-| Clock insertion at SS | 350 ps | 348.2 ps | R09, own check |
-| Clock skew, registers and macros | 80 ps | 93.4 ps (SS), 83.3 ps (FF) | R09, own check, open |
-| Macro clock pins against the register mean | 15 ps | 2 of 21 over, +16.2 ps | R09, own check, open |
-| Clock-tree slew | 120 ps (SDC) | 103.6 ps at SS, 104.3 ps at FF | R09, own check |
-| Static IR drop | 3% per rail | 2.20% VDD, 2.25% VSS | R09 |
-| SLVT share | 32% of cells at most | 16.83% | R09 |
-| Hold buffers | under 10% of cell area | 3.03% | R09 |
-| B0 precheck | 4% of cells (5,057) | 423 changes | R09 |
-| Routing | M2 to M7, no violation | 0 violations | R09 |
-| Power | - | 113.2 mW (macros 75.0 mW, estimate) | R09 |
+| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 126,678 placed | R10 |
+| Utilization at floorplan | 52% | 52.36% | R10 |
+| Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R10 |
+| Setup at SS, routed | 0 ps or better | met in sign-off, +3.7 ps in the final report | R10 |
+| Hold at FF, routed | 0 ps or better | +7.1 ps in the final report | R10 |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | no data net over | R10 |
+| Clock-pin slew at TT | 60 ps | 52.6 ps | R10 |
+| Clock-tree slew | 120 ps (SDC) | 142.2 ps at SS on one macro buffer input | R10, open |
+| Clock insertion at SS | 350 ps | 348.0 ps | R10, own check |
+| Clock skew, registers and macros | 80 ps | 79.3 ps (SS), 74.3 ps (FF) | R10, own check |
+| Macro clock pins against the register mean | 15 ps | 3 of 21 over, -20.8 ps worst | R10, own check, open |
+| SLVT share | 32% of cells at most | 16.99% | R10 |
+| Hold buffers | under 10% of cell area | 3.02% | R10 |
+| B0 precheck | 4% of cells (5,057) | 389 changes | R10 |
+| Static IR drop | 3% per rail | 2.20% VDD, 2.25% VSS | R10 |
+| Power | - | 113.8 mW (estimate) | R10 |
+| Routing | M2 to M7, no violation | 0 violations | R10 |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -54,17 +56,17 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. The checks of run R09 are listed below.
+`SIGNOFF PASS` counts as signed off. The checks of run R10 are listed below.
 
-| Check | R09 | Note |
+| Check | R10 | Note |
 |---|---|---|
 | size, placement, structure, grid, design | pass | |
 | bench, coverage, equiv, mutants, gatesim | pass | bench runs on both netlists from random starts |
-| rtl, crossings, routing, drc | pass | RTL check: 8 of 47,199 points rest on random cycles |
+| rtl, crossings, routing, drc, ir, clocks | pass | RTL check: 9 of 47,199 points rest on random cycles |
 | lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals | pass | DRC deck on a sample of windows |
-| ir, clocks, electrical | pass | failed in the run only on R08 pending rows; passed in a rerun on the R09 layout |
-| slack | open | setup -27.4 ps at SS on 13 endpoints |
-| lock | pass in CI | not applicable in a clone outside the project folder |
+| slack | pass on the layout | failed in the run only on the R09 pending row for setup |
+| electrical | open | one clock buffer input at 142.2 ps against 120 ps |
+| lock | pass in the project folder and in CI | not applicable in a worktree outside it |
 | antenna, frozen, rebuilt, faults, record | not applicable | the kit has no antenna rules; no fix, rebuilt view or fault is listed; `--record` writes figures |
 | levels | not applicable | the block is flat, one hardened level |
 
@@ -109,20 +111,25 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make test` | own tests: reference model, exact-arithmetic test, tester and fetch unit tests |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
-| `make final` | scan stitching, clock tree, routing, extraction and GDS |
-| `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset (outside CI) |
+| `make final` | scan stitching, clock tree, routing, extraction, the ECO stage and GDS |
+| `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset, then B0 and its sign-off (outside CI) |
+| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database, and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | slew and hold repair on the routed database (not in the chain) |
+| `make eco` | setup, slew and hold repair on the routed database, extracted by `flow/extract.tcl` |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
 `build/` may be a link to a cache folder; every stage rebuilds from committed
-files. One `make signoff` from a clean checkout (run R09) took 4 hours 18
-minutes of wall time with a peak of 45 GB (47,174,684 KB), in detailed
-routing, and ended with status 2 on the misses listed above. Global route took 62 minutes on 8
-threads, detailed route 54 minutes on 12 threads and the sign-off 39 minutes
-with a peak of 12 GB. The detailed route, and the ECO's, must run alone.
+files. One `make signoff` from a clean checkout (run R09, before the ECO
+stage and B0 joined the chain) took 4 hours 18 minutes of wall time with a
+peak of 45 GB (47,174,684 KB), in detailed routing. In run R10 global route
+took 59 minutes on 8 threads, detailed route 46 minutes on 12 threads with
+a peak of 45,345,364 KB, and the ECO stage 25 minutes with 47,734,516 KB,
+which needed swap beside other jobs. The detailed route, and the ECO's,
+must run alone. The grid's sparser rail cuts, committed after R10, are
+expected to lower both peaks (run R10 record, section 4); a full route on
+them has not been run.
 
 ## 7 Layout of the repository
 
