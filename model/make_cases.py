@@ -406,6 +406,33 @@ def case_overflow(rng):
     return case
 
 
+def case_push_root():
+    case = Case("push_root", "One root with four internal children, each holding one leaf, "
+                "and one ray along x that hits all of them. The root test pushes three "
+                "entries into stack levels 0 to 2, so copies of the ray streaming the root "
+                "write those levels in consecutive slots and block parks.")
+    children = [terminal(10 * (c + 1), LEAF_BASE + 0x900 + c) for c in range(4)]
+    address, _ = case.add_tree(Node(children, STEP1), 0x3F0)
+    case.launch(0, x_ray(), address)
+    return case
+
+
+def case_all_sets():
+    case = Case("all_sets", "Two single-node trees in every bank and set of the cache, on "
+                "lines 128 apart, each with a leaf of its own that one ray per line hits. "
+                "Victim choice in every valid-bit row.")
+    slot = 0
+    for set_index in range(64):
+        for bank in range(2):
+            for tag in range(2):
+                line = ((0x60 + tag) << 7) | (set_index << 1) | bank
+                node = Node([unit_leaf(1, LEAF_BASE + 0xA00 + slot)], STEP1)
+                address, _ = case.add_tree(node, line)
+                case.launch(slot, x_ray(), address)
+                slot += 1
+    return case
+
+
 def case_eviction(rng):
     case = Case("eviction", "Scene larger than the cache. Its 128 rays use more than 512 "
                 "lines, up to six in one bank and set, so lines are evicted and fetched again.")
@@ -937,8 +964,8 @@ splits random boxes or triangle bounds at the median of the widest axis into
 up to four children, and every child box is quantized outward to 8-bit planes
 in its parent's frame, so every child box holds its whole subtree. Leaf
 pointers start at 0x{leaf:07x} and name primitives, never lines. Node lines of
-one case are contiguous from the case's base address, and every address is
-below 2^20.
+one case are contiguous from the case's base address, apart from all_sets, which
+places two lines in every bank and set, and every address is below 2^20.
 
 When the cases are generated, the model's records of every ray that did not
 overflow its stack are compared with an exact slab test of the ray against
@@ -1070,6 +1097,7 @@ def all_cases():
              case_arith(random.Random(21), "arith_c", 0x4200, ARITH_TEXT),
              case_arith(random.Random(22), "arith_d", 0x4300, ARITH_TEXT)]
     cases += [case_chain(length) for length in range(2, 8)]
+    cases += [case_push_root(), case_all_sets()]
     return cases
 
 
