@@ -19,7 +19,8 @@
   "bench": {"top": "rnc_tb", "files": ["tb/rnc_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=basic", "+test=workload", "+test=latency", "+test=misses +seed=3",
                          "+test=errors", "+test=core_reset +seed=5", "+test=reg_reset +seed=7",
-                         "+test=protocol", "+test=random +seed=11", "+test=random +seed=12"]},
+                         "+test=protocol", "+test=random +seed=11", "+test=random +seed=12",
+                         "+test=order", "+test=resets +seed=1"]},
   "spec": "doc/specification.rst",
   "model": "model/rnc_model.py",
   "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x21"],

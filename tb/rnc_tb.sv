@@ -449,6 +449,7 @@ module rnc_tb;
   int  launch_parity   = -1;     // present launches only on this parity of cycles since reset
   bit  parity_once     = 1'b0;   // only the next launch waits for that parity
   bit  recycle         = 1'b0;   // relaunch every completed ray on its slot
+  int  recycle_slots   = SLOTS;  // only on slots below this
   bit  launch_in_reset = 1'b0;   // keep ray_valid high during a core reset
   bit  launch_disabled = 1'b0;   // CONTROL.enable is known to be 0
   int  stall_limit     = 20000;  // cycles without progress while rays are owed
@@ -514,6 +515,17 @@ module rnc_tb;
   longint      low_beat_log [$];
   longint      missed_line [int];
   int          miss_count  [int];
+
+  // accepts and completions in order, with the rays owed at each accept
+  typedef struct {
+    int     slot;
+    longint cycle;
+    int     ahead;
+  } order_entry_t;
+
+  bit           order_log = 1'b0;
+  order_entry_t accept_order [$];
+  order_entry_t done_order   [$];
 
   // L2 model
   logic [25:0] l2_addr [$];
@@ -582,6 +594,8 @@ module rnc_tb;
     launch_accept[request.launch] = cycle;
     slot_accept[slot] = cycle;
     accept_log.push_back(cycle);
+    if (order_log)
+      accept_order.push_back('{slot: slot, cycle: cycle, ahead: active_rays});
     launch_done[request.launch]   = -1;
     active_rays      = active_rays + 1;
     count_launches   = count_launches + 1;
@@ -619,9 +633,11 @@ module rnc_tb;
         count_restarts = count_restarts + 1;
       launch_done[launch] = cycle;
       slot_done[slot]     = cycle;
+      if (order_log)
+        done_order.push_back('{slot: slot, cycle: cycle, ahead: 0});
       slot_active[slot]   = 1'b0;
       active_rays         = active_rays - 1;
-      if (recycle)
+      if (recycle && slot < recycle_slots)
         launch_queue.push_back('{launch: launch, slot: record[62:55], busy: 1'b0});
     end
   endtask
@@ -649,6 +665,15 @@ module rnc_tb;
     request.slot   = (slot < 0) ? launch_slot[launch] : slot[7:0];
     request.busy   = 1'b0;
     launch_queue.push_back(request);
+  endtask
+
+  // Goes ahead of every queued request
+  task automatic enqueue_first(input int launch, input int slot);
+    launch_request_t request;
+    request.launch = launch;
+    request.slot   = slot[7:0];
+    request.busy   = 1'b0;
+    launch_queue.push_front(request);
   endtask
 
   task automatic enqueue_busy(input int launch, input int slot);
@@ -1271,6 +1296,7 @@ module rnc_tb;
     cfg_reset_request  = 4;
     wait (core_reset_request == 0 && cfg_reset_request == 0);
     wait (core_reset_driven && cfg_reset_driven);
+    $asserton;
     wait_ready(400, "start-up");
   endtask
 
@@ -1288,7 +1314,10 @@ module rnc_tb;
     finish_run();
   end
 
+  // The design's assertions watch state that only a reset defines, so they
+  // are off from a random start until both resets have acted once.
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
@@ -1309,6 +1338,8 @@ module rnc_tb;
       "reg_reset":  test_reg_reset();
       "protocol":   test_protocol();
       "random":     test_random();
+      "order":      test_order();
+      "resets":     test_resets();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

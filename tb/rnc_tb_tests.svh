@@ -11,6 +11,8 @@
   localparam string CASE_OVERFLOW  = "overflow";
   localparam string CASE_CHAIN     = "chain";
   localparam string CASE_EVICTION  = "eviction";
+  localparam string CASE_PUSH_ROOT = "push_root";
+  localparam string CASE_ALL_SETS  = "all_sets";
   localparam int    BASIC_CASES    = 7;
   localparam string BASIC_CASE [BASIC_CASES] = '{"one_node", "two_level", "leaves", "mixed", "edges",
                                                  "arith_a", "arith_b"};
@@ -39,6 +41,8 @@
       "chain_5":   return 5;
       "chain_6":   return 6;
       "chain_7":   return 7;
+      "push_root": return 5;
+      "all_sets":  return 256;
       default:     return -1;
     endcase
   endfunction
@@ -343,8 +347,12 @@
   // ==========================================================================
   // misses: cold groups, long fills, back-pressure on every port
   // ==========================================================================
+  localparam int  LEAF_WINDOW   = 20000;
+  localparam real LEAF_PORT_USE = 0.95;
+
   task automatic test_misses();
     int index;
+    int leaves;
     int eviction;
     int copies [2];
 
@@ -378,6 +386,46 @@
       enqueue_case(copies[k]);
     wait_idle(1000000, "long fills");
     check_counters("long fills");
+
+    // DR-02, leaf-heavy rate: the leaves case leaves more than three records
+    // per node test, so the result port, one record a cycle, sets the rate.
+    // Five credits a ray and the 40-record queue must keep the port busy.
+    calm_ports();
+    load(BASIC_CASE[2], leaves);
+    run_counted(leaves, 200000);
+    recycle = 1'b1;
+    for (int s = 0; s < SLOTS; s++)
+      enqueue(case_first_launch[leaves] + s % case_launches[leaves], s);
+    core_cycles(2000);
+    begin
+      logic [31:0] tests_begin;
+      logic [31:0] tests_end;
+      longint      cycle_begin;
+      longint      records_begin;
+      real         records_per_cycle;
+      real         cycles_per_test;
+      real         records_per_test;
+      reg_read(REG_NODE_TESTS, tests_begin);
+      cycle_begin   = req_rise_cycle;
+      records_begin = total_records;
+      core_cycles(LEAF_WINDOW);
+      reg_read(REG_NODE_TESTS, tests_end);
+      records_per_cycle = real'(total_records - records_begin) / real'(req_rise_cycle - cycle_begin);
+      cycles_per_test   = real'(req_rise_cycle - cycle_begin) / real'(tests_end - tests_begin);
+      records_per_test  = real'(total_records - records_begin) / real'(tests_end - tests_begin);
+      $display("FIGURE leaf_cycles_per_node_test %.4f", cycles_per_test);
+      $display("FIGURE leaf_records_per_cycle %.4f", records_per_cycle);
+      note($sformatf("leaf-heavy run: %.3f records per node test, %.4f cycles per node test, %.4f records per cycle",
+                     records_per_test, cycles_per_test, records_per_cycle));
+      if (records_per_test <= 2.0)
+        fail($sformatf("leaf-heavy run has only %.3f records per node test", records_per_test));
+      if (records_per_cycle < LEAF_PORT_USE)
+        fail($sformatf("leaf-heavy run: the result port carried %.4f records per cycle, expected at least %.2f",
+                       records_per_cycle, LEAF_PORT_USE));
+    end
+    recycle = 1'b0;
+    wait_idle(400000, "leaf-heavy drain");
+    check_counters("leaf-heavy");
     expect_reg(REG_ERROR, 32'h0, "misses");
     expect_reg(REG_STATUS, STATUS_IDLE, "idle after misses");
   endtask
@@ -797,6 +845,153 @@
   endtask
 
   // ==========================================================================
+  // resets: each reset at its minimum length, alone and together
+  // ==========================================================================
+  // Both resets are low from time 0, so a request of n edges from the start
+  // holds the reset for n + 1 sampling edges, and one made later for n.
+  localparam int CORE_RESET_MIN = 4;
+  localparam int CFG_RESET_MIN  = 4;
+  localparam int RESET_ROUNDS   = 9;
+
+  // Power-up at the minimum lengths, in an order that the seed picks. Every
+  // flip-flop and memory starts from what the simulator gives it, which is
+  // random in the gate-level runs. While the core is not yet in reset its
+  // ports are not judged.
+  task automatic start_minimum(input int order);
+    case (order)
+      0: begin
+        note("start-up: both resets from time 0");
+        core_reset_request = CORE_RESET_MIN - 1;
+        cfg_reset_request  = CFG_RESET_MIN - 1;
+      end
+      1: begin
+        note("start-up: cfg reset alone, then core reset alone");
+        core_rst_n        = 1'b1;
+        cfg_reset_request = CFG_RESET_MIN - 1;
+        wait (cfg_reset_request == 0 && cfg_reset_driven);
+        core_cycles(20);
+        core_reset_request = CORE_RESET_MIN;
+      end
+      default: begin
+        note("start-up: cfg reset from time 0, core reset inside it");
+        core_rst_n        = 1'b1;
+        cfg_reset_request = CFG_RESET_MIN - 1;
+        core_cycles(10);
+        core_reset_request = CORE_RESET_MIN;
+      end
+    endcase
+    wait (core_reset_request == 0 && cfg_reset_request == 0);
+    wait (core_reset_driven && cfg_reset_driven);
+    $asserton;
+    wait_ready(READY_AFTER + 10, "start-up at the minimum lengths");
+  endtask
+
+  task automatic test_resets();
+    int          traffic;
+    int          short_case;
+    int          span_core;
+    int          span_cfg;
+    logic [31:0] value;
+    bit          ok;
+
+    start_minimum(seed % 3);
+    check_reset_values("after the start-up at the minimum lengths");
+    calm_ports();
+    load(CASE_WORKLOAD, traffic);
+    load(BASIC_CASE[1], short_case);
+    run_counted(short_case, 100000);
+
+    // length of one register read, in both clocks
+    begin
+      longint start;
+      longint cfg_start;
+      start     = cycle;
+      cfg_start = cfg_cycle;
+      reg_read(REG_ID, value);
+      span_core = int'(cycle - start) + 4;
+      span_cfg  = int'(cfg_cycle - cfg_start) + 2;
+    end
+
+    // In each round one reset, or both with a random skew, is asserted for
+    // its minimum length at a random point of a register transfer, with
+    // launches, records, misses and fills under way. A launch and a register
+    // read wait for the first cycle after the reset ends.
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      int    kind;
+      bit    write;
+      string what;
+      kind  = round % 3;
+      write = $urandom_range(1, 0);
+      what  = $sformatf("round %0d, %s reset %s", round,
+                        kind == 0 ? "core" : kind == 1 ? "cfg" : "both", write ? "in a write" : "in a read");
+      busy_ports(60);
+      enqueue_case(traffic);
+      core_cycles($urandom_range(600, 100));
+      if (active_rays == 0)
+        fail({what, ": no ray in flight"});
+      if (kind == 0) begin
+        core_reset_after_len = CORE_RESET_MIN;
+        core_reset_after_req = $urandom_range(span_core, 0);
+      end else begin
+        cfg_reset_after_len = CFG_RESET_MIN;
+        cfg_reset_after_req = $urandom_range(span_cfg, 0);
+        cfg_reset_both      = kind == 2;
+      end
+
+      // writes go to an index without a register, so a write cut by a cfg
+      // reset leaves nothing behind whether or not it was performed; a
+      // launch waits on the port from the core reset's first edge on
+      fork
+        begin
+          reg_access(write, write ? 8'h0A : REG_ID, 32'hFFFF_FFFF, value, ok);
+          if (kind == 0 && !ok)
+            fail({what, ": access not completed"});
+          if (ok && !write && value !== ID_VALUE)
+            fail($sformatf("%s: ID read %08h", what, value));
+        end
+        if (kind != 1) begin
+          longint earlier;
+          earlier = core_reset_cycle;
+          wait (core_reset_cycle != earlier);
+          calm_ports();
+          enqueue(case_first_launch[short_case], 0);
+          @(core_released);
+        end
+      join
+
+      // a register read in the first cfg cycle after the cfg reset
+      if (kind != 0) begin
+        wait (cfg_reset_after_req < 0 && cfg_reset_countdown < 0 && (!cfg_reset_driven || cfg_reset_remaining == 0));
+        reg_access(1'b0, REG_ID, '0, value, ok);
+        if (!ok || value !== ID_VALUE)
+          fail($sformatf("%s: ID read after the cfg reset returned %08h", what, value));
+      end
+
+      // a register read in the first cycle after a core reset, in traffic
+      if (kind != 1) begin
+        busy_ports(60);
+        enqueue_case(traffic);
+        core_cycles($urandom_range(300, 50));
+        core_reset_assert(CORE_RESET_MIN);
+        @(core_released);
+        reg_issue(1'b0, REG_CONTROL, '0);
+        reg_finish(value, ok);
+        if (!ok || value !== CONTROL_ENABLE)
+          fail($sformatf("%s: CONTROL read in the first cycle after a core reset returned %08h", what, value));
+      end
+
+      calm_ports();
+      wait_idle(400000, what);
+      check_counters(what);
+      expect_reg(REG_ERROR, 32'h0, what);
+      if (kind != 1)
+        expect_reg(REG_CONTROL, CONTROL_ENABLE, what);
+    end
+    run_counted(short_case, 100000);
+    check_counters("resets");
+  endtask
+
+  // ==========================================================================
   // protocol: directed cases of the protocol models, seen from the ports
   // ==========================================================================
   // Lines of one_node copies moved by multiples of 2^20 share one bank and
@@ -837,6 +1032,7 @@
     int          other_set;
     int          other_bank [SET_LINES];
     int          chain;
+    int          all_sets;
     int          line [SET_LINES];
     int          first;
     int          root;
@@ -1046,8 +1242,396 @@
         enqueue(case_first_launch[line[k]], 120 + k);
       wait_idle(20000, $sformatf("lines of the set after offset %0d", offset));
     end
+
+    // Victim choice in every valid-bit row: in each bank and set of a cold
+    // cache two lines are filled one after the other, with no other set
+    // written between them, and the first is read again. The set holds
+    // fewer than four lines, so the second fill takes an invalid way and
+    // the first line still hits.
+    cold_start();
+    load(CASE_ALL_SETS, all_sets);
+    for (int l = case_first_launch[all_sets]; l < case_first_launch[all_sets] + case_launches[all_sets]; l += 2) begin
+      int line_first;
+      int line_second;
+      line_first  = int'(launch_root[l]);
+      line_second = int'(launch_root[l + 1]);
+      miss_count.delete();
+      enqueue(l, -1);
+      wait_idle(20000, "first line of a set");
+      enqueue(l + 1, -1);
+      wait_idle(20000, "second line of a set");
+      enqueue(l, -1);
+      wait_idle(20000, "first line of a set again");
+      if (!miss_count.exists(line_second) || miss_count[line_second] != 1
+          || !miss_count.exists(line_first) || miss_count[line_first] != 1)
+        fail($sformatf("bank %0d set %0d: lines 0x%07h and 0x%07h fetched %0d and %0d times, expected once each",
+                       line_first & 1, (line_first >> 1) & 63, line_first, line_second,
+                       miss_count.exists(line_first) ? miss_count[line_first] : 0,
+                       miss_count.exists(line_second) ? miss_count[line_second] : 0));
+    end
     check_counters("protocol");
     expect_reg(REG_ERROR, 32'h0, "protocol");
+  endtask
+
+  // ==========================================================================
+  // order: a line fed in every slot, parked rays in launch order
+  // ==========================================================================
+  // ACTIVE_RAYS is WINDOW_ENTRIES, the most rays active at once. A stall of
+  // STREAM_STALL cycles on res_ready leaves a few rays waiting in the stream
+  // entry without reaching ACTIVE_RAYS, so nothing parks.
+  localparam int STREAM_SLOTS = 40;
+  localparam int STREAM_STALL = 40;
+  localparam int WAIT_LINES   = 3;
+  localparam int WAIT_ROUNDS  = 6;
+  localparam int ORDER_SLOTS  = 64;
+  localparam int CHAIN_TESTS  = 7;
+  localparam int ORDER_MARGIN = 32;
+  localparam int ACTIVE_RAYS  = 16;
+  localparam int PUSH_TESTS   = 5;
+  localparam int PUSH_WINDOW  = 3000;
+  localparam int PARK_FILL    = 60;
+  localparam int PARK_FIRST   = 8;
+  localparam int PARK_OFFSETS = 12;
+
+  // Waits for a slot's completion, at most limit cycles after its acceptance
+  task automatic wait_slot_done(input int slot, input longint limit, input string what);
+    while (slot_active[slot] || slot_accept[slot] < 0 || slot_done[slot] < slot_accept[slot]) begin
+      @(posedge core_clk);
+      if (slot_accept[slot] >= 0 && cycle - slot_accept[slot] > limit) begin
+        fail($sformatf("%s: slot %0d not done %0d cycles after its launch", what, slot, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_order();
+    int     arith;
+    int     stream;
+    int     waiting [WAIT_LINES];
+    int     found;
+    int     chain;
+    longint latency;
+    longint lone_wait;
+    longint lone_stream;
+    longint lone_chain;
+    longint lone_push;
+    int     push;
+    bit     stop_order;
+
+    start_up();
+    calm_ports();
+    load(BASIC_CASE[5], arith);
+    load($sformatf("%s_%0d", CASE_CHAIN, CHAIN_TESTS), chain);
+    load(CASE_PUSH_ROOT, push);
+
+    // Launches of the arithmetic case that hit nothing test one node on a
+    // line of their own and leave one record, so a stream of them keeps
+    // the result port half idle. The first is the stream, the next ones
+    // the waiting lines.
+    found = 0;
+    for (int l = case_first_launch[arith]; l < case_first_launch[arith] + case_launches[arith]; l++) begin
+      if (launch_records[l] == 1 && found <= WAIT_LINES) begin
+        if (found == 0)
+          stream = l;
+        else
+          waiting[found - 1] = l;
+        found++;
+      end
+    end
+    if (found <= WAIT_LINES) begin
+      fail($sformatf("case %s has %0d launches with one record, %0d needed", case_name[arith], found,
+                     WAIT_LINES + 1));
+      return;
+    end
+
+    // every line warm, lone latencies of a waiting line and of the chain
+    lone_ray(stream, 0, latency);
+    lone_ray(stream, 0, lone_stream);
+    for (int k = 0; k < WAIT_LINES; k++)
+      lone_ray(waiting[k], 0, latency);
+    lone_ray(waiting[0], 0, lone_wait);
+    lone_ray(case_first_launch[chain], 0, latency);
+    lone_ray(case_first_launch[chain], 0, lone_chain);
+    lone_ray(case_first_launch[push], 0, latency);
+    lone_ray(case_first_launch[push], 0, lone_push);
+    note($sformatf("lone one-node ray %0d cycles, lone chain ray %0d cycles", lone_wait, lone_chain));
+
+    // R2-3: launches add a ray to one line in every slot. A short stall of
+    // res_ready leaves a few of them waiting in the line's entry, so its
+    // stream never runs dry afterwards, while few enough rays are active that
+    // none parks. One to three other lines are launched into that stream.
+    // Each waits at most for the rays ahead of it in the stream (fewer than
+    // WINDOW_ENTRIES) and the lines launched before it, one slot each.
+    order_log       = 1'b1;
+    recycle_slots   = STREAM_SLOTS;
+    for (int round = 0; round < WAIT_ROUNDS; round++) begin
+      int     lines;
+      int     spacing;
+      longint began [WAIT_LINES];
+      longint last_done;
+      int     streamed;
+      accept_order.delete();
+      done_order.delete();
+      lines   = 1 + round % WAIT_LINES;
+      spacing = 3 * (round / WAIT_LINES);
+      recycle = 1'b1;
+      for (int s = 0; s < STREAM_SLOTS; s++)
+        enqueue(stream, s);
+      core_cycles(100);
+      res_ready_pct = 0;
+      core_cycles(STREAM_STALL);
+      res_ready_pct = 100;
+      core_cycles(30 + round);
+
+      // the waiting lines go in back to back, or with stream launches
+      // between them, so that some arrive while the stream's entry has just
+      // been decided again
+      for (int k = 0; k < lines; k++) begin
+        int mark;
+        mark = accept_order.size();
+        enqueue_first(waiting[k], 200 + k);
+        if (k < lines - 1) begin
+          wait (slot_active[200 + k]);
+          wait (accept_order.size() >= mark + 1 + spacing);
+        end
+      end
+      for (int k = 0; k < lines; k++) begin
+        longint limit;
+        string  what;
+        what = $sformatf("round %0d, line %0d of %0d waiting", round, k + 1, lines);
+        wait (slot_active[200 + k]);
+        began[k] = slot_accept[200 + k];
+        limit    = lone_wait + 2 * (ACTIVE_RAYS - 1 + k) + 4;
+        wait_slot_done(200 + k, limit, what);
+        note($sformatf("%s: done %0d cycles after its launch (bound %0d)", what, slot_done[200 + k] - began[k],
+                       limit));
+      end
+
+      // the stream kept the tester while the lines waited, and goes on
+      last_done = slot_done[200 + lines - 1];
+      core_cycles(100);
+      recycle = 1'b0;
+      streamed = 0;
+      foreach (done_order[i])
+        if (done_order[i].slot < STREAM_SLOTS && done_order[i].cycle > began[0]
+            && done_order[i].cycle <= last_done + 100)
+          streamed++;
+      note($sformatf("round %0d: %0d stream rays done in the %0d cycles from the first waiting launch",
+                     round, streamed, last_done + 100 - began[0]));
+      if (streamed < (last_done + 100 - began[0] - lone_wait) / 2 - lines - 2)
+        fail($sformatf("round %0d: only %0d stream rays done in %0d cycles, the stream paused", round, streamed,
+                       last_done + 100 - began[0]));
+
+      // The stream ray launched just before the first waiting line found
+      // enough rays ahead of it in the entry that the waiting lines' launches
+      // could not let the stream run dry.
+      begin
+        longint backlog;
+        backlog = -1;
+        foreach (accept_order[i])
+          if (accept_order[i].slot == 200 && i > 0)
+            foreach (done_order[j])
+              if (done_order[j].slot == accept_order[i - 1].slot && done_order[j].cycle > accept_order[i - 1].cycle
+                  && backlog < 0)
+                backlog = (done_order[j].cycle - accept_order[i - 1].cycle - lone_stream) / 2;
+        note($sformatf("round %0d: about %0d stream rays waited in the entry when the first line arrived", round,
+                       backlog));
+        if (backlog < lines + 1)
+          fail($sformatf("round %0d: only %0d stream rays waited in the entry, so the run does not hold merges",
+                         round, backlog));
+      end
+
+      wait_idle(100000, "stream drain");
+
+      // Every ray tests one node on a warm line. A stream ray launched
+      // before the first waiting line joined the stream ahead of it, and
+      // one launched after it was held and left after it.
+      begin
+        int     position;
+        longint first_done;
+        position   = -1;
+        first_done = slot_done[200];
+        foreach (accept_order[i])
+          if (accept_order[i].slot == 200)
+            position = i;
+        foreach (accept_order[i]) begin
+          if (accept_order[i].slot < STREAM_SLOTS) begin
+            longint finished;
+            finished = -1;
+            foreach (done_order[j])
+              if (done_order[j].slot == accept_order[i].slot && done_order[j].cycle > accept_order[i].cycle
+                  && finished < 0)
+                finished = done_order[j].cycle;
+            if (i < position && finished > first_done)
+              fail($sformatf("round %0d: stream ray on slot %0d launched before the waiting line left after it",
+                             round, accept_order[i].slot));
+            if (i > position && finished < first_done)
+              fail($sformatf("round %0d: stream ray on slot %0d launched after the waiting line left before it",
+                             round, accept_order[i].slot));
+          end
+        end
+      end
+    end
+    recycle_slots   = SLOTS;
+
+    // R2-4: identical chain rays launched back to back and relaunched as
+    // they complete, so launches go on while rays are parked. Every ray
+    // takes the same path, so completions keep the launch order. A ray waits
+    // at most for the node tests of the rays owed at its launch and of the
+    // rays active beside it, one decision slot each, then its lone latency,
+    // with ORDER_MARGIN cycles to spare.
+    accept_order.delete();
+    done_order.delete();
+    recycle   = 1'b1;
+    order_log = 1'b1;
+    for (int s = 0; s < ORDER_SLOTS; s++)
+      enqueue(case_first_launch[chain], 100 + s);
+    core_cycles(4000);
+    recycle = 1'b0;
+    wait_idle(100000, "parked rays");
+    order_log = 1'b0;
+    note($sformatf("%0d chain rays accepted, %0d completed", accept_order.size(), done_order.size()));
+    if (accept_order.size() != done_order.size() || accept_order.size() < 3 * ORDER_SLOTS)
+      fail($sformatf("%0d chain launches accepted and %0d completed, expected equal and at least %0d",
+                     accept_order.size(), done_order.size(), 3 * ORDER_SLOTS));
+    begin
+      int     worst_ahead;
+      longint worst_wait;
+      int     misordered;
+      misordered  = 0;
+      worst_wait  = 0;
+      worst_ahead = 0;
+      foreach (accept_order[i]) begin
+        longint waited;
+        longint limit;
+        if (i >= done_order.size())
+          break;
+        if (done_order[i].slot != accept_order[i].slot) begin
+          misordered++;
+          if (misordered <= 4)
+            fail($sformatf("completion %0d is slot %0d, launch %0d was slot %0d", i, done_order[i].slot,
+                           i, accept_order[i].slot));
+          continue;
+        end
+        waited = done_order[i].cycle - accept_order[i].cycle;
+        limit  = lone_chain + 2 * CHAIN_TESTS * (accept_order[i].ahead + ACTIVE_RAYS) + ORDER_MARGIN;
+        if (waited > limit)
+          fail($sformatf("chain launch %0d on slot %0d done %0d cycles after its launch with %0d rays owed, bound %0d",
+                         i, accept_order[i].slot, waited, accept_order[i].ahead, limit));
+        if (waited > worst_wait) begin
+          worst_wait  = waited;
+          worst_ahead = accept_order[i].ahead;
+        end
+      end
+      if (misordered != 0)
+        fail($sformatf("%0d chain rays completed out of launch order", misordered));
+      note($sformatf("longest chain ray %0d cycles from launch to completion, %0d rays owed at its launch",
+                     worst_wait, worst_ahead));
+    end
+
+    // Parks blocked by pushes: copies of the push_root ray stream its root
+    // and each writes stack levels 0 to 2 fourteen cycles later, so a launch
+    // that must park finds write edge after write edge taken. Each ray may
+    // cost one held decision slot for its park and one for the read-ahead at
+    // its activation, which bounds the cycles per node test at
+    // 2 (PUSH_TESTS + 2) / PUSH_TESTS. Completions keep the launch order.
+    accept_order.delete();
+    done_order.delete();
+    order_log = 1'b1;
+    recycle   = 1'b1;
+    for (int s = 0; s < ORDER_SLOTS; s++)
+      enqueue(case_first_launch[push], 100 + s);
+    core_cycles(1000);
+    begin
+      logic [31:0] tests_begin;
+      logic [31:0] tests_end;
+      longint      cycle_begin;
+      real         rate;
+      reg_read(REG_NODE_TESTS, tests_begin);
+      cycle_begin = req_rise_cycle;
+      core_cycles(PUSH_WINDOW);
+      reg_read(REG_NODE_TESTS, tests_end);
+      rate = real'(req_rise_cycle - cycle_begin) / real'(tests_end - tests_begin);
+      $display("FIGURE push_cycles_per_node_test %.4f", rate);
+      if (rate > 2.0 * (PUSH_TESTS + 2) / PUSH_TESTS)
+        fail($sformatf("%.4f cycles per node test with parks blocked by pushes, bound %.4f", rate,
+                       2.0 * (PUSH_TESTS + 2) / PUSH_TESTS));
+    end
+    recycle = 1'b0;
+    wait_idle(100000, "parks blocked by pushes");
+    order_log = 1'b0;
+    begin
+      int misordered;
+      misordered = 0;
+      foreach (accept_order[i])
+        if (i >= done_order.size() || done_order[i].slot != accept_order[i].slot)
+          misordered++;
+      if (misordered != 0 || accept_order.size() != done_order.size())
+        fail($sformatf("push_root rays: %0d of %0d completions out of launch order", misordered,
+                       accept_order.size()));
+      note($sformatf("push_root rays: %0d launched and completed in order", accept_order.size()));
+    end
+
+
+    // A park blocked at six write edges holds exactly one decision slot.
+    // Sixteen copies of the push_root ray gather at a cold copy of its root
+    // during the fill, then stream its root in consecutive slots, each
+    // writing stack levels 0 to 2 fourteen cycles later. A seventeenth
+    // launch presented at a sweep of times after the fill must park while
+    // those writes block it. Every slot held delays the rest of the run by
+    // two cycles, against a run in which the seventeenth parks during the
+    // fill, unblocked.
+    fill_latency_lo = PARK_FILL;
+    fill_latency_hi = PARK_FILL;
+    begin
+      longint span_ref;
+      longint span;
+      longint worst;
+      worst = -1000;
+      for (int offset = -1; offset < PARK_OFFSETS; offset++) begin
+        int     cold;
+        int     root;
+        longint beats;
+        longint fill_end;
+        load(CASE_PUSH_ROOT, cold);
+        root  = int'(launch_root[case_first_launch[cold]]);
+        beats = fill_beats;
+        for (int r = 0; r < ACTIVE_RAYS; r++)
+          enqueue(case_first_launch[cold], 100 + r);
+        if (offset < 0)
+          enqueue(case_first_launch[cold], 100 + ACTIVE_RAYS);
+        wait (fill_beats == beats + 2);
+        fill_end = cycle;
+        if (offset >= 0) begin
+          core_cycles(PARK_FIRST + 2 * offset);
+          enqueue(case_first_launch[cold], 100 + ACTIVE_RAYS);
+        end
+        wait_idle(100000, "parks behind pushes");
+        span = 0;
+        for (int r = 0; r <= ACTIVE_RAYS; r++)
+          if (slot_done[100 + r] - fill_end > span)
+            span = slot_done[100 + r] - fill_end;
+        if (offset < 0) begin
+          span_ref = span;
+        end else begin
+          note($sformatf("park presented %0d cycles after the root's fill: run %0d cycles longer", PARK_FIRST + 2 * offset,
+                         span - span_ref));
+          if (span - span_ref > worst)
+            worst = span - span_ref;
+          if (span - span_ref > 3)
+            fail($sformatf("park presented %0d cycles after the root's fill: %0d cycles lost, one held slot costs 2",
+                           PARK_FIRST + 2 * offset, span - span_ref));
+        end
+      end
+      $display("FIGURE park_hold_cycles %0d", worst);
+      if (worst < 2)
+        fail($sformatf("no park was held off by pushes (at most %0d cycles lost), so no slot was held", worst));
+    end
+    fill_latency_lo = 4;
+    fill_latency_hi = 4;
+
+    check_counters("order");
+    expect_reg(REG_ERROR, 32'h0, "order");
   endtask
 
   // ==========================================================================
