@@ -227,7 +227,8 @@ check_floorplan: $(BUILD)/place/3_2_detail.odb
 early: $(BUILD)/place/3_2_detail.odb
 	signoff run signoff/rnc.toml --early $(BUILD)/place/3_2_detail.odb --out $(ROOT)/build/flow/early
 
-# Own tests: reference model, exact arithmetic, unit tests
+# Own tests: reference model, exact arithmetic, unit tests, the slab proof
+# and the top-level bench's resets from random starts
 test:
 	python3 $(ROOT)/model/test_model.py
 	python3 $(ROOT)/model/test_exact.py
@@ -235,6 +236,8 @@ test:
 	$(MAKE) -C $(ROOT)/tests/tester test
 	bash $(ROOT)/tests/fetch/run.sh
 	bash $(ROOT)/tests/core/run.sh
+	bash $(ROOT)/tests/slab/run.sh
+	bash $(ROOT)/tests/start/run.sh
 
 # Protocol models, outside CI (needs rumur)
 model:
