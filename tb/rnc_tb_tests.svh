@@ -1282,7 +1282,9 @@
   localparam int STREAM_SLOTS = 40;
   localparam int STREAM_STALL = 40;
   localparam int WAIT_LINES   = 3;
-  localparam int WAIT_ROUNDS  = 6;
+  localparam int WAIT_ROUNDS  = 8;
+  localparam int COLD_FILL    = 150;
+  localparam int STALL_ROUNDS = 4;
   localparam int ORDER_SLOTS  = 64;
   localparam int CHAIN_TESTS  = 7;
   localparam int ORDER_MARGIN = 32;
@@ -1309,6 +1311,7 @@
     int     stream;
     int     waiting [WAIT_LINES];
     int     found;
+    int     cold [$];
     int     chain;
     longint latency;
     longint lone_wait;
@@ -1330,17 +1333,19 @@
     // the waiting lines.
     found = 0;
     for (int l = case_first_launch[arith]; l < case_first_launch[arith] + case_launches[arith]; l++) begin
-      if (launch_records[l] == 1 && found <= WAIT_LINES) begin
+      if (launch_records[l] == 1) begin
         if (found == 0)
           stream = l;
-        else
+        else if (found <= WAIT_LINES)
           waiting[found - 1] = l;
+        else
+          cold.push_back(l);
         found++;
       end
     end
-    if (found <= WAIT_LINES) begin
+    if (found <= WAIT_LINES + WAIT_ROUNDS * (WAIT_ROUNDS - 1) / 2) begin
       fail($sformatf("case %s has %0d launches with one record, %0d needed", case_name[arith], found,
-                     WAIT_LINES + 1));
+                     WAIT_LINES + 1 + WAIT_ROUNDS * (WAIT_ROUNDS - 1) / 2));
       return;
     end
 
@@ -1357,11 +1362,12 @@
     note($sformatf("lone one-node ray %0d cycles, lone chain ray %0d cycles", lone_wait, lone_chain));
 
     // R2-3: launches add a ray to one line in every slot. A short stall of
-    // res_ready leaves a few of them waiting in the line's entry, so its
-    // stream never runs dry afterwards, while few enough rays are active that
-    // none parks. One to three other lines are launched into that stream.
-    // Each waits at most for the rays ahead of it in the stream (fewer than
-    // WINDOW_ENTRIES) and the lines launched before it, one slot each.
+    // res_ready, or in later rounds the cold lines decided ahead of it,
+    // leaves a few of them waiting in the line's entry, so its stream never
+    // runs dry afterwards, while few enough rays are active that none parks.
+    // One to three other lines are launched into that stream. Each waits at
+    // most for the rays ahead of it in the stream (fewer than WINDOW_ENTRIES)
+    // and the lines launched before it, one slot each.
     order_log       = 1'b1;
     recycle_slots   = STREAM_SLOTS;
     for (int round = 0; round < WAIT_ROUNDS; round++) begin
@@ -1374,12 +1380,27 @@
       done_order.delete();
       lines   = 1 + round % WAIT_LINES;
       spacing = 3 * (round / WAIT_LINES);
+      // Round k starts the stream in window entry k: k cold lines wait for
+      // their fills in entries 0 to k-1 while its first ray arrives.
+      fill_latency_lo = COLD_FILL;
+      fill_latency_hi = COLD_FILL;
+      for (int c = 0; c < round; c++) begin
+        longint misses;
+        misses = total_misses;
+        enqueue(cold.pop_front(), 210 + c);
+        wait (total_misses == misses + 1);
+      end
       recycle = 1'b1;
       for (int s = 0; s < STREAM_SLOTS; s++)
         enqueue(stream, s);
+      for (int c = 0; c < round; c++)
+        wait_slot_done(210 + c, 2 * COLD_FILL + 200, "cold line");
+      fill_latency_lo = 4;
+      fill_latency_hi = 4;
       core_cycles(100);
       res_ready_pct = 0;
-      core_cycles(STREAM_STALL);
+      if (round < STALL_ROUNDS)
+        core_cycles(STREAM_STALL);
       res_ready_pct = 100;
       core_cycles(30 + round);
 
