@@ -23,11 +23,20 @@ and the test or run that covers it. A serious fault breaks function, a target
 or a sign-off condition, and a moderate one gives a wrong result only in a
 corner case or costs margin. The state is that of the test or run on the
 current RTL and flow, and names the bench run (by its test plusarg), the unit
-testbench or the flow run. The bench's ten runs all pass on the current RTL,
-and so does the fetch unit testbench at 16 entries. A row stays planned, with
+testbench or the flow run. The bench's twelve runs all pass on the current RTL,
+and so do the fetch unit testbench at 16 entries and the core test. A row stays planned, with
 the stage that will give it, while its test or run does not exist. Protocol
 cases P1 to P8 are the directed tests of the document Miss, fill and window
 protocol models, section 8.
+
+The RTL assertions run in every RTL run of the bench as well as in the unit
+testbenches, because Verilator 5.046 compiles assertions unless it is given
+--no-assert, and the sign-off builds the bench without it. The bench turns
+them off from time 0 until both resets have acted once, since from a random
+start they would judge undefined state. Checks that need the window's and
+the fetch unit's internal signals are bind modules in tests/checks, because
+the RTL is frozen. They run in the fetch unit and core tests only, since the
+sign-off bench may not reach inside the design and also runs on netlists.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +69,9 @@ protocol models, section 8.
      - Bench runs: 24 rays on one root with a 200-cycle fill latency, every
        completion expected. A leaf-heavy sustained run measuring node tests
        per cycle.
-     - passes: test=misses (24 rays, 200-cycle fills). Leaf-heavy rate run planned (bench)
+     - passes: test=misses (24 rays, 200-cycle fills, and the leaf-heavy
+       run: 3.29 records per node test, 0.994 records a cycle on the result
+       port)
    * - DR-03
      - The 13-cycle next-fetch figure held only for the first ray of a group.
        A group of three gave 13, 15 and 17 cycles from the group's issue.
@@ -188,7 +199,8 @@ protocol models, section 8.
        records compared with the model (protocol case P6). Assertion that the
        line register is not loaded again before the group's last ray has
        passed cycle 5. Protocol cycle model.
-     - passes: test=protocol and fetch unit P6, cycle model. Line-register assertion planned (RTL)
+     - passes: test=protocol and fetch unit P6, cycle model. Line-register
+       check (tests/checks, bound into the fetch unit and core tests)
    * - R2-2
      - On overflow the oldest stacked entry was dropped, but the oldest entry
        is not always the farthest, so a near subtree could be lost while a
@@ -209,10 +221,13 @@ protocol models, section 8.
        its streamed rays have entered.
      - Directed case in which a ray merged into a streaming line is held and
        decided after the waiting line (protocol case P4). Run that feeds one
-       line without pause while another waits, with a bound on that wait. RTL
-       assertion on held merges, because the protocol model is too small to
+       line without pause while another waits, with a bound on that wait.
+       Assertion on held merges, because the protocol model is too small to
        reach this case.
-     - passes: fetch unit P4. Bench run and RTL assertion planned
+     - passes: fetch unit P4, bench run test=order (waits of 21 to 35
+       cycles against bounds of 54 to 58, with the stream in window entries
+       0 to 7), held-merge and oldest-first checks (tests/checks) in the
+       fetch unit and core tests
    * - R2-4
      - New launches could go straight into the window whenever there was room,
        so parked rays could be overtaken without end.
@@ -221,7 +236,8 @@ protocol models, section 8.
        activated oldest first.
      - Run with launches continuing while rays are parked, checking that
        parked rays are activated in launch order and within a bound.
-     - planned: bench run with an order check
+     - passes: bench run test=order (339 chain rays on 64 slots complete in
+       launch order, longest 916 cycles against a bound of 1,242)
    * - R2-5
      - B0's hold work had no margin in A0 and could exceed the 4% cap on
        changed cells.
@@ -334,3 +350,107 @@ protocol models, section 8.
      - Sign-off clock-pin slew, own clock-tree slew item.
      - passes: 41.8 ps at TT with leaf clusters of 20 within 45 um; tree
        slew 103.6 ps at SS (run R09)
+   * - V-01
+     - The reset tests that the requirements ask for were spread over the
+       bench runs, and none started from a random state at the minimum
+       lengths or applied both resets together in traffic.
+     - moderate
+     - Bench run test=resets and a random-start script, section 2.
+     - Bench runs listed in section 2. tests/start/run.sh in make test.
+     - passes: test=resets (seed 1) and six random starts (make test)
+   * - V-02
+     - Eight mutants survived the bench (26 of 30, control 16 of 20, at
+       commit 1248ad5), among them the park reservation, two valid-bit row
+       enables and the window's stop logic.
+     - moderate
+     - Better tests, or a proof that the mutant changes no port value under
+       the interface's legal inputs, section 3.
+     - Sign-off mutant check; tests/slab/run.sh in make test.
+     - 27 of 30 and 19 of 20 caught. The three tester survivors are proved
+       invisible with t_min >= 0, and one window survivor stays (section 3)
+
+2 Reset tests
+=============
+
+The requirements ask for each reset alone in traffic, an access in the first
+cycle after each reset ends, and each reset at its minimum length, alone and
+together, from a random start and in each cycle of a transfer between the
+clocks. The minimum lengths are those of Matane-RNC interface, section 8.1
+(4 edges of core_clk, and 4 of cfg_clk for cfg_rst_n). The table below
+gives the bench runs (by their test plusarg) that cover each case.
+
+===================================  ==========================================================
+Case                                 Bench run
+===================================  ==========================================================
+core reset alone, in traffic         core_reset (rays, misses and fills in flight, then all
+                                     256 slots), resets, random (seeds 11 and 12)
+cfg reset alone, in traffic          reg_reset (rays in flight), resets
+access after the core reset ends     core_reset (launch held on the port, register request at
+                                     the release), resets (launch and register read)
+access after the cfg reset ends      reg_reset (read in the first cfg cycle after each cfg
+                                     reset), resets
+each reset at its minimum length     core_reset and reg_reset, resets
+both together, minimum lengths       reg_reset (in each cfg cycle of a transfer), resets (at
+                                     random points of a transfer, in traffic)
+from a random start                  resets: power-up at the minimum lengths, both from time
+                                     0, cfg then core, or core inside cfg, chosen by the seed.
+                                     Six seeds run at RTL from random flip-flops, latches and
+                                     memories in make test (tests/start/run.sh), and every
+                                     bench run is repeated by the sign-off on both netlists
+                                     from three random starts and from all ones
+in each cycle of a transfer          reg_reset (core reset in each core cycle, cfg reset and
+                                     both in each cfg cycle of a read and of a write)
+===================================  ==========================================================
+
+From a random start the RTL assertions fired at the first clock edge, before
+the synchronized reset had acted (seeds 4 to 6 of tests/start/run.sh). The
+bench therefore keeps them off until both resets have acted.
+
+3 Mutant survivors
+==================
+
+The sign-off draws 30 mutants over all modules and 20 in control logic. At
+commit 1248ad5 the bench caught 26 and 16 of them. With the runs order and
+resets, the victim-choice sweep of test=protocol and the leaf-heavy run of
+test=misses it catches 27 and 19 (sign-off mutant check, bench, coverage and
+mutants passing). The table below gives every mutant that survived the
+earlier run.
+
+======  ===========================================  ===========  ====================================================
+Mutant  Place                                        Now          Test or reason
+======  ===========================================  ===========  ====================================================
+4       tester exit key, bit 9 of the negated field  survives     Changes no port value while t_min >= 0. The bit
+                                                                  only enters the key of a negative exit, and such
+                                                                  an exit fails its comparison with t_min whatever
+                                                                  its key. Slab proof, tests/slab/run.sh
+6       tester entry-key rounding carry              survives     Changes no port value while t_min >= 0. The carry
+                                                                  moves only a negative entry rounded down, which is
+                                                                  never the largest entry and never decides a hit.
+                                                                  Slab proof
+24      bit 14 of the entry product's final adder    survives     Changes no port value while t_min >= 0. Bit 14 of
+                                                                  the product only feeds its inexact flag, which
+                                                                  rounds only a negative entry. Slab proof
+16      park reservation of the launch unit          caught       test=order: a blocked park costs 16 cycles
+                                                                  instead of the 2 of one held slot
+96      enable of valid-bit row 38 (clock gate)      caught       test=protocol, victim choice in every bank and
+                                                                  set. The gate is the row's only write enable, so
+                                                                  the mutant changes the victim, not only power
+103     enable of valid-bit row 31 (clock gate)      caught       test=protocol, as mutant 96
+106     stop pointer of window entry 6               caught       test=order, with the stream in entry 6
+95      held flag of window entry 14, cleared on a   survives     A ray merged into entry 14 during its lookup while
+        hit                                                       another entry waits then streams at once. This
+                                                                  needs 14 other entries allocated, and from the
+                                                                  ports a merge before and after the decision cannot
+                                                                  be told apart. A copy with the flag cleared in
+                                                                  every entry fails the held-merge check in the
+                                                                  fetch unit test and stops test=resets on the RTL
+                                                                  assertion only_current_streams
+======  ===========================================  ===========  ====================================================
+
+The slab proof compares rnc_tester_slab with a copy whose negative entries
+take any magnitude, rounding step and inexact flag, and whose negative exits
+take any key below the non-negative ones, on smtbmc with z3. The hit and the
+reported distance are equal for every input with a non-negative lower bound
+(t_min >= 0, as Matane-RNC interface, section 2, guarantees), and the proof
+fails without that assumption. A negative t_min is outside the interface.
+

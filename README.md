@@ -106,7 +106,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 |---|---|
 | `bash .ci/run` | landing checks (the test command): `make ci` |
 | `make ci` | own tests, `signoff run --only lock,design,bench,coverage,mutants`, flow to detailed placement, floorplan check, early sign-off |
-| `make test` | own tests: reference model, exact-arithmetic test, tester and fetch unit tests |
+| `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window and line-register checks, slab proof, bench resets from random starts (about 2.5 minutes) |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
 | `make final` | scan stitching, clock tree, routing, extraction and GDS |
@@ -131,7 +131,7 @@ with a peak of 12 GB. The detailed route, and the ECO's, must run alone.
 | `rtl/` | SystemVerilog, one module per file, package `rnc_pkg` |
 | `tb/` | self-checking top-level testbench, scan and four-state reset benches |
 | `model/` | reference model, box-test arithmetic, case generator, exact-arithmetic test; `model/protocol/` Murphi models |
-| `tests/` | `cases/` generated testbench cases; unit tests of the tester, the fetch unit and the core |
+| `tests/` | `cases/` generated testbench cases; unit tests of the tester, the fetch unit and the core; `checks/` assertions bound into the unit tests; `slab/` slab proof; `start/` bench resets from random starts |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the own Tcl stages |
 | `scripts/` | the flow's own checks |
