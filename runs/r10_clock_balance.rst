@@ -155,6 +155,10 @@ more.
    clocks slew/func/TT  52.577 ps (at most 60); 0 of 14765 pins over
    drop/VDD  2.1973 %, drop/VSS  2.2491 % (at most 3)
 
+The pending list was then rewritten for R10, and a rerun of the slack and
+electrical checks on the same layout (``--only slack,electrical``) gave
+``SIGNOFF PARTIAL``: slack passed and electrical stayed open on its row.
+
 The figures against R09 are listed below (sign-off, and the own checks on
 the extracted layout).
 
