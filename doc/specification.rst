@@ -1042,7 +1042,7 @@ The models leave out several sets and banks, tag parity errors, the walk and
 the core reset in the cycle model, result credits beyond a slot hold, and the
 exact tester latency. At their size no stream lasts long enough to starve a
 waiting entry, so the rule that holds merges while another entry waits is
-covered by case P4 of the fetch unit testbench instead, and an RTL assertion
-for it is still to be written. Each counterexample and each
+covered by case P4 of the fetch unit testbench instead, and by a check bound
+into the fetch unit and core testbenches. Each counterexample and each
 decision above is a directed test of the testbench (cases P1 to P8 of that
 document).
