@@ -215,7 +215,7 @@ proc launch_slack {sinks} {
   return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
 }
 
-proc delay_early_units {units early master stage_ps max_stages margin_ps} {
+proc delay_early_units {units early master stage_ps max_stages margin_ps {prefix clock_delay}} {
   set block  [ord::get_db_block]
   set buffer [[ord::get_db] findMaster $master]
   set target [register_mean]
@@ -243,8 +243,8 @@ proc delay_early_units {units early master stage_ps max_stages margin_ps} {
     set location [$inst getLocation]
     $pin disconnect
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set delay [odb::dbInst_create $block $buffer clock_delay_$index]
-      set out   [odb::dbNet_create $block clock_delay_${index}_net]
+      set delay [odb::dbInst_create $block $buffer ${prefix}_$index]
+      set out   [odb::dbNet_create $block ${prefix}_${index}_net]
       $out setSigType CLOCK
       [$delay findITerm A] connect $net
       [$delay findITerm Y] connect $out
@@ -258,4 +258,39 @@ proc delay_early_units {units early master stage_ps max_stages margin_ps} {
   }
   puts "clock delay buffers: $added, units cut short by launch slack: $held"
   return $added
+}
+
+# ----------------------------------------------------------------------------
+# Long macro branches
+# ----------------------------------------------------------------------------
+# A macro branch with a delay chain has its first delay cell moved to the
+# midpoint between its tap and itself when the tap lies more than limit_um
+# away, so that no wire of the branch is longer than about half its reach.
+# Run R10 had a 148 um branch slewing 142 ps at SS. The macro buffer stays
+# at the macro pin: moved, it drives half the branch and made four macros
+# 10 to 25 ps later (estimate on the R09 placement).
+proc shorten_macro_branches {limit_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer* [$inst getName]]} continue
+    set first $inst
+    set tap [driver_of [[$first findITerm A] getNet]]
+    while {[string match macro_clock_delay* [$tap getName]]} {
+      set first $tap
+      set tap [driver_of [[$first findITerm A] getNet]]
+    }
+    if {$first eq $inst} continue
+    lassign [instance_point $first] x y
+    lassign [instance_point $tap] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance <= $limit_um} continue
+    $first setLocation [expr {round(($x + $tap_x) / 2.0 * $dbu)}] [expr {round(($y + $tap_y) / 2.0 * $dbu)}]
+    $first setPlacementStatus PLACED
+    puts [format "macro branch %s: %.1f um from %s, %s moved to the midpoint" \
+      [$inst getName] $distance [$tap getName] [$first getName]]
+    incr moved
+  }
+  return $moved
 }

@@ -313,6 +313,15 @@ set moved [balance_clock [clock_units macro] 3 5.0 150.0 0.33 16]
 puts "macro clock buffers moved: $moved"
 estimate_parasitics -placement
 
+# Early macro branches get delay cells, as the early registers did above,
+# since the balance moves only late ones: run R10 left tag bank 0 ways 0
+# and 3 and stack level 6 17 to 21 ps early once routed. A chain's first
+# cell then goes halfway up a long branch, which bounds its slew.
+delay_early_units [clock_units macro] 10.5 BUFx4_ASAP7_75t_SL 21.0 2 10.0 macro_clock_delay
+shorten_macro_branches 90.0
+detailed_placement
+estimate_parasitics -placement
+
 set out [open $reports/4_macro_clock.rpt w]
 set target [register_mean]
 puts $out [format "register_mean_ps %.1f" $target]
