@@ -77,12 +77,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports -filter "direction == inpu
 set_output_delay {*}$core_outside -max 650 [get_ports -filter "direction == output" {miss_* fill_*}]
 set_output_delay {*}$core_outside -min 0   [get_ports -filter "direction == output" {miss_* fill_*}]
 
-# Scan chains 0 to 6, north edge, a quarter of the shift period outside
+# Scan chains 0 to 6, north edge, half the shift period outside
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_outside -max 2500 $core_scan_in
+set_input_delay  {*}$core_outside -max 5000 $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in
-set_output_delay {*}$core_outside -max 2500 $core_scan_out
+set_output_delay {*}$core_outside -max 5000 $core_scan_out
 set_output_delay {*}$core_outside -min 0    $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -96,10 +96,10 @@ set_input_delay  {*}$cfg_outside -min 0    [get_ports -filter "direction == inpu
 set_output_delay {*}$cfg_outside -max 5000 [get_ports -filter "direction == output" reg_*]
 set_output_delay {*}$cfg_outside -min 0    [get_ports -filter "direction == output" reg_*]
 
-# Scan chain 7 shifts on cfg_clk, with the same quarter period outside
-set_input_delay  {*}$cfg_outside -max 2500 [get_ports {scan_in[7]}]
+# Scan chain 7 shifts on cfg_clk, with the same half period outside
+set_input_delay  {*}$cfg_outside -max 5000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$cfg_outside -min 0    [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside -max 2500 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_outside -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0    [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------

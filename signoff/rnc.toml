@@ -65,7 +65,7 @@ input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
 # ----------------------------------------------------------------------------
-# Port budgets in shift mode (the functional budgets, scan at 2.5 ns)
+# Port budgets in shift mode (the functional budgets, scan at 5 ns)
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name      = ["ray_*", "res_*"]
@@ -88,8 +88,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
 # Scan
