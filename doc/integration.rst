@@ -9,66 +9,122 @@ Matane-RNC integration notes
 1 Block
 =======
 
-Matane-RNC is the ray node cache of one compute unit. It holds up to 256 rays,
-walks them through the BVH from a 32 KB node cache, and returns leaf hits and
-completions. The GPU carries 60 instances, one per compute unit, of one
-hardened block, ``rnc``, built flat in ASAP7 with 21 fakeram7 macros and
-89,291 logic cells in run R03, against the plan's estimate of 50,000 cells.
-Two revisions are delivered, A0 on the current timing
-rules and B0, a timing ECO of A0 on the rules that the first silicon of the
-neighbouring blocks set. Both have the same outline, pins, macros, power grid
-and clock tree.
+1.1 Function and revisions
+--------------------------
 
-The block meets three neighbours. The traversal scheduler abuts the west edge
-(launch and result ports), the L2 crossbar's channel arrives at the east edge
-(miss and fill ports), and the register bus arrives at the north edge.
-core_clk comes from the GPU spine tap at the southwest corner. The ports, the
-register map and every protocol are defined in Matane-RNC interface.
+Matane-RNC is the ray node cache of one compute unit of a console GPU. It
+holds up to 256 rays, walks them through the BVH from a 32 KB node cache with
+traversal-stack reorder, and returns leaf hits and completions. The GPU
+carries 60 instances of one hardened block, ``rnc``, built flat in ASAP7 with
+21 fakeram7 macros and clocked at 850 MHz. The ports, the register map and
+every protocol are defined in Matane-RNC interface, and the design in the
+Matane-RNC specification.
 
-The core is sized from the synthesized cell area and the macro area at 52%
-utilization, in a rectangle of 1.3:1 (the specification, section 7.1), and
-the die adds a margin of 2.16 um on every side. The figures of the
-latest placed runs are listed below. They change with every netlist until the
-RTL is frozen, and they include no clock tree or routing.
+Two revisions are delivered. A0 is built on the current timing rules. B0 is a
+timing ECO script run on the signed-off A0 database, under the hold and
+transition rules that the first silicon of the neighbouring blocks set. The
+rules of each revision are listed below.
 
-=================================  ===================  ===================
-Figure                             Run R03              Run R04
-=================================  ===================  ===================
-RTL                                357c78c              357c78c
-logic cells                        89,291               89,291
-flip-flops                         13,919               13,919
-buffers after placement            24,931               24,048
-cell area after placement          15,675 um2           15,567 um2
-core                               274.86 x 211.41 um   274.86 x 211.41 um
-die                                279.18 x 215.73 um   279.18 x 215.73 um
-utilization at the floorplan       52.0%                52.0%
-utilization after placement        56.7%                56.5%
-=================================  ===================  ===================
+=================================  ===========  ===========================
+Rule                               A0           B0
+=================================  ===========  ===========================
+setup uncertainty                  35 ps        35 ps
+hold uncertainty                   5 ps         10 ps
+data-net transition limit          120 ps       80 ps
+clock-tree transition limit        120 ps       120 ps, tree frozen at A0
+standard cells changed from A0                  at most 4%
+=================================  ===========  ===========================
+
+B0 keeps the RTL, macros, pins, power grid and clock tree of A0, and its
+netlist must be equivalent to the A0 netlist. The 4% counts cells added,
+resized or moved in the A0 final database, without tap, fill and decap cells.
+On the A0 database of run R09 it allows 5,057 changes (Matane-RNC
+specification, section 11.1), and it is taken again from the A0 database that
+is signed off. The B0 sign-off holds the ports, the pin positions, the outline
+and the clock tree to the A0 database, so the outline, LEF abstract, pin order
+and supply pins of section 2 serve both revisions.
+
+1.2 Size and outline
+--------------------
+
+The synthesized netlist of the frozen RTL has 113,928 standard cells, of
+which 14,765 are flip-flops (run R09, Matane-RNC specification, section 1.2).
+Run R10 reuses that netlist, on which the sign-off counts 113,907 cells. The
+core is sized for 52% utilization of the synthesized cells and the macros in
+a rectangle of 1.3:1, and the die adds 2.16 um on every side (Matane-RNC
+specification, section 7.1). The measured figures of run R10 are listed
+below.
+
+=========================================  ==========================  ======
+Figure                                     Value                       Run
+=========================================  ==========================  ======
+die                                        285.174 x 220.59 um         R10
+die area                                   62,906.5 um2                R10
+core                                       280.854 x 216.27 um         R10
+core aspect, width over height             1.299:1                     R10
+synthesized standard-cell area             14,533.2 um2                R10
+macro area, 21 macros                      17,267.7 um2                R10
+utilization at the floorplan               52.36%                      R10
+placed standard cells, final database      126,678                     R10
+standard-cell area, final database         17,794.1 um2                R10
+=========================================  ==========================  ======
+
+The final database adds the clock tree, scan buffers, repair buffers and hold
+buffers to the synthesized netlist. Signals are routed on M2 to M7 only
+(run R10), and M8 and M9 carry the power grid.
 
 2 Placement of the instance
 ===========================
 
-The pin edges below assume the block as drawn (R0), with the scheduler to
-the west, the crossbar's channel to the east, the register bus to the north
-and the spine tap at the southwest corner. The views serve any orientation.
-A mirrored placement moves the clock pin and the port edges with it, and
-changes the distance that the spine and the neighbours see.
+The pin edges assume the block placed as drawn (R0), with the traversal
+scheduler abutting the west edge (launch and result ports), the L2 crossbar's
+channel arriving at the east edge (miss and fill ports), the register bus at
+the north edge and the GPU spine tap at the southwest corner. The views serve
+any orientation. A mirrored placement moves the clock pin and the port edges
+with it, and changes the distance that the spine and the neighbours see.
 
-The LEF abstract obstructs every routing layer from M1 to M9 over the whole
-outline, because the block routes signals on M2 to M7 and its power grid on
-M8 and M9. No chip net can cross the block, and the chip's supply reaches it
-only through the M9 pins of section 7. The keep-out that the chip must leave
-around the outline is given with the LEF abstract and is pending the first
-routed run.
+Inside the outline the four node-data macros form a block of 86.5 x 169 um
+flush with the south and east edges of the core, beside a column of eight
+tag macros. The
+ray store sits in the northwest corner and the eight stack macros along the
+south edge (Matane-RNC specification, section 7.2). The southeast block draws
+the densest current of the die (section 7).
+
+The LEF abstract of run R10 holds the items listed below. Coordinates are in
+um from the lower-left corner of the outline.
+
+====================  ======================================================
+Item                  Content (run R10)
+====================  ======================================================
+macro                 ``rnc``, CLASS BLOCK, FOREIGN rnc at (0, 0)
+size                  285.174 x 220.59 um
+obstructions          M1 to M9 and the six Vt layers, each one rectangle from
+                      (0, 0.139) to (285.174, 220.59)
+signal pins           740, each one rectangle 0.192 um deep from the edge,
+                      0.024 um wide on M4 and M5, 0.032 um wide on M6 and M7
+VDD                   13 vertical M9 straps, 1.6 um wide at a pitch of 21.6
+                      um, from x = 8.56 um, y 2.151 to 218.439 um
+VSS                   13 vertical M9 straps, as VDD, from x = 5.36 um
+M8 straps             10 horizontal straps of each rail, 1.6 um wide, also
+                      listed as pin shapes, under the M8 obstruction
+====================  ======================================================
+
+The obstruction covers every routing layer over the outline, because
+the block routes signals on M2 to M7 and its grid on M8 and M9. No chip net
+can cross the block, and the chip's supply reaches it only through the M9
+straps, each VSS strap 3.2 um west of its VDD strap. The abstract carries no
+keep-out beyond the outline (section 9).
 
 3 Pins
 ======
 
-Every pin sits on the outline, on the layers and in the order listed below.
-Buses are in ascending bit order. The flow places the pins in this order
-(runs R02 to R04). The pin order file delivered with the views gives the exact
-positions and is pending the A0 routed run, because the positions follow the
-core size.
+Every signal pin sits on the outline, on the layers and in the order listed
+below. Buses are in ascending bit order. The order is placed by the flow's
+pin stage (flow/pin_place.tcl) from the pin edges of Matane-RNC
+specification, section 7.3. The table was checked against the pin order file
+of run R10 (``rnc_pins.csv`` of section 8), which gives the exact edge, layer
+and centre of each of the 742 pins, VDD and VSS included, and every edge,
+layer, count and bus order agrees.
 
 =====  ==============  ======  ================================================================
 Edge   Direction       Layers  Order
@@ -84,40 +140,158 @@ north  west to east    M5, M7  cfg_clk, cfg_rst_n, reg_req, reg_write, reg_ack, 
 south                          none
 =====  ==============  ======  ================================================================
 
-The west edge carries 360 pins, the east edge 286 and the north edge 94.
-Where two layers are listed, neighbouring pins alternate between them.
+Where two layers are listed, neighbouring pins alternate between them. The
+exceptions are the first three west pins (core_clk, core_rst_n and
+res_valid), all on M4, and reg_rdata[31] and scan_en, both on M5. The span
+of each edge in run R10 is listed below.
+
+=====  ====  ======  =======  =====================  ================
+Edge   Pins  Inputs  Outputs  Span of pin centres    Mean spacing
+=====  ====  ======  =======  =====================  ================
+west   360   294     66       y 2.988 to 130.448     0.36 um
+east   286   258     28       y 3.984 to 167.184     0.57 um
+north  94    53      41       x 58.956 to 192.492    1.44 um
+=====  ====  ======  =======  =====================  ================
+
+core_clk is the southernmost west pin, at y = 2.988 um. core_rst_n follows
+3.0 um above it and res_valid 4.0 um above core_rst_n. The west pins end 4 um
+south of the ray store, the east pins lie over the high data column, and the
+north pins end 4 um short of the data block.
 
 4 Clocks
 ========
 
-core_clk runs at 850 MHz (1.176 ns) in functional mode. Inside the block it is
-distributed from the southwest corner by a trunk and a balanced tree. The
-neighbouring blocks balance against the budgets listed below. Measured
-figures are pending the first clock-tree run and will be reported for every
-corner with the views.
+4.1 Clock inputs
+----------------
 
-=============================================  ======  ========================
-Item                                           Limit   Design budget
-=============================================  ======  ========================
-insertion delay, pin to registers              350 ps  300 ps at SS, 50 ps kept
-skew over registers and macro clock pins       80 ps   50 ps
-=============================================  ======  ========================
+core_clk runs at 1.176 ns (850 MHz) in functional mode and at 10 ns in shift
+mode. It enters on the west edge next to the southwest corner, and three
+trunk buffers carry it to the root of one tree near the centre of the core.
+The tree reaches every register and clock gate, each of the 21 macro clock
+pins has a BUFx8 of its own, and the branches that arrive early carry delay
+chains (Matane-RNC specification, section 8.1). cfg_clk runs at 10 ns in
+both modes, is asynchronous to core_clk and drives the 38 flip-flops of the
+register bridge's cfg half through a tree of its own.
 
-cfg_clk runs at 100 MHz and is asynchronous to core_clk. It drives about 40
-flip-flops next to the north pins, so its insertion delay is small. In scan
-shift mode both clocks run at 100 MHz from the tester.
+4.2 Insertion, skew and slew
+----------------------------
 
-The port budgets outside the block are listed below. They count from the
-mean clock arrival at the block's registers, so the insertion delay of the
-block is part of what the neighbours balance.
+The figures below were measured on the routed and extracted layout of run
+R10, by the block's own clock check at SS and FF and by the sign-off at TT.
+Insertion is the latest arrival at any register or macro clock pin, and skew
+is the spread of the arrivals over every register and macro clock pin, both
+taken late (max rise) from the clock pin. No insertion or skew was measured
+at TT.
 
-======================  ======================  ====================================
-Ports                   Outside delay (func)    Neighbour
-======================  ======================  ====================================
-ray_*, res_*            470 ps                  traversal scheduler
-miss_*, fill_*          650 ps                  L2 crossbar channel
-reg_*                   5 ns of cfg_clk         register bus
-======================  ======================  ====================================
+==================================================  =========  ========  ========  ========
+Item (run R10)                                      Limit      SS        TT        FF
+==================================================  =========  ========  ========  ========
+core_clk insertion                                  350 ps     348.0 ps            260.7 ps
+core_clk skew, registers and macro clock pins       80 ps      79.3 ps             74.3 ps
+core_clk register mean, late                                   298.0 ps            213.9 ps
+core_clk port reference arrival                                275.9 ps  224.0 ps  198.2 ps
+registers on port paths against the reference       30 ps      32.1 ps   30.5 ps   29.2 ps
+clock-pin slew at the registers                     60 ps                52.6 ps
+clock-tree slew, worst pin                          120 ps     142.2 ps  138.1 ps  137.1 ps
+cfg_clk insertion                                   350 ps     66.8 ps             45.7 ps
+cfg_clk skew                                        80 ps      1.3 ps              1.4 ps
+cfg_clk port reference arrival                                 61.3 ps   48.1 ps   41.7 ps
+==================================================  =========  ========  ========  ========
+
+The insertion keeps 2.0 ps and the skew 0.7 ps against their limits at SS.
+The neighbouring blocks balance against the 350 ps and 80 ps limits.
+
+The port reference is the register clock pin that the SDC ties the port
+budgets to, chosen nearest the mean of the early and late arrivals in each
+corner. The worst register on a port path against it is
+``bridge.access_address[7]``, a core_clk copy of reg_addr. Its path from the
+port is bounded by a maximum delay that ignores clock latency, so its offset
+does not enter that bound. The sign-off passes this offset against its own
+limit of 58.8 ps, while the specification's budget is 30 ps (Matane-RNC
+specification, section 8.3).
+
+The clock-tree slew misses the 120 ps limit of the SDC at one pin, the input
+of the BUFx8 of the tag macro of bank 0 way 2, which the macro balance fed
+from a tree tap 148 um away (run R10). Every other clock pin is within the
+limit.
+
+4.3 Macro clock offsets
+-----------------------
+
+Each macro clock pin is balanced against the core_clk register mean, within
+a budget of 15 ps. The offsets of run R10 are listed below (late arrivals,
+negative when the macro clocks before the mean).
+
+=====================  ========  ========
+Macro (run R10)        SS        FF
+=====================  ========  ========
+data, bank 0 low       -13.3 ps  -10.2 ps
+data, bank 0 high      +4.0 ps   +0.2 ps
+data, bank 1 low       -0.7 ps   +4.3 ps
+data, bank 1 high      +0.0 ps   +5.0 ps
+tag, bank 0 way 0      -20.8 ps  -16.7 ps
+tag, bank 0 way 1      -5.4 ps   -10.8 ps
+tag, bank 0 way 2      -14.5 ps  -1.0 ps
+tag, bank 0 way 3      -15.0 ps  -17.0 ps
+tag, bank 1 way 0      -3.1 ps   -7.9 ps
+tag, bank 1 way 1      +3.7 ps   -2.1 ps
+tag, bank 1 way 2      -8.5 ps   -13.2 ps
+tag, bank 1 way 3      -8.1 ps   -10.2 ps
+stack level 0          -9.9 ps   -13.3 ps
+stack level 1          -6.4 ps   -9.6 ps
+stack level 2          +2.9 ps   -0.7 ps
+stack level 3          -0.9 ps   -4.2 ps
+stack level 4          -1.2 ps   -4.7 ps
+stack level 5          +1.7 ps   -3.7 ps
+stack level 6          -18.3 ps  -19.5 ps
+stack level 7          -5.4 ps   -8.8 ps
+ray store              -8.9 ps   -6.0 ps
+=====================  ========  ========
+
+Three macros miss the budget: tag bank 0 way 0 and stack level 6 at both
+corners, and tag bank 0 way 3 at FF. Their branches were chosen on
+placement parasitics before routing (run R10).
+
+4.4 Port budgets and port timing
+--------------------------------
+
+The neighbours' budgets outside the block are listed below. Each outside
+delay counts from the port reference of section 4.2, so the block's
+insertion is part of what the neighbours balance. The inside budget is the
+period less the outside delay and the setup uncertainty. Minimum input and
+output delays are 0.
+
+======================  =========  ========  ========  ======================
+Ports                   Clock      Outside   Inside    Neighbour
+======================  =========  ========  ========  ======================
+ray_*, res_*            core_clk   470 ps    671 ps    traversal scheduler
+miss_*, fill_*          core_clk   650 ps    491 ps    L2 crossbar channel
+reg_*                   cfg_clk    5.0 ns    4.965 ns  register bus
+======================  =========  ========  ========  ======================
+
+The address, write data and write flag of the register port also reach
+core_clk copies, which open only after the synchronized request. Those paths
+are bounded to 6,176 ps from cfg_clk, the 5 ns outside budget plus one
+core_clk period. core_rst_n and cfg_rst_n are asynchronous and bounded only
+to 1,176 ps into their synchronizers.
+
+The worst slack of each port group in functional mode is listed below, for
+setup at SS and for hold at FF, the worst hold corner of every group (run
+R10, sign-off timing). Output figures are exact. Input figures are the worst
+of the endpoints whose own worst path starts at a port of the group.
+
+==============  =======================  ======================  =========================  ========================
+Ports (R10)     Input setup, SS          Output setup, SS        Input hold, FF             Output hold, FF
+==============  =======================  ======================  =========================  ========================
+ray_*, res_*    +38.2 ps (res_ready)     +481.6 ps (ray_ready)   +24.1 ps (ray_root[18])    +57.7 ps (res_data[62])
+miss_*, fill_*  +32.8 ps (fill_valid)    +166.9 ps (miss_valid)  +17.0 ps (fill_data[255])  +79.9 ps (miss_addr[22])
+reg_*           +4,799.7 ps (reg_req)    +4,729.2 ps (reg_ack)   +44.2 ps (reg_req)         +47.6 ps (reg_rdata[22])
+==============  =======================  ======================  =========================  ========================
+
+The bounded register-port paths into the core copies keep +969.9 ps at SS
+(reg_wdata[27]), and the reset bound +1,053.7 ps (cfg_rst_n). Over every
+path of the block, setup at SS closes with +3.7 ps and hold at FF with +7.1
+ps (run R10).
 
 5 Resets
 ========
@@ -126,121 +300,248 @@ reg_*                   5 ns of cfg_clk         register bus
 ----------------
 
 core_rst_n and cfg_rst_n are active low and may be asserted and released
-asynchronously, in any order. Each is synchronized inside the block. Both
-clocks must run while either reset is low. core_rst_n must stay low for at
-least 4 core_clk cycles, and cfg_rst_n for at least 4 cfg_clk cycles and 4
-core_clk cycles. A core reset aborts every ray and clears the core, and a
-cfg reset clears only the register bridge. Matane-RNC interface, section 8,
-gives what each does at the ports.
+at any time, in any order, without regard to either clock. Each enters the
+block through its own synchronizer. Both clocks must run while either reset
+is low. The minimum lengths and the effect of each reset are listed below.
+
+===========  =======================================  ==============================
+Reset        Minimum low time                         Clears
+===========  =======================================  ==============================
+core_rst_n   4 rising edges of core_clk               every ray and the core, not the
+                                                      register bridge
+cfg_rst_n    4 rising edges of cfg_clk and 4 of       the register bridge only
+             core_clk
+===========  =======================================  ==============================
+
+Matane-RNC interface, section 8, gives what each reset does at the ports.
 
 5.2 L2 channel
 --------------
 
 The L2 crossbar's channel to this block must be reset by the same
-core_rst_n. While core_rst_n is low the channel holds miss_ready and
-fill_valid low, and it forgets every miss of this block that it has accepted
-and not yet filled. No fill is then owed across a core reset, and a beat of
-an old line can never be taken as part of a new one. The channel's reset must
-last as long as the block's.
+core_rst_n, for at least as long as the block. While core_rst_n is low the
+channel holds miss_ready and fill_valid low and forgets every miss of this
+block that it has accepted and not yet filled. No fill is then owed across a
+core reset, and a beat of an old line can never be taken as part of a new
+one.
 
 5.3 Traversal scheduler
 -----------------------
 
 A core reset loses every ray in the block, and every slot is free afterwards.
-The scheduler must count every ray as lost, including a launch transferred in
-the two core_clk cycles after core_rst_n falls, which the block drops. After
-the release, ray_ready stays low while the block invalidates its 64 tag rows,
-and rises within 80 core_clk cycles. Resetting the scheduler's side of the
-ports with core_rst_n is the simplest way to meet this.
+The scheduler must count every ray as lost, including a launch transferred at
+the first two core_clk edges that sample core_rst_n low, which the block
+drops. After the release, ray_ready stays low while the block invalidates
+its 64 tag rows and rises within 80 core_clk cycles. In the four-state reset
+simulation of the final netlist it rose 66 cycles after the first edge that
+sampled core_rst_n high (run R10). Resetting the scheduler's side of the
+ports with core_rst_n is the simplest way to meet these rules.
 
 5.4 Sequence
 ------------
 
-At power-up both clocks are started, both resets are held low for at least
-their minimum lengths, and they are released in any order. Register accesses
-may start in the first cfg_clk cycle after cfg_rst_n is released. An access
-that arrives while the core is still in reset or walking is served when the
-walk ends. Launches start when ray_ready rises. A core reset alone may be
-applied at any time later, and so may a cfg reset alone, as long as the
+At power-up both clocks are started, and both resets are held low for at
+least their minimum lengths and released in any order. Register accesses may
+start in the first cfg_clk cycle after cfg_rst_n is released. An access that
+arrives while the core is still in reset or in its tag walk is served when
+the walk ends. Launches start when ray_ready rises. A core reset alone may be
+applied at any time later, and so may a cfg reset alone as long as the
 requester keeps reg_req low during it.
 
 6 Scan
 ======
 
-The block has full scan on eight chains, inserted after synthesis, with
-mux-D scan flip-flops and every clock gate opened by scan_en in shift mode.
-The modes are listed below.
+The block has full scan on eight chains of mux-D scan flip-flops, inserted
+after synthesis and stitched after placement. In shift mode scan_en opens
+every clock gate through its test enable. The modes are listed below.
 
-======  =========  ==========================================  =====================
-Mode    scan_en    Clocks                                      Ports timed
-======  =========  ==========================================  =====================
-func    0          core_clk 1.176 ns, cfg_clk 10 ns            all functional ports
-shift   1          core_clk and cfg_clk 10 ns                  scan_in, scan_out
-======  =========  ==========================================  =====================
+======  =======  ====================================  ===========================================
+Mode    scan_en  Clocks                                Scan port budgets outside
+======  =======  ====================================  ===========================================
+func    0        core_clk 1.176 ns, cfg_clk 10 ns      470 ps for chains 0 to 6, 5 ns for chain 7
+shift   1        core_clk and cfg_clk 10 ns            2.5 ns for every chain
+======  =======  ====================================  ===========================================
 
-scan_in[i] and scan_out[i] are the ends of chain i. Chains 0 to 6 are clocked
-by core_clk and chain 7 by cfg_clk. scan_in and scan_out are timed with 5 ns
-outside delays in shift mode. The scan flip-flops have inverting outputs, so
-each chain's polarity follows from its cells. The chain lengths and
-polarities are pending scan insertion and are delivered in the chain
-description with the netlist. The SRAMs are not scanned and lose their
-contents during a test. scan_en must be 0 in functional operation, and both
-resets must be applied after a test.
+scan_in[i] and scan_out[i] are the ends of chain i, all on the north edge.
+Chains 0 to 6 hold the core_clk flip-flops and chain 7 the cfg_clk
+flip-flops. Each link runs from the inverting output of one scan flip-flop to
+the scan input of the next, so a chain may invert the data that it shifts.
+The chains of run R10 and the gate-level scan flush on its final netlist are
+listed below.
 
-7 Power
-=======
+=======  ========  ==========  ================================================
+Chain    Clock     Flip-flops  Scan flush (run R10)
+=======  ========  ==========  ================================================
+0        core_clk  2,103       loaded and unloaded, no mismatch
+1 to 6   core_clk  2,104 each  loaded and unloaded, no mismatch
+7        cfg_clk   38          loaded and unloaded, no mismatch
+=======  ========  ==========  ================================================
 
-The block has one supply, VDD, and ground, VSS, with pins on its M9 straps.
-The nominal supply is 0.70 V, and the timing corners are SS (0.63 V, 100 C),
-TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The 14,765 scan flip-flops were shifted in 1,195 s of simulation (run R10).
+In shift mode the scan ports keep +7,108.2 ps of setup at SS (scan_in[4])
+and +7,142.9 ps at the outputs (scan_out[0]), and +20.1 ps of hold at FF
+(scan_in[6]) and +54.1 ps at the outputs (scan_out[4]) (run R10). The SRAMs
+are not scanned and lose their contents during a test. scan_en must be 0 in
+functional operation, and both resets must be applied after a test. scan_out
+is not defined by a reset, and in the four-state reset simulation of run R10
+scan_out[1], [2] and [6] stayed unknown.
 
-The specification's static IR limit is 3% per rail at the typical corner,
-21 mV on VDD and 21 mV on VSS, measured inside the block from its M9 pins.
-The drop in the chip's grid up to those pins is outside this share and adds
-to it. The chip must hold its own share so that the sum meets the chip's
-limit. The macros draw 23.8 mW, 34.0 mA at 0.7 V (estimate on the
-typical-only SRAM views), of which the four node-data macros in the southeast
-corner of the block draw 17.1 mA. The block's total power and current, the
-measured IR drop and the positions and pitch of the M9 pins are pending the
-first power and IR runs on the routed database.
+7 Power and IR drop
+===================
+
+The block has one supply, VDD, and ground, VSS, with pins on its M9 straps
+(section 2). The nominal supply is 0.70 V. The timing corners of the Liberty
+views are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+The power of run R10 was taken by the sign-off on the workload test of the
+testbench, over 60.6 us of traffic in functional mode at TT, and is listed
+below.
+
+===========================  =========  =========
+Share (run R10)              Power      Note
+===========================  =========  =========
+clock network                10.8 mW
+sequential cells             7.7 mW
+combinational cells          20.3 mW
+macros                       75.0 mW    estimate
+total                        113.8 mW   estimate
+of which leakage             3.1 mW
+===========================  =========  =========
+
+The macro share rests on the typical-only fakeram views and on the fixed
+power per macro of the sign-off limits, so it and the total are estimates.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. At 0.70 V the total draws 162.6 mA (run R10, estimate).
+
+The static IR drop is limited to 3% per rail at the typical corner, 21 mV on
+VDD and 21 mV on VSS, measured inside the block from its M9 pins with ideal
+supplies on the 13 straps of each rail. The drops of run R10 are listed
+below.
+
+======  ======  =======  =======  ===========================================
+Rail    Limit   Drop     Drop     Worst point (run R10)
+======  ======  =======  =======  ===========================================
+VDD     3%      2.20%    15.4 mV  tag macro of bank 1 way 0, (193.759, 80.88)
+VSS     3%      2.25%    15.7 mV  tag macro of bank 1 way 0, (193.759, 80.88)
+======  ======  =======  =======  ===========================================
+
+The IR analysis counts each macro at a fixed power, 3.0 mW for a 256x256,
+0.8 mW for a 256x32 and 0.3 mW for a 64x21, which at 0.7 V gives 34.0 mA
+for the 21 macros (estimate). The four node-data macros in the southeast
+block draw 17.1 mA of it. The IR drops are estimates for the same reason as
+the power. The drop in the chip's grid up to the block's M9 pins is outside
+this share and adds to it, so the chip must hold its own share to meet its
+limit.
 
 8 Hand-off views
 ================
 
-The views below are delivered for A0 and for B0. Each is built by the
-repository's Makefile from a clean checkout. The flow runs so far end at
-detailed placement, with no clock tree, routing or GDS, so none of the views
-exists yet, and each is pending the run named.
+Every view is built by the repository's Makefile from the final database of
+its revision, and none is committed. ``make views`` builds the A0 views in
+``build/rnc/views`` and ``make views_b0`` the B0 views in
+``build/rnc_b0/views``. ``make signoff`` builds both before signing each
+off. The figures of this document come from the A0 views and reports of run
+R10.
 
-=====================  =======================================  ===========================
-View                   Content                                  Pending
-=====================  =======================================  ===========================
-GDS                    full layout, macros merged               A0 and B0 routed runs
-LEF abstract           outline, pins, obstructions on M1 to M9  A0 routed run
-Liberty                one file per corner (SS, TT, FF), each   A0 and B0 sign-off runs
-                       written in its own session so that the
-                       fast view keeps its own clock-to-output
-netlist                final Verilog netlist with scan          A0 and B0 routed runs
-SPEF                   parasitics per corner                    A0 and B0 sign-off runs
-SDC                    one file per mode (func, shift)          constraints by mode
-pin order              edge, layer and position of every pin    A0 routed run
-chain description      length and polarity of each scan chain   scan insertion
-=====================  =======================================  ===========================
+The Liberty views are timing models written by ``flow/views.tcl`` from the
+routed database with its extracted parasitics. Each corner is written in a
+session of its own, because with several corners loaded the fast view takes
+the slow clock-to-output. The clock ports are given ideal input transitions,
+so that the driving cell of the SDC is not counted into every arc. Every
+corner uses the typical-only fakeram timing views, so every arc through a
+macro is an estimate. The area in the Liberty cell (34,767.0 um2 in run
+R10) is not the outline, which the LEF gives.
+
+The A0 views are listed below.
+
+==============  ===============  ================================================  ====================  ===================================
+View            File             Made by                                           Corner                Use
+==============  ===============  ================================================  ====================  ===================================
+GDS             rnc.gds          ``make final`` (stock GDS merge), copied by       none                  chip layout merge, with the
+                                 ``make views``                                                          fakeram macros as empty cells
+LEF abstract    rnc.lef          ``make views``, flow/views.tcl                    none                  chip floorplan and routing
+Liberty, SS     rnc_slow.lib     ``make views``, flow/views.tcl, slow session      SS, 0.63 V, 100 C     chip setup timing
+Liberty, FF     rnc_fast.lib     ``make views``, flow/views.tcl, fast session      FF, 0.77 V, 0 C       chip hold timing
+Liberty, TT     rnc_typical.lib  ``make views``, flow/views.tcl, typical session   TT, 0.70 V, 25 C      typical timing
+netlist         rnc.v            ``make views``, flow/views.tcl                    none                  chip netlist, without tap, fill and
+                                                                                                         decap cells
+SPEF            rnc.spef         ``make final``, flow/final.tcl, copied by         one RC set for every  flat chip timing
+                                 ``make views``                                    corner
+SDC, func       rnc_func.sdc     constraints of the mode, copied by                every corner          block timing in functional mode
+                                 ``make views``
+SDC, shift      rnc_shift.sdc    constraints of the mode, copied by                every corner          block timing in scan shift mode
+                                 ``make views``
+pin order       rnc_pins.csv     ``make views``, flow/views.tcl                    none                  port, direction, edge, layer and
+                                                                                                         centre of every pin
+==============  ===============  ================================================  ====================  ===================================
+
+The B0 views are built the same way from the B0 final database and are
+listed below. ``make b0`` runs the ECO (flow/b0.tcl) and its route and
+extraction (flow/b0_route.tcl) on a copy of the A0 final database.
+
+==============  ===================  ================================================  ====================  ===============================
+View            File                 Made by                                           Corner                Use
+==============  ===================  ================================================  ====================  ===============================
+GDS             rnc.gds              ``make b0`` (stock GDS merge), copied by          none                  chip layout merge
+                                     ``make views_b0``
+LEF abstract    rnc.lef              ``make views_b0``, flow/views.tcl                 none                  as A0, outline and pins frozen
+Liberty, SS     rnc_slow.lib         ``make views_b0``, flow/views.tcl, slow session   SS, 0.63 V, 100 C     chip setup timing
+Liberty, FF     rnc_fast.lib         ``make views_b0``, flow/views.tcl, fast session   FF, 0.77 V, 0 C       chip hold timing
+Liberty, TT     rnc_typical.lib      ``make views_b0``, flow/views.tcl, typical        TT, 0.70 V, 25 C      typical timing
+                                     session
+netlist         rnc.v                ``make views_b0``, flow/views.tcl                 none                  chip netlist
+SPEF            rnc.spef             ``make b0``, flow/b0_route.tcl, copied by         one RC set for every  flat chip timing
+                                     ``make views_b0``                                 corner
+SDC, func       rnc_b0_func.sdc      B0 constraints, copied with rnc_func.sdc,         every corner          block timing in functional mode
+                                     which they read
+SDC, shift      rnc_b0_shift.sdc     B0 constraints, copied with rnc_shift.sdc,        every corner          block timing in scan shift mode
+                                     which they read
+pin order       rnc_pins.csv         ``make views_b0``, flow/views.tcl                 none                  as A0, pins frozen
+==============  ===================  ================================================  ====================  ===============================
+
+The SDC files tie the port budgets to the port reference through a helper of
+the sign-off installation, which is not among the views (section 9).
 
 9 Open items
 ============
 
-The following figures and views do not exist yet, and no value is given for
-them here. They will be added with the run that produces each.
+Every measured figure of sections 1 to 8 comes from run R10, which rebuilt
+the design from the clock tree on the placement of run R09, except the
+synthesized cell count of run R09, whose netlist R10 reuses. A0 is not signed
+off.
+The full sign-off of R10 failed on the slew of one clock pin and on a stale
+pending row, and a rerun of the slack and electrical checks with the pending
+list of R10 gave a partial result with the electrical check open. The closing
+run, R11, will replace every figure and view of this document. The items
+below are open.
 
-- Final die outline, keep-out and the exact pin positions (A0 routed run).
-  The outline and pins of runs R03 and R04 follow their netlist.
-- Measured clock insertion delay and skew at SS, TT and FF (first clock-tree
-  run, then sign-off).
-- Total power, current and IR drop (power and IR runs on the routed
-  database).
-- Final cell count, cell area and utilization (routed runs). Section 1 gives
-  the figures after placement.
-- Scan chain lengths and polarities (scan insertion).
-- Every hand-off view of section 8, for A0 and B0.
-- The sign-off result of each revision.
+- The clock-tree slew at the input of the tag bank 0 way 2 macro clock
+  buffer, 142.2 ps against 120 ps (run R10, section 4.2).
+- Three macro clock offsets over 15 ps, -20.8 ps worst (run R10, section
+  4.3).
+- The registers on port paths stand 32.1 ps from the port reference at SS
+  against the specification's 30 ps budget (run R10, section 4.2).
+- Clock insertion and skew have not been measured at TT.
+- The shift-mode budget of the scan ports is 2.5 ns in the SDC and the
+  sign-off configuration, and 5 ns in Matane-RNC specification, section 10.1,
+  and Matane-RNC interface, section 10. This document gives the SDC's value.
+- The LEF obstructions start 0.139 um above the lower edge of the outline, so
+  a strip of that height along the south edge is not obstructed. No keep-out
+  beyond the outline is defined.
+- The SDC views read a helper of the sign-off installation that chooses the
+  port reference, and it is not delivered with them.
+- The order of each scan chain is written by the flow beside the placed
+  database and is not among the views, and no report of run R10 gives the
+  polarity of each chain.
+- The views of run R10 were not built from a clean checkout, and the grid
+  with sparser rail cuts, committed after R10, has not been through a route.
+
+No B0 layout exists yet. The B0 route, GDS, extraction, views and sign-off
+have not run, so no routed B0 figure (timing, transition, cell count,
+changes, power or IR) exists. The only B0 figures are from before routing.
+The B0 repair stage on the R09 database made 1,847 changes against the cap
+of 5,057, with setup at SS at +0.9 ps, hold at FF at +3.0 ps and the worst
+data net at 78.3 ps (record of the B0 trial on R09). On the R10 database the
+own B0 precheck counts 389 data nets slewing between 80 and 120 ps and no
+endpoint with negative hold slack at FF under 10 ps of uncertainty, against
+a cap of 5,067, which is 4% of its 126,678 cells (run R10).
