@@ -751,8 +751,21 @@ The 21 macro clock pins are taken off before the tree is built. Afterwards
 each gets its own BUFx8 beside its pin, fed from the output of an ungated
 tree buffer within 120 um whose arrival plus the branch delay lies nearest the
 register mean. The choice is corrected in three rounds from the measured
-arrival, and a last step moves the buffers still more than 5 ps late to an
-earlier tap. cfg_clk enters on the north edge and drives only the bridge's cfg
+arrival, and a step moves the buffers still more than 5 ps late to an
+earlier tap within 150 um. That step moves only late branches, and in run
+R10 it left tag bank 0 ways 0 and 3 and stack level 6 17 to 21 ps early
+once routed, against the 15 ps budget, and fed one branch from a tap 148 um
+away, whose buffer input slewed 142.2 ps at SS. A last step therefore gives
+every branch more than 10.5 ps early (half a stage) up to two BUFx4 (SLVT)
+delay cells at its buffer's input, cut to the setup slack of the macro's
+read paths less 10 ps as for the registers, and moves the first delay cell
+of a branch whose tap lies more than 90 um away to the midpoint between
+the tap and itself. On the R09 placement, before timing repair, this took
+the macro offsets at SS from -28.5 to +9.0 ps to -8.5 to +10.5 ps with five
+delay cells, and the long branch's input slew from 117.7 to 53.3 ps
+(estimates on placement parasitics). A macro buffer moved up its branch
+instead drove half the wire itself and made four macros 10 to 25 ps later,
+so the buffer stays at the pin. cfg_clk enters on the north edge and drives only the bridge's cfg
 half, 38 flip-flops next to its pins, through a tree of its own.
 
 8.2 Distances
