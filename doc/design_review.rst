@@ -19,7 +19,12 @@ specification. Faults found later in the RTL and the flow are listed after
 them (I-01 to I-09). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
-R09 placement, which found seven faults (C-01 to C-07).
+R09 placement, which found seven faults (C-01 to C-07). The delay cells and
+the split of long branches added to the macro clock branches after run R10
+were checked the same way, on probe databases of the R09 placement with and
+without them, which found four more (C-08 to C-11). In that check the hold
+at the delayed macros' inputs and the setup of the paths that they launch
+showed no fault.
 
 The table below lists each fault with its failing case, its severity, the fix
 and the test or run that covers it. A serious fault breaks function, a target
@@ -423,6 +428,95 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - Sections 8.1 and 8.2 rewritten.
      - Reading of the specification against the R10 figures.
      - fixed in the specification
+   * - C-08
+     - Only a macro branch that gets a delay cell is split. Any other branch is
+       bounded only by the reach of the tap choice (120 um) and of the balance
+       (150 um), and run R10 routed its 148 um branch at 142.2 ps. With the
+       change on the R09 placement, bank 0 low data is still fed 107.6 um from
+       ``clkbuf_4_14__f_core_clk``, and its buffer input slews 134.8 ps at SS,
+       the worst clock pin of that estimate. The ray store is fed 129.1 um from
+       ``clkbuf_2_0_0_core_clk_regs`` at 119.1 ps. A long branch also loads its
+       tap. The ray store branch delays 705 registers by up to 17.2 ps, the
+       bank 0 low data branch 418 by up to 17.6 ps, and the 148 um branch had
+       made the register bridge the latest sink at 368.5 ps (358.1 ps once
+       split). All these figures are estimates on placement parasitics. R10
+       routed the bank 0 low data branch under 120 ps, so the estimate does not
+       rank branches by routed slew. B0 keeps the tree, so a routed miss stays
+       in both revisions.
+     - serious
+     - Every macro branch longer than 90 um gets a buffer at a legal point
+       halfway, whether or not it is delayed, and that buffer's delay is
+       counted in the tap choice. Otherwise the tap reach for macros is cut to
+       90 um.
+     - Own clock-tree slew check at SS and FF on the routed layout. The clock
+       stage reports each macro branch's length and input slew.
+     - open: bank 0 low data's buffer input at 134.8 ps and the ray store's at
+       119.1 ps at SS, in the estimate on the R09 placement with the change
+   * - C-09
+     - The step balances the placement estimate, but from the clock stage to
+       the route of run R10 the macro offsets shifted by -14.9 to +12.3 ps at
+       SS and by -15.6 to +10.6 ps at FF. A macro more than 10.5 ps early gets
+       a whole stage, which measured 22.2 to 24.0 ps at SS on the R09
+       placement, so stack level 0 went from -12.9 to +10.5 ps. With its own
+       R10 shift (+3.0 ps) it would route at +13.5 ps, and in R10 the chained
+       register groups also moved 1.4 to 3.4 ps later than the unchained gated
+       ones, which gives up to about +17 ps. A macro at -10.4 ps gets nothing,
+       and the shift of bank 0 low data (-14.9 ps) would leave it at -25.3 ps.
+       Stages are chosen at SS only, while R10's tag bank 0 way 3 failed at FF
+       alone (-17.0 ps, -15.0 ps at SS). No offset is read again after a first
+       cell is moved halfway, although the move changed the added delay of tag
+       bank 0 way 2 to +24.0 ps at SS and +6.6 ps at FF. B0 keeps the tree, so
+       a routed miss stays in both revisions.
+     - serious
+     - The macro offsets are read again at SS and FF on the extracted route in
+       the A0 ECO stage, while the tree can still change, and a branch more
+       than 10 ps from the mean gets one delay cell more or less, with its nets
+       rerouted. The clock stage aims its estimate below the mean, since
+       chained branches moved later once routed.
+     - Own macro-offset check at SS and FF on the routed layout.
+     - open: stack level 0 at +10.5 ps at SS in the estimate on the R09
+       placement with the change, and +13.5 ps with its R10 shift
+   * - C-10
+     - The first delay cell is moved to the midpoint between the tap and itself
+       without regard to what lies there. On the R09 placement the midpoint of
+       the bank 0 low data branch, (205.7, 143.8) um, lies inside that macro,
+       and those of both bank 1 data branches, (205.8, 56.8) and (213.3, 56.8)
+       um, lie inside bank 1 low. The stack level 2 branch (107.2 um) has its
+       midpoint at (115.5, 67.2) um, in the channel between levels 4-5 and 6-7.
+       Legalization would then move the cell at least 11 to 19 um, beside the
+       tag column or into the data channel, whose 60% density limit keeps room
+       for the data macros' hold buffers, and the two halves would no longer be
+       equal. Neither the displacement nor the lengths after legalization are
+       checked. None of these branches is delayed on the R09 placement, but
+       bank 0 low data routed at -13.3 ps in run R10, close to the trigger. The
+       one cell moved on that placement (tag bank 0 way 2) landed 0.2 um from
+       its midpoint, north of the stack block.
+     - moderate
+     - The cell goes to the nearest row site on the path from the tap to the
+       macro buffer outside macros, halos and the channel blockages. The stage
+       reports its displacement after legalization and the length of both
+       halves.
+     - Stage report of every moved cell. Own clock-tree slew check at SS on the
+       routed layout.
+     - open: not reached on the R09 placement
+   * - C-11
+     - B0 keeps the A0 tree, and its sign-off holds every clock-tree pin to 80
+       ps, which signoff/pending lists as a fault of the command. With the
+       change on the R09 placement, 49 buffer inputs of the tree slew over 80
+       ps at SS and 2 over 120 ps (estimate), among them four macro buffers
+       (134.8, 119.1, 100.7 and 99.6 ps) and ``clkbuf_leaf_84_core_clk`` (122.8
+       ps). The change takes one pin below 80 ps (tag bank 0 way 2, 117.7 to
+       53.3 ps) and builds the tree to 120 ps only. If the pending row is not
+       upheld, B0 cannot pass its electrical check, and no B0 change may touch
+       these pins.
+     - serious
+     - The check's reading of the B0 rule stays reported as a fault of the
+       command, with the own check at 120 ps on clock pins. If the reading is
+       upheld, the A0 tree and macro branches must be built to 80 ps at SS, and
+       the insertion estimated again.
+     - Own B0 slew check (80 ps on data nets, 120 ps on clock pins) and the B0
+       sign-off's electrical check, on the routed B0 layout.
+     - open: rests on the pending row. No routed B0 layout exists
    * - V-01
      - The reset tests that the requirements ask for were spread over the
        bench runs, and none started from a random state at the minimum
