@@ -23,6 +23,15 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x21"
 
 # ----------------------------------------------------------------------------
+# Bench runs beyond the twelve of design.json
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "rnc_tb"
+files    = ["tb/rnc_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=held"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -1340,6 +1340,7 @@ module rnc_tb;
       "random":     test_random();
       "order":      test_order();
       "resets":     test_resets();
+      "held":       test_held();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

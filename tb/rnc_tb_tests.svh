@@ -1656,6 +1656,181 @@
   endtask
 
   // ==========================================================================
+  // held: a merge into window entry 14 during its lookup
+  // ==========================================================================
+  // Fourteen cold one-node lines wait for their fills in window entries 0 to
+  // 13, the lowest free entries, so line X of ray A takes entry 14. Ray B on
+  // X is launched four cycles after A, so its insert takes effect in the
+  // second cycle after A's decision, before A's lookup result in cycle 3.
+  // With 17 rays of two records each taken while res_ready is low, 33
+  // records wait in the queue and one on the port, which leaves 7 credits:
+  // A's decision leaves 2, and no ray enters until A's unused credits return.
+  //
+  // The fill of the first cold line (D) is swept one cycle a step across
+  // A's decision, from ready too late for B's merge to ready before A was
+  // decided. The next ray to enter decides the order, as listed below.
+  //
+  //   D ready                        Order    Lookups
+  //   after B merged                 A B D    2
+  //   after A's decision, before B   A D B    3      B held
+  //   before A's decision            D A B    2
+  //
+  // A held ray follows as a new group once the waiting line has been
+  // decided, so it is looked up again (specification, section 5.6).
+  localparam int HELD_COLD    = 14;
+  localparam int HELD_PRELOAD = 17;
+  localparam int HELD_FILL    = 700;
+  localparam int HELD_LATE    = 900;
+  localparam int HELD_LEAD    = 6;
+  localparam int HELD_STEPS   = 12;
+  localparam int HELD_GAP     = 4;
+  localparam int HELD_SETTLE  = 100;
+  localparam int HELD_SLOT_A  = 40;
+  localparam int HELD_SLOT_B  = 41;
+  localparam int HELD_SLOT_D  = 100;
+
+  localparam int ORDER_JOINED  = 0;
+  localparam int ORDER_HELD    = 1;
+  localparam int ORDER_D_FIRST = 2;
+
+  task automatic test_held();
+    int          sets;
+    int          line_x;
+    int          cold [HELD_COLD];
+    int          found;
+    bit          used [128];
+    int          order [HELD_STEPS];
+    int          held_steps;
+    string       pattern;
+
+    start_up();
+    calm_ports();
+    load(CASE_ALL_SETS, sets);
+
+    // one-node lines, each in a bank and set of its own
+    found = 0;
+    for (int l = case_first_launch[sets]; l < case_first_launch[sets] + case_launches[sets]; l++) begin
+      int key;
+      key = int'(launch_root[l][6:0]);
+      if (!used[key] && found <= HELD_COLD) begin
+        used[key] = 1'b1;
+        if (found == 0)
+          line_x = l;
+        else
+          cold[found - 1] = l;
+        found++;
+      end
+    end
+
+    for (int step = 0; step < HELD_STEPS; step++) begin
+      longint      d_miss;
+      longint      a_accept;
+      longint      present;
+      longint      misses;
+      longint      done_a;
+      longint      done_b;
+      longint      done_d;
+      logic [31:0] tests;
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+      int          lookups;
+      string       what;
+      what = $sformatf("held step %0d", step);
+
+      // X warm, then the queue preloaded
+      cold_start();
+      enqueue(line_x, 0);
+      wait_idle(2000, what);
+      res_ready_pct = 0;
+      for (int r = 0; r < HELD_PRELOAD; r++)
+        enqueue(line_x, 1 + r);
+      core_cycles(300);
+      reg_read(REG_NODE_TESTS, tests);
+      if (tests != 32'(1 + HELD_PRELOAD))
+        fail($sformatf("%s: %0d node tests with res_ready low, expected %0d", what, tests, 1 + HELD_PRELOAD));
+
+      // D's miss first, then the other cold lines with later fills
+      fill_latency_lo = HELD_FILL;
+      fill_latency_hi = HELD_FILL;
+      misses = total_misses;
+      enqueue(cold[0], HELD_SLOT_D);
+      wait (total_misses == misses + 1);
+      d_miss = last_miss_cycle;
+      fill_latency_lo = HELD_LATE;
+      fill_latency_hi = HELD_LATE;
+      for (int c = 1; c < HELD_COLD; c++) begin
+        misses = total_misses;
+        enqueue(cold[c], HELD_SLOT_D + c);
+        wait (total_misses == misses + 1);
+      end
+      reg_read(REG_HITS, hits_before);
+
+      // A, and B four cycles after it
+      present = d_miss + HELD_FILL - HELD_LEAD + step;
+      if (cycle > present)
+        fail($sformatf("%s: set-up ran %0d cycles past the time to present A", what, cycle - present));
+      wait (cycle >= present);
+      enqueue(line_x, HELD_SLOT_A);
+      wait (slot_active[HELD_SLOT_A]);
+      a_accept = cycle;
+      core_cycles(HELD_GAP - 1);
+      enqueue(line_x, HELD_SLOT_B);
+      wait (slot_active[HELD_SLOT_B]);
+      if (cycle - a_accept != HELD_GAP)
+        fail($sformatf("%s: B accepted %0d cycles after A, expected %0d", what, cycle - a_accept, HELD_GAP));
+
+      core_cycles(HELD_SETTLE);
+      res_ready_pct = 100;
+      wait_idle(20000, what);
+      reg_read(REG_HITS, hits_after);
+
+      // order of A, B and D, and the lookups it takes
+      done_a = slot_done[HELD_SLOT_A];
+      done_b = slot_done[HELD_SLOT_B];
+      done_d = slot_done[HELD_SLOT_D];
+      if (done_a < done_b && done_b < done_d) begin
+        order[step] = ORDER_JOINED;
+        lookups     = 2;
+      end else if (done_a < done_d && done_d < done_b) begin
+        order[step] = ORDER_HELD;
+        lookups     = 3;
+      end else if (done_d < done_a && done_a < done_b) begin
+        order[step] = ORDER_D_FIRST;
+        lookups     = 2;
+      end else begin
+        order[step] = -1;
+        lookups     = 0;
+        fail($sformatf("%s: A, B and D done at cycles %0d, %0d and %0d, B left before A", what, done_a, done_b,
+                       done_d));
+      end
+      if (order[step] >= 0 && hits_after - hits_before != 32'(HELD_COLD - 1 + lookups))
+        fail($sformatf("%s: HITS grew by %0d, expected %0d (%0d for A, B and D)", what, hits_after - hits_before,
+                       HELD_COLD - 1 + lookups, lookups));
+      note($sformatf("%s: A accepted %0d cycles after D's miss, B and D done %0d and %0d cycles after A", what,
+                     a_accept - d_miss, done_b - done_a, done_d - done_a));
+    end
+
+    // the sweep crosses A's decision, in order, and holds B at least once
+    held_steps = 0;
+    pattern    = "";
+    for (int step = 0; step < HELD_STEPS; step++) begin
+      pattern = {pattern, (order[step] == ORDER_JOINED) ? "j" : (order[step] == ORDER_HELD) ? "H"
+                        : (order[step] == ORDER_D_FIRST) ? "d" : "?"};
+      if (order[step] == ORDER_HELD)
+        held_steps++;
+      if (step > 0 && order[step] < order[step - 1])
+        fail($sformatf("held step %0d: order went back from %0d to %0d", step, order[step - 1], order[step]));
+    end
+    note($sformatf("held sweep (j joined, H held, d D first): %s", pattern));
+    if (order[0] != ORDER_JOINED || order[HELD_STEPS - 1] != ORDER_D_FIRST)
+      fail($sformatf("held sweep %s does not run from B joining A to D decided first", pattern));
+    if (held_steps == 0)
+      fail("no step held B behind D, though D became ready between A's decision and B's merge");
+    check_counters("held");
+    expect_reg(REG_ERROR, 32'h0, "held");
+  endtask
+
+  // ==========================================================================
   // random: seeded mix of cases, timing and register traffic
   // ==========================================================================
   task automatic test_random();
