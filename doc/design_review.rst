@@ -438,9 +438,12 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - moderate
      - Better tests, or a proof that the mutant changes no port value under
        the interface's legal inputs, section 3.
-     - Sign-off mutant check; tests/slab/run.sh in make test.
-     - 27 of 30 and 19 of 20 caught. The three tester survivors are proved
-       invisible with t_min >= 0, and one window survivor stays (section 3)
+     - Sign-off mutant check with the extra run held; tests/slab/run.sh in
+       make test.
+     - 27 of 30 and 20 of 20 caught (commit fd2d67a). The three tester
+       survivors are proved invisible with t_min >= 0, and the window
+       survivor is caught by test=held, which a release does not count
+       (section 3)
 
 2 Reset tests
 =============
@@ -486,8 +489,12 @@ The sign-off draws 30 mutants over all modules and 20 in control logic. At
 commit 1248ad5 the bench caught 26 and 16 of them. With the runs order and
 resets, the victim-choice sweep of test=protocol and the leaf-heavy run of
 test=misses it catches 27 and 19 (sign-off mutant check, bench, coverage and
-mutants passing). The table below gives every mutant that survived the
-earlier run.
+mutants passing). The run held, which the sign-off configuration lists as an
+extra bench run, also catches mutant 95, which gives 27 of 30 and 20 of 20
+(sign-off bench and mutants checks at commit fd2d67a). A release counts only
+the twelve runs of the design's own bench, and those catch 19 of the 20 in
+control logic. The table below gives every mutant that survived the earlier
+run.
 
 ======  ===========================================  ===========  ====================================================
 Mutant  Place                                        Now          Test or reason
@@ -510,14 +517,14 @@ Mutant  Place                                        Now          Test or reason
                                                                   the mutant changes the victim, not only power
 103     enable of valid-bit row 31 (clock gate)      caught       test=protocol, as mutant 96
 106     stop pointer of window entry 6               caught       test=order, with the stream in entry 6
-95      held flag of window entry 14, cleared on a   survives     A ray merged into entry 14 during its lookup while
-        hit                                                       another entry waits then streams at once. This
-                                                                  needs 14 other entries allocated, and from the
-                                                                  ports a merge before and after the decision cannot
-                                                                  be told apart. A copy with the flag cleared in
-                                                                  every entry fails the held-merge check in the
-                                                                  fetch unit test and stops test=resets on the RTL
-                                                                  assertion only_current_streams
+95      held flag of window entry 14, cleared on a   caught       test=held, a run that the sign-off configuration
+        hit                                                       lists beside the bench. Fourteen cold lines hold
+                                                                  entries 0 to 13, so the line of ray A takes entry
+                                                                  14, and ray B merges during A's lookup while a
+                                                                  cold line's fill, swept across A's decision, makes
+                                                                  that line ready. With the flag cleared, B streams
+                                                                  ahead of the ready line in the steps where it
+                                                                  must be held
 ======  ===========================================  ===========  ====================================================
 
 The slab proof compares rnc_tester_slab with a copy whose negative entries
@@ -526,4 +533,28 @@ take any key below the non-negative ones, on smtbmc with z3. The hit and the
 reported distance are equal for every input with a non-negative lower bound
 (t_min >= 0, as Matane-RNC interface, section 2, guarantees), and the proof
 fails without that assumption. A negative t_min is outside the interface.
+
+The run held needs A's decision to take the last credits, so that no ray
+enters in the next slot. Without that, the ready line is decided at once and
+takes the stream from entry 14, and the mutant changes no port value. The
+result queue is therefore preloaded to leave 7 credits free. The fill of the
+first cold line (D) moves one cycle a step over twelve steps, and the table
+below gives the outcome on the RTL and on a scratch copy with mutant 95
+applied by hand.
+
+==========  ===========================  ===========================
+Steps       RTL                          Mutant 95
+==========  ===========================  ===========================
+0 to 4      B with A's group, 2 lookups  B with A's group, 2 lookups
+5 and 6     B held after D, 3 lookups    B with A's group, 2 lookups
+7 to 11     D first, 2 lookups           D first, 2 lookups
+==========  ===========================  ===========================
+
+The run fails unless the outcomes come in this order, with B held in at
+least one step. Mutant 95 fails it ("no step held B behind D") on the scratch
+copy and in the sign-off's mutant run. The run takes under a second in the
+sign-off build. The run relies on the window taking the
+lowest free entry, which the specification does not state. The same mutant in
+entry 15 cannot be reached this way, because with 15 other entries allocated
+ray B would be the seventeenth active ray and would park.
 
