@@ -1676,7 +1676,7 @@
   //   before A's decision            D A B    2
   //
   // A held ray follows as a new group once the waiting line has been
-  // decided, so it is looked up again (specification, section 5.6).
+  // decided, so it is looked up again.
   localparam int HELD_COLD    = 14;
   localparam int HELD_PRELOAD = 17;
   localparam int HELD_FILL    = 700;
