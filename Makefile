@@ -125,7 +125,7 @@ eco: $(BUILD)/route/5_3_eco.odb
 $(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
 	$(call stage,extract)
 
-$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl
 	$(call stage,eco)
 
 # ----------------------------------------------------------------------------
@@ -256,7 +256,7 @@ $(BUILD_B0)/eco/7_1_b0_grt.odb: $(BUILD)/final/6_final.odb $(BUILD)/final/6_fina
 	$(call stage_b0,b0)
 
 # Detailed route, fill and extraction, which stop unless B0 closes
-$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_route.tcl
+$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_route.tcl $(ROOT)/flow/route_retry.tcl
 	$(call stage_b0,b0_route)
 
 $(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb

@@ -23,11 +23,13 @@ set_thread_count 8
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-detailed_route \
+source $::env(FLOW_DIR)/route_retry.tcl
+set retries [route_with_retry \
   -output_drc           $eco/7_2_route_drc.rpt \
   -droute_end_iter      64 \
   -drc_report_iter_step 8 \
-  -verbose 1
+  -verbose 1]
+puts "detailed route retries: $retries"
 set_thread_count 4
 
 if {![design_is_routed]} {

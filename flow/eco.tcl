@@ -123,10 +123,12 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 # The router holds the whole design whatever the edit: 45 GB, as in the
 # full detailed route, so this stage runs alone.
 set_thread_count 12
-detailed_route \
+source $::env(FLOW_DIR)/route_retry.tcl
+set retries [route_with_retry \
   -output_drc      $reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 \
-  -verbose         1
+  -verbose         1]
+puts "detailed route retries: $retries"
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

@@ -1,0 +1,58 @@
+# ============================================================================
+# route_retry.tcl : ECO detailed route, again past pins without access
+# ============================================================================
+
+# An ECO's detailed route on a routed database can stop with DRT-1231 on a
+# pin of an untouched net, once a new or moved neighbour takes its access
+# points (B0 trial on the R10 database: fetch.cache.line_q[250]'s SE pin,
+# in the second iteration). The stage then removes the wires of every net
+# named, keeps their global routes, and routes again, at most three times.
+
+# ----------------------------------------------------------------------------
+# Net of a pin named in a router message
+# ----------------------------------------------------------------------------
+proc message_pin_net {name} {
+  set block [ord::get_db_block]
+  set cut   [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set term_name [string range $name [expr {$cut + 1}] end]
+  foreach candidate [list $inst_name [string map {\\ ""} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $term_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  error "pin $name of a router message is not in the database"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route with retries
+# ----------------------------------------------------------------------------
+proc route_with_retry {args} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return [expr {$attempt - 1}]
+    }
+    set names [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $names] == 0 || $attempt == 4} {
+      error "detailed route failed in attempt $attempt: $message"
+    }
+    set nets {}
+    foreach {- name} $names {
+      set net [message_pin_net $name]
+      if {[lsearch -exact $nets $net] >= 0} continue
+      lappend nets $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "route attempt $attempt stopped at $name: wires of [$net getName] removed"
+    }
+  }
+}
