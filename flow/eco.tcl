@@ -70,6 +70,49 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# ----------------------------------------------------------------------------
+# Long macro clock branches
+# ----------------------------------------------------------------------------
+# Repair leaves clock nets alone, so a macro clock buffer whose input slews
+# over 110 ps on the extracted route gets a repeater halfway up its branch.
+# Run R11 routed the unchained branches of the bank 0 data macros to 123.8
+# and 123.6 ps at SS, against the SDC's 120 ps.
+set repeater [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set index 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match macro_clock_buffer* $name]} continue
+  set slew [get_property [get_pins $name/A] slew_max]
+  if {$slew <= 110.0} continue
+  set input [$inst findITerm A]
+  set net   [$input getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set box_a [$driver getBBox]
+  set box_b [$inst getBBox]
+  set x [expr {([$box_a xMin] + [$box_b xMin]) / 2}]
+  set y [expr {([$box_a yMin] + [$box_b yMin]) / 2}]
+  set cell [odb::dbInst_create $block $repeater macro_clock_repeater_$index]
+  set out  [odb::dbNet_create $block macro_clock_repeater_${index}_net]
+  $out setSigType CLOCK
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $input connect $out
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  puts [format "macro branch %s: input slew %.1f ps from %s, repeater at (%.1f, %.1f) um" \
+    $name $slew [$driver getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+puts "macro clock repeaters: $index"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # Slew to 108 ps (10% margin), setup with 5 ps kept, then hold to 10 ps
 # with the delay cells free
 repair_design -slew_margin 10 -cap_margin 10

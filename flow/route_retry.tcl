@@ -1,12 +1,15 @@
 # ============================================================================
-# route_retry.tcl : ECO detailed route, again past pins without access
+# route_retry.tcl : ECO detailed route, again past pins and markers
 # ============================================================================
 
 # An ECO's detailed route on a routed database can stop with DRT-1231 on a
 # pin of an untouched net, once a new or moved neighbour takes its access
 # points (B0 trial on the R10 database: fetch.cache.line_q[250]'s SE pin,
-# in the second iteration). The stage then removes the wires of every net
-# named, keeps their global routes, and routes again, at most three times.
+# in the second iteration; R11's A0 ECO: a window flop's D pin in the third).
+# It can also end with markers that its later iterations no longer clear
+# (R11's A0 ECO: 62, 34 of them against the rails). Either way the stage
+# removes the wires of every signal net named, keeps the global routes, and
+# routes again, at most three times.
 
 # ----------------------------------------------------------------------------
 # Net of a pin named in a router message
@@ -29,30 +32,78 @@ proc message_pin_net {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Signal nets named by the router's markers
+# ----------------------------------------------------------------------------
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set file  [open $report]
+  set text  [read $file]
+  close $file
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "net $name of $report is not in the database"
+    }
+    if {[$net isSpecial] || [lsearch -exact $nets $net] >= 0} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc remove_wires {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
 # Detailed route with retries
 # ----------------------------------------------------------------------------
 proc route_with_retry {args} {
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
-      return [expr {$attempt - 1}]
-    }
-    set names [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {[llength $names] == 0 || $attempt == 4} {
-      error "detailed route failed in attempt $attempt: $message"
-    }
-    set nets {}
-    foreach {- name} $names {
-      set net [message_pin_net $name]
-      if {[lsearch -exact $nets $net] >= 0} continue
-      lappend nets $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$failed} {
+      set names [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {[llength $names] == 0 || $attempt == 4} {
+        error "detailed route failed in attempt $attempt: $message"
       }
-      puts "route attempt $attempt stopped at $name: wires of [$net getName] removed"
+      set nets {}
+      foreach {- name} $names {
+        set net [message_pin_net $name]
+        if {[lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+        puts "route attempt $attempt stopped at $name"
+      }
+    } else {
+      set file [open $report]
+      set markers [regexp -all -line {^\s*violation type} [read $file]]
+      close $file
+      if {$markers == 0} {
+        return [expr {$attempt - 1}]
+      }
+      set nets [marker_nets $report]
+      if {[llength $nets] == 0} {
+        error "$markers markers between supply nets only, see $report"
+      }
+      if {$attempt == 4} {
+        error "markers remain after attempt $attempt, see $report"
+      }
+      puts "route attempt $attempt ended with markers on [llength $nets] signal nets"
     }
+    remove_wires $nets
+    puts "route attempt $attempt: wires of [llength $nets] nets removed"
   }
 }
