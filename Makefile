@@ -125,7 +125,7 @@ eco: $(BUILD)/route/5_3_eco.odb
 $(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
 	$(call stage,extract)
 
-$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
 	$(call stage,eco)
 
 # ----------------------------------------------------------------------------

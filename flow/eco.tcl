@@ -111,6 +111,58 @@ foreach inst [$block getInsts] {
 puts "macro clock repeaters: $index"
 
 # ----------------------------------------------------------------------------
+# Early clock units
+# ----------------------------------------------------------------------------
+# A clock gate or leaf buffer whose earliest sink lies more than 78 ps
+# before the latest register or macro clock pin gets one BUFx4 (SLVT) delay
+# cell at its clock input, 21 ps at SS, where the setup slack of the paths
+# that its registers launch keeps 10 ps over it. Run R11 routed 9 line
+# registers behind two gates 80 to 85.2 ps before the latest sink at SS.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set latest 0.0
+set clock_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend clock_sinks [get_pins [$inst getName]/clk]
+  }
+}
+foreach pin $clock_sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival < 1e6 && $arrival > $latest} {
+    set latest $arrival
+  }
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set index 0
+foreach unit [clock_units {gate leaf}] {
+  lassign $unit inst input sinks
+  set earliest 1e9
+  foreach sink $sinks {
+    set earliest [expr {min($earliest, [get_property [get_pins $sink] arrival_max_rise])}]
+  }
+  if {$earliest >= $latest - 78.0} continue
+  set slack [launch_slack $sinks]
+  if {$slack < 31.0} {
+    puts [format "early unit %s at %.1f ps kept: launch slack %.1f ps" [$inst getName] $earliest $slack]
+    continue
+  }
+  set pin  [$inst findITerm $input]
+  set net  [$pin getNet]
+  set cell [odb::dbInst_create $block $delay_master eco_clock_delay_$index]
+  set out  [odb::dbNet_create $block eco_clock_delay_${index}_net]
+  $out setSigType CLOCK
+  $pin disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $pin connect $out
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  puts [format "early unit %s at %.1f ps, latest sink %.1f ps: one delay cell" [$inst getName] $earliest $latest]
+  incr index
+}
+puts "ECO clock delay cells: $index"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Slew to 108 ps (10% margin), setup with 5 ps kept, then hold to 10 ps
