@@ -9,22 +9,24 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r10_final.png)
+![Final layout](runs/r11_pass1_final.png)
 
-The picture is the final layout of run R10 (macros blue, standard cells green,
-hold buffers orange, clock cells black, pins red).
+The picture is the final layout of run R11's first pass (macros blue,
+standard cells green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R10 rebuilt it from the clock tree on
-the placement of run R09, with delay chains on the early branches of the
-clock tree and the ECO stage in the chain (`runs/r10_clock_balance.rst`).
-Setup at SS now closes, and the clock skew and insertion meet their limits.
-One sign-off item and two own items miss, each in `signoff/pending` with its
-figure: the slew at the input of one macro clock buffer, which the macro
-balance fed from a tap 148 um away, and the clock offsets of three macros.
-B0 has a flow stage, constraints and a sign-off configuration, tried up to
-its route on R09 (`runs/b0_r09_trial.rst`), and has not been signed off.
+The design is **not signed off**. Run R11 (`runs/r11_closing.rst`) is
+`make signoff` from a clean checkout, the first full run with the sparser
+rail cuts and the macro clock branches delayed when early. Its first pass
+ended in SIGNOFF FAIL on one check: two macro clock buffer inputs slewed
+123.8 and 123.6 ps against 120 ps. The own clock check also found the skew
+at SS 85.2 ps against 80 ps, and the ECO's router left 62 markers. The ECO
+stage now repeats long macro branches, delays the earliest clock gates and
+routes marker nets again; the second pass, resumed from the ECO stage, had
+not ended when this table was written. B0 has a flow stage, constraints and
+a sign-off configuration, tried up to its route (`runs/b0_r09_trial.rst`),
+and has not been signed off.
 
 The table gives each target against its measured figure and the run that gave it.
 
@@ -32,23 +34,22 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 126,678 placed | R10 |
-| Utilization at floorplan | 52% | 52.36% | R10 |
-| Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R10 |
-| Setup at SS, routed | 0 ps or better | met in sign-off, +3.7 ps in the final report | R10 |
-| Hold at FF, routed | 0 ps or better | +7.1 ps in the final report | R10 |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | no data net over | R10 |
-| Clock-pin slew at TT | 60 ps | 52.6 ps | R10 |
-| Clock-tree slew | 120 ps (SDC) | 142.2 ps at SS on one macro buffer input | R10, open |
-| Clock insertion at SS | 350 ps | 348.0 ps | R10, own check |
-| Clock skew, registers and macros | 80 ps | 79.3 ps (SS), 74.3 ps (FF) | R10, own check |
-| Macro clock pins against the register mean | 15 ps | 3 of 21 over, -20.8 ps worst | R10, own check, open |
-| SLVT share | 32% of cells at most | 16.99% | R10 |
-| Hold buffers | under 10% of cell area | 3.02% | R10 |
-| B0 precheck | 4% of cells (5,057) | 389 changes | R10 |
-| Static IR drop | 3% per rail | 2.20% VDD, 2.25% VSS | R10 |
-| Power | - | 113.8 mW (estimate) | R10 |
-| Routing | M2 to M7, no violation | 0 violations | R10 |
+| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,131 placed | R11 pass 1 |
+| Utilization at floorplan | 52% | 52.36% | R11 pass 1 |
+| Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R11 pass 1 |
+| Setup at SS, routed | 0 ps or better | +6.0 ps | R11 pass 1, sign-off |
+| Hold at FF, routed | 0 ps or better | +10.0 ps | R11 pass 1, sign-off |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | no data net over 120 ps | R11 pass 1 |
+| Clock-pin slew at TT | 60 ps | 44.0 ps | R11 pass 1, sign-off |
+| Clock-tree slew | 120 ps (SDC) | 123.8 ps at SS on two macro buffer inputs | R11 pass 1, open |
+| Clock insertion at SS | 350 ps | 348.4 ps | R11 pass 1, own check |
+| Clock skew, registers and macros | 80 ps | 85.2 ps (SS), 79.9 ps (FF) | R11 pass 1, own check, open |
+| Macro clock pins against the register mean | 15 ps | -12.9 to +9.2 ps (SS), all 21 within | R11 pass 1, own check |
+| SLVT share | 32% of cells at most | 16.99% | R11 pass 1 |
+| Hold buffers | under 10% of cell area | 3.11% | R11 pass 1 |
+| Static IR drop | 3% per rail | 2.26% | R11 pass 1 |
+| Power | - | 114.5 mW (estimate) | R11 pass 1 |
+| Routing | M2 to M7, no violation | 62 router markers after the ECO; sign-off routing and drc pass | R11 pass 1, open |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -56,22 +57,26 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. The checks of run R10 are listed below.
+`SIGNOFF PASS` counts as signed off. The checks of run R11's first pass are
+listed below.
 
-| Check | R10 | Note |
+| Check | R11 pass 1 | Note |
 |---|---|---|
 | size, placement, structure, grid, design | pass | |
 | bench, coverage, equiv, mutants, gatesim | pass | bench runs on both netlists from random starts |
-| rtl, crossings, routing, drc, ir, clocks | pass | RTL check: 9 of 47,199 points rest on random cycles |
-| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals | pass | DRC deck on a sample of windows |
-| slack | pass on the layout | failed in the run only on the R09 pending row for setup |
-| electrical | open | one clock buffer input at 142.2 ps against 120 ps |
+| rtl, crossings, routing, drc, ir, clocks | pass | DRC deck on a sample of windows |
+| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals, slack | pass | |
+| electrical | fail | two macro clock buffer inputs at 123.8 and 123.6 ps against 120 ps |
 | lock | pass in the project folder and in CI | not applicable in a worktree outside it |
 | antenna, frozen, rebuilt, faults, record | not applicable | the kit has no antenna rules; no fix, rebuilt view or fault is listed; `--record` writes figures |
 | levels | not applicable | the block is flat, one hardened level |
 
 The block is flat, so the level check and flat timing across levels have
-nothing to judge.
+nothing to judge. B0's sign-off (`signoff/rnc_b0.toml`) holds every pin to
+its 80 ps transition limit, clock-tree pins too, while the B0 rule is 80 ps
+on data nets with the tree frozen at A0's 120 ps; that item stands in
+`signoff/pending` as a tool row, and `scripts/check_b0_slew.tcl` measures
+data nets at 80 ps and clock nets at 120 ps in its place.
 
 ## 3 Own checks
 
@@ -121,15 +126,11 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make early` | `signoff run --early` on the placed database |
 
 `build/` may be a link to a cache folder; every stage rebuilds from committed
-files. One `make signoff` from a clean checkout (run R09, before the ECO
-stage and B0 joined the chain) took 4 hours 18 minutes of wall time with a
-peak of 45 GB (47,174,684 KB), in detailed routing. In run R10 global route
-took 59 minutes on 8 threads, detailed route 46 minutes on 12 threads with
-a peak of 45,345,364 KB, and the ECO stage 25 minutes with 47,734,516 KB,
-which needed swap beside other jobs. The detailed route, and the ECO's,
-must run alone. The grid's sparser rail cuts, committed after R10, are
-expected to lower both peaks (run R10 record, section 4); a full route on
-them has not been run.
+files. In run R11's first pass from a clean checkout, global placement took
+42 minutes, global route 68, detailed route 44 on 12 threads with a peak
+of 37.7 GB (37,679,844 KB), the ECO stage 49 with 42.0 GB, and the
+sign-off 40; R10, on the denser rail cuts, peaked at 45.3 GB in detailed
+route. The detailed route and the ECO's must run alone.
 
 ## 7 Layout of the repository
 
