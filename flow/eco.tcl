@@ -162,6 +162,14 @@ foreach unit [clock_units {gate leaf}] {
 }
 puts "ECO clock delay cells: $index"
 
+# The clock edits above bypass the resizer, which stops on their nets
+# (EST-0104) until the parasitics are set up again as at the start.
+estimate_parasitics -placement
+read_spef -corner slow $reports/5_2_route.spef
+read_spef -corner fast $reports/5_2_route.spef
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
