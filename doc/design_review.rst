@@ -450,8 +450,12 @@ sign-off bench may not reach inside the design and also runs on netlists.
        90 um.
      - Own clock-tree slew check at SS and FF on the routed layout. The clock
        stage reports each macro branch's length and input slew.
-     - open: bank 0 low data's buffer input at 134.8 ps and the ray store's at
-       119.1 ps at SS, in the estimate on the R09 placement with the change
+     - failed in run R11's first pass: the bank 0 low and high data branches,
+       both unchained and fed from ``clkbuf_4_14__f_core_clk``, routed at
+       123.8 and 123.6 ps at SS and failed the sign-off's electrical check.
+       The ECO stage now gives a repeater halfway up every macro branch whose
+       buffer input slews over 110 ps on the extracted route (two in the
+       second pass); the clock stage is unchanged
    * - C-09
      - The step balances the placement estimate, but from the clock stage to
        the route of run R10 the macro offsets shifted by -14.9 to +12.3 ps at
@@ -474,8 +478,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
        rerouted. The clock stage aims its estimate below the mean, since
        chained branches moved later once routed.
      - Own macro-offset check at SS and FF on the routed layout.
-     - open: stack level 0 at +10.5 ps at SS in the estimate on the R09
-       placement with the change, and +13.5 ps with its R10 shift
+     - pass in run R11's first pass: every macro within -12.9 to +9.2 ps of
+       the register mean at SS and -12.5 to +8.8 ps at FF once routed. The
+       offsets are not read again in the ECO stage, whose repeaters change
+       two branches
    * - C-10
      - The first delay cell is moved to the midpoint between the tap and itself
        without regard to what lies there. On the R09 placement the midpoint of
@@ -498,7 +504,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
        halves.
      - Stage report of every moved cell. Own clock-tree slew check at SS on the
        routed layout.
-     - open: not reached on the R09 placement
+     - open: no delay cell was moved in run R11. The ECO's repeater of the
+       bank 0 low data branch has the same kind of midpoint, (201.9, 143.2)
+       um, and a probe on the R11 route legalized it about 8 um west; its
+       routed place is not measured
    * - C-11
      - B0 keeps the A0 tree, and its sign-off holds every clock-tree pin to 80
        ps, which signoff/pending lists as a fault of the command. With the
