@@ -111,6 +111,28 @@ Three fixes went into the ECO stage, which works on the extracted route:
   times. On a copy of the first pass's ECO database this took the 62
   markers to 0 in one round.
 
+The second pass's ECO stage first stopped with EST-0104 in the slew repair,
+because the clock edits bypass the resizer; the stage now sets up the
+parasitics again after them, and the pass was started once more. Its log
+gave these lines:
+
+.. code-block:: text
+
+   macro branch macro_clock_buffer_0: input slew 123.6 ps from clkbuf_4_14__f_core_clk, repeater at (201.9, 143.2) um
+   macro branch macro_clock_buffer_1: input slew 118.5 ps from clkbuf_4_14__f_core_clk, repeater at (209.4, 143.2) um
+   macro clock repeaters: 2
+   early unit gate_clone_140 at 262.8 ps, latest sink 348.1 ps: one delay cell
+   ECO clock delay cells: 17
+   [INFO RSZ-0032] Inserted 250 hold buffers.
+   nets to reroute: 538
+   [ERROR DRT-1231] Pin fetch.window.step_entry\[14\]$_DFFE_PP_/D does not have access point
+   route attempt 1 stopped at fetch.window.step_entry\[14\]$_DFFE_PP_/D
+
+The router stopped on the same pin as in the first pass. The second
+attempt removes that net's wires inside an incremental global route, and
+it started from 23,114 violations, where the first pass's second attempt,
+without the global-route calls, started from 488.
+
 5 Figures
 ---------
 
