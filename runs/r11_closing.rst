@@ -130,8 +130,23 @@ gave these lines:
 
 The router stopped on the same pin as in the first pass. The second
 attempt removes that net's wires inside an incremental global route, and
-it started from 23,114 violations, where the first pass's second attempt,
-without the global-route calls, started from 488.
+it started from 23,114 violations (40,454 after its first iteration), where
+the first pass's second attempt, without the global-route calls, started
+from 488. It took 56 minutes and ended at 68 markers, 34 of them against
+the rails, as the first pass did at 62:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 68.
+   route attempt 2 ended with markers on 47 signal nets
+   route attempt 2: wires of 47 nets removed
+   [INFO DRT-0199]   Number of violations = 207.
+
+The third attempt was routing when the session's time ran out, so the
+second pass has no final database, sign-off or own checks. The same
+rip-up took a copy of the first pass's database from 62 markers to 0 in a
+session of its own, which reads the database fresh; inside the ECO's
+session, after a stopped route, it has not yet been seen to clear them.
 
 5 Figures
 ---------
@@ -172,6 +187,11 @@ sign-off        2399
 
 6 Not checked
 -------------
+
+- The second pass past the ECO's third route attempt: its final database,
+  sign-off, own checks, scan flush and four-state reset, and the B0 stage.
+  Whether the repeaters close the slew limit and the delay cells the skew
+  limit on the route is therefore not known.
 
 - The first pass's scan flush, four-state reset, B0 precheck and B0
   stage: the run was stopped after the own clock and cell checks, to
