@@ -142,11 +142,14 @@ the rails, as the first pass did at 62:
    route attempt 2: wires of 47 nets removed
    [INFO DRT-0199]   Number of violations = 207.
 
-The third attempt was routing when the session's time ran out, so the
-second pass has no final database, sign-off or own checks. The same
-rip-up took a copy of the first pass's database from 62 markers to 0 in a
-session of its own, which reads the database fresh; inside the ECO's
-session, after a stopped route, it has not yet been seen to clear them.
+The third attempt started from 207 violations and ended at the same 68
+markers on the same 47 nets, so the rip-up inside the ECO's session does
+not clear them, while the same rip-up took a copy of the first pass's
+database from 62 markers to 0 in a session of its own that read the
+database fresh. The fourth and last attempt was routing when the session's
+time ran out, so the second pass has no final database, sign-off or own
+checks. The next step is to write the ECO database with its markers and
+route their nets again in a stage of its own, as extraction already is.
 
 5 Figures
 ---------

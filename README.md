@@ -24,9 +24,11 @@ ended in SIGNOFF FAIL on one check: two macro clock buffer inputs slewed
 at SS 85.2 ps against 80 ps, and the ECO's router left 62 markers. The ECO
 stage now repeats long macro branches, delays the earliest clock gates and
 routes marker nets again. The second pass, resumed from the ECO stage,
-placed two repeaters and 17 delay cells, but its router left 68 markers
-after a second attempt and had not ended a third when the session's time
-ran out, so it has no sign-off. B0 has a flow stage, constraints and
+placed two repeaters and 17 delay cells, but its router left the same 68
+markers after its second and third attempts, which rip up their nets in
+the ECO's own session; a session of its own had cleared the first pass's 62
+that way. The fourth attempt had not ended when the session's time ran out,
+so the second pass has no sign-off. B0 has a flow stage, constraints and
 a sign-off configuration, tried up to its route (`runs/b0_r09_trial.rst`),
 and has not been signed off.
 
