@@ -120,7 +120,7 @@ $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_rou
 
 # Setup, slew and hold repair on the routed database with extracted
 # parasitics, legalizing and rerouting only what it touches
-eco: $(BUILD)/route/5_3_eco.odb
+eco: $(BUILD)/route/5_4_markers.odb
 
 $(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
 	$(call stage,extract)
@@ -128,12 +128,17 @@ $(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract
 $(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
 	$(call stage,eco)
 
+# Markers that the ECO's route leaves, their nets routed again in a session
+# of their own
+$(BUILD)/route/5_4_markers.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/eco_markers.tcl $(ROOT)/flow/route_retry.tcl
+	$(call stage,eco_markers)
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/final.tcl
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_4_markers.odb $(ROOT)/flow/final.tcl
 	$(call stage,final)
 
 # The stock merge streams the DEF with the cell GDS. The fakeram macros have

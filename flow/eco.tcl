@@ -235,5 +235,6 @@ puts "detailed route retries: $retries"
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
+puts "markers left for the marker stage: [count_markers $reports/5_3_eco_drc.rpt]"
 
 write_db $::env(BUILD_ROOT)/route/5_3_eco.odb

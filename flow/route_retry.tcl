@@ -6,10 +6,14 @@
 # pin of an untouched net, once a new or moved neighbour takes its access
 # points (B0 trial on the R10 database: fetch.cache.line_q[250]'s SE pin,
 # in the second iteration; R11's A0 ECO: a window flop's D pin in the third).
+# route_with_retry then removes the wires of every net named, keeps the
+# global routes, and routes again, at most three times.
+#
 # It can also end with markers that its later iterations no longer clear
-# (R11's A0 ECO: 62, 34 of them against the rails). Either way the stage
-# removes the wires of every signal net named, keeps the global routes, and
-# routes again, at most three times.
+# (R11's A0 ECO: 62, 34 of them against the rails). Their nets, routed again
+# in the same session, kept the same 68 markers twice (R11, second pass),
+# while routed again in a session that read the written database afresh
+# they cleared (62 to 0). route_markers serves such a stage of its own.
 
 # ----------------------------------------------------------------------------
 # Net of a pin named in a router message
@@ -69,41 +73,54 @@ proc remove_wires {nets} {
 # Detailed route with retries
 # ----------------------------------------------------------------------------
 proc route_with_retry {args} {
-  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
-    if {$failed} {
-      set names [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-      if {[llength $names] == 0 || $attempt == 4} {
-        error "detailed route failed in attempt $attempt: $message"
-      }
-      set nets {}
-      foreach {- name} $names {
-        set net [message_pin_net $name]
-        if {[lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
-        puts "route attempt $attempt stopped at $name"
-      }
-    } else {
-      set file [open $report]
-      set markers [regexp -all -line {^\s*violation type} [read $file]]
-      close $file
-      if {$markers == 0} {
-        return [expr {$attempt - 1}]
-      }
-      set nets [marker_nets $report]
-      if {[llength $nets] == 0} {
-        error "$markers markers between supply nets only, see $report"
-      }
-      if {$attempt == 4} {
-        error "markers remain after attempt $attempt, see $report"
-      }
-      puts "route attempt $attempt ended with markers on [llength $nets] signal nets"
+    if {!$failed} {
+      return [expr {$attempt - 1}]
     }
-    remove_wires $nets
+    set names [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $names] == 0 || $attempt == 4} {
+      error "detailed route failed in attempt $attempt: $message"
+    }
+    set nets {}
+    foreach {- name} $names {
+      set net [message_pin_net $name]
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+      puts "route attempt $attempt stopped at $name"
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
     puts "route attempt $attempt: wires of [llength $nets] nets removed"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Markers of a routed database
+# ----------------------------------------------------------------------------
+proc count_markers {report} {
+  set file [open $report]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $markers
+}
+
+# Routes the signal nets of a report's markers again, with their global
+# routes kept, and returns the markers left
+proc route_markers {report args} {
+  set nets [marker_nets $report]
+  if {[llength $nets] == 0} {
+    error "[count_markers $report] markers between supply nets only, see $report"
+  }
+  remove_wires $nets
+  puts "wires of [llength $nets] marker nets removed"
+  route_with_retry {*}$args
+  return [count_markers [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]]
 }

@@ -148,8 +148,10 @@ not clear them, while the same rip-up took a copy of the first pass's
 database from 62 markers to 0 in a session of its own that read the
 database fresh. The fourth and last attempt was routing when the session's
 time ran out, so the second pass has no final database, sign-off or own
-checks. The next step is to write the ECO database with its markers and
-route their nets again in a stage of its own, as extraction already is.
+checks. The ECO stage now writes its database with the markers it leaves,
+and a stage of its own (``flow/eco_markers.tcl``, between the ECO and the
+final stage) routes their nets again, as the copy of the first pass's
+database was. That stage has not yet run in the chain.
 
 5 Figures
 ---------

@@ -125,7 +125,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database, and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | setup, slew and hold repair on the routed database, extracted by `flow/extract.tcl` |
+| `make eco` | setup, slew and hold repair on the routed database, extracted by `flow/extract.tcl`, then the router's markers routed again in a stage of their own (`flow/eco_markers.tcl`) |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
