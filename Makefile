@@ -244,7 +244,7 @@ ORFS_B0 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   B0_START=$(BUILD)/final/6_final.odb \
   B0_START_SPEF=$(BUILD)/final/6_final.spef
 
-stage_b0 = mkdir -p $(BUILD_B0)/eco $(BUILD_B0)/final && \
+stage_b0 = mkdir -p $(BUILD_B0)/eco $(BUILD_B0)/route $(BUILD_B0)/final && \
   env time -a -o $(BUILD_B0)/stage_times.txt -f "$(1) %e s %M KB" \
   $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
@@ -260,9 +260,17 @@ b0:        $(BUILD_B0)/final/6_final.gds
 $(BUILD_B0)/eco/7_1_b0_grt.odb: $(BUILD)/final/6_final.odb $(BUILD)/final/6_final.spef $(ROOT)/flow/b0.tcl $(B0_CONFIG)
 	$(call stage_b0,b0)
 
-# Detailed route, fill and extraction, which stop unless B0 closes
-$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_route.tcl $(ROOT)/flow/route_retry.tcl
+# Detailed route, then the markers that it leaves in a session of their own,
+# as in A0's ECO
+$(BUILD_B0)/route/5_3_eco.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_route.tcl $(ROOT)/flow/route_retry.tcl
 	$(call stage_b0,b0_route)
+
+$(BUILD_B0)/route/5_4_markers.odb: $(BUILD_B0)/route/5_3_eco.odb $(ROOT)/flow/eco_markers.tcl $(ROOT)/flow/route_retry.tcl
+	$(call stage_b0,eco_markers)
+
+# Fill, extraction and figures, which stop unless B0 closes
+$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_4_markers.odb $(ROOT)/flow/b0_final.tcl $(ROOT)/flow/b0_figures.tcl
+	$(call stage_b0,b0_final)
 
 $(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb
 	rm -f $(BUILD_B0)/final/6_1_merged.gds

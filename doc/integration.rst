@@ -476,8 +476,9 @@ pin order       rnc_pins.csv     ``make views``, flow/views.tcl                 
 ==============  ===============  ================================================  ====================  ===================================
 
 The B0 views are built the same way from the B0 final database and are
-listed below. ``make b0`` runs the ECO (flow/b0.tcl) and its route and
-extraction (flow/b0_route.tcl) on a copy of the A0 final database.
+listed below. ``make b0`` runs the ECO (flow/b0.tcl), its route
+(flow/b0_route.tcl), the marker stage (flow/eco_markers.tcl) and the fill and
+extraction (flow/b0_final.tcl) on a copy of the A0 final database.
 
 ==============  ===================  ================================================  ====================  ===============================
 View            File                 Made by                                           Corner                Use
@@ -490,7 +491,7 @@ Liberty, FF     rnc_fast.lib         ``make views_b0``, flow/views.tcl, fast ses
 Liberty, TT     rnc_typical.lib      ``make views_b0``, flow/views.tcl, typical        TT, 0.70 V, 25 C      typical timing
                                      session
 netlist         rnc.v                ``make views_b0``, flow/views.tcl                 none                  chip netlist
-SPEF            rnc.spef             ``make b0``, flow/b0_route.tcl, copied by         one RC set for every  flat chip timing
+SPEF            rnc.spef             ``make b0``, flow/b0_final.tcl, copied by         one RC set for every  flat chip timing
                                      ``make views_b0``                                 corner
 SDC, func       rnc_b0_func.sdc      B0 constraints, copied with rnc_func.sdc,         every corner          block timing in functional mode
                                      which they read

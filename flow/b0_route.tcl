@@ -1,14 +1,13 @@
 # ============================================================================
-# b0_route.tcl : B0 detailed route, fill, extraction and views
+# b0_route.tcl : B0 detailed route of the repaired nets
 # ============================================================================
 
 set stage_input $::env(BUILD_ROOT)/eco/7_1_b0_grt.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
-set eco   $::env(BUILD_ROOT)/eco
-set final $::env(BUILD_ROOT)/final
-file mkdir $final
+set route $::env(BUILD_ROOT)/route
+file mkdir $route
 
 if {![grt::have_routes]} {
   error "no global routes in $stage_input"
@@ -19,117 +18,22 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # The router keeps the untouched wires and routes the nets whose wires the
 # repair stage removed. Eight threads, fixed, as its result depends on them.
+# Markers that it leaves go to the marker stage, in a session of its own.
 set_thread_count 8
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source $::env(FLOW_DIR)/route_retry.tcl
 set retries [route_with_retry \
-  -output_drc           $eco/7_2_route_drc.rpt \
+  -output_drc           $route/5_3_eco_drc.rpt \
   -droute_end_iter      64 \
   -drc_report_iter_step 8 \
   -verbose 1]
 puts "detailed route retries: $retries"
-set_thread_count 4
-
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
-set drc [open $eco/7_2_route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $drc]]
-close $drc
-if {$markers > 0} {
-  error "$markers routing violations remain, see $eco/7_2_route_drc.rpt"
-}
+puts "markers left for the marker stage: [count_markers $route/5_3_eco_drc.rpt]"
 
-# ----------------------------------------------------------------------------
-# Filler
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-# A Verilog reader rejects an instance that has the name of a net
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    error "instance [$inst getName] has the name of a net"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Database and views
-# ----------------------------------------------------------------------------
-# The database and DEF are written before extraction, which drops the
-# router's patches. They are removed again if B0 does not close.
-write_db  $final/6_final.odb
-write_def $final/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final/6_final.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/6_final.spef
-
-read_spef -corner slow $final/6_final.spef
-read_spef -corner fast $final/6_final.spef
-read_sdc $::env(SDC_FILE)
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-source $::env(FLOW_DIR)/b0_figures.tcl
-
-# Shift paths are reported with the functional ones, as they were repaired
-unset_case_analysis [get_ports scan_en]
-set after [b0_figures]
-puts "B0 routed: $after"
-
-set start [open $eco/7_1_figures.rpt]
-gets $start
-set before {}
-while {[gets $start line] >= 0} {
-  dict set before [lindex $line 0] [lindex $line 1]
-}
-close $start
-b0_write_figures $final/6_figures.rpt $before $after
-
-set out [open $final/6_summary.rpt w]
-foreach name {setup_slow_ps setup_tns_slow_ps hold_fast_ps hold_slow_ps} {
-  puts $out [format "%-18s %s" $name [dict get $after $name]]
-}
-close $out
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $final/6_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -digits 1 >> $final/6_timing.rpt
-report_design_area
-
-# ----------------------------------------------------------------------------
-# Convergence
-# ----------------------------------------------------------------------------
-# Hold and data-net transition must meet the B0 rules after one pass, and
-# setup must be no worse than at the A0 start.
-set misses {}
-foreach name {hold_fast_ps hold_slow_ps setup_slow_ps} {
-  if {![string is double -strict [dict get $after $name]]} {
-    lappend misses "$name has no path"
-  }
-}
-if {![llength $misses]} {
-  foreach name {hold_fast_ps hold_slow_ps} {
-    if {[dict get $after $name] < 0} {
-      lappend misses "$name [dict get $after $name]"
-    }
-  }
-  set setup_floor [expr {min(0.0, [dict get $before setup_slow_ps])}]
-  if {[dict get $after setup_slow_ps] < $setup_floor} {
-    lappend misses "setup_slow_ps [dict get $after setup_slow_ps] below $setup_floor"
-  }
-}
-if {[dict get $after data_slew_nets] > 0} {
-  lappend misses "[dict get $after data_slew_nets] data nets over $b0_data_slew_ps ps, worst [dict get $after worst_data_pin]"
-}
-if {[llength $misses]} {
-  file delete $final/6_final.odb
-  error "B0 did not close in one pass: [join $misses {, }]"
-}
+# Same names as the A0 ECO's, so that flow/eco_markers.tcl serves both
+write_db $route/5_3_eco.odb
