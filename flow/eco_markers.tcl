@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_markers.tcl : ECO route markers, their nets routed again
+# eco_markers.tcl : ECO route markers, cleared by a full route
 # ============================================================================
 
 set stage_input $::env(BUILD_ROOT)/route/5_3_eco.odb
@@ -11,28 +11,44 @@ set reports $::env(BUILD_ROOT)/route
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 # ----------------------------------------------------------------------------
-# Marker nets
+# Full route from the kept guides
 # ----------------------------------------------------------------------------
-# This runs in a session of its own: the ECO's session, routing the same
-# nets again, kept its markers (route_retry.tcl). At most two rounds.
+# The ECO routes only the nets that it touched, and its router can stall on
+# markers against untouched wires (R12: 337 from the fourth iteration to the
+# 64th). Routing the marker nets again raised them to 647. With markers
+# left, every signal wire is removed and the design routed again from the
+# global routes, which the ECO updated for its nets: the full route of the
+# detailed-route stage converges from the same guides.
 set_thread_count 12
-set report  $reports/5_3_eco_drc.rpt
-set markers [count_markers $report]
+set markers [count_markers $reports/5_3_eco_drc.rpt]
 puts "ECO route markers: $markers"
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-  set next $reports/5_4_markers_${round}_drc.rpt
-  set markers [route_markers $report \
-    -output_drc      $next \
-    -droute_end_iter 64 \
-    -verbose         1]
-  puts "round $round: $markers markers left"
-  set report $next
+if {$markers > 0} {
+  if {![grt::have_routes]} {
+    error "no global routes in $stage_input"
+  }
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "wires removed: $removed nets"
+  set retries [route_with_retry \
+    -output_drc           $reports/5_4_markers_drc.rpt \
+    -droute_end_iter      64 \
+    -drc_report_iter_step 8 \
+    -verbose              1]
+  puts "detailed route retries: $retries"
+  set markers [count_markers $reports/5_4_markers_drc.rpt]
+  puts "markers after the full route: $markers"
 }
 if {$markers > 0} {
-  error "$markers routing markers remain, see $report"
+  error "$markers routing markers remain, see $reports/5_4_markers_drc.rpt"
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"

@@ -10,10 +10,8 @@
 # global routes, and routes again, at most three times.
 #
 # It can also end with markers that its later iterations no longer clear
-# (R11's A0 ECO: 62, 34 of them against the rails). Their nets, routed again
-# in the same session, kept the same 68 markers twice (R11, second pass),
-# while routed again in a session that read the written database afresh
-# they cleared (62 to 0). route_markers serves such a stage of its own.
+# (R11: 62; R12: 337, stuck from the fourth iteration). flow/eco_markers.tcl
+# then routes the whole design again from the kept global routes.
 
 # ----------------------------------------------------------------------------
 # Net of a pin named in a router message
@@ -33,40 +31,6 @@ proc message_pin_net {name} {
     }
   }
   error "pin $name of a router message is not in the database"
-}
-
-# ----------------------------------------------------------------------------
-# Signal nets named by the router's markers
-# ----------------------------------------------------------------------------
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set file  [open $report]
-  set text  [read $file]
-  close $file
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "net $name of $report is not in the database"
-    }
-    if {[$net isSpecial] || [lsearch -exact $nets $net] >= 0} continue
-    lappend nets $net
-  }
-  return $nets
-}
-
-proc remove_wires {nets} {
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
 }
 
 # ----------------------------------------------------------------------------
@@ -110,17 +74,4 @@ proc count_markers {report} {
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   return $markers
-}
-
-# Routes the signal nets of a report's markers again, with their global
-# routes kept, and returns the markers left
-proc route_markers {report args} {
-  set nets [marker_nets $report]
-  if {[llength $nets] == 0} {
-    error "[count_markers $report] markers between supply nets only, see $report"
-  }
-  remove_wires $nets
-  puts "wires of [llength $nets] marker nets removed"
-  route_with_retry {*}$args
-  return [count_markers [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]]
 }
