@@ -9,30 +9,28 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r11_pass1_final.png)
+![Final layout](runs/r12_final.png)
 
-The picture is the final layout of run R11's first pass (macros blue,
+The picture is the final layout of run R12 (macros blue,
 standard cells green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R11 (`runs/r11_closing.rst`) is
-`make signoff` from a clean checkout, the first full run with the sparser
-rail cuts and the macro clock branches delayed when early. Its first pass
-ended in SIGNOFF FAIL on one check: two macro clock buffer inputs slewed
-123.8 and 123.6 ps against 120 ps. The own clock check also found the skew
-at SS 85.2 ps against 80 ps, and the ECO's router left 62 markers. The ECO
-stage now repeats long macro branches, delays the earliest clock gates and
-routes marker nets again. The second pass, resumed from the ECO stage,
-placed two repeaters and 17 delay cells, but its router left the same 68
-markers after its second and third attempts, which rip up their nets in
-the ECO's own session; a session of its own had cleared the first pass's 62
-that way. The fourth attempt had not ended when the session's time ran out,
-so the second pass has no sign-off. B0 has a flow stage, constraints and
-a sign-off configuration, tried up to its route (`runs/b0_r09_trial.rst`),
-and has not been signed off.
+The design is **not signed off**. Run R11 (`runs/r11_closing.rst`) ended
+in SIGNOFF FAIL on two macro clock buffer inputs at 123.8 and 123.6 ps
+against 120 ps. Run R12 (`runs/r12_eco_markers.rst`) is `make signoff` from
+a clean checkout on a replaced machine, stopped after the ECO: the ECO's
+router kept 337 markers, and routing their nets again raised them to 647.
+The marker stage now routes the whole design again from the kept global
+routes, which took R12 to 0 markers. On that final database the flow's
+report gives setup -0.4 ps at SS and hold -15.4 ps at FF, and the own
+clock check a skew of 87.8 ps at SS, the ray store's clock 33.5 ps late
+and one leaf buffer input at 126.7 ps at FF; the ECO repairs timing on
+parasitics that do not yet hold its own clock edits. No sign-off ran on
+R12. B0 has a flow stage, constraints and a sign-off configuration, tried
+up to its route (`runs/b0_r09_trial.rst`), and has not been signed off.
 
-The table gives each target against its measured figure and the run that gave it.
+The table gives each target against its measured figure and the run that gave it. R12's own figures are in its run record, section 3; none of them comes from a sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +51,7 @@ The table gives each target against its measured figure and the run that gave it
 | Hold buffers | under 10% of cell area | 3.11% | R11 pass 1 |
 | Static IR drop | 3% per rail | 2.26% | R11 pass 1 |
 | Power | - | 114.5 mW (estimate) | R11 pass 1 |
-| Routing | M2 to M7, no violation | 62 router markers after the ECO; sign-off routing and drc pass | R11 pass 1, open |
+| Routing | M2 to M7, no violation | 0 router markers after the marker stage's full route (R12); 62 after R11's ECO, where sign-off routing and drc passed | R12, no sign-off |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -125,7 +123,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database, and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | setup, slew and hold repair on the routed database, extracted by `flow/extract.tcl`, then the router's markers routed again in a stage of their own (`flow/eco_markers.tcl`) |
+| `make eco` | setup, slew and hold repair on the routed database, extracted by `flow/extract.tcl`, then, if the router leaves markers, a full route from the kept global routes in a stage of its own (`flow/eco_markers.tcl`) |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -133,7 +131,8 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 files. In run R11's first pass from a clean checkout, global placement took
 42 minutes, global route 68, detailed route 44 on 12 threads with a peak
 of 37.7 GB (37,679,844 KB), the ECO stage 49 with 42.0 GB, and the
-sign-off 40; R10, on the denser rail cuts, peaked at 45.3 GB in detailed
+sign-off 40; in R12 the marker stage's full route took 47 minutes at
+36.8 GB; R10, on the denser rail cuts, peaked at 45.3 GB in detailed
 route. The detailed route and the ECO's must run alone.
 
 ## 7 Layout of the repository
