@@ -455,7 +455,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
        123.8 and 123.6 ps at SS and failed the sign-off's electrical check.
        The ECO stage now gives a repeater halfway up every macro branch whose
        buffer input slews over 110 ps on the extracted route (two in the
-       second pass); the clock stage is unchanged
+       second pass); the clock stage is unchanged. In run R12 the repeaters
+       took the bank 0 data branches from 185.2 and 179.0 ps under the
+       limit, and the worst clock pin was a leaf buffer input at 126.7 ps
+       at FF (own clock check, no sign-off)
    * - C-09
      - The step balances the placement estimate, but from the clock stage to
        the route of run R10 the macro offsets shifted by -14.9 to +12.3 ps at
@@ -479,9 +482,11 @@ sign-off bench may not reach inside the design and also runs on netlists.
        chained branches moved later once routed.
      - Own macro-offset check at SS and FF on the routed layout.
      - pass in run R11's first pass: every macro within -12.9 to +9.2 ps of
-       the register mean at SS and -12.5 to +8.8 ps at FF once routed. The
-       offsets are not read again in the ECO stage, whose repeaters change
-       two branches
+       the register mean at SS and -12.5 to +8.8 ps at FF once routed.
+       Failed in run R12: the ECO's repeater on the ray store branch made
+       that macro +33.5 ps at SS and +24.2 ps at FF (own clock check on the
+       final database), since no offset is read again after the ECO's
+       clock edits
    * - C-10
      - The first delay cell is moved to the midpoint between the tap and itself
        without regard to what lies there. On the R09 placement the midpoint of
