@@ -118,14 +118,22 @@ $(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.t
 $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
 	$(call stage,detail_route)
 
-# Setup, slew and hold repair on the routed database with extracted
-# parasitics, legalizing and rerouting only what it touches
+# Clock ECO on the routed database: repeaters on long clock wires and late
+# macros on earlier taps, routed and extracted before the timing ECO, whose
+# setup, slew and hold repair then sees the tree as routed. Each ECO
+# legalizes and reroutes only what it touches.
 eco: $(BUILD)/route/5_4_markers.odb
 
 $(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
-	$(call stage,extract)
+	$(call stage,extract) EXTRACT_STAGE=5_2_route RUN_LOG_NAME_STEM=extract_route
 
-$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
+$(BUILD)/route/5_2_clock_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
+	$(call stage,eco_clock)
+
+$(BUILD)/route/5_2_clock_eco.spef: $(BUILD)/route/5_2_clock_eco.odb $(ROOT)/flow/extract.tcl
+	$(call stage,extract) EXTRACT_STAGE=5_2_clock_eco RUN_LOG_NAME_STEM=extract_clock_eco
+
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_clock_eco.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
 	$(call stage,eco)
 
 # Markers that the ECO's route leaves, their nets routed again in a session

@@ -1,8 +1,10 @@
 # ============================================================================
-# extract.tcl : parasitics of the routed database for the ECO
+# extract.tcl : parasitics of a routed database for the ECOs
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_2_route.odb
+# EXTRACT_STAGE names the database: 5_2_route for the clock ECO, 5_2_clock_eco
+# for the timing ECO
+set stage_input $::env(BUILD_ROOT)/route/$::env(EXTRACT_STAGE).odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
@@ -13,4 +15,4 @@ source $::env(FLOW_DIR)/load.tcl
 # a file, had 101 at 30%.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_ROOT)/route/5_2_route.spef
+write_spef $::env(BUILD_ROOT)/route/$::env(EXTRACT_STAGE).spef

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_retry.tcl : ECO detailed route, again past pins and markers
+# route_retry.tcl : ECO legalization and detailed route helpers
 # ============================================================================
 
 # An ECO's detailed route on a routed database can stop with DRT-1231 on a
@@ -12,6 +12,67 @@
 # It can also end with markers that its later iterations no longer clear
 # (R11: 62; R12: 337, stuck from the fourth iteration). flow/eco_markers.tcl
 # then routes the whole design again from the kept global routes.
+
+# ----------------------------------------------------------------------------
+# Edit bookkeeping
+# ----------------------------------------------------------------------------
+# Net pins with their cell locations, and every cell's master, before the
+# edits: a net whose pins change or move is routed again, and only new or
+# resized cells may move.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalizes new and resized cells with every other cell locked
+proc legalize_new_cells {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Removes the wires of every net whose pins changed or moved, and returns
+# their count
+proc destroy_changed_wires {pins_before} {
+  set block [ord::get_db_block]
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  return $touched
+}
 
 # ----------------------------------------------------------------------------
 # Net of a pin named in a router message
