@@ -24,13 +24,25 @@ foreach lib [dict get $libraries $corner] {
 }
 read_db $stage_input
 
+# The clock ports' driving cell would be counted into every arc of the
+# model (25 ps), and a later set_input_transition does not override a
+# driving cell in the timer. The SDC is therefore read with its driving
+# cells on the clock ports left out, and those ports get an ideal edge.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] in {core_clk cfg_clk}} {
+      return
+    }
+  }
+  sdc_set_driving_cell {*}$args
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(BUILD_ROOT)/final/6_final.spef
-
-# The clock ports' driving cell would be counted into every arc of the
-# model, so the views are written with ideal input transitions there.
+rename set_driving_cell ""
+rename sdc_set_driving_cell set_driving_cell
 set_input_transition 0 [get_ports {core_clk cfg_clk}]
+read_spef $::env(BUILD_ROOT)/final/6_final.spef
 
 write_timing_model -library_name rnc_$corner $views/rnc_$corner.lib
 
