@@ -1,5 +1,5 @@
 # ============================================================================
-# b0_route.tcl : B0 detailed route of the repaired nets
+# b0_route.tcl : B0 detailed route from the repaired guides
 # ============================================================================
 
 set stage_input $::env(BUILD_ROOT)/eco/7_1_b0_grt.odb
@@ -16,14 +16,20 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router keeps the untouched wires and routes the nets whose wires the
-# repair stage removed. Eight threads, fixed, as its result depends on them.
-# Markers that it leaves go to the marker stage, in a session of its own.
-set_thread_count 8
+# Every signal wire is removed and the design routed again from the global
+# routes, which the repair stage updated for its nets; clock wires stay, as
+# the tree is frozen. On the R12 placement each incremental ECO route
+# stopped at DRT-1231 on an untouched scan-enable pin and then stalled on
+# markers (A0 ECO of R12: 337; clock ECO of R13: 52), while the full route
+# from the guides reached 0. Twelve threads, fixed, as the result depends
+# on them, and as in A0's routes. Markers that remain go to the marker
+# stage.
+set_thread_count 12
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source $::env(FLOW_DIR)/route_retry.tcl
+remove_signal_wires ""
 set retries [route_with_retry \
   -output_drc           $route/5_3_eco_drc.rpt \
   -droute_end_iter      64 \

@@ -20,7 +20,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # 64th). Routing the marker nets again raised them to 647. With markers
 # left, every signal wire is removed and the design routed again from the
 # global routes, which the ECO updated for its nets: the full route of the
-# detailed-route stage converges from the same guides.
+# detailed-route stage converges from the same guides. Clock wires stay,
+# except on clock nets that a marker names, so that the tree keeps the
+# parasitics on which the ECO repaired timing.
 set_thread_count 12
 set markers [count_markers $reports/5_3_eco_drc.rpt]
 puts "ECO route markers: $markers"
@@ -28,16 +30,7 @@ if {$markers > 0} {
   if {![grt::have_routes]} {
     error "no global routes in $stage_input"
   }
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts "wires removed: $removed nets"
+  remove_signal_wires $reports/5_3_eco_drc.rpt
   set retries [route_with_retry \
     -output_drc           $reports/5_4_markers_drc.rpt \
     -droute_end_iter      64 \

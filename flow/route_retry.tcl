@@ -128,6 +128,38 @@ proc route_with_retry {args} {
 }
 
 # ----------------------------------------------------------------------------
+# Full route from the kept guides
+# ----------------------------------------------------------------------------
+# Removes the wires of every signal net, and of the clock nets that a marker
+# of the report names; other clock wires stay as the timing repair saw them
+# extracted. Returns the count of nets whose wires were removed.
+proc remove_signal_wires {report} {
+  set marked {}
+  if {$report ne ""} {
+    set file [open $report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      dict set marked [string map {\\ ""} $name] 1
+    }
+    close $file
+  }
+  set removed 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $marked [$net getName]]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+  puts "wires removed: $removed nets, clock nets kept: $kept"
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
 # Markers of a routed database
 # ----------------------------------------------------------------------------
 proc count_markers {report} {
