@@ -122,7 +122,7 @@ $(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_rou
 # macros on earlier taps, routed and extracted before the timing ECO, whose
 # setup, slew and hold repair then sees the tree as routed. Each ECO
 # legalizes and reroutes only what it touches.
-eco: $(BUILD)/route/5_4_markers.odb
+eco: $(BUILD)/route/5_5_vt.odb
 
 $(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
 	$(call stage,extract) EXTRACT_STAGE=5_2_route RUN_LOG_NAME_STEM=extract_route
@@ -146,7 +146,14 @@ $(BUILD)/route/5_4_markers.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/eco_mark
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-$(BUILD)/final/6_final.odb: $(BUILD)/route/5_4_markers.odb $(ROOT)/flow/final.tcl
+# Hold repair by threshold swaps on the extracted route, with no reroute
+$(BUILD)/route/5_4_markers.spef: $(BUILD)/route/5_4_markers.odb $(ROOT)/flow/extract.tcl
+	$(call stage,extract) EXTRACT_STAGE=5_4_markers RUN_LOG_NAME_STEM=extract_markers
+
+$(BUILD)/route/5_5_vt.odb: $(BUILD)/route/5_4_markers.spef $(ROOT)/flow/eco_vt.tcl
+	$(call stage,eco_vt)
+
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_5_vt.odb $(ROOT)/flow/final.tcl
 	$(call stage,final)
 
 # The stock merge streams the DEF with the cell GDS. The fakeram macros have

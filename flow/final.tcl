@@ -2,7 +2,7 @@
 # final.tcl : filler, final database, netlist, DEF and SPEF
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_4_markers.odb
+set stage_input $::env(BUILD_ROOT)/route/5_5_vt.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
