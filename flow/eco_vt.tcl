@@ -55,7 +55,9 @@ for {set round 0} {$round < 4} {incr round} {
   foreach path $paths {
     set cells {}
     foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [get_property [get_property $point pin] cell]]
+      # A port has no cell
+      if {[catch {get_property [get_property $point pin] cell} cell]} continue
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
       if {[lsearch -exact $cells $inst] < 0} {
         lappend cells $inst
