@@ -55,10 +55,11 @@ for {set round 0} {$round < 4} {incr round} {
   foreach path $paths {
     set cells {}
     foreach point [get_property $path points] {
-      # A port has no cell
-      if {[catch {get_property [get_property $point pin] cell} cell]} continue
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      # A port has no instance pin
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
       if {[lsearch -exact $cells $inst] < 0} {
         lappend cells $inst
       }
@@ -76,7 +77,8 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       lappend swapped [$inst getName]
-      puts $out [format "%-60s %s -> %s" [$inst getName] [$old getName] [$new getName]]
+      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+      puts $out [format "%-60s %s -> %s, path hold %.1f ps" [$inst getName] [$old getName] [$new getName] $slack]
     }
   }
 }
