@@ -43,6 +43,11 @@ proc rvt_master {master} {
   return [expr {$found eq "NULL" ? "" : $found}]
 }
 
+proc endpoint_hold {pin} {
+  set path [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+
 set setup_floor 5.0
 set hold_target 3.0
 set swapped {}
@@ -52,6 +57,9 @@ for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
     -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} break
+  # Endpoints and their cells first: a swap rebuilds the timing graph, and a
+  # path found before it can no longer be read.
+  set work {}
   foreach path $paths {
     set cells {}
     foreach point [get_property $path points] {
@@ -64,10 +72,12 @@ for {set round 0} {$round < 4} {incr round} {
         lappend cells $inst
       }
     }
+    lappend work [list [get_property $path endpoint] $cells]
+  }
+  foreach item $work {
+    lassign $item endpoint cells
     foreach inst [lreverse $cells] {
-      set endpoint [get_property $path endpoint]
-      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
-      if {$slack >= $hold_target} break
+      if {[endpoint_hold $endpoint] >= $hold_target} break
       set old [$inst getMaster]
       set new [rvt_master [$old getName]]
       if {$new eq ""} continue
@@ -77,8 +87,8 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       lappend swapped [$inst getName]
-      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
-      puts $out [format "%-60s %s -> %s, path hold %.1f ps" [$inst getName] [$old getName] [$new getName] $slack]
+      puts $out [format "%-60s %s -> %s, path hold %.1f ps" [$inst getName] [$old getName] \
+        [$new getName] [endpoint_hold $endpoint]]
     }
   }
 }
