@@ -81,6 +81,7 @@ puts $edits [format "register_mean_ps %.1f" $target]
 set taps   [tap_points]
 set index  0
 set retapped {}
+set moved    0
 foreach unit [clock_units macro] {
   lassign $unit inst input sinks
   set macro_pin [lindex $sinks 0]
@@ -121,6 +122,7 @@ foreach unit [clock_units macro] {
     incr index
   }
   lappend retapped [$inst getName] [$head getName]
+  incr moved
   puts $edits [format "late macro %s %+.1f ps, slew %.1f ps: %s (%.1f ps) to %s (%.1f ps, %.1f um), %s" \
     $macro_pin $offset $slew [$tap_now getName] [pin_arrival [$tap_now getName]/Y] \
     [$tap_inst getName] $tap_arrival $best_distance $via]
@@ -203,7 +205,7 @@ foreach group $groups {
 }
 puts $edits "clock repeaters: $index"
 close $edits
-puts "clock repeaters: $index, late macros moved: [llength $retapped]"
+puts "clock repeaters: $index, late macros moved: $moved"
 
 # ----------------------------------------------------------------------------
 # Legalization and route
