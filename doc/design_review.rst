@@ -16,7 +16,7 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-09). The change of the clock plan for run R10 (delay chains
+them (I-01 to I-10). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
 R09 placement, which found seven faults (C-01 to C-07). The delay cells and
@@ -359,6 +359,25 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - passes for the clock pins: 52.6 ps at TT (run R10). Open for the
        tree: one macro buffer input at 142.2 ps at SS, fed from a tap 148 um
        away by the macro balance (run R10)
+   * - I-10
+     - The ECO stage added its clock repeaters and then repaired timing on
+       the SPEF of the route before them, in which the edited tap nets kept
+       their old branches. On R12 the repeater on the bank 0 data branches
+       took 38.5 ps off the wire to ``clkbuf_leaf_84_core_clk`` once routed,
+       the line register launched 36.8 ps earlier than the repair had seen,
+       and hold at FF missed by 15.4 ps into the tester (run R12).
+     - serious
+     - A clock ECO stage of its own edits the tree on the extracted route,
+       and is routed and extracted before the timing ECO repairs on it
+       (specification, section 8.4). Delay cells of the timing ECO go
+       beside their units, so that the tap nets keep their shape. The
+       marker stage's full route keeps the clock wires that no marker
+       names.
+     - Final report and sign-off hold at FF after the full route.
+     - passes in run R13 (final report): hold at FF +3.1 ps. The full
+       route left two ray store write-data paths at -1.9 and -0.5 ps, since
+       that macro's delay cell was timed on its tap net's old parasitics;
+       the threshold-swap stage took them to +10.3 and +10.9 ps
    * - C-01
      - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
        13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the
@@ -458,7 +477,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
        second pass); the clock stage is unchanged. In run R12 the repeaters
        took the bank 0 data branches from 185.2 and 179.0 ps under the
        limit, and the worst clock pin was a leaf buffer input at 126.7 ps
-       at FF (own clock check, no sign-off)
+       at FF (own clock check, no sign-off). Passes in run R13: the clock
+       ECO (specification, section 8.4) gave 4 repeaters on R12's route,
+       and no tree pin slews over 104.2 ps at SS (own clock check); the
+       sign-off's electrical check passed
    * - C-09
      - The step balances the placement estimate, but from the clock stage to
        the route of run R10 the macro offsets shifted by -14.9 to +12.3 ps at
@@ -486,7 +508,11 @@ sign-off bench may not reach inside the design and also runs on netlists.
        Failed in run R12: the ECO's repeater on the ray store branch made
        that macro +33.5 ps at SS and +24.2 ps at FF (own clock check on the
        final database), since no offset is read again after the ECO's
-       clock edits
+       clock edits. Run R13 reads the offsets again on the clock ECO's
+       extraction: every macro within -11.1 to +10.9 ps at SS except the ray
+       store at +15.9 ps (+11.3 ps at FF), which the clock ECO moved from
+       +22.4 ps to an earlier tap and the timing ECO gave one delay cell
+       timed on its tap net's old parasitics
    * - C-10
      - The first delay cell is moved to the midpoint between the tap and itself
        without regard to what lies there. On the R09 placement the midpoint of
@@ -530,7 +556,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
        the insertion estimated again.
      - Own B0 slew check (80 ps on data nets, 120 ps on clock pins) and the B0
        sign-off's electrical check, on the routed B0 layout.
-     - open: rests on the pending row. No routed B0 layout exists
+     - open: rests on the pending row. B0 was routed on R13's final A0
+       database, with 31 data nets at 80 to 94.5 ps and setup -2.0 ps at
+       SS, so its final stage stopped before any B0 sign-off
    * - V-01
      - The reset tests that the requirements ask for were spread over the
        bench runs, and none started from a random state at the minimum

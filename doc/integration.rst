@@ -177,80 +177,79 @@ register bridge's cfg half through a tree of its own.
 ----------------------------
 
 The figures below were measured on the routed and extracted layout of run
-R10, by the block's own clock check at SS and FF and by the sign-off at TT.
+R13, by the block's own clock check at SS and FF and by the sign-off at TT.
 Insertion is the latest arrival at any register or macro clock pin, and skew
 is the spread of the arrivals over every register and macro clock pin, both
 taken late (max rise) from the clock pin. No insertion or skew was measured
 at TT.
 
 ==================================================  =========  ========  ========  ========
-Item (run R10)                                      Limit      SS        TT        FF
+Item (run R13)                                      Limit      SS        TT        FF
 ==================================================  =========  ========  ========  ========
-core_clk insertion                                  350 ps     348.0 ps            260.7 ps
-core_clk skew, registers and macro clock pins       80 ps      79.3 ps             74.3 ps
-core_clk register mean, late                                   298.0 ps            213.9 ps
-core_clk port reference arrival                                275.9 ps  224.0 ps  198.2 ps
-registers on port paths against the reference       30 ps      32.1 ps   30.5 ps   29.2 ps
-clock-pin slew at the registers                     60 ps                52.6 ps
-clock-tree slew, worst pin                          120 ps     142.2 ps  138.1 ps  137.1 ps
-cfg_clk insertion                                   350 ps     66.8 ps             45.7 ps
-cfg_clk skew                                        80 ps      1.3 ps              1.4 ps
-cfg_clk port reference arrival                                 61.3 ps   48.1 ps   41.7 ps
+core_clk insertion                                  350 ps     343.2 ps            254.5 ps
+core_clk skew, registers and macro clock pins       80 ps      93.3 ps             76.0 ps
+core_clk register mean, late                                   295.2 ps            212.4 ps
+clock-pin slew at the registers                     60 ps                60.2 ps
+clock-tree slew, worst pin                          120 ps     104.2 ps            101.0 ps
+cfg_clk insertion                                   350 ps     66.0 ps             45.0 ps
+cfg_clk skew                                        80 ps      2.7 ps              2.8 ps
 ==================================================  =========  ========  ========  ========
 
-The insertion keeps 2.0 ps and the skew 0.7 ps against their limits at SS.
-The neighbouring blocks balance against the 350 ps and 80 ps limits.
+The clock-pin slew misses its limit by 0.247 ps at one register,
+``tester.pair_planes_q[30]``, in the sign-off of run R13. The insertion
+keeps 6.8 ps against its limit at SS. The skew misses its
+limit by 13.3 ps at SS: the latest sink, ``tester.pair_planes_q[17]``, is
+behind a repeater that the clock ECO added for slew, and the earliest,
+``ray_state.busy_set_slot[4]``, got no delay cell (run R13 record, section
+4). The neighbouring blocks balance against the 350 ps and 80 ps limits,
+and until the skew is closed they must allow 93.3 ps at SS.
 
-The port reference is the register clock pin that the SDC ties the port
-budgets to, chosen nearest the mean of the early and late arrivals in each
-corner. The worst register on a port path against it is
-``bridge.access_address[7]``, a core_clk copy of reg_addr. Its path from the
-port is bounded by a maximum delay that ignores clock latency, so its offset
-does not enter that bound. The sign-off passes this offset against its own
-limit of 58.8 ps, while the specification's budget is 30 ps (Matane-RNC
-specification, section 8.3).
-
-The clock-tree slew misses the 120 ps limit of the SDC at one pin, the input
-of the BUFx8 of the tag macro of bank 0 way 2, which the macro balance fed
-from a tree tap 148 um away (run R10). Every other clock pin is within the
-limit.
+The port budgets count from a reference register clock pin, which the SDC
+chooses nearest the mean of the early and late arrivals in each corner. In
+run R10 the worst register on a port path lay
+32.1 ps from its reference at SS against the specification's 30 ps
+(``bridge.access_address[7]``, a core_clk copy of reg_addr, whose path from
+the port is bounded by a maximum delay that ignores clock latency); that
+offset was not measured again on R13.
 
 4.3 Macro clock offsets
 -----------------------
 
 Each macro clock pin is balanced against the core_clk register mean, within
-a budget of 15 ps. The offsets of run R10 are listed below (late arrivals,
-negative when the macro clocks before the mean).
+a budget of 15 ps. The offsets of run R13, measured by the own clock check
+on the final database, are listed below (late arrivals, negative when the
+macro clocks before the mean).
 
 =====================  ========  ========
-Macro (run R10)        SS        FF
+Macro (run R13)        SS        FF
 =====================  ========  ========
-data, bank 0 low       -13.3 ps  -10.2 ps
-data, bank 0 high      +4.0 ps   +0.2 ps
-data, bank 1 low       -0.7 ps   +4.3 ps
-data, bank 1 high      +0.0 ps   +5.0 ps
-tag, bank 0 way 0      -20.8 ps  -16.7 ps
-tag, bank 0 way 1      -5.4 ps   -10.8 ps
-tag, bank 0 way 2      -14.5 ps  -1.0 ps
-tag, bank 0 way 3      -15.0 ps  -17.0 ps
-tag, bank 1 way 0      -3.1 ps   -7.9 ps
-tag, bank 1 way 1      +3.7 ps   -2.1 ps
-tag, bank 1 way 2      -8.5 ps   -13.2 ps
-tag, bank 1 way 3      -8.1 ps   -10.2 ps
-stack level 0          -9.9 ps   -13.3 ps
-stack level 1          -6.4 ps   -9.6 ps
-stack level 2          +2.9 ps   -0.7 ps
-stack level 3          -0.9 ps   -4.2 ps
-stack level 4          -1.2 ps   -4.7 ps
-stack level 5          +1.7 ps   -3.7 ps
-stack level 6          -18.3 ps  -19.5 ps
-stack level 7          -5.4 ps   -8.8 ps
-ray store              -8.9 ps   -6.0 ps
+data, bank 0 low       +9.3 ps   +3.1 ps
+data, bank 0 high      +9.4 ps   +3.2 ps
+data, bank 1 low       +10.9 ps  +5.3 ps
+data, bank 1 high      -7.0 ps   -2.8 ps
+tag, bank 0 way 0      +0.8 ps   -3.4 ps
+tag, bank 0 way 1      -2.4 ps   -6.5 ps
+tag, bank 0 way 2      -3.0 ps   -7.0 ps
+tag, bank 0 way 3      +9.1 ps   -2.4 ps
+tag, bank 1 way 0      +4.2 ps   -0.7 ps
+tag, bank 1 way 1      -8.0 ps   -10.7 ps
+tag, bank 1 way 2      -11.1 ps  -11.1 ps
+tag, bank 1 way 3      +5.2 ps   +1.9 ps
+stack level 0          -8.4 ps   -3.8 ps
+stack level 1          +0.1 ps   -3.5 ps
+stack level 2          -10.6 ps  -7.8 ps
+stack level 3          +0.0 ps   -3.5 ps
+stack level 4          -10.8 ps  -14.4 ps
+stack level 5          -3.3 ps   -7.6 ps
+stack level 6          -0.2 ps   -3.6 ps
+stack level 7          +5.1 ps   -4.5 ps
+ray store              +15.9 ps  +11.3 ps
 =====================  ========  ========
 
-Three macros miss the budget: tag bank 0 way 0 and stack level 6 at both
-corners, and tag bank 0 way 3 at FF. Their branches were chosen on
-placement parasitics before routing (run R10).
+The ray store misses the budget by 0.9 ps at SS. Its branch was moved to an
+earlier tap by the clock ECO and given one delay cell by the timing ECO,
+chosen on an extraction that still held its tap net's old branch (run R13
+record, section 4).
 
 4.4 Port budgets and port timing
 --------------------------------
@@ -537,9 +536,11 @@ below are open.
 - The views of run R10 were not built from a clean checkout, and the grid
   with sparser rail cuts, committed after R10, has not been through a route.
 
-No B0 layout exists yet. The B0 route, GDS, extraction, views and sign-off
-have not run, so no routed B0 figure (timing, transition, cell count,
-changes, power or IR) exists. The only B0 figures are from before routing.
+B0 was routed on R13's final A0 database (record of B0 on R13): 1,525
+changes against a cap of 5,081, setup -2.0 ps at SS, hold +2.2 ps at FF
+under 10 ps of uncertainty, and 31 data nets between 80 and 94.5 ps. It did
+not close, so no B0 GDS, views or sign-off exist. The figures below are the
+earlier ones.
 The B0 repair stage on the R09 database made 1,847 changes against the cap
 of 5,057, with setup at SS at +0.9 ps, hold at FF at +3.0 ps and the worst
 data net at 78.3 ps (record of the B0 trial on R09). On the R10 database the

@@ -828,7 +828,52 @@ the centre. In run R10 the clock took 126.2 ps from the pin to the root
 and up to 221.8 ps from the root down to the southwest corner, 348.0 ps in
 all at SS. The budget is therefore the limit, 350 ps, with 2.0 ps kept, and
 a tree that puts its root nearer the clock pin is the way to more margin.
-At FF the insertion is 260.7 ps.
+At FF the insertion is 260.7 ps. After the clock ECO of section 8.4, run
+R13 has 343.2 ps at SS and 254.5 ps at FF, and a skew of 93.3 ps at SS,
+over its limit (own clock check on the final database).
+
+8.4 Clock ECO on the routed tree
+--------------------------------
+
+The tree is built and balanced on placement estimates, and the routed
+tree differs from them most where a long branch hangs on a tap net. The
+flow therefore edits the tree once more on the extracted route, in a
+clock ECO stage of its own, before any timing repair. Its edits are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case, on the extracted route
+     - Edit
+   * - A macro more than 12 ps after the register mean, its branch input
+       slewing at most 150 ps
+     - Its branch, with any delay chain, moves to the nearest tap at least
+       its offset plus 5 ps earlier, through a BUFx8 (SLVT) halfway when that
+       tap lies over 60 um away.
+   * - A tree or macro buffer input slewing over 110 ps
+     - One repeater halfway up the wire for the over pins of a net that lie
+       within 40 um of each other, BUFx8 for one load and BUFx12 (SLVT) for
+       more. Where a macro branch on the net is over, only it gets one.
+
+The stage legalizes only its new cells, routes their nets, and is
+extracted in a session of its own. The timing ECO then reads that
+extraction, gives each macro more than 10.5 ps early one BUFx4 (SLVT) per
+21 ps, and each clock gate or leaf buffer whose earliest sink lies more than
+72 ps before the latest sink one BUFx4, each beside its unit so that the
+extracted tap net keeps its shape, and repairs setup, slew and hold.
+
+The split follows run R12, where the repeaters were added in the timing
+ECO and the repair ran on the SPEF from before them. The repeater on the
+bank 0 data branches took 38.5 ps off the wire from
+``clkbuf_4_14__f_core_clk`` to ``clkbuf_leaf_84_core_clk`` once routed
+(90.2 to 51.7 ps at SS), so the line register, below that leaf, arrived
+36.8 ps earlier than the repair had seen, and hold at FF missed by 15.4 ps
+into the tester. A repeater on a branch slewing just over the limit (the
+ray store at 121.1 ps) adds a stage and made that macro 33.5 ps late,
+while on a branch limited by its wire (bank 0 data at 185 ps) it saves
+delay; hence the late-macro move ahead of the repeater rule.
 
 9 Power grid and IR drop
 ========================

@@ -9,49 +9,48 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r12_final.png)
+![Final layout](runs/r13_final.png)
 
-The picture is the final layout of run R12 (macros blue,
+The picture is the final layout of run R13 (macros blue,
 standard cells green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R11 (`runs/r11_closing.rst`) ended
-in SIGNOFF FAIL on two macro clock buffer inputs at 123.8 and 123.6 ps
-against 120 ps. Run R12 (`runs/r12_eco_markers.rst`) is `make signoff` from
-a clean checkout on a replaced machine, stopped after the ECO: the ECO's
-router kept 337 markers, and routing their nets again raised them to 647.
-The marker stage now routes the whole design again from the kept global
-routes, which took R12 to 0 markers. On that final database the flow's
-report gives setup -0.4 ps at SS and hold -15.4 ps at FF, and the own
-clock check a skew of 87.8 ps at SS, the ray store's clock 33.5 ps late
-and one leaf buffer input at 126.7 ps at FF; the ECO repairs timing on
-parasitics that do not yet hold its own clock edits. No sign-off ran on
-R12. B0 has a flow stage, constraints and a sign-off configuration, tried
-up to its route (`runs/b0_r09_trial.rst`), and has not been signed off.
+The design is **not signed off**. Run R13 (`runs/r13_clock_eco.rst`)
+resumed R12 from its detailed route with the ECO split in two: a clock ECO,
+routed and extracted, then the timing ECO on that extraction, a full route
+for the markers, and threshold swaps for hold. Its sign-off gave setup
++5.4 ps at SS and hold +3.1 ps at FF, passed the electrical check, and
+failed the clocks check on one register clock pin at 60.247 ps at TT
+against 60 ps, and its rtl check, whose cause was not found. The own
+clock check misses the skew (93.3 ps at SS against 80 ps) and the ray store's offset (+15.9 ps against 15 ps). Each miss is
+listed in `signoff/pending` with its cause, except the rtl check, whose
+cause is open. B0 was repaired and routed on R13's final database (1,525
+changes against a cap of 5,081) and did not close: setup -2.0 ps at SS
+and 31 data nets over 80 ps, so it has no sign-off (`runs/b0_r13.rst`).
 
-The table gives each target against its measured figure and the run that gave it. R12's own figures are in its run record, section 3; none of them comes from a sign-off.
+The table gives each target against its measured figure and the run that gave it. R13's figures are in its run record (`runs/r13_clock_eco.rst`), section 4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,131 placed | R11 pass 1 |
-| Utilization at floorplan | 52% | 52.36% | R11 pass 1 |
+| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,036 in the final database | R13 |
+| Utilization at floorplan | 52% | 52.36% | R13, own check |
 | Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R11 pass 1 |
-| Setup at SS, routed | 0 ps or better | +6.0 ps | R11 pass 1, sign-off |
-| Hold at FF, routed | 0 ps or better | +10.0 ps | R11 pass 1, sign-off |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | no data net over 120 ps | R11 pass 1 |
-| Clock-pin slew at TT | 60 ps | 44.0 ps | R11 pass 1, sign-off |
-| Clock-tree slew | 120 ps (SDC) | 123.8 ps at SS on two macro buffer inputs | R11 pass 1, open |
-| Clock insertion at SS | 350 ps | 348.4 ps | R11 pass 1, own check |
-| Clock skew, registers and macros | 80 ps | 85.2 ps (SS), 79.9 ps (FF) | R11 pass 1, own check, open |
-| Macro clock pins against the register mean | 15 ps | -12.9 to +9.2 ps (SS), all 21 within | R11 pass 1, own check |
-| SLVT share | 32% of cells at most | 16.99% | R11 pass 1 |
-| Hold buffers | under 10% of cell area | 3.11% | R11 pass 1 |
+| Setup at SS, routed | 0 ps or better | SETUP_SO | R13, sign-off |
+| Hold at FF, routed | 0 ps or better | HOLD_SO | R13, sign-off |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 31 data nets at 80 to 94.5 ps | R13, sign-off; B0 on R13, final report |
+| Clock-pin slew at TT | 60 ps | 60.247 ps at one register pin, open | R13, sign-off |
+| Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R13, own check |
+| Clock insertion at SS | 350 ps | 343.2 ps (254.5 ps at FF) | R13, own check |
+| Clock skew, registers and macros | 80 ps | 93.3 ps (SS), 76.0 ps (FF) | R13, own check, open |
+| Macro clock pins against the register mean | 15 ps | -11.1 to +15.9 ps (SS): the ray store 0.9 ps over | R13, own check, open |
+| SLVT share | 32% of cells at most | 16.87% | R13 |
+| Hold buffers | under 10% of cell area | 3.13% | R13 |
 | Static IR drop | 3% per rail | 2.26% | R11 pass 1 |
-| Power | - | 114.5 mW (estimate) | R11 pass 1 |
-| Routing | M2 to M7, no violation | 0 router markers after the marker stage's full route (R12); 62 after R11's ECO, where sign-off routing and drc passed | R12, no sign-off |
+| Power | - | 113.7 mW (estimate) | R13, sign-off |
+| Routing | M2 to M7, no violation | 0 router markers after the marker stage's full route | R13 |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -59,19 +58,21 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. The checks of run R11's first pass are
-listed below.
+`SIGNOFF PASS` counts as signed off. Run R13 ended in SIGNOFF FAIL on
+its clocks and rtl checks. Its checks are listed below.
 
-| Check | R11 pass 1 | Note |
+| Check | R13 | Note |
 |---|---|---|
 | size, placement, structure, grid, design | pass | |
-| bench, coverage, equiv, mutants, gatesim | pass | bench runs on both netlists from random starts |
-| rtl, crossings, routing, drc, ir, clocks | pass | DRC deck on a sample of windows |
-| lvs, parasitics, macros, corners, power, constrained, exceptions, sdc, goals, slack | pass | |
-| electrical | fail | two macro clock buffer inputs at 123.8 and 123.6 ps against 120 ps |
+| bench, coverage, equiv, gatesim | pass | bench runs on both netlists from random starts |
+| crossings, routing, ir, lvs, parasitics, macros, corners, power, constrained, exceptions, sdc | pass | |
+| electrical, slack | pass | setup +5.4 ps at SS, hold +3.1 ps at FF |
+| clocks | fail | one register clock pin at 60.247 ps at TT against 60 ps, listed in `signoff/pending` after the run |
+| drc, mutants, goals | pass | DRC deck on 134 of 667 windows; 27 of 30 mutants and 19 of 20 in control logic caught by the design's own bench |
+| rtl | fail | 5 outputs, 2,163 register next states and 33 macro inputs of the final netlist differ from the RTL, while equiv (final netlist against the synthesized one) passes; cause not found |
+| levels, faults, record | not applicable | the block is flat; no fault is listed; `--record` wrote `runs/signoff.csv` |
 | lock | pass in the project folder and in CI | not applicable in a worktree outside it |
-| antenna, frozen, rebuilt, faults, record | not applicable | the kit has no antenna rules; no fix, rebuilt view or fault is listed; `--record` writes figures |
-| levels | not applicable | the block is flat, one hardened level |
+| antenna, frozen, rebuilt | not applicable | the kit has no antenna rules; no freeze or rebuilt view is listed |
 
 The block is flat, so the level check and flat timing across levels have
 nothing to judge. B0's sign-off (`signoff/rnc_b0.toml`) holds every pin to
@@ -123,7 +124,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database, and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | setup, slew and hold repair on the routed database, extracted by `flow/extract.tcl`, then, if the router leaves markers, a full route from the kept global routes in a stage of its own (`flow/eco_markers.tcl`) |
+| `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`) |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -132,8 +133,11 @@ files. In run R11's first pass from a clean checkout, global placement took
 42 minutes, global route 68, detailed route 44 on 12 threads with a peak
 of 37.7 GB (37,679,844 KB), the ECO stage 49 with 42.0 GB, and the
 sign-off 40; in R12 the marker stage's full route took 47 minutes at
-36.8 GB; R10, on the denser rail cuts, peaked at 45.3 GB in detailed
-route. The detailed route and the ECO's must run alone.
+36.8 GB; in R13 the clock ECO took 40 minutes at 42.3 GB, the timing ECO
+42 at 42.6 GB and the marker stage 57 at 37.7 GB; R10, on the denser rail
+cuts, peaked at 45.3 GB in detailed route. The detailed route and the
+ECOs' routes must run alone: R13's B0 route beside a sign-off went into
+swap.
 
 ## 7 Layout of the repository
 
