@@ -38,8 +38,8 @@ The table gives each target against its measured figure and the run that gave it
 | Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,036 in the final database | R13 |
 | Utilization at floorplan | 52% | 52.36% | R13, own check |
 | Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R11 pass 1 |
-| Setup at SS, routed | 0 ps or better | SETUP_SO | R13, sign-off |
-| Hold at FF, routed | 0 ps or better | HOLD_SO | R13, sign-off |
+| Setup at SS, routed | 0 ps or better | +5.4 ps | R13, sign-off |
+| Hold at FF, routed | 0 ps or better | +3.1 ps (func and shift) | R13, sign-off |
 | Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 31 data nets at 80 to 94.5 ps | R13, sign-off; B0 on R13, final report |
 | Clock-pin slew at TT | 60 ps | 60.247 ps at one register pin, open | R13, sign-off |
 | Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R13, own check |
@@ -50,7 +50,7 @@ The table gives each target against its measured figure and the run that gave it
 | Hold buffers | under 10% of cell area | 3.13% | R13 |
 | Static IR drop | 3% per rail | 2.26% | R11 pass 1 |
 | Power | - | 113.7 mW (estimate) | R13, sign-off |
-| Routing | M2 to M7, no violation | 0 router markers after the marker stage's full route | R13 |
+| Routing | M2 to M7, no violation | 0 router markers after the full route; sign-off routing and drc pass | R13 |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -119,12 +119,12 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window and line-register checks, slab proof, bench resets from random starts (about 2.5 minutes) |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
-| `make final` | scan stitching, clock tree, routing, extraction, the ECO stage and GDS |
+| `make final` | scan stitching, clock tree, routing, extraction, the ECO stages and GDS |
 | `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset, then B0 and its sign-off (outside CI) |
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database, and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`) |
+| `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`), then hold repair by threshold swaps on its extraction, with no reroute (`flow/eco_vt.tcl`) |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
