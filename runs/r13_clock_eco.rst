@@ -211,6 +211,13 @@ Two own items fail:
   the clock ECO's extraction, in which the tap net still held the branch
   to the macro buffer's old input (STA-1651 on ``macro_clock_buffer_20``).
 
+The clock arrival table of the final database (``r13_clock_arrival.rst``,
+from ``scripts/clock_arrival.tcl``) shows the first: the 199 sinks ten
+buffers deep, behind the tester's two new repeaters or the timing ECO's
+delay cells on leaf buffers, arrive 24.8 ps after the register mean at SS
+on average and reach 343.2 ps, while every other depth group averages
+within 12.1 ps of it.
+
 Both come from clock edits whose effect is known only once routed. The
 fix that they point to is in the clock-tree stage, where the long
 branches that the ECOs now repair are made: a repeater on every branch
@@ -221,8 +228,8 @@ C-08), and a tree whose latest leaves are not behind a long tap net.
 -------------
 
 - The cause of the rtl check's failure (section 4).
-- The clock arrival table of R13, the port-register offset against the
-  30 ps budget, and the hand-off views of R13.
+- The port-register offset against the 30 ps budget, and the hand-off
+  views of R13.
 - A run from a clean checkout of this flow: R13 reused R12's databases up
   to detailed route, and its worktree moved between commits as listed at
   the top; the eco_clock.tcl change of its log line count came after the
