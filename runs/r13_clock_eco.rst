@@ -165,8 +165,20 @@ unmatched, not as counterexamples with values. In the same run the equiv
 check, a proof of the final netlist against the synthesized one, passed
 6 of 6 items, and the bench passed on both netlists from random starts
 (gatesim, 24 of 24). The 29 unnamed registers (``_193462_`` and on) are
-already in the synthesized netlist. The cause of the rtl failure was not
-found in this session; it is not on the pending list.
+already in the synthesized netlist. The rtl check was then run alone on the
+same database and configuration (``--only rtl``, own output folder, no
+other job on the machine), and passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 636 s
+           note: not a full proof: 8 of 47199 compare points rest on 20000 random cycles (fetch.cache.g_data_bank[1].g_data_half[1].data.macro/addr_in[0], ...)
+   SIGNOFF PARTIAL rnc (not signed off): 1 passed; not run: ...
+
+The failing run gave six items where this one gives seven, and ran beside
+the B0 route with 12 GB in swap. Why it reported differences there was not
+found; a full sign-off without another job beside it is the check. The
+item is not on the pending list.
 
 The worst paths of the sign-off's timing reports are excerpted below. In
 func mode at SS the worst setup end is a clock gate's enable, fed from the
@@ -227,7 +239,7 @@ C-08), and a tree whose latest leaves are not behind a long tap net.
 5 Not checked
 -------------
 
-- The cause of the rtl check's failure (section 4).
+- Why the rtl check failed in the full run and passed alone (section 4).
 - The port-register offset against the 30 ps budget, and the hand-off
   views of R13.
 - A run from a clean checkout of this flow: R13 reused R12's databases up

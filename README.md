@@ -22,10 +22,11 @@ routed and extracted, then the timing ECO on that extraction, a full route
 for the markers, and threshold swaps for hold. Its sign-off gave setup
 +5.4 ps at SS and hold +3.1 ps at FF, passed the electrical check, and
 failed the clocks check on one register clock pin at 60.247 ps at TT
-against 60 ps, and its rtl check, whose cause was not found. The own
+against 60 ps, and its rtl check, which passed when run alone on the same
+database (`--only rtl`). The own
 clock check misses the skew (93.3 ps at SS against 80 ps) and the ray store's offset (+15.9 ps against 15 ps). Each miss is
-listed in `signoff/pending` with its cause, except the rtl check, whose
-cause is open. B0 was repaired and routed on R13's final database (1,525
+listed in `signoff/pending` with its cause, except the rtl check, which
+needs a full sign-off run with no other job beside it. B0 was repaired and routed on R13's final database (1,525
 changes against a cap of 5,081) and did not close: setup -2.0 ps at SS
 and 31 data nets over 80 ps, so it has no sign-off (`runs/b0_r13.rst`).
 
@@ -69,7 +70,7 @@ its clocks and rtl checks. Its checks are listed below.
 | electrical, slack | pass | setup +5.4 ps at SS, hold +3.1 ps at FF |
 | clocks | fail | one register clock pin at 60.247 ps at TT against 60 ps, listed in `signoff/pending` after the run |
 | drc, mutants, goals | pass | DRC deck on 134 of 667 windows; 27 of 30 mutants and 19 of 20 in control logic caught by the design's own bench |
-| rtl | fail | 5 outputs, 2,163 register next states and 33 macro inputs of the final netlist differ from the RTL, while equiv (final netlist against the synthesized one) passes; cause not found |
+| rtl | fail | 5 outputs, 2,163 register next states and 33 macro inputs reported different from the RTL in the full run, beside a B0 route with 12 GB in swap; run alone on the same database it passed 7 of 7 items |
 | levels, faults, record | not applicable | the block is flat; no fault is listed; `--record` wrote `runs/signoff.csv` |
 | lock | pass in the project folder and in CI | not applicable in a worktree outside it |
 | antenna, frozen, rebuilt | not applicable | the kit has no antenna rules; no freeze or rebuilt view is listed |
