@@ -146,11 +146,19 @@ $(BUILD)/route/5_4_markers.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/eco_mark
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-# Hold repair by threshold swaps on the extracted route, with no reroute
+# Clock trims on the extracted route: registers on branch nets moved below
+# a leaf buffer, late macros' delay cells removed, their nets routed again
 $(BUILD)/route/5_4_markers.spef: $(BUILD)/route/5_4_markers.odb $(ROOT)/flow/extract.tcl
 	$(call stage,extract) EXTRACT_STAGE=5_4_markers RUN_LOG_NAME_STEM=extract_markers
 
-$(BUILD)/route/5_5_vt.odb: $(BUILD)/route/5_4_markers.spef $(ROOT)/flow/eco_vt.tcl
+$(BUILD)/route/5_4_trim.odb: $(BUILD)/route/5_4_markers.spef $(ROOT)/flow/eco_trim.tcl $(ROOT)/flow/clock_balance.tcl $(ROOT)/flow/route_retry.tcl
+	$(call stage,eco_trim)
+
+# Hold repair by threshold swaps on the extracted route, with no reroute
+$(BUILD)/route/5_4_trim.spef: $(BUILD)/route/5_4_trim.odb $(ROOT)/flow/extract.tcl
+	$(call stage,extract) EXTRACT_STAGE=5_4_trim RUN_LOG_NAME_STEM=extract_trim
+
+$(BUILD)/route/5_5_vt.odb: $(BUILD)/route/5_4_trim.spef $(ROOT)/flow/eco_vt.tcl
 	$(call stage,eco_vt)
 
 $(BUILD)/final/6_final.odb: $(BUILD)/route/5_5_vt.odb $(ROOT)/flow/final.tcl
