@@ -2,7 +2,7 @@
 # b0_final.tcl : B0 fill, final database, extraction and figures
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_4_markers.odb
+set stage_input $::env(BUILD_ROOT)/route/5_5_vt.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
