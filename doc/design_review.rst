@@ -16,7 +16,7 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-10). The change of the clock plan for run R10 (delay chains
+them (I-01 to I-11). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
 R09 placement, which found seven faults (C-01 to C-07). The delay cells and
@@ -378,6 +378,22 @@ sign-off bench may not reach inside the design and also runs on netlists.
        route left two ray store write-data paths at -1.9 and -0.5 ps, since
        that macro's delay cell was timed on its tap net's old parasitics;
        the threshold-swap stage took them to +10.3 and +10.9 ps
+   * - I-11
+     - The clock-tree stage left two registers on fifth-level branch nets,
+       beside leaf buffer inputs. One arrived 17.0 ps before any other sink
+       and set the skew at SS (93.3 ps); the other, at the end of a long
+       branch wire, slewed 60.247 ps at TT. The timing ECO's delay cell on
+       the ray store, chosen on the clock ECO's extraction, left it 16.5 ps
+       late (run R13).
+     - moderate
+     - A clock trim stage after the marker stage moves every register on a
+       net that drives tree buffers below the nearest of them, and removes
+       a late macro's delay cell where that brings it nearer the mean and
+       within 15 ps (specification, section 8.4).
+     - Own clock check and the sign-off's clocks check on the final
+       database.
+     - passes in run R14 (own checks): skew 76.5 ps at SS and 66.4 ps at
+       FF, macros within -14.4 to +11.0 ps, ray store -6.6 ps at SS
    * - C-01
      - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
        13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the

@@ -39,7 +39,7 @@ B0 keeps the RTL, macros, pins, power grid and clock tree of A0, and its
 netlist must be equivalent to the A0 netlist. The 4% counts cells added,
 resized or moved in the A0 final database, without tap, fill and decap cells.
 On the A0 database of run R09 it allows 5,057 changes (Matane-RNC
-specification, section 11.1), and it is taken again from the A0 database that
+specification, section 11.2), and it is taken again from the A0 database that
 is signed off. The B0 sign-off holds the ports, the pin positions, the outline
 and the clock tree to the A0 database, so the outline, LEF abstract, pin order
 and supply pins of section 2 serve both revisions.
@@ -177,65 +177,62 @@ register bridge's cfg half through a tree of its own.
 ----------------------------
 
 The figures below were measured on the routed and extracted layout of run
-R13, by the block's own clock check at SS and FF and by the sign-off at TT.
+R14, by the block's own clock check at SS and FF and by the sign-off at TT.
 Insertion is the latest arrival at any register or macro clock pin, and skew
 is the spread of the arrivals over every register and macro clock pin, both
 taken late (max rise) from the clock pin. No insertion or skew was measured
 at TT.
 
 ==================================================  =========  ========  ========  ========
-Item (run R13)                                      Limit      SS        TT        FF
+Item (run R14)                                      Limit      SS        TT        FF
 ==================================================  =========  ========  ========  ========
-core_clk insertion                                  350 ps     343.2 ps            254.5 ps
-core_clk skew, registers and macro clock pins       80 ps      93.3 ps             76.0 ps
+core_clk insertion                                  350 ps     343.4 ps            254.7 ps
+core_clk skew, registers and macro clock pins       80 ps      76.5 ps             66.4 ps
 core_clk register mean, late                                   295.2 ps            212.4 ps
-clock-pin slew at the registers                     60 ps                60.2 ps
+clock-pin slew at the registers                     60 ps                42.3 ps
 clock-tree slew, worst pin                          120 ps     104.2 ps            101.0 ps
-cfg_clk insertion                                   350 ps     66.0 ps             45.0 ps
-cfg_clk skew                                        80 ps      2.7 ps              2.8 ps
+cfg_clk insertion                                   350 ps     65.9 ps             45.0 ps
+cfg_clk skew                                        80 ps      2.7 ps              2.7 ps
 ==================================================  =========  ========  ========  ========
 
-The clock-pin slew misses its limit by 0.247 ps at one register,
-``tester.pair_planes_q[30]``, in the sign-off of run R13. The insertion
-keeps 6.8 ps against its limit at SS. The skew misses its
-limit by 13.3 ps at SS: the latest sink, ``tester.pair_planes_q[17]``, is
-behind a repeater that the clock ECO added for slew, and the earliest,
-``ray_state.busy_set_slot[4]``, got no delay cell (run R13 record, section
-4). The neighbouring blocks balance against the 350 ps and 80 ps limits,
-and until the skew is closed they must allow 93.3 ps at SS.
+The insertion keeps 6.6 ps against its limit at SS, and the skew 3.5 ps.
+The latest sinks are the tester's pair-plane registers below
+``clkbuf_leaf_129_core_clk_regs``, behind a repeater that the clock ECO
+added for slew, and the earliest are the tester's range-stage registers
+(run R14 record, section 4). The neighbouring blocks balance against the
+350 ps and 80 ps limits.
 
 The port budgets count from a reference register clock pin, which the SDC
 chooses nearest the mean of the early and late arrivals in each corner. In
-run R10 the worst register on a port path lay
-32.1 ps from its reference at SS against the specification's 30 ps
-(``bridge.access_address[7]``, a core_clk copy of reg_addr, whose path from
-the port is bounded by a maximum delay that ignores clock latency); that
-offset was not measured again on R13.
+the sign-off of run R14 the registers on port paths lay within 24.8 ps of
+the mean at SS, 26.3 ps at TT and 27.8 ps at FF, against the
+specification's 30 ps (``result.res_data[28]`` the farthest at every
+corner).
 
 4.3 Macro clock offsets
 -----------------------
 
 Each macro clock pin is balanced against the core_clk register mean, within
-a budget of 15 ps. The offsets of run R13, measured by the own clock check
+a budget of 15 ps. The offsets of run R14, measured by the own clock check
 on the final database, are listed below (late arrivals, negative when the
 macro clocks before the mean).
 
 =====================  ========  ========
-Macro (run R13)        SS        FF
+Macro (run R14)        SS        FF
 =====================  ========  ========
-data, bank 0 low       +9.3 ps   +3.1 ps
+data, bank 0 low       +9.4 ps   +3.2 ps
 data, bank 0 high      +9.4 ps   +3.2 ps
-data, bank 1 low       +10.9 ps  +5.3 ps
+data, bank 1 low       +11.0 ps  +5.4 ps
 data, bank 1 high      -7.0 ps   -2.8 ps
 tag, bank 0 way 0      +0.8 ps   -3.4 ps
-tag, bank 0 way 1      -2.4 ps   -6.5 ps
-tag, bank 0 way 2      -3.0 ps   -7.0 ps
-tag, bank 0 way 3      +9.1 ps   -2.4 ps
+tag, bank 0 way 1      -2.4 ps   -6.4 ps
+tag, bank 0 way 2      -2.9 ps   -7.0 ps
+tag, bank 0 way 3      +9.0 ps   -2.5 ps
 tag, bank 1 way 0      +4.2 ps   -0.7 ps
 tag, bank 1 way 1      -8.0 ps   -10.7 ps
-tag, bank 1 way 2      -11.1 ps  -11.1 ps
+tag, bank 1 way 2      -11.1 ps  -11.0 ps
 tag, bank 1 way 3      +5.2 ps   +1.9 ps
-stack level 0          -8.4 ps   -3.8 ps
+stack level 0          -8.4 ps   -3.7 ps
 stack level 1          +0.1 ps   -3.5 ps
 stack level 2          -10.6 ps  -7.8 ps
 stack level 3          +0.0 ps   -3.5 ps
@@ -243,13 +240,12 @@ stack level 4          -10.8 ps  -14.4 ps
 stack level 5          -3.3 ps   -7.6 ps
 stack level 6          -0.2 ps   -3.6 ps
 stack level 7          +5.1 ps   -4.5 ps
-ray store              +15.9 ps  +11.3 ps
+ray store              -6.6 ps   -2.8 ps
 =====================  ========  ========
 
-The ray store misses the budget by 0.9 ps at SS. Its branch was moved to an
-earlier tap by the clock ECO and given one delay cell by the timing ECO,
-chosen on an extraction that still held its tap net's old branch (run R13
-record, section 4).
+Stack level 4 keeps 0.6 ps against the budget at FF. The ray store came
+from +15.9 ps at SS in run R13 to -6.6 ps once the clock trim stage removed
+its delay cell (run R14 record, section 2).
 
 4.4 Port budgets and port timing
 --------------------------------

@@ -875,6 +875,33 @@ ray store at 121.1 ps) adds a stage and made that macro 33.5 ps late,
 while on a branch limited by its wire (bank 0 data at 185 ps) it saves
 delay; hence the late-macro move ahead of the repeater rule.
 
+After the marker stage's route, a trim stage edits the tree once more on
+that route's extraction, before the threshold swaps for hold. Its edits are
+listed below; it routes only the nets whose pins change, and stops if the
+router leaves a marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case, on the extracted route
+     - Edit
+   * - A register clock pin on a net that also drives tree buffers
+     - The pin moves to the output net of the nearest of those buffers, so
+       that every register hangs below a leaf buffer.
+   * - A macro more than 12 ps after the register mean behind a delay cell
+       of the timing ECO
+     - The delay cell is removed where that brings the macro nearer the
+       mean and within 15 ps of it.
+
+Run R13's final database had two registers on branch nets and one late
+macro. One register, on a fifth-level net, came 17 ps before any other sink
+and set the skew at SS, and the other, at the end of a long branch wire,
+slewed 60.2 ps at TT. The ray store sat 16.5 ps late behind a 29.9 ps delay
+cell that the timing ECO had chosen on parasitics from before the clock
+ECO. The trims took the skew at SS from 93.3 to 76.5 ps and the ray store
+to -6.6 ps (run R14).
+
 9 Power grid and IR drop
 ========================
 
@@ -994,8 +1021,10 @@ estimates.
 ----------------------
 
 The data-net transition limit is 120 ps for A0 and 80 ps for B0. The A0 flow
-repairs data nets to 80 ps while A0 is signed off at 120 ps, so B0 needs no
-transition repair.
+repairs data nets to 80 ps at placement and after the tree, while A0 is
+signed off at 120 ps. The routed A0 database still has a few hundred data
+nets between 80 and 120 ps (353 in run R14, none over 120 ps), since later
+stages judge routed nets against the A0 limit, and B0 repairs them.
 
 SLVT cells may make up at most 32% of the cells, and RVT and LVT are free. The
 A0 flow holds SLVT to 28%, so that B0, which changes at most 4% of the cells,
@@ -1044,7 +1073,36 @@ uncertainty of 10 ps, so that B0 is left with functional paths between
 flip-flops. A trial B0 run counts its changes before A0 is frozen. The macro
 channels stay under 60% placement density.
 
-11.1 Change budget
+11.1 Stages
+-----------
+
+The B0 stages are listed below in their order. Each reads the database of
+the one before.
+
+===================  ====================================================================
+Stage                Work
+===================  ====================================================================
+repair               On A0's extraction, with placement estimates for the nets that it
+                     changes: data nets to 76 ps, setup, then hold to 3 ps beyond the
+                     10 ps uncertainty, with the tree and the registers frozen. Only new
+                     and resized cells are legalized. Stops above the change cap.
+route                Every signal wire removed and routed again from the repaired global
+                     routes, the tree's wires kept.
+markers              A full route again if the route leaves markers.
+swaps and resizes    On the route's own extraction: drivers of data nets over 79 ps one
+                     threshold flavour faster, then a larger size of the same flavour at
+                     76 ps with only its nets routed again; setup under 1 ps and hold
+                     under 1 ps mended by swaps; the change count checked again.
+final                Fill, extraction, and the B0 figures, which stop the flow unless hold,
+                     setup and data-net transition close.
+===================  ====================================================================
+
+The swap stage follows run R13, whose B0 route moved 31 data nets that the
+repair had left under 76 ps to between 80 and 94.5 ps, and setup from
++1.4 to -2.0 ps, since the full route changes the wires of nets that the
+repair did not touch.
+
+11.2 Change budget
 ------------------
 
 The 4% is taken of the standard cells of the A0 final database, counted
@@ -1052,18 +1110,19 @@ without tap, fill and decap cells, which carry no logic. Every other cell
 counts, clock-tree cells and hold buffers included. A change is a cell added,
 resized or moved, as the sign-off counts them in cells_added, cells_resized
 and cells_moved, so a cell that is resized and moved counts twice. The budget
-on the A0 final database of run R09 is listed below.
+on the A0 final databases of runs R09 and R14 is listed below.
 
-=================================  =========
-Figure                             Run R09
-=================================  =========
-A0 standard cells                  126,448
-change budget, 4% rounded down     5,057
-=================================  =========
+=================================  =========  =========
+Figure                             Run R09    Run R14
+=================================  =========  =========
+A0 standard cells                  126,448    127,035
+change budget, 4% rounded down     5,057      5,081
+=================================  =========  =========
 
-The B0 sign-off bounds the sum of the three counts by this figure, and the B0
-stage stops before routing when its own count exceeds it. The figure is taken
-again from the A0 database that is signed off. Hold work is planned at 2.5%
+The B0 sign-off bounds the sum of the three counts by this figure. The
+repair stage stops before routing when its own count exceeds it, and the
+swap stage when the repair's count with its own swaps, resizes and moves
+does. The figure is taken again from the A0 database that is signed off. Hold work is planned at 2.5%
 of the cells, and the rest is kept for setup recovery around the new buffers.
 
 12 Protocol model

@@ -7,16 +7,16 @@ rnc,bench_park_hold_cycles,2
 rnc,bench_push_cycles_per_node_test,2.0006
 rnc,bench_workload_end_ns,50187.4
 rnc,bench_workload_start_ns,14705.3
-rnc,cell_area_um2,17823.2
+rnc,cell_area_um2,17823.1
 rnc,core_area_um2,60740.3
 rnc,die_area_um2,62906.5
 rnc,excepted_endpoints,394
 rnc,exceptions,16
-rnc,hold_slack_ns,0.003131
+rnc,hold_slack_ns,0.005502
 rnc,max_delays_ns,7.352
 rnc,period_ns,1.176
-rnc,power_mw,113.693
-rnc,setup_slack_ns,0.005412
+rnc,power_mw,113.689
+rnc,setup_slack_ns,0.005233
 rnc,synth_cells,113907
 rnc,timed_endpoints,65452
-rnc,wire_length_um,970874
+rnc,wire_length_um,970875

@@ -9,49 +9,51 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r13_final.png)
+![Final layout](runs/r14_final.png)
 
-The picture is the final layout of run R13 (macros blue,
+The picture is the final layout of run R14 (macros blue,
 standard cells green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-The design is **not signed off**. Run R13 (`runs/r13_clock_eco.rst`)
-resumed R12 from its detailed route with the ECO split in two: a clock ECO,
-routed and extracted, then the timing ECO on that extraction, a full route
-for the markers, and threshold swaps for hold. Its sign-off gave setup
-+5.4 ps at SS and hold +3.1 ps at FF, passed the electrical check, and
-failed the clocks check on one register clock pin at 60.247 ps at TT
-against 60 ps, and its rtl check, which passed when run alone on the same
-database (`--only rtl`). The own
-clock check misses the skew (93.3 ps at SS against 80 ps) and the ray store's offset (+15.9 ps against 15 ps). Each miss is
-listed in `signoff/pending` with its cause, except the rtl check, which
-needs a full sign-off run with no other job beside it. B0 was repaired and routed on R13's final database (1,525
-changes against a cap of 5,081) and did not close: setup -2.0 ps at SS
-and 31 data nets over 80 ps, so it has no sign-off (`runs/b0_r13.rst`).
+Revision A0 is **signed off**: run R14 (`runs/r14_clock_trim.rst`) ended in
+SIGNOFF PASS with 27 checks passed and no pending row, and every own check
+passes. R14 resumed R13 from its marker stage and added a clock trim stage
+on the extracted route: two registers that hung on fifth-level branch nets
+moved below a leaf buffer, and the ray store lost a delay cell that the
+timing ECO had chosen on stale parasitics. That took the skew at SS from
+93.3 to 76.5 ps, the ray store from +15.9 to -6.6 ps against the register
+mean, and the worst clock-pin slew at TT from 60.247 to 42.3 ps.
 
-The table gives each target against its measured figure and the run that gave it. R13's figures are in its run record (`runs/r13_clock_eco.rst`), section 4.
+B0 is not signed off. On R13's final database it was repaired and routed
+and did not close (setup -2.0 ps at SS, 31 data nets over 80 ps,
+`runs/b0_r13.rst`). A swap stage on the B0 route's own extraction
+(`flow/b0_vt.tcl`) now follows the route, and B0 runs again on R14's final
+database.
+
+The table gives each target against its measured figure and the run that gave it. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,036 in the final database | R13 |
-| Utilization at floorplan | 52% | 52.36% | R13, own check |
-| Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R11 pass 1 |
-| Setup at SS, routed | 0 ps or better | +5.4 ps | R13, sign-off |
-| Hold at FF, routed | 0 ps or better | +3.1 ps (func and shift) | R13, sign-off |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 31 data nets at 80 to 94.5 ps | R13, sign-off; B0 on R13, final report |
-| Clock-pin slew at TT | 60 ps | 60.247 ps at one register pin, open | R13, sign-off |
-| Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R13, own check |
-| Clock insertion at SS | 350 ps | 343.2 ps (254.5 ps at FF) | R13, own check |
-| Clock skew, registers and macros | 80 ps | 93.3 ps (SS), 76.0 ps (FF) | R13, own check, open |
-| Macro clock pins against the register mean | 15 ps | -11.1 to +15.9 ps (SS): the ray store 0.9 ps over | R13, own check, open |
-| SLVT share | 32% of cells at most | 16.87% | R13 |
-| Hold buffers | under 10% of cell area | 3.13% | R13 |
+| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,035 in the final database | R14 |
+| Utilization at floorplan | 52% | 52.36% | R14, own check |
+| Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R14, sign-off |
+| Setup at SS, routed | 0 ps or better | +5.2 ps | R14, sign-off |
+| Hold at FF, routed | 0 ps or better | +5.5 ps (func and shift) | R14, sign-off |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0 on R13: 31 data nets at 80 to 94.5 ps | R14, sign-off; B0 on R13, final report |
+| Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
+| Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
+| Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R14, own check |
+| Clock insertion at SS | 350 ps | 343.4 ps (254.7 ps at FF) | R14, own check |
+| Clock skew, registers and macros | 80 ps | 76.5 ps (SS), 66.4 ps (FF) | R14, own check |
+| Macro clock pins against the register mean | 15 ps | -11.1 to +11.0 ps (SS), -14.4 to +5.4 ps (FF) | R14, own check |
+| SLVT share | 32% of cells at most | 16.87% | R14, own check |
+| Hold buffers | under 10% of cell area | 3.13% | R14, own check |
 | Static IR drop | 3% per rail | 2.26% | R11 pass 1 |
-| Power | - | 113.7 mW (estimate) | R13, sign-off |
-| Routing | M2 to M7, no violation | 0 router markers after the full route; sign-off routing and drc pass | R13 |
+| Power | - | 113.7 mW (estimate) | R14, sign-off |
+| Routing | M2 to M7, no violation | 0 router markers; sign-off routing and drc pass | R14 |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -59,18 +61,20 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. Run R13 ended in SIGNOFF FAIL on
-its clocks and rtl checks. Its checks are listed below.
+`SIGNOFF PASS` counts as signed off. Run R14's second sign-off ended in
+SIGNOFF PASS; its first had failed on R13's clock-pin slew row, which the
+pending list still held when it started, as nothing failed under it. Its
+checks are listed below.
 
-| Check | R13 | Note |
+| Check | R14 | Note |
 |---|---|---|
 | size, placement, structure, grid, design | pass | |
 | bench, coverage, equiv, gatesim | pass | bench runs on both netlists from random starts |
 | crossings, routing, ir, lvs, parasitics, macros, corners, power, constrained, exceptions, sdc | pass | |
-| electrical, slack | pass | setup +5.4 ps at SS, hold +3.1 ps at FF |
-| clocks | fail | one register clock pin at 60.247 ps at TT against 60 ps, listed in `signoff/pending` after the run |
+| electrical, slack | pass | setup +5.2 ps at SS, hold +5.5 ps at FF |
+| clocks | pass | clock-pin slew 42.3 ps at TT, port registers within 27.8 ps of the mean |
 | drc, mutants, goals | pass | DRC deck on 134 of 667 windows; 27 of 30 mutants and 19 of 20 in control logic caught by the design's own bench |
-| rtl | fail | 5 outputs, 2,163 register next states and 33 macro inputs reported different from the RTL in the full run, beside a B0 route with 12 GB in swap; run alone on the same database it passed 7 of 7 items |
+| rtl | pass | 8 of 47,199 compare points rest on random cycles |
 | levels, faults, record | not applicable | the block is flat; no fault is listed; `--record` wrote `runs/signoff.csv` |
 | lock | pass in the project folder and in CI | not applicable in a worktree outside it |
 | antenna, frozen, rebuilt | not applicable | the kit has no antenna rules; no freeze or rebuilt view is listed |
@@ -122,10 +126,10 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
 | `make final` | scan stitching, clock tree, routing, extraction, the ECO stages and GDS |
 | `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset, then B0 and its sign-off (outside CI) |
-| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database, and its hand-off views |
+| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps and resizes on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`), then hold repair by threshold swaps on its extraction, with no reroute (`flow/eco_vt.tcl`) |
+| `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`), then clock trims on its extraction (`flow/eco_trim.tcl`: registers on branch nets moved below a leaf buffer, late macros' delay cells removed), routed, then hold repair by threshold swaps on their extraction, with no reroute (`flow/eco_vt.tcl`) |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -138,7 +142,8 @@ sign-off 40; in R12 the marker stage's full route took 47 minutes at
 42 at 42.6 GB and the marker stage 57 at 37.7 GB; R10, on the denser rail
 cuts, peaked at 45.3 GB in detailed route. The detailed route and the
 ECOs' routes must run alone: R13's B0 route beside a sign-off went into
-swap.
+swap. In R14 the clock trim stage took 25 minutes at 40.3 GB for five nets,
+and the sign-off 32 minutes at 13.1 GB.
 
 ## 7 Layout of the repository
 
