@@ -48,30 +48,30 @@ and supply pins of section 2 serve both revisions.
 --------------------
 
 The synthesized netlist of the frozen RTL has 113,928 standard cells, of
-which 14,765 are flip-flops (run R09, Matane-RNC specification, section 1.2).
-Run R10 reuses that netlist, on which the sign-off counts 113,907 cells. The
-core is sized for 52% utilization of the synthesized cells and the macros in
-a rectangle of 1.3:1, and the die adds 2.16 um on every side (Matane-RNC
-specification, section 7.1). The measured figures of run R10 are listed
-below.
+which 14,765 are flip-flops (synthesis report of run R14). That netlist was
+synthesized in run R12 and reused by R13 and R14, and the sign-off of run
+R14 counts 113,907 cells on it. The core is sized for 52% utilization of the
+synthesized cells and the macros in a rectangle of 1.3:1, and the die adds
+2.16 um on every side (Matane-RNC specification, section 7.1). The measured
+figures of run R14 are listed below.
 
 =========================================  ==========================  ======
 Figure                                     Value                       Run
 =========================================  ==========================  ======
-die                                        285.174 x 220.59 um         R10
-die area                                   62,906.5 um2                R10
-core                                       280.854 x 216.27 um         R10
-core aspect, width over height             1.299:1                     R10
-synthesized standard-cell area             14,533.2 um2                R10
-macro area, 21 macros                      17,267.7 um2                R10
-utilization at the floorplan               52.36%                      R10
-placed standard cells, final database      126,678                     R10
-standard-cell area, final database         17,794.1 um2                R10
+die                                        285.174 x 220.59 um         R14
+die area                                   62,906.5 um2                R14
+core                                       280.854 x 216.27 um         R14
+core aspect, width over height             1.299:1                     R14
+synthesized standard-cell area             14,533.2 um2                R14
+macro area, 21 macros                      17,267.7 um2                R14
+utilization at the floorplan               52.36%                      R14
+placed standard cells, final database      127,035                     R14
+standard-cell area, final database         17,823.1 um2                R14
 =========================================  ==========================  ======
 
 The final database adds the clock tree, scan buffers, repair buffers and hold
 buffers to the synthesized netlist. Signals are routed on M2 to M7 only
-(run R10), and M8 and M9 carry the power grid.
+(run R14), and M8 and M9 carry the power grid.
 
 2 Placement of the instance
 ===========================
@@ -90,16 +90,16 @@ ray store sits in the northwest corner and the eight stack macros along the
 south edge (Matane-RNC specification, section 7.2). The southeast block draws
 the densest current of the die (section 7).
 
-The LEF abstract of run R10 holds the items listed below. Coordinates are in
+The LEF abstract of run R14 holds the items listed below. Coordinates are in
 um from the lower-left corner of the outline.
 
 ====================  ======================================================
-Item                  Content (run R10)
+Item                  Content (run R14)
 ====================  ======================================================
 macro                 ``rnc``, CLASS BLOCK, FOREIGN rnc at (0, 0)
 size                  285.174 x 220.59 um
 obstructions          M1 to M9 and the six Vt layers, each one rectangle from
-                      (0, 0.139) to (285.174, 220.59)
+                      (0, 0.175) to (285.174, 220.59)
 signal pins           740, each one rectangle 0.192 um deep from the edge,
                       0.024 um wide on M4 and M5, 0.032 um wide on M6 and M7
 VDD                   13 vertical M9 straps, 1.6 um wide at a pitch of 21.6
@@ -122,7 +122,7 @@ Every signal pin sits on the outline, on the layers and in the order listed
 below. Buses are in ascending bit order. The order is placed by the flow's
 pin stage (flow/pin_place.tcl) from the pin edges of Matane-RNC
 specification, section 7.3. The table was checked against the pin order file
-of run R10 (``rnc_pins.csv`` of section 8), which gives the exact edge, layer
+of run R14 (``rnc_pins.csv`` of section 8), which gives the exact edge, layer
 and centre of each of the 742 pins, VDD and VSS included, and every edge,
 layer, count and bus order agrees.
 
@@ -143,7 +143,7 @@ south                          none
 Where two layers are listed, neighbouring pins alternate between them. The
 exceptions are the first three west pins (core_clk, core_rst_n and
 res_valid), all on M4, and reg_rdata[31] and scan_en, both on M5. The span
-of each edge in run R10 is listed below.
+of each edge in run R14 is listed below.
 
 =====  ====  ======  =======  =====================  ================
 Edge   Pins  Inputs  Outputs  Span of pin centres    Mean spacing
@@ -272,21 +272,24 @@ to 1,176 ps into their synchronizers.
 
 The worst slack of each port group in functional mode is listed below, for
 setup at SS and for hold at FF, the worst hold corner of every group (run
-R10, sign-off timing). Output figures are exact. Input figures are the worst
-of the endpoints whose own worst path starts at a port of the group.
+R14, sign-off timing). Output figures are exact. Input figures are the worst
+of the endpoints whose own worst path starts at a port of the group. None of
+these paths passes through a macro.
 
 ==============  =======================  ======================  =========================  ========================
-Ports (R10)     Input setup, SS          Output setup, SS        Input hold, FF             Output hold, FF
+Ports (R14)     Input setup, SS          Output setup, SS        Input hold, FF             Output hold, FF
 ==============  =======================  ======================  =========================  ========================
-ray_*, res_*    +38.2 ps (res_ready)     +481.6 ps (ray_ready)   +24.1 ps (ray_root[18])    +57.7 ps (res_data[62])
-miss_*, fill_*  +32.8 ps (fill_valid)    +166.9 ps (miss_valid)  +17.0 ps (fill_data[255])  +79.9 ps (miss_addr[22])
-reg_*           +4,799.7 ps (reg_req)    +4,729.2 ps (reg_ack)   +44.2 ps (reg_req)         +47.6 ps (reg_rdata[22])
+ray_*, res_*    +24.4 ps (ray_valid)     +462.9 ps (ray_ready)   +24.2 ps (ray_root[7])     +55.7 ps (res_data[31])
+miss_*, fill_*  +36.5 ps (miss_ready)    +142.7 ps (miss_valid)  +18.4 ps (fill_data[126])  +80.4 ps (miss_addr[6])
+reg_*           +4,810.1 ps (reg_req)    +4,755.2 ps (reg_ack)   +38.5 ps (reg_req)         +46.4 ps (reg_rdata[21])
 ==============  =======================  ======================  =========================  ========================
 
-The bounded register-port paths into the core copies keep +969.9 ps at SS
-(reg_wdata[27]), and the reset bound +1,053.7 ps (cfg_rst_n). Over every
-path of the block, setup at SS closes with +3.7 ps and hold at FF with +7.1
-ps (run R10).
+The bounded register-port paths into the core copies keep +958.2 ps at SS
+(reg_addr[0]), and the reset bound +1,067.0 ps (core_rst_n). Over every
+path of the block, setup at SS closes with +5.2 ps and hold at FF with +5.5
+ps, in both modes (run R14). Neither worst path touches a macro, but every
+path into or out of a macro is an estimate, because the fakeram views are
+typical only.
 
 5 Resets
 ========
@@ -329,7 +332,7 @@ the first two core_clk edges that sample core_rst_n low, which the block
 drops. After the release, ray_ready stays low while the block invalidates
 its 64 tag rows and rises within 80 core_clk cycles. In the four-state reset
 simulation of the final netlist it rose 66 cycles after the first edge that
-sampled core_rst_n high (run R10). Resetting the scheduler's side of the
+sampled core_rst_n high (run R14). Resetting the scheduler's side of the
 ports with core_rst_n is the simplest way to meet these rules.
 
 5.4 Sequence
@@ -354,32 +357,34 @@ every clock gate through its test enable. The modes are listed below.
 Mode    scan_en  Clocks                                Scan port budgets outside
 ======  =======  ====================================  ===========================================
 func    0        core_clk 1.176 ns, cfg_clk 10 ns      470 ps for chains 0 to 6, 5 ns for chain 7
-shift   1        core_clk and cfg_clk 10 ns            2.5 ns for every chain
+shift   1        core_clk and cfg_clk 10 ns            5 ns for every chain
 ======  =======  ====================================  ===========================================
 
 scan_in[i] and scan_out[i] are the ends of chain i, all on the north edge.
 Chains 0 to 6 hold the core_clk flip-flops and chain 7 the cfg_clk
 flip-flops. Each link runs from the inverting output of one scan flip-flop to
-the scan input of the next, so a chain may invert the data that it shifts.
-The chains of run R10 and the gate-level scan flush on its final netlist are
-listed below.
+the scan input of the next, so a chain of odd length inverts the data that
+it shifts. The chains of run R14 and the gate-level scan flush on its final
+netlist are listed below.
 
-=======  ========  ==========  ================================================
-Chain    Clock     Flip-flops  Scan flush (run R10)
-=======  ========  ==========  ================================================
-0        core_clk  2,103       loaded and unloaded, no mismatch
-1 to 6   core_clk  2,104 each  loaded and unloaded, no mismatch
-7        cfg_clk   38          loaded and unloaded, no mismatch
-=======  ========  ==========  ================================================
+=======  ========  ==========  ==============  ====================================
+Chain    Clock     Flip-flops  scan_out        Scan flush (run R14)
+=======  ========  ==========  ==============  ====================================
+0        core_clk  2,103       inverted        loaded and unloaded, no mismatch
+1 to 6   core_clk  2,104 each  not inverted    loaded and unloaded, no mismatch
+7        cfg_clk   38          not inverted    loaded and unloaded, no mismatch
+=======  ========  ==========  ==============  ====================================
 
-The 14,765 scan flip-flops were shifted in 1,195 s of simulation (run R10).
-In shift mode the scan ports keep +7,108.2 ps of setup at SS (scan_in[4])
-and +7,142.9 ps at the outputs (scan_out[0]), and +20.1 ps of hold at FF
-(scan_in[6]) and +54.1 ps at the outputs (scan_out[4]) (run R10). The SRAMs
-are not scanned and lose their contents during a test. scan_en must be 0 in
-functional operation, and both resets must be applied after a test. scan_out
-is not defined by a reset, and in the four-state reset simulation of run R10
-scan_out[1], [2] and [6] stayed unknown.
+The flush compares scan_out with the loaded stream, inverted for a chain of
+odd length, and found no mismatch on any chain, so the polarity in the table
+is measured. The 14,765 scan flip-flops were shifted in 1,427 s of
+simulation (run R14). In shift mode the scan ports keep +4,626.9 ps of setup
+at SS (scan_in[5]) and +4,642.0 ps at the outputs (scan_out[0]), and +17.0
+ps of hold at FF (scan_in[4]) and +76.7 ps at the outputs (scan_out[5]) (run
+R14). The SRAMs are not scanned and lose their contents during a test.
+scan_en must be 0 in functional operation, and both resets must be applied
+after a test. scan_out is not defined by a reset, and in the four-state
+reset simulation of run R14 scan_out[2] and [6] stayed unknown.
 
 7 Power and IR drop
 ===================
@@ -388,36 +393,36 @@ The block has one supply, VDD, and ground, VSS, with pins on its M9 straps
 (section 2). The nominal supply is 0.70 V. The timing corners of the Liberty
 views are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The power of run R10 was taken by the sign-off on the workload test of the
+The power of run R14 was taken by the sign-off on the workload test of the
 testbench, over 60.6 us of traffic in functional mode at TT, and is listed
 below.
 
 ===========================  =========  =========
-Share (run R10)              Power      Note
+Share (run R14)              Power      Note
 ===========================  =========  =========
-clock network                10.8 mW
+clock network                10.5 mW
 sequential cells             7.7 mW
-combinational cells          20.3 mW
+combinational cells          20.4 mW
 macros                       75.0 mW    estimate
-total                        113.8 mW   estimate
+total                        113.7 mW   estimate
 of which leakage             3.1 mW
 ===========================  =========  =========
 
 The macro share rests on the typical-only fakeram views and on the fixed
 power per macro of the sign-off limits, so it and the total are estimates.
 The activity comes from a simulation without cell delays, so glitch power is
-left out. At 0.70 V the total draws 162.6 mA (run R10, estimate).
+left out. At 0.70 V the total draws 162.4 mA (run R14, estimate).
 
 The static IR drop is limited to 3% per rail at the typical corner, 21 mV on
 VDD and 21 mV on VSS, measured inside the block from its M9 pins with ideal
-supplies on the 13 straps of each rail. The drops of run R10 are listed
+supplies on the 13 straps of each rail. The drops of run R14 are listed
 below.
 
 ======  ======  =======  =======  ===========================================
-Rail    Limit   Drop     Drop     Worst point (run R10)
+Rail    Limit   Drop     Drop     Worst point (run R14)
 ======  ======  =======  =======  ===========================================
-VDD     3%      2.20%    15.4 mV  tag macro of bank 1 way 0, (193.759, 80.88)
-VSS     3%      2.25%    15.7 mV  tag macro of bank 1 way 0, (193.759, 80.88)
+VDD     3%      2.21%    15.5 mV  tag macro of bank 1 way 0, (193.759, 80.88)
+VSS     3%      2.26%    15.8 mV  tag macro of bank 1 way 0, (193.759, 80.88)
 ======  ======  =======  =======  ===========================================
 
 The IR analysis counts each macro at a fixed power, 3.0 mW for a 256x256,
@@ -435,8 +440,8 @@ Every view is built by the repository's Makefile from the final database of
 its revision, and none is committed. ``make views`` builds the A0 views in
 ``build/rnc/views`` and ``make views_b0`` the B0 views in
 ``build/rnc_b0/views``. ``make signoff`` builds both before signing each
-off. The figures of this document come from the A0 views and reports of run
-R10.
+off. The A0 figures of this document come from the views and reports of run
+R14.
 
 The Liberty views are timing models written by ``flow/views.tcl`` from the
 routed database with its extracted parasitics. Each corner is written in a
@@ -444,10 +449,12 @@ session of its own, because with several corners loaded the fast view takes
 the slow clock-to-output. The clock ports are given ideal input transitions,
 so that the driving cell of the SDC is not counted into every arc. Every
 corner uses the typical-only fakeram timing views, so every arc through a
-macro is an estimate. The area in the Liberty cell (34,767.0 um2 in run
-R10) is not the outline, which the LEF gives.
+macro is an estimate. The area in the Liberty cell (34,794.7 um2 in run
+R14) is not the outline, which the LEF gives.
 
-The A0 views are listed below.
+The A0 views are listed below. The views folder of run R14 holds these ten
+files and no other. Its netlist contains no tap, fill or decap cell, and its
+GDS and SPEF are byte copies of those of the final database.
 
 ==============  ===============  ================================================  ====================  ===================================
 View            File             Made by                                           Corner                Use
@@ -501,36 +508,47 @@ the sign-off installation, which is not among the views (section 9).
 9 Open items
 ============
 
-Every measured figure of sections 1 to 8 comes from run R10, which rebuilt
-the design from the clock tree on the placement of run R09, except the
-synthesized cell count of run R09, whose netlist R10 reuses. A0 is not signed
-off.
-The full sign-off of R10 failed on the slew of one clock pin and on a stale
-pending row, and a rerun of the slack and electrical checks with the pending
-list of R10 gave a partial result with the electrical check open. The closing
-run, R11, will replace every figure and view of this document. The items
-below are open.
+A0 is signed off. The sign-off of run R14 ended in SIGNOFF PASS with 27
+checks passed and no pending row, and the own checks (128 of 128), the scan
+flush and the four-state reset of run R14 passed on the same final
+database. R14 resumed R13 from its marker stage, so its synthesis,
+floorplan, placement and clock tree are those of R12, and its routes those
+of R13 apart from five nets that the trim stage routed again. Every A0
+figure of sections 1 to 8 comes from run R14.
 
-- The clock-tree slew at the input of the tag bank 0 way 2 macro clock
-  buffer, 142.2 ps against 120 ps (run R10, section 4.2).
-- Three macro clock offsets over 15 ps, -20.8 ps worst (run R10, section
-  4.3).
-- The registers on port paths stand 32.1 ps from the port reference at SS
-  against the specification's 30 ps budget (run R10, section 4.2).
-- Clock insertion and skew have not been measured at TT.
-- The shift-mode budget of the scan ports is 2.5 ns in the SDC and the
-  sign-off configuration, and 5 ns in Matane-RNC specification, section 10.1,
-  and Matane-RNC interface, section 10. This document gives the SDC's value.
-- The LEF obstructions start 0.139 um above the lower edge of the outline, so
-  a strip of that height along the south edge is not obstructed. No keep-out
-  beyond the outline is defined.
-- The SDC views read a helper of the sign-off installation that chooses the
-  port reference, and it is not delivered with them.
+The clock items that run R10 had left open meet their limits in run R14:
+the clock-tree slew (104.2 ps at SS against 120 ps), the macro clock offsets
+(-14.4 to +11.0 ps against 15 ps) and the port registers (27.8 ps from the
+port reference at FF against 30 ps), all in sections 4.2 and 4.3. The
+shift-mode budget of the scan ports is 5 ns in the SDC and in the sign-off,
+as in the specification (section 6). The grid with the sparser rail cuts has
+been routed since run R11 and is the grid of the R14 database. The items
+below are still open for A0.
+
+- Clock insertion and skew have not been measured at TT. The own clock
+  check of run R14 ran at SS and FF only. The sign-off's register arrivals
+  at TT (latest 262.8 ps, spread 62.9 ps, registers only) are on its own
+  basis, which at SS gives 318.3 and 69.5 ps where the own check gives
+  343.4 and 76.5 ps.
+- The sign-off's clocks check allows the port registers 58.8 ps from the
+  port reference, and the specification 30 ps. The 30 ps budget is checked
+  only by reading the sign-off's figure (section 4.2).
+- The LEF obstructions start 0.175 um above the lower edge of the outline
+  (run R14), so a strip of that height along the south edge is not
+  obstructed. No keep-out beyond the outline is defined.
+- The SDC views of run R14 read a helper of the sign-off installation that
+  chooses the port reference, and it is not delivered with them.
 - The order of each scan chain is written by the flow beside the placed
-  database and is not among the views, and no report of run R10 gives the
-  polarity of each chain.
-- The views of run R10 were not built from a clean checkout, and the grid
-  with sparser rail cuts, committed after R10, has not been through a route.
+  database and is not among the views. The polarity of each chain is given
+  in section 6.
+- The sign-off's DRC deck ran on 134 of the die's 667 windows in run R14,
+  and the 78,183 markers in the 16 rules that stock blocks also break were
+  not judged. The fakeram macros are empty cells in the GDS and were taken
+  as their LEF pins.
+- The A0 database was not built from a clean checkout of the signed-off
+  commit, because R14 reused R13's databases up to the marker stage. The
+  trim stage of R14 does not time its own edits, so the final report and
+  the sign-off are the only timing of them (run R14 record, section 5).
 
 B0 was routed on R13's final A0 database (record of B0 on R13): 1,525
 changes against a cap of 5,081, setup -2.0 ps at SS, hold +2.2 ps at FF

@@ -131,7 +131,7 @@ check in 1,947 s at a peak of 13.1 GB, the rtl check included:
 
    PASS  rtl          7 of 7 items passed
            note: not a full proof: 8 of 47199 compare points rest on 20000 random cycles
-   PASS  clocks       17 of 17 items passed
+   PASS  clocks       16 of 16 items passed
            slew/func/TT: 42.279 ps (at most 60), result.g_bank[0].g_row[3].record[19]$_DFF_P_/CLK; 0 of 14765 pins over
            port_skew/func/FF/core_clk: 0.02778 ns (at most 0.0588), result.res_data[28]$_SDFF_PN0_/CLK; 0 of 1005 port registers over
    SIGNOFF PASS rnc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

@@ -51,7 +51,7 @@ The table gives each target against its measured figure and the run that gave it
 | Macro clock pins against the register mean | 15 ps | -11.1 to +11.0 ps (SS), -14.4 to +5.4 ps (FF) | R14, own check |
 | SLVT share | 32% of cells at most | 16.87% | R14, own check |
 | Hold buffers | under 10% of cell area | 3.13% | R14, own check |
-| Static IR drop | 3% per rail | 2.26% | R11 pass 1 |
+| Static IR drop | 3% per rail | 2.26% (VSS), 2.21% (VDD) | R14, sign-off |
 | Power | - | 113.7 mW (estimate) | R14, sign-off |
 | Routing | M2 to M7, no violation | 0 router markers; sign-off routing and drc pass | R14 |
 
