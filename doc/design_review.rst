@@ -16,7 +16,7 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-11). The change of the clock plan for run R10 (delay chains
+them (I-01 to I-12). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
 R09 placement, which found seven faults (C-01 to C-07). The delay cells and
@@ -254,8 +254,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
        uncertainty of 10 ps, and a trial B0 count runs before A0 is frozen.
      - A0 hold reports at 10 ps on macro inputs and scan paths. Trial B0
        change count against 4% of the cells.
-     - passes: trial B0 count of 423 changes against 5,057, with hold at
-       10 ps uncertainty short on 5 func and 5 shift endpoints (run R09)
+     - passes: B0 precheck of 353 changes against 5,081 on the signed-off
+       A0 database, with no hold endpoint short at 10 ps uncertainty (run
+       R14); B0's repair there made 1,488 changes and its swap stage 31
+       more (record of B0 on R14)
    * - R2-6
      - Software could not tell when an invalidate-all had taken effect.
      - moderate
@@ -394,6 +396,22 @@ sign-off bench may not reach inside the design and also runs on netlists.
        database.
      - passes in run R14 (own checks): skew 76.5 ps at SS and 66.4 ps at
        FF, macros within -14.4 to +11.0 ps, ray store -6.6 ps at SS
+   * - I-12
+     - B0's route removes every signal wire and routes the design again, so
+       nets that the repair never touched change too. On R13 and R14 the
+       same nets (two BUFx2 drivers of long wires, an AO221 driver in the
+       result bank, two inverters) came out at up to 94.6 ps after the
+       repair had seen them under 76 ps, and setup lost 2.1 to 3.4 ps
+       (records of B0 on R13 and R14).
+     - moderate
+     - A swap stage on the route's own extraction: threshold swaps for
+       transition, setup and hold, resizes of SLVT drivers with only their
+       nets routed again, and the change count taken again (specification,
+       section 11.1).
+     - B0 final stage figures and the B0 sign-off.
+     - open: on R14 the swaps took the 30 nets under 80 ps (estimates), but
+       the reroute around a resized AO221x2 in a dense row stopped at 32
+       markers, so B0 has no final database (record of B0 on R14)
    * - C-01
      - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
        13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the

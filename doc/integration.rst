@@ -38,9 +38,8 @@ standard cells changed from A0                  at most 4%
 B0 keeps the RTL, macros, pins, power grid and clock tree of A0, and its
 netlist must be equivalent to the A0 netlist. The 4% counts cells added,
 resized or moved in the A0 final database, without tap, fill and decap cells.
-On the A0 database of run R09 it allows 5,057 changes (Matane-RNC
-specification, section 11.2), and it is taken again from the A0 database that
-is signed off. The B0 sign-off holds the ports, the pin positions, the outline
+On the signed-off A0 database of run R14 it allows 5,081 changes
+(Matane-RNC specification, section 11.2). The B0 sign-off holds the ports, the pin positions, the outline
 and the clock tree to the A0 database, so the outline, LEF abstract, pin order
 and supply pins of section 2 serve both revisions.
 
@@ -550,14 +549,10 @@ below are still open for A0.
   trim stage of R14 does not time its own edits, so the final report and
   the sign-off are the only timing of them (run R14 record, section 5).
 
-B0 was routed on R13's final A0 database (record of B0 on R13): 1,525
-changes against a cap of 5,081, setup -2.0 ps at SS, hold +2.2 ps at FF
-under 10 ps of uncertainty, and 31 data nets between 80 and 94.5 ps. It did
-not close, so no B0 GDS, views or sign-off exist. The figures below are the
-earlier ones.
-The B0 repair stage on the R09 database made 1,847 changes against the cap
-of 5,057, with setup at SS at +0.9 ps, hold at FF at +3.0 ps and the worst
-data net at 78.3 ps (record of the B0 trial on R09). On the R10 database the
-own B0 precheck counts 389 data nets slewing between 80 and 120 ps and no
-endpoint with negative hold slack at FF under 10 ps of uncertainty, against
-a cap of 5,067, which is 4% of its 126,678 cells (run R10).
+B0 is not signed off, and no B0 GDS, views or sign-off exist. On R14's
+final A0 database the own B0 precheck counts 353 data nets between 80 and
+120 ps and no endpoint with negative hold slack under 10 ps of uncertainty,
+against the cap of 5,081. B0 on R14 made 1,519 changes against that cap;
+its route left 30 data nets between 80 and 94.6 ps, which the swap stage
+took under 80 ps on estimates, and the reroute of its three resized drivers'
+nets stopped at 32 markers (record of B0 on R14).

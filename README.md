@@ -25,11 +25,14 @@ timing ECO had chosen on stale parasitics. That took the skew at SS from
 93.3 to 76.5 ps, the ray store from +15.9 to -6.6 ps against the register
 mean, and the worst clock-pin slew at TT from 60.247 to 42.3 ps.
 
-B0 is not signed off. On R13's final database it was repaired and routed
-and did not close (setup -2.0 ps at SS, 31 data nets over 80 ps,
-`runs/b0_r13.rst`). A swap stage on the B0 route's own extraction
-(`flow/b0_vt.tcl`) now follows the route, and B0 runs again on R14's final
-database.
+B0 is not signed off. On R14's final database it was repaired (1,488
+changes against a cap of 5,081) and routed to 0 markers, and its route's
+extraction again showed 30 data nets over 80 ps (up to 94.6 ps) and setup
+-0.1 ps at SS. The new swap stage (`flow/b0_vt.tcl`) took them to none and
+setup to +2.1 ps by 30 threshold swaps and 3 resizes (1,519 changes, on
+estimates for the resized nets), but the reroute of the resized drivers'
+nets stopped at 32 markers around a resized AO cell, so B0 has no final
+database or sign-off (`runs/b0_r14.rst`).
 
 The table gives each target against its measured figure and the run that gave it. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
 
@@ -42,7 +45,7 @@ The table gives each target against its measured figure and the run that gave it
 | Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R14, sign-off |
 | Setup at SS, routed | 0 ps or better | +5.2 ps | R14, sign-off |
 | Hold at FF, routed | 0 ps or better | +5.5 ps (func and shift) | R14, sign-off |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0 on R13: 31 data nets at 80 to 94.5 ps | R14, sign-off; B0 on R13, final report |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0 on R14: 30 data nets at 80 to 94.6 ps after its route, none after the swap stage (estimate), which did not finish | R14, sign-off; B0 on R14, swap stage |
 | Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
 | Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
 | Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R14, own check |
