@@ -117,3 +117,14 @@ a net whose A0 wire runs long for its driver, or a buffer in place of an
 upsized AO cell. In the swap stage, a resize should be allowed only where
 the larger cell's pins keep their access, or replaced by a swap of the
 loads. Either way B0 needs a route and its sign-off, about 2.5 hours.
+
+5 Not checked
+-------------
+
+- The swap stage changed three register masters by threshold swap. Whether
+  the B0 sign-off's frozen clock-tree and logic checks accept that was not
+  seen, since B0 reached no sign-off.
+- The figures after the swaps rest on the old wires of the ten nets that
+  the stage routed again.
+- The B0 electrical check's tool row, B0's views and B0's own checks.
+

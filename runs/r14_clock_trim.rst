@@ -179,3 +179,6 @@ netlist. The clock arrival table of the final database is in
   is not written.
 - The trim stage's register mean includes the 38 cfg_clk registers (294.6
   ps against the own check's 295.2 ps at SS).
+- The trim stage takes the nearest buffer on the branch net with no limit
+  on distance or fanout. On R14 the moves were 3.1 and 7.0 um, and the TT
+  clock-pin slew was judged only by the sign-off.
