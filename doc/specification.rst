@@ -828,9 +828,11 @@ the centre. In run R10 the clock took 126.2 ps from the pin to the root
 and up to 221.8 ps from the root down to the southwest corner, 348.0 ps in
 all at SS. The budget is therefore the limit, 350 ps, with 2.0 ps kept, and
 a tree that puts its root nearer the clock pin is the way to more margin.
-At FF the insertion is 260.7 ps. After the clock ECO of section 8.4, run
-R13 has 343.2 ps at SS and 254.5 ps at FF, and a skew of 93.3 ps at SS,
-over its limit (own clock check on the final database).
+At FF the insertion is 260.7 ps. After the clock ECO and the trims of
+section 8.4, the signed-off run R14 has 343.4 ps at SS and 254.7 ps at FF,
+and a skew of 76.5 ps at SS and 66.4 ps at FF, against the skew budget of
+50 ps that the tree stage aims for and the 80 ps limit (own clock check on
+the final database).
 
 8.4 Clock ECO on the routed tree
 --------------------------------
