@@ -161,6 +161,16 @@ setup at SS is the cfg port path with 958.2 ps.
      0.1904   data required time
      0.0055   slack (MET)
 
+A third run with the release bars (``signoff run signoff/rnc.toml
+--release -j 8``, its own output folder, no other job on the machine) also
+passed, and compared the 23 recorded figures of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rnc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in a worktree outside the project folder.
 The scan flush loaded and unloaded all 8 chains (14,765 flip-flops, 1,427 s
 of shift), and the four-state reset passed on the RTL and on the final
 netlist. The clock arrival table of the final database is in

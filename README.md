@@ -66,8 +66,10 @@ because the fakeram views are typical only.
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
 `SIGNOFF PASS` counts as signed off. Run R14's second sign-off ended in
 SIGNOFF PASS; its first had failed on R13's clock-pin slew row, which the
-pending list still held when it started, as nothing failed under it. Its
-checks are listed below.
+pending list still held when it started, as nothing failed under it. A
+third run with the release bars (`--release`) also ended in SIGNOFF PASS,
+with the 23 recorded figures of `runs/signoff.csv` compared. Its checks are
+listed below.
 
 | Check | R14 | Note |
 |---|---|---|
