@@ -187,6 +187,7 @@ global_route -start_incremental
 set masters_before [cell_masters]
 set pins_before    [net_pins]
 set resize_target  [expr {0.95 * $b0_data_slew_ps}]
+set old_masters    {}
 foreach net [lindex [b0_data_slews] 1] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} continue
@@ -201,6 +202,7 @@ foreach net [lindex [b0_data_slews] 1] {
     if {[lindex [b0_net_slew $net] 0] <= $resize_target && [worst_hold] >= $hold_floor &&
         ($setup_after >= $setup || $setup_after >= 1.0)} {
       lappend resized $inst
+      dict set old_masters [$inst getName] $old
       puts $out [format "%-60s %s -> %s, net %s %.1f ps" [$inst getName] [$old getName] $name \
         [get_full_name $net] $slew]
       break
@@ -392,14 +394,46 @@ puts "B0 swapped: $after"
 # Route of the resized drivers' nets
 # ----------------------------------------------------------------------------
 # The figures above keep the old wires of these nets; the final stage
-# extracts the new ones. The router holds the whole design (about 38 GB),
-# so this stage runs alone.
+# extracts the new ones. Only a pin whose shapes differ between the old and
+# the new master loses its net's wires: on R14 the stage routed all ten
+# nets on three resized cells, among them two result-bank select nets of
+# 12 and 14 pins whose shapes had not changed, and 28 of the 32 markers
+# left after 64 iterations lay on them around the resized AO221 cell.
+# Markers left after the route get one more pass with their nets' wires
+# removed. The router holds the whole design (about 38 GB), so this stage
+# runs alone.
+proc pin_shapes {master name} {
+  set shapes {}
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc marked_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+  close $file
+  return $nets
+}
+
 if {[llength $resized]} {
   set nets {}
   foreach inst $resized {
+    set old [dict get $old_masters [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
+      set name [[$iterm getMTerm] getName]
+      if {[pin_shapes $old $name] eq [pin_shapes [$inst getMaster] $name]} continue
       dict set nets [$net getName] $net
     }
   }
@@ -410,16 +444,27 @@ if {[llength $resized]} {
     }
   }
   set moved [destroy_changed_wires $pins_before]
-  puts "resized drivers: [llength $resized], nets to reroute: [dict size $nets] on their pins, $moved with moved pins"
+  puts "resized drivers: [llength $resized], nets to reroute: [dict size $nets] on changed pins ([join [dict keys $nets]]), $moved with moved pins"
   global_route -end_incremental
   set_thread_count 12
-  set retries [route_with_retry \
-    -output_drc           $reports/5_5_vt_drc.rpt \
-    -droute_end_iter      64 \
-    -drc_report_iter_step 8 \
-    -verbose              1]
-  puts "detailed route retries: $retries"
-  set markers [count_markers $reports/5_5_vt_drc.rpt]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set retries [route_with_retry \
+      -output_drc           $reports/5_5_vt_drc.rpt \
+      -droute_end_iter      64 \
+      -drc_report_iter_step 8 \
+      -verbose              1]
+    set markers [count_markers $reports/5_5_vt_drc.rpt]
+    puts "route pass $pass: $retries retries, $markers markers"
+    if {$markers == 0 || $pass == 2} break
+    set marked [marked_nets $reports/5_5_vt_drc.rpt]
+    dict for {name net} $marked {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "route pass $pass: wires of [dict size $marked] marked nets removed ([join [dict keys $marked]])"
+  }
   if {$markers > 0} {
     error "$markers routing markers remain, see $reports/5_5_vt_drc.rpt"
   }
