@@ -147,9 +147,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
        enable.
      - Gate-level simulation from random starts. Reset in mid-traffic, then
        launches to all 256 slots with no busy error and no stray record.
-     - passes: test=core_reset, and the sign-off's gate-level runs of every
-       bench test on the final netlists of runs R08 and R09 from four random
-       starts
+     - passes: test=core_reset, and the gate-level runs of every bench test
+       on both netlists in the sign-off of run R14, from random starts
+       (commit d6223a5)
    * - DR-09
      - Clocking the macros 40 ps ahead of the register mean could not fit.
        The farthest macro clock pin is about 380 um from the corner, about
@@ -162,8 +162,11 @@ sign-off bench may not reach inside the design and also runs on netlists.
        50 ps.
      - Post-tree script at SS and FF reporting every macro clock pin and
        register group against the mean. The sign-off clock figures.
-     - open: 2 of 21 macro clock pins outside 15 ps (+16.2 ps), skew 93.4 ps
-       and insertion 348.2 ps at SS (run R09, own clock check)
+     - open: insertion 343.4 ps and skew 76.5 ps at SS (254.7 and 66.4 ps at
+       FF), within the 350 ps and 80 ps limits but not the 300 ps budget or
+       the 50 ps target. Every macro clock pin is within 15 ps of the register
+       mean (-11.1 to +11.0 ps at SS, -14.4 to +5.4 ps at FF). Run R14, own
+       clock check (commit d6223a5)
    * - DR-10
      - Hold buffers exceeded 10% of the cell area. About 1,900 macro inputs
        need about 53 ps of padding at FF under B0 rules. Four BUFx2 each,
@@ -174,7 +177,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        keeps a hold-area budget by location.
      - Script summing the hold-repair cell area after A0 and after B0 against
        10% of the cell area.
-     - passes A0: hold cells 3.03% of the cell area (run R09). B0 planned
+     - passes A0: hold cells 3.13% of the cell area (run R14, commit
+       d6223a5). B0 planned
    * - DR-11
      - B0 could not stay within 4% of the cells if A0 closed at 120 ps. A
        typical flip-flop net slews 90 to 115 ps at SS, so fixing one in four
@@ -184,7 +188,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        off at 120 ps. B0 carries the hold work, planned at 2.5% of the cells.
      - On the routed A0 database, count nets slewing 80 to 120 ps and hold
        endpoints short at 10 ps uncertainty. The B0 change-count script.
-     - passes A0: 423 changes against 5,057 (run R09). B0 trial planned
+     - passes A0: 353 changes against 5,081 (run R14, commit d6223a5).
+       B0 trial planned
    * - DR-12
      - The core was sized for 6,100 um2 of cells, but the planned storage
        alone is about 8,000 flip-flops (2,900 um2). With the pipeline
@@ -195,7 +200,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        gives the formula and the current estimate.
      - The CI floorplan check of utilization. Flip-flop and cell counts of
        the first synthesis in the run records.
-     - passes: make check_floorplan in R02, R03 and R04 (52.0%), counts in R01 and R03
+     - passes: 52.36% at the floorplan against 52 +- 1% (run R14, own check,
+       commit d6223a5), counts in R01 and R03
    * - R2-1
      - A fill could replace a line in the data macros while later rays of a
        group were still to read it there, so those rays were tested against
@@ -290,7 +296,7 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - Bench run test=reg_reset for the handshake across resets. A structural
        check that every synchronizer input comes from a flip-flop.
      - fixed in RTL, test=reg_reset passes. Structural clock-crossing check
-       passes in sign-off (run R09)
+       passes in the sign-off of run R14 (commit d6223a5)
    * - I-03
      - The first synthesis, at 24 window entries, gave 103,982 logic cells
        against the plan's estimate of 50,000 (run R01), so the core grew past
@@ -301,7 +307,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        alone takes about 70,000 cells in its own trial synthesis, against
        the 20,000 of the plan, and sets the count.
      - Cell counts of each run. The CI floorplan check of utilization.
-     - open: 113,907 synthesized cells in the sign-off's count (run R09)
+     - open: 113,907 synthesized cells in the sign-off's count and 127,035 in
+       the final database (run R14, commit d6223a5)
    * - I-04
      - Global placement stalled for over 40 minutes in the resizer on the scan
        enable net (16,533 pins with no buffer), because its Steiner tree was
@@ -323,8 +330,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        registers its stored-key compares in cycle 9, with +527 ps in its own
        trial synthesis with ideal wires. Run R05 placed the tester change.
      - Placement timing report by unit in each flow run.
-     - passes: setup at SS met in sign-off after the clock-tree delay chains
-       and the ECO stage (run R10); -27.4 ps in run R09
+     - passes: setup at SS +5.2 ps in the sign-off of run R14 (commit
+       d6223a5), against -27.4 ps in run R09
    * - I-06
      - The tester's kept carry-tree nets that are constant left 2,319
        unloaded buffers on one tie cell. The tie net had 2,380 loads and
@@ -333,7 +340,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - The floorplan stage deletes unloaded buffers and ties, and global
        placement gives every constant load its own tie cell.
      - Sign-off electrical check on the next routed run.
-     - passes: no slew violation in run R09
+     - passes: no pin over the 120 ps limit in the sign-off's electrical
+       check of run R14 (commit d6223a5)
    * - I-07
      - Synthesis folded the window's unpacked per-entry register arrays into
        two 32-bit memory words, so the sign-off could not pair 5,659 of
@@ -342,15 +350,17 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - The window declares those registers as packed arrays.
      - Sign-off RTL check on the next routed run. Lockstep run of the old
        and new window RTL.
-     - passes: sign-off RTL check (runs R08, R09); lockstep of 4 x 400,000 random
-       cycles shows no output difference
+     - passes: sign-off RTL check of run R14, 7 of 7 items, with 8 of 47,199
+       compare points resting on random cycles (commit d6223a5). Lockstep of
+       4 x 400,000 random cycles shows no output difference
    * - I-08
      - Abutted stacked macros left six M4 spacing errors at the lowest
        read-data pin of each upper macro (run R07).
      - moderate
      - Stacked macros stand 1.008 um apart.
      - Sign-off routing check on the next routed run.
-     - passes: no router violation (runs R08, R09)
+     - passes: 0 router markers, and the sign-off's routing and drc checks
+       pass in run R14 (commit d6223a5)
    * - I-09
      - Gate clones were split by count alone. One clone drove 17 registers
        over 90 x 80 um, and clock pins slewed at up to 91 ps at TT against
@@ -358,9 +368,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - serious
      - Clones take at most 12 registers within 20 um.
      - Sign-off clock-pin slew, own clock-tree slew item.
-     - passes for the clock pins: 52.6 ps at TT (run R10). Open for the
-       tree: one macro buffer input at 142.2 ps at SS, fed from a tap 148 um
-       away by the macro balance (run R10)
+     - passes: clock-pin slew 42.3 ps at TT (sign-off) and clock-tree slew at
+       most 104.2 ps at SS and 101.0 ps at FF (own clock check), run R14
+       (commit d6223a5)
    * - I-10
      - The ECO stage added its clock repeaters and then repaired timing on
        the SPEF of the route before them, in which the edited tap nets kept
@@ -376,10 +386,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
        marker stage's full route keeps the clock wires that no marker
        names.
      - Final report and sign-off hold at FF after the full route.
-     - passes in run R13 (final report): hold at FF +3.1 ps. The full
-       route left two ray store write-data paths at -1.9 and -0.5 ps, since
-       that macro's delay cell was timed on its tap net's old parasitics;
-       the threshold-swap stage took them to +10.3 and +10.9 ps
+     - passes in run R14 (final report and sign-off, commit d6223a5): hold at
+       FF +5.5 ps in func and shift, with no threshold swap needed after the
+       trims. The worst hold end moved from the ray store to a tester operand
+       register
    * - I-11
      - The clock-tree stage left two registers on fifth-level branch nets,
        beside leaf buffer inputs. One arrived 17.0 ps before any other sink
@@ -432,8 +442,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
        registers launch, less 10 ps.
      - Setup at SS after the clock-tree stage and in sign-off, paths
        launched from the line register.
-     - passes: setup at SS met in sign-off, +3.7 ps in the final report
-       (run R10); 76 line-register flops kept one or two stages
+     - passes: setup at SS +5.2 ps in the final report and sign-off of run
+       R14 (commit d6223a5). In run R10 the cut left 76 line-register flops
+       behind one or two stages
    * - C-03
      - The chains move hold misses rather than add them (FF func before
        repair: 3,506 to 3,440 endpoints, 243 new and 309 cleared), but the
@@ -442,7 +453,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - moderate
      - Hold stays repaired to 10 ps in A0.
      - Own hold-buffer area check and the B0 precheck count.
-     - passes: hold buffers 3.02% of cell area, against 3.03% (run R10)
+     - passes: hold buffers 3.13% of the cell area, and the B0 precheck finds
+       no hold endpoint short at 10 ps uncertainty (353 changes against
+       5,081). Run R14, own checks (commit d6223a5)
    * - C-04
      - The chains raise the register mean by about 2 ps and shift 883
        registers without a chain of their own by 10 to 23 ps. The worst
@@ -450,8 +463,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - moderate
      - The macro branches are chosen after the chains, against the new mean.
      - Own macro-offset check at SS and FF.
-     - open: tag bank 0 way 0 at -20.8 ps and stack level 6 at -18.3 ps at
-       SS, way 3 at -17.0 ps at FF (run R10)
+     - passes: every macro within -11.1 to +11.0 ps of the register mean at
+       SS and -14.4 to +5.4 ps at FF (run R14, own clock check, commit
+       d6223a5)
    * - C-05
      - The chains do not lower the insertion, which the late southwest
        corner sets (370.6 ps estimated, 348.2 ps routed in run R09, against
@@ -460,7 +474,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - The three trunk buffers become BUFx16f, about 6 ps less at SS in the
        estimate.
      - Own insertion check at SS.
-     - passes: 348.0 ps at SS, against 348.2 ps (run R10)
+     - passes: 343.4 ps at SS against the 350 ps limit (run R14, own clock
+       check, commit d6223a5)
    * - C-06
      - A chain's stage is 1.60 times slower at SS than at FF, against 1.46
        for the tree, so balance at SS leaves the delayed units early at FF.
@@ -470,7 +485,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - moderate
      - None beyond C-01. The skew is judged at both corners.
      - Own skew check at FF.
-     - passes: 79.3 ps at SS and 74.3 ps at FF (run R10)
+     - passes: 76.5 ps at SS and 66.4 ps at FF against 80 ps (run R14, own
+       clock check, commit d6223a5)
    * - C-07
      - The specification's first text of the change gave the 18 ps stage,
        claimed buffers on leaf buffers where only gates qualified, gave
@@ -503,18 +519,12 @@ sign-off bench may not reach inside the design and also runs on netlists.
        90 um.
      - Own clock-tree slew check at SS and FF on the routed layout. The clock
        stage reports each macro branch's length and input slew.
-     - failed in run R11's first pass: the bank 0 low and high data branches,
-       both unchained and fed from ``clkbuf_4_14__f_core_clk``, routed at
-       123.8 and 123.6 ps at SS and failed the sign-off's electrical check.
-       The ECO stage now gives a repeater halfway up every macro branch whose
-       buffer input slews over 110 ps on the extracted route (two in the
-       second pass); the clock stage is unchanged. In run R12 the repeaters
-       took the bank 0 data branches from 185.2 and 179.0 ps under the
-       limit, and the worst clock pin was a leaf buffer input at 126.7 ps
-       at FF (own clock check, no sign-off). Passes in run R13: the clock
-       ECO (specification, section 8.4) gave 4 repeaters on R12's route,
-       and no tree pin slews over 104.2 ps at SS (own clock check); the
-       sign-off's electrical check passed
+     - passes in run R14 (commit d6223a5): no tree pin slews over 104.2 ps at
+       SS or 101.0 ps at FF (own clock check), and the sign-off's electrical
+       check passed. The bank 0 data branches had failed that check in run
+       R11's first pass (123.8 and 123.6 ps at SS). The clock stage is
+       unchanged, and the clock ECO (specification, section 8.4) now adds
+       repeaters where a tree or macro buffer input slews over 110 ps
    * - C-09
      - The step balances the placement estimate, but from the clock stage to
        the route of run R10 the macro offsets shifted by -14.9 to +12.3 ps at
@@ -537,16 +547,12 @@ sign-off bench may not reach inside the design and also runs on netlists.
        rerouted. The clock stage aims its estimate below the mean, since
        chained branches moved later once routed.
      - Own macro-offset check at SS and FF on the routed layout.
-     - pass in run R11's first pass: every macro within -12.9 to +9.2 ps of
-       the register mean at SS and -12.5 to +8.8 ps at FF once routed.
-       Failed in run R12: the ECO's repeater on the ray store branch made
-       that macro +33.5 ps at SS and +24.2 ps at FF (own clock check on the
-       final database), since no offset is read again after the ECO's
-       clock edits. Run R13 reads the offsets again on the clock ECO's
-       extraction: every macro within -11.1 to +10.9 ps at SS except the ray
-       store at +15.9 ps (+11.3 ps at FF), which the clock ECO moved from
-       +22.4 ps to an earlier tap and the timing ECO gave one delay cell
-       timed on its tap net's old parasitics
+     - passes in run R14 (own clock check, commit d6223a5): every macro
+       within -11.1 to +11.0 ps of the register mean at SS and -14.4 to
+       +5.4 ps at FF, the ray store at -6.6 ps at SS once the trim stage
+       removed its delay cell. Failed in run R12 (ray store +33.5 ps at SS,
+       no offset read again after the ECO's clock edits) and in run R13 (ray
+       store +15.9 ps, its delay cell timed on its tap net's old parasitics)
    * - C-10
      - The first delay cell is moved to the midpoint between the tap and itself
        without regard to what lies there. On the R09 placement the midpoint of
@@ -569,10 +575,12 @@ sign-off bench may not reach inside the design and also runs on netlists.
        halves.
      - Stage report of every moved cell. Own clock-tree slew check at SS on the
        routed layout.
-     - open: no delay cell was moved in run R11. The ECO's repeater of the
-       bank 0 low data branch has the same kind of midpoint, (201.9, 143.2)
-       um, and a probe on the R11 route legalized it about 8 um west; its
-       routed place is not measured
+     - open: the own clock-tree slew check passes in run R14 (104.2 ps at SS,
+       commit d6223a5), but no run record since R11, in which no delay cell
+       was moved, gives a moved cell's displacement or the lengths of its
+       halves. The ECO's repeater of the bank 0 low data branch has the same
+       kind of midpoint, (201.9, 143.2) um, and a probe on the R11 route
+       legalized it about 8 um west. Its routed place is not measured
    * - C-11
      - B0 keeps the A0 tree, and its sign-off holds every clock-tree pin to 80
        ps, which signoff/pending lists as a fault of the command. With the
