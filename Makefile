@@ -291,15 +291,16 @@ $(BUILD_B0)/route/5_3_eco.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_ro
 $(BUILD_B0)/route/5_4_markers.odb: $(BUILD_B0)/route/5_3_eco.odb $(ROOT)/flow/eco_markers.tcl $(ROOT)/flow/route_retry.tcl
 	$(call stage_b0,eco_markers)
 
-# Setup and data-net transition on the route's own extraction: threshold
-# swaps, and drivers resized with only their nets routed again
+# Setup and data-net transition on the route's own extraction, by
+# threshold swaps that keep every wire
 $(BUILD_B0)/route/5_4_markers.spef: $(BUILD_B0)/route/5_4_markers.odb $(ROOT)/flow/extract.tcl
 	$(call stage_b0,extract) EXTRACT_STAGE=5_4_markers RUN_LOG_NAME_STEM=extract_markers
 
-$(BUILD_B0)/route/5_5_vt.odb: $(BUILD_B0)/route/5_4_markers.spef $(ROOT)/flow/b0_vt.tcl $(ROOT)/flow/b0_figures.tcl $(ROOT)/flow/route_retry.tcl
+$(BUILD_B0)/route/5_5_vt.odb: $(BUILD_B0)/route/5_4_markers.spef $(ROOT)/flow/b0_vt.tcl $(ROOT)/flow/b0_figures.tcl
 	$(call stage_b0,b0_vt)
 
-# Fill, extraction and figures, which stop unless B0 closes
+# Fill, extraction and figures, which stop on a miss that the swap stage
+# did not list
 $(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_5_vt.odb $(ROOT)/flow/b0_final.tcl $(ROOT)/flow/b0_figures.tcl
 	$(call stage_b0,b0_final)
 

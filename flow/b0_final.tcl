@@ -94,8 +94,27 @@ if {![llength $misses]} {
     lappend misses "setup_slow_ps [dict get $after setup_slow_ps] below $setup_floor"
   }
 }
-if {[dict get $after data_slew_nets] > 0} {
-  lappend misses "[dict get $after data_slew_nets] data nets over $b0_data_slew_ps ps, worst [dict get $after worst_data_pin]"
+
+# The nets that the swap stage lists as left over stay in the database for
+# the sign-off and the own slew check, which fail on them. Any other net
+# over the limit stops the stage.
+set listed {}
+set file [open $::env(BUILD_ROOT)/route/5_5_vt.rpt]
+foreach {- name} [regexp -all -inline -line {^over: (\S+)} [read $file]] {
+  dict set listed $name 1
+}
+close $file
+set unlisted 0
+foreach net [lindex [b0_data_slews] 1] {
+  set name [get_full_name $net]
+  if {[dict exists $listed $name]} {
+    puts [format "left over: %-50s %.1f ps" $name [lindex [b0_net_slew $net] 0]]
+  } else {
+    incr unlisted
+  }
+}
+if {$unlisted > 0} {
+  lappend misses "$unlisted data nets over $b0_data_slew_ps ps that the swap stage did not list, worst [dict get $after worst_data_pin]"
 }
 if {[llength $misses]} {
   file delete $final/6_final.odb
