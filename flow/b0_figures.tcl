@@ -10,13 +10,25 @@ proc b0_worst_slack {delay scene} {
   return [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
 }
 
+# Worst slew of both edges
+# A port's slew_max property gives its falling slew alone (miss_addr[1]
+# of B0 on R14: 78.2 ps, against 89.2 ps rising), so both edges are read.
+proc b0_pin_slew {pin} {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {$rise eq "" || $fall eq ""} {
+    return [expr {$rise eq "" ? $fall : $rise}]
+  }
+  return [expr {max($rise, $fall)}]
+}
+
 # Worst slew over both corners at the pins of one net, and its pin
 proc b0_net_slew {net} {
   set worst ""
   set worst_pin ""
   foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
     if {$pin eq "NULL"} continue
-    set slew [get_property $pin slew_max]
+    set slew [b0_pin_slew $pin]
     if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
       set worst $slew
       set worst_pin [get_full_name $pin]

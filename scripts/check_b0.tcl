@@ -252,9 +252,14 @@ if {$step eq "slew"} {
         break
       }
     }
+    # A port's slew_max property gives its falling slew alone
     foreach pin [concat [get_pins -of_objects $net] [get_ports -of_objects $net]] {
       if {$pin eq "NULL"} continue
-      set slew [get_property $pin slew_max]
+      set slew [get_property $pin slew_max_rise]
+      set fall [get_property $pin slew_max_fall]
+      if {$slew eq "" || ($fall ne "" && $fall > $slew)} {
+        set slew $fall
+      }
       if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
         set worst $slew
       }

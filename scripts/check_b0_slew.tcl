@@ -111,11 +111,22 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Transition by net
 # ----------------------------------------------------------------------------
+# A port's slew_max property gives its falling slew alone (miss_addr[1]
+# of B0 on R14: 78.2 ps, against 89.2 ps rising), so both edges are read.
+proc pin_slew {pin} {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {$rise eq "" || $fall eq ""} {
+    return [expr {$rise eq "" ? $fall : $rise}]
+  }
+  return [expr {max($rise, $fall)}]
+}
+
 proc worst_slew {net} {
   set worst ""
   foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
     if {$pin eq "NULL"} continue
-    set slew [get_property $pin slew_max]
+    set slew [pin_slew $pin]
     if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
       set worst $slew
     }
