@@ -177,8 +177,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
        keeps a hold-area budget by location.
      - Script summing the hold-repair cell area after A0 and after B0 against
        10% of the cell area.
-     - passes A0: hold cells 3.13% of the cell area (run R14, commit
-       d6223a5). B0 planned
+     - passes: hold cells 3.13% of the cell area in A0 (run R14, commit
+       d6223a5) and 3.11% in B0 (B0 on R14, flow of commit cb3e042, own
+       check)
    * - DR-11
      - B0 could not stay within 4% of the cells if A0 closed at 120 ps. A
        typical flip-flop net slews 90 to 115 ps at SS, so fixing one in four
@@ -188,8 +189,9 @@ sign-off bench may not reach inside the design and also runs on netlists.
        off at 120 ps. B0 carries the hold work, planned at 2.5% of the cells.
      - On the routed A0 database, count nets slewing 80 to 120 ps and hold
        endpoints short at 10 ps uncertainty. The B0 change-count script.
-     - passes A0: 353 changes against 5,081 (run R14, commit d6223a5).
-       B0 trial planned
+     - passes: A0 precheck 353 changes against 5,081 (run R14, commit
+       d6223a5). B0 on R14 changed 1,520 cells against 5,081 in its
+       sign-off's goal (flow of commit cb3e042)
    * - DR-12
      - The core was sized for 6,100 um2 of cells, but the planned storage
        alone is about 8,000 flip-flops (2,900 um2). With the pipeline
@@ -262,8 +264,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        change count against 4% of the cells.
      - passes: B0 precheck of 353 changes against 5,081 on the signed-off
        A0 database, with no hold endpoint short at 10 ps uncertainty (run
-       R14); B0's repair there made 1,488 changes and its swap stage 31
-       more (record of B0 on R14)
+       R14); B0's repair there made 1,488 changes and its swap stage 34
+       more, 1,520 in the B0 sign-off's count (record of B0 on R14)
    * - R2-6
      - Software could not tell when an invalidate-all had taken effect.
      - moderate
@@ -415,13 +417,15 @@ sign-off bench may not reach inside the design and also runs on netlists.
        (records of B0 on R13 and R14).
      - moderate
      - A swap stage on the route's own extraction: threshold swaps for
-       transition, setup and hold, resizes of SLVT drivers with only their
-       nets routed again, and the change count taken again (specification,
-       section 11.1).
+       transition, setup and hold, which keep every wire, and the change
+       count taken again (specification, section 11.1). A net whose driver
+       is already SLVT is listed and left over.
      - B0 final stage figures and the B0 sign-off.
-     - open: on R14 the swaps took the 30 nets under 80 ps (estimates), but
-       the reroute around a resized AO221x2 in a dense row stopped at 32
-       markers, so B0 has no final database (record of B0 on R14)
+     - open: on R14 the swaps took 31 of the route's 34 nets over 80 ps
+       under it. Three nets with SLVT drivers stay at 82.2 to 82.7 ps at
+       SS, because every reroute after resizing their drivers held 32
+       markers (record of B0 on R14, sections 2 and 3, flow of commit
+       cb3e042)
    * - C-01
      - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
        13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the
@@ -598,9 +602,11 @@ sign-off bench may not reach inside the design and also runs on netlists.
        the insertion estimated again.
      - Own B0 slew check (80 ps on data nets, 120 ps on clock pins) and the B0
        sign-off's electrical check, on the routed B0 layout.
-     - open: rests on the pending row. B0 was routed on R13's final A0
-       database, with 31 data nets at 80 to 94.5 ps and setup -2.0 ps at
-       SS, so its final stage stopped before any B0 sign-off
+     - open: rests on the pending row. The sign-off of B0 on R14 held 22
+       clock pins of the tree over 80 ps at SS (up to 105.2 ps, under the
+       tree's 120 ps) and ended in SIGNOFF OPEN; an OpenSTA session with
+       80 ps on data paths and 120 ps on clock paths held them to 80 ps
+       too (record of B0 on R14, section 5, flow of commit cb3e042)
    * - V-01
      - The reset tests that the requirements ask for were spread over the
        bench runs, and none started from a random state at the minimum

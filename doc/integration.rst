@@ -478,8 +478,11 @@ pin order       rnc_pins.csv     ``make views``, flow/views.tcl                 
 
 The B0 views are built the same way from the B0 final database and are
 listed below. ``make b0`` runs the ECO (flow/b0.tcl), its route
-(flow/b0_route.tcl), the marker stage (flow/eco_markers.tcl) and the fill and
-extraction (flow/b0_final.tcl) on a copy of the A0 final database.
+(flow/b0_route.tcl), the marker stage (flow/eco_markers.tcl), the threshold
+swaps on the route's extraction (flow/b0_vt.tcl) and the fill and extraction
+(flow/b0_final.tcl) on a copy of the A0 final database. The B0 views of
+B0 on R14 were built from a final database that its sign-off left open
+(section 9).
 
 ==============  ===================  ================================================  ====================  ===============================
 View            File                 Made by                                           Corner                Use
@@ -549,10 +552,33 @@ below are still open for A0.
   trim stage of R14 does not time its own edits, so the final report and
   the sign-off are the only timing of them (run R14 record, section 5).
 
-B0 is not signed off, and no B0 GDS, views or sign-off exist. On R14's
-final A0 database the own B0 precheck counts 353 data nets between 80 and
-120 ps and no endpoint with negative hold slack under 10 ps of uncertainty,
-against the cap of 5,081. B0 on R14 made 1,519 changes against that cap;
-its route left 30 data nets between 80 and 94.6 ps, which the swap stage
-took under 80 ps on estimates, and the reroute of its three resized drivers'
-nets stopped at 32 markers (record of B0 on R14).
+B0 is not signed off. B0 on R14 changed 1,520 cells of R14's final
+database against the cap of 5,081, and its sign-off ended in SIGNOFF OPEN
+with 27 checks passed. Its open electrical items hold the frozen clock
+tree to the 80 ps data-net limit, a fault of the command listed in the
+sign-off's pending list, and three data nets at 82.2 to 82.7 ps at SS
+(``net22431``, ``net22444``, ``result.bank_data[179]``), which are misses
+of the design (record of B0 on R14). Its release run fails on the same
+check. The figures in which B0 differs from A0 are listed below, from the
+two sign-offs and the own checks.
+
+==================================  ===========  ==========================
+Figure                              A0 (R14)     B0 on R14
+==================================  ===========  ==========================
+hold uncertainty                    5 ps         10 ps
+setup WNS at SS                     +5.2 ps      +2.1 ps
+hold WNS at FF                      +5.5 ps      +3.7 ps
+data nets over 80 ps at SS          353          3 (82.2 to 82.7 ps)
+standard cells                      127,035      128,346
+cell area                           17,823 um2   17,964 um2
+SLVT share                          16.87%       16.82%
+hold-buffer area                    3.13%        3.11%
+clock-pin slew at TT                42.3 ps      43.5 ps
+power (estimate)                    113.7 mW     113.8 mW
+==================================  ===========  ==========================
+
+The clock tree, its wires, the macros, pins and power grid are A0's in
+B0 (the sign-off's frozen check and the own B0 checks), so the clock
+insertion, skew and macro offsets of section 4 hold for B0 as well. The
+three B0 swaps on registers change their clock-pin load, which moved the
+clock-pin slew at TT from 42.3 to 43.5 ps.

@@ -1091,18 +1091,22 @@ repair               On A0's extraction, with placement estimates for the nets t
 route                Every signal wire removed and routed again from the repaired global
                      routes, the tree's wires kept.
 markers              A full route again if the route leaves markers.
-swaps and resizes    On the route's own extraction: drivers of data nets over 79 ps one
-                     threshold flavour faster, then a larger size of the same flavour at
-                     76 ps with only its nets routed again; setup under 1 ps and hold
-                     under 1 ps mended by swaps; the change count checked again.
-final                Fill, extraction, and the B0 figures, which stop the flow unless hold,
-                     setup and data-net transition close.
+swaps                On the route's own extraction: drivers of data nets over 79 ps one
+                     threshold flavour faster, at most twice, then setup under 1 ps and
+                     hold under 1 ps mended by swaps; the change count checked again.
+                     A swap keeps every shape, so no wire changes and no route follows.
+final                Fill, extraction, and the B0 figures, which stop the flow unless hold
+                     and setup close and every data net over 80 ps is one that the swap
+                     stage listed.
 ===================  ====================================================================
 
 The swap stage follows run R13, whose B0 route moved 31 data nets that the
 repair had left under 76 ps to between 80 and 94.5 ps, and setup from
 +1.4 to -2.0 ps, since the full route changes the wires of nets that the
-repair did not touch.
+repair did not touch. A net whose driver is already SLVT is left over and
+listed, and fails the sign-off and the own slew check. The stage does not
+resize such a driver, because on R14 every incremental route after a resize
+held the same markers to its last iteration, whichever nets it routed.
 
 11.2 Change budget
 ------------------
@@ -1123,8 +1127,7 @@ change budget, 4% rounded down     5,057      5,081
 
 The B0 sign-off bounds the sum of the three counts by this figure. The
 repair stage stops before routing when its own count exceeds it, and the
-swap stage when the repair's count with its own swaps, resizes and moves
-does. The figure is taken again from the A0 database that is signed off. Hold work is planned at 2.5%
+swap stage when the repair's count with its own swaps does. The figure is taken again from the A0 database that is signed off. Hold work is planned at 2.5%
 of the cells, and the rest is kept for setup recovery around the new buffers.
 
 12 Protocol model

@@ -25,14 +25,17 @@ timing ECO had chosen on stale parasitics. That took the skew at SS from
 93.3 to 76.5 ps, the ray store from +15.9 to -6.6 ps against the register
 mean, and the worst clock-pin slew at TT from 60.247 to 42.3 ps.
 
-B0 is not signed off. On R14's final database it was repaired (1,488
-changes against a cap of 5,081) and routed to 0 markers, and its route's
-extraction again showed 30 data nets over 80 ps (up to 94.6 ps) and setup
--0.1 ps at SS. The new swap stage (`flow/b0_vt.tcl`) took them to none and
-setup to +2.1 ps by 30 threshold swaps and 3 resizes (1,519 changes, on
-estimates for the resized nets), but the reroute of the resized drivers'
-nets stopped at 32 markers around a resized AO cell, so B0 has no final
-database or sign-off (`runs/b0_r14.rst`).
+B0 is not signed off. Its sign-off on R14's final database ended in
+SIGNOFF OPEN: 27 checks passed, and the electrical check's slew items are
+open on the tool row of `signoff/pending`, which holds the frozen clock
+tree to the 80 ps data-net limit. Those items also hold three data nets at
+82.2 to 82.7 ps at SS, which are misses of the design: their drivers are
+SLVT already, and every incremental route after a resize held the same 32
+markers (`runs/b0_r14.rst`). B0 changed 1,520 cells against the cap of
+5,081, closes setup at +2.1 ps at SS and hold at +3.7 ps at FF under 10
+ps of uncertainty, and its frozen check finds no change to ports, pins,
+outline, clock tree or logic. Its release run fails on the electrical
+check, since the release bars allow no open item.
 
 The table gives each target against its measured figure and the run that gave it. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
 
@@ -45,7 +48,7 @@ The table gives each target against its measured figure and the run that gave it
 | Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R14, sign-off |
 | Setup at SS, routed | 0 ps or better | +5.2 ps | R14, sign-off |
 | Hold at FF, routed | 0 ps or better | +5.5 ps (func and shift) | R14, sign-off |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0 on R14: 30 data nets at 80 to 94.6 ps after its route, none after the swap stage (estimate), which did not finish | R14, sign-off; B0 on R14, swap stage |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 3 data nets over 80 ps at SS (82.2 to 82.7 ps), none at FF | R14, sign-off; B0 on R14, sign-off and own check |
 | Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
 | Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
 | Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R14, own check |
@@ -57,6 +60,9 @@ The table gives each target against its measured figure and the run that gave it
 | Static IR drop | 3% per rail | 2.26% (VSS), 2.21% (VDD) | R14, sign-off |
 | Power | - | 113.7 mW (estimate) | R14, sign-off |
 | Routing | M2 to M7, no violation | 0 router markers; sign-off routing and drc pass | R14 |
+| B0 changed cells | 4% of A0's standard cells (5,081) | 1,520 | B0 on R14, sign-off |
+| B0 setup at SS, hold at FF (10 ps) | 0 ps or better | +2.1 ps, +3.7 ps | B0 on R14, sign-off |
+| B0 SLVT share, hold buffers | 32%, 10% | 16.82%, 3.11% | B0 on R14, own check |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
@@ -87,9 +93,14 @@ listed below.
 The block is flat, so the level check and flat timing across levels have
 nothing to judge. B0's sign-off (`signoff/rnc_b0.toml`) holds every pin to
 its 80 ps transition limit, clock-tree pins too, while the B0 rule is 80 ps
-on data nets with the tree frozen at A0's 120 ps; that item stands in
+on data nets with the tree frozen at A0's 120 ps. No SDC form keeps the
+check to data nets: an OpenSTA session with 80 ps on data paths and 120 ps
+on clock paths also held clock pins to 80 ps. That item stands in
 `signoff/pending` as a tool row, and `scripts/check_b0_slew.tcl` measures
-data nets at 80 ps and clock nets at 120 ps in its place.
+data nets at 80 ps and clock nets at 120 ps in its place. The B0 sign-off
+of B0 on R14 ended in SIGNOFF OPEN with 27 checks passed; the open slew
+items also hold its three data nets over 80 ps, which the own check fails
+on (`runs/b0_r14.rst`, section 5).
 
 ## 3 Own checks
 
@@ -131,7 +142,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
 | `make final` | scan stitching, clock tree, routing, extraction, the ECO stages and GDS |
 | `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset, then B0 and its sign-off (outside CI) |
-| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps and resizes on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
+| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
 | `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`), then clock trims on its extraction (`flow/eco_trim.tcl`: registers on branch nets moved below a leaf buffer, late macros' delay cells removed), routed, then hold repair by threshold swaps on their extraction, with no reroute (`flow/eco_vt.tcl`) |
