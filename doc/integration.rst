@@ -578,7 +578,17 @@ power (estimate)                    113.7 mW     113.8 mW
 ==================================  ===========  ==========================
 
 The clock tree, its wires, the macros, pins and power grid are A0's in
-B0 (the sign-off's frozen check and the own B0 checks), so the clock
-insertion, skew and macro offsets of section 4 hold for B0 as well. The
-three B0 swaps on registers change their clock-pin load, which moved the
-clock-pin slew at TT from 42.3 to 43.5 ps.
+B0 (the sign-off's frozen check and the own B0 checks). The three B0
+swaps on registers change their clock-pin load, which moved the clock
+figures slightly. The own clock check on the B0 database is listed below
+against A0's, in func mode.
+
+==================================  ==================  ==================
+Clock figure                        A0 (R14)            B0 on R14
+==================================  ==================  ==================
+insertion at SS / FF                343.4 / 254.7 ps    343.5 / 254.8 ps
+skew at SS / FF                     76.5 / 66.4 ps      76.7 / 66.4 ps
+macro offsets at SS                 -11.1 to +11.0 ps   -11.9 to +10.7 ps
+macro offsets at FF                 -14.4 to +5.4 ps    -14.4 to +5.1 ps
+clock-tree slew at SS / FF          104.2 / 101.0 ps    105.2 / 101.8 ps
+==================================  ==================  ==================

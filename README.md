@@ -37,6 +37,13 @@ ps of uncertainty, and its frozen check finds no change to ports, pins,
 outline, clock tree or logic. Its release run fails on the electrical
 check, since the release bars allow no open item.
 
+Release 1.0 has not been made. B0's misses stand listed after three
+attempts (B0 on R13, then B0 on R14 with resizes and with swaps alone), and
+`signoff run --release` passed on A0 (R14, 28 checks) and failed on B0 on
+its electrical check. The release's last step, `make signoff` from a clean
+checkout of the release commit, takes about 9.5 hours of runs by the stage
+times of R11 to R14 and of B0 on R14, and it has not been run.
+
 The table gives each target against its measured figure and the run that gave it. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
 
 | Target | Specification | Measured | Run |
