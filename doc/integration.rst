@@ -558,8 +558,8 @@ with 27 checks passed. Its open electrical items hold the frozen clock
 tree to the 80 ps data-net limit, a fault of the command listed in the
 sign-off's pending list, and three data nets at 82.2 to 82.7 ps at SS
 (``net22431``, ``net22444``, ``result.bank_data[179]``), which are misses
-of the design (record of B0 on R14). Its release run fails on the same
-check. The figures in which B0 differs from A0 are listed below, from the
+of the design (record of B0 on R14). Its release run failed on the same
+check and on the rtl check, which the other B0 sign-off had passed. The figures in which B0 differs from A0 are listed below, from the
 two sign-offs and the own checks.
 
 ==================================  ===========  ==========================

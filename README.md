@@ -34,13 +34,15 @@ SLVT already, and every incremental route after a resize held the same 32
 markers (`runs/b0_r14.rst`). B0 changed 1,520 cells against the cap of
 5,081, closes setup at +2.1 ps at SS and hold at +3.7 ps at FF under 10
 ps of uncertainty, and its frozen check finds no change to ports, pins,
-outline, clock tree or logic. Its release run fails on the electrical
-check, since the release bars allow no open item.
+outline, clock tree or logic. Its release run failed on the electrical
+check, since the release bars allow no open item, and on the rtl check,
+which the `--record` run on the same database had passed 7 of 7; that
+difference was not traced.
 
 Release 1.0 has not been made. B0's misses stand listed after three
 attempts (B0 on R13, then B0 on R14 with resizes and with swaps alone), and
 `signoff run --release` passed on A0 (R14, 28 checks) and failed on B0 on
-its electrical check. The release's last step, `make signoff` from a clean
+its electrical and rtl checks. The release's last step, `make signoff` from a clean
 checkout of the release commit, takes about 9.5 hours of runs by the stage
 times of R11 to R14 and of B0 on R14, and it has not been run.
 
