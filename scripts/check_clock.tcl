@@ -1,7 +1,7 @@
 # ============================================================================
 # check_clock.tcl : clock insertion, skew, macro offsets and tree slew
 # ============================================================================
-# Usage: CHECK_DB=4_1_cts.odb CHECK_MODE=func CHECK_CORNER=slow
+# Usage: CHECK_DB=4_1_cts.odb CHECK_MODE=func CHECK_CORNER=slow [CHECK_TREE_SLEW_PS=80]
 #        [CHECK_SPEF=6_final.spef] CHECK_OUT=build/checks
 #        openroad -no_init -exit check_clock.tcl
 
@@ -259,9 +259,15 @@ dict for {name pin} $macro_pins {
 # ----------------------------------------------------------------------------
 # Limits come from the timer's slew check of the whole design, so they hold
 # the design and clock-path limits of the constraints and the libraries' own.
+# CHECK_TREE_SLEW_PS lowers them to the tree's own target (80 ps for A0, so
+# that B0's frozen tree meets B0's limit).
 # A check by net would leave out the ports and the floating outputs of the
 # tree's dummy loads. The -max_count is above the design's pin count, so
 # that every pin is listed.
+set tree_target ""
+if {[info exists ::env(CHECK_TREE_SLEW_PS)] && $::env(CHECK_TREE_SLEW_PS) ne ""} {
+  set tree_target $::env(CHECK_TREE_SLEW_PS)
+}
 sta::redirect_string_begin
 report_check_types -max_slew -max_count 10000000
 set slew_report [sta::redirect_string_end]
@@ -352,6 +358,9 @@ foreach clock {core_clk cfg_clk} {
       continue
     }
     set limit  [dict get $slew_limits $name]
+    if {$tree_target ne ""} {
+      set limit [expr {min($limit, $tree_target)}]
+    }
     set margin [expr {$slew - $limit}]
     if {$margin > 0.0} {
       lappend over [list $margin $name $slew $limit]

@@ -31,7 +31,7 @@ floorplan=${CHECK_FLOORPLAN_DB:-$build/floorplan/2_1_floorplan.odb}
 # Sessions
 # ----------------------------------------------------------------------------
 mkdir -p "$out/logs"
-reports="cells clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast b0_slew b0_hold_func b0_hold_shift b0"
+reports="cells clock_func_slow clock_func_fast clock_func_typical clock_shift_slow clock_shift_fast b0_slew b0_hold_func b0_hold_shift b0"
 for report in $reports; do
   rm -f "$out/$report.rpt" "$out/logs/$report.log"
 done
@@ -51,9 +51,13 @@ session() {
 session cells check_cells.tcl CHECK_SYNTH_DB="$synth" CHECK_FLOORPLAN_DB="$floorplan"
 for mode in func shift; do
   for corner in slow fast; do
-    session clock_${mode}_${corner} check_clock.tcl CHECK_MODE=$mode CHECK_CORNER=$corner
+    session clock_${mode}_${corner} check_clock.tcl CHECK_MODE=$mode CHECK_CORNER=$corner \
+      CHECK_TREE_SLEW_PS="${CHECK_TREE_SLEW_PS-80}"
   done
 done
+# Tree slew is a target at TT too
+session clock_func_typical check_clock.tcl CHECK_MODE=func CHECK_CORNER=typical \
+  CHECK_TREE_SLEW_PS="${CHECK_TREE_SLEW_PS-80}"
 session b0_slew check_b0.tcl CHECK_STEP=slew CHECK_MODE=func
 session b0_hold_func check_b0.tcl CHECK_STEP=hold CHECK_MODE=func
 session b0_hold_shift check_b0.tcl CHECK_STEP=hold CHECK_MODE=shift
