@@ -2,8 +2,9 @@
 # Makefile : rnc build from RTL to placement
 # ============================================================================
 
-ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD ?= $(ROOT)/build/rnc
+ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD    ?= $(ROOT)/build/rnc
+BUILD_B0 ?= $(BUILD)_b0
 
 # ----------------------------------------------------------------------------
 # ORFS entry
@@ -24,17 +25,82 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(BUILD)/objects
 
 # An own stage runs one script of flow/ in openroad with the ORFS settings.
-# Each stage's wall time is added to stage_times.txt.
+# Each stage's wall time and peak memory are added to stage_times.txt.
+# Stages that hold the router (38 to 42 GB) take the memory lock alone;
+# a sign-off (13 GB) shares it, so none runs beside a route.
+LOCK   = $(dir $(BUILD))memory.lock
+ALONE  = flock -x $(LOCK)
+SHARED = flock -s $(LOCK)
+
 stage = mkdir -p $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final && \
   env time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s %M KB" \
-  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+  $(SHARED) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-CONFIG := $(ROOT)/flow/config.mk $(ROOT)/constraints/rnc_func.sdc $(ROOT)/flow/load.tcl
+route_stage = mkdir -p $(BUILD)/route && \
+  env time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s %M KB" \
+  $(ALONE) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their
+# dates: a checkout laid anew over a build folder that came back resumes at
+# the first stage whose inputs differ. Each stage depends on the database
+# before it and on SUMS/NAME.sum, the sums of its committed inputs (IN_NAME,
+# paths from the project root) and of the cell settings. The sum file is
+# rewritten only when it differs, so an unchanged input leaves its date.
+# It is written under make -n too ('+'), so that a dry run shows the
+# stages that would run. The installed tools and kit are not summed.
+SUMS    = $(BUILD)/sums
+SUMS_B0 = $(BUILD_B0)/sums
+
+define write_sum
+$(if $(IN_$*),,$(error no inputs are listed for stage $*))
++@mkdir -p $(@D); { cd $(ROOT) && sha256sum $(IN_$*) && echo "DONT_USE $(DONT_USE)"; } > $@.new || \
+  { rm -f $@.new; echo "inputs of $* cannot be read"; exit 1; }; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+endef
+
+$(SUMS)/%.sum: FORCE
+	$(write_sum)
+
+$(SUMS_B0)/%.sum: FORCE
+	$(write_sum)
+
+.PHONY: FORCE
+FORCE:
+
+CONFIG := flow/config.mk flow/load.tcl constraints/rnc_func.sdc
+
+IN_synth        := design.json flow/config.mk $(RTL)
+IN_floorplan    := flow/floorplan.tcl $(CONFIG)
+IN_macro_place  := flow/macro_place.tcl
+IN_pin_place    := flow/pin_place.tcl
+IN_pdn          := flow/pdn.tcl
+IN_tapcell      := flow/tapcell.tcl
+IN_scan_replace := flow/scan_replace.tcl
+IN_global_place := flow/global_place.tcl
+IN_detail_place := flow/detail_place.tcl
+IN_report_place := flow/report_place.tcl
+IN_scan_stitch  := flow/scan_stitch.tcl
+IN_cts          := flow/cts.tcl flow/clock_balance.tcl
+IN_global_route := flow/global_route.tcl flow/rc_calibration.tcl
+IN_detail_route := flow/detail_route.tcl
+IN_extract      := flow/extract.tcl
+IN_eco          := flow/eco.tcl flow/route_retry.tcl flow/clock_balance.tcl
+IN_eco_markers  := flow/eco_markers.tcl flow/route_retry.tcl
+IN_eco_vt       := flow/eco_vt.tcl
+IN_final        := flow/final.tcl
+IN_gds          := flow/config.mk
+IN_picture      := flow/final_boxes.tcl flow/layout_image.py
+IN_place_picture := flow/layout_image.py
+IN_views        := flow/views.tcl constraints/rnc_func.sdc constraints/rnc_shift.sdc
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        scan_stitch cts global_route detail_route eco final picture views signoff checks checks_cts scan_flush reset_x \
-        check_floorplan early test model ci clean clean_place
+        scan_stitch cts global_route detail_route eco final picture views signoff signoff_a0 checks checks_cts \
+        scan_flush reset_x calibrate check_floorplan early test model ci clean clean_place
 
 all: place
 
@@ -45,9 +111,11 @@ synth: $(BUILD)/synth/1_synth.odb
 
 # Synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS, so a change of
 # the constraints alone starts from the floorplan.
-$(BUILD)/synth/1_synth.odb: $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/design.json $(ROOT)/flow/config.mk
+# The stock synthesis follows dates, so its results are removed first.
+$(BUILD)/synth/1_synth.odb: $(SUMS)/synth.sum
 	mkdir -p $(BUILD)
-	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s %M KB" $(ORFS) synth
+	rm -f $(BUILD)/synth/1_*
+	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s %M KB" $(SHARED) $(ORFS) synth
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -59,22 +127,22 @@ pdn:       $(BUILD)/floorplan/2_4_pdn.odb
 taps:      $(BUILD)/floorplan/2_5_taps.odb
 scan:      $(BUILD)/floorplan/2_6_scan.odb
 
-$(BUILD)/floorplan/2_1_floorplan.odb: $(BUILD)/synth/1_synth.odb $(ROOT)/flow/floorplan.tcl $(CONFIG)
+$(BUILD)/floorplan/2_1_floorplan.odb: $(BUILD)/synth/1_synth.odb $(SUMS)/floorplan.sum
 	$(call stage,floorplan)
 
-$(BUILD)/floorplan/2_2_macros.odb: $(BUILD)/floorplan/2_1_floorplan.odb $(ROOT)/flow/macro_place.tcl
+$(BUILD)/floorplan/2_2_macros.odb: $(BUILD)/floorplan/2_1_floorplan.odb $(SUMS)/macro_place.sum
 	$(call stage,macro_place)
 
-$(BUILD)/floorplan/2_3_pins.odb: $(BUILD)/floorplan/2_2_macros.odb $(ROOT)/flow/pin_place.tcl
+$(BUILD)/floorplan/2_3_pins.odb: $(BUILD)/floorplan/2_2_macros.odb $(SUMS)/pin_place.sum
 	$(call stage,pin_place)
 
-$(BUILD)/floorplan/2_4_pdn.odb: $(BUILD)/floorplan/2_3_pins.odb $(ROOT)/flow/pdn.tcl
+$(BUILD)/floorplan/2_4_pdn.odb: $(BUILD)/floorplan/2_3_pins.odb $(SUMS)/pdn.sum
 	$(call stage,pdn)
 
-$(BUILD)/floorplan/2_5_taps.odb: $(BUILD)/floorplan/2_4_pdn.odb $(ROOT)/flow/tapcell.tcl
+$(BUILD)/floorplan/2_5_taps.odb: $(BUILD)/floorplan/2_4_pdn.odb $(SUMS)/tapcell.sum
 	$(call stage,tapcell)
 
-$(BUILD)/floorplan/2_6_scan.odb: $(BUILD)/floorplan/2_5_taps.odb $(ROOT)/flow/scan_replace.tcl
+$(BUILD)/floorplan/2_6_scan.odb: $(BUILD)/floorplan/2_5_taps.odb $(SUMS)/scan_replace.sum
 	$(call stage,scan_replace)
 
 # ----------------------------------------------------------------------------
@@ -84,18 +152,18 @@ global_place: $(BUILD)/place/3_1_global.odb
 detail_place: $(BUILD)/place/3_2_detail.odb
 place:        $(BUILD)/place/3_place.png
 
-$(BUILD)/place/3_1_global.odb: $(BUILD)/floorplan/2_6_scan.odb $(ROOT)/flow/global_place.tcl
+$(BUILD)/place/3_1_global.odb: $(BUILD)/floorplan/2_6_scan.odb $(SUMS)/global_place.sum
 	$(call stage,global_place)
 
-$(BUILD)/place/3_2_detail.odb: $(BUILD)/place/3_1_global.odb $(ROOT)/flow/detail_place.tcl
+$(BUILD)/place/3_2_detail.odb: $(BUILD)/place/3_1_global.odb $(SUMS)/detail_place.sum
 	$(call stage,detail_place)
 
-$(BUILD)/place/3_timing.rpt: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/report_place.tcl
+$(BUILD)/place/3_timing.rpt: $(BUILD)/place/3_2_detail.odb $(SUMS)/report_place.sum
 	$(call stage,report_place)
 
 scan_stitch: $(BUILD)/place/3_3_scan.odb
 
-$(BUILD)/place/3_3_scan.odb: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/scan_stitch.tcl
+$(BUILD)/place/3_3_scan.odb: $(BUILD)/place/3_2_detail.odb $(SUMS)/scan_stitch.sum
 	$(call stage,scan_stitch)
 
 # ----------------------------------------------------------------------------
@@ -103,7 +171,7 @@ $(BUILD)/place/3_3_scan.odb: $(BUILD)/place/3_2_detail.odb $(ROOT)/flow/scan_sti
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/4_1_cts.odb
 
-$(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_balance.tcl
+$(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(SUMS)/cts.sum
 	$(call stage,cts)
 
 # ----------------------------------------------------------------------------
@@ -112,70 +180,70 @@ $(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(ROOT)/flow/cts.tcl $(ROO
 global_route: $(BUILD)/route/5_1_grt.odb
 detail_route: $(BUILD)/route/5_2_route.odb
 
-$(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(ROOT)/flow/global_route.tcl
+$(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(SUMS)/global_route.sum
 	$(call stage,global_route)
 
-$(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(ROOT)/flow/detail_route.tcl
-	$(call stage,detail_route)
+$(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(SUMS)/detail_route.sum
+	$(call route_stage,detail_route)
 
-# Clock ECO on the routed database: repeaters on long clock wires and late
-# macros on earlier taps, routed and extracted before the timing ECO, whose
-# setup, slew and hold repair then sees the tree as routed. Each ECO
-# legalizes and reroutes only what it touches.
+# One ECO on the routed database's extraction: setup, slew and hold, by
+# threshold swaps first, which keep every wire, then by buffers and sizing
+# with an incremental route of the nets that they touch. The marker stage
+# routes the design again from the kept global routes only if that route
+# leaves markers, and otherwise passes the database on.
 eco: $(BUILD)/route/5_5_vt.odb
 
-$(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(ROOT)/flow/extract.tcl
+$(BUILD)/route/5_2_route.spef: $(BUILD)/route/5_2_route.odb $(SUMS)/extract.sum
 	$(call stage,extract) EXTRACT_STAGE=5_2_route RUN_LOG_NAME_STEM=extract_route
 
-$(BUILD)/route/5_2_clock_eco.odb: $(BUILD)/route/5_2_route.spef $(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
-	$(call stage,eco_clock)
+$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_route.spef $(SUMS)/eco.sum
+	$(call route_stage,eco)
 
-$(BUILD)/route/5_2_clock_eco.spef: $(BUILD)/route/5_2_clock_eco.odb $(ROOT)/flow/extract.tcl
-	$(call stage,extract) EXTRACT_STAGE=5_2_clock_eco RUN_LOG_NAME_STEM=extract_clock_eco
+$(BUILD)/route/5_4_markers.odb: $(BUILD)/route/5_3_eco.odb $(SUMS)/eco_markers.sum
+	$(call route_stage,eco_markers)
 
-$(BUILD)/route/5_3_eco.odb: $(BUILD)/route/5_2_clock_eco.spef $(ROOT)/flow/eco.tcl $(ROOT)/flow/route_retry.tcl $(ROOT)/flow/clock_balance.tcl
-	$(call stage,eco)
+# Hold touch-up by threshold swaps on the extraction, with no reroute
+$(BUILD)/route/5_4_markers.spef: $(BUILD)/route/5_4_markers.odb $(SUMS)/extract.sum
+	$(call stage,extract) EXTRACT_STAGE=5_4_markers RUN_LOG_NAME_STEM=extract_markers
 
-# Markers that the ECO's route leaves, their nets routed again in a session
-# of their own
-$(BUILD)/route/5_4_markers.odb: $(BUILD)/route/5_3_eco.odb $(ROOT)/flow/eco_markers.tcl $(ROOT)/flow/route_retry.tcl
-	$(call stage,eco_markers)
+$(BUILD)/route/5_5_vt.odb: $(BUILD)/route/5_4_markers.spef $(SUMS)/eco_vt.sum
+	$(call stage,eco_vt)
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 final: $(BUILD)/final/6_final.gds
 
-# Clock trims on the extracted route: registers on branch nets moved below
-# a leaf buffer, late macros' delay cells removed, their nets routed again
-$(BUILD)/route/5_4_markers.spef: $(BUILD)/route/5_4_markers.odb $(ROOT)/flow/extract.tcl
-	$(call stage,extract) EXTRACT_STAGE=5_4_markers RUN_LOG_NAME_STEM=extract_markers
-
-$(BUILD)/route/5_4_trim.odb: $(BUILD)/route/5_4_markers.spef $(ROOT)/flow/eco_trim.tcl $(ROOT)/flow/clock_balance.tcl $(ROOT)/flow/route_retry.tcl
-	$(call stage,eco_trim)
-
-# Hold repair by threshold swaps on the extracted route, with no reroute
-$(BUILD)/route/5_4_trim.spef: $(BUILD)/route/5_4_trim.odb $(ROOT)/flow/extract.tcl
-	$(call stage,extract) EXTRACT_STAGE=5_4_trim RUN_LOG_NAME_STEM=extract_trim
-
-$(BUILD)/route/5_5_vt.odb: $(BUILD)/route/5_4_trim.spef $(ROOT)/flow/eco_vt.tcl
-	$(call stage,eco_vt)
-
-$(BUILD)/final/6_final.odb: $(BUILD)/route/5_5_vt.odb $(ROOT)/flow/final.tcl
+$(BUILD)/final/6_final.odb: $(BUILD)/route/5_5_vt.odb $(SUMS)/final.sum
 	$(call stage,final)
 
 # The stock merge streams the DEF with the cell GDS. The fakeram macros have
 # no layout and stay as empty cells (GDS_ALLOW_EMPTY).
-$(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb
+$(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.odb $(SUMS)/gds.sum
 	rm -f $(BUILD)/final/6_1_merged.gds
 	env time -a -o $(BUILD)/stage_times.txt -f "gds %e s %M KB" \
-	  $(ORFS) RESULTS_DIR=$(BUILD)/final do-gds
+	  $(SHARED) $(ORFS) RESULTS_DIR=$(BUILD)/final do-gds
+
+# ----------------------------------------------------------------------------
+# Wire RC calibration
+# ----------------------------------------------------------------------------
+# Estimated against extracted parasitics on a routed database that keeps
+# its global routes; scripts/fit_rc.py then writes flow/rc_calibration.tcl
+# from CAL_OUT/net_rc.csv. CAL_RC names a calibration to judge.
+CAL_DB   ?= $(BUILD)/route/5_2_route.odb
+CAL_SPEF ?= $(BUILD)/route/5_2_route.spef
+CAL_OUT  ?= $(BUILD)/calibration
+CAL_RC   ?=
+
+calibrate:
+	$(SHARED) $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/calibrate_rc.tcl RUN_LOG_NAME_STEM=calibrate \
+	  CAL_DB=$(CAL_DB) CAL_SPEF=$(CAL_SPEF) CAL_OUT=$(CAL_OUT) CAL_RC=$(CAL_RC)
 
 # Layout picture of the final database for the run record
 picture: $(BUILD)/final/6_final.png
 
-$(BUILD)/final/6_final.png: $(BUILD)/final/6_final.odb $(ROOT)/flow/final_boxes.tcl $(ROOT)/flow/layout_image.py
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_boxes.tcl RUN_LOG_NAME_STEM=final_boxes
+$(BUILD)/final/6_final.png: $(BUILD)/final/6_final.odb $(SUMS)/picture.sum
+	$(SHARED) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_boxes.tcl RUN_LOG_NAME_STEM=final_boxes
 	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/final/6_final.boxes $@
 
 # ----------------------------------------------------------------------------
@@ -185,14 +253,14 @@ $(BUILD)/final/6_final.png: $(BUILD)/final/6_final.odb $(ROOT)/flow/final_boxes.
 # each corner written in a session of its own
 views: $(BUILD)/views/rnc_typical.lib
 
-$(BUILD)/views/rnc_slow.lib: $(BUILD)/final/6_final.gds $(ROOT)/flow/views.tcl
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
+$(BUILD)/views/rnc_slow.lib: $(BUILD)/final/6_final.gds $(SUMS)/views.sum
+	$(SHARED) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
 
 $(BUILD)/views/rnc_fast.lib: $(BUILD)/views/rnc_slow.lib
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(SHARED) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
 
 $(BUILD)/views/rnc_typical.lib: $(BUILD)/views/rnc_fast.lib
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
+	$(SHARED) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
 
 # ----------------------------------------------------------------------------
 # Own post-layout checks
@@ -228,21 +296,26 @@ $(BUILD)/final/6_final.v: $(BUILD)/final/6_final.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The full sign-off and the own checks on the final database, outside CI.
-# A failing check does not stop the others: the target fails at the end.
+# The full sign-offs of A0 and B0 with their own checks, the scan flush and
+# the four-state reset, outside CI. A0's sign-off and simulations run beside
+# B0's stages, and the memory lock keeps every route alone. A failing check
+# does not stop the others: each target fails at its end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_FLAGS ?=
-signoff: views picture
+
+signoff:
+	$(MAKE) -k -j 2 signoff_a0 signoff_b0
+
+signoff_a0: views picture
 	env time -f "signoff %e s %M KB" -a -o $(BUILD)/stage_times.txt \
-	  signoff run signoff/rnc.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	  $(SHARED) signoff run signoff/rnc.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) reset_x || status=1; \
 	$(MAKE) scan_flush || status=1; \
-	$(MAKE) signoff_b0 || status=1; \
 	exit $$status
 
-$(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_image.py
+$(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(SUMS)/place_picture.sum
 	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD)/place/3_place.boxes $@
 
 # ----------------------------------------------------------------------------
@@ -250,7 +323,6 @@ $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(ROOT)/flow/layout_imag
 # ----------------------------------------------------------------------------
 # B0 repairs hold and data-net transition on a copy of the A0 final
 # database under the B0 constraints, in a build folder of its own.
-BUILD_B0 ?= $(BUILD)_b0
 
 ORFS_B0 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -269,10 +341,21 @@ ORFS_B0 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 stage_b0 = mkdir -p $(BUILD_B0)/eco $(BUILD_B0)/route $(BUILD_B0)/final && \
   env time -a -o $(BUILD_B0)/stage_times.txt -f "$(1) %e s %M KB" \
-  $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+  $(SHARED) $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-B0_CONFIG := $(ROOT)/flow/config.mk $(ROOT)/flow/load.tcl $(ROOT)/flow/b0_figures.tcl \
-  $(ROOT)/constraints/rnc_b0_func.sdc $(ROOT)/constraints/rnc_func.sdc
+route_stage_b0 = mkdir -p $(BUILD_B0)/route && \
+  env time -a -o $(BUILD_B0)/stage_times.txt -f "$(1) %e s %M KB" \
+  $(ALONE) $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+B0_CONFIG := flow/config.mk flow/load.tcl flow/b0_figures.tcl \
+  constraints/rnc_b0_func.sdc constraints/rnc_func.sdc
+
+IN_b0          := flow/b0.tcl $(B0_CONFIG)
+IN_b0_route    := flow/b0_route.tcl flow/route_retry.tcl
+IN_b0_vt       := flow/b0_vt.tcl flow/b0_figures.tcl
+IN_b0_final    := flow/b0_final.tcl flow/b0_figures.tcl
+IN_b0_views    := flow/views.tcl constraints/rnc_func.sdc constraints/rnc_shift.sdc \
+  constraints/rnc_b0_func.sdc constraints/rnc_b0_shift.sdc
 
 .PHONY: b0_repair b0 picture_b0 views_b0 checks_b0 signoff_b0
 
@@ -280,51 +363,51 @@ b0_repair: $(BUILD_B0)/eco/7_1_b0_grt.odb
 b0:        $(BUILD_B0)/final/6_final.gds
 
 # Repair, legalization of the touched cells and global route of their nets
-$(BUILD_B0)/eco/7_1_b0_grt.odb: $(BUILD)/final/6_final.odb $(BUILD)/final/6_final.spef $(ROOT)/flow/b0.tcl $(B0_CONFIG)
+$(BUILD_B0)/eco/7_1_b0_grt.odb: $(BUILD)/final/6_final.odb $(BUILD)/final/6_final.spef $(SUMS_B0)/b0.sum
 	$(call stage_b0,b0)
 
 # Detailed route, then the markers that it leaves in a session of their own,
 # as in A0's ECO
-$(BUILD_B0)/route/5_3_eco.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(ROOT)/flow/b0_route.tcl $(ROOT)/flow/route_retry.tcl
-	$(call stage_b0,b0_route)
+$(BUILD_B0)/route/5_3_eco.odb: $(BUILD_B0)/eco/7_1_b0_grt.odb $(SUMS_B0)/b0_route.sum
+	$(call route_stage_b0,b0_route)
 
-$(BUILD_B0)/route/5_4_markers.odb: $(BUILD_B0)/route/5_3_eco.odb $(ROOT)/flow/eco_markers.tcl $(ROOT)/flow/route_retry.tcl
-	$(call stage_b0,eco_markers)
+$(BUILD_B0)/route/5_4_markers.odb: $(BUILD_B0)/route/5_3_eco.odb $(SUMS_B0)/eco_markers.sum
+	$(call route_stage_b0,eco_markers)
 
 # Setup and data-net transition on the route's own extraction, by
 # threshold swaps that keep every wire
-$(BUILD_B0)/route/5_4_markers.spef: $(BUILD_B0)/route/5_4_markers.odb $(ROOT)/flow/extract.tcl
+$(BUILD_B0)/route/5_4_markers.spef: $(BUILD_B0)/route/5_4_markers.odb $(SUMS_B0)/extract.sum
 	$(call stage_b0,extract) EXTRACT_STAGE=5_4_markers RUN_LOG_NAME_STEM=extract_markers
 
-$(BUILD_B0)/route/5_5_vt.odb: $(BUILD_B0)/route/5_4_markers.spef $(ROOT)/flow/b0_vt.tcl $(ROOT)/flow/b0_figures.tcl
+$(BUILD_B0)/route/5_5_vt.odb: $(BUILD_B0)/route/5_4_markers.spef $(SUMS_B0)/b0_vt.sum
 	$(call stage_b0,b0_vt)
 
 # Fill, extraction and figures, which stop on a miss that the swap stage
 # did not list
-$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_5_vt.odb $(ROOT)/flow/b0_final.tcl $(ROOT)/flow/b0_figures.tcl
+$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_5_vt.odb $(SUMS_B0)/b0_final.sum
 	$(call stage_b0,b0_final)
 
-$(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb
+$(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb $(SUMS_B0)/gds.sum
 	rm -f $(BUILD_B0)/final/6_1_merged.gds
-	env time -a -o $(BUILD_B0)/stage_times.txt -f "gds %e s %M KB" $(ORFS_B0) do-gds
+	env time -a -o $(BUILD_B0)/stage_times.txt -f "gds %e s %M KB" $(SHARED) $(ORFS_B0) do-gds
 
 $(BUILD)/final/6_final.spef: $(BUILD)/final/6_final.odb
 $(BUILD_B0)/final/6_final.v $(BUILD_B0)/final/6_final.spef: $(BUILD_B0)/final/6_final.odb
 
 picture_b0: $(BUILD_B0)/final/6_final.png
 
-$(BUILD_B0)/final/6_final.png: $(BUILD_B0)/final/6_final.odb $(ROOT)/flow/final_boxes.tcl $(ROOT)/flow/layout_image.py
-	$(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/final_boxes.tcl RUN_LOG_NAME_STEM=final_boxes
+$(BUILD_B0)/final/6_final.png: $(BUILD_B0)/final/6_final.odb $(SUMS_B0)/picture.sum
+	$(SHARED) $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/final_boxes.tcl RUN_LOG_NAME_STEM=final_boxes
 	$(PYTHON_EXE) $(ROOT)/flow/layout_image.py $(BUILD_B0)/final/6_final.boxes $@
 
 # Hand-off views of B0. Each B0 SDC reads the A0 file of its mode, which
 # goes beside it.
-B0_VIEWS = $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/views.tcl \
+B0_VIEWS = $(SHARED) $(ORFS_B0) run RUN_SCRIPT=$(ROOT)/flow/views.tcl \
   VIEW_SDC_SOURCES="$(ROOT)/constraints/rnc_func.sdc $(ROOT)/constraints/rnc_shift.sdc"
 
 views_b0: $(BUILD_B0)/views/rnc_typical.lib
 
-$(BUILD_B0)/views/rnc_slow.lib: $(BUILD_B0)/final/6_final.gds $(ROOT)/flow/views.tcl
+$(BUILD_B0)/views/rnc_slow.lib: $(BUILD_B0)/final/6_final.gds $(SUMS_B0)/b0_views.sum
 	$(B0_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
 
 $(BUILD_B0)/views/rnc_fast.lib: $(BUILD_B0)/views/rnc_slow.lib
@@ -350,10 +433,10 @@ checks_b0: $(BUILD_B0)/final/6_final.odb
 	  openroad -no_init -no_splash -exit $(ROOT)/scripts/check_cells.tcl || status=1; \
 	exit $$status
 
-# The B0 sign-off and own checks, run by make signoff after A0's
+# The B0 sign-off and own checks, run by make signoff beside A0's
 signoff_b0: views_b0 picture_b0
 	env time -f "signoff %e s %M KB" -a -o $(BUILD_B0)/stage_times.txt \
-	  signoff run signoff/rnc_b0.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD_B0)/signoff.log 2>&1; \
+	  $(SHARED) signoff run signoff/rnc_b0.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD_B0)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD_B0)/signoff.log; \
 	$(MAKE) checks_b0 || status=1; \
 	exit $$status

@@ -294,3 +294,197 @@ proc shorten_macro_branches {limit_um} {
   }
   return $moved
 }
+
+# ----------------------------------------------------------------------------
+# Branch sinks
+# ----------------------------------------------------------------------------
+# A register whose clock pin hangs on a net that also drives tree buffers
+# moves to the output net of the nearest of those buffers, so that every
+# register sits below a leaf buffer, as its neighbours do. Run R13 had one
+# such register 17 ps before any other sink, which set the skew at SS.
+proc move_branch_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
+        lappend buffers $inst
+      } elseif {[string match SDFH* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    foreach iterm $registers {
+      lassign [instance_point [$iterm getInst]] x y
+      set best ""
+      set best_distance 1e9
+      foreach buffer $buffers {
+        lassign [instance_point $buffer] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+      puts [format "branch sink %s on %s: to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$net getName] [[[$best findITerm Y] getNet] getName] $best_distance]
+    }
+  }
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Tree slew
+# ----------------------------------------------------------------------------
+# Both edges, since slew_max gives one of them on some pins
+proc tree_pin_slew {pin} {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {$rise eq "" || $fall eq ""} {
+    return [expr {$rise eq "" ? $fall : $rise}]
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Input pins on clock nets over limit_ps: {net {iterm slew} ...}
+proc tree_slew_over {limit_ps} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [tree_pin_slew [get_pins $name]]
+      if {$slew eq "" || $slew <= $limit_ps} continue
+      dict lappend over $net [list $iterm $slew]
+    }
+  }
+  return $over
+}
+
+# Next drive strength of a clock driver, or "" at the largest
+proc stronger_clock_master {name} {
+  set steps {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+             ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  set index [lsearch -exact $steps $name]
+  if {$index < 0 || $index == 3 || $index == [llength $steps] - 1} {
+    return ""
+  }
+  set next [[ord::get_db] findMaster [lindex $steps [expr {$index + 1}]]]
+  return [expr {$next eq "NULL" ? "" : $next}]
+}
+
+# Each net with pins over limit_ps gets, per group of over pins within
+# 40 um of each other, a repeater halfway between its driver and the
+# group when the group lies over reach_um from the driver, and otherwise
+# its driver one size up. The repeater is BUFx12 for several pins and
+# BUFx8 for one, in SLVT. Returns the count of edits.
+proc repair_tree_slew {limit_ps reach_um prefix} {
+  global tree_repeaters
+  if {![info exists tree_repeaters]} {
+    set tree_repeaters 0
+  }
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set edits 0
+  dict for {net pins} [tree_slew_over $limit_ps] {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      puts "tree slew: [$net getName] has no cell driver, left"
+      continue
+    }
+    lassign [instance_point $driver] driver_x driver_y
+    # Groups of over pins: {x y {iterms}}
+    set groups {}
+    foreach entry [lsort -real -decreasing -index 1 $pins] {
+      lassign $entry iterm slew
+      lassign [instance_point [$iterm getInst]] x y
+      set joined 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] group_x group_y members
+        if {abs($group_x - $x) + abs($group_y - $y) > 40.0} continue
+        lappend members $iterm
+        lset groups $i [list $group_x $group_y $members]
+        set joined 1
+        break
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      lassign $group x y members
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $reach_um} {
+        set master [stronger_clock_master [[$driver getMaster] getName]]
+        if {$master ne ""} {
+          puts [format "tree slew: %s %s -> %s (%d pins over on %s)" [$driver getName] \
+            [[$driver getMaster] getName] [$master getName] [llength $members] [$net getName]]
+          $driver swapMaster $master
+          incr edits
+          break
+        }
+      }
+      set name ${prefix}_$tree_repeaters
+      set master [expr {[llength $members] > 1 ? "BUFx12_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set out  [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $out
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $members {
+        lassign [instance_point [$iterm getInst]] mx my
+        set sum_x [expr {$sum_x + $mx}]
+        set sum_y [expr {$sum_y + $my}]
+      }
+      set rx [expr {($sum_x / [llength $members] + $driver_x) / 2.0}]
+      set ry [expr {($sum_y / [llength $members] + $driver_y) / 2.0}]
+      $cell setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
+      $cell setPlacementStatus PLACED
+      puts [format "tree slew: %s (%s) at (%.1f, %.1f) um on %s, %.1f um from %s, for %d pins" \
+        $name $master $rx $ry [$net getName] $distance [$driver getName] [llength $members]]
+      incr tree_repeaters
+      incr edits
+    }
+  }
+  return $edits
+}
+
+# Slew repeaters left with no load once their branch moved to another tap
+proc remove_idle_repeaters {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_*slew_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads > 0} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  return $removed
+}

@@ -9,7 +9,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# and above, which has 19.
+# and above, which has 19. Against R14's routed tree, extracted before any
+# clock ECO, this estimate read the 16,866 tree pins' slews at SS within
+# 0.5 ps at the median and 5.6 ps at the 99th percentile (one macro branch
+# 36.9 ps under), and their arrivals 25.8 ps late on average (2.6 to 37.6).
+# A clock-wire RC fitted to that extraction (37.6 ohm/um, 0.152 fF/um) read
+# the slews no better (5.5 ps) and the arrivals 75.8 ps late.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -171,6 +176,26 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Branch sinks and tree slew
+# ----------------------------------------------------------------------------
+# The tree built here is the one that signs off, so its faults are mended
+# now, not after routing. Registers hung on branch nets go below a leaf
+# buffer. Tree pins over tree_slew_ps at SS on the placement estimate get
+# a repeater or a stronger driver: the limit is 80 ps on every tree pin,
+# less 6 ps, the estimate's error at the 99th percentile (above).
+set tree_slew_ps 74.0
+source $::env(FLOW_DIR)/clock_balance.tcl
+puts "branch sinks moved: [move_branch_sinks]"
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set edits [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew]
+  puts "tree slew round $round: $edits edits"
+  if {$edits == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Delay of early branches
 # ----------------------------------------------------------------------------
 # The clock enters at the southwest corner and reaches every sink through the
@@ -181,7 +206,6 @@ estimate_parasitics -placement
 # of the paths that they launch less 10 ps. Late drivers moved to earlier
 # taps made the southwest corner later still, because the moves loaded the
 # taps above it.
-source $::env(FLOW_DIR)/clock_balance.tcl
 delay_early_units [clock_units {gate leaf}] 25.0 BUFx4_ASAP7_75t_SL 21.0 3 10.0
 detailed_placement
 estimate_parasitics -placement
@@ -322,6 +346,30 @@ shorten_macro_branches 90.0
 detailed_placement
 estimate_parasitics -placement
 
+# Macro branches and delay chains to the same tree slew limit. A repeater
+# adds a stage and makes its macro late, so late macros are balanced again
+# within 90 um, and early ones delayed, twice at most. On the R14 placement
+# the first try, with no rebalance, left seven repeaters on branches 105 to
+# 140 um long and eight macros 15.6 to 33.9 ps late (estimates).
+for {set pass 0} {$pass < 2} {incr pass} {
+  set edits [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew]
+  puts "tree slew pass $pass after the macro branches: $edits edits"
+  if {$edits == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set moved [balance_clock [clock_units macro] 3 5.0 90.0 0.33 16]
+  puts "macro clock buffers moved again: $moved, idle repeaters removed: [remove_idle_repeaters]"
+  delay_early_units [clock_units macro] 10.5 BUFx4_ASAP7_75t_SL 21.0 2 10.0 macro_clock_delay_p$pass
+  detailed_placement
+  estimate_parasitics -placement
+}
+set edits [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew]
+puts "tree slew, last pass: $edits edits"
+if {$edits > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set out [open $reports/4_macro_clock.rpt w]
 set target [register_mean]
 puts $out [format "register_mean_ps %.1f" $target]
@@ -381,6 +429,27 @@ puts $out "setup_tns_slow_ps [format %.1f [sta::total_negative_slack -scene slow
 puts $out "hold_wns_fast_ps  [worst_slack min fast]"
 puts $out "hold_wns_slow_ps  [worst_slack min slow]"
 puts $out "hold_tns_fast_ps  [format %.1f [sta::total_negative_slack -scene fast -min]]"
+close $out
+
+# Tree pins over the stage limit and over 80 ps, slowest first
+set out [open $reports/4_tree_slew.rpt w]
+foreach limit [list $tree_slew_ps 80.0] {
+  set count 0
+  dict for {net pins} [tree_slew_over $limit] {
+    incr count [llength $pins]
+  }
+  puts $out [format "tree_pins_over_%g_ps %d" $limit $count]
+}
+set worst {}
+dict for {net pins} [tree_slew_over 0.0] {
+  foreach entry $pins {
+    lassign $entry iterm slew
+    lappend worst [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $slew [$net getName]]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $worst] 0 19] {
+  puts $out [format "%-60s %7.1f ps  %s" {*}$entry]
+}
 close $out
 
 report_clock_skew -setup > $reports/4_clock.rpt

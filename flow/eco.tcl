@@ -1,11 +1,12 @@
 # ============================================================================
-# eco.tcl : setup, slew and hold repair on the routed database
+# eco.tcl : post-route setup, slew and hold repair, one ECO
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_2_clock_eco.odb
+set stage_input $::env(BUILD_ROOT)/route/5_2_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/route_retry.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 set reports $::env(BUILD_ROOT)/route
 set block   [ord::get_db_block]
@@ -17,150 +18,287 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# One read per corner of the clock ECO's extraction, then the constraints
-# again, so that the port budgets take their reference pin on the extracted
-# tree. The nets that repair changes get placement estimates: without them
-# the resizer takes wire load models (EST-0027), and with global routes
-# alone it failed to build a tree for a routed net (RSZ-0074, run R10).
-# Every other net keeps its extracted parasitics, read over the estimates.
+# The detailed route's extraction, read once per corner, then the
+# constraints again so that the port budgets take their reference pin on
+# the extracted tree. Nets that the repair changes get placement estimates:
+# without them the resizer takes wire load models (EST-0027). Shift paths
+# are repaired too, with scan enable free.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef -corner slow $reports/5_2_clock_eco.spef
-read_spef -corner fast $reports/5_2_clock_eco.spef
+read_spef -corner slow $reports/5_2_route.spef
+read_spef -corner fast $reports/5_2_route.spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
 proc worst_slack {delay scene} {
   set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
-  return [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+
+proc worst_hold {} {
+  return [expr {min([worst_slack min fast], [worst_slack min slow])}]
 }
 
 proc eco_summary {file} {
   set out [open $file w]
-  puts $out "setup_wns_slow_ps [worst_slack max slow]"
-  puts $out "hold_wns_fast_ps  [worst_slack min fast]"
-  puts $out "hold_wns_slow_ps  [worst_slack min slow]"
+  puts $out [format "setup_wns_slow_ps %.1f" [worst_slack max slow]]
+  puts $out [format "hold_wns_fast_ps  %.1f" [worst_slack min fast]]
+  puts $out [format "hold_wns_slow_ps  %.1f" [worst_slack min slow]]
   close $out
 }
 eco_summary $reports/5_3_eco_before.rpt
+report_macros $reports/5_3_eco_macro_clock.rpt
 
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
+# Targets: setup 5 ps at SS; hold 5 ps at FF and SS, which is B0's hold
+# uncertainty of 10 ps against A0's 5 ps, so that B0 starts with hold met.
+set setup_target 5.0
+set hold_target  5.0
+
 set pins_before [net_pins]
 set masters     [cell_masters]
 
 # ----------------------------------------------------------------------------
-# Early macros and clock units
+# Macro clock offsets
 # ----------------------------------------------------------------------------
-# Delay cells go at a unit's clock input, beside the unit, so that the
-# extracted tap net keeps its shape. A macro more than 10.5 ps before the
-# register mean gets one BUFx4 (SLVT) for each 21 ps (one stage at SS), at
-# most three, as in the clock-tree stage; the clock ECO moves late macros to
-# earlier taps for this. A clock gate or leaf buffer whose earliest sink
-# lies more than 72 ps before the latest register or macro clock pin gets
-# one, where the setup slack of the paths that its registers launch keeps
-# 10 ps over it: skew is aimed at 70 ps, 10 under its limit.
-source $::env(FLOW_DIR)/clock_balance.tcl
-delay_early_units [clock_units macro] 10.5 BUFx4_ASAP7_75t_SL 21.0 3 10.0 eco_macro_delay
-estimate_parasitics -placement
-read_spef -corner slow $reports/5_2_clock_eco.spef
-read_spef -corner fast $reports/5_2_clock_eco.spef
-report_macros $reports/5_3_eco_macro_clock.rpt
-
-set latest 0.0
-set clock_sinks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend clock_sinks [get_pins [$inst getName]/clk]
+# The tree stage places the macros within the specification's 15 ps of the
+# register mean. A macro more than 12 ps early on the extraction gets
+# delay cells beside its clock buffer, as in the tree stage. The edit is
+# timed at SS and FF with shift paths free, and undone if it takes setup
+# or hold below its target or below its value before.
+set setup_before [worst_slack max slow]
+set hold_before  [worst_hold]
+set added [delay_early_units [clock_units macro] 12.0 BUFx4_ASAP7_75t_SL 21.0 3 10.0 eco_macro_delay]
+if {$added > 0} {
+  estimate_parasitics -placement
+  read_spef -corner slow $reports/5_2_route.spef
+  read_spef -corner fast $reports/5_2_route.spef
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set setup_after [worst_slack max slow]
+  set hold_after  [worst_hold]
+  puts [format "macro delay cells: %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $added $setup_before $setup_after $hold_before $hold_after]
+  if {$setup_after < min($setup_target, $setup_before) || $hold_after < min($hold_target, $hold_before)} {
+    foreach inst [$block getInsts] {
+      if {![string match eco_macro_delay* [$inst getName]]} continue
+      set out_net [[$inst findITerm Y] getNet]
+      set in_net  [[$inst findITerm A] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+    puts "macro delay cells undone"
+    estimate_parasitics -placement
+    read_spef -corner slow $reports/5_2_route.spef
+    read_spef -corner fast $reports/5_2_route.spef
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
   }
 }
-foreach pin $clock_sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival < 1e6 && $arrival > $latest} {
-    set latest $arrival
-  }
-}
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set index 0
-foreach unit [clock_units {gate leaf}] {
-  lassign $unit inst input sinks
-  set earliest 1e9
-  foreach sink $sinks {
-    set earliest [expr {min($earliest, [get_property [get_pins $sink] arrival_max_rise])}]
-  }
-  if {$earliest >= $latest - 72.0} continue
-  set slack [launch_slack $sinks]
-  if {$slack < 31.0} {
-    puts [format "early unit %s at %.1f ps kept: launch slack %.1f ps" [$inst getName] $earliest $slack]
-    continue
-  }
-  set pin  [$inst findITerm $input]
-  set net  [$pin getNet]
-  set cell [odb::dbInst_create $block $delay_master eco_clock_delay_$index]
-  set out  [odb::dbNet_create $block eco_clock_delay_${index}_net]
-  $out setSigType CLOCK
-  $pin disconnect
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $out
-  $pin connect $out
-  $cell setLocation {*}[$inst getLocation]
-  $cell setPlacementStatus PLACED
-  puts [format "early unit %s at %.1f ps, latest sink %.1f ps: one delay cell" [$inst getName] $earliest $latest]
-  incr index
-}
-puts "ECO clock delay cells: $index"
-
-# The clock edits above bypass the resizer, which stops on their nets
-# (EST-0104) until the parasitics are set up again as at the start.
-estimate_parasitics -placement
-read_spef -corner slow $reports/5_2_clock_eco.spef
-read_spef -corner fast $reports/5_2_clock_eco.spef
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Threshold swaps
 # ----------------------------------------------------------------------------
-# Slew to 108 ps (10% margin), setup with 5 ps kept, then hold to 10 ps
-# with the delay cells free
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100 -max_passes 10
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-set_dont_use $::env(HOLD_CELLS)
+# A swap between threshold flavours keeps the cell's footprint and pins, so
+# no wire changes. Clock-tree cells, clock gates, macros and hold cells
+# keep their master; registers take part in hold swaps only.
+set setup_barred {SDF* DFF* ICG* HB* TAPCELL* FILLER* DECAP*}
+set hold_barred  {ICG* HB* TAPCELL* FILLER* DECAP*}
 
-# One pass only: a miss left here stops the flow
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+
+proc swappable {inst barred} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        [dict exists $::clock_nets [[$iterm getNet] getName]]} {
+      return 0
+    }
+  }
+  set name [[$inst getMaster] getName]
+  foreach pattern $barred {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc flavour_master {inst barred from to} {
+  if {![swappable $inst $barred]} {
+    return ""
+  }
+  set name [[$inst getMaster] getName]
+  if {![regsub "_(${from})\$" $name _$to new]} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $new]
+  return [expr {$found eq "NULL" ? "" : $found}]
+}
+
+# Instances along a path, launch first
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc endpoint_slack {pin delay scenes} {
+  set worst 1e6
+  foreach scene $scenes {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $pin] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set swaps {}
+set log [open $reports/5_3_eco_swaps.rpt w]
+
+# Setup: on each path under the target at SS, cells go one flavour faster
+# from the endpoint back, unless hold falls below its target (or its value
+# before, if lower).
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+    -group_path_count 300 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} break
+  # Endpoints and cells first: a swap rebuilds the timing graph, and a path
+  # found before it can no longer be read.
+  set work [lmap path $paths {list [get_property $path endpoint] [path_cells $path]}]
+  set floor [expr {min($hold_target, [worst_hold])}]
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach inst [lreverse $cells] {
+      set slack [endpoint_slack $endpoint max slow]
+      if {$slack >= $setup_target} break
+      set old [$inst getMaster]
+      set new [flavour_master $inst $setup_barred R L]
+      if {$new eq ""} {
+        set new [flavour_master $inst $setup_barred L SL]
+      }
+      if {$new eq ""} continue
+      $inst swapMaster $new
+      if {[worst_hold] < $floor} {
+        $inst swapMaster $old
+        continue
+      }
+      dict set swaps [$inst getName] 1
+      puts $log [format "setup %-56s %s -> %s, %.1f ps at %s" [$inst getName] [$old getName] \
+        [$new getName] $slack [get_full_name $endpoint]]
+    }
+  }
+}
+
+# Hold: on each path under the target at FF or SS, LVT and SLVT cells go to
+# RVT from the endpoint back, unless setup at SS falls below its target (or
+# its value before, if lower).
+for {set round 0} {$round < 4} {incr round} {
+  set paths {}
+  foreach scene {fast slow} {
+    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target \
+      -group_path_count 300 -endpoint_path_count 1 -sort_by_slack]
+  }
+  if {[llength $paths] == 0} break
+  set work [lmap path $paths {list [get_property $path endpoint] [path_cells $path]}]
+  set floor [expr {min($setup_target, [worst_slack max slow])}]
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach inst [lreverse $cells] {
+      set slack [endpoint_slack $endpoint min {fast slow}]
+      if {$slack >= $hold_target} break
+      set new [flavour_master $inst $hold_barred L|SL R]
+      if {$new eq ""} continue
+      set old [$inst getMaster]
+      $inst swapMaster $new
+      if {[worst_slack max slow] < $floor} {
+        $inst swapMaster $old
+        continue
+      }
+      dict set swaps [$inst getName] 1
+      puts $log [format "hold  %-56s %s -> %s, %.1f ps at %s" [$inst getName] [$old getName] \
+        [$new getName] $slack [get_full_name $endpoint]]
+    }
+  }
+}
+set setup_swapped [worst_slack max slow]
+set hold_swapped  [worst_hold]
+puts $log [format "after swaps: %d cells, setup %.1f ps at SS, hold %.1f ps" \
+  [dict size $swaps] $setup_swapped $hold_swapped]
+close $log
+puts [format "threshold swaps: %d cells, setup %.1f ps at SS, hold %.1f ps" \
+  [dict size $swaps] $setup_swapped $hold_swapped]
+
+# ----------------------------------------------------------------------------
+# Repair with new cells
+# ----------------------------------------------------------------------------
+# Only what the swaps leave: slew to 108 ps (10% margin), setup, then hold
+# with the delay cells free.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set slew_report [sta::redirect_string_end]
+set slew_over [regexp -all -line {VIOLATED} $slew_report]
+puts "slew violations after swaps: $slew_over"
+if {$slew_over > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {[worst_slack max slow] < 0.0} {
+  repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -repair_tns 100 -max_passes 10
+}
+if {[worst_hold] < $hold_target} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 eco_summary $reports/5_3_eco_after.rpt
 set setup_after [worst_slack max slow]
-set hold_after  [expr {min([worst_slack min fast], [worst_slack min slow])}]
+set hold_after  [worst_hold]
 if {$setup_after < 0.0 || $hold_after < 0.0} {
   error "ECO repair left setup $setup_after ps at SS and hold $hold_after ps"
 }
 
 # ----------------------------------------------------------------------------
-# Legalization of new and resized cells
+# Legalization and route of what changed
 # ----------------------------------------------------------------------------
 legalize_new_cells $masters
-
-# ----------------------------------------------------------------------------
-# Reroute
-# ----------------------------------------------------------------------------
 set touched [destroy_changed_wires $pins_before]
 puts "nets to reroute: $touched"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-# The router holds the whole design whatever the edit: 45 GB, as in the
-# full detailed route, so this stage runs alone.
-set_thread_count 12
-set retries [route_with_retry \
-  -output_drc      $reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose         1]
-puts "detailed route retries: $retries"
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+if {$touched == 0} {
+  # Swaps alone: no wire changed, so nothing is routed
+  global_route -end_incremental
+  close [open $reports/5_3_eco_drc.rpt w]
+} else {
+  global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+  # The router holds the whole design whatever the edit, so this stage
+  # runs alone. Twelve threads, fixed, as the result depends on them.
+  set_thread_count 12
+  set retries [route_with_retry \
+    -output_drc      $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1]
+  puts "detailed route retries: $retries"
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
 }
 puts "markers left for the marker stage: [count_markers $reports/5_3_eco_drc.rpt]"
 

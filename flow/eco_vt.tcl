@@ -2,7 +2,7 @@
 # eco_vt.tcl : hold repair by threshold swap, no reroute
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_4_trim.odb
+set stage_input $::env(BUILD_ROOT)/route/5_4_markers.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
@@ -13,14 +13,14 @@ set db      [ord::get_db]
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# The routed database after the clock trims, extracted in a session of its
-# own. A swap between threshold flavours keeps every cell's footprint and
-# pins, so the wires and their parasitics stay valid and nothing is routed
-# again. Run R13's full route left two ray store write-data paths 1.9 and
-# 0.5 ps short of hold at FF, after a repair that had seen that macro's
-# new delay cell on estimated parasitics.
-read_spef -corner slow $reports/5_4_trim.spef
-read_spef -corner fast $reports/5_4_trim.spef
+# The ECO's routed database, extracted in a session of its own. A swap
+# between threshold flavours keeps every cell's footprint and pins, so the
+# wires and their parasitics stay valid and nothing is routed again. Run
+# R13's full route left two ray store write-data paths 1.9 and 0.5 ps short
+# of hold at FF, after a repair that had seen that macro's new delay cell
+# on estimated parasitics.
+read_spef -corner slow $reports/5_4_markers.spef
+read_spef -corner fast $reports/5_4_markers.spef
 read_sdc $::env(SDC_FILE)
 
 proc worst_slack {delay scene} {

@@ -2,8 +2,8 @@
 # extract.tcl : parasitics of a routed database for the ECOs
 # ============================================================================
 
-# EXTRACT_STAGE names the database: 5_2_route for the clock ECO, 5_2_clock_eco
-# for the timing ECO, 5_4_markers for the threshold swaps
+# EXTRACT_STAGE names the database: 5_2_route for the ECO, 5_4_markers for
+# the threshold swaps
 set stage_input $::env(BUILD_ROOT)/route/$::env(EXTRACT_STAGE).odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl

@@ -11,6 +11,10 @@ set reports $::env(BUILD_ROOT)/route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Layer RC fitted to R14's extraction, so that the repair below sees the
+# routed wires (flow/rc_calibration.tcl); clock wires as in the tree stage
+source $::env(FLOW_DIR)/rc_calibration.tcl
 set_wire_rc -clock -layer M5
 
 # Shift paths stay under repair, as in the clock-tree stage
@@ -32,6 +36,21 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Tree slew on routed estimates
+# ----------------------------------------------------------------------------
+# The tree stage judged its pins on placement estimates. Pins still over
+# 76 ps at SS on the global routes, which read tree slews within 3 ps of
+# the extraction at the 99th percentile on R14, get the same repair here,
+# ahead of the detailed route.
+source $::env(FLOW_DIR)/clock_balance.tcl
+global_route -start_incremental
+set tree_edits [repair_tree_slew 76.0 30.0 clkbuf_route_slew]
+puts "tree slew edits on global routes: $tree_edits"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_tree.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 set slew_margin [expr {round(100.0 * (120 - $::env(SLEW_TARGET_PS)) / 120)}]
@@ -42,7 +61,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 
 # ----------------------------------------------------------------------------
 # Hold repair
