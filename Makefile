@@ -26,8 +26,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # An own stage runs one script of flow/ in openroad with the ORFS settings.
 # Each stage's wall time and peak memory are added to stage_times.txt.
-# Stages that hold the router (38 to 42 GB) take the memory lock alone;
-# a sign-off (13 GB) shares it, so none runs beside a route.
+# Stages that hold the router (38 to 42 GB) and the sign-offs take the
+# memory lock alone; every other stage shares it. The sign-off's rtl check
+# failed on B0 on R14 beside another sign-off, with no partner for 487
+# registers, and passed alone on the same database in 597 s.
 LOCK   = $(dir $(BUILD))memory.lock
 ALONE  = flock -x $(LOCK)
 SHARED = flock -s $(LOCK)
@@ -297,22 +299,27 @@ $(BUILD)/final/6_final.v: $(BUILD)/final/6_final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # The full sign-offs of A0 and B0 with their own checks, the scan flush and
-# the four-state reset, outside CI. A0's sign-off and simulations run beside
-# B0's stages, and the memory lock keeps every route alone. A failing check
-# does not stop the others: each target fails at its end.
+# the four-state reset, outside CI. A0's own checks and simulations run
+# beside B0's stages, and the memory lock keeps every route and sign-off
+# alone. A failing check does not stop the others: each target fails at
+# its end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_FLAGS ?=
+
+# make by name, not $(MAKE): a recipe line that names $(MAKE) runs under
+# make -n too, and a dry run would start the sign-off itself.
+SUBMAKE = make --no-print-directory -f $(ROOT)/Makefile
 
 signoff:
 	$(MAKE) -k -j 2 signoff_a0 signoff_b0
 
 signoff_a0: views picture
 	env time -f "signoff %e s %M KB" -a -o $(BUILD)/stage_times.txt \
-	  $(SHARED) signoff run signoff/rnc.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	  $(ALONE) signoff run signoff/rnc.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/signoff.log; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) reset_x || status=1; \
-	$(MAKE) scan_flush || status=1; \
+	$(SHARED) $(SUBMAKE) checks || status=1; \
+	$(SHARED) $(SUBMAKE) reset_x || status=1; \
+	$(SHARED) $(SUBMAKE) scan_flush || status=1; \
 	exit $$status
 
 $(BUILD)/place/3_place.png: $(BUILD)/place/3_timing.rpt $(SUMS)/place_picture.sum
@@ -436,9 +443,9 @@ checks_b0: $(BUILD_B0)/final/6_final.odb
 # The B0 sign-off and own checks, run by make signoff beside A0's
 signoff_b0: views_b0 picture_b0
 	env time -f "signoff %e s %M KB" -a -o $(BUILD_B0)/stage_times.txt \
-	  $(SHARED) signoff run signoff/rnc_b0.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD_B0)/signoff.log 2>&1; \
+	  $(ALONE) signoff run signoff/rnc_b0.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD_B0)/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD_B0)/signoff.log; \
-	$(MAKE) checks_b0 || status=1; \
+	$(SHARED) $(SUBMAKE) checks_b0 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

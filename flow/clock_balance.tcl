@@ -488,3 +488,72 @@ proc remove_idle_repeaters {} {
   }
   return $removed
 }
+
+# ----------------------------------------------------------------------------
+# Late macros
+# ----------------------------------------------------------------------------
+# A macro more than tolerance_ps after the register mean, which the balance
+# within reach could not mend, moves with its chain (delay cells and slew
+# repeaters) to the nearest tap at least its offset plus 5 ps earlier than
+# its present tap, through a BUFx8 (SLVT) halfway when that tap lies over
+# 60 um away. The caller then delays it to the mean as an early macro.
+# Run R12's bank 0 data branches went from +28 ps to within 12 ps so, once
+# routed (clock ECO of R13 and R14).
+proc retap_late_macros {tolerance_ps} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set target [register_mean]
+  set taps   [tap_points]
+  set moved  0
+  foreach unit [clock_units macro] {
+    lassign $unit inst input sinks
+    set offset [expr {[pin_arrival [lindex $sinks 0]] - $target}]
+    if {$offset <= $tolerance_ps} continue
+    set head $inst
+    set tap_now [driver_of [[$head findITerm A] getNet]]
+    while {[string match macro_clock_delay* [$tap_now getName]] || [string match clkbuf_*slew_* [$tap_now getName]]} {
+      set head $tap_now
+      set tap_now [driver_of [[$head findITerm A] getNet]]
+    }
+    set limit [expr {[pin_arrival [$tap_now getName]/Y] - $offset - 5.0}]
+    lassign [instance_point $head] x y
+    set best ""
+    set best_distance 1e9
+    foreach tap $taps {
+      lassign $tap tap_inst tap_arrival tap_x tap_y
+      if {$tap_arrival > $limit} continue
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "late macro %s %+.1f ps: no tap before %.1f ps" [lindex $sinks 0] $offset $limit]
+      continue
+    }
+    lassign $best tap_inst tap_arrival tap_x tap_y
+    set pin [$head findITerm A]
+    $pin disconnect
+    set net [[$tap_inst findITerm Y] getNet]
+    set via direct
+    if {$best_distance > 60.0} {
+      set name clkbuf_late_slew_$moved
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
+      set out  [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $out
+      $cell setLocation [expr {round(($x + $tap_x) / 2.0 * $dbu)}] [expr {round(($y + $tap_y) / 2.0 * $dbu)}]
+      $cell setPlacementStatus PLACED
+      set net $out
+      set via $name
+    }
+    $pin connect $net
+    puts [format "late macro %s %+.1f ps: %s (%.1f ps) to %s (%.1f ps, %.1f um), %s" \
+      [lindex $sinks 0] $offset [$tap_now getName] [pin_arrival [$tap_now getName]/Y] \
+      [$tap_inst getName] $tap_arrival $best_distance $via]
+    incr moved
+  }
+  return $moved
+}

@@ -363,6 +363,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+# Macros still more than 12 ps late move to an earlier tap further off,
+# then take delay cells to the mean as early macros do
+set retapped [retap_late_macros 12.0]
+puts "late macros moved to earlier taps: $retapped, idle repeaters removed: [remove_idle_repeaters]"
+if {$retapped > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  delay_early_units [clock_units macro] 10.5 BUFx4_ASAP7_75t_SL 21.0 3 10.0 macro_clock_delay_late
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set edits [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew]
 puts "tree slew, last pass: $edits edits"
 if {$edits > 0} {
