@@ -828,81 +828,86 @@ the centre. In run R10 the clock took 126.2 ps from the pin to the root
 and up to 221.8 ps from the root down to the southwest corner, 348.0 ps in
 all at SS. The budget is therefore the limit, 350 ps, with 2.0 ps kept, and
 a tree that puts its root nearer the clock pin is the way to more margin.
-At FF the insertion is 260.7 ps. After the clock ECO and the trims of
-section 8.4, the signed-off run R14 has 343.4 ps at SS and 254.7 ps at FF,
+At FF the insertion is 260.7 ps. After the clock ECO and the trims that
+R14's flow ran on the routed tree (R14 run record), the signed-off run R14 has 343.4 ps at SS and 254.7 ps at FF,
 and a skew of 76.5 ps at SS and 66.4 ps at FF, against the skew budget of
 50 ps that the tree stage aims for and the 80 ps limit (own clock check on
 the final database).
 
-8.4 Clock ECO on the routed tree
---------------------------------
+8.4 Tree faults at the tree stage
+---------------------------------
 
-The tree is built and balanced on placement estimates, and the routed
-tree differs from them most where a long branch hangs on a tap net. The
-flow therefore edits the tree once more on the extracted route, in a
-clock ECO stage of its own, before any timing repair. Its edits are listed
-below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Case, on the extracted route
-     - Edit
-   * - A macro more than 12 ps after the register mean, its branch input
-       slewing at most 150 ps
-     - Its branch, with any delay chain, moves to the nearest tap at least
-       its offset plus 5 ps earlier, through a BUFx8 (SLVT) halfway when that
-       tap lies over 60 um away.
-   * - A tree or macro buffer input slewing over 110 ps
-     - One repeater halfway up the wire for the over pins of a net that lie
-       within 40 um of each other, BUFx8 for one load and BUFx12 (SLVT) for
-       more. Where a macro branch on the net is over, only it gets one.
-
-The stage legalizes only its new cells, routes their nets, and is
-extracted in a session of its own. The timing ECO then reads that
-extraction, gives each macro more than 10.5 ps early one BUFx4 (SLVT) per
-21 ps, and each clock gate or leaf buffer whose earliest sink lies more than
-72 ps before the latest sink one BUFx4, each beside its unit so that the
-extracted tap net keeps its shape, and repairs setup, slew and hold.
-
-The split follows run R12, where the repeaters were added in the timing
-ECO and the repair ran on the SPEF from before them. The repeater on the
-bank 0 data branches took 38.5 ps off the wire from
-``clkbuf_4_14__f_core_clk`` to ``clkbuf_leaf_84_core_clk`` once routed
-(90.2 to 51.7 ps at SS), so the line register, below that leaf, arrived
-36.8 ps earlier than the repair had seen, and hold at FF missed by 15.4 ps
-into the tester. A repeater on a branch slewing just over the limit (the
-ray store at 121.1 ps) adds a stage and made that macro 33.5 ps late,
-while on a branch limited by its wire (bank 0 data at 185 ps) it saves
-delay; hence the late-macro move ahead of the repeater rule.
-
-After the marker stage's route, a trim stage edits the tree once more on
-that route's extraction, before the threshold swaps for hold. Its edits are
-listed below; it routes only the nets whose pins change, and stops if the
-router leaves a marker.
+The tree that the tree stage builds is the one that signs off, so the
+stage mends its own faults, on placement estimates, in the order below.
+No stage after routing edits the tree except the ECO's macro delay cells,
+which it keeps only if setup and hold hold their targets (section 8.5).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Case, on the extracted route
+   * - Case, on placement estimates at SS
      - Edit
    * - A register clock pin on a net that also drives tree buffers
      - The pin moves to the output net of the nearest of those buffers, so
        that every register hangs below a leaf buffer.
-   * - A macro more than 12 ps after the register mean behind a delay cell
-       of the timing ECO
-     - The delay cell is removed where that brings the macro nearer the
-       mean and within 15 ps of it.
+   * - A tree pin (buffer, gate, register or macro clock pin) over 74 ps
+     - Per group of such pins within 40 um on one net, a repeater halfway
+       from the driver (BUFx12, or BUFx8 for one pin, SLVT) where the group
+       lies over 30 um away, and otherwise the driver one size up. Up to
+       three rounds, after the register tree and again after the macro
+       branches.
+   * - A macro branch late after its repeater
+     - The branch is balanced again within 90 um, and early branches take
+       delay cells, twice at most.
+   * - A macro still more than 12 ps late
+     - Its chain moves to the nearest tap at least its offset plus 5 ps
+       earlier, through a BUFx8 halfway when that tap lies over 60 um away,
+       and then takes delay cells to the mean.
 
-Run R13's final database had two registers on branch nets and one late
-macro. One register, on a fifth-level net, came 17 ps before any other sink
-and set the skew at SS, and the other, at the end of a long branch wire,
-slewed 60.2 ps at TT. The ray store sat 16.5 ps late behind a 29.9 ps delay
-cell that the timing ECO had chosen on parasitics from before the clock
-ECO. The trims took the skew at SS from 93.3 to 76.5 ps and the ray store
-to -6.6 ps (run R14).
+The global-route stage reads the tree once more on its routed estimates,
+after its timing repair, and gives pins over 77 ps the same repeater or
+stronger driver.
+
+The 74 and 77 ps limits come from a calibration against run R14's routed
+tree, extracted before any clock ECO (``scripts/calibrate_rc.tcl`` on
+R14's ``route/5_2_route.odb``). The errors of each estimate at the 16,866
+tree pins are listed below, as the extracted value less the estimate.
+
+====================================  ===========  ===========  ==========  =============
+Estimate                              Slew, 50%    Slew, 99%    Slew, max   Arrival, mean
+====================================  ===========  ===========  ==========  =============
+placement, clock wires at M5 RC       +0.5 ps      +5.6 ps      +36.9 ps    -25.8 ps
+placement, clock wires fitted         +0.4 ps      +5.5 ps      +13.6 ps    -75.8 ps
+global routes, platform layer RC      -1.3 ps      +2.9 ps      +14.7 ps    -41.3 ps
+global routes, fitted layer RC        -1.1 ps      +3.5 ps      +11.8 ps    -44.5 ps
+====================================  ===========  ===========  ==========  =============
+
+The tree stage keeps clock wires at M5's RC, which reads slews as well as
+the fitted clock-wire values (37.6 ohm/um, 0.152 fF/um) and arrivals
+50 ps nearer. Its limit is 80 ps less the 6 ps of the 99th percentile; the
+global-route limit is 80 ps less 3 ps. The arrivals read 2.6 to 37.6 ps
+late on placement estimates, so the insertion at the tree stage reads
+about 26 ps over the routed figure. The macro offsets against the register
+mean, which set the macro budget, agreed within 9 ps for 20 of the 21
+macros; the ray store read 18 ps earlier than routed.
+
+The global-route stage's layer RC is fitted to the same extraction
+(``scripts/fit_rc.py``, ``flow/rc_calibration.tcl``). Over the 42,327 nets
+of 5 um or more, the platform's values read signal wire capacitance at
+1.091 times the extracted at the median (0.908 to 1.434 for 80% of the
+nets), and the fit at 1.014 (0.844 to 1.330).
+
+8.5 Clock edits after routing
+-----------------------------
+
+The ECO stage reads the detailed route's extraction. A macro more than 12
+ps before the register mean gets BUFx4 (SLVT) delay cells beside its clock
+buffer, one for each 21 ps. The stage then times setup at SS and hold at
+FF and SS, with scan enable free so that shift paths count, and removes
+the cells again if setup or hold falls below its target or its value
+before. A late macro cannot be mended after routing, since that needs an
+earlier tap and a new branch wire.
 
 9 Power grid and IR drop
 ========================

@@ -20,16 +20,26 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # ----------------------------------------------------------------------------
 # The detailed route's extraction, read once per corner, then the
 # constraints again so that the port budgets take their reference pin on
-# the extracted tree. Nets that the repair changes get placement estimates:
-# without them the resizer takes wire load models (EST-0027). Shift paths
-# are repaired too, with scan enable free.
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
+# the extracted tree. Shift paths are repaired too, with scan enable free.
 read_spef -corner slow $reports/5_2_route.spef
 read_spef -corner fast $reports/5_2_route.spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+
+# Parasitics for edits that add cells: placement estimates for the nets
+# that change, since without them the resizer takes wire load models
+# (EST-0027), and the extraction over them for every other net. The swaps
+# below run before this: with the estimates and the incremental global
+# route set up, the first swap on R14's route crashed the timer (signal
+# 11 in a path property).
+proc edit_parasitics {} {
+  global reports
+  estimate_parasitics -placement
+  read_spef -corner slow $reports/5_2_route.spef
+  read_spef -corner fast $reports/5_2_route.spef
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
 
 proc worst_slack {delay scene} {
   set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
@@ -52,63 +62,17 @@ report_macros $reports/5_3_eco_macro_clock.rpt
 
 # Targets: setup 5 ps at SS; hold 5 ps at FF and SS, which is B0's hold
 # uncertainty of 10 ps against A0's 5 ps, so that B0 starts with hold met.
+# Hold repair here adds buffers, to the target, only where hold misses.
 set setup_target 5.0
 set hold_target  5.0
-
-set pins_before [net_pins]
-set masters     [cell_masters]
-
-# ----------------------------------------------------------------------------
-# Macro clock offsets
-# ----------------------------------------------------------------------------
-# The tree stage places the macros within the specification's 15 ps of the
-# register mean. A macro more than 12 ps early on the extraction gets
-# delay cells beside its clock buffer, as in the tree stage. The edit is
-# timed at SS and FF with shift paths free, and undone if it takes setup
-# or hold below its target or below its value before.
-set setup_before [worst_slack max slow]
-set hold_before  [worst_hold]
-set added [delay_early_units [clock_units macro] 12.0 BUFx4_ASAP7_75t_SL 21.0 3 10.0 eco_macro_delay]
-if {$added > 0} {
-  estimate_parasitics -placement
-  read_spef -corner slow $reports/5_2_route.spef
-  read_spef -corner fast $reports/5_2_route.spef
-  read_sdc $::env(SDC_FILE)
-  unset_case_analysis [get_ports scan_en]
-  set setup_after [worst_slack max slow]
-  set hold_after  [worst_hold]
-  puts [format "macro delay cells: %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
-    $added $setup_before $setup_after $hold_before $hold_after]
-  if {$setup_after < min($setup_target, $setup_before) || $hold_after < min($hold_target, $hold_before)} {
-    foreach inst [$block getInsts] {
-      if {![string match eco_macro_delay* [$inst getName]]} continue
-      set out_net [[$inst findITerm Y] getNet]
-      set in_net  [[$inst findITerm A] getNet]
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $in_net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-    }
-    puts "macro delay cells undone"
-    estimate_parasitics -placement
-    read_spef -corner slow $reports/5_2_route.spef
-    read_spef -corner fast $reports/5_2_route.spef
-    read_sdc $::env(SDC_FILE)
-    unset_case_analysis [get_ports scan_en]
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
 # A swap between threshold flavours keeps the cell's footprint and pins, so
-# no wire changes. Clock-tree cells, clock gates, macros and hold cells
-# keep their master; registers take part in hold swaps only.
+# no wire changes. Clock-tree cells, clock gates, macros, registers and
+# hold cells keep their master.
 set setup_barred {SDF* DFF* ICG* HB* TAPCELL* FILLER* DECAP*}
-set hold_barred  {ICG* HB* TAPCELL* FILLER* DECAP*}
 
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
@@ -174,12 +138,15 @@ proc endpoint_slack {pin delay scenes} {
 set swaps {}
 set log [open $reports/5_3_eco_swaps.rpt w]
 
-# Setup: on each path under the target at SS, cells go one flavour faster
-# from the endpoint back, unless hold falls below its target (or its value
-# before, if lower).
+# Setup: on each path under the target at SS, LVT cells go to SLVT from the
+# endpoint back, unless hold falls below its target (or its value before,
+# if lower). RVT cells stay for the repair below: after a swap from RVT the
+# next wide path search on R14's route stopped on a stale timing-graph edge
+# (signal 6 or 11, four sessions), while swaps from LVT ran four rounds.
+# The kit's RVT fast view has arcs that its slow view lacks (STA-1111).
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
-    -group_path_count 300 -endpoint_path_count 1 -sort_by_slack]
+    -group_path_count 300 -endpoint_path_count 1]
   if {[llength $paths] == 0} break
   # Endpoints and cells first: a swap rebuilds the timing graph, and a path
   # found before it can no longer be read.
@@ -191,10 +158,7 @@ for {set round 0} {$round < 4} {incr round} {
       set slack [endpoint_slack $endpoint max slow]
       if {$slack >= $setup_target} break
       set old [$inst getMaster]
-      set new [flavour_master $inst $setup_barred R L]
-      if {$new eq ""} {
-        set new [flavour_master $inst $setup_barred L SL]
-      }
+      set new [flavour_master $inst $setup_barred L SL]
       if {$new eq ""} continue
       $inst swapMaster $new
       if {[worst_hold] < $floor} {
@@ -208,37 +172,6 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Hold: on each path under the target at FF or SS, LVT and SLVT cells go to
-# RVT from the endpoint back, unless setup at SS falls below its target (or
-# its value before, if lower).
-for {set round 0} {$round < 4} {incr round} {
-  set paths {}
-  foreach scene {fast slow} {
-    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target \
-      -group_path_count 300 -endpoint_path_count 1 -sort_by_slack]
-  }
-  if {[llength $paths] == 0} break
-  set work [lmap path $paths {list [get_property $path endpoint] [path_cells $path]}]
-  set floor [expr {min($setup_target, [worst_slack max slow])}]
-  foreach item $work {
-    lassign $item endpoint cells
-    foreach inst [lreverse $cells] {
-      set slack [endpoint_slack $endpoint min {fast slow}]
-      if {$slack >= $hold_target} break
-      set new [flavour_master $inst $hold_barred L|SL R]
-      if {$new eq ""} continue
-      set old [$inst getMaster]
-      $inst swapMaster $new
-      if {[worst_slack max slow] < $floor} {
-        $inst swapMaster $old
-        continue
-      }
-      dict set swaps [$inst getName] 1
-      puts $log [format "hold  %-56s %s -> %s, %.1f ps at %s" [$inst getName] [$old getName] \
-        [$new getName] $slack [get_full_name $endpoint]]
-    }
-  }
-}
 set setup_swapped [worst_slack max slow]
 set hold_swapped  [worst_hold]
 puts $log [format "after swaps: %d cells, setup %.1f ps at SS, hold %.1f ps" \
@@ -247,11 +180,56 @@ close $log
 puts [format "threshold swaps: %d cells, setup %.1f ps at SS, hold %.1f ps" \
   [dict size $swaps] $setup_swapped $hold_swapped]
 
+# Pins and masters after the swaps: a swapped cell keeps its place
+set pins_before [net_pins]
+set masters     [cell_masters]
+
+# ----------------------------------------------------------------------------
+# Macro clock offsets
+# ----------------------------------------------------------------------------
+# The tree stage places the macros within the specification's 15 ps of the
+# register mean. A macro more than 12 ps early on the extraction gets
+# delay cells beside its clock buffer, as in the tree stage. The edit is
+# timed at SS and FF with shift paths free, and undone if it takes setup
+# or hold below its target or below its value before.
+remove_fillers
+global_route -start_incremental
+edit_parasitics
+set setup_before [worst_slack max slow]
+set hold_before  [worst_hold]
+set added [delay_early_units [clock_units macro] 12.0 BUFx4_ASAP7_75t_SL 21.0 3 10.0 eco_macro_delay]
+if {$added > 0} {
+  edit_parasitics
+  set setup_after [worst_slack max slow]
+  set hold_after  [worst_hold]
+  puts [format "macro delay cells: %d, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $added $setup_before $setup_after $hold_before $hold_after]
+  if {$setup_after < min($setup_target, $setup_before) || $hold_after < min($hold_target, $hold_before)} {
+    foreach inst [$block getInsts] {
+      if {![string match eco_macro_delay* [$inst getName]]} continue
+      set out_net [[$inst findITerm Y] getNet]
+      set in_net  [[$inst findITerm A] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+    puts "macro delay cells undone"
+    edit_parasitics
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair with new cells
 # ----------------------------------------------------------------------------
 # Only what the swaps leave: slew to 108 ps (10% margin), setup, then hold
-# with the delay cells free.
+# misses with the delay cells free. Hold between 0 ps and the target is left
+# to the threshold swaps of flow/eco_vt.tcl, in a session of its own: in
+# this one, the first swaps to RVT after the setup swaps crashed the timer
+# on R14's route.
 sta::redirect_string_begin
 report_check_types -max_slew -violators -scenes slow
 set slew_report [sta::redirect_string_end]
@@ -263,7 +241,7 @@ if {$slew_over > 0} {
 if {[worst_slack max slow] < 0.0} {
   repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -repair_tns 100 -max_passes 10
 }
-if {[worst_hold] < $hold_target} {
+if {[worst_hold] < 0.0} {
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
   set_dont_use $::env(HOLD_CELLS)

@@ -31,10 +31,10 @@ proc worst_slack {delay scene} {
 # ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
-# On each func-mode path under 3 ps of hold at FF, the data-path cells in
-# LVT or SLVT, the launching register included, go to RVT one at a time from
-# the endpoint back, until the path holds 3 ps. A swap that takes setup at
-# SS below 5 ps is undone.
+# On each func-mode path under 5 ps of hold at FF (B0's 10 ps uncertainty
+# against A0's 5 ps), the data-path cells in LVT or SLVT, the launching
+# register included, go to RVT one at a time from the endpoint back, until
+# the path holds 5 ps. A swap that takes setup at SS below 5 ps is undone.
 proc rvt_master {master} {
   if {![regsub {_(L|SL)$} $master _R name]} {
     return ""
@@ -49,7 +49,7 @@ proc endpoint_hold {pin} {
 }
 
 set setup_floor 5.0
-set hold_target 3.0
+set hold_target 5.0
 set swapped {}
 set out [open $reports/5_5_vt.rpt w]
 puts $out [format "before: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack max slow] [worst_slack min fast]]

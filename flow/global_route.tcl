@@ -36,21 +36,6 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Tree slew on routed estimates
-# ----------------------------------------------------------------------------
-# The tree stage judged its pins on placement estimates. Pins still over
-# 76 ps at SS on the global routes, which read tree slews within 3 ps of
-# the extraction at the 99th percentile on R14, get the same repair here,
-# ahead of the detailed route.
-source $::env(FLOW_DIR)/clock_balance.tcl
-global_route -start_incremental
-set tree_edits [repair_tree_slew 76.0 30.0 clkbuf_route_slew]
-puts "tree slew edits on global routes: $tree_edits"
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_tree.rpt
-estimate_parasitics -global_routing
-
-# ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 set slew_margin [expr {round(100.0 * (120 - $::env(SLEW_TARGET_PS)) / 120)}]
@@ -92,6 +77,25 @@ set_input_delay {*}$core_ref -min 0 $core_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Tree slew on routed estimates
+# ----------------------------------------------------------------------------
+# The tree stage judged its pins on placement estimates. Pins still over
+# 77 ps at SS on the global routes, which read tree slews within 2.9 ps of
+# the extraction at the 99th percentile on R14, get the same repair here,
+# ahead of the detailed route. It comes after the timing repair: placed
+# before it, its edits outside the resizer stopped repair_design with
+# EST-0104 (inconsistent parasitics state).
+source $::env(FLOW_DIR)/clock_balance.tcl
+global_route -start_incremental
+set tree_edits [repair_tree_slew 77.0 30.0 clkbuf_route_slew]
+puts "tree slew edits on global routes: $tree_edits"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_tree.rpt
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 check_placement -verbose
 
