@@ -829,8 +829,8 @@ and up to 221.8 ps from the root down to the southwest corner, 348.0 ps in
 all at SS. The budget is therefore the limit, 350 ps, with 2.0 ps kept, and
 a tree that puts its root nearer the clock pin is the way to more margin.
 At FF the insertion is 260.7 ps. After the clock ECO and the trims that
-R14's flow ran on the routed tree (R14 run record), the signed-off run R14 has 343.4 ps at SS and 254.7 ps at FF,
-and a skew of 76.5 ps at SS and 66.4 ps at FF, against the skew budget of
+R14's flow ran on the routed tree (R14 run record), the signed-off run
+R14 has 343.4 ps at SS and 254.7 ps at FF, and a skew of 76.5 ps at SS and 66.4 ps at FF, against the skew budget of
 50 ps that the tree stage aims for and the 80 ps limit (own clock check on
 the final database).
 
@@ -1173,3 +1173,58 @@ covered by case P4 of the fetch unit testbench instead, and by a check bound
 into the fetch unit and core testbenches. Each counterexample and each
 decision above is a directed test of the testbench (cases P1 to P8 of that
 document).
+
+13 Flow
+=======
+
+13.1 Stages
+-----------
+
+The flow runs ORFS for synthesis and the project's own Tcl stages after
+it, one openroad session a stage, each saving its database. The stages
+after placement are listed below with the threads that they are pinned to;
+the router's result depends on its thread count.
+
+===================  =======================  =======  ==============================================
+Stage                Script                   Threads  Work
+===================  =======================  =======  ==============================================
+scan stitch          flow/scan_stitch.tcl     8        chains by location
+clock tree           flow/cts.tcl             8        tree, gate clones, tree faults (section 8.4),
+                                                       repair, hold to 5 ps over the SDC
+global route         flow/global_route.tcl    8        calibrated layer RC, slew, setup and hold
+                                                       repair, tree pins over 77 ps
+detailed route       flow/detail_route.tcl    12       full route, M2 to M7
+extraction           flow/extract.tcl         8        in a session of its own
+ECO                  flow/eco.tcl             8, 12    swaps, then buffers and an incremental route
+                                                       only for what the swaps leave (section 8.5)
+marker stage         flow/eco_markers.tcl     12       full route from the kept global routes, only
+                                                       if the ECO's route left markers
+hold swaps           flow/eco_vt.tcl          8        hold to 5 ps by swaps to RVT, no route
+final                flow/final.tcl           8        fill, extraction, reports, netlist, SPEF
+===================  =======================  =======  ==============================================
+
+13.2 Kept stages
+----------------
+
+A stage runs again when the content of its committed inputs changes, not
+their dates. The Makefile keeps the sums of each stage's scripts,
+constraints and settings in the build folder (``sums/STAGE.sum``) and
+rewrites a sum file only when it differs; a stage depends on its sum file
+and on the database before it. A checkout laid anew over a build folder
+that came back therefore resumes at the first stage whose inputs differ,
+and ``make -n`` lists what would run, since the sums are written under
+``make -n`` too. A dry run records the inputs that it saw, so a change
+that is tried and then reverted counts as a change. The installed tools
+and kit are not summed.
+
+13.3 Memory and order
+---------------------
+
+The router holds 38 to 42 GB whatever it routes, and a sign-off about 13
+GB, on a machine of 47 GB. Stages that route, and the sign-offs, take the
+memory lock alone; every other stage, the own checks and the simulations
+share it. ``make signoff`` runs A0's sign-off work beside B0's stages
+under that lock. The sign-offs do not run side by side: the rtl check
+failed on B0 on R14 in a release run beside another sign-off, with no
+partner for 487 registers, and passed alone on the same database in 597 s
+(2.9 GB).

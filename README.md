@@ -120,7 +120,7 @@ a bad input. `make checks` runs the first group on any database.
 |---|---|---|
 | Utilization and outline | `scripts/check_cells.tcl` | 52 +- 1%, 1.3 +- 0.02:1 |
 | SLVT share, hold-buffer area | `scripts/check_cells.tcl` | 32% of cells, 10% of cell area |
-| Insertion, skew and macro offsets with the macro clock pins, clock-tree slew | `scripts/check_clock.tcl` | 350 ps, 80 ps, 15 ps, the SDC's transition limit |
+| Insertion, skew and macro offsets with the macro clock pins, clock-tree slew | `scripts/check_clock.tcl` | 350 ps, 80 ps, 15 ps; tree pins at 80 ps at SS, TT and FF (the SDC's 120 ps limit lowered) |
 | B0 precheck | `scripts/check_b0.tcl` | nets slewing 80 to 120 ps plus hold endpoints short at 10 ps, 4% of cells |
 | Scan flush through every chain | `scripts/scan_flush.py` | every chain loads and unloads |
 | Four-state reset | `scripts/reset_x.sh` | no control output unknown after reset |
@@ -149,17 +149,22 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window and line-register checks, slab proof, bench resets from random starts (about 2.5 minutes) |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
-| `make final` | scan stitching, clock tree, routing, extraction, the ECO stages and GDS |
-| `make signoff` | hand-off views, the full sign-off, the own checks, scan flush and four-state reset, then B0 and its sign-off (outside CI) |
+| `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, detailed route, the ECO stages and GDS |
+| `make signoff` | A0's hand-off views, full sign-off, own checks, scan flush and four-state reset, beside B0's stages, views and sign-off (outside CI); routes and sign-offs run alone under the memory lock |
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | on the routed database, extracted by `flow/extract.tcl`: the clock ECO (`flow/eco_clock.tcl`: repeaters on long clock wires, late macros on earlier taps), routed and extracted again, then the timing ECO (`flow/eco.tcl`: delay cells on early macros and units, setup, slew and hold repair), then, if the router leaves markers, a full route from the kept global routes with the clock wires kept (`flow/eco_markers.tcl`), then clock trims on its extraction (`flow/eco_trim.tcl`: registers on branch nets moved below a leaf buffer, late macros' delay cells removed), routed, then hold repair by threshold swaps on their extraction, with no reroute (`flow/eco_vt.tcl`) |
+| `make eco` | on the detailed route's extraction (`flow/extract.tcl`), one ECO (`flow/eco.tcl`): threshold swaps from LVT to SLVT for setup and for nets over 120 ps, delay cells on macros more than 12 ps early (kept only if setup and hold hold), then buffers and sizing only for what the swaps leave and hold buffers only below -6 ps, with an incremental route of the nets that changed; a full route from the kept global routes only if that route leaves markers (`flow/eco_markers.tcl`); then hold to 5 ps by threshold swaps to RVT on the extraction, with no reroute (`flow/eco_vt.tcl`) |
+| `make calibrate CAL_DB=... CAL_SPEF=...` | estimated against extracted wire RC and tree-pin slews on a routed database (`scripts/calibrate_rc.tcl`); `scripts/fit_rc.py` writes `flow/rc_calibration.tcl` from its output |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
 `build/` may be a link to a cache folder; every stage rebuilds from committed
-files. In run R11's first pass from a clean checkout, global placement took
+files. A stage runs again when the content of its committed inputs changes,
+not their dates (`build/rnc/sums/`), so a checkout laid anew over a build
+folder that came back resumes at the first changed stage; `make -n final`
+lists the stages that would run. Stages that route, and the sign-offs, take
+`build/memory.lock` alone; every other stage shares it. In run R11's first pass from a clean checkout, global placement took
 42 minutes, global route 68, detailed route 44 on 12 threads with a peak
 of 37.7 GB (37,679,844 KB), the ECO stage 49 with 42.0 GB, and the
 sign-off 40; in R12 the marker stage's full route took 47 minutes at
