@@ -1,0 +1,172 @@
+R15: the tree right at the tree stage, and one ECO
+==================================================
+
+R15 is a development run of the flow that the one-session issue asks for.
+It takes R14's build folder up to scan stitching (``place/3_3_scan.odb``),
+whose inputs have not changed since commit a658589, where R12 started from
+synthesis; their input sums were written and the databases touched in
+stage order, so that the content-kept Makefile takes them as built. From
+the tree stage on, ``make BUILD=/var/cache/matane-rnc/r15/rnc`` ran the
+committed stages, at 8 threads (12 in the routes). R15 is not the closing
+run: that one starts from a clean checkout and an empty build folder.
+
+1 Calibration
+-------------
+
+``scripts/calibrate_rc.tcl`` read R14's detailed route before any clock
+ECO (``route/5_2_route.odb`` with its global routes, and its extraction)
+and wrote, for every net, the global-route estimate's and the extraction's
+wire R and C with the layer lengths, and for every tree pin the slew and
+arrival at SS under each estimate. ``scripts/fit_rc.py`` fitted layer RC
+to it (``flow/rc_calibration.tcl``). A second session read the fit back.
+Each took 224 s at 4.3 GB.
+
+====================================  ===========  ===========  ==========  =============
+Estimate, extracted less estimated    Slew, 50%    Slew, 99%    Slew, max   Arrival, mean
+====================================  ===========  ===========  ==========  =============
+placement, clock wires at M5 RC       +0.5 ps      +5.6 ps      +36.9 ps    -25.8 ps
+placement, clock wires fitted         +0.4 ps      +5.5 ps      +13.6 ps    -75.8 ps
+global routes, platform layer RC      -1.3 ps      +2.9 ps      +14.7 ps    -41.3 ps
+global routes, fitted layer RC        -1.1 ps      +3.5 ps      +11.8 ps    -44.5 ps
+====================================  ===========  ===========  ==========  =============
+
+The finding that set the fix: R14's tree had 35 pins over 80 ps once
+routed, up to 185.2 ps on the bank 0 data branches, and the tree stage's
+own estimate showed nearly all of them (182.2, 165.3, 125.0 ps and on).
+The estimate was not wrong; the tree stage had no slew target, and the
+clock ECO after routing mended only pins over 110 ps. The tree stage now
+repairs to 74 ps (80 less the 99th percentile), and the global-route
+stage to 77 ps.
+
+The fitted clock-wire RC (37.6 ohm/um, 0.152 fF/um) read the slews no
+better and the arrivals 76 ps late, so the tree stage keeps M5's RC. The
+fitted layer RC takes the signal wire capacitance from 1.091 to 1.014 of
+the extracted at the median; it is used at global route.
+
+2 Tree stage
+------------
+
+The tree stage ran three times on the same placement; the first two were
+stopped once their macro report was read.
+
+=====================================  =====================================  ==================
+Try                                    Macro offsets (estimate, SS)           Tree pins over 74
+=====================================  =====================================  ==================
+slew repair, no rebalance              -11.2 to +33.9 ps, 8 over 15 ps        0
+rebalance within 90 um after repeaters -14.0 to +33.1 ps, bank 0 high half    0
+late macro to an earlier tap           -9.0 to +11.7 ps                       0
+=====================================  =====================================  ==================
+
+The third try moved the bank 0 high-half data macro from a leaf tap at
+249.5 ps to ``clkbuf_2_3_0_core_clk`` at 171.5 ps, 172 um off, through a
+BUFx8 halfway, and then delayed it to the mean. The stage's edits and
+figures (``cts/4_tree_slew.rpt``, ``cts/4_macro_clock.rpt``,
+``cts/4_summary.rpt``):
+
+.. code-block:: text
+
+   branch sinks moved: 2
+   tree slew round 0: 18 edits
+   macro clock buffers moved again: 25, idle repeaters removed: 6
+   late macros moved to earlier taps: 1
+   tree_pins_over_74_ps 0
+   tree_pins_over_80_ps 0
+   clkbuf_2_2_0_core_clk_regs/A      73.5 ps  clknet_0_core_clk_regs
+   setup_wns_slow_ps -0.4
+   hold_wns_fast_ps  1.2
+
+R14's tree stage, on the same placement, read -10.3 to +25.6 ps for the
+macros, and R14's routed tree read 62 pins over 72 ps on the same estimate
+(calibration session).
+
+3 Global route
+--------------
+
+The first global-route run put the tree-slew repair ahead of the timing
+repair; its edits, made outside the resizer, stopped ``repair_design``
+with EST-0104 (inconsistent parasitics state) after 13 minutes. The repair
+now comes after the timing repair. On the global routes it added seven
+repeaters, two of them on the register tree's root net
+(``clknet_0_core_clk_regs``), whose subtrees each take one more stage:
+
+.. code-block:: text
+
+   tree slew: clkbuf_route_slew_4 (BUFx8_ASAP7_75t_SL) at (144.0, 89.8) um on clknet_0_core_clk_regs, 82.0 um from clkbuf_0_core_clk_regs, for 1 pins
+   tree slew edits on global routes: 7
+   setup_wns_slow_ps -49.4
+   hold_wns_fast_ps  -1.9
+
+With the fitted layer RC the slew repair found 789 nets over 80 ps and
+inserted 1,006 buffers, and hold repair inserted 2,201 hold buffers. The
+stage took 81 minutes (4,870 s, 4.8 GB). Setup at SS reads -49.4 ps on
+these estimates; R14's read -46.3 ps at the same point and came out at
+-13.0 ps once routed.
+
+4 Router findings
+-----------------
+
+These come from the router's own lines in R14's ECO logs
+(``eco_clock``, ``eco``, ``eco_markers`` and ``eco_trim``) and its marker
+reports. No router run was made for them.
+
+- Pin access is not incremental. Every run, whatever it routes, works
+  through 6,600 to 6,608 pins of 784 unique instance patterns (134,296
+  instances), in about 3 minutes.
+- The first two iterations visit every worker of the die. R14's trim
+  stage routed five nets; its iterations 0 and 1 took 9 minutes each at
+  35 to 39 GB, and iteration 2 took 9 s, since from then on only workers
+  with markers run. The help of this build's ``detailed_route`` lists no
+  incremental mode; its steps can be driven one by one
+  (``-single_step_dr``, ``drt::step_dr`` with a rip-up mode), which was
+  not tried.
+- DRT-1231 stops the first attempt of every incremental route on this
+  placement at one untouched pin,
+  ``stack_unit.g_row[15].g_level[7].key[17]$_DFF_P_/SE`` (clock ECO and
+  timing ECO of R14), and removing that net's wires clears it. The log
+  names only the pin; why its access point is lost was not traced.
+- Stuck markers are pairs of routed nets. R14's timing ECO held 299 from
+  iteration 4 to 64: 157 shorts, 95 end-of-line keep-outs, 19 metal
+  spacings and 28 others, 285 of them between two nets and 157 on M2. All
+  52 stuck markers of R14's clock ECO paired a signal net with a clock
+  net (``clknet_2_1_0_core_clk``, ``clknet_4_14__leaf_core_clk``, the new
+  ``clock_repeater_*`` nets). The cause inside the router was not traced.
+- The peak is set by the workers of the first iterations. In R14's trim
+  stage the session held 5.9 GB after pin access, 7.6 GB after track
+  assignment, then 22.2, 33.9 and 37.2 GB in the first three minutes of
+  iteration 0, 39.3 GB at most in iteration 1, and stayed at 35.8 GB.
+  The gcell grid is 500 by 387 at 0.57 um, so a 7-gcell worker grid gives
+  about 3,900 workers an iteration, held in batches of up to 1,024 at 20
+  to 30 MB each (R10 probe). The thread count does not set it, and no
+  option of this build sets the batch, so the peak was not lowered.
+
+The flow's answer is to route as little as possible after the detailed
+route: the tree needs no clock edit after routing (section 2), and the
+ECO mends setup, slew and hold by threshold swaps, which keep every wire,
+before it adds any cell.
+
+5 ECO on R14's route
+--------------------
+
+The new ECO stage was first run on a copy of R14's detailed route
+(``/var/cache/matane-rnc/r15x``), and stopped before its route. Swaps from
+RVT crashed the timer in the next wide path search (signal 11, and signal
+6 on an assertion in the timing graph's edge table), in four sessions, and
+so did ``repair_timing -sequence vt_swap`` without placement estimates.
+Swaps from LVT to SLVT ran four rounds. The kit's RVT fast view has arcs
+that its slow view lacks (STA-1111, suppressed in ``flow/load.tcl``). The
+stage therefore swaps LVT to SLVT only, and leaves hold up to -6 ps to the
+swap stage in a session of its own, which R14 ran without a fault. Its
+result on R14's route:
+
+.. code-block:: text
+
+   setup_wns_slow_ps -13.0   (before)
+   hold_wns_fast_ps  -5.5
+   threshold swaps: 11 cells, setup 5.0 ps at SS, hold -5.5 ps
+   slew violations after swaps: 7
+   Inserted 3 buffers in 4 nets.
+   Inserted 105 hold buffers.
+   nets to reroute: 216
+
+That run predates the -6 ps hold floor and the slew swaps, which were not
+run on R14's route.
