@@ -170,3 +170,37 @@ result on R14's route:
 
 That run predates the -6 ps hold floor and the slew swaps, which were not
 run on R14's route.
+
+6 Detailed route and the routed tree
+------------------------------------
+
+The detailed route took 68.5 minutes (4,111 s, 37.8 GB) and ended with no
+marker; iteration 0 left 40,417 markers and iteration 1 6,085. The own
+clock check (``scripts/check_clock.tcl``, func mode, 80 ps tree target) on
+its extraction gives the table below against R14's final database.
+
+==========================================  ====================  ====================
+Figure (own clock check)                    R14 final             R15 detailed route
+==========================================  ====================  ====================
+tree slew, worst at SS                      104.2 ps (21 over 80) 73.1 ps (0 of 19,585)
+tree slew, worst at FF                      101.0 ps              64.1 ps
+insertion at SS / FF                        343.4 / 254.7 ps      366.7 / 260.8 ps
+skew at SS / FF                             76.5 / 66.4 ps        106.0 / 77.7 ps
+macro offsets at SS                         -11.1 to +11.0 ps     -19.1 to +16.0 ps,
+                                                                  5 over 15 ps
+macro offsets at FF                         -14.4 to +5.4 ps      1 over 15 ps (-17.0)
+==========================================  ====================  ====================
+
+The tree-slew target is met at both corners, with 7 ps to spare at SS;
+insertion, skew and five macros miss at SS. The latest sink,
+``result.g_bank[1].g_row[4].record[56]``, arrives 23 ps later than R14's
+latest, and the earliest, ``tester.g_axis[0].transform.up_offset``, sets
+a spread of 106 ps. The likely cause, not yet traced sink by sink: the
+slew repeaters each add a stage below them, and the seven that the
+global-route stage added, two of them on the register tree's root net,
+come after every balancing step, so the subtrees below them are later by
+one stage with nothing to match them. The tree stage's macro report had
+all macros within -9.0 to +11.7 ps on its estimate; routed, five are
+outside 15 ps: three early (bank 1 low data, tag bank 0 ways 0 and 1,
+-16.4 to -19.1 ps), which the ECO's delay cells can reach, and two late
+(tag bank 1 ways 1 and 3, +15.2 and +16.0 ps), which it cannot.

@@ -11,8 +11,9 @@ and transition rules.
 
 ![Final layout](runs/r14_final.png)
 
-The picture is the final layout of run R14 (macros blue,
-standard cells green, hold buffers orange, clock cells black, pins red).
+The picture is the final layout of run R14, the signed-off A0 (macros
+blue, standard cells green, hold buffers orange, clock cells black, pins
+red).
 
 ## 1 Status
 
@@ -39,6 +40,19 @@ check, since the release bars allow no open item, and on the rtl check,
 which the `--record` run on the same database had passed 7 of 7; that
 difference was not traced.
 
+The flow has changed since R14 and has not yet produced a signed-off
+database. From commit db69159 on, the tree stage repairs its own slew,
+branch sinks and late macros, global route uses layer RC fitted to R14's
+extraction, one ECO mends setup, slew and hold by threshold swaps before
+it adds any cell, the post-route clock ECO and trim stages are gone, and
+stages are kept by the content of their inputs (specification, sections
+8.4, 8.5 and 13). R14 itself was built by the flow of commit b41df47. The
+development run R15 (`runs/r15_tree_stage.rst`), on R14's placement, met
+the 80 ps tree target once routed (73.1 ps at SS, no pin over 80 of
+19,585) but missed insertion (366.7 ps at SS), skew (106.0 ps at SS) and
+five macro offsets (-19.1 to +16.0 ps), own clock check on its detailed
+route. A clean-checkout closing run of the new flow has not been made.
+
 Release 1.0 has not been made. B0's misses stand listed after three
 attempts (B0 on R13, then B0 on R14 with resizes and with swaps alone), and
 `signoff run --release` passed on A0 (R14, 28 checks) and failed on B0 on
@@ -60,7 +74,7 @@ The table gives each target against its measured figure and the run that gave it
 | Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 3 data nets over 80 ps at SS (82.2 to 82.7 ps), none at FF | R14, sign-off; B0 on R14, sign-off and own check |
 | Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
 | Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
-| Clock-tree slew | 120 ps (SDC) | 104.2 ps at SS, 101.0 ps at FF | R14, own check |
+| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 104.2 ps at SS, 101.0 ps at FF (R14); 73.1 ps at SS, 64.1 ps at FF after detailed route (R15, development run, not signed off) | R14 and R15, own check |
 | Clock insertion at SS | 350 ps | 343.4 ps (254.7 ps at FF) | R14, own check |
 | Clock skew, registers and macros | 80 ps | 76.5 ps (SS), 66.4 ps (FF) | R14, own check |
 | Macro clock pins against the register mean | 15 ps | -11.1 to +11.0 ps (SS), -14.4 to +5.4 ps (FF) | R14, own check |
