@@ -204,3 +204,66 @@ all macros within -9.0 to +11.7 ps on its estimate; routed, five are
 outside 15 ps: three early (bank 1 low data, tag bank 0 ways 0 and 1,
 -16.4 to -19.1 ps), which the ECO's delay cells can reach, and two late
 (tag bank 1 ways 1 and 3, +15.2 and +16.0 ps), which it cannot.
+
+7 Kept stages
+-------------
+
+A fresh clone of commit 5bed918 (new file dates) with a hard-linked copy
+of R15's build folder up to global route was asked ``make -n
+BUILD=... global_route``: it read every stage's sums and listed no stage
+to run. With one comment line added to ``flow/global_route.tcl`` the same
+dry run listed only the global-route stage:
+
+.. code-block:: text
+
+   inputs of global_route changed
+   ... run RUN_SCRIPT=/tmp/clone/flow/global_route.tcl RUN_LOG_NAME_STEM=global_route
+
+The dry run writes the sums it reads, so when that line was taken out
+again the next dry run listed the stage once more. R15 itself resumed
+twice from kept stages (the tree stage after two stopped tries, and the
+global-route stage after its EST-0104 stop) with nothing before them run
+again. An accidental ``make -n signoff`` started a real A0 sign-off on
+R14 beside the tree stage, because its recipe line named ``$(MAKE)``; it
+was stopped after 30 minutes, and those lines now call ``make`` by name.
+
+8 The rtl check alone
+---------------------
+
+The sign-off's rtl check was run alone (``signoff run
+signoff/rnc_b0.toml --only rtl -j 8``, nothing else on the machine) on
+B0 on R14's database of record, whose release run had failed it:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 8 of 47199 compare points rest on 20000 random cycles
+   rtl_alone_1 597.38 s 2857604 KB
+
+The failing release run, beside another sign-off, took 42 minutes to read
+the RTL (18:37 to 19:19 by its files' times) where this run took 4, and
+its register matching left 487 RTL registers without a partner. One alone
+run is not the two that the B0 issue asks for, nor the full run with
+nothing beside it; the sign-offs now run alone under the memory lock.
+
+9 Stage times
+-------------
+
+The stages of R15 are listed below against R14's (R13 and R14 records for
+the stages that R14 resumed).
+
+==================  =====================  ====================
+Stage               R14                    R15
+==================  =====================  ====================
+clock tree          629 s, 2.9 GB          1,108 s, 3.0 GB
+global route        3,980 s, 4.7 GB        4,870 s, 4.8 GB
+detailed route      3,199 s, 37.8 GB       4,111 s, 37.8 GB
+clock ECO           2,375 s, 42.3 GB       none
+timing ECO          2,535 s, 42.6 GB       see section 10
+marker stage        3,434 s, 37.7 GB       see section 10
+clock trims         1,486 s, 40.3 GB       none
+==================  =====================  ====================
+
+R15's tree stage ran beside the accidental sign-off of section 7, and its
+global route beside the ECO trials of section 5 for about 50 minutes, so
+their times are high. The detailed route ran alone.
