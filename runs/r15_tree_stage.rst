@@ -267,3 +267,65 @@ clock trims         1,486 s, 40.3 GB       none
 R15's tree stage ran beside the accidental sign-off of section 7, and its
 global route beside the ECO trials of section 5 for about 50 minutes, so
 their times are high. The detailed route ran alone.
+
+10 ECO and final
+----------------
+
+The ECO read the detailed route's extraction (setup -38.0 ps at SS, hold
+-1.5 ps at FF), swapped 15 cells from LVT to SLVT (setup to -6.5 ps), gave
+the three early macros delay cells (setup and hold unchanged, so kept),
+and resized three cells, which left six nets to route. Its incremental
+route reached no marker in six iterations (102, 34, 32, 2, 2, 0), with no
+DRT-1231 stop; iteration 0 again went over the whole die (14 minutes,
+40.3 GB). The marker stage passed the database on. The swap stage then
+took hold at FF from -1.5 to +5.1 ps with 38 swaps to RVT.
+
+==================  ====================  =====================
+Stage               Time, peak            Result
+==================  ====================  =====================
+ECO                 2,744 s, 41.6 GB      setup +6.3 ps at SS; 6 nets routed, 0 markers
+marker stage        53 s, 1.8 GB          nothing to route
+extraction          131 s, 2.0 GB         (167 s after the detailed route)
+hold swaps          195 s, 3.6 GB         hold +5.1 ps at FF, setup +6.5 ps at SS
+final, GDS          298 s, 30 s
+==================  ====================  =====================
+
+A0 thus had one full detailed route and one small incremental route, and
+no second full route. The final report and the own checks on the final
+database (func mode; shift mode and TT were not run):
+
+==========================================  ====================  ====================
+Figure                                      R14 final             R15 final
+==========================================  ====================  ====================
+setup at SS / hold at FF (final report)     +5.2 / +5.5 ps        +6.5 / +5.1 ps
+tree slew, worst at SS / FF                 104.2 / 101.0 ps      73.1 / 64.1 ps
+insertion at SS / FF                        343.4 / 254.7 ps      367.5 / 261.4 ps
+skew at SS / FF                             76.5 / 66.4 ps        106.2 / 77.9 ps
+macro offsets over 15 ps at SS              none                  2 (+15.1, +16.0 ps)
+utilization at floorplan                    52.36%                52.36%
+SLVT share / hold buffers                   16.87% / 3.13%        17.18% / 2.88%
+==========================================  ====================  ====================
+
+R15's stages from the tree to GDS took 13,707 s (3 hours 48 minutes),
+against 18,419 s (5 hours 7 minutes) for R14's, whose clock ECO, timing
+ECO and marker stage ran in R13 (sections 9 and 10; the trial runs beside
+R15's tree and global-route stages are in its figure). It misses three A0 targets at SS: insertion,
+skew and two late macros.
+
+11 Not checked
+--------------
+
+- No sign-off ran on R15, nor the scan flush, the four-state reset, the
+  own checks in shift mode or at TT, or the B0 precheck.
+- R15 is not a clean-checkout run: it took R14's stages to scan stitching.
+- The cause of the insertion and skew misses was not traced sink by sink
+  (section 6). The next change is to balance the register tree after the
+  slew repeaters and keep the global-route stage from adding repeaters
+  above the leaf level, or to give upper tree levels a lower limit at
+  the tree stage.
+- The DRT-1231 stop and the stuck markers of R14's ECOs did not recur
+  here, with six nets routed; whether they recur with more nets is not
+  known.
+- Setup after detailed route (-38.0 ps at SS, against -49.4 ps at global
+  route on the fitted layer RC) was not compared path by path with R14's
+  (-13.0 ps).

@@ -13,4 +13,4 @@ r12,2026-12-25,final (no sign-off),-0.4,-0.4,-15.4,0,0,17816,126965
 r13,2026-12-26,final,5.4,0.0,3.1,0,0,17823,127036
 r14,2026-12-26,final,5.2,0.0,5.5,0,0,17823,127035
 b0_r14,2026-12-26,B0 final (sign-off open),2.1,0.0,3.7,0,0,17964,128346
-r15,2026-12-27,detailed route (development; ECO running),-38.0,,-1.5,0,0,,
+r15,2026-12-27,final (development; clock misses),6.5,0.0,5.1,0,0,17832,126815
