@@ -47,11 +47,14 @@ extraction, one ECO mends setup, slew and hold by threshold swaps before
 it adds any cell, the post-route clock ECO and trim stages are gone, and
 stages are kept by the content of their inputs (specification, sections
 8.4, 8.5 and 13). R14 itself was built by the flow of commit b41df47. The
-development run R15 (`runs/r15_tree_stage.rst`), on R14's placement, met
-the 80 ps tree target once routed (73.1 ps at SS, no pin over 80 of
-19,585) but missed insertion (366.7 ps at SS), skew (106.0 ps at SS) and
-five macro offsets (-19.1 to +16.0 ps), own clock check on its detailed
-route. A clean-checkout closing run of the new flow has not been made.
+development run R15 (`runs/r15_tree_stage.rst`), on R14's placement, ran
+it to a final database with one full detailed route and one incremental
+route of six nets, in 3 hours 48 minutes of stage time from the tree to
+GDS. Its final database meets setup (+6.5 ps at SS) and hold (+5.1 ps at
+FF) in the final report and the 80 ps tree target (73.1 ps at SS), but
+misses insertion (367.5 ps), skew (106.2 ps) and two macro offsets (+15.1
+and +16.0 ps) at SS, own clock check. No sign-off ran on it, and a
+clean-checkout closing run of the new flow has not been made.
 
 Release 1.0 has not been made. B0's misses stand listed after three
 attempts (B0 on R13, then B0 on R14 with resizes and with swaps alone), and
@@ -74,7 +77,7 @@ The table gives each target against its measured figure and the run that gave it
 | Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 3 data nets over 80 ps at SS (82.2 to 82.7 ps), none at FF | R14, sign-off; B0 on R14, sign-off and own check |
 | Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
 | Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
-| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 104.2 ps at SS, 101.0 ps at FF (R14); 73.1 ps at SS, 64.1 ps at FF after detailed route (R15, development run, not signed off) | R14 and R15, own check |
+| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 104.2 ps at SS, 101.0 ps at FF (R14); 73.1 ps at SS, 64.1 ps at FF (R15 final, development run, not signed off) | R14 and R15, own check |
 | Clock insertion at SS | 350 ps | 343.4 ps (254.7 ps at FF) | R14, own check |
 | Clock skew, registers and macros | 80 ps | 76.5 ps (SS), 66.4 ps (FF) | R14, own check |
 | Macro clock pins against the register mean | 15 ps | -11.1 to +11.0 ps (SS), -14.4 to +5.4 ps (FF) | R14, own check |
