@@ -2,8 +2,14 @@
 # check_clock.tcl : clock insertion, skew, macro offsets and tree slew
 # ============================================================================
 # Usage: CHECK_DB=4_1_cts.odb CHECK_MODE=func CHECK_CORNER=slow [CHECK_TREE_SLEW_PS=80]
-#        [CHECK_SPEF=6_final.spef] CHECK_OUT=build/checks
+#        [CHECK_SPEF=6_final.spef | CHECK_PARASITICS=grt] CHECK_OUT=build/checks
+#        [CHECK_INSERTION_PS=350 CHECK_SKEW_PS=80 CHECK_MACRO_EARLY_PS=-15
+#         CHECK_MACRO_LATE_PS=15 CHECK_ARRIVAL_OFFSET_PS=0]
 #        openroad -no_init -exit check_clock.tcl
+# CHECK_PARASITICS=grt reads the global routes held in the database with the
+# global-route stage's fitted layer RC. The limits are the A0 targets unless
+# the gate before the detailed route sets its own; CHECK_ARRIVAL_OFFSET_PS
+# is taken off every arrival, for an estimate known to read them late.
 
 set_thread_count 4
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -59,6 +65,28 @@ foreach variable {CHECK_OUT CHECK_MODE CHECK_CORNER} {
 }
 set mode   $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+set limits {
+  CHECK_INSERTION_PS      350.0
+  CHECK_SKEW_PS            80.0
+  CHECK_MACRO_EARLY_PS    -15.0
+  CHECK_MACRO_LATE_PS      15.0
+  CHECK_ARRIVAL_OFFSET_PS   0.0
+}
+dict for {variable default} $limits {
+  set value $default
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set value $::env($variable)
+  }
+  if {![string is double -strict $value]} {
+    puts "FAIL  $variable is not a number: $value"
+    exit 1
+  }
+  set [string tolower [string range $variable 6 end]] $value
+}
 file mkdir $::env(CHECK_OUT)
 set report [open [file join $::env(CHECK_OUT) clock_${mode}_${corner}.rpt] w]
 puts $report "mode $mode, corner $corner"
@@ -66,7 +94,14 @@ puts $report "mode $mode, corner $corner"
 set corner_tags {slow SS fast FF typical TT}
 set sdc $root/constraints/rnc_$mode.sdc
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : ""}]
 set bad {}
+if {$parasitics ni {"" grt}} {
+  lappend bad "CHECK_PARASITICS $parasitics is not grt"
+}
+if {$parasitics eq "grt" && $spef ne ""} {
+  lappend bad "CHECK_PARASITICS=grt and CHECK_SPEF both given"
+}
 if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
   lappend bad "CHECK_DB names no file"
 }
@@ -122,6 +157,17 @@ set tree [expr {$port_loads <= 4}]
 if {$spef ne ""} {
   read_spef $spef
   puts $report "parasitics $spef"
+} elseif {$parasitics eq "grt"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  if {![grt::have_routes]} {
+    item inputs "" "" 0 "no global routes in $::env(CHECK_DB)"
+    finish
+  }
+  source $root/flow/rc_calibration.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing
+  note "parasitics estimated from the global routes, fitted layer RC"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -196,13 +242,13 @@ foreach clock {core_clk cfg_clk} {
   if {[llength $late]} {
     lassign [lindex $late 0] first earliest
     lassign [lindex $late end] last latest
-    set insertion [expr {$last - $port_arrival}]
+    set insertion [expr {$last - $port_arrival - $arrival_offset_ps}]
     set skew      [expr {$last - $first}]
   }
-  item insertion/$clock [figure $insertion "%.1f ps"] "<= 350 ps" \
-    [expr {$insertion ne "" && $insertion <= 350.0}] "[llength $late] sinks, latest $latest"
-  item skew/$clock [figure $skew "%.1f ps"] "<= 80 ps" \
-    [expr {$skew ne "" && $skew <= 80.0}] "earliest $earliest"
+  item insertion/$clock [figure $insertion "%.1f ps"] [format "<= %g ps" $insertion_ps] \
+    [expr {$insertion ne "" && $insertion <= $insertion_ps}] "[llength $late] sinks, latest $latest"
+  item skew/$clock [figure $skew "%.1f ps"] [format "<= %g ps" $skew_ps] \
+    [expr {$skew ne "" && $skew <= $skew_ps}] "earliest $earliest"
 
   if {$insertion ne ""} {
     set early [lsort -real -index 0 [dict get $early_arrivals $clock]]
@@ -249,8 +295,8 @@ dict for {name pin} $macro_pins {
     set offset       [expr {$arrival - $mean}]
     set early_offset [expr {$early - $early_mean}]
   }
-  item macro_offset/$macro [figure $offset "%+.1f ps"] "<= 15 ps" \
-    [expr {$offset ne "" && abs($offset) <= 15.0}] \
+  item macro_offset/$macro [figure $offset "%+.1f ps"] [format "%+g to %+g ps" $macro_early_ps $macro_late_ps] \
+    [expr {$offset ne "" && $offset >= $macro_early_ps && $offset <= $macro_late_ps}] \
     "[figure $arrival {arrival %.1f ps}], early offset [figure $early_offset {%+.1f ps}]"
 }
 
