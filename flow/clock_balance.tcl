@@ -384,10 +384,41 @@ proc stronger_clock_master {name} {
 }
 
 # Each net with pins over limit_ps gets, per group of over pins within
-# 40 um of each other, a repeater halfway between its driver and the
-# group when the group lies over reach_um from the driver, and otherwise
-# its driver one size up. The repeater is BUFx12 for several pins and
-# BUFx8 for one, in SLVT. Returns the count of edits.
+# 40 um of each other, its driver one size up when the group lies within
+# reach_um of it, and otherwise a clone of its driver halfway between the
+# driver and the group, fed from the driver's own input net. A clone keeps
+# the stage count of every sink, where a repeater in series made its sinks
+# one stage late: in run R15 the 25 repeaters set a register spread of
+# 106 ps once routed, those behind three of them arriving 72 ps after those
+# behind none. Only a driver that is neither a buffer nor a clock gate
+# gets a repeater (BUFx12 for several pins, BUFx8 for one, in SLVT).
+# Returns the count of edits.
+proc clone_clock_driver {driver name net members x y} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [$driver getMaster]
+  set clone  [odb::dbInst_create $block $master $name]
+  foreach pin {A CLK ENA SE} {
+    set original [$driver findITerm $pin]
+    if {$original eq "NULL"} continue
+    [$clone findITerm $pin] connect [$original getNet]
+  }
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach pin {Y GCLK} {
+    if {[$clone findITerm $pin] ne "NULL"} {
+      [$clone findITerm $pin] connect $out
+    }
+  }
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
 proc repair_tree_slew {limit_ps reach_um prefix} {
   global tree_repeaters
   if {![info exists tree_repeaters]} {
@@ -421,29 +452,20 @@ proc repair_tree_slew {limit_ps reach_um prefix} {
         lappend groups [list $x $y [list $iterm]]
       }
     }
+    set driver_master [[$driver getMaster] getName]
+    set cloneable [expr {[string match BUF* $driver_master] || [string match ICG* $driver_master]}]
     foreach group $groups {
       lassign $group x y members
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance <= $reach_um} {
-        set master [stronger_clock_master [[$driver getMaster] getName]]
+        set master [stronger_clock_master $driver_master]
         if {$master ne ""} {
           puts [format "tree slew: %s %s -> %s (%d pins over on %s)" [$driver getName] \
-            [[$driver getMaster] getName] [$master getName] [llength $members] [$net getName]]
+            $driver_master [$master getName] [llength $members] [$net getName]]
           $driver swapMaster $master
           incr edits
           break
         }
-      }
-      set name ${prefix}_$tree_repeaters
-      set master [expr {[llength $members] > 1 ? "BUFx12_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set out  [odb::dbNet_create $block ${name}_net]
-      $out setSigType CLOCK
-      [$cell findITerm A] connect $net
-      [$cell findITerm Y] connect $out
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $out
       }
       set sum_x 0.0
       set sum_y 0.0
@@ -454,6 +476,25 @@ proc repair_tree_slew {limit_ps reach_um prefix} {
       }
       set rx [expr {($sum_x / [llength $members] + $driver_x) / 2.0}]
       set ry [expr {($sum_y / [llength $members] + $driver_y) / 2.0}]
+      set name ${prefix}_$tree_repeaters
+      if {$cloneable} {
+        clone_clock_driver $driver $name $net $members $rx $ry
+        puts [format "tree slew: %s (clone of %s, %s) at (%.1f, %.1f) um, %.1f um from it, for %d pins of %s" \
+          $name [$driver getName] $driver_master $rx $ry $distance [llength $members] [$net getName]]
+        incr tree_repeaters
+        incr edits
+        continue
+      }
+      set master [expr {[llength $members] > 1 ? "BUFx12_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set out  [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $out
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $out
+      }
       $cell setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
       $cell setPlacementStatus PLACED
       puts [format "tree slew: %s (%s) at (%.1f, %.1f) um on %s, %.1f um from %s, for %d pins" \
@@ -465,21 +506,110 @@ proc repair_tree_slew {limit_ps reach_um prefix} {
   return $edits
 }
 
-# Slew repeaters left with no load once their branch moved to another tap
+# ----------------------------------------------------------------------------
+# Tree builder's delay buffers
+# ----------------------------------------------------------------------------
+# Clock pins of registers and macros below an instance's output
+proc sinks_below {inst} {
+  set sinks {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach pin {Y GCLK} {
+        set output [$cell findITerm $pin]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          if {[string match BUF* $master] || [string match ICG* $master]} {
+            lappend next $load
+          } else {
+            lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [pin_arrival $name]
+    if {$arrival eq "" || $arrival > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# The tree builder balances the register tree against the gated tree with
+# delay buffers, on its own delay model and before the slew repair. A delay
+# buffer whose sinks arrive later than the other registers by more than
+# half its own stage delay is taken out. Returns the count removed.
+proc bypass_delay_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set below [sinks_below $inst]
+    set below_mean [mean_arrival $below]
+    set all_mean [register_mean]
+    set count [llength $below]
+    set stage [expr {[pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A]}]
+    # Mean of the registers not below the buffer
+    set total [llength [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]]
+    set other_mean [expr {($all_mean * $total - $below_mean * $count) / max(1, $total - $count)}]
+    set excess [expr {$below_mean - $other_mean}]
+    puts [format "delay buffer %s: %d sinks below at %.1f ps, the others at %.1f ps, stage %.1f ps" \
+      [$inst getName] $count $below_mean $other_mean $stage]
+    if {$excess <= $stage / 2.0} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+# Input pins on a net
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Slew repeaters and clones left with no load once their branch moved to
+# another tap
 proc remove_idle_repeaters {} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_*slew_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set loads 0
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          incr loads
-        }
-      }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
     }
-    if {$loads > 0} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && [load_count $net] > 0} continue
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
       odb::dbNet_destroy $net
@@ -511,7 +641,8 @@ proc retap_late_macros {tolerance_ps} {
     if {$offset <= $tolerance_ps} continue
     set head $inst
     set tap_now [driver_of [[$head findITerm A] getNet]]
-    while {[string match macro_clock_delay* [$tap_now getName]] || [string match clkbuf_*slew_* [$tap_now getName]]} {
+    while {([string match macro_clock_delay* [$tap_now getName]] || [string match clkbuf_*slew_* [$tap_now getName]])
+           && [load_count [[$tap_now findITerm Y] getNet]] == 1} {
       set head $tap_now
       set tap_now [driver_of [[$head findITerm A] getNet]]
     }

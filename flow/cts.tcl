@@ -181,8 +181,9 @@ estimate_parasitics -placement
 # The tree built here is the one that signs off, so its faults are mended
 # now, not after routing. Registers hung on branch nets go below a leaf
 # buffer. Tree pins over tree_slew_ps at SS on the placement estimate get
-# a repeater or a stronger driver: the limit is 80 ps on every tree pin,
-# less 6 ps, the estimate's error at the 99th percentile (above).
+# a clone of their driver or a stronger driver, which keep every sink's
+# stage count: the limit is 80 ps on every tree pin, less 6 ps, the
+# estimate's error at the 99th percentile (above).
 set tree_slew_ps 74.0
 source $::env(FLOW_DIR)/clock_balance.tcl
 puts "branch sinks moved: [move_branch_sinks]"
@@ -191,6 +192,19 @@ for {set round 0} {$round < 3} {incr round} {
   set edits [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew]
   puts "tree slew round $round: $edits edits"
   if {$edits == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Once repaired by clones, the gated tree reached its registers 25 ps before
+# the register tree on the R15 placement, where the builder had balanced
+# them with one delay buffer on the register tree's root.
+set bypassed [bypass_delay_buffers]
+puts "tree builder's delay buffers taken out: $bypassed"
+if {$bypassed > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  puts "tree slew after the bypass: [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew] edits"
   detailed_placement
   estimate_parasitics -placement
 }
@@ -346,11 +360,12 @@ shorten_macro_branches 90.0
 detailed_placement
 estimate_parasitics -placement
 
-# Macro branches and delay chains to the same tree slew limit. A repeater
-# adds a stage and makes its macro late, so late macros are balanced again
-# within 90 um, and early ones delayed, twice at most. On the R14 placement
-# the first try, with no rebalance, left seven repeaters on branches 105 to
-# 140 um long and eight macros 15.6 to 33.9 ps late (estimates).
+# Macro branches and delay chains to the same tree slew limit. A clone on
+# a long branch changes its macro's delay, so late macros are balanced
+# again within 90 um, and early ones delayed, twice at most. On the R14
+# placement the first try, with series repeaters and no rebalance, left
+# seven repeaters on branches 105 to 140 um long and eight macros 15.6 to
+# 33.9 ps late (estimates).
 for {set pass 0} {$pass < 2} {incr pass} {
   set edits [repair_tree_slew $tree_slew_ps 30.0 clkbuf_slew]
   puts "tree slew pass $pass after the macro branches: $edits edits"
