@@ -381,12 +381,13 @@ sign-off bench may not reach inside the design and also runs on netlists.
        the line register launched 36.8 ps earlier than the repair had seen,
        and hold at FF missed by 15.4 ps into the tester (run R12).
      - serious
-     - A clock ECO stage of its own edits the tree on the extracted route,
-       and is routed and extracted before the timing ECO repairs on it
-       (specification, section 8.4). Delay cells of the timing ECO go
-       beside their units, so that the tap nets keep their shape. The
-       marker stage's full route keeps the clock wires that no marker
-       names.
+     - A clock ECO stage of its own edited the tree on the extracted route,
+       and was routed and extracted before the timing ECO repaired on it.
+       Delay cells of the timing ECO go beside their units, so that the tap
+       nets keep their shape. From run R15 on there is no clock ECO: the
+       tree stage mends the tree, the global-route stage checks it, and
+       the ECO adds only macro delay cells beside their buffers, timed
+       before they are kept (specification, sections 8.4 and 8.5).
      - Final report and sign-off hold at FF after the full route.
      - passes in run R14 (final report and sign-off, commit d6223a5): hold at
        FF +5.5 ps in func and shift, with no threshold swap needed after the
@@ -400,10 +401,12 @@ sign-off bench may not reach inside the design and also runs on netlists.
        the ray store, chosen on the clock ECO's extraction, left it 16.5 ps
        late (run R13).
      - moderate
-     - A clock trim stage after the marker stage moves every register on a
-       net that drives tree buffers below the nearest of them, and removes
-       a late macro's delay cell where that brings it nearer the mean and
-       within 15 ps (specification, section 8.4).
+     - A clock trim stage after the marker stage moved every register on a
+       net that drives tree buffers below the nearest of them, and removed
+       a late macro's delay cell where that brought it nearer the mean and
+       within 15 ps. From run R15 on the tree stage makes the branch-sink
+       move itself, and no stage removes a delay cell after routing
+       (specification, section 8.4).
      - Own clock check and the sign-off's clocks check on the final
        database.
      - passes in run R14 (own checks): skew 76.5 ps at SS and 66.4 ps at
@@ -526,9 +529,10 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - passes in run R14 (commit d6223a5): no tree pin slews over 104.2 ps at
        SS or 101.0 ps at FF (own clock check), and the sign-off's electrical
        check passed. The bank 0 data branches had failed that check in run
-       R11's first pass (123.8 and 123.6 ps at SS). The clock stage is
-       unchanged, and the clock ECO (specification, section 8.4) now adds
-       repeaters where a tree or macro buffer input slews over 110 ps
+       R11's first pass (123.8 and 123.6 ps at SS). From run R15 on the
+       tree stage repairs every tree pin to 74 ps on its estimate and the
+       global-route stage to 77 ps, by clones of the driver from R16 on
+       (specification, section 8.4); there is no clock ECO
    * - C-09
      - The step balances the placement estimate, but from the clock stage to
        the route of run R10 the macro offsets shifted by -14.9 to +12.3 ps at

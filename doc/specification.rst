@@ -852,11 +852,14 @@ which it keeps only if setup and hold hold their targets (section 8.5).
      - The pin moves to the output net of the nearest of those buffers, so
        that every register hangs below a leaf buffer.
    * - A tree pin (buffer, gate, register or macro clock pin) over 74 ps
-     - Per group of such pins within 40 um on one net, a repeater halfway
-       from the driver (BUFx12, or BUFx8 for one pin, SLVT) where the group
-       lies over 30 um away, and otherwise the driver one size up. Up to
-       three rounds, after the register tree and again after the macro
-       branches.
+     - Per group of such pins within 40 um on one net, a clone of the
+       driver halfway to the group, fed from the driver's input net, where
+       the group lies over 30 um away, and otherwise the driver one size
+       up. Up to three rounds, after the register tree and again after the
+       macro branches.
+   * - The register tree later than the other registers by more than half
+       a stage of the tree builder's delay buffer above it
+     - The delay buffer is taken out, before any balancing step.
    * - A macro branch late after its repeater
      - The branch is balanced again within 90 um, and early branches take
        delay cells, twice at most.
@@ -865,9 +868,42 @@ which it keeps only if setup and hold hold their targets (section 8.5).
        earlier, through a BUFx8 halfway when that tap lies over 60 um away,
        and then takes delay cells to the mean.
 
+A clone keeps every sink's stage count. Repeaters in series, which the
+stage used up to R15, made the sinks below them one stage late each: R15's
+routed registers behind no repeater arrived at 274.1 ps on average and
+those behind three at 346.1 ps, a spread of 106.0 ps at SS (R16 run
+record). On R15's placement the clones and the delay buffer taken out
+took the tree estimate's spread from 91.2 to 59.3 ps and its latest
+register from 380.9 to 326.1 ps.
+
 The global-route stage reads the tree once more on its routed estimates,
-after its timing repair, and gives pins over 77 ps the same repeater or
-stronger driver.
+after its timing repair, and gives pins over 77 ps the same clone or
+stronger driver. No stage after it edits the tree above the macro delay
+cells of section 8.5.
+
+Before the detailed route starts, ``scripts/gate_route.sh`` runs the own
+clock check on the global-route stage's database at SS, TT and FF on its
+global-route estimate, and reads the stage's setup at SS; a miss stops the
+build there. Its limits, listed below, come from the global-route
+estimate of R15 set against the extraction of R15's detailed route. That
+estimate read every register arrival late by 38.8 ps at SS on average
+(30.3 ps at the first percentile; 26.8 ps at TT, 24.9 ps at FF), which is
+taken off its insertion, the skew 4 to 5 ps wide, and every macro offset
+between 0.8 ps early and 13.3 ps late.
+
+==========================================  ===========================
+Gate item, global-route estimate            Limit at SS, TT and FF
+==========================================  ===========================
+insertion, less the first percentile error  340 ps
+skew over the core_clk registers            72 ps
+macro offsets against the register mean     -20 to +14 ps
+tree pins                                   77 ps
+setup at SS                                 -46.3 ps or better
+==========================================  ===========================
+
+An early macro down to -20 ps is left to the ECO's delay cells, since no
+stage after routing can make a macro earlier. The port registers are not
+gated, since the own clock check does not measure them.
 
 The 74 and 77 ps limits come from a calibration against run R14's routed
 tree, extracted before any clock ECO (``scripts/calibrate_rc.tcl`` on
@@ -1193,6 +1229,8 @@ clock tree           flow/cts.tcl             8        tree, gate clones, tree f
                                                        repair, hold to 5 ps over the SDC
 global route         flow/global_route.tcl    8        calibrated layer RC, slew, setup and hold
                                                        repair, tree pins over 77 ps
+gate                 scripts/gate_route.sh    4        own clock check at SS, TT and FF on the
+                                                       global routes, setup at SS (section 8.4)
 detailed route       flow/detail_route.tcl    12       full route, M2 to M7
 extraction           flow/extract.tcl         8        in a session of its own
 ECO                  flow/eco.tcl             8, 12    swaps, then buffers and an incremental route

@@ -1,0 +1,194 @@
+R16: the tree balanced after its slew repair
+============================================
+
+R16 is a development run of A0 from R15's kept placement. It takes R15's
+build folder up to scan stitching (``place/3_3_scan.odb``, the same
+database as R14's), whose inputs are unchanged; the tree stage and every
+stage after it ran again with ``make BUILD=/var/cache/matane-rnc/r16run/rnc``
+in a worktree at commit be213d3, at 8 threads (12 in the routes). R16 is
+not a clean-checkout run.
+
+1 Trace of R15's tree
+---------------------
+
+``scripts/trace_clock.tcl`` lists a sink's clock path from the core_clk
+port, stage by stage, and writes every sink's arrival with the chain of
+drivers above it. It ran at SS on R15's tree stage (placement estimate,
+clock wires at M5), its global-route stage (fitted layer RC on the global
+routes) and its detailed route (extraction). The latest and earliest
+registers once routed, and the five macros outside 15 ps, are listed
+below; a dash is a pin that the database does not have.
+
+.. code-block:: text
+
+   sink result.g_bank[1].g_row[4].record[56]  (latest, routed)
+     pin                                      tree      grt   routed
+     wire33273/A                              80.3     84.5     70.8
+     clkbuf_0_core_clk/A                     113.9    120.7    101.3
+     clkbuf_slew_0/A                         146.2    155.7    130.0   repeater, tree stage
+     clkbuf_2_0_0_core_clk/A                 185.2    197.7    170.0
+     clkbuf_4_0__f_core_clk/A                228.7    244.7    214.4
+     clkbuf_slew_2/A                         268.6    286.3    254.7   repeater, tree stage
+     clkbuf_leaf_0_core_clk/A                312.3    330.5    297.7
+     result.g_bank[1].g_row[4].gate.gate/CLK 341.8    361.5    327.4
+     record[56]/CLK                          377.1    400.9    366.7
+
+   sink tester.g_axis[0].transform.up_offset.offset_shift_q[10]  (earliest, routed)
+     wire33273/A                              80.3     84.5     70.8
+     delaybuf_0_/A                           111.8    118.2     99.5   builder's delay buffer
+     clkbuf_regs_0_/A                        136.6    144.5    122.2
+     clkbuf_0_core_clk_regs/A                155.2    163.9    140.0
+     clkbuf_2_1_0_core_clk_regs/A            192.3    200.4    169.9
+     clkbuf_5_12__f_core_clk_regs/A          233.4    241.6    205.7
+     clkbuf_leaf_17_core_clk_regs/A          265.7    274.9    237.0
+     offset_shift_q[10]/CLK                  289.9    299.8    260.8
+
+   sink fetch.cache.g_tag_bank[1].g_tag_way[1].tag.macro/clk  (+16.0 ps, routed)
+     clkbuf_0_core_clk_regs/A                155.2    163.9    140.0
+     clkbuf_route_slew_4/A                       -    194.3    166.0   repeater, global route
+     clkbuf_2_2_0_core_clk_regs/A            200.7    232.0    199.9
+     clkbuf_5_21__f_core_clk_regs/A          247.3    273.2    237.6
+     macro_clock_buffer_9/A                  290.3    318.4    281.1
+     tag.macro/clk                           335.9    366.1    326.8
+
+   register mean                             328.8    349.6    310.8
+
+Tag bank 1 way 3 shares that path to ``clkbuf_5_21__f_core_clk_regs``.
+Grouped by the repeaters on their path, R15's routed registers read as
+below. Each repeater in series made its sinks one stage later, and the
+spread follows the count of repeaters, not the distance.
+
+======================================  ========  ===================  ===================
+Registers, by path (R15, routed, SS)    Count     Mean arrival         Range
+======================================  ========  ===================  ===================
+register tree, no repeater              1,072     274.1 ps             260.8 to 303.0 ps
+register tree, one repeater             2,099     309.5 ps             280.5 to 330.6 ps
+gated tree, one repeater                7,759     312.3 ps             284.6 to 341.4 ps
+gated tree, two repeaters               793       336.2 ps             303.3 to 366.7 ps
+register tree, three repeaters          199       346.1 ps             341.2 to 352.3 ps
+======================================  ========  ===================  ===================
+
+The trace names three causes.
+
+- **Series repeaters (F10).** The tree stage's 25 slew repeaters, two of
+  them on the gated tree's root net (six were later removed as idle), and
+  the global-route stage's seven,
+  two of them on the register tree's root net, each added a stage below
+  them that nothing matched. The tree stage's own estimate already read a
+  spread of 91.2 ps; the global-route repeaters took it to 111.3 ps on its
+  estimate and 106.0 ps routed.
+- **Late macros.** Tag bank 1 ways 1 and 3 were late by the global-route
+  repeater ``clkbuf_route_slew_4``, which made ``clkbuf_2_2_0_core_clk_regs``
+  31 ps later where its sibling gained 8 ps. The global-route estimate read
+  them at +16.6 and +15.9 ps, within 1 ps of the routed figure.
+- **Early macros (F11).** Tag bank 0 ways 0 and 1 and the bank 1 low data
+  macro had no edit on their path after the tree stage. With their long
+  branches (93 to 116 um to the macro buffer) they read 9 to 14 ps later
+  against the register mean on the placement estimate than once routed;
+  the global-route estimate read them within 5 ps, except way 1 (13.3 ps).
+
+2 Calibration at global route
+-----------------------------
+
+The global-route estimate of R15's final global route was set against the
+extraction of its detailed route, which has the same cells, at each
+corner. The arrivals are those of the 14,747 core_clk registers.
+
+==========  =================  ============  ===================  ===================  =====================
+Corner      Arrival error,     Arrival       Skew, estimate       Insertion,           Macro offset error
+            mean (sd)          error, 1%     / routed             estimate / routed    (estimate less routed)
+==========  =================  ============  ===================  ===================  =====================
+SS          +38.8 (4.8) ps     +30.3 ps      111.3 / 106.0 ps     411.1 / 366.7 ps     +0.6 to +13.3 ps
+TT          +33.8 (3.7) ps     +26.8 ps      91.7 / 87.5 ps       334.6 / 296.6 ps     -0.8 to +11.6 ps
+FF          +31.2 (3.3) ps     +24.9 ps      81.3 / 77.7 ps       295.4 / 260.8 ps     -0.7 to +10.4 ps
+==========  =================  ============  ===================  ===================  =====================
+
+The estimate reads every arrival late, by a nearly even amount, so it
+reads the skew only 4 to 5 ps wide and the macro offsets to within a few
+ps on the late side. The tree stage's placement estimate read arrivals
+18.1 ps late on average at SS, but from -4.2 to +35.2 ps, and the macro
+offsets from 14.6 ps early to 13.6 ps late.
+
+3 Fixes
+-------
+
+- **Clones, not repeaters.** ``repair_tree_slew`` (``flow/clock_balance.tcl``)
+  now gives a far group of pins over the limit a clone of their driver,
+  fed from the driver's own input net and placed halfway, so every sink
+  keeps its stage count. Only a driver that is neither a buffer nor a gate
+  would still get a repeater; none did. The same procedure serves the
+  global-route stage's check at 77 ps.
+- **The builder's delay buffer.** With the gated tree mended by clones,
+  the register tree arrived 30.3 ps after the other registers (317.2
+  against 286.9 ps, tree estimate), behind the builder's one delay buffer
+  of 24.3 ps. A delay buffer whose sinks are later than the rest by more
+  than half its stage is now taken out, before any balancing step.
+- **Gate before the detailed route.** ``scripts/gate_route.sh`` runs the
+  own clock check on the global-route stage's database at SS, TT and FF
+  on its global-route estimate, with the insertion less the first
+  percentile of the arrival error above, and reads the stage's setup at
+  SS. A miss stops ``make`` before the detailed route (section 5).
+
+The buffer distance and the trunk layer were judged as below; neither is
+changed.
+
+- A buffer distance of 60 um (from 100) with branch buffers at 120 um
+  (from 200) met the slew limit with fewer edits (11 against 18), but
+  added a level: the tree estimate's mean went from 299.7 to 343.6 ps
+  with clones, and the latest register to 374.5 ps, 25 ps over the
+  insertion limit before the routed correction.
+- A non-default rule for the trunk was not tried. Neither estimate knows
+  the rule's width, so the calibration above would not hold for it.
+
+4 Tree tries
+------------
+
+Each try ran the tree part of the tree stage on R15's placement (to the
+macro report, without timing repair), then the trace at SS on the
+placement estimate. The try script and its folders are outside the
+repository (``/var/cache/matane-rnc/r16``).
+
+==============================  ===========  ===========  ===========  ===========  ============  =============
+Try (tree estimate, SS)         Slew edits   Delay cells  Reg. mean    Latest reg.  Reg. spread   Macro offsets
+==============================  ===========  ===========  ===========  ===========  ============  =============
+R15 (repeaters)                 25           499          328.8 ps     380.9 ps     91.2 ps       -8.8 to +13.9 ps
+repeaters, buffers every 60 um  20           41           348.5 ps     405.3 ps     90.4 ps       not read
+clones                          31           103          299.7 ps     344.7 ps     73.4 ps       -10.2 to +3.4 ps
+clones, buffers every 60 um     16           51           343.6 ps     374.5 ps     57.6 ps       not read
+clones, delay buffer out (R16)  32           26           293.4 ps     326.1 ps     59.3 ps       -9.4 to +8.7 ps
+==============================  ===========  ===========  ===========  ===========  ============  =============
+
+No try left a tree pin over 74 ps. The last row is the committed tree
+stage (commit be213d3). Its placement estimate reads arrivals about 18 ps
+late at SS, so its latest register should route near 308 ps.
+
+5 Gate
+------
+
+The gate's limits come from the calibration in section 2.
+
+=======  ==============  =========  =======  ==================  =========
+Corner   Insertion less  Insertion  Skew     Macro offsets       Tree slew
+=======  ==============  =========  =======  ==================  =========
+SS       30.3 ps         340 ps     72 ps    -20 to +14 ps       77 ps
+TT       26.8 ps         340 ps     72 ps    -20 to +14 ps       77 ps
+FF       24.9 ps         340 ps     72 ps    -20 to +14 ps       77 ps
+=======  ==============  =========  =======  ==================  =========
+
+A macro may read up to +14 ps, since the estimate read no macro more than
+0.8 ps earlier than routed. An early macro down to -20 ps is left to the
+ECO's delay cells, since routing cannot make a macro earlier. Setup at SS
+must be -46.3 ps or better, R14's figure at the same point. The port
+registers are not gated: the own clock check does not measure them, and
+the sign-off's clocks check does.
+
+The gate failed on R15's global route, as it should (4 min 52 s):
+
+.. code-block:: text
+
+   FAIL  skew/core_clk            111.3 ps  <= 72 ps   (SS)
+   FAIL  macro_offset/g_stack[0]  +20.6 ps  -20 to +14 ps
+   FAIL  skew/core_clk             91.7 ps  <= 72 ps   (TT)
+   FAIL  skew/core_clk             81.3 ps  <= 72 ps   (FF)
+   FAIL  setup at SS -49.4 ps (floor -46.3 ps)
+   GATE FAIL

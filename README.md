@@ -142,6 +142,7 @@ a bad input. `make checks` runs the first group on any database.
 | Scan flush through every chain | `scripts/scan_flush.py` | every chain loads and unloads |
 | Four-state reset | `scripts/reset_x.sh` | no control output unknown after reset |
 | Floorplan and scan targets at placement | `scripts/check_floorplan.tcl` | see the specification, section 7 |
+| Clock gate before the detailed route | `scripts/gate_route.sh` (the clock check on the global routes) | insertion 340 ps less the estimate's calibrated offset, skew 72 ps, macros -20 to +14 ps, tree pins 77 ps at SS, TT and FF; setup at SS -46.3 ps or better (specification, section 8.4) |
 
 ## 4 RTL freeze
 
@@ -166,7 +167,8 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window and line-register checks, slab proof, bench resets from random starts (about 2.5 minutes) |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
-| `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, detailed route, the ECO stages and GDS |
+| `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, the clock gate (`make gate`), detailed route, the ECO stages and GDS |
+| `scripts/trace_clock.tcl` | clock paths stage by stage and every sink's arrival with its chain of drivers, on the tree estimate, the global routes or an extraction |
 | `make signoff` | A0's hand-off views, full sign-off, own checks, scan flush and four-state reset, beside B0's stages, views and sign-off (outside CI); routes and sign-offs run alone under the memory lock |
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
