@@ -89,6 +89,7 @@ IN_report_place := flow/report_place.tcl
 IN_scan_stitch  := flow/scan_stitch.tcl
 IN_cts          := flow/cts.tcl flow/clock_balance.tcl
 IN_global_route := flow/global_route.tcl flow/rc_calibration.tcl flow/clock_balance.tcl
+IN_macro_balance := flow/macro_balance.tcl flow/clock_balance.tcl flow/rc_calibration.tcl
 IN_gate         := scripts/gate_route.sh scripts/check_clock.tcl flow/rc_calibration.tcl
 IN_detail_route := flow/detail_route.tcl
 IN_extract      := flow/extract.tcl
@@ -102,7 +103,7 @@ IN_place_picture := flow/layout_image.py
 IN_views        := flow/views.tcl constraints/rnc_func.sdc constraints/rnc_shift.sdc
 
 .PHONY: all synth floorplan macros pins pdn taps scan global_place detail_place place \
-        scan_stitch cts global_route gate detail_route eco final picture views signoff signoff_a0 checks checks_cts \
+        scan_stitch cts global_route macro_balance gate detail_route eco final picture views signoff signoff_a0 checks checks_cts \
         scan_flush reset_x calibrate check_floorplan early test model ci clean clean_place
 
 all: place
@@ -181,19 +182,25 @@ $(BUILD)/cts/4_1_cts.odb: $(BUILD)/place/3_3_scan.odb $(SUMS)/cts.sum
 # Routing
 # ----------------------------------------------------------------------------
 global_route: $(BUILD)/route/5_1_grt.odb
+macro_balance: $(BUILD)/route/5_1_macros.odb
 gate: $(BUILD)/route/5_1_gate.rpt
 detail_route: $(BUILD)/route/5_2_route.odb
 
 $(BUILD)/route/5_1_grt.odb: $(BUILD)/cts/4_1_cts.odb $(SUMS)/global_route.sum
 	$(call stage,global_route)
 
+# Early macros delayed on the global routes, after the global-route
+# stage's last tree edit
+$(BUILD)/route/5_1_macros.odb: $(BUILD)/route/5_1_grt.odb $(SUMS)/macro_balance.sum
+	$(call stage,macro_balance)
+
 # Gate before the detailed route: the own clock check on the global-route
 # estimate at SS, TT and FF, and setup at SS. A miss stops the build here.
-$(BUILD)/route/5_1_gate.rpt: $(BUILD)/route/5_1_grt.odb $(SUMS)/gate.sum
+$(BUILD)/route/5_1_gate.rpt: $(BUILD)/route/5_1_macros.odb $(SUMS)/gate.sum
 	env time -a -o $(BUILD)/stage_times.txt -f "gate %e s %M KB" \
 	  $(SHARED) bash $(ROOT)/scripts/gate_route.sh $(BUILD)
 
-$(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_grt.odb $(BUILD)/route/5_1_gate.rpt $(SUMS)/detail_route.sum
+$(BUILD)/route/5_2_route.odb: $(BUILD)/route/5_1_macros.odb $(BUILD)/route/5_1_gate.rpt $(SUMS)/detail_route.sum
 	$(call route_stage,detail_route)
 
 # One ECO on the routed database's extraction: setup, slew and hold, by

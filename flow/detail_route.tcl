@@ -2,7 +2,7 @@
 # detail_route.tcl : detailed routing on M2 to M7
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_1_grt.odb
+set stage_input $::env(BUILD_ROOT)/route/5_1_macros.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 

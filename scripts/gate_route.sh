@@ -3,8 +3,9 @@
 # gate_route.sh : clock and setup gate before the detailed route
 # ============================================================================
 # Usage: scripts/gate_route.sh BUILD
-# Runs the own clock check on the global-route stage's database at SS, TT
-# and FF on its global-route estimate, and reads the stage's setup at SS.
+# Runs the own clock check on the macro stage's database (the global-route
+# stage's, with early macros delayed) at SS, TT and FF on its global-route
+# estimate, and reads that stage's setup at SS.
 # Writes BUILD/route/5_1_gate.rpt on a pass; on a miss it writes
 # 5_1_gate.fail.rpt instead and exits 1, and the detailed route does not
 # start.
@@ -12,8 +13,8 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:?usage: $0 BUILD}
-database=$build/route/5_1_grt.odb
-summary=$build/route/5_1_summary.rpt
+database=$build/route/5_1_macros.odb
+summary=$build/route/5_1_macros_summary.rpt
 out=$build/route/gate
 pass=$build/route/5_1_gate.rpt
 fail=$build/route/5_1_gate.fail.rpt
