@@ -45,18 +45,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_macros.rpt
 estimate_parasitics -global_routing
 
-# A later macro clock shortens hold into the macro. Hold is mended to the
-# global-route stage's margin, with the delay cells free.
-set hold_after [worst_slack min fast]
-if {$added > 0 && $hold_after < 10.0} {
-  global_route -start_incremental
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 1
-  set_dont_use $::env(HOLD_CELLS)
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_macros_hold.rpt
-  estimate_parasitics -global_routing
-}
+# A later macro clock shortens hold into the macro. That hold is left to
+# the ECO: a hold repair here, after cells that the resizer did not add,
+# stopped with EST-0104 (inconsistent parasitics state), as the
+# global-route stage's tree edits did before its timing repair.
 check_placement -verbose
 report_macros $reports/5_1_macros_after.rpt
 
