@@ -30,17 +30,65 @@ proc worst_slack {delay scene} {
 # ----------------------------------------------------------------------------
 # The global-route stage's slew check gives a long macro branch over 77 ps
 # a clone of its driver, which shortens the branch: on R16 it made stack
-# level 5 35 ps earlier (-31.2 ps against the register mean at SS). Macros
-# more than 10.5 ps early on the global routes get BUFx4 (SLVT) delay cells
-# beside their buffer, one for each 21 ps, as at the tree stage. The
-# estimate read R15's macro offsets 0.8 ps early to 13.3 ps late against
-# the extraction, and the ECO delays those still 12 ps early once routed.
+# level 5 35 ps earlier (-30.6 ps against the register mean at SS). A
+# macro more than 12 ps early on the global routes gets BUFx4 (SLVT) delay
+# cells beside its buffer, one for each 24 ps (the stage that a first try
+# measured on this estimate), within the setup slack of its read paths
+# less 10 ps. The estimate read R15's macro offsets 0.8 ps early to 13.3 ps
+# late against the extraction, and the ECO delays those still 12 ps early
+# once routed.
+#
+# Every offset is read before the first edit. The edited nets have no
+# global route until the incremental route ends, so an offset read after
+# an edit is wrong: the first try gave stack level 6, at -11.9 ps, two
+# cells for one, and left it at +32.4 ps.
+proc delay_early_macros {early_ps stage_ps max_stages margin_ps} {
+  set block  [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set target [register_mean]
+  set plan {}
+  foreach unit [clock_units macro] {
+    lassign $unit inst input sinks
+    set off [expr {[pin_arrival [lindex $sinks 0]] - $target}]
+    if {$off >= -$early_ps} continue
+    set stages [expr {min($max_stages, int(round(-$off / $stage_ps)))}]
+    set room   [expr {int(floor(([launch_slack $sinks] - $margin_ps) / $stage_ps))}]
+    set stages [expr {max(0, min($stages, $room))}]
+    puts [format "early macro %s %+.1f ps: %d delay cells" [lindex $sinks 0] $off $stages]
+    if {$stages > 0} {
+      lappend plan [list $inst $input $stages]
+    }
+  }
+  set added 0
+  foreach entry $plan {
+    lassign $entry inst input stages
+    set pin [$inst findITerm $input]
+    set net [$pin getNet]
+    set location [$inst getLocation]
+    $pin disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set delay [odb::dbInst_create $block $buffer grt_macro_delay_$added]
+      set out   [odb::dbNet_create $block grt_macro_delay_${added}_net]
+      $out setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $out
+      $delay setLocation {*}$location
+      $delay setPlacementStatus PLACED
+      set net $out
+      incr added
+    }
+    $pin connect $net
+  }
+  return $added
+}
+
 report_macros $reports/5_1_macros_before.rpt
 set setup_before [worst_slack max slow]
 set hold_before  [worst_slack min fast]
 
 global_route -start_incremental
-set added [delay_early_units [clock_units macro] 10.5 BUFx4_ASAP7_75t_SL 21.0 3 10.0 grt_macro_delay]
+set added [delay_early_macros 12.0 24.0 3 10.0]
+puts "macro delay cells: $added"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_macros.rpt
 estimate_parasitics -global_routing
