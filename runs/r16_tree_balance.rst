@@ -186,9 +186,64 @@ The gate failed on R15's global route, as it should (4 min 52 s):
 
 .. code-block:: text
 
-   FAIL  skew/core_clk            111.3 ps  <= 72 ps   (SS)
-   FAIL  macro_offset/g_stack[0]  +20.6 ps  -20 to +14 ps
-   FAIL  skew/core_clk             91.7 ps  <= 72 ps   (TT)
-   FAIL  skew/core_clk             81.3 ps  <= 72 ps   (FF)
+   corner slow (insertion less 30.3 ps)
+   FAIL  insertion/core_clk                          380.7 ps  <= 340 ps
+   FAIL  skew/core_clk                               111.3 ps  <= 72 ps
+   FAIL  macro_offset/...g_tag_bank[1].g_tag_way[1]  +16.6 ps  -20 to +14 ps
+   FAIL  macro_offset/g_stack[2].stack.macro         +21.1 ps  -20 to +14 ps
+   corner typical: skew 91.7 ps, two stack macros over +14 ps
+   corner fast:    skew 81.3 ps, two stack macros over +14 ps
    FAIL  setup at SS -49.4 ps (floor -46.3 ps)
    GATE FAIL
+
+6 Global route and the gate
+---------------------------
+
+The global-route stage took 6,166 s (4.7 GB), against R15's 4,870 s; its
+hold repair found 2,478 endpoints (R15: 2,247). Its tree check at 77 ps
+made one edit, a clone of ``clkbuf_4_14__f_core_clk`` for the branch of
+stack level 5's macro buffer, which the global routes read at 79.3 ps.
+
+.. code-block:: text
+
+   setup_wns_slow_ps -25.1     (R15 -49.4, R14 -46.3 at the same point)
+   hold_wns_fast_ps  2.1
+   tree slew: clkbuf_route_slew_0 (clone of clkbuf_4_14__f_core_clk, BUFx16f_ASAP7_75t_SL)
+     at (139.8, 102.5) um, 96.1 um from it, for 1 pins of clknet_4_14__leaf_core_clk
+
+The clone shortened that branch, and stack level 5 arrived 35 ps earlier
+(314.7 to 279.3 ps at SS), 31.2 ps before the register mean. The gate
+failed on it at every corner, and the detailed route did not start.
+
+The fix is a stage of its own after global route (``flow/macro_balance.tcl``),
+so that the global-route stage's result is kept: a macro more than 12 ps
+early on the global routes gets a BUFx4 delay cell for each 24 ps, with
+every offset read before the first edit. Its first try repaired hold after
+the cells and stopped with EST-0104, as the global-route stage's tree
+check had when it ran before the timing repair; hold into the macros is
+now the ECO's. Its second read the offsets after each edit, when the
+edited nets had no global route, and gave stack level 6 two cells for one
+(-11.9 to +32.4 ps). The third gave stack levels 4 and 5 one cell each.
+
+.. code-block:: text
+
+   early macro g_stack[4].stack.macro/clk -12.6 ps: 1 delay cells   -> +10.8 ps
+   early macro g_stack[5].stack.macro/clk -30.6 ps: 1 delay cells   -> -6.1 ps
+   setup_wns_slow_ps -25.1, hold_wns_fast_ps -4.2 (2.1 before)
+
+Each gate run is listed below, with the figures of the global-route
+estimate (insertion less the calibrated offset). The preview row is a
+global route alone on the tree stage's database, before the stage's
+repairs, run outside the flow to read the tree early.
+
+=====================================  =========================  =====================  ====================  =============  ========
+Gate run (SS / TT / FF)                Insertion                  Skew                   Macro offsets at SS   Tree slew, SS  Verdict
+=====================================  =========================  =====================  ====================  =============  ========
+R15, global-route stage                380.7 / 307.8 / 270.5 ps   111.3 / 91.7 / 81.3    -14.4 to +21.1 ps     76.1 ps        fail
+R16, preview                           317.4 / 259.4 / 230.9 ps   73.8 / 63.2 / 58.8     within the window     79.3 ps        fail
+R16, global-route stage                317.5 / 259.6 / 231.7 ps   69.3 / 59.0 / 55.4     -31.2 to +6.7 ps      75.3 ps        fail
+R16, macro stage (third try)           317.5 / 259.6 / 231.7 ps   69.3 / 59.0 / 55.4     -12.9 to +10.2 ps     75.3 ps        pass
+=====================================  =========================  =====================  ====================  =============  ========
+
+Setup at SS read -49.4 ps on R15 and -25.1 ps on R16, against the
+floor of -46.3 ps.
