@@ -878,12 +878,18 @@ register from 380.9 to 326.1 ps.
 
 The global-route stage reads the tree once more on its routed estimates,
 after its timing repair, and gives pins over 77 ps the same clone or
-stronger driver. No stage after it edits the tree above the macro delay
-cells of section 8.5.
+stronger driver. A clone on a macro branch shortens the branch: on R16 the
+one clone made stack level 5 35 ps earlier, 31.2 ps before the register
+mean. The macro stage after it therefore gives every macro more than 12 ps
+early on the global routes a BUFx4 (SLVT) delay cell beside its buffer for
+each 24 ps, within the setup slack of its read paths less 10 ps, with all
+offsets read before the first edit. Hold into the delayed macros is left
+to the ECO. No stage after it edits the tree above the macro delay cells
+of section 8.5.
 
 Before the detailed route starts, ``scripts/gate_route.sh`` runs the own
-clock check on the global-route stage's database at SS, TT and FF on its
-global-route estimate, and reads the stage's setup at SS; a miss stops the
+clock check on the macro stage's database at SS, TT and FF on its
+global-route estimate, and reads that stage's setup at SS; a miss stops the
 build there. Its limits, listed below, come from the global-route
 estimate of R15 set against the extraction of R15's detailed route. That
 estimate read every register arrival late by 38.8 ps at SS on average
@@ -1229,6 +1235,8 @@ clock tree           flow/cts.tcl             8        tree, gate clones, tree f
                                                        repair, hold to 5 ps over the SDC
 global route         flow/global_route.tcl    8        calibrated layer RC, slew, setup and hold
                                                        repair, tree pins over 77 ps
+macro stage          flow/macro_balance.tcl   8        delay cells on macros more than 12 ps early
+                                                       on the global routes (section 8.4)
 gate                 scripts/gate_route.sh    4        own clock check at SS, TT and FF on the
                                                        global routes, setup at SS (section 8.4)
 detailed route       flow/detail_route.tcl    12       full route, M2 to M7
