@@ -243,7 +243,20 @@ R15, global-route stage                380.7 / 307.8 / 270.5 ps   111.3 / 91.7 /
 R16, preview                           317.4 / 259.4 / 230.9 ps   73.8 / 63.2 / 58.8     within the window     79.3 ps        fail
 R16, global-route stage                317.5 / 259.6 / 231.7 ps   69.3 / 59.0 / 55.4     -31.2 to +6.7 ps      75.3 ps        fail
 R16, macro stage (third try)           317.5 / 259.6 / 231.7 ps   69.3 / 59.0 / 55.4     -12.9 to +10.2 ps     75.3 ps        pass
+R16b, macro stage                      317.3 / 262.4 / 236.7 ps   60.5 / 57.7 / 58.7     -12.4 to +8.5 ps      89.3 ps        fail
 =====================================  =========================  =====================  ====================  =============  ========
+
+R16b is a second try of the tree, run beside R16 from the same placement
+on a branch (commit 2ad6b57): the tree stage delayed early gates and leaf
+buffers from 16 ps before the register mean instead of 25 ps, since the
+global routes of R16's tree read its earliest register 35.1 ps before the
+mean where the tree estimate read 26.6 ps. It took 135 delay cells
+instead of 23, and the spread at SS from 69.3 to 60.5 ps, but setup at SS
+after global route from -25.1 to -36.5 ps, since the cells delay the
+launch of paths from those units. It failed the gate on tree slew: the
+global-route stage's clone ``clkbuf_route_slew_1``, fed 99.6 um from its
+driver's own input net, took that net's far pins to 89.3 ps, and the
+stage checks the tree only once. R16b was not routed.
 
 Setup at SS read -49.4 ps on R15 and -25.1 ps on R16, against the
 floor of -46.3 ps.

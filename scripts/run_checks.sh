@@ -31,37 +31,50 @@ floorplan=${CHECK_FLOORPLAN_DB:-$build/floorplan/2_1_floorplan.odb}
 # Sessions
 # ----------------------------------------------------------------------------
 mkdir -p "$out/logs"
-reports="cells clock_func_slow clock_func_fast clock_func_typical clock_shift_slow clock_shift_fast b0_slew b0_hold_func b0_hold_shift b0"
+reports="cells clock_func_slow clock_func_fast clock_func_typical clock_shift_slow clock_shift_fast clock_shift_typical b0_slew b0_hold_func b0_hold_shift b0"
 for report in $reports; do
-  rm -f "$out/$report.rpt" "$out/logs/$report.log"
+  rm -f "$out/$report.rpt" "$out/logs/$report.log" "$out/logs/$report.rc"
 done
 rm -f "$out"/b0_slew_nets.txt "$out"/b0_hold_*.txt "$out/summary.txt"
 
-declare -A status
+# Sessions run side by side, CHECK_JOBS at a time (4 threads and about
+# 4 GB each); each leaves its exit status in logs/NAME.rc.
+jobs_max=${CHECK_JOBS:-4}
 session() {
   local name=$1 script=$2
   shift 2
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+    wait -n
+  done
   echo "running $name"
-  env "$@" CHECK_OUT="$out" CHECK_DB="$database" CHECK_SPEF="$spef" \
-    openroad -no_init -no_splash -threads 4 -exit "$root/scripts/$script" \
-    > "$out/logs/$name.log" 2>&1
-  status[$name]=$?
+  (
+    env "$@" CHECK_OUT="$out" CHECK_DB="$database" CHECK_SPEF="$spef" \
+      openroad -no_init -no_splash -threads 4 -exit "$root/scripts/$script" \
+      > "$out/logs/$name.log" 2>&1
+    echo $? > "$out/logs/$name.rc"
+  ) &
 }
 
 session cells check_cells.tcl CHECK_SYNTH_DB="$synth" CHECK_FLOORPLAN_DB="$floorplan"
+# Tree slew is a target at TT too
 for mode in func shift; do
-  for corner in slow fast; do
+  for corner in slow fast typical; do
     session clock_${mode}_${corner} check_clock.tcl CHECK_MODE=$mode CHECK_CORNER=$corner \
       CHECK_TREE_SLEW_PS="${CHECK_TREE_SLEW_PS-80}"
   done
 done
-# Tree slew is a target at TT too
-session clock_func_typical check_clock.tcl CHECK_MODE=func CHECK_CORNER=typical \
-  CHECK_TREE_SLEW_PS="${CHECK_TREE_SLEW_PS-80}"
 session b0_slew check_b0.tcl CHECK_STEP=slew CHECK_MODE=func
 session b0_hold_func check_b0.tcl CHECK_STEP=hold CHECK_MODE=func
 session b0_hold_shift check_b0.tcl CHECK_STEP=hold CHECK_MODE=shift
+wait
+# The total reads the three B0 reports above
 session b0 check_b0.tcl CHECK_STEP=total
+wait
+
+declare -A status
+for report in $reports; do
+  status[$report]=$(cat "$out/logs/$report.rc" 2>/dev/null || echo none)
+done
 
 # ----------------------------------------------------------------------------
 # Summary
