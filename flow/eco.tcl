@@ -213,13 +213,65 @@ set masters     [cell_masters]
 # delay cells beside its clock buffer, as in the tree stage. The edit is
 # timed at SS and FF with shift paths free, and undone if it takes setup
 # or hold below its target or below its value before.
+#
+# A macro more than 12 ps late whose buffer is fed by a delay cell of its
+# own, from the tree or the macro stage, loses that cell first. On R16's
+# route the macro stage's cell left stack level 4 at +17.4 ps, where the
+# global routes had read +10.8 ps. A removal is timed and undone with the
+# added cells.
+proc remove_late_macro_delays {late_ps} {
+  set target  [register_mean]
+  set removed {}
+  foreach unit [clock_units macro] {
+    lassign $unit inst input sinks
+    set offset [expr {[pin_arrival [lindex $sinks 0]] - $target}]
+    if {$offset <= $late_ps} continue
+    set pin  [$inst findITerm A]
+    set cell [driver_of [$pin getNet]]
+    if {$cell eq "" || ![string match *macro*delay* [$cell getName]]} continue
+    set out [[$cell findITerm Y] getNet]
+    if {[load_count $out] != 1} continue
+    set in [[$cell findITerm A] getNet]
+    lappend removed [list [$cell getName] [[$cell getMaster] getName] [$cell getLocation] \
+      [$in getName] [$inst getName]]
+    puts [format "late macro %s %+.1f ps: delay cell %s removed" [lindex $sinks 0] $offset [$cell getName]]
+    $pin disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+    $pin connect $in
+  }
+  return $removed
+}
+
+# Puts removed delay cells back: {name master location input_net buffer}
+proc restore_macro_delays {removed} {
+  set block [ord::get_db_block]
+  foreach entry $removed {
+    lassign $entry name master location in_name buffer
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out  [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    set pin [[$block findInst $buffer] findITerm A]
+    $pin disconnect
+    [$cell findITerm A] connect [$block findNet $in_name]
+    [$cell findITerm Y] connect $out
+    $pin connect $out
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 edit_parasitics
 set setup_before [worst_slack max slow]
 set hold_before  [worst_hold]
+set removed [remove_late_macro_delays 12.0]
+if {[llength $removed] > 0} {
+  edit_parasitics
+}
 set added [delay_early_units [clock_units macro] 12.0 BUFx4_ASAP7_75t_SL 21.0 3 10.0 eco_macro_delay]
-if {$added > 0} {
+if {$added > 0 || [llength $removed] > 0} {
   edit_parasitics
   set setup_after [worst_slack max slow]
   set hold_after  [worst_hold]
@@ -238,6 +290,7 @@ if {$added > 0} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out_net
     }
+    restore_macro_delays $removed
     puts "macro delay cells undone"
     edit_parasitics
   }
