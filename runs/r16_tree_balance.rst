@@ -260,3 +260,39 @@ stage checks the tree only once. R16b was not routed.
 
 Setup at SS read -49.4 ps on R15 and -25.1 ps on R16, against the
 floor of -46.3 ps.
+
+7 Detailed route and the routed tree
+------------------------------------
+
+The detailed route took 63.3 minutes (3,797 s, 37.5 GB) and ended with no
+marker after six iterations (30,032, 5,599, 4,212, 127, 5 and 0
+markers). The own clock check (``scripts/check_clock.tcl``, func mode,
+80 ps tree target) on its extraction is set against R14's final database
+and R15's detailed route below.
+
+==========================================  ====================  ====================  ====================
+Figure (own clock check)                    R14 final             R15 detailed route    R16 detailed route
+==========================================  ====================  ====================  ====================
+insertion at SS / FF                        343.4 / 254.7 ps      366.7 / 260.8 ps      303.0 / 218.6 ps
+skew at SS / FF                             76.5 / 66.4 ps        106.0 / 77.7 ps       54.4 / 44.3 ps
+tree slew, worst at SS / FF                 104.2 / 101.0 ps      73.1 / 64.1 ps        75.8 / 71.0 ps
+macro offsets at SS                         -11.1 to +11.0 ps     -19.1 to +16.0 ps,    -18.9 to +16.8 ps,
+                                                                  5 outside 15 ps       2 outside 15 ps
+macro offsets at FF                         -14.4 to +5.4 ps      -17.0 to ...          -13.1 to +10.9 ps
+==========================================  ====================  ====================  ====================
+
+The two macros outside 15 ps at SS are the bank 0 low data macro at
+-18.9 ps, which the ECO's delay cells can reach, and stack level 4 at
++16.8 ps, late behind the macro stage's delay cell. The global routes had
+read stack level 4 at +10.8 ps, so the estimate read it 6 ps early,
+outside the calibration's range (0.8 ps early at most on R15); the cell
+is a new stage on a branch that R15 did not have.
+
+The gate's figures held once routed, and with room: its insertion less
+the offset (317.5 ps) came out at 303.0 ps, and its skew (69.3 ps) at
+54.4 ps. On R15's tree the estimate had read the skew only 5.3 ps wide;
+on R16's it read it 14.9 ps wide, so the calibration of section 2 is a
+property of the tree and is to be read again on each new one.
+
+Setup after the detailed route was -17.4 ps at SS (R15: -38.0 ps) and
+hold -9.5 ps at FF (R15: -1.5 ps), before the ECO.
