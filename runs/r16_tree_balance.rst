@@ -278,7 +278,8 @@ skew at SS / FF                             76.5 / 66.4 ps        106.0 / 77.7 p
 tree slew, worst at SS / FF                 104.2 / 101.0 ps      73.1 / 64.1 ps        75.8 / 71.0 ps
 macro offsets at SS                         -11.1 to +11.0 ps     -19.1 to +16.0 ps,    -18.9 to +16.8 ps,
                                                                   5 outside 15 ps       2 outside 15 ps
-macro offsets at FF                         -14.4 to +5.4 ps      -17.0 to ...          -13.1 to +10.9 ps
+macro offsets at FF                         -14.4 to +5.4 ps      1 outside 15 ps       -13.1 to +10.9 ps
+                                                                  (-17.0 ps)
 ==========================================  ====================  ====================  ====================
 
 The two macros outside 15 ps at SS are the bank 0 low data macro at
