@@ -297,3 +297,27 @@ property of the tree and is to be read again on each new one.
 
 Setup after the detailed route was -17.4 ps at SS (R15: -38.0 ps) and
 hold -9.5 ps at FF (R15: -1.5 ps), before the ECO.
+
+8 ECO
+-----
+
+The first ECO run on R16's extraction read the routed macro offsets and
+would have left stack level 4 at +17.4 ps, since the ECO could only add
+delay. It was stopped, and the ECO now first takes out a late macro's own
+delay cell (``remove_late_macro_delays`` in ``flow/eco.tcl``), timed and
+undone together with the early macros' cells. The second run:
+
+.. code-block:: text
+
+   threshold swaps: 9 cells, setup 5.3 ps at SS, hold -9.5 ps
+   late macro g_stack[4].stack.macro/clk +17.4 ps: delay cell grt_macro_delay_0 removed
+   late macro g_stack[7].stack.macro/clk +12.2 ps: delay cell macro_clock_delay_p0_2 removed
+   clock delay buffers: 3, units cut short by launch slack: 0
+   macro delay cells: 3, setup 5.3 -> 5.3 ps, hold -9.5 -> 2.8 ps
+   slew violations after swaps: 0
+   nets to reroute: 7
+
+Its incremental route stopped once at DRT-1231 on an untouched pin,
+``stack_unit.g_row[8].g_level[6].key[22]`` D, as every incremental route
+on this placement has (R15 record, section 5), and the retry removed that
+net's wires and routed again.
