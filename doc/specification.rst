@@ -944,11 +944,15 @@ nets), and the fit at 1.014 (0.844 to 1.330).
 -----------------------------
 
 The ECO stage reads the detailed route's extraction. A macro more than 12
+ps after the register mean whose buffer is fed by a delay cell of its own
+(from the tree or the macro stage) loses that cell; on R16's route this
+took stack level 4 from +17.4 ps back toward the mean. A macro more than 12
 ps before the register mean gets BUFx4 (SLVT) delay cells beside its clock
 buffer, one for each 21 ps. The stage then times setup at SS and hold at
 FF and SS, with scan enable free so that shift paths count, and removes
 the cells again if setup or hold falls below its target or its value
-before. A late macro cannot be mended after routing, since that needs an
+before, and puts back any cell that it took out. A late macro with no
+delay cell of its own cannot be mended after routing, since that needs an
 earlier tap and a new branch wire.
 
 9 Power grid and IR drop
