@@ -167,13 +167,13 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window and line-register checks, slab proof, bench resets from random starts (about 2.5 minutes) |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
-| `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, the clock gate (`make gate`), detailed route, the ECO stages and GDS |
+| `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, delay cells on macros still early on the global routes (`flow/macro_balance.tcl`), the clock gate (`make gate`), detailed route, the ECO stages and GDS |
 | `scripts/trace_clock.tcl` | clock paths stage by stage and every sink's arrival with its chain of drivers, on the tree estimate, the global routes or an extraction |
 | `make signoff` | A0's hand-off views, full sign-off, own checks, scan flush and four-state reset, beside B0's stages, views and sign-off (outside CI); routes and sign-offs run alone under the memory lock |
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | on the detailed route's extraction (`flow/extract.tcl`), one ECO (`flow/eco.tcl`): threshold swaps from LVT to SLVT for setup and for nets over 120 ps, delay cells on macros more than 12 ps early (kept only if setup and hold hold), then buffers and sizing only for what the swaps leave and hold buffers only below -6 ps, with an incremental route of the nets that changed; a full route from the kept global routes only if that route leaves markers (`flow/eco_markers.tcl`); then hold to 5 ps by threshold swaps to RVT on the extraction, with no reroute (`flow/eco_vt.tcl`) |
+| `make eco` | on the detailed route's extraction (`flow/extract.tcl`), one ECO (`flow/eco.tcl`): threshold swaps from LVT to SLVT for setup and for nets over 120 ps, a late macro's own delay cell taken out and delay cells on macros more than 12 ps early (kept only if setup and hold hold), then buffers and sizing only for what the swaps leave and hold buffers only below -6 ps, with an incremental route of the nets that changed; a full route from the kept global routes only if that route leaves markers (`flow/eco_markers.tcl`); then hold to 5 ps by threshold swaps to RVT on the extraction, with no reroute (`flow/eco_vt.tcl`) |
 | `make calibrate CAL_DB=... CAL_SPEF=...` | estimated against extracted wire RC and tree-pin slews on a routed database (`scripts/calibrate_rc.tcl`); `scripts/fit_rc.py` writes `flow/rc_calibration.tcl` from its output |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
