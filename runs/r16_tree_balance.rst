@@ -5,8 +5,11 @@ R16 is a development run of A0 from R15's kept placement. It takes R15's
 build folder up to scan stitching (``place/3_3_scan.odb``, the same
 database as R14's), whose inputs are unchanged; the tree stage and every
 stage after it ran again with ``make BUILD=/var/cache/matane-rnc/r16run/rnc``
-in a worktree at commit be213d3, at 8 threads (12 in the routes). R16 is
-not a clean-checkout run.
+in a worktree, at 8 threads (12 in the routes): the tree and global-route
+stages at commit be213d3, the macro stage, the gate and the detailed route
+at commit c6d3ffc, and the ECO and the stages after it at commit e9301fe.
+Each later commit left the earlier stages' inputs unchanged, so those
+stages were kept. R16 is not a clean-checkout run.
 
 1 Trace of R15's tree
 ---------------------

@@ -45,16 +45,20 @@ database. From commit db69159 on, the tree stage repairs its own slew,
 branch sinks and late macros, global route uses layer RC fitted to R14's
 extraction, one ECO mends setup, slew and hold by threshold swaps before
 it adds any cell, the post-route clock ECO and trim stages are gone, and
-stages are kept by the content of their inputs (specification, sections
-8.4, 8.5 and 13). R14 itself was built by the flow of commit b41df47. The
-development run R15 (`runs/r15_tree_stage.rst`), on R14's placement, ran
-it to a final database with one full detailed route and one incremental
-route of six nets, in 3 hours 48 minutes of stage time from the tree to
-GDS. Its final database meets setup (+6.5 ps at SS) and hold (+5.1 ps at
-FF) in the final report and the 80 ps tree target (73.1 ps at SS), but
-misses insertion (367.5 ps), skew (106.2 ps) and two macro offsets (+15.1
-and +16.0 ps) at SS, own clock check. No sign-off ran on it, and a
-clean-checkout closing run of the new flow has not been made.
+stages are kept by the content of their inputs. From commit be213d3 on,
+the tree stage repairs slew by clones of the driver instead of repeaters
+in series, and takes out the tree builder's delay buffer when the register
+tree arrives late. A macro stage after global route delays early macros,
+and a clock gate on the global routes must pass before the detailed route
+starts (specification, sections 8.4, 8.5 and 13). R14 itself was built by
+the flow of commit b41df47.
+
+The development run R16 (`runs/r16_tree_balance.rst`, on R14's placement)
+is the new flow's best A0 so far. On the extraction of its detailed route
+(flow of commit c6d3ffc up to the route), its tree at SS has an insertion
+of 303.0 ps, a skew of 54.4 ps and no tree pin over 75.8 ps (R14: 343.4,
+76.5 and 104.2 ps; R15: 367.5, 106.2 and 73.1 ps), own clock check. No
+sign-off has run on R16 yet.
 
 Release 1.0 has not been made. B0's misses stand listed after three
 attempts (B0 on R13, then B0 on R14 with resizes and with swaps alone), and
