@@ -81,7 +81,7 @@ The table gives each target against its measured figure and the run that gave it
 | Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 3 data nets over 80 ps at SS (82.2 to 82.7 ps), none at FF | R14, sign-off; B0 on R14, sign-off and own check |
 | Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
 | Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
-| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 104.2 ps at SS, 101.0 ps at FF (R14); 73.1 ps at SS, 64.1 ps at FF (R15 final, development run, not signed off) | R14 and R15, own check |
+| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 104.2 ps at SS, 101.0 ps at FF (R14); 75.8 ps at SS, 71.0 ps at FF (R16 detailed route, development run, not signed off) | R14 and R16, own check |
 | Clock insertion at SS | 350 ps | 343.4 ps (254.7 ps at FF) | R14, own check |
 | Clock skew, registers and macros | 80 ps | 76.5 ps (SS), 66.4 ps (FF) | R14, own check |
 | Macro clock pins against the register mean | 15 ps | -11.1 to +11.0 ps (SS), -14.4 to +5.4 ps (FF) | R14, own check |
