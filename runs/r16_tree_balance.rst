@@ -323,4 +323,55 @@ undone together with the early macros' cells. The second run:
 Its incremental route stopped once at DRT-1231 on an untouched pin,
 ``stack_unit.g_row[8].g_level[6].key[22]`` D, as every incremental route
 on this placement has (R15 record, section 5), and the retry removed that
-net's wires and routed again.
+net's wires and routed again. The second attempt stopped at DRT-1231 on
+another untouched pin, ``stack_unit.g_row[1].g_level[4].key[19]`` SI, and
+a third attempt was routing when this session landed (09:45). The ECO's
+result, the final database and the sign-off are for the next session,
+from the kept stages.
+
+9 Stage times
+-------------
+
+The stages of R16 are listed below with their wall times and peaks,
+against R15's. The macro stage and the gate are new; the macro stage's
+time is that of its third try.
+
+===============================  ======================  ======================
+Stage                            R15                     R16
+===============================  ======================  ======================
+tree                             1,108 s, 3.0 GB         1,110 s, 2.9 GB
+global route                     4,870 s, 4.8 GB         6,166 s, 4.7 GB
+macro stage                      -                       189 s, 3.6 GB
+gate                             -                       240 s, 2.6 GB
+detailed route                   4,111 s, 37.8 GB        3,797 s, 37.5 GB
+extraction                       167 s, 2.0 GB           111 s, 2.0 GB
+ECO                              2,744 s, 41.6 GB        not finished (two DRT-1231 retries)
+===============================  ======================  ======================
+
+The global-route stage's hold repair found 2,478 endpoints against R15's
+2,247, and the stage took 21 minutes longer.
+
+10 Not checked, and open
+------------------------
+
+- No sign-off, scan flush, four-state reset, B0 precheck or own check on a
+  final database ran on R16. The own clock check ran on the detailed
+  route's extraction at SS and FF only.
+- ``scripts/run_checks.sh`` now runs its sessions four at a time and adds
+  the clock check in shift mode at TT; that version has not yet been run.
+- Not every clock edit is timed in both modes at SS and FF before it is
+  kept. The tree stage's clones and delay-buffer bypass are judged on the
+  SS placement estimate. The macro stage reports setup and hold before
+  and after its cells, but undoes nothing. Only the ECO's macro edits are
+  timed at SS and FF, with scan enable free, and undone on a loss.
+- The global-route stage checks the tree once. In R16b a clone loaded its
+  parent net to 89.3 ps, and only the gate stopped it. A second round
+  belongs in ``flow/global_route.tcl``; the change would make R16's kept
+  global-route stage run again, so it waits for the release candidate.
+- The port registers are not gated, since the own clock check does not
+  measure them.
+- A non-default rule for the trunk was not tried.
+- The gate's calibration comes from R15's tree. On R16's tree the estimate
+  read the skew 14.9 ps wide where it had read R15's 5.3 ps wide, so the
+  margins are conservative for this tree and are to be read again on the
+  next.
