@@ -301,6 +301,12 @@ property of the tree and is to be read again on each new one.
 Setup after the detailed route was -17.4 ps at SS (R15: -38.0 ps) and
 hold -9.5 ps at FF (R15: -1.5 ps), before the ECO.
 
+.. image:: r16_route.png
+
+The picture is R16's detailed route (``flow/final_boxes.tcl`` and
+``flow/layout_image.py`` run on ``route/5_2_route.odb``): macros blue,
+standard cells green, hold buffers orange, clock cells black, pins red.
+
 8 ECO
 -----
 
