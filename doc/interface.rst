@@ -197,7 +197,8 @@ core_clk at 850 MHz, reg_ack rises within 8 cfg_clk cycles after reg_req is
 sampled high and falls within 8 cfg_clk cycles after reg_req is sampled low.
 Two cases take longer. A write of 1 to CONTROL.invalidate is acknowledged
 only after its walk has ended (section 6.2). A request that arrives during a
-core reset or its walk is performed, and acknowledged, after the walk ends.
+core reset or its walk is performed, and acknowledged, after the walk ends,
+within the bound above, counted from the end of the walk.
 
 6 Registers
 ===========
@@ -340,8 +341,11 @@ reported and never visited.
 
 Both resets may be asserted and released at any time, in any order and
 without regard to the other clock. Both clocks must run while either reset
-is low. The minimum lengths are listed below. A shorter pulse is not
-allowed.
+is low. cfg_clk may stop while cfg_rst_n is high and no access is in
+progress (reg_req and reg_ack low). The core is not affected. The two clocks
+may run in any ratio, each at most at its functional rate. The bounds of
+section 5.2 hold at the functional rates. The minimum lengths are listed
+below. A shorter pulse is not allowed.
 
 ===========  ========================================  =============================================
 Reset        Minimum low time                          Reason
@@ -415,9 +419,11 @@ once.
 |                                        | on the reset values, and is then acknowledged.             |
 +----------------------------------------+------------------------------------------------------------+
 | cfg reset during an access             | reg_ack goes low and the access is not acknowledged. It    |
-|                                        | may or may not have been performed. The requester must     |
-|                                        | hold reg_req low while cfg_rst_n is low and start again    |
-|                                        | afterwards.                                                |
+|                                        | may or may not have been performed. reg_ack may still rise |
+|                                        | at the first two cfg_clk edges that sample cfg_rst_n low,  |
+|                                        | and is low from the third. The requester ignores reg_ack   |
+|                                        | and reg_rdata while cfg_rst_n is low. It must hold reg_req |
+|                                        | low while cfg_rst_n is low and start again afterwards.     |
 +----------------------------------------+------------------------------------------------------------+
 | request in the first cfg_clk cycle     | Served as usual once the bridge has left reset, within the |
 | after cfg_rst_n is sampled high        | bound of section 5.2 counted from the release.             |
@@ -469,10 +475,13 @@ fixed as listed below, or the order is stated to be free.
 |                                        | free.                                                      |
 +----------------------------------------+------------------------------------------------------------+
 | invalidate all with rays active        | Launches and activations are held, with ray_ready low,     |
-|                                        | from the write until its acknowledge. Active rays go on    |
-|                                        | and may use lines from before the walk, and lines they     |
-|                                        | need again are fetched with new miss requests. At the      |
-|                                        | acknowledge every tag is invalid.                          |
+|                                        | from the moment the write is performed in the core until   |
+|                                        | the walk ends, a few cycles before reg_ack rises. Active   |
+|                                        | rays go on and may use lines from before the walk, and     |
+|                                        | lines they need again are fetched with new miss requests.  |
+|                                        | At the end of the walk every tag is invalid. A fill for a  |
+|                                        | miss sent before the walk may be taken after it, so its    |
+|                                        | line can be valid by the acknowledge.                      |
 +----------------------------------------+------------------------------------------------------------+
 | a counter written in the cycle of one  | The written value is loaded and the event is not counted.  |
 | of its events                          |                                                            |

@@ -460,14 +460,16 @@ port, not the tester.
 --------------------
 
 A write of 1 to CONTROL.invalidate starts the invalidate-all walk. Launches and
-activations are held during the walk, with ray_ready low. The walk starts when
-the fill engine has finished the line it is writing, and no new fill is
-accepted while a walk is pending or running. At the start every ready entry
-returns to waiting, so its next decision looks the line up again. The walk
-writes every tag row invalid on the tag write parity, in 128 cycles. The
-write's acknowledge is returned after the last row. Rays already active go on
-during the walk and may use lines from before it, and a fill for a miss sent
-before the walk may be accepted after it.
+activations are held, with ray_ready low, from the moment the write is
+performed in the core until the walk ends. The walk starts when the fill
+engine has finished the line it is writing, and no new fill is accepted while
+a walk is pending or running. At the start every ready entry returns to
+waiting, so its next decision looks the line up again. The walk writes every
+tag row invalid on the tag write parity, in 128 cycles, and at its end every
+tag is invalid. The write's acknowledge follows the last row through the
+served-flag synchronizer. Rays already active go on during the walk and may
+use lines from before it, and a fill for a miss sent before the walk may be
+accepted after it, so its line can be valid by the acknowledge.
 
 The core reset runs the same walk on every cycle, in 64 cycles, with every
 ready output low.
