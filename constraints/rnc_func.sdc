@@ -105,22 +105,16 @@ set_output_delay {*}$cfg_outside -min 0    [get_ports {scan_out[7]}]
 # Register bridge crossings
 # ----------------------------------------------------------------------------
 # The request crosses to core_clk and the served flag back to cfg_clk through
-# two-flop synchronizers. The read data is held from the served flag on and
-# sampled in cfg_clk only after the synchronized flag. Each of these paths is
-# bounded to one core_clk period of data delay, so the read data settles
-# before the two cfg_clk synchronizer cycles that qualify it have passed, and
-# each synchronizer sees its input change within one sampling cycle.
+# two-flop synchronizers. The held address, write data and write flag leave
+# cfg_clk flops at the edge that sets the request flop, and the core copies
+# open only after the request has passed the two-flop core synchronizer. The
+# read data is held from the served flag on and sampled in cfg_clk only after
+# the synchronized flag. Each of these paths is bounded to one core_clk period
+# of data delay, so the qualified data settles before the synchronizer cycles
+# that qualify it have passed, and each synchronizer sees its input change
+# within one sampling cycle.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-
-# The address, write data and write flag go straight from their ports into
-# core_clk flops, which open only after the request has passed the cfg_clk
-# request flop and the two-flop core synchronizer, at least one cfg_clk period
-# after their launch. The bound is their 5000 ps outside budget plus one
-# core_clk period inside the block. It runs from cfg_clk to the core copies,
-# rather than from the ports, so that the ports stay timed inputs of cfg_clk.
-set held_copies [get_cells {bridge.access_write* bridge.access_address* bridge.access_wdata*}]
-set_max_delay 6176 -ignore_clock_latency -from [get_clocks cfg_clk] -to $held_copies
 
 # Hold is not checked between the unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -106,16 +106,11 @@ set_output_delay {*}$cfg_outside -min 0    [get_ports {scan_out[7]}]
 # Register bridge crossings
 # ----------------------------------------------------------------------------
 # The request crosses to core_clk and the served flag back to cfg_clk through
-# two-flop synchronizers, and the read data is qualified by the synchronized
-# flag. These paths keep the functional bound of 1176 ps, so the layout meets
-# both modes with one bound.
+# two-flop synchronizers, and the held fields and the read data are qualified
+# by the synchronized flags. These paths keep the functional bound of 1176 ps,
+# so the layout meets both modes with one bound.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-
-# The held address, write data and write flag keep their functional bound of
-# the 5000 ps outside budget plus 1176 ps inside.
-set held_copies [get_cells {bridge.access_write* bridge.access_address* bridge.access_wdata*}]
-set_max_delay 6176 -ignore_clock_latency -from [get_clocks cfg_clk] -to $held_copies
 
 # Hold is not checked between the unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

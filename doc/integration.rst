@@ -263,10 +263,10 @@ miss_*, fill_*          core_clk   650 ps    491 ps    L2 crossbar channel
 reg_*                   cfg_clk    5.0 ns    4.965 ns  register bus
 ======================  =========  ========  ========  ======================
 
-The address, write data and write flag of the register port also reach
-core_clk copies, which open only after the synchronized request. Those paths
-are bounded to 6,176 ps from cfg_clk, the 5 ns outside budget plus one
-core_clk period. core_rst_n and cfg_rst_n are asynchronous and bounded only
+The register port's write flag, address and write data are taken in cfg_clk
+flip-flops with the request, and cross to core_clk copies that open only
+after the synchronized request. Those paths are bounded to 1,176 ps from
+cfg_clk, as the request is. core_rst_n and cfg_rst_n are asynchronous and bounded only
 to 1,176 ps into their synchronizers.
 
 The worst slack of each port group in functional mode is listed below, for
@@ -283,8 +283,7 @@ miss_*, fill_*  +36.5 ps (miss_ready)    +142.7 ps (miss_valid)  +18.4 ps (fill_
 reg_*           +4,810.1 ps (reg_req)    +4,755.2 ps (reg_ack)   +38.5 ps (reg_req)         +46.4 ps (reg_rdata[21])
 ==============  =======================  ======================  =========================  ========================
 
-The bounded register-port paths into the core copies keep +958.2 ps at SS
-(reg_addr[0]), and the reset bound +1,067.0 ps (core_rst_n). Over every
+The reset bound keeps +1,067.0 ps at SS (core_rst_n). Over every
 path of the block, setup at SS closes with +5.2 ps and hold at FF with +5.5
 ps, in both modes (run R14). Neither worst path touches a macro, but every
 path into or out of a macro is an estimate, because the fakeram views are
@@ -327,7 +326,7 @@ one.
 
 A core reset loses every ray in the block, and every slot is free afterwards.
 The scheduler must count every ray as lost, including a launch transferred at
-the first two core_clk edges that sample core_rst_n low, which the block
+the first three core_clk edges that sample core_rst_n low, which the block
 drops. After the release, ray_ready stays low while the block invalidates
 its 64 tag rows and rises within 80 core_clk cycles. In the four-state reset
 simulation of the final netlist it rose 66 cycles after the first edge that

@@ -350,9 +350,9 @@ below. A shorter pulse is not allowed.
 ===========  ========================================  =============================================
 Reset        Minimum low time                          Reason
 ===========  ========================================  =============================================
-core_rst_n   4 rising edges of core_clk                two edges for the synchronizer, then two
-                                                       reset edges at every flip-flop, gated ones
-                                                       included
+core_rst_n   4 rising edges of core_clk                the synchronizer may miss the first edge,
+                                                       every flip-flop needs two reset edges,
+                                                       gated ones included, and one edge is spare
 cfg_rst_n    4 rising edges of cfg_clk and 4 of        the bridge's two halves each have their own
              core_clk                                  synchronizer and need the same four edges
 ===========  ========================================  =============================================
@@ -362,20 +362,21 @@ At the functional clock rates the cfg_clk condition implies the core_clk one.
 8.2 Core reset alone
 --------------------
 
-The core reset takes effect at the third rising edge of core_clk that
+The core reset takes effect at the fourth rising edge of core_clk that
 samples core_rst_n low. From that edge every ray is aborted and every slot is
 free, the window, the pipeline and the miss queue are cleared, the records
 in the result queue are lost, and the registers take their reset values. No
 fill is owed to the block afterwards, because the L2 channel is reset by
-core_rst_n as well. ray_ready, fill_ready, res_valid and miss_valid are low
-from that edge until the reset has ended.
+core_rst_n as well. ray_ready, fill_ready, res_valid and miss_valid are
+already low when that edge samples them, and stay low until the reset has
+ended, so only the edges before it can transfer.
 
-A transfer at the first two edges that sample core_rst_n low completes on the
-port, and its effect is then lost with the rest of the state. A launch
+A transfer at the first three edges that sample core_rst_n low completes on
+the port, and its effect is then lost with the rest of the state. A launch
 accepted there is dropped without a record, and a fill beat accepted there is
 discarded.
 
-After core_rst_n is sampled high, the reset ends at the second edge and the
+After core_rst_n is sampled high, the reset ends at the third edge and the
 tag walk runs for 64 cycles, writing every tag row invalid. ray_ready stays
 low during the walk and rises within 80 core_clk cycles after the first edge
 that samples core_rst_n high, as CONTROL.enable resets to 1. fill_ready,

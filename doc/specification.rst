@@ -494,8 +494,11 @@ cfg_clk      shift   10 ns        scan tester
 Setup uncertainty is 35 ps on every clock. Hold uncertainty is 5 ps for A0
 and 10 ps for B0. Apart from the reset synchronizers, the only crossing
 between the clocks is the register bridge. Its request and its served flag
-pass through two-flop synchronizers (``rnc_sync``), and its address and data
-are held stable by the handshake. The served flag is registered in a flip-flop
+pass through two-flop synchronizers (``rnc_sync``). Its write flag, address
+and data are taken in cfg_clk flip-flops at the edge that sets the request
+flip-flop and change only at the next request, so the core copy, which opens
+after the synchronized request, never samples a changing field, and a cfg
+reset cannot change the fields before it resets the core half. The served flag is registered in a flip-flop
 of its own in the core_clk half rather than decoded from the bridge's state
 register, because a decode can glitch between states and the synchronizer
 would sample the glitch.
@@ -507,14 +510,19 @@ Every flip-flop has a synchronous reset or none, because no ASAP7 scan
 flip-flop has an asynchronous reset. Each reset input enters through its own
 synchronizer (``rnc_reset_sync``), which samples the input like data. Its
 output asserts at the second clock edge that samples the input low and
-releases at the second edge that samples it high. The internal resets
-and what they clear are listed below.
+releases at the second edge that samples it high. core_rst follows the core
+synchronizer through one more flip-flop. The ready and valid flip-flops of
+the core ports are reset by either, so they are already low at the edge
+where core_rst takes effect and no port transfers while the core is in
+reset. The internal resets and what they clear are listed below.
 
 ================  ==========  ============  ================================================
 Reset             From        Clock         Clears
 ================  ==========  ============  ================================================
 core_rst          core_rst_n  core_clk      every core_clk flip-flop except the bridge's
                                             core half, then runs the 64-cycle tag walk
+port_rst          core_rst_n  core_clk      ray_ready, fill_ready, res_valid and
+                                            miss_valid, from one edge before core_rst
 cfg_rst           cfg_rst_n   cfg_clk       the bridge's cfg half
 bridge_core_rst   cfg_rst_n   core_clk      the bridge's core half
 ================  ==========  ============  ================================================

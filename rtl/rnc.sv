@@ -49,7 +49,9 @@ module rnc
   // --------------------------------------------------------------------------
   // Resets and issue parity
   // --------------------------------------------------------------------------
+  logic core_rst_sync;
   logic core_rst;
+  logic port_rst;
   logic cfg_rst;
   logic bridge_rst;
   logic phase;
@@ -58,8 +60,16 @@ module rnc
   rnc_reset_sync core_reset_sync (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
-    .rst_out  (core_rst)
+    .rst_out  (core_rst_sync)
   );
+
+  // The core reset is one edge behind the synchronizer. The ready and valid
+  // port flops take the synchronizer's settled output as well, so they are
+  // already low at the edge where the core reset takes effect.
+  always_ff @(posedge core_clk)
+    core_rst <= core_rst_sync;
+
+  assign port_rst = core_rst_sync || core_rst;
 
   rnc_reset_sync cfg_reset_sync (
     .clk      (cfg_clk),
@@ -348,6 +358,7 @@ module rnc
   rnc_fetch fetch (
     .clk           (core_clk),
     .rst           (core_rst),
+    .port_rst      (port_rst),
     .even          (even),
     .scan_en       (scan_en),
     .ins_valid     (fetch_insert_valid),
@@ -402,6 +413,7 @@ module rnc
   rnc_launch launch (
     .clk              (core_clk),
     .rst              (core_rst),
+    .port_rst         (port_rst),
     .even             (even),
     .scan_en          (scan_en),
     .enable           (enable),
@@ -525,6 +537,7 @@ module rnc
   rnc_result result (
     .clk                   (core_clk),
     .rst                   (core_rst),
+    .port_rst              (port_rst),
     .scan_en               (scan_en),
     .credit_take           (iss_valid),
     .credit_kill           (credit_kill),
@@ -609,5 +622,8 @@ module rnc
 
   park_apart_from_push: assert property (@(posedge core_clk) disable iff (core_rst)
     !(root_write && push_write[0]) && !(link_write && push_write[1]));
+
+  ports_quiet_in_reset: assert property (@(posedge core_clk)
+    core_rst |-> !(ray_ready || fill_ready || res_valid || miss_valid));
 
 endmodule

@@ -7,6 +7,7 @@ module rnc_fetch
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         even,
   input  logic         scan_en,
 
@@ -133,6 +134,7 @@ module rnc_fetch
   rnc_miss_queue miss_queue (
     .clk         (clk),
     .rst         (rst),
+    .port_rst    (port_rst),
     .scan_en     (scan_en),
     .push        (miss_push),
     .push_entry  (miss_entry),
@@ -151,6 +153,7 @@ module rnc_fetch
   rnc_fill fill (
     .clk                (clk),
     .rst                (rst),
+    .port_rst           (port_rst),
     .even               (even),
     .scan_en            (scan_en),
     .fill_valid         (fill_valid),

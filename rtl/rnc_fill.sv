@@ -7,6 +7,7 @@ module rnc_fill
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
   input  logic               even,
   input  logic               scan_en,
 
@@ -171,7 +172,6 @@ module rnc_fill
       hi_staged  <= 1'b0;
       lo_written <= 1'b0;
       hi_written <= 1'b0;
-      fill_ready <= 1'b0;
       line_done  <= 1'b0;
     end else begin
       state      <= state_n;
@@ -181,15 +181,19 @@ module rnc_fill
       hi_written <= hi_written_n;
       if (fill_done)
         pointer <= fill_way + 2'd1;
-
-      // High beat while a line is in progress, else a new line two cycles
-      // after the last, once the needed ways follow the new head
-      if (state_n != IDLE)
-        fill_ready <= !hi_staged_n;
-      else
-        fill_ready <= state == IDLE && !line_done && outstanding && !(&needed_ways)
-                   && walk == WALK_NONE;
     end
+  end
+
+  // High beat while a line is in progress, else a new line two cycles
+  // after the last, once the needed ways follow the new head
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      fill_ready <= 1'b0;
+    else if (state_n != IDLE)
+      fill_ready <= !hi_staged_n;
+    else
+      fill_ready <= state == IDLE && !line_done && outstanding && !(&needed_ways)
+                 && walk == WALK_NONE;
   end
 
   always_ff @(posedge clk) begin

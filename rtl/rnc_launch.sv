@@ -7,6 +7,7 @@ module rnc_launch
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
   input  logic               even,
   input  logic               scan_en,
   input  logic               enable,
@@ -79,18 +80,23 @@ module rnc_launch
     held_root     <= ray_root;
   end
 
-  // ray_ready stays low for one cycle after reset, until the reset walk
-  // has had a cycle to raise walk_busy.
   always_ff @(posedge clk) begin
     if (rst) begin
       held       <= 1'b0;
-      ray_ready  <= 1'b0;
       reset_seen <= 1'b0;
     end else begin
       held       <= (held && !done) || accept;
-      ray_ready  <= reset_seen && enable && !walk_busy && !walk_starting && !((held && !done) || accept);
       reset_seen <= 1'b1;
     end
+  end
+
+  // ray_ready stays low for one cycle after reset, until the reset walk
+  // has had a cycle to raise walk_busy.
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      ray_ready <= 1'b0;
+    else
+      ray_ready <= reset_seen && enable && !walk_busy && !walk_starting && !((held && !done) || accept);
   end
 
   assign launch_pending = held;

@@ -10,6 +10,7 @@ module rnc_miss_queue
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
   input  logic               scan_en,
 
   input  logic               push,
@@ -94,7 +95,7 @@ module rnc_miss_queue
   logic address_clk;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (port_rst)
       miss_valid <= 1'b0;
     else if (load)
       miss_valid <= 1'b1;

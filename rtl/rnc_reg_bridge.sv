@@ -28,14 +28,29 @@ module rnc_reg_bridge (
   // --------------------------------------------------------------------------
   // cfg_clk half
   // --------------------------------------------------------------------------
-  logic request;
-  logic served;
+  logic        request;
+  logic        served;
+  logic        held_write;
+  logic [7:0]  held_address;
+  logic [31:0] held_wdata;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst)
       request <= 1'b0;
     else
       request <= reg_req;
+  end
+
+  // The fields are taken at the edge that first samples reg_req high, while
+  // the requester holds them, and change only at the next new request. A
+  // cfg reset therefore cannot change what the core half copies before the
+  // core half is reset.
+  always_ff @(posedge cfg_clk) begin
+    if (reg_req && !request && !cfg_rst) begin
+      held_write   <= reg_write;
+      held_address <= reg_addr;
+      held_wdata   <= reg_wdata;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -77,17 +92,18 @@ module rnc_reg_bridge (
     .gated_clk   (data_clk)
   );
 
-  // Address and data are held by the requester until the acknowledge, so they
-  // are stable when the synchronized request opens this register.
+  // The held fields were launched at the cfg_clk edge that set the request
+  // flop, so they are stable when the synchronized request opens this
+  // register.
   always_ff @(posedge data_clk) begin
     if (bridge_rst) begin
       access_write   <= 1'b0;
       access_address <= '0;
       access_wdata   <= '0;
     end else begin
-      access_write   <= reg_write;
-      access_address <= reg_addr;
-      access_wdata   <= reg_wdata;
+      access_write   <= held_write;
+      access_address <= held_address;
+      access_wdata   <= held_wdata;
     end
   end
 

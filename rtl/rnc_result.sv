@@ -7,6 +7,7 @@ module rnc_result
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   input  logic         credit_take,
@@ -158,7 +159,7 @@ module rnc_result
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (port_rst)
       res_valid <= 1'b0;
     else if (move)
       res_valid <= 1'b1;

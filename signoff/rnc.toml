@@ -119,8 +119,8 @@ reason = "register port request into core_clk and served flag back into cfg_clk,
 
 [[crossing]]
 scheme = "qualified"
-from   = ["reg_write", "reg_addr", "reg_wdata", "bridge.result"]
-reason = "held by the four-phase handshake: the core copy is clocked through a gate opened by the synchronized request, the cfg copy of the read data is enabled by the synchronized served flag"
+from   = ["bridge.held_write", "bridge.held_address", "bridge.held_wdata", "bridge.result"]
+reason = "held data: the fields are taken in cfg_clk at the edge that sets the request flop and change only at the next request, and the core copy is clocked through a gate opened by the synchronized request; the read data is held from the served flag on, and its cfg copy is enabled by the synchronized served flag"
 
 [[crossing]]
 scheme = "reset"

@@ -58,6 +58,7 @@ module fetch_tb;
   rnc_fetch dut (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (rst),
     .even          (even),
     .scan_en       (1'b0),
     .ins_valid     (ins_valid),
