@@ -125,8 +125,8 @@ module rnc_reset_x_tb;
   // Control outputs
   // ==========================================================================
   // Checked at every falling edge from the third rising edge that samples
-  // the reset low, where the reset takes effect. Ready and valid outputs
-  // must also be low until the reset has ended.
+  // the reset low, where the port flops are cleared. Ready and valid
+  // outputs must also be low until the reset has ended.
   int failures    = 0;
   int ready_cycle = -1;
 

@@ -35,13 +35,14 @@ module rnc_tb;
   localparam logic [31:0] ERROR_PARITY       = 32'h1;
   localparam logic [31:0] ERROR_BUSY         = 32'h2;
 
-  // A reset takes effect at the third edge that samples it low, so the
-  // ports may still transfer at the first three such edges and are quiet
-  // from the fourth. The synchronizer holds the reset for two edges after
-  // the release, and the core's tag walk follows for 64 cycles, during which
-  // ray_ready stays low. ray_ready must be back within 80 cycles, reg_ack
-  // within 8 cfg cycles of the request (9 sampled edges), and ray_ready
-  // must not stay low for more than 32 cycles while launches are allowed.
+  // A core reset takes effect at the fourth edge that samples it low. The
+  // port flops are cleared one edge earlier, so the ports may still transfer
+  // at the first three such edges and are quiet from the fourth. The reset
+  // lasts until the third edge after the release, and the core's tag walk
+  // follows for 64 cycles, during which ray_ready stays low. ray_ready must
+  // be back within 80 cycles, reg_ack within 8 cfg cycles of the request
+  // (9 sampled edges), and ray_ready must not stay low for more than 32
+  // cycles while launches are allowed.
   localparam int RESET_GRACE   = 3;
   localparam int CFG_GRACE     = 3;
   localparam int RELEASE_QUIET = 3;
@@ -439,20 +440,21 @@ module rnc_tb;
   // ==========================================================================
   // Stimulus knobs
   // ==========================================================================
-  int  ray_gap_pct     = 0;      // chance of idling the launch port a cycle
-  int  res_ready_pct   = 100;    // chance of res_ready each cycle
-  int  miss_ready_pct  = 100;    // chance of miss_ready each cycle
-  int  fill_gap_pct    = 0;      // chance of holding back a fill beat a cycle
-  int  fill_latency_lo = 4;      // cycles from miss acceptance to the first beat
-  int  fill_latency_hi = 4;
-  int  fill_high_delay = 0;      // cycles between the low beat and the high beat
-  int  launch_parity   = -1;     // present launches only on this parity of cycles since reset
-  bit  parity_once     = 1'b0;   // only the next launch waits for that parity
-  bit  recycle         = 1'b0;   // relaunch every completed ray on its slot
-  int  recycle_slots   = SLOTS;  // only on slots below this
-  bit  launch_in_reset = 1'b0;   // keep ray_valid high during a core reset
-  bit  launch_disabled = 1'b0;   // CONTROL.enable is known to be 0
-  int  stall_limit     = 20000;  // cycles without progress while rays are owed
+  int  ray_gap_pct         = 0;       // chance of idling the launch port a cycle
+  int  res_ready_pct       = 100;     // chance of res_ready each cycle
+  int  miss_ready_pct      = 100;     // chance of miss_ready each cycle
+  int  fill_gap_pct        = 0;       // chance of holding back a fill beat a cycle
+  int  fill_latency_lo     = 4;       // cycles from miss acceptance to the first beat
+  int  fill_latency_hi     = 4;
+  int  fill_high_delay     = 0;       // cycles between the low beat and the high beat
+  int  launch_parity       = -1;      // present launches only on this parity of cycles since reset
+  bit  parity_once         = 1'b0;    // only the next launch waits for that parity
+  bit  recycle             = 1'b0;    // relaunch every completed ray on its slot
+  int  recycle_slots       = SLOTS;   // only on slots below this
+  bit  launch_in_reset     = 1'b0;    // keep ray_valid high during a core reset
+  bit  launch_across_reset = 1'b0;    // hold the offered launch until the core reset's release
+  bit  launch_disabled     = 1'b0;    // CONTROL.enable is known to be 0
+  int  stall_limit         = 20000;   // cycles without progress while rays are owed
 
   function automatic bit chance(input int percent);
     return $urandom_range(99, 0) < percent;
@@ -504,11 +506,20 @@ module rnc_tb;
   longint      core_release_cycle   = -1;
   event        core_released;
 
-  // core reset a given number of core edges after the next request rises
-  int          core_reset_after_req = -1;
-  int          core_reset_after_len = 4;
-  int          core_reset_countdown = -1;
-  bit          core_req_seen        = 1'b0;
+  // ports at the low edges of a core reset
+  longint      launches_lost       = 0;
+  int          lost_launch_edge    = 0;
+  int          reset_effect_checks = 0;
+  logic [3:0]  effect_outputs      = '0;
+  logic [3:0]  last_grace_outputs  = '0;
+
+  // core reset a given number of core edges after the next request rises,
+  // or after the next launch transfer
+  int          core_reset_after_req    = -1;
+  int          core_reset_after_launch = -1;
+  int          core_reset_after_len    = 4;
+  int          core_reset_countdown    = -1;
+  bit          core_req_seen           = 1'b0;
 
   // logs for directed checks
   longint      accept_log [$];
@@ -706,17 +717,24 @@ module rnc_tb;
     bit              found;
     launch_request_t request;
 
+    // A launch transferred at a low edge before the reset takes effect is
+    // lost with the rest of the state, so no record is owed for it.
     if (presenting && ray_valid && ray_ready) begin
       if (core_quiet())
         fail($sformatf("launch on slot %0d accepted during core reset", presented.slot));
       if (launch_disabled)
         fail($sformatf("launch on slot %0d accepted while CONTROL.enable is 0", presented.slot));
-      start_ray(presented);
+      if (core_low_edges != 0) begin
+        launches_lost    = launches_lost + 1;
+        lost_launch_edge = core_low_edges;
+      end else begin
+        start_ray(presented);
+      end
       last_progress = cycle;
       presenting    = 1'b0;
     end
 
-    if (!core_reset_driven && !(launch_in_reset && core_low_edges >= RESET_GRACE)) begin
+    if (!core_reset_driven && !launch_across_reset && !(launch_in_reset && core_low_edges >= RESET_GRACE)) begin
       presenting = 1'b0;
       ray_valid <= 1'b0;
       return;
@@ -859,6 +877,14 @@ module rnc_tb;
     if (ready_gap == READY_GAP + 1)
       fail($sformatf("ray_ready low for more than %0d cycles with launches enabled", READY_GAP));
 
+    // outputs at the third and fourth low edges
+    if (core_low_edges == RESET_GRACE)
+      last_grace_outputs = last_grace_outputs | {ray_ready, fill_ready, res_valid, miss_valid};
+    if (core_low_edges == RESET_GRACE + 1) begin
+      reset_effect_checks = reset_effect_checks + 1;
+      effect_outputs      = {ray_ready, fill_ready, res_valid, miss_valid};
+    end
+
     if (quiet) begin
       if (ray_ready)
         fail("ray_ready high during core reset");
@@ -900,6 +926,10 @@ module rnc_tb;
       core_reset_after_req = -1;
     end
     core_req_seen = reg_req;
+    if (core_reset_after_launch >= 0 && presenting && ray_valid && ray_ready && core_reset_driven) begin
+      core_reset_countdown    = core_reset_after_launch;
+      core_reset_after_launch = -1;
+    end
     if (core_reset_countdown == 0)
       core_reset_request = core_reset_after_len;
     if (core_reset_countdown >= 0)
@@ -914,8 +944,8 @@ module rnc_tb;
       core_high_edges = core_high_edges + 1;
     end
 
-    // outputs sampled at the edge where the reset acts still hold the
-    // start state, so the first checks come one edge later
+    // outputs sampled at the edge where the port flops are cleared still
+    // hold the start state, so the first checks come one edge later
     if (core_low_edges == RESET_GRACE + 1)
       core_checks_on = 1'b1;
 
@@ -925,6 +955,10 @@ module rnc_tb;
         core_rst_n        <= 1'b1;
         core_reset_driven  = 1'b1;
         core_release_cycle = cycle;
+        if (launch_across_reset) begin
+          launch_queue.delete();
+          presenting = 1'b0;
+        end
         -> core_released;
       end
     end else if (core_reset_request > 0) begin
@@ -933,8 +967,10 @@ module rnc_tb;
       core_reset_remaining = core_reset_request;
       core_reset_request   = 0;
       core_reset_cycle     = cycle;
-      launch_queue.delete();
-      presenting = 1'b0;
+      if (!launch_across_reset) begin
+        launch_queue.delete();
+        presenting = 1'b0;
+      end
       l2_reset();
     end
   endtask
@@ -972,6 +1008,7 @@ module rnc_tb;
   int          cfg_low_run         = 0;
   bit          cfg_checks_on       = 1'b0;
   event        cfg_released;
+  event        request_taken;
   bit          req_seen            = 1'b0;
   bit          ack_seen            = 1'b0;
   int          acks_this_request   = 0;
@@ -1017,6 +1054,7 @@ module rnc_tb;
         reg_requests      = reg_requests + 1;
         ack_wait          = 0;
         ack_excused       = reg_write && reg_addr == REG_CONTROL && reg_wdata[1];
+        -> request_taken;
       end
       if (!core_reset_driven || core_high_edges <= READY_AFTER)
         ack_excused = 1'b1;
@@ -1196,6 +1234,35 @@ module rnc_tb;
     reg_access(1'b1, address, value, unused, ok);
     if (!ok)
       fail($sformatf("register write of index 0x%02h did not complete", address));
+  endtask
+
+  localparam real ABANDON_DELAY_NS = 0.05;
+
+  // Abandons an access with a cfg reset, offset core_clk edges after the
+  // cfg_clk edge that takes the request. The requester is reset with the
+  // port, so reg_req falls and the fields take other values (released_*)
+  // in the same moment. A zero offset acts just after the taking edge.
+  task automatic reg_abandon(input bit write, input logic [7:0] address, input logic [31:0] data,
+                             input int offset, input bit released_write, input logic [7:0] released_address,
+                             input logic [31:0] released_wdata);
+    reg_issue(write, address, data);
+    @(request_taken);
+    repeat (offset) @(posedge core_clk);
+
+    // The inputs change a little after the edge, as a flop output would,
+    // because a change in the edge's own time step would race the design.
+    #(ABANDON_DELAY_NS);
+    cfg_rst_n           = 1'b0;
+    cfg_reset_driven    = 1'b0;
+    cfg_reset_remaining = 4;
+    reg_req             = 1'b0;
+    reg_write           = released_write;
+    reg_addr            = released_address;
+    reg_wdata           = released_wdata;
+    master_state        = MASTER_IDLE;
+    command_ok          = 1'b0;
+    command_pending     = 1'b0;
+    @(cfg_released);
   endtask
 
   task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input string what);

@@ -594,9 +594,22 @@
   endtask
 
   // ==========================================================================
-  // core_reset: core reset in traffic, in misses and fills, all slots after
+  // core_reset: core reset in traffic, across launches, misses and fills
   // ==========================================================================
-  localparam int FILL_SWEEP = 16;
+  localparam int FILL_SWEEP      = 16;
+  localparam int TRANSFER_DELAYS = 4;
+  localparam int OFFER_EDGES     = 3;
+  localparam int TRAFFIC_RESETS  = 12;
+  localparam int FIRST_SLOT      = 40;
+
+  // Checks the port outputs at the edge where the last core reset took effect
+  task automatic check_reset_effect(input int checks_before, input string what);
+    if (reset_effect_checks != checks_before + 1)
+      fail($sformatf("%s: %0d reset edges checked, expected one", what, reset_effect_checks - checks_before));
+    else if (effect_outputs != 4'b0000)
+      fail($sformatf("%s: ray_ready %b fill_ready %b res_valid %b miss_valid %b at the edge where the reset takes effect",
+                     what, effect_outputs[3], effect_outputs[2], effect_outputs[1], effect_outputs[0]));
+  endtask
 
   task automatic test_core_reset();
     int          index;
@@ -650,6 +663,111 @@
     launch_in_reset = 1'b0;
     wait_idle(20000, "launch held through a core reset");
     check_reset_values_but_traffic("after a held launch");
+
+    // A launch is transferred at E0 and a second one, to another slot, is
+    // offered from E1, E2 or E3 on and held until the release. The reset
+    // falls delay cycles after E0 and lasts four edges. The held launch may
+    // be taken before the reset takes effect, and neither launch may give a
+    // record.
+    calm_ports();
+    for (int delay = 0; delay < TRANSFER_DELAYS; delay++) begin
+      for (int offer = 1; offer <= OFFER_EDGES; offer++) begin
+        string  what;
+        int     first;
+        int     held;
+        int     first_slot;
+        int     checks_before;
+        longint lost_before;
+
+        what          = $sformatf("launch offered at E%0d and held across a core reset %0d cycles after E0",
+                                  offer, delay);
+        first         = case_first_launch[short_case];
+        held          = first + 1;
+        first_slot    = FIRST_SLOT + 2 * (delay * OFFER_EDGES + offer - 1);
+        checks_before = reset_effect_checks;
+        lost_before   = launches_lost;
+        launch_accept[held] = -1;
+        wait_ready(400, what);
+
+        launch_across_reset     = 1'b1;
+        core_reset_after_len    = 4;
+        core_reset_after_launch = delay;
+        enqueue(first, first_slot);
+        if (offer == 1)
+          enqueue(held, first_slot + 1);
+        wait (core_reset_after_launch < 0);
+        if (offer > 1) begin
+          repeat (offer - 1) @(negedge core_clk);
+          enqueue(held, first_slot + 1);
+        end
+        wait (core_reset_countdown < 0 && !core_reset_driven);
+        if (launch_accept[first] + delay != core_reset_cycle)
+          fail($sformatf("%s: first launch taken at cycle %0d, reset at %0d", what, launch_accept[first],
+                         core_reset_cycle));
+        @(core_released);
+        launch_across_reset = 1'b0;
+        check_reset_effect(checks_before, what);
+        if (launches_lost != lost_before)
+          note($sformatf("%s: low edges from cycle %0d, held launch taken at low edge %0d", what,
+                         core_reset_cycle + 1, lost_launch_edge));
+        else if (launch_accept[held] >= 0)
+          note($sformatf("%s: low edges from cycle %0d, held launch taken at cycle %0d", what,
+                         core_reset_cycle + 1, launch_accept[held]));
+        else
+          note($sformatf("%s: low edges from cycle %0d, held launch withdrawn at the release", what,
+                         core_reset_cycle + 1));
+
+        // recovery, and no record from either launch
+        wait_ready(READY_AFTER + 1, what);
+        core_cycles(150);
+        expect_reg(REG_LAUNCHES, 32'h0, what);
+        expect_reg(REG_ERROR, 32'h0, what);
+
+        // both slots take new rays
+        enqueue(first + 2, first_slot);
+        enqueue(first + 3, first_slot + 1);
+        wait_idle(20000, what);
+      end
+    end
+    check_counters("launches held across core resets");
+
+    // The same in traffic, with records and misses in flight. Each reset
+    // falls 0 to 7 cycles after a launch transfer. Rounds go on, up to
+    // three times the count, until a record and a miss have both been
+    // offered at a third low edge.
+    last_grace_outputs = '0;
+    for (int round = 0; round < TRAFFIC_RESETS || (last_grace_outputs[1:0] != 2'b11 && round < 3 * TRAFFIC_RESETS);
+         round++) begin
+      string what;
+      int    checks_before;
+
+      what          = $sformatf("core reset in traffic, round %0d", round);
+      checks_before = reset_effect_checks;
+      busy_ports(40);
+      res_ready_pct  = 20;
+      miss_ready_pct = 20;
+      enqueue_case(index);
+      core_cycles($urandom_range(400, 100));
+      if (active_rays == 0)
+        fail({what, ": no ray in flight"});
+
+      launch_across_reset     = 1'b1;
+      core_reset_after_len    = 4;
+      core_reset_after_launch = $urandom_range(7, 0);
+      wait (core_reset_after_launch < 0 && core_reset_countdown < 0);
+      @(core_released);
+      launch_across_reset = 1'b0;
+      check_reset_effect(checks_before, what);
+      wait_ready(READY_AFTER + 1, what);
+    end
+    note($sformatf("outputs high at a third low edge in traffic: ray_ready %b fill_ready %b res_valid %b miss_valid %b",
+                   last_grace_outputs[3], last_grace_outputs[2], last_grace_outputs[1], last_grace_outputs[0]));
+    if (last_grace_outputs[1:0] != 2'b11)
+      fail("no record or miss was offered at the third low edge of a reset in traffic");
+    calm_ports();
+    enqueue_case(short_case);
+    wait_idle(50000, "after the resets in traffic");
+    check_reset_values_but_traffic("after the resets in traffic");
 
     // reset in each cycle of a pending miss and of a two-beat fill, with
     // and without a gap between the beats (protocol case P1); after it the
@@ -740,8 +858,67 @@
   // ==========================================================================
   // reg_reset: resets across register transfers
   // ==========================================================================
-  localparam logic [31:0] OLD_WORD = 32'hA5C3_5A3C;
-  localparam logic [31:0] NEW_WORD = 32'h1234_5678;
+  localparam logic [31:0] OLD_WORD   = 32'hA5C3_5A3C;
+  localparam logic [31:0] NEW_WORD   = 32'h1234_5678;
+  localparam logic [31:0] OTHER_WORD = 32'h0F0F_3C3C;
+
+  // Abandoned accesses: the access asked for, and the fields that the
+  // requester lets go to when the cfg reset falls
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic        released_write;
+    logic [7:0]  released_address;
+    logic [31:0] released_wdata;
+  } abandon_t;
+
+  localparam int       ABANDON_OFFSETS = 4;
+  localparam int       ABANDON_CASES   = 8;
+  localparam int       BUSY_SLOT       = 9;
+  localparam abandon_t ABANDON [ABANDON_CASES] = '{
+    '{1'b0, REG_ID,       32'h0,                           1'b1, REG_CONTROL,  32'h0},
+    '{1'b0, REG_ID,       32'h0,                           1'b1, REG_ERROR,    32'hFFFF_FFFF},
+    '{1'b0, REG_ID,       32'h0,                           1'b1, REG_RESTARTS, NEW_WORD},
+    '{1'b1, REG_CONTROL,  CONTROL_ENABLE | CONTROL_PARITY, 1'b1, REG_CONTROL,  32'h0},
+    '{1'b1, REG_RESTARTS, NEW_WORD,                        1'b1, REG_CONTROL,  32'h0},
+    '{1'b1, REG_RESTARTS, NEW_WORD,                        1'b1, REG_HITS,     NEW_WORD},
+    '{1'b1, REG_RESTARTS, NEW_WORD,                        1'b1, REG_RESTARTS, 32'h0},
+    '{1'b1, REG_ERROR,    32'h0,                           1'b1, REG_ERROR,    32'hFFFF_FFFF}
+  };
+
+  // Registers that these accesses can reach, with the values set before each
+  localparam int          WATCHED_COUNT = 4;
+  localparam logic [7:0]  WATCHED       [WATCHED_COUNT] = '{REG_CONTROL, REG_ERROR, REG_RESTARTS, REG_HITS};
+  localparam logic [31:0] WATCHED_START [WATCHED_COUNT] = '{CONTROL_ENABLE, ERROR_BUSY, OLD_WORD, OTHER_WORD};
+
+  function automatic logic [31:0] after_write(input logic [7:0] address, input logic [31:0] value,
+                                              input abandon_t access);
+    if (!access.write || access.address != address)
+      return value;
+    case (address)
+      REG_CONTROL: return access.data & (CONTROL_ENABLE | CONTROL_PARITY);
+      REG_ERROR:   return value & ~access.data;
+      default:     return access.data;
+    endcase
+  endfunction
+
+  function automatic string access_kind(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // ERROR[1] from a launch to a busy slot
+  task automatic set_busy_error(input int launch);
+    fill_latency_lo = 100;
+    fill_latency_hi = 100;
+    enqueue(launch, BUSY_SLOT);
+    wait (slot_active[BUSY_SLOT]);
+    enqueue_busy(launch + 1, BUSY_SLOT);
+    wait_idle(20000, "launch to a busy slot");
+    calm_ports();
+  endtask
 
   task automatic test_reg_reset();
     logic [31:0] value;
@@ -830,6 +1007,92 @@
           end
         end
       end
+    end
+
+    // An access is abandoned by a cfg reset 0 to 3 core cycles after the
+    // cfg_clk edge that takes it, while the requester drops reg_req and
+    // lets its fields go. The watched registers must then read as if the
+    // access had been performed as asked or not at all.
+    begin
+      logic [31:0] seen [WATCHED_COUNT];
+      int          performed;
+      int          changing;
+
+      foreach (WATCHED[i])
+        reg_read(WATCHED[i], seen[i]);
+      for (int offset = 0; offset < ABANDON_OFFSETS; offset++) begin
+        performed = 0;
+        changing  = 0;
+        for (int c = 0; c < ABANDON_CASES; c++) begin
+          abandon_t    access;
+          logic [31:0] unchanged [WATCHED_COUNT];
+          logic [31:0] written   [WATCHED_COUNT];
+          bit          as_unchanged;
+          bit          as_written;
+          bit          changes;
+          string       what;
+
+          // watched registers back to their start values, ERROR first
+          // because the launches that set ERROR[1] count in HITS
+          foreach (WATCHED[i]) begin
+            if (WATCHED[i] != REG_ERROR || seen[i] === WATCHED_START[i])
+              continue;
+            if (seen[i] & ~ERROR_BUSY)
+              reg_write_word(REG_ERROR, seen[i] & ~ERROR_BUSY);
+            if (!(seen[i] & ERROR_BUSY)) begin
+              set_busy_error(case_first_launch[short_case]);
+              foreach (WATCHED[j])
+                reg_read(WATCHED[j], seen[j]);
+            end
+            expect_reg(REG_ERROR, ERROR_BUSY, "start of an abandoned access");
+            seen[i] = ERROR_BUSY;
+          end
+          foreach (WATCHED[i]) begin
+            if (seen[i] !== WATCHED_START[i]) begin
+              reg_write_word(WATCHED[i], WATCHED_START[i]);
+              expect_reg(WATCHED[i], WATCHED_START[i], "start of an abandoned access");
+              seen[i] = WATCHED_START[i];
+            end
+          end
+
+          access = ABANDON[c];
+          what   = $sformatf("%s of index 0x%02h abandoned %0d core cycles after it was taken, fields let go to a %s of 0x%02h",
+                             access_kind(access.write), access.address, offset,
+                             access_kind(access.released_write), access.released_address);
+          reg_abandon(access.write, access.address, access.data, offset,
+                      access.released_write, access.released_address, access.released_wdata);
+
+          // Any mix of the two field sets writes at one of the two
+          // addresses, so only those registers are read back.
+          as_unchanged = 1'b1;
+          as_written   = 1'b1;
+          changes      = 1'b0;
+          foreach (WATCHED[i]) begin
+            if (WATCHED[i] == access.address || WATCHED[i] == access.released_address)
+              reg_read(WATCHED[i], seen[i]);
+            unchanged[i] = WATCHED_START[i];
+            written[i]   = after_write(WATCHED[i], WATCHED_START[i], access);
+            as_unchanged = as_unchanged && seen[i] === unchanged[i];
+            as_written   = as_written && seen[i] === written[i];
+            changes      = changes || written[i] != unchanged[i];
+          end
+          if (changes)
+            changing = changing + 1;
+          if (changes && as_written)
+            performed = performed + 1;
+          if (!as_unchanged && !as_written)
+            fail($sformatf("%s: CONTROL %08h ERROR %08h RESTARTS %08h HITS %08h, expected %08h %08h %08h %08h or %08h %08h %08h %08h",
+                           what, seen[0], seen[1], seen[2], seen[3], unchanged[0], unchanged[1], unchanged[2],
+                           unchanged[3], written[0], written[1], written[2], written[3]));
+        end
+        note($sformatf("abandoned %0d core cycles after the request was taken: %0d of %0d writes performed",
+                       offset, performed, changing));
+      end
+
+      reg_write_word(REG_CONTROL, CONTROL_ENABLE);
+      reg_write_word(REG_ERROR, ERROR_BUSY | ERROR_PARITY);
+      expect_reg(REG_CONTROL, CONTROL_ENABLE, "after the abandoned accesses");
+      expect_reg(REG_ERROR, 32'h0, "after the abandoned accesses");
     end
 
     // a cfg reset in traffic leaves the rays alone
