@@ -11,13 +11,18 @@ and transition rules.
 
 ![Final layout](runs/r14_final.png)
 
-The picture is the final layout of run R14, the signed-off A0 (macros
-blue, standard cells green, hold buffers orange, clock cells black, pins
-red).
+The picture is the final layout of run R14, the A0 signed off on the RTL
+before commit af300b6 (macros blue, standard cells green, hold buffers
+orange, clock cells black, pins red).
 
 ## 1 Status
 
-Revision A0 is **signed off**: run R14 (`runs/r14_clock_trim.rst`) ended in
+The RTL changed at commit af300b6, which mends two reset bugs (section 4).
+No database of the current RTL is signed off. Run R17 builds A0 from it,
+from synthesis on, with the flow of that commit, and B0 is to be rebuilt on
+R17's final database.
+
+On the RTL before that change, revision A0 was **signed off**: run R14 (`runs/r14_clock_trim.rst`) ended in
 SIGNOFF PASS with 27 checks passed and no pending row, and every own check
 passes. R14 resumed R13 from its marker stage and added a clock trim stage
 on the extracted route: two registers that hung on fifth-level branch nets
@@ -150,10 +155,19 @@ a bad input. `make checks` runs the first group on any database.
 
 ## 4 RTL freeze
 
-The RTL is frozen at commit 4671bc7, the RTL of runs R08 and R09. The only
+The RTL was frozen at commit 4671bc7, the RTL of runs R08 to R16. The only
 change after run R07 declares the window's per-entry registers as packed
-arrays, for the sign-off's RTL check, which R08 and R09 pass. A later RTL change needs a reason from
-a report, a review finding or a failing test.
+arrays, for the sign-off's RTL check, which R08 and R09 pass. A later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+Commit af300b6 changed the RTL for two failing tests of the resets. The
+ready and valid flops of the core ports are reset one edge before the rest
+of the core, so that no port transfers at the edge where the core reset
+takes effect, which is now the fourth edge that samples core_rst_n low
+(Matane-RNC interface, section 8.2). The register bridge takes the write
+flag, address and data in cfg_clk flops with the request, so that a cfg
+reset during an access cannot turn it into another access. The SDC's bound
+on the register fields and the sign-off's crossing entry changed with it.
 
 ## 5 Tools
 
