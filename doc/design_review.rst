@@ -664,6 +664,13 @@ from a random start                  resets: power-up at the minimum lengths, bo
                                      from three random starts and from all ones
 in each cycle of a transfer          reg_reset (core reset in each core cycle, cfg reset and
                                      both in each cfg cycle of a read and of a write)
+no transfer at the core reset's      core_reset (a launch held across a reset that falls 0 to
+effect edge                          3 cycles after a transfer, and resets in traffic, each
+                                     with the four outputs checked at the fourth low edge);
+                                     the RTL assertion ports_quiet_in_reset
+cfg reset 0 to 3 core cycles after   reg_reset (abandoned reads and writes whose fields change
+a request is taken                   as reg_req falls, registers read back as performed or
+                                     not performed)
 ===================================  ==========================================================
 
 From a random start the RTL assertions fired at the first clock edge, before
