@@ -470,6 +470,7 @@ check_floorplan: $(BUILD)/place/3_2_detail.odb
 	CHECK_DB=$(BUILD)/place/3_2_detail.odb \
 	CHECK_FLOORPLAN_DB=$(BUILD)/floorplan/2_1_floorplan.odb \
 	CHECK_SETTINGS=$(ROOT)/flow/config.mk \
+	CHECK_SCAN_SCRIPT=$(ROOT)/flow/scan_stitch.tcl \
 	openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 early: $(BUILD)/place/3_2_detail.odb

@@ -2,7 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
 # Usage: CHECK_DB=placed.odb CHECK_FLOORPLAN_DB=floorplan.odb
-#        CHECK_SETTINGS=flow/config.mk openroad -no_init -exit check_floorplan.tcl
+#        CHECK_SETTINGS=flow/config.mk CHECK_SCAN_SCRIPT=flow/scan_stitch.tcl
+#        openroad -no_init -exit check_floorplan.tcl
 
 set failures 0
 proc item {ok name detail} {
@@ -12,7 +13,7 @@ proc item {ok name detail} {
   }
 }
 
-foreach variable {CHECK_DB CHECK_FLOORPLAN_DB CHECK_SETTINGS} {
+foreach variable {CHECK_DB CHECK_FLOORPLAN_DB CHECK_SETTINGS CHECK_SCAN_SCRIPT} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     puts "FAIL $variable is not set or names no file"
     exit 1
@@ -39,18 +40,61 @@ proc setting {key} {
   return [dict get $::settings $key]
 }
 
-set utilization_target [setting CORE_UTILIZATION]
-set aspect_target      [setting CORE_ASPECT]
-set halo               [setting MACRO_HALO]
-set channel_density    [setting CHANNEL_DENSITY]
-set min_layer          [setting MIN_ROUTING_LAYER]
-set max_layer          [setting MAX_ROUTING_LAYER]
+# ----------------------------------------------------------------------------
+# Specification targets
+# ----------------------------------------------------------------------------
+set utilization_target 52.0
+set utilization_margin 1.0
+set aspect_target      1.3
+set aspect_margin      0.02
+set halo_target        2.0
+set channel_minimum    15.0
+set density_target     60
+set core_chain_target  7
+set cfg_chain_target   1
+set lowest_layer       M2
+set highest_layer      M7
 
-# Signal routing on M2 to M7
-set lowest_layer  M2
-set highest_layer M7
+# Settings against the targets
+proc near {value target margin} {
+  return [expr {[string is double -strict $value] && abs($value - $target) <= $margin}]
+}
+
+set value [setting CORE_UTILIZATION]
+item [near $value $utilization_target 0.0] utilization_setting \
+  "CORE_UTILIZATION $value ($utilization_target wanted)"
+set value [setting CORE_ASPECT]
+item [near $value $aspect_target 0.0] aspect_setting "CORE_ASPECT $value ($aspect_target wanted)"
+set value [setting MACRO_HALO]
+item [near $value $halo_target 0.0] halo_setting "MACRO_HALO $value um ($halo_target wanted)"
+set value [setting CHANNEL_DENSITY]
+item [near $value $density_target 0.0] density_setting \
+  "CHANNEL_DENSITY $value% ($density_target wanted)"
+foreach key {DATA_CHANNEL STACK_CHANNEL} {
+  set value [setting $key]
+  item [expr {[string is double -strict $value] && $value >= $channel_minimum}] \
+    [string tolower $key]_setting "$key $value um ($channel_minimum at least wanted)"
+}
+set min_layer [setting MIN_ROUTING_LAYER]
+set max_layer [setting MAX_ROUTING_LAYER]
 item [expr {$min_layer eq $lowest_layer && $max_layer eq $highest_layer}] routing_layers \
   "MIN_ROUTING_LAYER $min_layer, MAX_ROUTING_LAYER $max_layer ($lowest_layer to $highest_layer wanted)"
+
+# ----------------------------------------------------------------------------
+# Chains in the stitch script
+# ----------------------------------------------------------------------------
+# The chains are stitched after detailed placement, so this reads the chain
+# count of each clock from the script. The stitched chains are checked by the
+# scan flush on the final netlist.
+set file [open $::env(CHECK_SCAN_SCRIPT)]
+set script [read $file]
+close $file
+set core_counts [regexp -all -inline -line {^\s*set\s+core_chains\s+(\S+)\s*$} $script]
+set core_chains [expr {[llength $core_counts] == 2 ? [lindex $core_counts 1] : "unread"}]
+set cfg_chains [llength [regexp -all -inline -line \
+  {^\s*lappend\s+chains\s+\[serpentine\s+\[dict\s+get\s+\$flops\s+cfg_clk\]\s+\d\]\s*$} $script]]
+item [expr {$core_chains eq $core_chain_target && $cfg_chains == $cfg_chain_target}] scan_chains \
+  "$core_chains core_clk and $cfg_chains cfg_clk chains in [file tail $::env(CHECK_SCAN_SCRIPT)] ($core_chain_target and $cfg_chain_target wanted)"
 
 # ----------------------------------------------------------------------------
 # Utilization at the floorplan
@@ -66,8 +110,8 @@ foreach inst [$floorplan_block getInsts] {
 }
 set core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-item [expr {abs($utilization - $utilization_target) <= 2.0}] utilization \
-  [format "%.1f%% of the core at the floorplan (%s +- 2 wanted)" $utilization $utilization_target]
+item [near $utilization $utilization_target $utilization_margin] utilization \
+  [format "%.2f%% of the core at the floorplan (%s +- %s wanted)" $utilization $utilization_target $utilization_margin]
 
 # ----------------------------------------------------------------------------
 # Placed design
@@ -82,9 +126,9 @@ proc um {value} {
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 set ratio [expr {double([$core dx]) / [$core dy]}]
-item [expr {abs($ratio - $aspect_target) <= 0.1}] outline \
-  [format "core %.2f x %.2f um, %.2f:1 east to west (%s +- 0.1 wanted)" \
-    [um [$core dx]] [um [$core dy]] $ratio $aspect_target]
+item [near $ratio $aspect_target $aspect_margin] outline \
+  [format "core %.2f x %.2f um, %.3f:1 east to west (%s +- %s wanted)" \
+    [um [$core dx]] [um [$core dy]] $ratio $aspect_target $aspect_margin]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -162,10 +206,10 @@ for {set i 0} {$i < $count} {incr i} {
       }
     }
     if {$between} continue
-    if {$gap >= $row_height && $gap < 15.0 && [holds_row $lx $ly $hx $hy]} {
+    if {$gap >= $row_height && $gap < $::channel_minimum && [holds_row $lx $ly $hx $hy]} {
       lappend narrow [format "%s/%s %.2f" [[lindex $macros $i] getName] [[lindex $macros $j] getName] $gap]
     }
-    if {$axis eq "x" && $gap >= 15.0 && $gap < 40.0} {
+    if {$axis eq "x" && $gap >= $::channel_minimum && $gap < 40.0} {
       if {[$a xMin] < [$b xMin]} {
         set left $i
         set right $j
@@ -184,7 +228,7 @@ for {set i 0} {$i < $count} {incr i} {
   foreach gap [list [expr {[$a xMin] - [$core xMin]}] [expr {[$core xMax] - [$a xMax]}] \
                     [expr {[$a yMin] - [$core yMin]}] [expr {[$core yMax] - [$a yMax]}]] {
     set gap [um $gap]
-    if {$gap >= $row_height && $gap < 15.0} {
+    if {$gap >= $row_height && $gap < $::channel_minimum} {
       lappend narrow [format "%s/core %.2f" [[lindex $macros $i] getName] $gap]
     }
   }
@@ -204,7 +248,7 @@ foreach channel $facing {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMin] <= $x1 && [$box xMax] >= $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2
-        && [$blockage getMaxDensity] <= $channel_density} {
+        && [$blockage getMaxDensity] <= $density_target} {
       set covered 1
     }
   }
@@ -213,9 +257,9 @@ foreach channel $facing {
   }
 }
 item [expr {[llength $facing] > 0 && !$open_channels}] channel_keepouts \
-  "[llength $facing] facing channels, $open_channels without a blockage at $channel_density% or less"
+  "[llength $facing] facing channels, $open_channels without a blockage at $density_target% or less"
 
-set halo_dbu [expr {round($halo * $dbu) - 1}]
+set halo_dbu [expr {round($halo_target * $dbu) - 1}]
 set intruders {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -231,7 +275,7 @@ foreach inst [$block getInsts] {
   }
 }
 item [expr {![llength $intruders]}] macro_halo \
-  "[llength $intruders] cells within $halo um of a macro [lrange $intruders 0 3]"
+  "[llength $intruders] cells within $halo_target um of a macro [lrange $intruders 0 3]"
 
 # ----------------------------------------------------------------------------
 # Pins

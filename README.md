@@ -150,8 +150,13 @@ a bad input. `make checks` runs the first group on any database.
 | B0 precheck | `scripts/check_b0.tcl` | nets slewing 80 to 120 ps plus hold endpoints short at 10 ps, 4% of cells |
 | Scan flush through every chain | `scripts/scan_flush.py` | every chain loads and unloads |
 | Four-state reset | `scripts/reset_x.sh` | no control output unknown after reset |
-| Floorplan and scan targets at placement | `scripts/check_floorplan.tcl` | see the specification, section 7 |
+| Floorplan and scan targets at placement, settings too | `scripts/check_floorplan.tcl` | 52 +- 1% at the floorplan, 1.3 +- 0.02:1, 2 um halo, channels of 15 um at least under blockages of 60%, M2 to M7, 21 macros on vertical pin edges, pin sides, 7 core_clk chains and 1 cfg_clk chain in the stitch script; the values are written in the script, and the settings in `flow/config.mk` must equal them |
 | Clock gate before the detailed route | `scripts/gate_route.sh` (the clock check on the global routes) | insertion 340 ps less the estimate's calibrated offset, skew 72 ps, macros -20 to +14 ps, tree pins 77 ps at SS, TT and FF; setup at SS -46.3 ps or better (specification, section 8.4) |
+
+CI runs the floorplan check on the detailed placement, before the chains are
+stitched. It therefore checks the chain count of each clock in
+`flow/scan_stitch.tcl`, not the stitched chains. Those are checked only by
+the scan flush on the final netlist, outside CI.
 
 ## 4 RTL freeze
 
