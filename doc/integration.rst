@@ -329,8 +329,8 @@ The scheduler must count every ray as lost, including a launch transferred at
 the first three core_clk edges that sample core_rst_n low, which the block
 drops. After the release, ray_ready stays low while the block invalidates
 its 64 tag rows and rises within 80 core_clk cycles. In the four-state reset
-simulation of the final netlist it rose 66 cycles after the first edge that
-sampled core_rst_n high (run R14). Resetting the scheduler's side of the
+simulation of the RTL of commit af300b6 it rose 67 cycles after the first
+edge that sampled core_rst_n high. Resetting the scheduler's side of the
 ports with core_rst_n is the simplest way to meet these rules.
 
 5.4 Sequence
