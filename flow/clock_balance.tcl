@@ -624,12 +624,13 @@ proc remove_idle_repeaters {} {
 # ----------------------------------------------------------------------------
 # A macro more than tolerance_ps after the register mean, which the balance
 # within reach could not mend, moves with its chain (delay cells and slew
-# repeaters) to the nearest tap at least its offset plus 5 ps earlier than
-# its present tap, through a BUFx8 (SLVT) halfway when that tap lies over
-# 60 um away. The caller then delays it to the mean as an early macro.
+# repeaters) to the nearest tap that is its offset plus 5 ps, and at most
+# window_ps more, earlier than its present tap, or else to the latest tap
+# before that, through a BUFx8 (SLVT) halfway when the tap lies over 60 um
+# away. The caller then delays it to the mean as an early macro.
 # Run R12's bank 0 data branches went from +28 ps to within 12 ps so, once
 # routed (clock ECO of R13 and R14).
-proc retap_late_macros {tolerance_ps} {
+proc retap_late_macros {tolerance_ps window_ps} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set target [register_mean]
@@ -648,16 +649,29 @@ proc retap_late_macros {tolerance_ps} {
     }
     set limit [expr {[pin_arrival [$tap_now getName]/Y] - $offset - 5.0}]
     lassign [instance_point $head] x y
+
+    # Without the window, R17's first tree took stack level 0 from +50 ps
+    # to a tap 173 ps earlier, and three delay cells left it at -80 ps.
     set best ""
     set best_distance 1e9
+    set latest ""
     foreach tap $taps {
       lassign $tap tap_inst tap_arrival tap_x tap_y
       if {$tap_arrival > $limit} continue
+      if {$latest eq "" || $tap_arrival > [lindex $latest 1]} {
+        set latest $tap
+      }
+      if {$tap_arrival < $limit - $window_ps} continue
       set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
       if {$distance < $best_distance} {
         set best $tap
         set best_distance $distance
       }
+    }
+    if {$best eq "" && $latest ne ""} {
+      set best $latest
+      lassign $best tap_inst tap_arrival tap_x tap_y
+      set best_distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     }
     if {$best eq ""} {
       puts [format "late macro %s %+.1f ps: no tap before %.1f ps" [lindex $sinks 0] $offset $limit]

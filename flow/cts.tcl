@@ -380,7 +380,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 # Macros still more than 12 ps late move to an earlier tap further off,
 # then take delay cells to the mean as early macros do
-set retapped [retap_late_macros 12.0]
+set retapped [retap_late_macros 12.0 40.0]
 puts "late macros moved to earlier taps: $retapped, idle repeaters removed: [remove_idle_repeaters]"
 if {$retapped > 0} {
   detailed_placement
