@@ -419,6 +419,34 @@ proc clone_clock_driver {driver name net members x y} {
   return $clone
 }
 
+# A port net over the limit gets one BUFx16f (SLVT) at the port, which
+# takes over every load of the net. Every sink of the clock gains the same
+# stage. In run R17 the clones of the first tree buffer hung on the
+# core_clk port net up to 94 um from the port, and the farthest slewed 80.4
+# ps at SS behind the port's BUFx8 driving cell.
+proc insert_root_buffer {port net name} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set box    [[lindex [$port getBPins] 0] getBBox]
+  set core   [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+  set out  [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  set loads [$net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  puts [format "tree slew: %s (BUFx16f_ASAP7_75t_SL) at the port %s, for %d pins of %s" \
+    $name [$port getName] [llength $loads] [$net getName]]
+}
+
 proc repair_tree_slew {limit_ps reach_um prefix} {
   global tree_repeaters
   if {![info exists tree_repeaters]} {
@@ -430,7 +458,19 @@ proc repair_tree_slew {limit_ps reach_um prefix} {
   dict for {net pins} [tree_slew_over $limit_ps] {
     set driver [driver_of $net]
     if {$driver eq ""} {
-      puts "tree slew: [$net getName] has no cell driver, left"
+      set port ""
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set port $bterm
+        }
+      }
+      if {$port eq ""} {
+        puts "tree slew: [$net getName] has no driver, left"
+        continue
+      }
+      insert_root_buffer $port $net ${prefix}_root_$tree_repeaters
+      incr tree_repeaters
+      incr edits
       continue
     }
     lassign [instance_point $driver] driver_x driver_y
