@@ -1,0 +1,87 @@
+R17: A0 rebuilt on the reset mends
+==================================
+
+R17 builds A0 from synthesis on the RTL of commit af300b6, which mends two
+reset bugs: the ready and valid flops of the core ports are reset one edge
+before the core, and the register bridge takes its fields in cfg_clk with
+the request. The SDC lost its 6,176 ps bound on the register fields, whose
+paths now start at cfg_clk flops under the 1,176 ps crossing bound. The
+run used ``make final`` in a worktree of commit af300b6 with an empty build
+folder, at 8 threads (12 in the routes), and no stage was kept from an
+earlier run. The flow is that of R16 (commit e9301fe) with nothing changed
+but the SDC.
+
+1 Synthesis and placement
+-------------------------
+
+The RTL change adds 41 cfg_clk flops for the held fields and one core_clk
+flop for the delayed core reset. Synthesis gave the counts below against
+run R09, the last synthesis of the earlier RTL that the specification
+quotes.
+
+==========================  ============  ============
+Figure                      R09           R17
+==========================  ============  ============
+standard cells              113,928       113,323
+flip-flops                  14,765        14,807
+utilization at floorplan    52.36%        51.98%
+core                        280.9 x       280.42 x
+                            216.3 um      215.73 um
+==========================  ============  ============
+
+The floorplan check passed its 19 items on the detailed placement, and
+the early sign-off (``--early``) passed lock, placement, exceptions,
+constrained and sdc, with 14 exceptions over 312 endpoints and 1.176 ns
+as the largest bound. Global placement took 3,365 s (R11: 42 minutes).
+
+2 Clock tree
+------------
+
+The first tree stage (commit af300b6, 1,690 s, 3.0 GB) read setup +2.0 ps
+at SS and hold +1.8 ps at FF on its estimate, after 3,049 hold buffers for
+3,160 endpoints. Its macro report put the register mean at 304.7 ps and
+every macro within 9 ps of it but stack level 0, at -80.1 ps:
+
+.. code-block:: text
+
+   late macro g_stack\[0\].stack.macro/clk +50.2 ps: clkbuf_leaf_115_core_clk (237.7 ps)
+     to clkbuf_slew_48 (64.6 ps, 27.4 um), direct
+   clock delay buffers: 3, units cut short by launch slack: 0
+
+The late-macro step (``retap_late_macros``) took the nearest tap whose
+arrival lay below its limit, with no floor, so it moved the macro to a tap
+173 ps earlier than its own, and the three delay cells that follow a move
+left it 80 ps early. The own checks on that tree stage, the first run of
+the parallel ``scripts/run_checks.sh``, failed 14 items, all on this
+macro: skew 113.0 ps at SS with stack level 0 as the earliest sink, its
+offset of -80.4 ps, and 80.4 ps of slew at its new tap, in both modes at
+every corner. Insertion read 337.3 ps at SS on the placement estimate.
+
+Commit f17691d bounds the move: the nearest tap at most 40 ps before the
+limit, which up to three delay cells of 21 ps can make up, else the
+latest tap before the limit. The global route of the first tree was
+stopped after 10 minutes, and the run went on from the tree stage at
+commit f17691d; the stages before it were kept, since their inputs did not
+change.
+
+The second tree stage (1,540 s, 3.0 GB) moved stack level 0 to
+clkbuf_slew_36 at 163.5 ps, 39.0 um off, with two delay cells, and every
+macro ended within -9.9 to +4.0 ps of the register mean (305.3 ps). One
+tree pin still stood over 80 ps, the same as in the first tree:
+
+.. code-block:: text
+
+   tree slew: core_clk has no cell driver, left
+   clkbuf_slew_48/A                                 80.4 ps  core_clk
+
+The tree-slew repair had cloned the first tree buffer (wire31725, 23 um
+from the port) for its far loads, and a clone takes the driver's input
+net, here the core_clk port net. The clones stood up to 94 um from the
+port, behind the SDC's BUFx8 driving cell, and the repair leaves a net
+without a cell driver alone. Commit b835c59 gives such a net one BUFx16f
+(SLVT) at the port, which takes over all its loads, so every sink gains
+the same stage. Tried on the second tree's database at SS with the
+placement estimate, it took clkbuf_slew_48/A from 80.4 to 58.3 ps, left no
+tree pin over 74 ps, and moved the register mean from 305.3 to 309.6 ps.
+The global route of the second tree was stopped after 3 minutes, and the
+run went on from the tree stage at commit b835c59.
