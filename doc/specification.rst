@@ -867,6 +867,9 @@ which it keeps only if setup and hold hold their targets (section 8.5).
        the group lies over 30 um away, and otherwise the driver one size
        up. Up to three rounds, after the register tree and again after the
        macro branches.
+   * - A clock port net with a pin over 74 ps
+     - One BUFx16f (SLVT) at the port takes over every load of the net, so
+       every sink of the clock gains the same stage.
    * - The register tree later than the other registers by more than half
        a stage of the tree builder's delay buffer above it
      - The delay buffer is taken out, before any balancing step.
@@ -874,9 +877,10 @@ which it keeps only if setup and hold hold their targets (section 8.5).
      - The branch is balanced again within 90 um, and early branches take
        delay cells, twice at most.
    * - A macro still more than 12 ps late
-     - Its chain moves to the nearest tap at least its offset plus 5 ps
-       earlier, through a BUFx8 halfway when that tap lies over 60 um away,
-       and then takes delay cells to the mean.
+     - Its chain moves to the nearest tap that is its offset plus 5 ps, and
+       at most 40 ps more, earlier than its own, or else to the latest tap
+       before that, through a BUFx8 halfway when the tap lies over 60 um
+       away, and then takes up to three delay cells to the mean.
 
 A clone keeps every sink's stage count. Repeaters in series, which the
 stage used up to R15, made the sinks below them one stage late each: R15's
