@@ -85,3 +85,26 @@ placement estimate, it took clkbuf_slew_48/A from 80.4 to 58.3 ps, left no
 tree pin over 74 ps, and moved the register mean from 305.3 to 309.6 ps.
 The global route of the second tree was stopped after 3 minutes, and the
 run went on from the tree stage at commit b835c59.
+
+The third tree stage (commit b835c59, 1,629 s, 3.0 GB) put the port
+buffer in at its last slew pass (``clkbuf_slew_root_50``, 3 pins of
+core_clk) and again read setup +2.0 ps at SS and hold +3.0 ps at FF, after
+3,034 hold buffers for 3,122 endpoints. The three tree stages are listed
+below, with the own checks on the placement estimate (clock wires at M5)
+where they ran.
+
+===============================  ================  ================  ================
+Figure                           first tree        second tree       third tree
+===============================  ================  ================  ================
+commit                           af300b6           f17691d           b835c59
+macro offsets, tree report       -80.1 to +5.1 ps  -9.9 to +4.0 ps   -9.9 to +3.9 ps
+register mean                    304.7 ps          305.3 ps          309.6 ps
+tree pins over 80 ps             1 (80.4 ps)       1 (80.4 ps)       none (67.8 ps)
+insertion / skew at SS           337.3 / 113.0 ps  not run           341.0 / 66.0 ps
+insertion / skew at FF           236.5 / 90.7 ps   not run           243.5 / 48.5 ps
+own checks                       174 of 188        not run           188 of 188
+===============================  ================  ================  ================
+
+On the third tree the own cell check read 52.39% utilization at the
+floorplan, 1.300:1, an SLVT share of 18.27% and hold buffers of 1.73% of
+the cell area.
