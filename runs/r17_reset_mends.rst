@@ -108,3 +108,38 @@ own checks                       174 of 188        not run           188 of 188
 On the third tree the own cell check read 52.39% utilization at the
 floorplan, 1.300:1, an SLVT share of 18.27% and hold buffers of 1.73% of
 the cell area.
+
+3 Global route, macro stage and gate
+------------------------------------
+
+The global-route stage (5,454 s, 4.7 GB) routed with no overflow
+(1,139,720 um, 21.8% of the resources, M2 at 40.3%). Its setup repair took
+128 endpoints from -72.0 ps to +5.2 ps at SS, and its hold repair put in
+2,411 and then 15 hold buffers for 2,644 endpoints. Its tree check on the
+routed estimate made one clone:
+
+.. code-block:: text
+
+   tree slew: clkbuf_route_slew_0 (clone of clkbuf_5_0__f_core_clk_regs, BUFx16f_ASAP7_75t_SL)
+     at (20.8, 73.8) um, 76.8 um from it, for 3 pins of clknet_5_0__leaf_core_clk_regs
+
+The macro stage (233 s) found no macro more than 12 ps early on the global
+routes (-10.0 to +11.2 ps against a register mean of 324.8 ps) and added
+no delay cell. Setup read +5.0 ps at SS and hold +4.9 ps at FF on the
+global routes.
+
+The gate (313 s) passed at every corner. Its figures are listed below
+against R16's gate, with the calibrated offsets taken off the insertion.
+
+=======================  ==========================  ==========================
+Figure                   R16 gate                    R17 gate
+=======================  ==========================  ==========================
+insertion SS / TT / FF   317.5 / 259.6 / 231.7 ps    329.2 / 267.3 / 239.2 ps
+skew SS / TT / FF        69.3 / 59.0 / 55.4 ps       70.4 / 58.5 / 55.1 ps
+macros, widest           -12.9 to +10.2 ps           -16.2 to +12.2 ps (FF)
+tree slew, worst         75.3 ps                     73.2 ps (SS)
+setup at SS              -25.1 ps                    +5.0 ps
+=======================  ==========================  ==========================
+
+The skew at SS stands 1.6 ps under the gate's 72 ps. The port buffer adds
+about 4 ps to every sink, which the insertion shows against R16.
