@@ -141,5 +141,6 @@ tree slew, worst         75.3 ps                     73.2 ps (SS)
 setup at SS              -25.1 ps                    +5.0 ps
 =======================  ==========================  ==========================
 
-The skew at SS stands 1.6 ps under the gate's 72 ps. The port buffer adds
-about 4 ps to every sink, which the insertion shows against R16.
+The skew at SS stands 1.6 ps under the gate's 72 ps. R16 ran on R14's
+placement of the earlier RTL, so the two columns differ in placement as
+well as in the tree stage.
