@@ -144,3 +144,36 @@ setup at SS              -25.1 ps                    +5.0 ps
 The skew at SS stands 1.6 ps under the gate's 72 ps. R16 ran on R14's
 placement of the earlier RTL, so the two columns differ in placement as
 well as in the tree stage.
+
+4 Function on the RTL
+---------------------
+
+The sign-off's lock, design, bench, coverage and mutants checks passed on
+the RTL of af300b6 with the bench of commit 6f76a11, whose core_reset and
+reg_reset runs hold the tests of both bugs (``-j 6``, 12 minutes). The
+bench's twelve runs took 46 s in all, over the 40 s that the sign-off
+advises. ``make test`` passed, the six bench resets from random starts
+included. The four-state reset simulation of the RTL passed, with
+ray_ready high 67 cycles after the first edge that sampled core_rst_n high
+(66 on R14's netlist of the earlier RTL, since the reset now ends one edge
+later).
+
+The bench finds the core reset bug only through the RTL assertion
+``ports_quiet_in_reset``: the earlier RTL also had its four outputs low
+at the fourth low edge, so the bug cannot be seen at the ports. The cfg
+reset test failed on the earlier RTL in 16 abandoned accesses (offsets of
+1 and 2 core_clk cycles) and passes on the mended one.
+
+5 Not run, and open
+-------------------
+
+- The detailed route and every stage after it, the sign-off, the own
+  checks on a routed database, the scan flush, the four-state reset of the
+  netlist and the B0 precheck had not run when this record was written.
+- B0 has not been rebuilt on R17.
+- The stage times of global placement (3,365 s) and global route (5,454
+  s) are the longest of the flow before the detailed route; the
+  global-route stage's hold repair is most of its time.
+- The tree stages' clock edits are judged on the SS placement estimate;
+  only the gate reads them at TT and FF, on the global routes, and in
+  func mode alone.
