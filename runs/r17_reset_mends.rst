@@ -141,6 +141,12 @@ tree slew, worst         75.3 ps                     73.2 ps (SS)
 setup at SS              -25.1 ps                    +5.0 ps
 =======================  ==========================  ==========================
 
+The picture below is R17's macro-stage database, the input of the
+detailed route (macros blue, standard cells green, hold buffers orange,
+clock cells black, pins red).
+
+.. image:: r17_route.png
+
 The skew at SS stands 1.6 ps under the gate's 72 ps. R16 ran on R14's
 placement of the earlier RTL, so the two columns differ in placement as
 well as in the tree stage.
