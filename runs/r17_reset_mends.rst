@@ -142,8 +142,9 @@ setup at SS              -25.1 ps                    +5.0 ps
 =======================  ==========================  ==========================
 
 The picture below is R17's macro-stage database, the input of the
-detailed route (macros blue, standard cells green, hold buffers orange,
-clock cells black, pins red).
+detailed route (``flow/final_boxes.tcl`` run on ``route/5_1_macros.odb``,
+and ``flow/layout_image.py``): macros blue, standard cells green, hold
+buffers orange, clock cells black, pins red.
 
 .. image:: r17_route.png
 
