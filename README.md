@@ -31,7 +31,7 @@ final database.
 
 On the RTL before that change, revision A0 was **signed off**: run R14 (`runs/r14_clock_trim.rst`) ended in
 SIGNOFF PASS with 27 checks passed and no pending row, and every own check
-passes. R14 resumed R13 from its marker stage and added a clock trim stage
+passed. R14 resumed R13 from its marker stage and added a clock trim stage
 on the extracted route: two registers that hung on fifth-level branch nets
 moved below a leaf buffer, and the ray store lost a delay cell that the
 timing ECO had chosen on stale parasitics. That took the skew at SS from
@@ -79,7 +79,7 @@ its electrical and rtl checks. The release's last step, `make signoff` from a cl
 checkout of the release commit, takes about 9.5 hours of runs by the stage
 times of R11 to R14 and of B0 on R14, and it has not been run.
 
-The table gives each target against its measured figure and the run that gave it. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
+The table gives each target against its measured figure and the run that gave it. R14 and B0 on R14 are of the RTL before commit af300b6, and R16 of its flow before commit f17691d. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
