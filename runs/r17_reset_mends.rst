@@ -174,9 +174,12 @@ reset test failed on the earlier RTL in 16 abandoned accesses (offsets of
 5 Not run, and open
 -------------------
 
-- The detailed route and every stage after it, the sign-off, the own
-  checks on a routed database, the scan flush, the four-state reset of the
-  netlist and the B0 precheck had not run when this record was written.
+- The detailed route started at 22:48 and was in its second iteration
+  when this record was written. Its first iteration ended with 39,824
+  violations, against R16's 30,032.
+- The ECO and every stage after it, the sign-off, the own checks on a
+  routed database, the scan flush, the four-state reset of the netlist and
+  the B0 precheck have not run.
 - B0 has not been rebuilt on R17.
 - The stage times of global placement (3,365 s) and global route (5,454
   s) are the longest of the flow before the detailed route; the
