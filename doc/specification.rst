@@ -524,7 +524,7 @@ core_rst          core_rst_n  core_clk      every core_clk flip-flop except the 
 port_rst          core_rst_n  core_clk      ray_ready, fill_ready, res_valid and
                                             miss_valid, from one edge before core_rst
 cfg_rst           cfg_rst_n   cfg_clk       the bridge's cfg half
-bridge_core_rst   cfg_rst_n   core_clk      the bridge's core half
+bridge_rst        cfg_rst_n   core_clk      the bridge's core half
 ================  ==========  ============  ================================================
 
 The bridge's core half is not on core_rst, so a request that was served
