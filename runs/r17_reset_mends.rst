@@ -171,12 +171,53 @@ at the fourth low edge, so the bug cannot be seen at the ports. The cfg
 reset test failed on the earlier RTL in 16 abandoned accesses (offsets of
 1 and 2 core_clk cycles) and passes on the mended one.
 
-5 Not run, and open
+5 Detailed route and ECO
+------------------------
+
+The detailed route (8 threads) restarted from the macro stage's database,
+since the landing had stopped the first attempt in its second iteration.
+It took 4,991 s at a peak of 37.5 GB and ended with no marker after six
+iterations (29,643, 5,670, 4,187, 151, 5 and 0 markers; R16: 30,032,
+5,599, 4,212, 127, 5 and 0). On its extraction, setup read +7.1 ps at SS
+and hold +0.3 ps at FF (R16: -17.4 and -9.5 ps before its ECO).
+
+The ECO read the routed macro offsets against a register mean of 299.4
+ps (-13.7 to +13.5 ps at SS), needed no threshold swap, and added two
+macro delay cells that left setup and hold as they were. Its slew repair
+mended 12 nets with 9 resizes and 9 buffers:
+
+.. code-block:: text
+
+   threshold swaps: 0 cells, setup 7.1 ps at SS, hold 0.3 ps
+   clock delay buffers: 2, units cut short by launch slack: 0
+   macro delay cells: 2, setup 7.1 -> 7.1 ps, hold 0.3 -> 0.3 ps
+   slew violations after swaps: 18
+   [INFO RSZ-0039] Resized 9 instances.
+   [INFO RSZ-0038] Inserted 9 buffers in 12 nets.
+   nets to reroute: 23
+
+Its incremental route stopped twice at DRT-1231 on untouched pins, as
+the incremental routes of R12 to R16 did, and each retry
+removed that net's wires and routed again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin stack_unit.g_row\[13\].valid_bits\[2\]$_SDFFE_PP0P_/SE does not have access point
+   [ERROR DRT-1231] Pin stack_unit.stage_index\[9\]\[1\]$_DFF_P_/D does not have access point
+   detailed route retries: 2
+   markers left for the marker stage: 55
+
+The third attempt held 55 markers from its fifth iteration to its 64th
+(40 metal spacing, 11 shorts, 3 cut spacing, 1 end-of-line keep-out).
+They lie on the clock roots (clknet_0_cfg_clk in 15, clknet_0_core_clk
+and clknet_0_core_clk_regs in 13) against the rails, and on a few signal
+nets beside them. The ECO stage took 6,694 s at a peak of 42.3 GB, its three
+route attempts included. The marker stage then
+routed every signal wire again from the kept global routes.
+
+6 Not run, and open
 -------------------
 
-- The detailed route started at 22:48 and was in its second iteration
-  when this record was written. Its first iteration ended with 39,824
-  violations, against R16's 30,032.
 - The ECO and every stage after it, the sign-off, the own checks on a
   routed database, the scan flush, the four-state reset of the netlist and
   the B0 precheck have not run.
