@@ -197,8 +197,8 @@ mended 12 nets with 9 resizes and 9 buffers:
    nets to reroute: 23
 
 Its incremental route stopped twice at DRT-1231 on untouched pins, as
-the incremental routes of R12 to R16 did, and each retry
-removed that net's wires and routed again:
+the incremental routes of R12 to R16 did, and each retry removed that
+net's wires and routed again:
 
 .. code-block:: text
 
@@ -207,13 +207,13 @@ removed that net's wires and routed again:
    detailed route retries: 2
    markers left for the marker stage: 55
 
-The third attempt held 55 markers from its fifth iteration to its 64th
+The third attempt held 55 markers from its sixth iteration to its last
 (40 metal spacing, 11 shorts, 3 cut spacing, 1 end-of-line keep-out).
 They lie on the clock roots (clknet_0_cfg_clk in 15, clknet_0_core_clk
 and clknet_0_core_clk_regs in 13) against the rails, and on a few signal
-nets beside them. The ECO stage took 6,694 s at a peak of 42.3 GB, its three
-route attempts included. The marker stage then
-routed every signal wire again from the kept global routes.
+nets beside them. The ECO stage took 6,694 s at a peak of 42.3 GB, its
+three route attempts included. The marker stage then routed every signal
+wire again from the kept global routes.
 
 6 Not run, and open
 -------------------
