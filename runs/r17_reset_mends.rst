@@ -171,6 +171,30 @@ at the fourth low edge, so the bug cannot be seen at the ports. The cfg
 reset test failed on the earlier RTL in 16 abandoned accesses (offsets of
 1 and 2 core_clk cycles) and passes on the mended one.
 
+The CI part of the sign-off does not judge goals, and its bench gave
+2.0001 cycles per node test in the workload run (15,041 node tests in
+15,042 decision slots), against the goal of 2.0 at most that R14 met at
+2.0000. The window of that figure runs between two register reads of
+NODE_TESTS, and each read reaches the core after a synchronizer whose
+delay depends on the cfg_clk phase. A probe bench, not committed, raised
+both reads at cfg_clk edges of the same core_clk phase, so that the
+window was exact, and read the count every 1,250 cycles:
+
+.. code-block:: text
+
+   SEG 5 cycles 1250 tests 625 at cycle 20015
+   SEG 6 cycles 1250 tests 624 at cycle 21265
+   SEG 7 cycles 1250 tests 625 at cycle 22515
+   NOTE   cycle 81896: 30624 node tests in 61250 cycles (30625 decision slots)
+
+One decision slot without a node test came in the first 30,000 cycles of
+the warm pass and one more in the next 61,250, and the RTL before af300b6
+gave the same one-slot loss in a 31,250-cycle window. The loss is
+therefore a rare lost slot in the design, which R14's window happened to
+miss, and not a change of af300b6 or of the measurement. Its cause is not
+traced. The goal stands in ``signoff/pending`` for A0 and B0 with this
+figure.
+
 5 Detailed route and ECO
 ------------------------
 
@@ -215,7 +239,48 @@ nets beside them. The ECO stage took 6,694 s at a peak of 42.3 GB, its
 three route attempts included. The marker stage then routed every signal
 wire again from the kept global routes.
 
-6 Not run, and open
+6 Marker stage, threshold swaps and final
+-----------------------------------------
+
+The marker stage removed every signal wire and routed the design again
+from the kept global routes (12 threads). It took 6,014 s at a peak of
+37.3 GB and ended with no marker and no DRT-1231 stop:
+
+.. code-block:: text
+
+   ECO route markers: 55
+   detailed route retries: 0
+   markers after the full route: 0
+
+On its extraction, setup read +16.9 ps at SS and hold +0.7 ps at FF. The
+swap stage (204 s) moved 32 cells from LVT to RVT on hold paths, and the
+final stage (298 s) and the GDS merge (33 s) followed:
+
+.. code-block:: text
+
+   threshold swaps: 32, hold at FF 4.016371 ps, setup at SS 16.886715 ps
+   setup_wns_slow_ps 16.9
+   setup_tns_slow_ps 0.0
+   hold_wns_fast_ps  4.0
+   hold_wns_slow_ps  15.1
+
+The stages after the gate are listed below with their wall times and
+peaks.
+
+=================  ========  ========  =============================================
+Stage              Time      Peak      Result
+=================  ========  ========  =============================================
+detailed route     4,991 s   37.5 GB   0 markers after six iterations
+extraction         133 s     2.0 GB    setup +7.1 ps at SS, hold +0.3 ps at FF
+ECO                6,694 s   42.3 GB   2 macro delay cells, 9 resizes, 9 buffers,
+                                       2 DRT-1231 retries, 55 markers left
+marker stage       6,014 s   37.3 GB   full route, 0 markers
+extraction         132 s     2.0 GB    setup +16.9 ps at SS, hold +0.7 ps at FF
+threshold swaps    204 s     3.6 GB    32 cells to RVT, hold +4.0 ps at FF
+final, GDS         331 s     4.3 GB    setup +16.9 ps at SS, hold +4.0 ps at FF
+=================  ========  ========  =============================================
+
+7 Not run, and open
 -------------------
 
 - The ECO and every stage after it, the sign-off, the own checks on a
