@@ -18,16 +18,19 @@ orange, clock cells black, pins red).
 ## 1 Status
 
 The RTL changed at commit af300b6, which mends two reset bugs (section 4).
-No database of the current RTL is signed off. Run R17
-(`runs/r17_reset_mends.rst`) builds A0 from it, from synthesis on, with the
-flow of commit b835c59. That flow's tree stage moves a late macro to a tap
-at most 40 ps before its limit, and gives a clock port net over the slew
-limit a BUFx16f at the port. R17 passed the clock gate before the detailed
-route at SS, TT and FF: insertion 329.2 ps and skew 70.4 ps at SS after the
-calibrated offset, tree pins within 73.2 ps, macros within -16.2 to +12.2
-ps, and setup +5.0 ps at SS on the global routes. Its detailed route, ECO,
-sign-off and own checks have not run yet, and B0 is to be rebuilt on its
+No database of the current RTL is signed off yet. Run R17
+(`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS,
+with the flow of commit b835c59. It passed the clock gate before the
+detailed route at SS, TT and FF, routed with no marker, and its final
+report reads setup +16.9 ps at SS and hold +4.0 ps at FF. Its sign-off,
+own checks, scan flush and four-state reset of the netlist had not ended
+when this README was last changed, and B0 is still to be rebuilt on its
 final database.
+
+The sign-off's goal of 2.0 cycles per node test stands in
+`signoff/pending` for A0 and B0: the bench's workload run gives 2.0001,
+from a rare decision slot without a node test that the RTL before
+af300b6 has as well (R17 record, section 4).
 
 On the RTL before that change, revision A0 was **signed off**: run R14 (`runs/r14_clock_trim.rst`) ended in
 SIGNOFF PASS with 27 checks passed and no pending row, and every own check
