@@ -86,7 +86,7 @@ The table gives each target against its measured figure and the run that gave it
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 2.0 cycles per node test at most | 2.0000 | bench `test=workload` |
+| Sustained rate | 2.0 cycles per node test at most | 2.0001, pending (2.0000 on the RTL before af300b6, whose window held no lost slot) | bench `test=workload`, CI sign-off part on commit 6f76a11 |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
 | Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,035 in the final database | R14 |
 | Utilization at floorplan | 52% | 52.36% | R14, own check |
