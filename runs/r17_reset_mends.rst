@@ -280,6 +280,20 @@ threshold swaps    204 s     3.6 GB    32 cells to RVT, hold +4.0 ps at FF
 final, GDS         331 s     4.3 GB    setup +16.9 ps at SS, hold +4.0 ps at FF
 =================  ========  ========  =============================================
 
+The own cell check on the final database passed its four items:
+
+.. code-block:: text
+
+   PASS  utilization    52.39 %  52 +- 1 %        113302 cells 14428.1 um2, 21 macros 17267.7 um2, core 280.42 x 215.73 um
+   PASS  aspect         1.300:1  1.3 +- 0.02 :1   core width over height
+   PASS  slvt_share     17.93 %  <= 32 %          22412 SL of 125032 cells (L 32664, R 69956, other 0)
+   PASS  hold_buffer_area  3.14 %  < 10 %         5635 cells 552.9 um2 of 17593.7 um2
+
+The picture below is R17's final layout (``make picture``): macros blue,
+standard cells green, hold buffers orange, clock cells black, pins red.
+
+.. image:: r17_final.png
+
 7 Not run, and open
 -------------------
 
