@@ -289,6 +289,28 @@ The own cell check on the final database passed its four items:
    PASS  slvt_share     17.93 %  <= 32 %          22412 SL of 125032 cells (L 32664, R 69956, other 0)
    PASS  hold_buffer_area  3.14 %  < 10 %         5635 cells 552.9 um2 of 17593.7 um2
 
+The own clock check on the final database and its extraction passed its
+30 items in each mode at SS, TT and FF (``make checks``). Its figures are
+listed below against R14's final database, the A0 signed off on the
+earlier RTL.
+
+==================================  ===========================  ===========================
+Figure (own clock check, func)      R14 final                    R17 final
+==================================  ===========================  ===========================
+insertion SS / TT / FF              343.4 / - / 254.7 ps         335.6 / 269.9 / 237.8 ps
+skew SS / TT / FF                   76.5 / - / 66.4 ps           66.5 / 51.1 / 43.9 ps
+tree slew, worst SS / TT / FF       104.2 / - / 101.0 ps         71.2 / 67.5 / 68.3 ps
+macro offsets SS                    -11.1 to +11.0 ps            -13.3 to +13.2 ps
+macro offsets FF                    -14.4 to +5.4 ps             -11.6 to +12.1 ps
+cfg_clk insertion / skew, SS        -                            72.0 / 5.7 ps
+==================================  ===========================  ===========================
+
+The four-state reset simulation of the final netlist passed (``make
+reset_x``): ray_ready rose 67 core_clk cycles after the first edge that
+sampled core_rst_n high, as in the RTL. Three scan_out bits stayed
+unknown after reset (2, 6 and 7; R14: 2 and 6), which the script notes
+and does not judge, since scan_out is read only in shift mode.
+
 The picture below is R17's final layout (``make picture``): macros blue,
 standard cells green, hold buffers orange, clock cells black, pins red.
 
