@@ -309,7 +309,7 @@ The four-state reset simulation of the final netlist passed (``make
 reset_x``): ray_ready rose 67 core_clk cycles after the first edge that
 sampled core_rst_n high, as in the RTL. Three scan_out bits stayed
 unknown after reset (2, 6 and 7; R14: 2 and 6), which the script notes
-and does not judge, since scan_out is read only in shift mode.
+without failing.
 
 The picture below is R17's final layout (``make picture``): macros blue,
 standard cells green, hold buffers orange, clock cells black, pins red.
