@@ -319,10 +319,21 @@ standard cells green, hold buffers orange, clock cells black, pins red.
 7 Not run, and open
 -------------------
 
-- The ECO and every stage after it, the sign-off, the own checks on a
-  routed database, the scan flush, the four-state reset of the netlist and
-  the B0 precheck have not run.
-- B0 has not been rebuilt on R17.
+- The sign-off (``signoff run signoff/rnc.toml -j 12 --record``, in the
+  worktree at commit 73c992d) started at 06:17 on the final database and
+  had not ended when this record was last changed. The checks that had
+  ended passed: size, placement, grid, structure, design, equiv, bench,
+  coverage, crossings, lvs, electrical, parasitics, slack, corners and
+  macros. R17 is therefore not signed off.
+- The scan flush of the final netlist was running, and the B0 precheck
+  had not run, when this record was last changed.
+- B0 has not been rebuilt on R17. The B0 change goal in
+  ``signoff/rnc_b0.limits.toml`` still holds 5,081, 4% of R14's cells, and
+  must follow R17's count.
+- The workload's lost decision slot (section 4) is not traced.
+- The extraction gives about a thousand STA-1652 warnings on nodes of
+  scan-enable tree nets, whose buffers carry the same names as the nets.
+  What they remove from the shift-mode parasitics was not checked.
 - The stage times of global placement (3,365 s) and global route (5,454
   s) are the longest of the flow before the detailed route; the
   global-route stage's hold repair is most of its time.
