@@ -289,8 +289,11 @@ The own cell check on the final database passed its four items:
    PASS  slvt_share     17.93 %  <= 32 %          22412 SL of 125032 cells (L 32664, R 69956, other 0)
    PASS  hold_buffer_area  3.14 %  < 10 %         5635 cells 552.9 um2 of 17593.7 um2
 
-The own clock check on the final database and its extraction passed its
-30 items in each mode at SS, TT and FF (``make checks``). Its figures are
+The own checks on the final database and its extraction passed all 188
+items (``make checks``), the clock check's 30 in each mode at SS, TT and
+FF among them. The B0 precheck counted 366 changes (365 nets slewing 80
+to 120 ps and one hold endpoint short at 10 ps) against a cap of 5,001,
+4% of R17's 125,032 cells. Its figures are
 listed below against R14's final database, the A0 signed off on the
 earlier RTL.
 
@@ -325,8 +328,8 @@ standard cells green, hold buffers orange, clock cells black, pins red.
   ended passed: size, placement, grid, structure, design, equiv, bench,
   coverage, crossings, lvs, electrical, parasitics, slack, corners and
   macros. R17 is therefore not signed off.
-- The scan flush of the final netlist was running, and the B0 precheck
-  had not run, when this record was last changed.
+- The scan flush of the final netlist was running when this record was
+  last changed.
 - B0 has not been rebuilt on R17. The B0 change goal in
   ``signoff/rnc_b0.limits.toml`` still holds 5,081, 4% of R14's cells, and
   must follow R17's count.
