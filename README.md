@@ -22,10 +22,11 @@ No database of the current RTL is signed off yet. Run R17
 (`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS,
 with the flow of commit b835c59. It passed the clock gate before the
 detailed route at SS, TT and FF, routed with no marker, and its final
-report reads setup +16.9 ps at SS and hold +4.0 ps at FF. Its sign-off,
-own checks, scan flush and four-state reset of the netlist had not ended
-when this README was last changed, and B0 is still to be rebuilt on its
-final database.
+report reads setup +16.9 ps at SS and hold +4.0 ps at FF. Its own checks
+passed 188 of 188 (clock at SS: insertion 335.6 ps, skew 66.5 ps, tree
+pins within 71.2 ps), and the four-state reset of its netlist passed. Its
+sign-off and scan flush had not ended when this README was last changed,
+and B0 is still to be rebuilt on its final database.
 
 The sign-off's goal of 2.0 cycles per node test stands in
 `signoff/pending` for A0 and B0: the bench's workload run gives 2.0001,
