@@ -326,8 +326,9 @@ standard cells green, hold buffers orange, clock cells black, pins red.
   worktree at commit 73c992d) started at 06:17 on the final database and
   had not ended when this record was last changed. The checks that had
   ended passed: size, placement, grid, structure, design, equiv, bench,
-  coverage, crossings, lvs, electrical, parasitics, slack, corners and
-  macros. R17 is therefore not signed off.
+  coverage, crossings, lvs, electrical, parasitics, slack, corners,
+  macros, power and gatesim. R17 is therefore not signed off, and with
+  the workload goal pending its verdict can be SIGNOFF OPEN at best.
 - The scan flush of the final netlist was running when this record was
   last changed.
 - B0 has not been rebuilt on R17. The B0 change goal in
