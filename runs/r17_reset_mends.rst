@@ -327,7 +327,7 @@ standard cells green, hold buffers orange, clock cells black, pins red.
   had not ended when this record was last changed. The checks that had
   ended passed: size, placement, grid, structure, design, equiv, bench,
   coverage, crossings, lvs, electrical, parasitics, slack, corners,
-  macros, power and gatesim. R17 is therefore not signed off, and with
+  macros, power, gatesim, ir, drc, mutants and routing. R17 is therefore not signed off, and with
   the workload goal pending its verdict can be SIGNOFF OPEN at best.
 - The scan flush of the final netlist was running when this record was
   last changed.
