@@ -70,9 +70,9 @@ max = 63000
 # ----------------------------------------------------------------------------
 # B0 change budget
 # ----------------------------------------------------------------------------
-# 4% of the 127,035 standard cells of the A0 final database of run R14,
+# 4% of the 125,032 standard cells of the A0 final database of run R17,
 # without tap, fill and decap cells
 [[goal]]
 figure = "b0_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 5081
+max    = 5001
