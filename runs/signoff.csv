@@ -1,25 +1,25 @@
 name,figure,value
-rnc,bench_cycles_per_node_test,2
+rnc,bench_cycles_per_node_test,2.0001
 rnc,bench_leaf_cycles_per_node_test,3.3089
 rnc,bench_leaf_records_per_cycle,0.9936
 rnc,bench_lone_next_fetch_cycles,13
 rnc,bench_park_hold_cycles,2
-rnc,bench_push_cycles_per_node_test,2.0006
+rnc,bench_push_cycles_per_node_test,1.9994
 rnc,bench_workload_end_ns,50187.4
 rnc,bench_workload_start_ns,14705.3
-rnc,cell_area_um2,17823.1
-rnc,core_area_um2,60740.3
-rnc,die_area_um2,62906.5
-rnc,excepted_endpoints,394
-rnc,exceptions,16
-rnc,hold_slack_ns,0.005502
-rnc,max_delays_ns,7.352
+rnc,cell_area_um2,17593.7
+rnc,core_area_um2,60495.4
+rnc,die_area_um2,62657.5
+rnc,excepted_endpoints,312
+rnc,exceptions,14
+rnc,hold_slack_ns,0.004016
+rnc,max_delays_ns,1.176
 rnc,period_ns,1.176
-rnc,power_mw,113.689
-rnc,setup_slack_ns,0.005233
-rnc,synth_cells,113907
-rnc,timed_endpoints,65452
-rnc,wire_length_um,970875
+rnc,power_mw,113.262
+rnc,setup_slack_ns,0.016887
+rnc,synth_cells,113302
+rnc,timed_endpoints,65484
+rnc,wire_length_um,934731
 rnc_b0,b0_changed_cells,1520
 rnc_b0,bench_cycles_per_node_test,2
 rnc_b0,bench_leaf_cycles_per_node_test,3.3089
