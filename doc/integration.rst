@@ -21,7 +21,7 @@ every protocol are defined in Matane-RNC interface, and the design in the
 Matane-RNC specification.
 
 Two revisions are delivered. A0 is built on the current timing rules. B0 is a
-timing ECO script run on the signed-off A0 database, under the hold and
+timing ECO script run on the A0 final database, under the hold and
 transition rules that the first silicon of the neighbouring blocks set. The
 rules of each revision are listed below.
 
@@ -38,39 +38,43 @@ standard cells changed from A0                  at most 4%
 B0 keeps the RTL, macros, pins, power grid and clock tree of A0, and its
 netlist must be equivalent to the A0 netlist. The 4% counts cells added,
 resized or moved in the A0 final database, without tap, fill and decap cells.
-On the signed-off A0 database of run R14 it allows 5,081 changes
-(Matane-RNC specification, section 11.2). The B0 sign-off holds the ports, the pin positions, the outline
-and the clock tree to the A0 database, so the outline, LEF abstract, pin order
-and supply pins of section 2 serve both revisions.
+On the 125,032 standard cells of the A0 final database of run R17 it allows
+5,001 changes (Matane-RNC specification, section 11.2). The B0 sign-off
+holds the ports, the pin positions, the outline and the clock tree to the A0
+database, so the outline, LEF abstract, pin order and supply pins of
+section 2 serve both revisions.
 
 1.2 Size and outline
 --------------------
 
-The synthesized netlist of the frozen RTL has 113,928 standard cells, of
-which 14,765 are flip-flops (synthesis report of run R14). That netlist was
-synthesized in run R12 and reused by R13 and R14, and the sign-off of run
-R14 counts 113,907 cells on it. The core is sized for 52% utilization of the
-synthesized cells and the macros in a rectangle of 1.3:1, and the die adds
-2.16 um on every side (Matane-RNC specification, section 7.1). The measured
-figures of run R14 are listed below.
+The synthesized netlist of the RTL of commit af300b6 has 113,323 standard
+cells, of which 14,807 are flip-flops (synthesis report of run R17), and the
+sign-off of run R17 counts 113,302 cells on it. R17 built A0 from synthesis
+and kept no stage of an earlier run. The core is sized for 52% utilization
+of the synthesized cells and the macros in a rectangle of 1.3:1, and the die
+adds 2.16 um on every side (Matane-RNC specification, section 7.1). The
+measured figures of run R17 are listed below, the utilization and the
+synthesized area as the own cell check reads them.
 
 =========================================  ==========================  ======
 Figure                                     Value                       Run
 =========================================  ==========================  ======
-die                                        285.174 x 220.59 um         R14
-die area                                   62,906.5 um2                R14
-core                                       280.854 x 216.27 um         R14
-core aspect, width over height             1.299:1                     R14
-synthesized standard-cell area             14,533.2 um2                R14
-macro area, 21 macros                      17,267.7 um2                R14
-utilization at the floorplan               52.36%                      R14
-placed standard cells, final database      127,035                     R14
-standard-cell area, final database         17,823.1 um2                R14
+die                                        284.742 x 220.05 um         R17
+die area                                   62,657.5 um2                R17
+core                                       280.422 x 215.73 um         R17
+core aspect, width over height             1.300:1                     R17
+synthesized standard-cell area             14,428.1 um2                R17
+macro area, 21 macros                      17,267.7 um2                R17
+utilization at the floorplan               52.39%                      R17
+placed standard cells, final database      125,032                     R17
+standard-cell area, final database         17,593.7 um2                R17
 =========================================  ==========================  ======
 
-The final database adds the clock tree, scan buffers, repair buffers and hold
-buffers to the synthesized netlist. Signals are routed on M2 to M7 only
-(run R14), and M8 and M9 carry the power grid.
+The floorplan stage's log reads 51.98% on 14,177.8 um2 of cells, the figure
+that the run R17 record, section 1, quotes. The final database adds the
+clock tree, scan buffers, repair buffers and hold buffers to the synthesized
+netlist. Signals are routed on M2 to M7 only (run R17), and M8 and M9 carry
+the power grid.
 
 2 Placement of the instance
 ===========================
@@ -89,20 +93,20 @@ ray store sits in the northwest corner and the eight stack macros along the
 south edge (Matane-RNC specification, section 7.2). The southeast block draws
 the densest current of the die (section 7).
 
-The LEF abstract of run R14 holds the items listed below. Coordinates are in
+The LEF abstract of run R17 holds the items listed below. Coordinates are in
 um from the lower-left corner of the outline.
 
 ====================  ======================================================
-Item                  Content (run R14)
+Item                  Content (run R17)
 ====================  ======================================================
 macro                 ``rnc``, CLASS BLOCK, FOREIGN rnc at (0, 0)
-size                  285.174 x 220.59 um
+size                  284.742 x 220.05 um
 obstructions          M1 to M9 and the six Vt layers, each one rectangle from
-                      (0, 0.175) to (285.174, 220.59)
+                      (0, 1.237) to (284.742, 220.05)
 signal pins           740, each one rectangle 0.192 um deep from the edge,
                       0.024 um wide on M4 and M5, 0.032 um wide on M6 and M7
 VDD                   13 vertical M9 straps, 1.6 um wide at a pitch of 21.6
-                      um, from x = 8.56 um, y 2.151 to 218.439 um
+                      um, from x = 8.56 um, y 2.151 to 217.899 um
 VSS                   13 vertical M9 straps, as VDD, from x = 5.36 um
 M8 straps             10 horizontal straps of each rail, 1.6 um wide, also
                       listed as pin shapes, under the M8 obstruction
@@ -121,7 +125,7 @@ Every signal pin sits on the outline, on the layers and in the order listed
 below. Buses are in ascending bit order. The order is placed by the flow's
 pin stage (flow/pin_place.tcl) from the pin edges of Matane-RNC
 specification, section 7.3. The table was checked against the pin order file
-of run R14 (``rnc_pins.csv`` of section 8), which gives the exact edge, layer
+of run R17 (``rnc_pins.csv`` of section 8), which gives the exact edge, layer
 and centre of each of the 742 pins, VDD and VSS included, and every edge,
 layer, count and bus order agrees.
 
@@ -142,14 +146,14 @@ south                          none
 Where two layers are listed, neighbouring pins alternate between them. The
 exceptions are the first three west pins (core_clk, core_rst_n and
 res_valid), all on M4, and reg_rdata[31] and scan_en, both on M5. The span
-of each edge in run R14 is listed below.
+of each edge in run R17 is listed below.
 
 =====  ====  ======  =======  =====================  ================
 Edge   Pins  Inputs  Outputs  Span of pin centres    Mean spacing
 =====  ====  ======  =======  =====================  ================
-west   360   294     66       y 2.988 to 130.448     0.36 um
+west   360   294     66       y 2.988 to 129.936     0.35 um
 east   286   258     28       y 3.984 to 167.184     0.57 um
-north  94    53      41       x 58.956 to 192.492    1.44 um
+north  94    53      41       x 58.812 to 192.060    1.43 um
 =====  ====  ======  =======  =====================  ================
 
 core_clk is the southernmost west pin, at y = 2.988 um. core_rst_n follows
@@ -164,87 +168,88 @@ north pins end 4 um short of the data block.
 ----------------
 
 core_clk runs at 1.176 ns (850 MHz) in functional mode and at 10 ns in shift
-mode. It enters on the west edge next to the southwest corner, and three
-trunk buffers carry it to the root of one tree near the centre of the core.
-The tree reaches every register and clock gate, each of the 21 macro clock
-pins has a BUFx8 of its own, and the branches that arrive early carry delay
-chains (Matane-RNC specification, section 8.1). cfg_clk runs at 10 ns in
-both modes, is asynchronous to core_clk and drives the 38 flip-flops of the
-register bridge's cfg half through a tree of its own.
+mode. It enters on the west edge next to the southwest corner. In run R17
+one BUFx16f at the port drives the first trunk buffer and the two clones of
+it that the tree stage made for slew (run R17 record, section 2), and the
+trunk carries the clock to one tree. The tree reaches every register and
+clock gate, each of the 21 macro clock pins has a BUFx8 of its own, and the
+branches that arrive early carry delay chains (Matane-RNC specification,
+section 8.1). cfg_clk runs at 10 ns in
+both modes, is asynchronous to core_clk and drives the 79 flip-flops of the
+register bridge's cfg half through a tree of its own (run R17).
 
 4.2 Insertion, skew and slew
 ----------------------------
 
 The figures below were measured on the routed and extracted layout of run
-R14, by the block's own clock check at SS and FF and by the sign-off at TT.
-Insertion is the latest arrival at any register or macro clock pin, and skew
-is the spread of the arrivals over every register and macro clock pin, both
-taken late (max rise) from the clock pin. No insertion or skew was measured
-at TT.
+R17, by the block's own clock check at SS, TT and FF, and the clock-pin slew
+at the registers by the sign-off at TT. Insertion is the latest arrival at
+any register or macro clock pin, and skew is the spread of the arrivals over
+every register and macro clock pin, both taken late (max rise) from the
+clock pin.
 
 ==================================================  =========  ========  ========  ========
-Item (run R14)                                      Limit      SS        TT        FF
+Item (run R17)                                      Limit      SS        TT        FF
 ==================================================  =========  ========  ========  ========
-core_clk insertion                                  350 ps     343.4 ps            254.7 ps
-core_clk skew, registers and macro clock pins       80 ps      76.5 ps             66.4 ps
-core_clk register mean, late                                   295.2 ps            212.4 ps
-clock-pin slew at the registers                     60 ps                42.3 ps
-clock-tree slew, worst pin                          120 ps     104.2 ps            101.0 ps
-cfg_clk insertion                                   350 ps     65.9 ps             45.0 ps
-cfg_clk skew                                        80 ps      2.7 ps              2.7 ps
+core_clk insertion                                  350 ps     335.6 ps  269.9 ps  237.8 ps
+core_clk skew, registers and macro clock pins       80 ps      66.5 ps   51.1 ps   43.9 ps
+core_clk register mean, late                                   300.4 ps  243.6 ps  215.2 ps
+clock-pin slew at the registers                     60 ps                44.1 ps
+clock-tree slew, worst pin                          120 ps     71.2 ps   67.5 ps   68.3 ps
+cfg_clk insertion                                   350 ps     72.0 ps   56.8 ps   49.4 ps
+cfg_clk skew                                        80 ps      5.7 ps    5.5 ps    5.6 ps
 ==================================================  =========  ========  ========  ========
 
-The insertion keeps 6.6 ps against its limit at SS, and the skew 3.5 ps.
-The latest sinks are the tester's pair-plane registers below
-``clkbuf_leaf_129_core_clk_regs``, behind a repeater that the clock ECO
-added for slew, and the earliest are the tester's range-stage registers
-(run R14 record, section 4). The neighbouring blocks balance against the
-350 ps and 80 ps limits.
+The insertion keeps 14.4 ps against its limit at SS, and the skew 13.5 ps.
+The latest sink is ``stack_unit.g_row[9].valid_bits[7]`` at SS and TT and
+``tester.out_tag[32]`` at FF, and the earliest is ``c3_index[3]`` at every
+corner. The neighbouring blocks balance against the 350 ps and 80 ps
+limits.
 
 The port budgets count from a reference register clock pin, which the SDC
 chooses nearest the mean of the early and late arrivals in each corner. In
-the sign-off of run R14 the registers on port paths lay within 24.8 ps of
-the mean at SS, 26.3 ps at TT and 27.8 ps at FF, against the
-specification's 30 ps (``result.res_data[28]`` the farthest at every
-corner).
+the sign-off of run R17 the registers on port paths lay within 25.0 ps of
+the mean at SS, 20.8 ps at TT and 18.1 ps at FF, against the
+specification's 30 ps (``fetch.fill.data_write_hi_data[132]`` the farthest
+at every corner).
 
 4.3 Macro clock offsets
 -----------------------
 
 Each macro clock pin is balanced against the core_clk register mean, within
-a budget of 15 ps. The offsets of run R14, measured by the own clock check
+a budget of 15 ps. The offsets of run R17, measured by the own clock check
 on the final database, are listed below (late arrivals, negative when the
 macro clocks before the mean).
 
 =====================  ========  ========
-Macro (run R14)        SS        FF
+Macro (run R17)        SS        FF
 =====================  ========  ========
-data, bank 0 low       +9.4 ps   +3.2 ps
-data, bank 0 high      +9.4 ps   +3.2 ps
-data, bank 1 low       +11.0 ps  +5.4 ps
-data, bank 1 high      -7.0 ps   -2.8 ps
-tag, bank 0 way 0      +0.8 ps   -3.4 ps
-tag, bank 0 way 1      -2.4 ps   -6.4 ps
-tag, bank 0 way 2      -2.9 ps   -7.0 ps
-tag, bank 0 way 3      +9.0 ps   -2.5 ps
-tag, bank 1 way 0      +4.2 ps   -0.7 ps
-tag, bank 1 way 1      -8.0 ps   -10.7 ps
-tag, bank 1 way 2      -11.1 ps  -11.0 ps
-tag, bank 1 way 3      +5.2 ps   +1.9 ps
-stack level 0          -8.4 ps   -3.7 ps
-stack level 1          +0.1 ps   -3.5 ps
-stack level 2          -10.6 ps  -7.8 ps
-stack level 3          +0.0 ps   -3.5 ps
-stack level 4          -10.8 ps  -14.4 ps
-stack level 5          -3.3 ps   -7.6 ps
-stack level 6          -0.2 ps   -3.6 ps
-stack level 7          +5.1 ps   -4.5 ps
-ray store              -6.6 ps   -2.8 ps
+data, bank 0 low       +12.8 ps  +9.6 ps
+data, bank 0 high      -3.7 ps   -1.4 ps
+data, bank 1 low       +6.9 ps   +3.9 ps
+data, bank 1 high      +5.1 ps   +7.6 ps
+tag, bank 0 way 0      -8.4 ps   -5.6 ps
+tag, bank 0 way 1      +13.2 ps  +10.0 ps
+tag, bank 0 way 2      +12.0 ps  +12.1 ps
+tag, bank 0 way 3      -6.8 ps   -7.9 ps
+tag, bank 1 way 0      -12.8 ps  -11.1 ps
+tag, bank 1 way 1      -13.3 ps  -11.6 ps
+tag, bank 1 way 2      -1.5 ps   -3.5 ps
+tag, bank 1 way 3      +7.1 ps   +0.4 ps
+stack level 0          -4.7 ps   -10.9 ps
+stack level 1          +1.1 ps   -0.4 ps
+stack level 2          +3.9 ps   +2.6 ps
+stack level 3          +1.3 ps   +0.1 ps
+stack level 4          -4.7 ps   -4.0 ps
+stack level 5          +2.9 ps   +1.6 ps
+stack level 6          -7.6 ps   -6.2 ps
+stack level 7          +0.9 ps   -0.7 ps
+ray store              -5.0 ps   -1.8 ps
 =====================  ========  ========
 
-Stack level 4 keeps 0.6 ps against the budget at FF. The ray store came
-from +15.9 ps at SS in run R13 to -6.6 ps once the clock trim stage removed
-its delay cell (run R14 record, section 2).
+Tag bank 1 way 1 keeps 1.7 ps against the budget at SS, and tag bank 0
+way 1 keeps 1.8 ps. The ECO of run R17 added two delay cells on the clocks of
+macros that arrived early on the routed tree (run R17 record, section 5).
 
 4.4 Port budgets and port timing
 --------------------------------
@@ -271,23 +276,26 @@ to 1,176 ps into their synchronizers.
 
 The worst slack of each port group in functional mode is listed below, for
 setup at SS and for hold at FF, the worst hold corner of every group (run
-R14, sign-off timing). Output figures are exact. Input figures are the worst
+R17, sign-off timing). Output figures are exact. Input figures are the worst
 of the endpoints whose own worst path starts at a port of the group. None of
 these paths passes through a macro.
 
 ==============  =======================  ======================  =========================  ========================
-Ports (R14)     Input setup, SS          Output setup, SS        Input hold, FF             Output hold, FF
+Ports (R17)     Input setup, SS          Output setup, SS        Input hold, FF             Output hold, FF
 ==============  =======================  ======================  =========================  ========================
-ray_*, res_*    +24.4 ps (ray_valid)     +462.9 ps (ray_ready)   +24.2 ps (ray_root[7])     +55.7 ps (res_data[31])
-miss_*, fill_*  +36.5 ps (miss_ready)    +142.7 ps (miss_valid)  +18.4 ps (fill_data[126])  +80.4 ps (miss_addr[6])
-reg_*           +4,810.1 ps (reg_req)    +4,755.2 ps (reg_ack)   +38.5 ps (reg_req)         +46.4 ps (reg_rdata[21])
+ray_*, res_*    +38.2 ps (ray_valid)     +403.9 ps (ray_ready)   +19.2 ps (ray_data[238])   +47.5 ps (res_data[50])
+miss_*, fill_*  +26.1 ps (miss_ready)    +194.3 ps (miss_valid)  +28.6 ps (fill_data[191])  +76.5 ps (miss_addr[13])
+reg_*           +4,637.5 ps (reg_req)    +4,782.8 ps (reg_ack)   +7.5 ps (reg_addr[3])      +45.4 ps (reg_rdata[8])
 ==============  =======================  ======================  =========================  ========================
 
-The reset bound keeps +1,067.0 ps at SS (core_rst_n). Over every
-path of the block, setup at SS closes with +5.2 ps and hold at FF with +5.5
-ps, in both modes (run R14). Neither worst path touches a macro, but every
-path into or out of a macro is an estimate, because the fakeram views are
-typical only.
+The reset bound keeps +976.2 ps at SS (core_rst_n). Over every path of the
+block, setup at SS closes with +16.9 ps and hold at FF with +4.0 ps, in both
+modes (run R17). The worst setup path runs from register to register into
+the tester's transform stage, but the worst hold path ends at a data input
+of stack level 2 (``g_stack[2].stack.macro/wd_in[6]``), so the hold figure
+is an estimate.
+Every path into or out of a macro is an estimate, because the fakeram views
+are typical only.
 
 5 Resets
 ========
@@ -329,9 +337,10 @@ The scheduler must count every ray as lost, including a launch transferred at
 the first three core_clk edges that sample core_rst_n low, which the block
 drops. After the release, ray_ready stays low while the block invalidates
 its 64 tag rows and rises within 80 core_clk cycles. In the four-state reset
-simulation of the RTL of commit af300b6 it rose 67 cycles after the first
-edge that sampled core_rst_n high. Resetting the scheduler's side of the
-ports with core_rst_n is the simplest way to meet these rules.
+simulation of the RTL of commit af300b6, and of the final netlist of run
+R17, it rose 67 cycles after the first edge that sampled core_rst_n high.
+Resetting the scheduler's side of the ports with core_rst_n is the simplest
+way to meet these rules.
 
 5.4 Sequence
 ------------
@@ -362,27 +371,27 @@ scan_in[i] and scan_out[i] are the ends of chain i, all on the north edge.
 Chains 0 to 6 hold the core_clk flip-flops and chain 7 the cfg_clk
 flip-flops. Each link runs from the inverting output of one scan flip-flop to
 the scan input of the next, so a chain of odd length inverts the data that
-it shifts. The chains of run R14 and the gate-level scan flush on its final
+it shifts. The chains of run R17 and the gate-level scan flush on its final
 netlist are listed below.
 
 =======  ========  ==========  ==============  ====================================
-Chain    Clock     Flip-flops  scan_out        Scan flush (run R14)
+Chain    Clock     Flip-flops  scan_out        Scan flush (run R17)
 =======  ========  ==========  ==============  ====================================
-0        core_clk  2,103       inverted        loaded and unloaded, no mismatch
-1 to 6   core_clk  2,104 each  not inverted    loaded and unloaded, no mismatch
-7        cfg_clk   38          not inverted    loaded and unloaded, no mismatch
+0 to 6   core_clk  2,104 each  not inverted    loaded and unloaded, no mismatch
+7        cfg_clk   79          inverted        loaded and unloaded, no mismatch
 =======  ========  ==========  ==============  ====================================
 
 The flush compares scan_out with the loaded stream, inverted for a chain of
 odd length, and found no mismatch on any chain, so the polarity in the table
-is measured. The 14,765 scan flip-flops were shifted in 1,427 s of
-simulation (run R14). In shift mode the scan ports keep +4,626.9 ps of setup
-at SS (scan_in[5]) and +4,642.0 ps at the outputs (scan_out[0]), and +17.0
-ps of hold at FF (scan_in[4]) and +76.7 ps at the outputs (scan_out[5]) (run
-R14). The SRAMs are not scanned and lose their contents during a test.
+is measured. The 14,807 scan flip-flops were shifted in 1,933 s of
+simulation (run R17). In shift mode the scan ports keep +4,641.3 ps of setup
+at SS (scan_in[6]) and +4,646.9 ps at the outputs (scan_out[0]), and +26.9
+ps of hold at FF (scan_in[2]) and +68.8 ps at the outputs (scan_out[4]) (run
+R17). The SRAMs are not scanned and lose their contents during a test.
 scan_en must be 0 in functional operation, and both resets must be applied
 after a test. scan_out is not defined by a reset, and in the four-state
-reset simulation of run R14 scan_out[2] and [6] stayed unknown.
+reset simulation of the final netlist of run R17 scan_out[2], [6] and [7]
+stayed unknown.
 
 7 Power and IR drop
 ===================
@@ -391,36 +400,36 @@ The block has one supply, VDD, and ground, VSS, with pins on its M9 straps
 (section 2). The nominal supply is 0.70 V. The timing corners of the Liberty
 views are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The power of run R14 was taken by the sign-off on the workload test of the
+The power of run R17 was taken by the sign-off on the workload test of the
 testbench, over 60.6 us of traffic in functional mode at TT, and is listed
 below.
 
 ===========================  =========  =========
-Share (run R14)              Power      Note
+Share (run R17)              Power      Note
 ===========================  =========  =========
-clock network                10.5 mW
+clock network                10.6 mW
 sequential cells             7.7 mW
-combinational cells          20.4 mW
+combinational cells          20.0 mW
 macros                       75.0 mW    estimate
-total                        113.7 mW   estimate
+total                        113.3 mW   estimate
 of which leakage             3.1 mW
 ===========================  =========  =========
 
 The macro share rests on the typical-only fakeram views and on the fixed
 power per macro of the sign-off limits, so it and the total are estimates.
 The activity comes from a simulation without cell delays, so glitch power is
-left out. At 0.70 V the total draws 162.4 mA (run R14, estimate).
+left out. At 0.70 V the total draws 161.8 mA (run R17, estimate).
 
 The static IR drop is limited to 3% per rail at the typical corner, 21 mV on
 VDD and 21 mV on VSS, measured inside the block from its M9 pins with ideal
-supplies on the 13 straps of each rail. The drops of run R14 are listed
+supplies on the 13 straps of each rail. The drops of run R17 are listed
 below.
 
 ======  ======  =======  =======  ===========================================
-Rail    Limit   Drop     Drop     Worst point (run R14)
+Rail    Limit   Drop     Drop     Worst point (run R17)
 ======  ======  =======  =======  ===========================================
-VDD     3%      2.21%    15.5 mV  tag macro of bank 1 way 0, (193.759, 80.88)
-VSS     3%      2.26%    15.8 mV  tag macro of bank 1 way 0, (193.759, 80.88)
+VDD     3%      2.11%    14.8 mV  tag macro of bank 1 way 0, (193.327, 80.88)
+VSS     3%      2.17%    15.2 mV  tag macro of bank 1 way 0, (193.327, 80.88)
 ======  ======  =======  =======  ===========================================
 
 The IR analysis counts each macro at a fixed power, 3.0 mW for a 256x256,
@@ -439,7 +448,7 @@ its revision, and none is committed. ``make views`` builds the A0 views in
 ``build/rnc/views`` and ``make views_b0`` the B0 views in
 ``build/rnc_b0/views``. ``make signoff`` builds both before signing each
 off. The A0 figures of this document come from the views and reports of run
-R14.
+R17.
 
 The Liberty views are timing models written by ``flow/views.tcl`` from the
 routed database with its extracted parasitics. Each corner is written in a
@@ -447,10 +456,10 @@ session of its own, because with several corners loaded the fast view takes
 the slow clock-to-output. The clock ports are given ideal input transitions,
 so that the driving cell of the SDC is not counted into every arc. Every
 corner uses the typical-only fakeram timing views, so every arc through a
-macro is an estimate. The area in the Liberty cell (34,794.7 um2 in run
-R14) is not the outline, which the LEF gives.
+macro is an estimate. The area in the Liberty cell (34,565.6 um2 in run
+R17) is not the outline, which the LEF gives.
 
-The A0 views are listed below. The views folder of run R14 holds these ten
+The A0 views are listed below. The views folder of run R17 holds these ten
 files and no other. Its netlist contains no tap, fill or decap cell, and its
 GDS and SPEF are byte copies of those of the final database.
 
@@ -509,47 +518,53 @@ the sign-off installation, which is not among the views (section 9).
 9 Open items
 ============
 
-A0 is signed off. The sign-off of run R14 ended in SIGNOFF PASS with 27
-checks passed and no pending row, and the own checks (128 of 128), the scan
-flush and the four-state reset of run R14 passed on the same final
-database. R14 resumed R13 from its marker stage, so its synthesis,
-floorplan, placement and clock tree are those of R12, and its routes those
-of R13 apart from five nets that the trim stage routed again. Every A0
-figure of sections 1 to 8 comes from run R14.
+A0 of the current RTL is not signed off. Run R17 built it from synthesis on
+the RTL of commit af300b6, which mends two reset faults, and its sign-off
+ended in SIGNOFF OPEN with 27 checks passed and the goals check open on the
+workload figure (first item below). The own checks (188 of 188), the scan
+flush and the four-state reset of run R17 passed on the same final
+database. Every A0 figure of sections 1 to 8 comes from run R17. On the RTL
+before af300b6, A0 was signed off in run R14 (SIGNOFF PASS, 27 checks
+passed, no pending row).
 
-The clock items that run R10 had left open meet their limits in run R14:
-the clock-tree slew (104.2 ps at SS against 120 ps), the macro clock offsets
-(-14.4 to +11.0 ps against 15 ps) and the port registers (27.8 ps from the
-port reference at FF against 30 ps), all in sections 4.2 and 4.3. The
+The clock items that run R10 had left open meet their limits in run R17:
+the clock-tree slew (71.2 ps at SS against 120 ps), the macro clock offsets
+(-13.3 to +13.2 ps against 15 ps) and the port registers (25.0 ps from the
+port reference at SS against 30 ps), all in sections 4.2 and 4.3. The
 shift-mode budget of the scan ports is 5 ns in the SDC and in the sign-off,
 as in the specification (section 6). The grid with the sparser rail cuts has
-been routed since run R11 and is the grid of the R14 database. The items
+been routed since run R11 and is the grid of the R17 database. The items
 below are still open for A0.
 
-- Clock insertion and skew have not been measured at TT. The own clock
-  check of run R14 ran at SS and FF only. The sign-off's register arrivals
-  at TT (latest 262.8 ps, spread 62.9 ps, registers only) are on its own
-  basis, which at SS gives 318.3 and 69.5 ps where the own check gives
-  343.4 and 76.5 ps.
+- The workload run of the testbench gives 2.0001 cycles per node test
+  (15,041 node tests in 15,042 decision slots) against the specification's
+  2.0 at most. The loss is a rare decision slot without a node test, which
+  the RTL before af300b6 shows as well, and its cause is not traced (run
+  R17 record, section 4). The item stands in the sign-off's pending list
+  for A0 and B0.
 - The sign-off's clocks check allows the port registers 58.8 ps from the
   port reference, and the specification 30 ps. The 30 ps budget is checked
   only by reading the sign-off's figure (section 4.2).
-- The LEF obstructions start 0.175 um above the lower edge of the outline
-  (run R14), so a strip of that height along the south edge is not
+- The LEF obstructions start 1.237 um above the lower edge of the outline
+  (run R17), so a strip of that height along the south edge is not
   obstructed. No keep-out beyond the outline is defined.
-- The SDC views of run R14 read a helper of the sign-off installation that
+- The SDC views of run R17 read a helper of the sign-off installation that
   chooses the port reference, and it is not delivered with them.
 - The order of each scan chain is written by the flow beside the placed
   database and is not among the views. The polarity of each chain is given
   in section 6.
-- The sign-off's DRC deck ran on 134 of the die's 667 windows in run R14,
-  and the 78,183 markers in the 16 rules that stock blocks also break were
+- The sign-off's DRC deck ran on 134 of the die's 667 windows in run R17,
+  and the 78,804 markers in the 16 rules that stock blocks also break were
   not judged. The fakeram macros are empty cells in the GDS and were taken
   as their LEF pins.
-- The A0 database was not built from a clean checkout of the signed-off
-  commit, because R14 reused R13's databases up to the marker stage. The
-  trim stage of R14 does not time its own edits, so the final report and
-  the sign-off are the only timing of them (run R14 record, section 5).
+- The A0 database was not built by one ``make final`` from a clean
+  checkout. R17 started with an empty build folder, but it went on twice
+  from the tree stage after fixes to the flow (commits f17691d and b835c59)
+  and kept the stages before it, whose inputs had not changed (run R17
+  record, section 2).
+- The extraction of run R17 gives about a thousand STA-1652 warnings on
+  nodes of scan-enable tree nets. What they remove from the shift-mode
+  parasitics of the SPEF view was not checked.
 
 B0 is not signed off. B0 on R14 changed 1,520 cells of R14's final
 database against the cap of 5,081, and its sign-off ended in SIGNOFF OPEN
