@@ -322,18 +322,36 @@ standard cells green, hold buffers orange, clock cells black, pins red.
 7 Not run, and open
 -------------------
 
-- The sign-off (``signoff run signoff/rnc.toml -j 12 --record``, in the
-  worktree at commit 73c992d) started at 06:17 on the final database and
-  had not ended when this record was last changed. The checks that had
-  ended passed: size, placement, grid, structure, design, equiv, bench,
-  coverage, crossings, lvs, electrical, parasitics, slack, corners,
-  macros, power, gatesim, ir, drc, mutants and routing. R17 is therefore not signed off, and with
-  the workload goal pending its verdict can be SIGNOFF OPEN at best.
-- The scan flush of the final netlist was running when this record was
-  last changed.
-- B0 has not been rebuilt on R17. The B0 change goal in
-  ``signoff/rnc_b0.limits.toml`` still holds 5,081, 4% of R14's cells, and
-  must follow R17's count.
+- The sign-off, run again on the final database in the project folder
+  (``signoff run signoff/rnc.toml -j 10 --record``, 2,954 s, 13.0 GB),
+  ended in SIGNOFF OPEN with 27 checks passed and the goals check open on
+  the workload item of ``signoff/pending`` (figures in
+  ``runs/signoff.csv``). The first run, in the worktree, had not ended when
+  the session that started it stopped.
+
+  .. code-block:: text
+
+     PASS  slack        36 of 36 items passed, 987 s
+     PASS  clocks       16 of 16 items passed, 2559 s
+     PASS  rtl          7 of 7 items passed, 2935 s
+     OPEN  goals        1 of 2 items passed, 0 s
+     SIGNOFF OPEN rnc (not signed off): 27 passed; open: goals
+
+- The mutant check passed (26 of 30, control 19 of 20) with two survivors
+  that earlier draws did not hold: mutant 29 (the bridge's held write data
+  loaded at every cfg_clk edge) and mutant 103 in control logic (reset
+  value of ``stack_unit.s14_valid`` inverted). Neither has a test or a
+  written proof yet, and both are listed as misses.
+- The scan flush of the final netlist passed: 8 chains, 14,807 flops, no
+  mismatch (shift 1,933 s).
+- B0 on R17 ran after the sign-off. Its repair stage stopped once on
+  ``miss_addr[5]`` (110.3 ps at SS, routed by A0 for 52 um on M2 in the die
+  margin under a data macro; 81.6 ps with the largest buffer of its
+  flavour). Commit 0b5cbb2 gives such a net the driver size with the least
+  slew and a new route and lists it for the swap stage. The second repair
+  made 1,851 changes of 5,001, and the route ended with no marker. Its
+  later stages and sign-off had not ended when this record was last
+  changed.
 - The workload's lost decision slot (section 4) is not traced.
 - The extraction gives about a thousand STA-1652 warnings on nodes of
   scan-enable tree nets, whose buffers carry the same names as the nets.

@@ -20,13 +20,19 @@ orange, clock cells black, pins red).
 The RTL changed at commit af300b6, which mends two reset bugs (section 4).
 No database of the current RTL is signed off yet. Run R17
 (`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS,
-with the flow of commit b835c59. It passed the clock gate before the
-detailed route at SS, TT and FF, routed with no marker, and its final
-report reads setup +16.9 ps at SS and hold +4.0 ps at FF. Its own checks
-passed 188 of 188 (clock at SS: insertion 335.6 ps, skew 66.5 ps, tree
-pins within 71.2 ps), and the four-state reset of its netlist passed. Its
-sign-off and scan flush had not ended when this README was last changed,
-and B0 is still to be rebuilt on its final database.
+with the flow of commit b835c59. Its sign-off (`signoff run
+signoff/rnc.toml --record`, commit 24bbfb9) ended in SIGNOFF OPEN: 27
+checks passed, and the goals check is open only on the pending workload
+item below. It reads setup +16.9 ps at SS and hold +4.0 ps at FF, clock-pin
+slew 44.1 ps at TT, port registers within 25.0 ps of the mean, IR drop
+2.17% and power 113.3 mW (estimate). Its own checks passed 188 of 188
+(clock at SS: insertion 335.6 ps, skew 66.5 ps, tree pins within 71.2 ps),
+the scan flush of its netlist passed on all 8 chains (14,807 flops), and
+the four-state reset of its netlist passed. B0 on R17 (`make b0`, with the
+change cap of 5,001) was past its route with no marker when this README
+was last changed, and has no sign-off yet. Its repair stage first stopped
+on `miss_addr[5]`, which A0 routed on M2 under a data macro; the stage now
+gives such a net its best driver size and a new route (commit 0b5cbb2).
 
 The sign-off's goal of 2.0 cycles per node test stands in
 `signoff/pending` for A0 and B0: the bench's workload run gives 2.0001,
