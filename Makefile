@@ -375,6 +375,7 @@ B0_CONFIG := flow/config.mk flow/load.tcl flow/b0_figures.tcl \
 IN_b0          := flow/b0.tcl $(B0_CONFIG)
 IN_b0_route    := flow/b0_route.tcl flow/route_retry.tcl
 IN_b0_vt       := flow/b0_vt.tcl flow/b0_figures.tcl
+IN_b0_size     := flow/b0_size.tcl flow/b0_figures.tcl
 IN_b0_final    := flow/b0_final.tcl flow/b0_figures.tcl
 IN_b0_views    := flow/views.tcl constraints/rnc_func.sdc constraints/rnc_shift.sdc \
   constraints/rnc_b0_func.sdc constraints/rnc_b0_shift.sdc
@@ -404,9 +405,13 @@ $(BUILD_B0)/route/5_4_markers.spef: $(BUILD_B0)/route/5_4_markers.odb $(SUMS_B0)
 $(BUILD_B0)/route/5_5_vt.odb: $(BUILD_B0)/route/5_4_markers.spef $(SUMS_B0)/b0_vt.sum
 	$(call stage_b0,b0_vt)
 
-# Fill, extraction and figures, which stop on a miss that the swap stage
-# did not list
-$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_5_vt.odb $(SUMS_B0)/b0_final.sum
+# Drivers still over the limit grow into empty sites over their own wires
+$(BUILD_B0)/route/5_6_size.odb: $(BUILD_B0)/route/5_5_vt.odb $(SUMS_B0)/b0_size.sum
+	$(call stage_b0,b0_size)
+
+# Fill, extraction and figures, which stop on a miss that the resize
+# stage did not list
+$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_6_size.odb $(SUMS_B0)/b0_final.sum
 	$(call stage_b0,b0_final)
 
 $(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb $(SUMS_B0)/gds.sum
