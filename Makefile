@@ -376,6 +376,7 @@ IN_b0          := flow/b0.tcl $(B0_CONFIG)
 IN_b0_route    := flow/b0_route.tcl flow/route_retry.tcl
 IN_b0_vt       := flow/b0_vt.tcl flow/b0_figures.tcl
 IN_b0_size     := flow/b0_size.tcl flow/b0_figures.tcl
+IN_b0_reroute  := flow/b0_reroute.tcl flow/b0_figures.tcl flow/route_retry.tcl
 IN_b0_final    := flow/b0_final.tcl flow/b0_figures.tcl
 IN_b0_views    := flow/views.tcl constraints/rnc_func.sdc constraints/rnc_shift.sdc \
   constraints/rnc_b0_func.sdc constraints/rnc_b0_shift.sdc
@@ -409,9 +410,13 @@ $(BUILD_B0)/route/5_5_vt.odb: $(BUILD_B0)/route/5_4_markers.spef $(SUMS_B0)/b0_v
 $(BUILD_B0)/route/5_6_size.odb: $(BUILD_B0)/route/5_5_vt.odb $(SUMS_B0)/b0_size.sum
 	$(call stage_b0,b0_size)
 
-# Fill, extraction and figures, which stop on a miss that the resize
+# A net still listed gets a larger driver and a new route, alone
+$(BUILD_B0)/route/5_7_reroute.odb: $(BUILD_B0)/route/5_6_size.odb $(SUMS_B0)/b0_reroute.sum
+	$(call route_stage_b0,b0_reroute)
+
+# Fill, extraction and figures, which stop on a miss that the reroute
 # stage did not list
-$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_6_size.odb $(SUMS_B0)/b0_final.sum
+$(BUILD_B0)/final/6_final.odb: $(BUILD_B0)/route/5_7_reroute.odb $(SUMS_B0)/b0_final.sum
 	$(call stage_b0,b0_final)
 
 $(BUILD_B0)/final/6_final.gds: $(BUILD_B0)/final/6_final.odb $(SUMS_B0)/gds.sum

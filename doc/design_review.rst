@@ -16,7 +16,7 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-12). The change of the clock plan for run R10 (delay chains
+them (I-01 to I-13). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
 R09 placement, which found seven faults (C-01 to C-07). The delay cells and
@@ -422,7 +422,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - A swap stage on the route's own extraction: threshold swaps for
        transition, setup and hold, which keep every wire, and the change
        count taken again (specification, section 11.1). A net whose driver
-       is already SLVT is listed and left over.
+       is already SLVT goes to a resize stage that grows the driver into
+       empty sites over its own wires, and is listed if none fits.
      - B0 final stage figures and the B0 sign-off.
      - open: on R14 the swaps took 31 of the route's 34 nets over 80 ps
        under it. Three nets with SLVT drivers stay at 82.2 to 82.7 ps at
@@ -606,11 +607,36 @@ sign-off bench may not reach inside the design and also runs on netlists.
        the insertion estimated again.
      - Own B0 slew check (80 ps on data nets, 120 ps on clock pins) and the B0
        sign-off's electrical check, on the routed B0 layout.
-     - open: rests on the pending row. The sign-off of B0 on R14 held 22
-       clock pins of the tree over 80 ps at SS (up to 105.2 ps, under the
-       tree's 120 ps) and ended in SIGNOFF OPEN; an OpenSTA session with
-       80 ps on data paths and 120 ps on clock paths held them to 80 ps
-       too (record of B0 on R14, section 5, flow of commit cb3e042)
+     - passes on R17, whose tree the own clock check holds to 80 ps: the
+       sign-off of B0 on R17 found no clock pin over 80 ps at any corner
+       (worst tree pin 70.6 ps at SS, own check), and the pending row was
+       taken out. The sign-off of B0 on R14 had held 22 clock pins of the
+       tree over 80 ps at SS (up to 105.2 ps, under the tree's 120 ps)
+       (records of B0 on R14, section 5, and B0 on R17, section 5)
+   * - I-13
+     - A park blocked at six write edges holds the decision slot two cycles
+       ahead, to free the write edge of its cycle 14 (specification, section
+       5.7), but nothing checks whether the park already goes through at the
+       next write edge. In the workload run the relaunches park behind 239
+       parked rays while shallow stacks push into levels 0 and 1, and twice
+       in 91,250 cycles (cycles 21,000 and 83,858, seed 1) the park went
+       through at the edge before the held slot, which then issued nothing
+       with eight entries eligible and credits free: 2.0001 cycles per node
+       test against 2.0.
+     - moderate
+     - Hold the slot for a blocked park only when the next write edge also
+       carries a push into level 0 or 1 (the stack unit's levels written at
+       cycle 13), with an assertion that a held slot's park could not go
+       through at that edge. A park blocked at seven edges still costs one
+       slot.
+     - Bench test=workload over an exact 91,250-cycle window, and the
+       assertion in every bench run.
+     - open: found on the RTL of af300b6 with a probe bench, outside the
+       repository. A scratch copy with the change counted 15,042 node tests
+       in 15,042 slots (45,667 in 45,667 over 91,250 cycles) and passed the
+       twelve bench runs; the assertion fails on the present RTL in
+       test=workload, core_reset, misses and one random seed. Not
+       synthesized or timed, and not in the RTL, which would need a new A0
    * - V-01
      - The reset tests that the requirements ask for were spread over the
        bench runs, and none started from a random state at the minimum

@@ -487,10 +487,11 @@ pin order       rnc_pins.csv     ``make views``, flow/views.tcl                 
 The B0 views are built the same way from the B0 final database and are
 listed below. ``make b0`` runs the ECO (flow/b0.tcl), its route
 (flow/b0_route.tcl), the marker stage (flow/eco_markers.tcl), the threshold
-swaps on the route's extraction (flow/b0_vt.tcl) and the fill and extraction
-(flow/b0_final.tcl) on a copy of the A0 final database. The B0 views of
-B0 on R14 were built from a final database that its sign-off left open
-(section 9).
+swaps on the route's extraction (flow/b0_vt.tcl), the growth of drivers
+into empty sites over their own wires (flow/b0_size.tcl) and the fill and
+extraction (flow/b0_final.tcl) on a copy of the A0 final database. The B0
+views of B0 on R17 were built from a final database that its sign-off
+left open (section 9).
 
 ==============  ===================  ================================================  ====================  ===============================
 View            File                 Made by                                           Corner                Use

@@ -1160,18 +1160,31 @@ swaps                On the route's own extraction: drivers of data nets over 79
                      threshold flavour faster, at most twice, then setup under 1 ps and
                      hold under 1 ps mended by swaps; the change count checked again.
                      A swap keeps every shape, so no wire changes and no route follows.
+resize               On the same extraction: a driver still over 80 ps takes the smallest
+                     larger cell of its function that grows into empty row sites on the
+                     side away from its input pin, with every via enclosure of its nets
+                     on the new pin of the same name and at M1 spacing from the cell's
+                     other shapes, and that brings the net to 78 ps with hold and setup
+                     at 1 ps. No wire changes and no route follows.
 final                Fill, extraction, and the B0 figures, which stop the flow unless hold
-                     and setup close and every data net over 80 ps is one that the swap
-                     stage listed.
+                     and setup close and every data net over 80 ps is one that the
+                     resize stage listed.
 ===================  ====================================================================
 
 The swap stage follows run R13, whose B0 route moved 31 data nets that the
 repair had left under 76 ps to between 80 and 94.5 ps, and setup from
 +1.4 to -2.0 ps, since the full route changes the wires of nets that the
 repair did not touch. A net whose driver is already SLVT is left over and
-listed, and fails the sign-off and the own slew check. The stage does not
-resize such a driver, because on R14 every incremental route after a resize
-held the same markers to its last iteration, whichever nets it routed.
+passed to the resize stage. The swap stage does not resize, because on
+R14 every incremental route after a resize held the same markers to its
+last iteration, whichever nets it routed. The resize stage therefore takes
+only a larger cell that keeps every wire of its nets where it is. The
+kit's buffers keep their input pin and the start of their output strip at
+the same place in every size, so a buffer can grow over its own wires
+where the sites beside it are empty. A net that no such cell mends is
+listed and fails the sign-off and the own slew check. On B0 of R17 the
+resize stage took six of the seven nets that the swaps left (record of B0
+on R17, section 3).
 
 11.2 Change budget
 ------------------
@@ -1181,18 +1194,18 @@ without tap, fill and decap cells, which carry no logic. Every other cell
 counts, clock-tree cells and hold buffers included. A change is a cell added,
 resized or moved, as the sign-off counts them in cells_added, cells_resized
 and cells_moved, so a cell that is resized and moved counts twice. The budget
-on the A0 final databases of runs R09 and R14 is listed below.
+on the A0 final databases of runs R09, R14 and R17 is listed below.
 
-=================================  =========  =========
-Figure                             Run R09    Run R14
-=================================  =========  =========
-A0 standard cells                  126,448    127,035
-change budget, 4% rounded down     5,057      5,081
-=================================  =========  =========
+=================================  =========  =========  =========
+Figure                             Run R09    Run R14    Run R17
+=================================  =========  =========  =========
+A0 standard cells                  126,448    127,035    125,032
+change budget, 4% rounded down     5,057      5,081      5,001
+=================================  =========  =========  =========
 
 The B0 sign-off bounds the sum of the three counts by this figure. The
 repair stage stops before routing when its own count exceeds it, and the
-swap stage when the repair's count with its own swaps does. The figure is taken again from the A0 database that is signed off. Hold work is planned at 2.5%
+swap and resize stages when the count with their own changes does. The figure is taken again from the A0 database that is signed off. Hold work is planned at 2.5%
 of the cells, and the rest is kept for setup recovery around the new buffers.
 
 12 Protocol model

@@ -2,7 +2,7 @@
 # b0_final.tcl : B0 fill, final database, extraction and figures
 # ============================================================================
 
-set stage_input $::env(BUILD_ROOT)/route/5_6_size.odb
+set stage_input $::env(BUILD_ROOT)/route/5_7_reroute.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
@@ -95,11 +95,11 @@ if {![llength $misses]} {
   }
 }
 
-# The nets that the resize stage lists as left over stay in the database for
+# The nets that the reroute stage lists as left over stay in the database for
 # the sign-off and the own slew check, which fail on them. Any other net
 # over the limit stops the stage.
 set listed {}
-set file [open $::env(BUILD_ROOT)/route/5_6_size.rpt]
+set file [open $::env(BUILD_ROOT)/route/5_7_reroute.rpt]
 foreach {- name} [regexp -all -inline -line {^over: (\S+)} [read $file]] {
   dict set listed $name 1
 }
@@ -114,7 +114,7 @@ foreach net [lindex [b0_data_slews] 1] {
   }
 }
 if {$unlisted > 0} {
-  lappend misses "$unlisted data nets over $b0_data_slew_ps ps that the resize stage did not list, worst [dict get $after worst_data_pin]"
+  lappend misses "$unlisted data nets over $b0_data_slew_ps ps that the reroute stage did not list, worst [dict get $after worst_data_pin]"
 }
 if {[llength $misses]} {
   file delete $final/6_final.odb

@@ -95,23 +95,23 @@ The table gives each target against its measured figure and the run that gave it
 |---|---|---|---|
 | Sustained rate | 2.0 cycles per node test at most | 2.0001, pending (2.0000 on the RTL before af300b6, whose window held no lost slot) | bench `test=workload`, CI sign-off part on commit 6f76a11 |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
-| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,907 (sign-off count), 127,035 in the final database | R14 |
-| Utilization at floorplan | 52% | 52.36% | R14, own check |
-| Outline | about 1.3:1, die at most 63,000 um2 | 280.9 x 216.3 um core (1.299:1), die 62,906.5 um2 | R14, sign-off |
-| Setup at SS, routed | 0 ps or better | +5.2 ps | R14, sign-off |
-| Hold at FF, routed | 0 ps or better | +5.5 ps (func and shift) | R14, sign-off |
+| Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,302 (sign-off count), 125,032 in the final database | R17 |
+| Utilization at floorplan | 52% | 52.39% (51.98% in the floorplan log, difference not traced) | R17, own check |
+| Outline | about 1.3:1, die at most 63,000 um2 | 280.42 x 215.73 um core (1.300:1), die 62,657.5 um2 | R17, sign-off |
+| Setup at SS, routed | 0 ps or better | +16.9 ps | R17, sign-off |
+| Hold at FF, routed | 0 ps or better | +4.0 ps (func and shift, at a stack macro's write-data pin, estimate) | R17, sign-off |
 | Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 3 data nets over 80 ps at SS (82.2 to 82.7 ps), none at FF | R14, sign-off; B0 on R14, sign-off and own check |
-| Clock-pin slew at TT | 60 ps | 42.3 ps | R14, sign-off |
-| Port registers against the mean | 30 ps | 24.8 ps (SS), 26.3 ps (TT), 27.8 ps (FF) | R14, sign-off |
-| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 104.2 ps at SS, 101.0 ps at FF (R14); 75.8 ps at SS, 71.0 ps at FF (R16 detailed route, development run, not signed off) | R14 and R16, own check |
-| Clock insertion at SS | 350 ps | 343.4 ps (254.7 ps at FF) | R14, own check |
-| Clock skew, registers and macros | 80 ps | 76.5 ps (SS), 66.4 ps (FF) | R14, own check |
-| Macro clock pins against the register mean | 15 ps | -11.1 to +11.0 ps (SS), -14.4 to +5.4 ps (FF) | R14, own check |
-| SLVT share | 32% of cells at most | 16.87% | R14, own check |
-| Hold buffers | under 10% of cell area | 3.13% | R14, own check |
-| Static IR drop | 3% per rail | 2.26% (VSS), 2.21% (VDD) | R14, sign-off |
-| Power | - | 113.7 mW (estimate) | R14, sign-off |
-| Routing | M2 to M7, no violation | 0 router markers; sign-off routing and drc pass | R14 |
+| Clock-pin slew at TT | 60 ps | 44.1 ps | R17, sign-off |
+| Port registers against the mean | 30 ps | 25.0 ps (SS), 20.8 ps (TT), 18.1 ps (FF) | R17, sign-off |
+| Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 71.2 ps (SS), 67.5 ps (TT), 68.3 ps (FF) | R17, own check |
+| Clock insertion at SS | 350 ps | 335.6 ps (269.9 ps at TT, 237.8 ps at FF) | R17, own check |
+| Clock skew, registers and macros | 80 ps | 66.5 ps (SS), 51.1 ps (TT), 43.9 ps (FF) | R17, own check |
+| Macro clock pins against the register mean | 15 ps | -13.3 to +13.2 ps (SS), -11.6 to +12.1 ps (FF) | R17, own check |
+| SLVT share | 32% of cells at most | 17.93% | R17, own check |
+| Hold buffers | under 10% of cell area | 3.14% | R17, own check |
+| Static IR drop | 3% per rail | 2.17% (VSS), 2.11% (VDD) | R17, sign-off |
+| Power | - | 113.3 mW (estimate) | R17, sign-off |
+| Routing | M2 to M7, no violation | 0 router markers; sign-off routing and drc pass | R17 |
 | B0 changed cells | 4% of A0's standard cells (5,081) | 1,520 | B0 on R14, sign-off |
 | B0 setup at SS, hold at FF (10 ps) | 0 ps or better | +2.1 ps, +3.7 ps | B0 on R14, sign-off |
 | B0 SLVT share, hold buffers | 32%, 10% | 16.82%, 3.11% | B0 on R14, own check |
@@ -210,7 +210,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, delay cells on macros still early on the global routes (`flow/macro_balance.tcl`), the clock gate (`make gate`), detailed route, the ECO stages and GDS |
 | `scripts/trace_clock.tcl` | clock paths stage by stage and every sink's arrival with its chain of drivers, on the tree estimate, the global routes or an extraction |
 | `make signoff` | A0's hand-off views, full sign-off, own checks, scan flush and four-state reset, beside B0's stages, views and sign-off (outside CI); routes and sign-offs run alone under the memory lock |
-| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_final.tcl`), and its hand-off views |
+| `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_size.tcl` drivers grown in place over their wires, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
 | `make eco` | on the detailed route's extraction (`flow/extract.tcl`), one ECO (`flow/eco.tcl`): threshold swaps from LVT to SLVT for setup and for nets over 120 ps, a late macro's own delay cell taken out and delay cells on macros more than 12 ps early (kept only if setup and hold hold), then buffers and sizing only for what the swaps leave and hold buffers only below -6 ps, with an incremental route of the nets that changed; a full route from the kept global routes only if that route leaves markers (`flow/eco_markers.tcl`); then hold to 5 ps by threshold swaps to RVT on the extraction, with no reroute (`flow/eco_vt.tcl`) |
