@@ -1020,6 +1020,9 @@ module rnc_tb;
   int          drop_wait           = 0;
   bit          ack_excused         = 1'b0;
 
+  // The acknowledge bounds hold only with core_clk at its functional rate
+  bit          functional_rates    = 1'b1;
+
   // cfg reset a given number of cfg edges after the next request rises
   int          cfg_reset_after_req = -1;
   int          cfg_reset_after_len = 4;
@@ -1056,7 +1059,7 @@ module rnc_tb;
         ack_excused       = reg_write && reg_addr == REG_CONTROL && reg_wdata[1];
         -> request_taken;
       end
-      if (!core_reset_driven || core_high_edges <= READY_AFTER)
+      if (!core_reset_driven || core_high_edges <= READY_AFTER || !functional_rates)
         ack_excused = 1'b1;
       if (reg_req && !reg_ack && acks_this_request == 0) begin
         ack_wait = ack_wait + 1;
@@ -1067,7 +1070,7 @@ module rnc_tb;
         drop_wait = 0;
       if (!reg_req && reg_ack) begin
         drop_wait = drop_wait + 1;
-        if (drop_wait == ACK_EDGES + 1)
+        if (drop_wait == ACK_EDGES + 1 && functional_rates)
           fail("reg_ack not lowered within 8 cfg cycles of the request's fall");
       end
       if (reg_ack && !ack_seen) begin
@@ -1241,10 +1244,11 @@ module rnc_tb;
   // Abandons an access with a cfg reset, offset core_clk edges after the
   // cfg_clk edge that takes the request. The requester is reset with the
   // port, so reg_req falls and the fields take other values (released_*)
-  // in the same moment. A zero offset acts just after the taking edge.
+  // in the same moment. A zero offset acts just after the taking edge. The
+  // reset lasts length cfg edges, which must also cover four core edges.
   task automatic reg_abandon(input bit write, input logic [7:0] address, input logic [31:0] data,
                              input int offset, input bit released_write, input logic [7:0] released_address,
-                             input logic [31:0] released_wdata);
+                             input logic [31:0] released_wdata, input int length = 4);
     reg_issue(write, address, data);
     @(request_taken);
     repeat (offset) @(posedge core_clk);
@@ -1254,7 +1258,7 @@ module rnc_tb;
     #(ABANDON_DELAY_NS);
     cfg_rst_n           = 1'b0;
     cfg_reset_driven    = 1'b0;
-    cfg_reset_remaining = 4;
+    cfg_reset_remaining = length;
     reg_req             = 1'b0;
     reg_write           = released_write;
     reg_addr            = released_address;
@@ -1408,6 +1412,7 @@ module rnc_tb;
       "order":      test_order();
       "resets":     test_resets();
       "held":       test_held();
+      "ratio":      test_ratio();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

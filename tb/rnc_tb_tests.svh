@@ -920,6 +920,90 @@
     calm_ports();
   endtask
 
+  // Abandoned accesses at one clock ratio. The cfg reset lasts length cfg
+  // edges, and rate names the ratio in the messages.
+  task automatic abandon_sweep(input int short_case, input int length, input string rate);
+    logic [31:0] seen [WATCHED_COUNT];
+    int          performed;
+    int          changing;
+
+    foreach (WATCHED[i])
+      reg_read(WATCHED[i], seen[i]);
+    for (int offset = 0; offset < ABANDON_OFFSETS; offset++) begin
+      performed = 0;
+      changing  = 0;
+      for (int c = 0; c < ABANDON_CASES; c++) begin
+        abandon_t    access;
+        logic [31:0] unchanged [WATCHED_COUNT];
+        logic [31:0] written   [WATCHED_COUNT];
+        bit          as_unchanged;
+        bit          as_written;
+        bit          changes;
+        string       what;
+
+        // watched registers back to their start values, ERROR first
+        // because the launches that set ERROR[1] count in HITS
+        foreach (WATCHED[i]) begin
+          if (WATCHED[i] != REG_ERROR || seen[i] === WATCHED_START[i])
+            continue;
+          if (seen[i] & ~ERROR_BUSY)
+            reg_write_word(REG_ERROR, seen[i] & ~ERROR_BUSY);
+          if (!(seen[i] & ERROR_BUSY)) begin
+            set_busy_error(case_first_launch[short_case]);
+            foreach (WATCHED[j])
+              reg_read(WATCHED[j], seen[j]);
+          end
+          expect_reg(REG_ERROR, ERROR_BUSY, "start of an abandoned access");
+          seen[i] = ERROR_BUSY;
+        end
+        foreach (WATCHED[i]) begin
+          if (seen[i] !== WATCHED_START[i]) begin
+            reg_write_word(WATCHED[i], WATCHED_START[i]);
+            expect_reg(WATCHED[i], WATCHED_START[i], "start of an abandoned access");
+            seen[i] = WATCHED_START[i];
+          end
+        end
+
+        access = ABANDON[c];
+        what   = $sformatf("%s%s of index 0x%02h abandoned %0d core cycles after it was taken, fields let go to a %s of 0x%02h",
+                           rate, access_kind(access.write), access.address, offset,
+                           access_kind(access.released_write), access.released_address);
+        reg_abandon(access.write, access.address, access.data, offset,
+                    access.released_write, access.released_address, access.released_wdata, length);
+
+        // Any mix of the two field sets writes at one of the two
+        // addresses, so only those registers are read back.
+        as_unchanged = 1'b1;
+        as_written   = 1'b1;
+        changes      = 1'b0;
+        foreach (WATCHED[i]) begin
+          if (WATCHED[i] == access.address || WATCHED[i] == access.released_address)
+            reg_read(WATCHED[i], seen[i]);
+          unchanged[i] = WATCHED_START[i];
+          written[i]   = after_write(WATCHED[i], WATCHED_START[i], access);
+          as_unchanged = as_unchanged && seen[i] === unchanged[i];
+          as_written   = as_written && seen[i] === written[i];
+          changes      = changes || written[i] != unchanged[i];
+        end
+        if (changes)
+          changing = changing + 1;
+        if (changes && as_written)
+          performed = performed + 1;
+        if (!as_unchanged && !as_written)
+          fail($sformatf("%s: CONTROL %08h ERROR %08h RESTARTS %08h HITS %08h, expected %08h %08h %08h %08h or %08h %08h %08h %08h",
+                         what, seen[0], seen[1], seen[2], seen[3], unchanged[0], unchanged[1], unchanged[2],
+                         unchanged[3], written[0], written[1], written[2], written[3]));
+      end
+      note($sformatf("%sabandoned %0d core cycles after the request was taken: %0d of %0d writes performed",
+                     rate, offset, performed, changing));
+    end
+
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE);
+    reg_write_word(REG_ERROR, ERROR_BUSY | ERROR_PARITY);
+    expect_reg(REG_CONTROL, CONTROL_ENABLE, "after the abandoned accesses");
+    expect_reg(REG_ERROR, 32'h0, "after the abandoned accesses");
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] value;
     bit          ok;
@@ -1013,87 +1097,8 @@
     // cfg_clk edge that takes it, while the requester drops reg_req and
     // lets its fields go. The watched registers must then read as if the
     // access had been performed as asked or not at all.
-    begin
-      logic [31:0] seen [WATCHED_COUNT];
-      int          performed;
-      int          changing;
+    abandon_sweep(short_case, 4, "");
 
-      foreach (WATCHED[i])
-        reg_read(WATCHED[i], seen[i]);
-      for (int offset = 0; offset < ABANDON_OFFSETS; offset++) begin
-        performed = 0;
-        changing  = 0;
-        for (int c = 0; c < ABANDON_CASES; c++) begin
-          abandon_t    access;
-          logic [31:0] unchanged [WATCHED_COUNT];
-          logic [31:0] written   [WATCHED_COUNT];
-          bit          as_unchanged;
-          bit          as_written;
-          bit          changes;
-          string       what;
-
-          // watched registers back to their start values, ERROR first
-          // because the launches that set ERROR[1] count in HITS
-          foreach (WATCHED[i]) begin
-            if (WATCHED[i] != REG_ERROR || seen[i] === WATCHED_START[i])
-              continue;
-            if (seen[i] & ~ERROR_BUSY)
-              reg_write_word(REG_ERROR, seen[i] & ~ERROR_BUSY);
-            if (!(seen[i] & ERROR_BUSY)) begin
-              set_busy_error(case_first_launch[short_case]);
-              foreach (WATCHED[j])
-                reg_read(WATCHED[j], seen[j]);
-            end
-            expect_reg(REG_ERROR, ERROR_BUSY, "start of an abandoned access");
-            seen[i] = ERROR_BUSY;
-          end
-          foreach (WATCHED[i]) begin
-            if (seen[i] !== WATCHED_START[i]) begin
-              reg_write_word(WATCHED[i], WATCHED_START[i]);
-              expect_reg(WATCHED[i], WATCHED_START[i], "start of an abandoned access");
-              seen[i] = WATCHED_START[i];
-            end
-          end
-
-          access = ABANDON[c];
-          what   = $sformatf("%s of index 0x%02h abandoned %0d core cycles after it was taken, fields let go to a %s of 0x%02h",
-                             access_kind(access.write), access.address, offset,
-                             access_kind(access.released_write), access.released_address);
-          reg_abandon(access.write, access.address, access.data, offset,
-                      access.released_write, access.released_address, access.released_wdata);
-
-          // Any mix of the two field sets writes at one of the two
-          // addresses, so only those registers are read back.
-          as_unchanged = 1'b1;
-          as_written   = 1'b1;
-          changes      = 1'b0;
-          foreach (WATCHED[i]) begin
-            if (WATCHED[i] == access.address || WATCHED[i] == access.released_address)
-              reg_read(WATCHED[i], seen[i]);
-            unchanged[i] = WATCHED_START[i];
-            written[i]   = after_write(WATCHED[i], WATCHED_START[i], access);
-            as_unchanged = as_unchanged && seen[i] === unchanged[i];
-            as_written   = as_written && seen[i] === written[i];
-            changes      = changes || written[i] != unchanged[i];
-          end
-          if (changes)
-            changing = changing + 1;
-          if (changes && as_written)
-            performed = performed + 1;
-          if (!as_unchanged && !as_written)
-            fail($sformatf("%s: CONTROL %08h ERROR %08h RESTARTS %08h HITS %08h, expected %08h %08h %08h %08h or %08h %08h %08h %08h",
-                           what, seen[0], seen[1], seen[2], seen[3], unchanged[0], unchanged[1], unchanged[2],
-                           unchanged[3], written[0], written[1], written[2], written[3]));
-        end
-        note($sformatf("abandoned %0d core cycles after the request was taken: %0d of %0d writes performed",
-                       offset, performed, changing));
-      end
-
-      reg_write_word(REG_CONTROL, CONTROL_ENABLE);
-      reg_write_word(REG_ERROR, ERROR_BUSY | ERROR_PARITY);
-      expect_reg(REG_CONTROL, CONTROL_ENABLE, "after the abandoned accesses");
-      expect_reg(REG_ERROR, 32'h0, "after the abandoned accesses");
-    end
 
     // a cfg reset in traffic leaves the rays alone
     wait_ready(400, "before the cfg reset in traffic");
@@ -2145,4 +2150,55 @@
       check_counters($sformatf("random round %0d", round));
     end
     expect_reg(REG_ERROR, 32'h0, "random");
+  endtask
+
+  // ==========================================================================
+  // ratio: register port with core_clk below its functional rate
+  // ==========================================================================
+  // At these core_clk periods (ns) the bridge's core half copies the held
+  // fields one or more cfg_clk edges after the request was taken, so an
+  // access abandoned by a cfg reset can still be performed after the
+  // requester has let its fields go.
+  localparam int  RATIO_COUNT = 3;
+  localparam real RATIO_CORE_NS [RATIO_COUNT] = '{5.0, 10.0, 30.0};
+
+  task automatic test_ratio();
+    int  short_case;
+    real functional_ns;
+
+    start_up();
+    calm_ports();
+    load(BASIC_CASE[1], short_case);
+    functional_ns = core_period_ns;
+
+    for (int r = 0; r < RATIO_COUNT; r++) begin
+      int    length;
+      string rate;
+      rate = $sformatf("core_clk at %.1f ns: ", RATIO_CORE_NS[r]);
+
+      // The rate changes between accesses, with no ray in flight
+      functional_rates = 1'b0;
+      core_period_ns   = RATIO_CORE_NS[r];
+      core_cycles(4);
+
+      // cfg reset long enough for four core edges and a spare one
+      length = 4;
+      while (real'(length) * CFG_PERIOD_NS < 5.0 * core_period_ns)
+        length++;
+
+      reg_write_word(REG_RESTARTS, OLD_WORD);
+      expect_reg(REG_RESTARTS, OLD_WORD, {rate, "plain write"});
+      expect_reg(REG_ID, ID_VALUE, {rate, "plain read"});
+      abandon_sweep(short_case, length, rate);
+    end
+
+    // traffic and counters back at the functional rate
+    core_period_ns = functional_ns;
+    core_cycles(4);
+    functional_rates = 1'b1;
+    reg_write_word(REG_RESTARTS, 32'h0);
+    enqueue_case(short_case);
+    enqueue_case(short_case);
+    wait_idle(100000, "ratio");
+    check_counters("ratio");
   endtask
