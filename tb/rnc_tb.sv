@@ -1413,6 +1413,7 @@ module rnc_tb;
       "resets":     test_resets();
       "held":       test_held();
       "ratio":      test_ratio();
+      "replay":     test_replay();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

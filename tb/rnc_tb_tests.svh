@@ -2202,3 +2202,75 @@
     wait_idle(100000, "ratio");
     check_counters("ratio");
   endtask
+
+  // ==========================================================================
+  // replay: the same traffic after a long reset and after minimum ones
+  // ==========================================================================
+  // A core reset clears every ray, the window, the pipeline and the distance
+  // table, and the macros are written before they are read, so identical
+  // traffic from the release must give identical completion times. Each
+  // minimum reset is taken while a push_root ray, whose root test pushed
+  // three entries, waits for one of its fills.
+  localparam int REPLAY_RAYS  = 40;
+  localparam int REPLAY_FILL  = 300;
+  localparam int REPLAY_WAITS = 5;
+
+  // Completion cycles, from the release, of a chain_7 ray on slot 0 and
+  // REPLAY_RAYS one-node rays behind it, which park
+  task automatic replay_pass(input int chain, input int node, output longint done_at [SLOTS]);
+    foreach (done_at[s])
+      done_at[s] = -1;
+    enqueue(case_first_launch[chain], 0);
+    for (int r = 1; r <= REPLAY_RAYS; r++)
+      enqueue(case_first_launch[node], r);
+    wait_idle(20000, "replay pass");
+    for (int s = 0; s <= REPLAY_RAYS; s++)
+      done_at[s] = slot_done[s] - core_release_cycle;
+  endtask
+
+  task automatic test_replay();
+    int     chain;
+    int     node;
+    int     pushed;
+    longint reference [SLOTS];
+    longint seen      [SLOTS];
+    longint misses;
+
+    start_up();
+    calm_ports();
+    load($sformatf("%s_%0d", CASE_CHAIN, 7), chain);
+    load(CASE_ONE_NODE, node);
+    load(CASE_PUSH_ROOT, pushed);
+
+    core_reset(16);
+    replay_pass(chain, node, reference);
+
+    for (int wait_index = 1; wait_index <= REPLAY_WAITS; wait_index++) begin
+      int differ;
+
+      // the push_root ray waits for fill number wait_index
+      core_reset(16);
+      fill_latency_lo = REPLAY_FILL;
+      fill_latency_hi = REPLAY_FILL;
+      misses = total_misses;
+      enqueue(case_first_launch[pushed], 0);
+      wait (total_misses == misses + wait_index);
+      core_cycles(REPLAY_FILL / 2);
+
+      core_reset(4);
+      calm_ports();
+      replay_pass(chain, node, seen);
+
+      differ = 0;
+      for (int s = 0; s <= REPLAY_RAYS; s++) begin
+        if (seen[s] != reference[s]) begin
+          if (differ == 0)
+            fail($sformatf("minimum reset during fill %0d of push_root: slot %0d completes %0d cycles after the release, %0d after a long reset",
+                           wait_index, s, seen[s], reference[s]));
+          differ++;
+        end
+      end
+      note($sformatf("minimum reset during fill %0d of push_root: %0d of %0d completion times differ",
+                     wait_index, differ, REPLAY_RAYS + 1));
+    end
+  endtask
