@@ -779,3 +779,55 @@ lowest free entry, which the specification does not state. The same mutant in
 entry 15 cannot be reached this way, because with 15 other entries allocated
 ray B would be the seventeenth active ray and would park.
 
+
+The A0 sign-off of run R17 drew a new set, in which mutants 29 and 103
+survived. These numbers belong to that draw and name other mutants than the
+rows above. The table below gives the run that now catches each, both runs
+being listed in the sign-off configuration beside the bench.
+
+======  ===========================================  ===========  ====================================================
+Mutant  Place                                        Now          Test or reason
+======  ===========================================  ===========  ====================================================
+29      bridge held write data, loaded at every      caught       test=ratio. The abandoned accesses of test=reg_reset
+        cfg_clk edge                                              are repeated with core_clk at 5, 10 and 30 ns, so
+                                                                  the core half copies the fields after the cfg_clk
+                                                                  edge at which the requester has let them go
+103     reset value of stack_unit.s14_valid          caught       test=replay. The same 41 rays are sent after a long
+                                                                  core reset and after minimum resets taken while a
+                                                                  push_root ray waits for a fill, and every
+                                                                  completion time from the release must match
+======  ===========================================  ===========  ====================================================
+
+At 850 MHz the bridge's core half copies the held fields within three
+core_clk edges of the request edge, before the next cfg_clk edge, so loading
+the write data at every cfg_clk edge changes nothing there. Matane-RNC
+interface, section 8.1, allows any clock ratio with each clock at most at its
+functional rate, and section 8.5 makes the requester drop reg_req while
+cfg_rst_n is low, after which its fields are free. With core_clk at 5 ns or
+slower, an access abandoned one or two core cycles after it was taken is
+still performed, and on the RTL all four such writes carry the data that was
+asked for. The mutant writes the released fields' data instead, and CONTROL,
+ERROR and RESTARTS then read values that are neither the old nor the written
+ones. The acknowledge bounds of section 5.2 hold only at the functional
+rates, so test=ratio does not check them. Each cfg reset in that run lasts at
+least four cfg_clk edges and five core_clk periods.
+
+With s14_valid reset to 1, the first edge after a core reset writes a stale
+pop level into the distance-table row that s14_index names. From a reading
+of the RTL, a core reset of five or more edges flushes zeros through cycles 8
+to 14 first, so only a reset at the minimum length can leave a level other
+than zero. The row's valid
+bits stay clear, so the popped word is never used. The ray that next holds
+the row reads that level in cycle 1 of each pass until its first push,
+however, and on level 0 or 1 the read refuses the read-ahead of the parked
+head (Matane-RNC ray node cache (rnc), section 5.7). An activation then
+comes two cycles late, and only completion times change. Of the five resets
+in test=replay, the one during the third fill leaves level 1 in row 0, and
+19 of the 41 completion times move (slot 0 at 331 cycles after the release
+against 329). The one during the fourth fill leaves level 2, which no
+read-ahead uses, and the others leave zero (a probe on a scratch copy with the
+mutant applied by hand). The run relies on Matane-RNC interface, section 8.2: a core reset clears
+the rays, the window, the pipeline and the registers, and every macro word is
+written before it is read, so identical traffic from the release must give
+identical times. It also relies on the first ray after a reset taking
+distance-table row 0, which the specification does not state.
