@@ -539,10 +539,11 @@ below are still open for A0.
 
 - The workload run of the testbench gives 2.0001 cycles per node test
   (15,041 node tests in 15,042 decision slots) against the specification's
-  2.0 at most. The loss is a rare decision slot without a node test, which
-  the RTL before af300b6 shows as well, and its cause is not traced (run
-  R17 record, section 4). The item stands in the sign-off's pending list
-  for A0 and B0.
+  2.0 at most. The loss is a decision slot held for a blocked park that
+  went through at the edge before it (design review, I-13), which the RTL
+  before af300b6 shows as well. A change of the park hold gave 2.0000 in a
+  scratch copy of the RTL and is not in the design. The item stands in the
+  sign-off's pending list for A0 and B0.
 - The sign-off's clocks check allows the port registers 58.8 ps from the
   port reference, and the specification 30 ps. The 30 ps budget is checked
   only by reading the sign-off's figure (section 4.2).
@@ -567,43 +568,44 @@ below are still open for A0.
   nodes of scan-enable tree nets. What they remove from the shift-mode
   parasitics of the SPEF view was not checked.
 
-B0 is not signed off. B0 on R14 changed 1,520 cells of R14's final
-database against the cap of 5,081, and its sign-off ended in SIGNOFF OPEN
-with 27 checks passed. Its open electrical items hold the frozen clock
-tree to the 80 ps data-net limit, a fault of the command listed in the
-sign-off's pending list, and three data nets at 82.2 to 82.7 ps at SS
-(``net22431``, ``net22444``, ``result.bank_data[179]``), which are misses
-of the design (record of B0 on R14). Its release run failed on the same
-check and on the rtl check, which the other B0 sign-off had passed. The figures in which B0 differs from A0 are listed below, from the
-two sign-offs and the own checks.
+B0 is not signed off. B0 on R17 changed 1,886 cells of R17's final
+database by its own count (1,877 by the sign-off's) against the cap of
+5,001, and its sign-off ended in SIGNOFF FAIL with 26 checks passed. Its
+electrical check is open on one data net at 88.0 ps at SS (``net24993``, the
+ray store's write-data pin ``wd_in[53]``), a miss of the design, and on no
+clock pin. Its rtl check failed with 485 result-bank registers unpaired,
+while its equiv check proved the netlist equal to the synthesized one
+(record of B0 on R17, section 5). The figures in which B0 differs from A0
+are listed below, from the two sign-offs and the own checks.
 
 ==================================  ===========  ==========================
-Figure                              A0 (R14)     B0 on R14
+Figure                              A0 (R17)     B0 on R17
 ==================================  ===========  ==========================
 hold uncertainty                    5 ps         10 ps
-setup WNS at SS                     +5.2 ps      +2.1 ps
-hold WNS at FF                      +5.5 ps      +3.7 ps
-data nets over 80 ps at SS          353          3 (82.2 to 82.7 ps)
-standard cells                      127,035      128,346
-cell area                           17,823 um2   17,964 um2
-SLVT share                          16.87%       16.82%
-hold-buffer area                    3.13%        3.11%
-clock-pin slew at TT                42.3 ps      43.5 ps
-power (estimate)                    113.7 mW     113.8 mW
+setup WNS at SS                     +16.9 ps     +3.3 ps
+hold WNS at FF                      +4.0 ps      +1.0 ps (estimate, at a
+                                                 data macro's input)
+data nets over 80 ps at SS          365          1 (88.0 ps)
+standard cells                      125,032      126,653
+cell area                           17,594 um2   17,748 um2
+SLVT share                          17.93%       17.83%
+hold-buffer area                    3.14%        3.19%
+clock-pin slew at TT                44.1 ps      44.5 ps
+power (estimate)                    113.3 mW     113.4 mW
 ==================================  ===========  ==========================
 
 The clock tree, its wires, the macros, pins and power grid are A0's in
-B0 (the sign-off's frozen check and the own B0 checks). The three B0
-swaps on registers change their clock-pin load, which moved the clock
-figures slightly. The own clock check on the B0 database is listed below
-against A0's, in func mode.
+B0 (the sign-off's frozen check and the own B0 checks). Swaps and hold
+buffers on register inputs change the load on the tree slightly, which
+moved the clock figures by under 0.5 ps. The own clock check on the B0
+database is listed below against A0's, in func mode.
 
 ==================================  ==================  ==================
-Clock figure                        A0 (R14)            B0 on R14
+Clock figure                        A0 (R17)            B0 on R17
 ==================================  ==================  ==================
-insertion at SS / FF                343.4 / 254.7 ps    343.5 / 254.8 ps
-skew at SS / FF                     76.5 / 66.4 ps      76.7 / 66.4 ps
-macro offsets at SS                 -11.1 to +11.0 ps   -11.9 to +10.7 ps
-macro offsets at FF                 -14.4 to +5.4 ps    -14.4 to +5.1 ps
-clock-tree slew at SS / FF          104.2 / 101.0 ps    105.2 / 101.8 ps
+insertion at SS / FF                335.6 / 237.8 ps    335.5 / 238.3 ps
+skew at SS / FF                     66.5 / 43.9 ps      66.4 / 44.3 ps
+macro offsets at SS                 -13.3 to +13.2 ps   -13.2 to +13.6 ps
+macro offsets at FF                 -11.6 to +12.1 ps   -11.5 to +12.4 ps
+clock-tree slew at SS / FF          71.2 / 68.3 ps      70.6 / 68.6 ps
 ==================================  ==================  ==================

@@ -340,8 +340,11 @@ standard cells green, hold buffers orange, clock cells black, pins red.
 - The mutant check passed (26 of 30, control 19 of 20) with two survivors
   that earlier draws did not hold: mutant 29 (the bridge's held write data
   loaded at every cfg_clk edge) and mutant 103 in control logic (reset
-  value of ``stack_unit.s14_valid`` inverted). Neither has a test or a
-  written proof yet, and both are listed as misses.
+  value of ``stack_unit.s14_valid`` inverted). Two extra bench runs of the
+  sign-off configuration now catch them, test=ratio (mutant 29, commit
+  30b9f1f) and test=replay (mutant 103, commit 85822d0): the sign-off's
+  bench and mutants checks, run alone in a worktree of those commits,
+  gave 27 of 30 and 20 of 20 (design review, section 3).
 - The scan flush of the final netlist passed: 8 chains, 14,807 flops, no
   mismatch (shift 1,933 s).
 - B0 on R17 ran after the sign-off. Its repair stage stopped once on

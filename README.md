@@ -9,91 +9,55 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r14_final.png)
+![Final layout](runs/r17_final.png)
 
-The picture is the final layout of run R14, the A0 signed off on the RTL
-before commit af300b6 (macros blue, standard cells green, hold buffers
-orange, clock cells black, pins red).
+The picture is the final layout of run R17, the A0 of the current RTL
+(macros blue, standard cells green, hold buffers orange, clock cells black,
+pins red).
 
 ## 1 Status
 
-The RTL changed at commit af300b6, which mends two reset bugs (section 4).
-No database of the current RTL is signed off yet. Run R17
-(`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS,
-with the flow of commit b835c59. Its sign-off (`signoff run
-signoff/rnc.toml --record`, commit 24bbfb9) ended in SIGNOFF OPEN: 27
-checks passed, and the goals check is open only on the pending workload
-item below. It reads setup +16.9 ps at SS and hold +4.0 ps at FF, clock-pin
-slew 44.1 ps at TT, port registers within 25.0 ps of the mean, IR drop
-2.17% and power 113.3 mW (estimate). Its own checks passed 188 of 188
-(clock at SS: insertion 335.6 ps, skew 66.5 ps, tree pins within 71.2 ps),
-the scan flush of its netlist passed on all 8 chains (14,807 flops), and
-the four-state reset of its netlist passed. B0 on R17 (`make b0`, with the
-change cap of 5,001) was past its route with no marker when this README
-was last changed, and has no sign-off yet. Its repair stage first stopped
-on `miss_addr[5]`, which A0 routed on M2 under a data macro; the stage now
-gives such a net its best driver size and a new route (commit 0b5cbb2).
+Neither revision of the current RTL is signed off. The RTL changed at
+commit af300b6, which mends two reset bugs (section 4). Run R17
+(`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS, with
+the flow of commit b835c59. Its sign-off (`signoff run signoff/rnc.toml
+--record`, commit 24bbfb9) ended in SIGNOFF OPEN: 27 checks passed, and the
+goals check is open only on the workload item of `signoff/pending`. It
+reads setup +16.9 ps at SS and hold +4.0 ps at FF, clock-pin slew 44.1 ps
+at TT, port registers within 25.0 ps of the mean, IR drop 2.17% and power
+113.3 mW (estimate). Its own checks passed 188 of 188, the scan flush of
+its netlist passed on all 8 chains (14,807 flops), and the four-state reset
+of its netlist passed.
 
-The sign-off's goal of 2.0 cycles per node test stands in
-`signoff/pending` for A0 and B0: the bench's workload run gives 2.0001,
-from a rare decision slot without a node test that the RTL before
-af300b6 has as well (R17 record, section 4).
+The workload run of the bench gives 2.0001 cycles per node test against
+the goal of 2.0. The loss is a decision slot that a blocked park holds
+although the park goes through at the edge before it, twice in 91,250
+cycles (design review, I-13). The RTL does what the specification's park
+rule asks, and the RTL before af300b6 loses the same slots. A change that
+holds the slot only when the next write edge also pushes into levels 0
+and 1 gave 2.0000 and passed the twelve bench runs in a scratch copy. It is
+not in the RTL, because it needs a new A0.
 
-On the RTL before that change, revision A0 was **signed off**: run R14 (`runs/r14_clock_trim.rst`) ended in
-SIGNOFF PASS with 27 checks passed and no pending row, and every own check
-passed. R14 resumed R13 from its marker stage and added a clock trim stage
-on the extracted route: two registers that hung on fifth-level branch nets
-moved below a leaf buffer, and the ray store lost a delay cell that the
-timing ECO had chosen on stale parasitics. That took the skew at SS from
-93.3 to 76.5 ps, the ray store from +15.9 to -6.6 ps against the register
-mean, and the worst clock-pin slew at TT from 60.247 to 42.3 ps.
+B0_STATUS
 
-B0 is not signed off. Its sign-off on R14's final database ended in
-SIGNOFF OPEN: 27 checks passed, and the electrical check's slew items are
-open on the tool row of `signoff/pending`, which holds the frozen clock
-tree to the 80 ps data-net limit. Those items also hold three data nets at
-82.2 to 82.7 ps at SS, which are misses of the design: their drivers are
-SLVT already, and every incremental route after a resize held the same 32
-markers (`runs/b0_r14.rst`). B0 changed 1,520 cells against the cap of
-5,081, closes setup at +2.1 ps at SS and hold at +3.7 ps at FF under 10
-ps of uncertainty, and its frozen check finds no change to ports, pins,
-outline, clock tree or logic. Its release run failed on the electrical
-check, since the release bars allow no open item, and on the rtl check,
-which the `--record` run on the same database had passed 7 of 7; that
-difference was not traced.
+On the RTL before af300b6, revision A0 was **signed off**: run R14
+(`runs/r14_clock_trim.rst`) ended in SIGNOFF PASS with 27 checks passed and
+no pending row, and every own check passed. B0 on R14 was not signed off
+(`runs/b0_r14.rst`).
 
-The flow has changed since R14 and has not yet produced a signed-off
-database. From commit db69159 on, the tree stage repairs its own slew,
-branch sinks and late macros, global route uses layer RC fitted to R14's
-extraction, one ECO mends setup, slew and hold by threshold swaps before
-it adds any cell, the post-route clock ECO and trim stages are gone, and
-stages are kept by the content of their inputs. From commit be213d3 on,
-the tree stage repairs slew by clones of the driver instead of repeaters
-in series, and takes out the tree builder's delay buffer when the register
-tree arrives late. A macro stage after global route delays early macros,
-and a clock gate on the global routes must pass before the detailed route
-starts (specification, sections 8.4, 8.5 and 13). R14 itself was built by
-the flow of commit b41df47.
+R17 is the first A0 of the flow that followed R14. Its tree stage repairs
+its own slew, branch sinks and late macros, global route uses layer RC
+fitted to R14's extraction, one ECO mends setup, slew and hold by threshold
+swaps before it adds any cell, and stages are kept by the content of their
+inputs. Against R14, its tree at SS has an insertion of 335.6 ps, a skew of
+66.5 ps and no tree pin over 71.2 ps (R14: 343.4, 76.5 and 104.2 ps), own
+clock check. Release 1.0 has not been made.
 
-The development run R16 (`runs/r16_tree_balance.rst`, on R14's placement)
-is the new flow's best A0 so far. On the extraction of its detailed route
-(flow of commit c6d3ffc up to the route), its tree at SS has an insertion
-of 303.0 ps, a skew of 54.4 ps and no tree pin over 75.8 ps (R14: 343.4,
-76.5 and 104.2 ps; R15: 367.5, 106.2 and 73.1 ps), own clock check. No
-sign-off has run on R16 yet.
-
-Release 1.0 has not been made. B0's misses stand listed after three
-attempts (B0 on R13, then B0 on R14 with resizes and with swaps alone), and
-`signoff run --release` passed on A0 (R14, 28 checks) and failed on B0 on
-its electrical and rtl checks. The release's last step, `make signoff` from a clean
-checkout of the release commit, takes about 9.5 hours of runs by the stage
-times of R11 to R14 and of B0 on R14, and it has not been run.
-
-The table gives each target against its measured figure and the run that gave it. R14 and B0 on R14 are of the RTL before commit af300b6, and R16 of its flow before commit f17691d. R14's figures are in its run record (`runs/r14_clock_trim.rst`), section 4.
+The table gives each target against its measured figure and the run that gave it. R17 and B0 on R17 are of the current RTL. R17's figures are in its run record (`runs/r17_reset_mends.rst`), sections 6 and 7, and B0's in `runs/b0_r17.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 2.0 cycles per node test at most | 2.0001, pending (2.0000 on the RTL before af300b6, whose window held no lost slot) | bench `test=workload`, CI sign-off part on commit 6f76a11 |
+| Sustained rate | 2.0 cycles per node test at most | 2.0001, pending: two decision slots held for a park that was no longer blocked (design review, I-13) | bench `test=workload`, R17 sign-off |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
 | Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,302 (sign-off count), 125,032 in the final database | R17 |
 | Utilization at floorplan | 52% | 52.39% (51.98% in the floorplan log, difference not traced) | R17, own check |
@@ -122,37 +86,32 @@ because the fakeram views are typical only.
 ## 2 Sign-off
 
 The project's sign-off is `signoff run signoff/rnc.toml`, and only its
-`SIGNOFF PASS` counts as signed off. Run R14's second sign-off ended in
-SIGNOFF PASS; its first had failed on R13's clock-pin slew row, which the
-pending list still held when it started, as nothing failed under it. A
-third run with the release bars (`--release`) also ended in SIGNOFF PASS,
-with the 23 recorded figures of `runs/signoff.csv` compared. Its checks are
-listed below.
+`SIGNOFF PASS` counts as signed off. The sign-off of R17's A0 ended in
+SIGNOFF OPEN, with its checks as listed below.
 
-| Check | R14 | Note |
+| Check | R17 | Note |
 |---|---|---|
 | size, placement, structure, grid, design | pass | |
 | bench, coverage, equiv, gatesim | pass | bench runs on both netlists from random starts |
 | crossings, routing, ir, lvs, parasitics, macros, corners, power, constrained, exceptions, sdc | pass | |
-| electrical, slack | pass | setup +5.2 ps at SS, hold +5.5 ps at FF |
-| clocks | pass | clock-pin slew 42.3 ps at TT, port registers within 27.8 ps of the mean |
-| drc, mutants, goals | pass | DRC deck on 134 of 667 windows; 27 of 30 mutants and 19 of 20 in control logic caught by the design's own bench |
-| rtl | pass | 8 of 47,199 compare points rest on random cycles |
+| electrical, slack | pass | setup +16.9 ps at SS, hold +4.0 ps at FF |
+| clocks | pass | clock-pin slew 44.1 ps at TT, port registers within 25.0 ps of the mean |
+| drc | pass | DRC deck on 134 of 667 windows; 78,804 markers in 16 rules that stock blocks break too, not judged |
+| mutants | pass | 26 of 30, and 19 of 20 in control logic; the two survivors are now caught by the extra bench runs test=ratio and test=replay (27 of 30 and 20 of 20 in a run of the bench and mutants checks alone) |
+| rtl | pass | 10 of 47,325 compare points rest on random cycles |
+| goals | open | workload 2.0001 cycles per node test, pending (section 1) |
 | levels, faults, record | not applicable | the block is flat; no fault is listed; `--record` wrote `runs/signoff.csv` |
 | lock | pass in the project folder and in CI | not applicable in a worktree outside it |
 | antenna, frozen, rebuilt | not applicable | the kit has no antenna rules; no freeze or rebuilt view is listed |
 
 The block is flat, so the level check and flat timing across levels have
 nothing to judge. B0's sign-off (`signoff/rnc_b0.toml`) holds every pin to
-its 80 ps transition limit, clock-tree pins too, while the B0 rule is 80 ps
-on data nets with the tree frozen at A0's 120 ps. No SDC form keeps the
-check to data nets: an OpenSTA session with 80 ps on data paths and 120 ps
-on clock paths also held clock pins to 80 ps. That item stands in
-`signoff/pending` as a tool row, and `scripts/check_b0_slew.tcl` measures
-data nets at 80 ps and clock nets at 120 ps in its place. The B0 sign-off
-of B0 on R14 ended in SIGNOFF OPEN with 27 checks passed; the open slew
-items also hold its three data nets over 80 ps, which the own check fails
-on (`runs/b0_r14.rst`, section 5).
+the 80 ps transition limit, clock-tree pins too, while the B0 rule is 80 ps
+on data nets with the tree frozen at A0's 120 ps. On R14 that held 22 tree
+pins over 80 ps, and the item stood in `signoff/pending` as a tool row. R17's
+tree stays under 80 ps at every pin, so B0 on R17 meets the check as it
+stands, and the row was taken out. `scripts/check_b0_slew.tcl` still
+measures data nets at 80 ps and clock nets at 120 ps.
 
 ## 3 Own checks
 
