@@ -38,7 +38,17 @@ holds the slot only when the next write edge also pushes into levels 0
 and 1 gave 2.0000 and passed the twelve bench runs in a scratch copy. It is
 not in the RTL, because it needs a new A0.
 
-B0_STATUS
+B0 on R17 (`runs/b0_r17.rst`) changed 1,886 cells against the cap of
+5,001 and closes setup at +3.3 ps at SS and hold at +1.0 ps at FF under
+10 ps of uncertainty. A new resize stage grew six drivers into empty sites
+over their own wires and left one data net over 80 ps (`net24993`, 88.0 ps
+at SS, at the ray store's write-data pin). Its sign-off ended in SIGNOFF
+FAIL: 26 checks passed, the electrical check is open on that net alone and
+on no clock pin, goals on the workload item, and the rtl check failed with
+485 result-bank registers unpaired while the equiv check proved the
+netlist equal to the synthesized one. A stage that gives the last listed
+net a larger driver and a new route (`flow/b0_reroute.tcl`) was running
+when this README was last changed.
 
 On the RTL before af300b6, revision A0 was **signed off**: run R14
 (`runs/r14_clock_trim.rst`) ended in SIGNOFF PASS with 27 checks passed and
@@ -64,7 +74,7 @@ The table gives each target against its measured figure and the run that gave it
 | Outline | about 1.3:1, die at most 63,000 um2 | 280.42 x 215.73 um core (1.300:1), die 62,657.5 um2 | R17, sign-off |
 | Setup at SS, routed | 0 ps or better | +16.9 ps | R17, sign-off |
 | Hold at FF, routed | 0 ps or better | +4.0 ps (func and shift, at a stack macro's write-data pin, estimate) | R17, sign-off |
-| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps; B0: 3 data nets over 80 ps at SS (82.2 to 82.7 ps), none at FF | R14, sign-off; B0 on R14, sign-off and own check |
+| Data-net transition | 120 ps (A0), 80 ps (B0) | A0: no pin over 120 ps (118.1 ps at SS); B0: 1 data net over 80 ps at SS (88.0 ps), none at TT and FF | R17, sign-off; B0 on R17, sign-off and own check |
 | Clock-pin slew at TT | 60 ps | 44.1 ps | R17, sign-off |
 | Port registers against the mean | 30 ps | 25.0 ps (SS), 20.8 ps (TT), 18.1 ps (FF) | R17, sign-off |
 | Clock-tree slew | 120 ps (SDC); 80 ps own target, so that B0's frozen tree meets B0's limit | 71.2 ps (SS), 67.5 ps (TT), 68.3 ps (FF) | R17, own check |
@@ -76,9 +86,9 @@ The table gives each target against its measured figure and the run that gave it
 | Static IR drop | 3% per rail | 2.17% (VSS), 2.11% (VDD) | R17, sign-off |
 | Power | - | 113.3 mW (estimate) | R17, sign-off |
 | Routing | M2 to M7, no violation | 0 router markers; sign-off routing and drc pass | R17 |
-| B0 changed cells | 4% of A0's standard cells (5,081) | 1,520 | B0 on R14, sign-off |
-| B0 setup at SS, hold at FF (10 ps) | 0 ps or better | +2.1 ps, +3.7 ps | B0 on R14, sign-off |
-| B0 SLVT share, hold buffers | 32%, 10% | 16.82%, 3.11% | B0 on R14, own check |
+| B0 changed cells | 4% of A0's standard cells (5,001) | 1,877 (1,886 by the stages' own count) | B0 on R17, sign-off |
+| B0 setup at SS, hold at FF (10 ps) | 0 ps or better | +3.3 ps, +1.0 ps (estimate, at a data macro's input) | B0 on R17, sign-off |
+| B0 SLVT share, hold buffers | 32%, 10% | 17.83%, 3.19% | B0 on R17, own check |
 
 The figures through a fakeram macro, and the macro power, are estimates,
 because the fakeram views are typical only.
