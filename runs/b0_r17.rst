@@ -7,8 +7,10 @@ record), with the B0 constraints: hold uncertainty 10 ps, data nets at
 standard cells (5,001). Every stage ran with ``make b0`` in the project
 folder, in order and once, apart from the repair, which ran twice
 (section 1), and the new resize stage, whose first two runs resized
-nothing (section 3). The database of record comes from the flow of commit
-9f96d29.
+nothing (section 3). The reroute stage and the final stage after it ran
+on a copy of that build folder while the first sign-off ran on the
+resize stage's database, and the copy then took the folder's place. The
+database of record comes from the flow of commit a715be4.
 
 1 Repair
 --------
@@ -89,14 +91,41 @@ though cells stand inside them. The third run resized six drivers:
    net26596      place26596 BUFx3_ASAP7_75t_SL -> BUFx4_ASAP7_75t_SL, 85.2 -> 72.7 ps
    changes: 1880 from the repair and swaps, 6 resized and 0 moved here, 1886 of 5001
 
-``net24993`` stays over. Its driver ``place24993`` (BUFx5_SL, flipped)
+``net24993`` stayed over. Its driver ``place24993`` (BUFx5_SL, flipped)
 drives the ray store's write-data pin ``wd_in[53]`` from 27 um below the
 macro's lower edge. An AO32x1 abuts it on its growth side, and no larger
-buffer keeps the vias of both its nets on its pins. The final stage lets it
-through as listed, to the sign-off and the own slew check, which fail on
-it.
+buffer keeps the vias of both its nets on its pins. The sign-off of that
+database held it as the only pin over 80 ps (section 6).
 
-4 Stages and figures
+4 Reroute of the last net
+-------------------------
+
+The reroute stage (``flow/b0_reroute.tcl``) gives each net that the resize
+stage lists the smallest larger cell of its function that reaches 72 ps on
+the present wire, legalizes it with every other cell locked, and routes the
+nets on its pins again on the routed database, with no full route after
+it. A route that leaves markers stops the stage. It then extracts the
+route and lists every net over 80 ps for the final stage.
+
+.. code-block:: text
+
+   before: setup 3.3 ps at SS, hold 1.0 ps
+   net24993   place24993 BUFx5_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, 88.0 -> 71.6 ps on the present wire
+   nets to reroute: 4
+   detailed route retries: 1
+   markers: 0
+   changes: 1886 before, 1 resized and 1 moved here, 1888 of 5001
+   after: setup 3.5 ps at SS, hold 0.9 ps at FF, 13.6 ps at SS, 0 data nets over 80 ps
+
+The buffer moved 0.8 um. As every incremental route on these placements
+has, the first attempt stopped at DRT-1231 on the scan-in pin of an
+untouched flop (``fetch.window.way[1]``), and the retry routed again with
+that net's wires removed. The second attempt held 45 markers after its
+first iteration, 14 after its second and none after its fifth. Unlike the
+resizes of B0 on R14, whose routes held 32 markers to the 64th iteration,
+this one changed a single buffer in a row with room.
+
+5 Stages and figures
 --------------------
 
 The stages of the database of record are listed below with their wall
@@ -112,38 +141,40 @@ markers            56 s      1.8 GB    nothing to do
 extraction         124 s     2.1 GB
 swaps              304 s     4.0 GB    31 swaps, 1,880 of 5,001
 resize             274 s     4.4 GB    6 drivers grown in place, 1,886 of 5,001
-final              345 s     4.6 GB    1 listed net left over, database written
-GDS                29 s      1.1 GB
+reroute            6,428 s   39.7 GB   1 driver resized and moved, 4 nets routed
+                                       again, one retry, 0 markers, 1,888 of 5,001
+final              446 s     4.6 GB    no net over 80 ps, database written
+GDS                43 s      1.1 GB
 =================  ========  ========  =============================================
 
 The figures of each step are listed below: on A0's extraction with
 placement estimates for changed nets (repair), on the route's extraction
-(route, swaps, resize), and on the final extraction (final). Hold is under
-B0's 10 ps uncertainty.
+(route, swaps, resize), on the reroute's own extraction, and on the final
+extraction (final). Hold is under B0's 10 ps uncertainty.
 
-==========================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure                      A0 final    repair      route       swaps       resize      final
-==========================  ==========  ==========  ==========  ==========  ==========  ==========
-setup WNS at SS             +16.9 ps    +7.9 ps     +3.3 ps     +3.3 ps     +3.3 ps     +3.3 ps
-hold WNS at FF              -1.0 ps     +3.0 ps     +1.0 ps     +1.0 ps     +1.0 ps     +1.0 ps
-hold WNS at SS              +10.1 ps    +13.5 ps    +13.4 ps    +13.4 ps    +13.4 ps    +13.4 ps
-data nets over 80 ps        365         1           29          7           1           1
-worst data-net slew         118.1 ps    81.6 ps     95.8 ps     88.0 ps     88.0 ps     88.0 ps
-==========================  ==========  ==========  ==========  ==========  ==========  ==========
+==========================  =========  =========  =========  =========  =========  =========  =========
+Figure                      A0 final   repair     route      swaps      resize     reroute    final
+==========================  =========  =========  =========  =========  =========  =========  =========
+setup WNS at SS             +16.9 ps   +7.9 ps    +3.3 ps    +3.3 ps    +3.3 ps    +3.5 ps    +3.5 ps
+hold WNS at FF              -1.0 ps    +3.0 ps    +1.0 ps    +1.0 ps    +1.0 ps    +0.9 ps    +0.9 ps
+hold WNS at SS              +10.1 ps   +13.5 ps   +13.4 ps   +13.4 ps   +13.4 ps   +13.6 ps   +13.6 ps
+data nets over 80 ps        365        1          29         7          1          0          0
+worst data-net slew         118.1 ps   81.6 ps    95.8 ps    88.0 ps    88.0 ps    80.0 ps    80.0 ps
+==========================  =========  =========  =========  =========  =========  =========  =========
 
 .. figure:: b0_r17_final.png
 
    Final layout of B0 on R17 (macros blue, standard cells green, hold
    buffers orange, clock cells black, pins red).
 
-5 Sign-off and own checks
+6 Sign-off and own checks
 -------------------------
 
-The B0 sign-off of this database (``make signoff_b0`` with
-``SIGNOFF_FLAGS=--record``, 3,511 s for its longest check) ended in
-SIGNOFF FAIL. Twenty-six checks passed. The electrical check held one pin
-over 80 ps at SS, in func and shift, and no clock pin at any corner, so
-the command's fault that the B0 tool row described, 80 ps on the frozen
+The first B0 sign-off, of the resize stage's database (``make
+signoff_b0`` with ``SIGNOFF_FLAGS=--record``, 3,511 s for its longest
+check), ended in SIGNOFF FAIL. Twenty-six checks passed. The electrical
+check held one pin over 80 ps at SS, in func and shift, and no clock pin
+at any corner, so the command's fault that the B0 tool row described, 80 ps on the frozen
 tree's pins, does not show on R17, whose tree the own clock check holds
 to 80 ps. The tool row was taken out of ``signoff/pending`` after this
 run. The goals check is open on the workload item, and the rtl check
