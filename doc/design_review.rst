@@ -423,13 +423,15 @@ sign-off bench may not reach inside the design and also runs on netlists.
        transition, setup and hold, which keep every wire, and the change
        count taken again (specification, section 11.1). A net whose driver
        is already SLVT goes to a resize stage that grows the driver into
-       empty sites over its own wires, and is listed if none fits.
+       empty sites over its own wires, or failing that to a reroute stage
+       that resizes it and routes its nets again.
      - B0 final stage figures and the B0 sign-off.
-     - open: on R14 the swaps took 31 of the route's 34 nets over 80 ps
-       under it. Three nets with SLVT drivers stay at 82.2 to 82.7 ps at
-       SS, because every reroute after resizing their drivers held 32
-       markers (record of B0 on R14, sections 2 and 3, flow of commit
-       cb3e042)
+     - fixed on R17: the swaps took 22 of the route's 29 nets over 80 ps
+       under it, the resize stage six more over their own wires, and the
+       reroute stage the last with no marker, so B0 on R17 has no data net
+       over 80 ps (worst 79.99 ps at SS, record of B0 on R17, flow of
+       commit a715be4). On R14 three nets had stayed at 82.2 to 82.7 ps,
+       as every reroute after resizing their drivers held 32 markers
    * - C-01
      - One BUFx4 stage was taken as 18 ps, but it is about 21 ps at SS and
        13 ps at FF. Rounding gave 2 stages for a 27 ps shortfall, so the

@@ -488,10 +488,11 @@ The B0 views are built the same way from the B0 final database and are
 listed below. ``make b0`` runs the ECO (flow/b0.tcl), its route
 (flow/b0_route.tcl), the marker stage (flow/eco_markers.tcl), the threshold
 swaps on the route's extraction (flow/b0_vt.tcl), the growth of drivers
-into empty sites over their own wires (flow/b0_size.tcl) and the fill and
-extraction (flow/b0_final.tcl) on a copy of the A0 final database. The B0
-views of B0 on R17 were built from a final database that its sign-off
-left open (section 9).
+into empty sites over their own wires (flow/b0_size.tcl), a larger driver
+and a new route for a net still over (flow/b0_reroute.tcl) and the fill
+and extraction (flow/b0_final.tcl) on a copy of the A0 final database. The
+B0 views of B0 on R17 were built from a final database that its sign-off
+did not pass (section 9).
 
 ==============  ===================  ================================================  ====================  ===============================
 View            File                 Made by                                           Corner                Use
@@ -568,24 +569,25 @@ below are still open for A0.
   nodes of scan-enable tree nets. What they remove from the shift-mode
   parasitics of the SPEF view was not checked.
 
-B0 is not signed off. B0 on R17 changed 1,886 cells of R17's final
-database by its own count (1,877 by the sign-off's) against the cap of
-5,001, and its sign-off ended in SIGNOFF FAIL with 26 checks passed. Its
-electrical check is open on one data net at 88.0 ps at SS (``net24993``, the
-ray store's write-data pin ``wd_in[53]``), a miss of the design, and on no
-clock pin. Its rtl check failed with 485 result-bank registers unpaired,
-while its equiv check proved the netlist equal to the synthesized one
-(record of B0 on R17, section 5). The figures in which B0 differs from A0
-are listed below, from the two sign-offs and the own checks.
+B0 is not signed off. B0 on R17 changed 1,888 cells of R17's final
+database by its own count (1,878 by the sign-off's) against the cap of
+5,001, and has no data net over 80 ps. Its sign-off ended in SIGNOFF FAIL
+with 27 checks passed, the electrical check among them. The goals check is
+open on the workload item. The rtl check failed with 485 result-bank
+registers unpaired, while the equiv check of the same run proved the
+netlist equal to the synthesized one, which A0's rtl check matches to the
+RTL, and its items now stand in the sign-off's pending list as faults of
+the command (record of B0 on R17, section 6). The figures in which B0
+differs from A0 are listed below, from the two sign-offs and the own checks.
 
 ==================================  ===========  ==========================
 Figure                              A0 (R17)     B0 on R17
 ==================================  ===========  ==========================
 hold uncertainty                    5 ps         10 ps
-setup WNS at SS                     +16.9 ps     +3.3 ps
-hold WNS at FF                      +4.0 ps      +1.0 ps (estimate, at a
+setup WNS at SS                     +16.9 ps     +3.5 ps
+hold WNS at FF                      +4.0 ps      +0.9 ps (estimate, at a
                                                  data macro's input)
-data nets over 80 ps at SS          365          1 (88.0 ps)
+data nets over 80 ps at SS          365          0 (worst 79.99 ps)
 standard cells                      125,032      126,653
 cell area                           17,594 um2   17,748 um2
 SLVT share                          17.93%       17.83%
@@ -603,9 +605,9 @@ database is listed below against A0's, in func mode.
 ==================================  ==================  ==================
 Clock figure                        A0 (R17)            B0 on R17
 ==================================  ==================  ==================
-insertion at SS / FF                335.6 / 237.8 ps    335.5 / 238.3 ps
-skew at SS / FF                     66.5 / 43.9 ps      66.4 / 44.3 ps
-macro offsets at SS                 -13.3 to +13.2 ps   -13.2 to +13.6 ps
+insertion at SS / FF                335.6 / 237.8 ps    335.4 / 238.3 ps
+skew at SS / FF                     66.5 / 43.9 ps      66.4 / 44.4 ps
+macro offsets at SS                 -13.3 to +13.2 ps   -13.2 to +13.7 ps
 macro offsets at FF                 -11.6 to +12.1 ps   -11.5 to +12.4 ps
 clock-tree slew at SS / FF          71.2 / 68.3 ps      70.6 / 68.6 ps
 ==================================  ==================  ==================

@@ -1166,9 +1166,14 @@ resize               On the same extraction: a driver still over 80 ps takes the
                      on the new pin of the same name and at M1 spacing from the cell's
                      other shapes, and that brings the net to 78 ps with hold and setup
                      at 1 ps. No wire changes and no route follows.
+reroute              Only for a net that the resize stage lists: the smallest larger
+                     driver that reaches 72 ps on the present wire, legalized with every
+                     other cell locked, and the nets on its pins routed again on the
+                     routed database. Stops on a marker. Extracts the route and lists
+                     every net over 80 ps.
 final                Fill, extraction, and the B0 figures, which stop the flow unless hold
                      and setup close and every data net over 80 ps is one that the
-                     resize stage listed.
+                     reroute stage listed.
 ===================  ====================================================================
 
 The swap stage follows run R13, whose B0 route moved 31 data nets that the
@@ -1182,9 +1187,10 @@ only a larger cell that keeps every wire of its nets where it is. The
 kit's buffers keep their input pin and the start of their output strip at
 the same place in every size, so a buffer can grow over its own wires
 where the sites beside it are empty. A net that no such cell mends is
-listed and fails the sign-off and the own slew check. On B0 of R17 the
-resize stage took six of the seven nets that the swaps left (record of B0
-on R17, section 3).
+passed to the reroute stage, which resizes it and routes its nets again.
+On B0 of R17 the resize stage took six of the seven nets that the swaps
+left, and the reroute the seventh with no marker (record of B0 on R17,
+sections 3 and 4).
 
 11.2 Change budget
 ------------------
