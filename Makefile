@@ -76,7 +76,7 @@ FORCE:
 
 CONFIG := flow/config.mk flow/load.tcl constraints/rnc_func.sdc
 
-IN_synth        := design.json flow/config.mk $(RTL)
+IN_synth        := design.json flow/config.mk scripts/canonical_netlist.py $(RTL)
 IN_floorplan    := flow/floorplan.tcl $(CONFIG)
 IN_macro_place  := flow/macro_place.tcl
 IN_pin_place    := flow/pin_place.tcl
@@ -116,10 +116,17 @@ synth: $(BUILD)/synth/1_synth.odb
 # Synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS, so a change of
 # the constraints alone starts from the floorplan.
 # The stock synthesis follows dates, so its results are removed first.
+# Yosys numbers its cells in an order that changes from run to run, and
+# the placer takes them in file order: the netlist is put in a fixed
+# order (scripts/canonical_netlist.py) before the database is made.
 $(BUILD)/synth/1_synth.odb: $(SUMS)/synth.sum
 	mkdir -p $(BUILD)
 	rm -f $(BUILD)/synth/1_*
-	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s %M KB" $(SHARED) $(ORFS) synth
+	env time -a -o $(BUILD)/stage_times.txt -f "synth %e s %M KB" \
+	  $(SHARED) $(ORFS) $(BUILD)/synth/1_2_yosys.v
+	python3 $(ROOT)/scripts/canonical_netlist.py $(BUILD)/synth/1_2_yosys.v
+	env time -a -o $(BUILD)/stage_times.txt -f "synth_odb %e s %M KB" \
+	  $(SHARED) $(ORFS) synth
 
 # ----------------------------------------------------------------------------
 # Floorplan

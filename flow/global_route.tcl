@@ -89,15 +89,29 @@ check_placement -verbose
 # ahead of the detailed route. It comes after the timing repair: placed
 # before it, its edits outside the resizer stopped repair_design with
 # EST-0104 (inconsistent parasitics state).
+#
+# A clone hangs on its driver's input net and adds load and wire there, so
+# each pass is timed on new global routes and the next mends what the last
+# one left; a single pass left a clone's own input at 107.1 ps at SS.
 source $::env(FLOW_DIR)/clock_balance.tcl
-global_route -start_incremental
-set tree_edits [repair_tree_slew 77.0 30.0 clkbuf_route_slew]
-puts "tree slew edits on global routes: $tree_edits"
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_tree.rpt
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+for {set pass 0} {$pass < 4} {incr pass} {
+  global_route -start_incremental
+  set tree_edits [repair_tree_slew 77.0 30.0 clkbuf_route_slew]
+  puts "tree slew pass $pass on global routes: $tree_edits edits"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_tree.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {$tree_edits == 0} break
+}
 check_placement -verbose
+dict for {net pins} [tree_slew_over 77.0] {
+  foreach entry $pins {
+    lassign $entry iterm slew
+    puts [format "tree slew left: %s/%s %.1f ps on %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $slew [$net getName]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Reports
