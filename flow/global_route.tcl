@@ -92,7 +92,7 @@ check_placement -verbose
 #
 # A clone hangs on its driver's input net and adds load and wire there, so
 # each pass is timed on new global routes and the next mends what the last
-# one left; a single pass left a clone's own input at 107.1 ps at SS.
+# one left. Pins still over after four passes are listed for the gate.
 source $::env(FLOW_DIR)/clock_balance.tcl
 for {set pass 0} {$pass < 4} {incr pass} {
   global_route -start_incremental
