@@ -437,8 +437,8 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_dont_use $::env(HOLD_CELLS)
 
+# Mirroring follows at the start of the global-route stage
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

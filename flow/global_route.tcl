@@ -8,6 +8,12 @@ source $::env(FLOW_DIR)/load.tcl
 
 set reports $::env(BUILD_ROOT)/route
 
+# Mirroring of the tree stage's placement runs here, in a session that has
+# made no cells: in the tree stage's session, after its edits, it mirrored
+# another set of cells in each run.
+optimize_mirroring
+check_placement -verbose
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
