@@ -16,7 +16,7 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-13). The change of the clock plan for run R10 (delay chains
+them (I-01 to I-15). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
 R09 placement, which found seven faults (C-01 to C-07). The delay cells and
@@ -639,6 +639,43 @@ sign-off bench may not reach inside the design and also runs on netlists.
        twelve bench runs; the assertion fails on the present RTL in
        test=workload, core_reset, misses and one random seed. Not
        synthesized or timed, and not in the RTL, which would need a new A0
+   * - I-14
+     - Yosys numbers its pass-through buffers in an order that changes from
+       run to run. Two syntheses of one RTL wrote the same netlist lines in
+       another order, some 2,700 buffers trading pins, and the placer takes
+       cells in file order, so each clean build placed, clocked and routed
+       another design. A clean build of commit 53f23d3 on two other machines
+       stopped at the gate before the detailed route (skew 73.4 ps, stack
+       level 6 at +14.0 ps, a tree pin at 107.1 ps, all at SS), where R17
+       had passed it; R17's database cannot be built again. With the
+       order fixed, the tree stage's mirroring, run after its own edits in
+       the same session, still mirrored 51,098 cells in one run and 51,097
+       in another.
+     - serious
+     - The synthesized netlist is put in a fixed order before its database
+       is made: the numbered cells of each master take the sorted list of
+       their pin lists (``scripts/canonical_netlist.py``). The mirroring
+       after the tree runs at the start of the global-route stage, in a
+       session that has made no cells (specification, section 13.1).
+     - Two builds of one commit side by side, compared file by file.
+     - fixed in run R18 as far as the gate: two builds of commit 2a159f5
+       gave byte-equal databases through the tree stage, and equal logs,
+       timing reports, route guides, DEF and gate reports at the
+       global-route and macro stages, whose database bytes differ (record
+       of R18). Not shown after the gate
+   * - I-15
+     - The global-route stage repaired tree pins over 77 ps in one pass and
+       did not time the tree again. A clone hangs on its driver's input
+       net, whose load and wire it adds to, so a clone's own input could
+       stand over the limit; in the clean build of 53f23d3 the gate read
+       clkbuf_route_slew_3/A at 107.1 ps.
+     - moderate
+     - Up to four passes, each on new global routes, until a pass edits
+       nothing; pins still over are listed (specification, section 8.4).
+     - Gate before the detailed route, tree pins at 77 ps.
+     - passes in run R18: the second pass edited nothing, and the gate read
+       no tree pin over 75.0 ps at SS (record of R18). The clean build of
+       53f23d3 cannot be made again, so the fix is not shown on it
    * - V-01
      - The reset tests that the requirements ask for were spread over the
        bench runs, and none started from a random state at the minimum

@@ -50,7 +50,12 @@ section 2 serve both revisions.
 The synthesized netlist of the RTL of commit af300b6 has 113,323 standard
 cells, of which 14,807 are flip-flops (synthesis report of run R17), and the
 sign-off of run R17 counts 113,302 cells on it. R17 built A0 from synthesis
-and kept no stage of an earlier run. The core is sized for 52% utilization
+and kept no stage of an earlier run. Its database cannot be built again,
+since the flow now puts the synthesized netlist in a fixed order (run R18
+record, section 2); run R18, of the current flow, has the same cell
+count, core, die and utilization at its tree stage, and its final
+database does not exist yet, so the final-database figures below are
+R17's. The core is sized for 52% utilization
 of the synthesized cells and the macros in a rectangle of 1.3:1, and the die
 adds 2.16 um on every side (Matane-RNC specification, section 7.1). The
 measured figures of run R17 are listed below, the utilization and the

@@ -892,7 +892,10 @@ register from 380.9 to 326.1 ps.
 
 The global-route stage reads the tree once more on its routed estimates,
 after its timing repair, and gives pins over 77 ps the same clone or
-stronger driver. A clone on a macro branch shortens the branch: on R16 the
+stronger driver, in up to four passes, each timed on new global routes,
+until a pass edits nothing. A clone loads its driver's input net, which
+the next pass reads. Pins still over are listed, and the gate stops the
+build on them. A clone on a macro branch shortens the branch: on R16 the
 one clone made stack level 5 35 ps earlier, 31.2 ps before the register
 mean. The macro stage after it therefore gives every macro more than 12 ps
 early on the global routes a BUFx4 (SLVT) delay cell beside its buffer for
@@ -1260,9 +1263,19 @@ document).
 -----------
 
 The flow runs ORFS for synthesis and the project's own Tcl stages after
-it, one openroad session a stage, each saving its database. The stages
-after placement are listed below with the threads that they are pinned to;
-the router's result depends on its thread count.
+it, one openroad session a stage, each saving its database. Yosys numbers
+its pass-through buffers in an order that changes from run to run, and the
+placer takes cells in file order, so the synthesized netlist is put in a
+fixed order before its database is made: the numbered cells of each master
+take the sorted list of their pin lists (``scripts/canonical_netlist.py``).
+This renames instances and changes no logic. Cell mirroring runs only
+at the start of a stage, in a session that has made no cells: run after
+the tree stage's own edits, it mirrored another set of cells in each run.
+Two builds of one commit at the pinned thread counts gave byte-equal
+databases through the tree stage, and equal reports, route guides and DEF
+through the gate (run R18).
+The stages after placement are listed below with the threads that they
+are pinned to; the router's result depends on its thread count.
 
 ===================  =======================  =======  ==============================================
 Stage                Script                   Threads  Work
@@ -1270,8 +1283,8 @@ Stage                Script                   Threads  Work
 scan stitch          flow/scan_stitch.tcl     8        chains by location
 clock tree           flow/cts.tcl             8        tree, gate clones, tree faults (section 8.4),
                                                        repair, hold to 5 ps over the SDC
-global route         flow/global_route.tcl    8        calibrated layer RC, slew, setup and hold
-                                                       repair, tree pins over 77 ps
+global route         flow/global_route.tcl    8        mirroring, calibrated layer RC, slew, setup
+                                                       and hold repair, tree pins over 77 ps
 macro stage          flow/macro_balance.tcl   8        delay cells on macros more than 12 ps early
                                                        on the global routes (section 8.4)
 gate                 scripts/gate_route.sh    4        own clock check at SS, TT and FF on the

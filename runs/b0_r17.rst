@@ -1,6 +1,9 @@
 B0 on R17: timing ECO of the current A0
 =======================================
 
+The databases of R17 and of B0 on R17 no longer exist, and no build of
+the committed files gives them again (record of R18).
+
 This is B0 on R17's final A0 database, the A0 of the current RTL (R17
 record), with the B0 constraints: hold uncertainty 10 ps, data nets at
 80 ps, clock nets at A0's 120 ps. The change cap is 4% of R17's 125,032

@@ -1,6 +1,10 @@
 R17: A0 rebuilt on the reset mends
 ==================================
 
+R17's database no longer exists, and no build of the committed files
+gives it again: its synthesis wrote the netlist in an order that changes
+from run to run, which the flow now fixes (record of R18).
+
 R17 builds A0 from synthesis on the RTL of commit af300b6, which mends two
 reset bugs: the ready and valid flops of the core ports are reset one edge
 before the core, and the register bridge takes its fields in cfg_clk with

@@ -15,4 +15,6 @@ r14,2026-12-26,final,5.2,0.0,5.5,0,0,17823,127035
 b0_r14,2026-12-26,B0 final (sign-off open),2.1,0.0,3.7,0,0,17964,128346
 r15,2026-12-27,final (development; clock misses),6.5,0.0,5.1,0,0,17832,126815
 r16,2026-12-27,detailed route (development; before the ECO),-17.4,,-9.5,0,0,,
-r17,2026-12-28,final (sign-off not ended),16.9,0.0,4.0,0,0,17594,125032
+r17,2026-12-28,final (sign-off OPEN; database not rebuilt),16.9,0.0,4.0,0,0,17594,125032
+r18,2026-12-29,tree stage,-0.5,-0.6,4.1,,,17138,120701
+r18,2026-12-29,gate (passed; detailed route under way),-14.1,-98.3,-7.4,0,,,

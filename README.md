@@ -17,7 +17,38 @@ pins red).
 
 ## 1 Status
 
-Neither revision of the current RTL is signed off. The RTL changed at
+Neither revision of the current RTL is signed off, and no database that
+the committed flow builds has been through a sign-off. The sign-off
+figures in this section and in `runs/signoff.csv` are those of run R17 and
+of B0 on R17. Their databases were built before the flow put the
+synthesized netlist in a fixed order, and no build of the committed files
+gives them again: Yosys numbered its pass-through buffers in another order
+in each run, and the placer takes cells in file order, so each clean build
+placed, clocked and routed another design (design review, I-14). A clean
+build of commit 53f23d3 on two other machines stopped at the gate before
+the detailed route with three misses at SS, so `make signoff` made no
+sign-off:
+
+| Gate item (own, global-route estimate) | Limit | Clean build of 53f23d3 |
+|---|---|---|
+| Skew over the core_clk registers | 72 ps | 73.4 ps, miss |
+| Macro offset against the register mean | -20 to +14 ps | +14.0 ps at stack level 6, miss |
+| Tree pins | 77 ps | 107.1 ps at clkbuf_route_slew_3/A (6 pins over), miss |
+
+Run R18 (`runs/r18_fixed_order.rst`) builds A0 with the flow of commit
+2a159f5, which puts the netlist in a fixed order, mirrors cells after the
+tree only in a session that has made none, and repeats the global-route
+tree-slew repair until a pass edits nothing (design review, I-15). A
+second build of the same commits beside it gave byte-equal databases
+through the tree stage, and the same logs, timing reports, route guides,
+DEF and gate report at the global-route and macro stages. R18 passed the
+gate at SS, TT and FF: skew 62.8 ps at SS, macros within -13.2 to +6.7 ps at any corner,
+no tree pin over 75.0 ps, setup -14.1 ps at SS on the global routes
+against the floor of -46.3 ps. Its detailed route had started when this
+section was written; its ECO, final database, sign-off and B0 have not
+run.
+
+The RTL changed at
 commit af300b6, which mends two reset bugs (section 4). Run R17
 (`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS, with
 the flow of commit b835c59. Its sign-off (`signoff run signoff/rnc.toml
@@ -66,7 +97,7 @@ inputs. Against R14, its tree at SS has an insertion of 335.6 ps, a skew of
 66.5 ps and no tree pin over 71.2 ps (R14: 343.4, 76.5 and 104.2 ps), own
 clock check. Release 1.0 has not been made.
 
-The table gives each target against its measured figure and the run that gave it. R17 and B0 on R17 are of the current RTL. R17's figures are in its run record (`runs/r17_reset_mends.rst`), sections 6 and 7, and B0's in `runs/b0_r17.rst`.
+The table gives each target against its measured figure and the run that gave it. R17 and B0 on R17 are of the current RTL, on databases that the committed flow does not build again. R17's figures are in its run record (`runs/r17_reset_mends.rst`), sections 6 and 7, and B0's in `runs/b0_r17.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -194,7 +225,9 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make early` | `signoff run --early` on the placed database |
 
 `build/` may be a link to a cache folder; every stage rebuilds from committed
-files. A stage runs again when the content of its committed inputs changes,
+files, and two builds of one commit at the pinned thread counts gave
+byte-equal databases through the tree stage and equal reports through the
+gate (run R18). A stage runs again when the content of its committed inputs changes,
 not their dates (`build/rnc/sums/`), so a checkout laid anew over a build
 folder that came back resumes at the first changed stage; `make -n final`
 lists the stages that would run. Stages that route, and the sign-offs, take
@@ -219,7 +252,7 @@ and the sign-off 32 minutes at 13.1 GB.
 | `tests/` | `cases/` generated testbench cases; unit tests of the tester, the fetch unit and the core; `checks/` assertions bound into the unit tests; `slab/` slab proof; `start/` bench resets from random starts |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the own Tcl stages |
-| `scripts/` | the flow's own checks |
+| `scripts/` | the flow's own checks, the netlist order step and the clock trace |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, box tester, design review, integration notes |
 | `runs/` | run table and run records |
