@@ -161,13 +161,68 @@ standard cells green, hold buffers orange, clock cells black, pins red.
 
 .. image:: r18_route.png
 
-5 Not run, and open
+5 Detailed route, ECO and final
+-------------------------------
+
+The detailed route (12 threads, 2,806 s, 36.8 GB) ended with no marker
+after eight iterations (39,597, 5,955, 4,516, 131, 5, 1, 1 and 0). On its
+extraction setup read +2.7 ps at SS and hold -5.0 ps at FF. The ECO
+(2,148 s, 41.8 GB) and the stages after it:
+
+.. code-block:: text
+
+   threshold swaps: 2 cells, setup 7.9 ps at SS, hold -5.0 ps
+   macro delay cells: 3, setup 7.9 -> 7.9 ps, hold -5.0 -> -5.0 ps
+   [INFO RSZ-0039] Resized 5 instances.
+   [INFO RSZ-0038] Inserted 5 buffers in 8 nets.
+   detailed route retries: 0
+   markers left for the marker stage: 0
+   threshold swaps: 124, hold at FF 2.652725 ps, setup at SS 7.904899 ps
+   setup_wns_slow_ps 7.9
+   hold_wns_fast_ps  2.7
+
+==================  ========  ========  ==========================================
+Stage               Time      Peak      Result
+==================  ========  ========  ==========================================
+detailed route      2,806 s   36.8 GB   0 markers after eight iterations
+extraction          87 s      2.0 GB    setup +2.7 ps at SS, hold -5.0 ps at FF
+ECO                 2,148 s   41.8 GB   2 swaps, 3 macro delay cells, 5 resizes,
+                                        5 buffers, no retry, 0 markers
+marker stage        53 s      1.8 GB    no route, database passed on
+extraction          116 s     2.0 GB
+threshold swaps     169 s     3.6 GB    124 cells to RVT, hold +2.7 ps at FF
+final, GDS          275 s     4.4 GB    setup +7.9 ps at SS, hold +2.7 ps at FF
+==================  ========  ========  ==========================================
+
+The own checks on the final database and its extraction passed 188 of
+188 items (``make checks``):
+
+=================================  ===========================  ===========================
+Figure (own checks, func)          R17 final                    R18 final
+=================================  ===========================  ===========================
+insertion SS / TT / FF             335.6 / 269.9 / 237.8 ps     341.4 / 276.4 / 244.0 ps
+skew SS / TT / FF                  66.5 / 51.1 / 43.9 ps        64.9 / 53.4 / 48.4 ps
+tree slew, worst SS / TT / FF      71.2 / 67.5 / 68.3 ps        70.7 / 61.4 / 59.7 ps
+macro offsets SS                   -13.3 to +13.2 ps            -13.3 to +12.3 ps
+macro offsets FF                   -11.6 to +12.1 ps            -10.7 to +11.3 ps
+standard cells, final              125,032                      124,204
+SLVT share, hold-buffer area       17.93%, 3.14%                17.92%, 2.78%
+=================================  ===========================  ===========================
+
+The B0 precheck counted 437 changes (435 nets slewing 80 to 120 ps, two
+hold endpoints short at 10 ps) against 4,968, 4% of R18's 124,204 cells.
+
+The picture below is R18's final layout (``make picture``): macros blue,
+standard cells green, hold buffers orange, clock cells black, pins red.
+
+.. image:: r18_final.png
+
+6 Not run, and open
 -------------------
 
-- The detailed route of R18 started after the gate and had not ended when
-  this record was written; the ECO, final, GDS, sign-off and B0 stages
-  have not run. No sign-off has run on a database of the current flow, so
-  neither revision is signed off, and the R17 figures of
+- The A0 sign-off of R18, its views, scan flush and four-state reset, and
+  every B0 stage have not run. No sign-off has run on a database of the
+  current flow, so neither revision is signed off, and the R17 figures of
   ``runs/signoff.csv`` stand for a database that cannot be built again.
 - The second build stopped at the gate; the stages after it were not
   run twice, so their repeatability is not shown. The router's result
@@ -183,5 +238,5 @@ standard cells green, hold buffers orange, clock cells black, pins red.
   netlist in another order; two syntheses compared by ``--check`` would
   show it.
 - The B0 change cap in ``signoff/rnc_b0.limits.toml`` (5,001) is 4% of
-  R17's final database; it is to be taken again from R18's once that
-  exists.
+  R17's final database; 4% of R18's is 4,968, and the limit has not been
+  changed.

@@ -9,11 +9,11 @@ flat hardened block in ASAP7 at 850 MHz with 21 fakeram7 macros. Revision A0 is
 built on the current timing rules; B0 is a timing ECO of A0 on the tighter hold
 and transition rules.
 
-![Final layout](runs/r17_final.png)
+![Final layout](runs/r18_final.png)
 
-The picture is the final layout of run R17, the A0 of the current RTL
-(macros blue, standard cells green, hold buffers orange, clock cells black,
-pins red).
+The picture is the final layout of run R18, the A0 of the current RTL and
+flow, which has not been through a sign-off (macros blue, standard cells
+green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
@@ -44,9 +44,9 @@ through the tree stage, and the same logs, timing reports, route guides,
 DEF and gate report at the global-route and macro stages. R18 passed the
 gate at SS, TT and FF: skew 62.8 ps at SS, macros within -13.2 to +6.7 ps at any corner,
 no tree pin over 75.0 ps, setup -14.1 ps at SS on the global routes
-against the floor of -46.3 ps. Its detailed route had started when this
-section was written; its ECO, final database, sign-off and B0 have not
-run.
+against the floor of -46.3 ps. Its final database reads setup +7.9 ps at
+SS and hold +2.7 ps at FF (the flow's own report), with no router marker,
+and its own checks passed 188 of 188. Its sign-off and B0 have not run.
 
 The RTL changed at
 commit af300b6, which mends two reset bugs (section 4). Run R17
