@@ -154,6 +154,7 @@ module rnc
   logic [SLOT_W-1:0]              push_slot;
   logic [STACK_LEVELS*LINE_W-1:0] push_line;
   logic                           push_low_levels;
+  logic                           push_low_next;
   logic                           next_insert_valid;
   logic [SLOT_W-1:0]              next_insert_slot;
   logic [LINE_W-1:0]              next_insert_line;
@@ -437,6 +438,7 @@ module rnc
     .launch_hold      (launch_hold),
     .launch_pending   (launch_pending),
     .push_low_levels  (push_low_levels),
+    .push_low_next    (push_low_next),
     .store_write      (store_write),
     .store_address    (store_address),
     .store_data       (store_data),
@@ -517,6 +519,7 @@ module rnc
     .push_slot             (push_slot),
     .push_line             (push_line),
     .push_low_levels       (push_low_levels),
+    .push_low_next         (push_low_next),
     .insert_valid          (next_insert_valid),
     .insert_slot           (next_insert_slot),
     .insert_line           (next_insert_line),

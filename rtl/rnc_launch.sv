@@ -34,6 +34,7 @@ module rnc_launch
   output logic               launch_pending,
 
   input  logic               push_low_levels,
+  input  logic               push_low_next,
 
   output logic               store_write,
   output logic [SLOT_W-1:0]  store_address,
@@ -105,12 +106,15 @@ module rnc_launch
   // Decision, on the write edge of the ray store and stack macros
   // --------------------------------------------------------------------------
   // A park needs stack levels 0 and 1 at a write edge without a push there.
-  // After six blocked edges one decision is held, which frees the write
-  // edge fourteen cycles on, so ray_ready returns within 32 cycles.
+  // After seven blocked edges the next decision is held only if the push
+  // of the next edge also blocks the park. The held slot frees the write
+  // edge fourteen cycles on, the last that returns ray_ready within 32
+  // cycles, so a park that goes through at the next edge costs no slot.
   logic       try_launch;
   logic       park_wanted;
   logic       park_blocked;
   logic [2:0] park_tries;
+  logic       hold_armed;
   logic       reserved;
 
   assign try_launch    = held && even && !walk_busy;
@@ -121,16 +125,17 @@ module rnc_launch
   assign done          = launch_drop || launch_insert || launch_park;
 
   assign park_blocked = park_wanted && push_low_levels;
+  assign launch_hold  = hold_armed && push_low_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      park_tries  <= '0;
-      reserved    <= 1'b0;
-      launch_hold <= 1'b0;
+      park_tries <= '0;
+      hold_armed <= 1'b0;
+      reserved   <= 1'b0;
     end else begin
-      park_tries  <= done ? '0 : park_tries + 3'(park_blocked && park_tries != 3'd5);
-      reserved    <= held && !done && (reserved || (park_blocked && park_tries == 3'd5));
-      launch_hold <= park_blocked && park_tries == 3'd5 && !reserved;
+      park_tries <= done ? '0 : park_tries + 3'(park_blocked && park_tries != 3'd6);
+      hold_armed <= park_blocked && park_tries == 3'd6 && !reserved;
+      reserved   <= held && !done && (reserved || launch_hold);
     end
   end
 

@@ -31,6 +31,7 @@ module rnc_stack_unit
   output logic [SLOT_W-1:0]              push_slot,
   output logic [STACK_LEVELS*LINE_W-1:0] push_line,
   output logic                           push_low_levels,
+  output logic                           push_low_next,
 
   output logic                           insert_valid,
   output logic [SLOT_W-1:0]              insert_slot,
@@ -691,6 +692,7 @@ module rnc_stack_unit
 
   assign push_slot       = s13_slot;
   assign push_low_levels = push_write[0] | push_write[1];
+  assign push_low_next   = levels_written[0] | levels_written[1];
 
   // --------------------------------------------------------------------------
   // Cycle 14: pop candidate of the updated row
