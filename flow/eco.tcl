@@ -111,6 +111,11 @@ proc flavour_master {inst barred from to} {
   return [expr {$found eq "NULL" ? "" : $found}]
 }
 
+# Worst transition at a port, rising or falling, over the corners
+proc port_slew {port} {
+  return [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+}
+
 # Instances along a path, launch first
 proc path_cells {path} {
   set cells {}
@@ -312,6 +317,35 @@ set slew_over [regexp -all -line {VIOLATED} $slew_report]
 puts "slew violations after swaps: $slew_over"
 if {$slew_over > 0} {
   repair_design -slew_margin 10 -cap_margin 10
+}
+
+# repair_design leaves the net of an output port over the limit (R18's
+# miss_addr[1] at 126 ps), so the buffer that drives such a port goes to
+# SLVT and then up one drive at a time until the port is under 108 ps.
+set buffer_drives {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set port [get_ports [$bterm getName]]
+  set slew_before [port_slew $port]
+  if {$slew_before < 108.0} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set old [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+  if {![regexp {^BUF(x[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $old - drive]} {
+    error "output [$bterm getName] at $slew_before ps has no port buffer to grow ($old)"
+  }
+  foreach size [lrange $buffer_drives [lsearch -exact $buffer_drives $drive] end] {
+    set new [[ord::get_db] findMaster BUF${size}_ASAP7_75t_SL]
+    if {$new eq "NULL"} continue
+    $driver swapMaster $new
+    if {[port_slew $port] < 108.0} break
+  }
+  puts [format "port slew: %s %s -> %s, %.1f -> %.1f ps" [$bterm getName] $old \
+    [[$driver getMaster] getName] $slew_before [port_slew $port]]
 }
 if {[worst_slack max slow] < 0.0} {
   repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -repair_tns 100 -max_passes 10
