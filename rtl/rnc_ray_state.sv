@@ -187,7 +187,10 @@ module rnc_ray_state
   // the word at row s holds the slot parked after s. The root and the link
   // of the head are prefetched into registers at odd edges on which the
   // issued ray does not read the same level, or taken straight from a park,
-  // so an activation needs no macro access of its own.
+  // so an activation needs no macro access of its own. The read-ahead holds
+  // no decision slot. With seven or more rays active every slot can be
+  // filled without an activation, and with six or fewer at least one slot
+  // in seven issues no ray, which leaves both levels free.
   logic [SLOT_W-1:0] list_tail;
   logic [SLOT_W:0]   list_count;
   logic [LINE_W-1:0] head_root;
@@ -196,9 +199,6 @@ module rnc_ray_state
   logic              head_link_valid;
   logic [1:0]        read_granted;
   logic [1:0]        read_done;
-  logic [2:0]        read_tries;
-  logic              read_stalled;
-  logic              read_hold;
   logic              one_parked;
   logic              two_parked;
 
@@ -208,8 +208,6 @@ module rnc_ray_state
   assign head_read[1] = !even && list_count > (SLOT_W + 1)'(1) && !head_link_valid && !read_done[1];
   assign head_slot    = list_head;
   assign read_granted = head_read & ~pop_low;
-  assign read_stalled = head_read != '0 && read_granted != head_read;
-  assign read_hold    = read_stalled && read_tries == 3'd7;
   assign act_go       = even && list_count != '0 && head_root_valid && (one_parked || head_link_valid) && free_found && !walk_busy;
 
   always_ff @(posedge clk) begin
@@ -218,7 +216,6 @@ module rnc_ray_state
       head_root_valid <= 1'b0;
       head_link_valid <= 1'b0;
       read_done       <= '0;
-      read_tries      <= '0;
       act_insert      <= 1'b0;
       issue_hold      <= 1'b0;
     end else begin
@@ -228,12 +225,7 @@ module rnc_ray_state
         list_count <= list_count - (SLOT_W + 1)'(1);
       read_done  <= read_granted;
       act_insert <= act_go;
-      issue_hold <= !even && (read_hold || launch_hold);
-
-      if (!even && read_stalled)
-        read_tries <= read_tries + 3'(read_tries != 3'd7);
-      else if (!even)
-        read_tries <= '0;
+      issue_hold <= !even && launch_hold;
 
       if (act_go) begin
         head_root_valid <= launch_park && one_parked;
