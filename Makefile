@@ -504,6 +504,7 @@ test:
 	bash $(ROOT)/tests/core/run.sh
 	bash $(ROOT)/tests/slab/run.sh
 	bash $(ROOT)/tests/start/run.sh
+	bash $(ROOT)/tests/occupancy/run.sh
 
 # Protocol models, outside CI (needs rumur)
 model:

@@ -29,7 +29,7 @@ name = "fakeram7_64x21"
 top      = "rnc_tb"
 files    = ["tb/rnc_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=held", "+test=ratio", "+test=replay"]
+plusargs = ["+test=held", "+test=ratio", "+test=replay", "+test=occupancy +seed=7"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1371,6 +1371,38 @@ module rnc_tb;
     wait_ready(400, "start-up");
   endtask
 
+  // ==========================================================================
+  // Rate window monitor
+  // ==========================================================================
+  bit     window_open       = 1'b0;
+  longint window_edges      = 0;
+  longint window_miss_edges = 0;
+  longint window_slots_sum  = 0;
+  int     window_slots_min  = SLOTS;
+  int     window_slots_max  = 0;
+  int     ready_low_run     = 0;
+  int     ready_low_longest = 0;
+
+  always @(posedge core_clk) begin
+    if (window_open) begin
+      window_edges     = window_edges + 1;
+      window_slots_sum = window_slots_sum + active_rays;
+      if (miss_valid)
+        window_miss_edges = window_miss_edges + 1;
+      if (active_rays < window_slots_min)
+        window_slots_min = active_rays;
+      if (active_rays > window_slots_max)
+        window_slots_max = active_rays;
+      if (ray_ready) begin
+        ready_low_run = 0;
+      end else begin
+        ready_low_run = ready_low_run + 1;
+        if (ready_low_run > ready_low_longest)
+          ready_low_longest = ready_low_run;
+      end
+    end
+  end
+
   `include "rnc_tb_tests.svh"
 
   // ==========================================================================
@@ -1414,6 +1446,7 @@ module rnc_tb;
       "held":       test_held();
       "ratio":      test_ratio();
       "replay":     test_replay();
+      "occupancy":  test_occupancy();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1821,9 +1821,9 @@
     // Parks blocked by pushes: copies of the push_root ray stream its root
     // and each writes stack levels 0 to 2 fourteen cycles later, so a launch
     // that must park finds write edge after write edge taken. Each ray may
-    // cost one held decision slot for its park and one for the read-ahead at
-    // its activation, which bounds the cycles per node test at
-    // 2 (PUSH_TESTS + 2) / PUSH_TESTS. Completions keep the launch order.
+    // cost one held decision slot for its park, and the bound on the cycles
+    // per node test, 2 (PUSH_TESTS + 2) / PUSH_TESTS, leaves one more slot
+    // a ray. Completions keep the launch order.
     accept_order.delete();
     done_order.delete();
     order_log = 1'b1;
@@ -1862,7 +1862,8 @@
     end
 
 
-    // A park blocked at six write edges holds exactly one decision slot.
+    // A park blocked at its first eight write edges holds exactly one
+    // decision slot.
     // Sixteen copies of the push_root ray gather at a cold copy of its root
     // during the fill, then stream its root in consecutive slots, each
     // writing stack levels 0 to 2 fourteen cycles later. A seventeenth
@@ -2273,4 +2274,137 @@
       note($sformatf("minimum reset during fill %0d of push_root: %0d of %0d completion times differ",
                      wait_index, differ, REPLAY_RAYS + 1));
     end
+  endtask
+
+  // ==========================================================================
+  // occupancy: node tests per decision slot with every slot busy
+  // ==========================================================================
+  // The workload's lines fit the cache, so no miss is sent after its cold
+  // pass. Every completed ray is relaunched on its slot, which keeps all but
+  // a few slots busy, WINDOW_ENTRIES rays active and the rest parked.
+  // NODE_TESTS is read by two requests raised a whole number of cfg_clk
+  // cycles apart, so both meet the two clocks at the same phase and the core
+  // performs both reads exactly the window apart.
+  localparam int OCCUPANCY_WINDOW = 200_000;
+  localparam int OCCUPANCY_WARM   = 4_000;
+  localparam int OCCUPANCY_FILL   = 4;
+
+  // Raises a read request at a given cfg_clk edge
+  task automatic reg_read_at(input longint edge_number, input logic [7:0] address, output logic [31:0] value,
+                             output longint rise_cycle, output realtime rise_time);
+    bit ok;
+    if (command_pending || master_state != MASTER_IDLE || cfg_cycle >= edge_number - 1) begin
+      fail($sformatf("read of index 0x%02h cannot start at cfg edge %0d", address, edge_number));
+      finish_run();
+    end
+    wait (cfg_cycle == edge_number - 1);
+    reg_issue(1'b0, address, '0);
+    @(posedge reg_req);
+    rise_cycle = cycle;
+    rise_time  = $realtime;
+    reg_finish(value, ok);
+    if (!ok)
+      fail($sformatf("register read of index 0x%02h did not complete", address));
+  endtask
+
+  task automatic test_occupancy();
+    int          index;
+    int          order [SLOTS];
+    int          window;
+    longint      period_ps;
+    longint      window_ps;
+    longint      cfg_edges;
+    longint      first_edge;
+    logic [31:0] tests_begin;
+    logic [31:0] tests_end;
+    logic [31:0] misses_begin;
+    logic [31:0] misses_end;
+    longint      cycle_begin;
+    longint      cycle_end;
+    realtime     time_begin;
+    realtime     time_end;
+    longint      transfers_begin;
+    longint      slots;
+    longint      tests;
+
+    start_up();
+
+    window = OCCUPANCY_WINDOW;
+    void'($value$plusargs("window=%d", window));
+    period_ps = longint'(core_period_ns * 1000.0);
+    window_ps = longint'(window) * period_ps;
+    if (window % 2 != 0 || window_ps % longint'(CFG_PERIOD_NS * 1000.0) != 0) begin
+      fail($sformatf("a window of %0d cycles is not an even number of core cycles and a whole number of cfg cycles",
+                     window));
+      finish_run();
+    end
+    cfg_edges = window_ps / longint'(CFG_PERIOD_NS * 1000.0);
+
+    reg_write_word(REG_CONTROL, CONTROL_ENABLE);
+    calm_ports();
+    fill_latency_lo = OCCUPANCY_FILL;
+    fill_latency_hi = OCCUPANCY_FILL;
+    load(CASE_WORKLOAD, index);
+
+    // cold pass
+    run_counted(index, 400000);
+
+    // every slot busy, the seed placing the launches on the slots
+    foreach (order[s])
+      order[s] = s % case_launches[index];
+    for (int s = SLOTS - 1; s > 0; s--) begin
+      int pick;
+      int kept;
+      pick        = $urandom_range(s, 0);
+      kept        = order[s];
+      order[s]    = order[pick];
+      order[pick] = kept;
+    end
+    recycle = 1'b1;
+    for (int s = 0; s < SLOTS; s++)
+      enqueue(case_first_launch[index] + order[s], s);
+    core_cycles(OCCUPANCY_WARM);
+
+    // measured window
+    reg_read(REG_MISSES, misses_begin);
+    transfers_begin = total_misses;
+    window_open     = 1'b1;
+    first_edge      = cfg_cycle + 4;
+    reg_read_at(first_edge, REG_NODE_TESTS, tests_begin, cycle_begin, time_begin);
+    reg_read_at(first_edge + cfg_edges, REG_NODE_TESTS, tests_end, cycle_end, time_end);
+    window_open = 1'b0;
+    reg_read(REG_MISSES, misses_end);
+
+    if (cycle_end - cycle_begin != longint'(window)
+        || (time_end - time_begin) * 1000.0 - real'(window_ps) > 0.5
+        || real'(window_ps) - (time_end - time_begin) * 1000.0 > 0.5)
+      fail($sformatf("the two reads rose %0d cycles (%.3f ns) apart, not %0d cycles", cycle_end - cycle_begin,
+                     time_end - time_begin, window));
+
+    slots = longint'(window / 2);
+    tests = longint'(tests_end - tests_begin);
+    note($sformatf("%0d node tests in %0d cycles (%0d decision slots)", tests, window, slots));
+    note($sformatf("slots owed records %0d to %0d, mean %.1f, ray_ready low for at most %0d cycles in a row",
+                   window_slots_min, window_slots_max, real'(window_slots_sum) / real'(window_edges),
+                   ready_low_longest));
+    $display("FIGURE occupancy_node_tests %0d", tests);
+    $display("FIGURE occupancy_decision_slots %0d", slots);
+    $display("FIGURE occupancy_cycles_per_node_test %.5f", real'(window) / real'(tests));
+    $display("FIGURE occupancy_slots_owed_min %0d", window_slots_min);
+    $display("FIGURE occupancy_ray_ready_low_max %0d", ready_low_longest);
+
+    if (tests != slots)
+      fail($sformatf("%0d node tests in %0d decision slots with every slot busy: %0d slots issued nothing",
+                     tests, slots, slots - tests));
+    if (ready_low_longest >= READY_GAP)
+      fail($sformatf("ray_ready low for %0d cycles in a row in the window, so a span of %0d cycles had no launch opening",
+                     ready_low_longest, READY_GAP));
+    if (window_miss_edges != 0 || total_misses != transfers_begin || misses_end != misses_begin)
+      fail($sformatf("miss requests in the window of a warm cache: miss_valid high %0d cycles, %0d taken, MISSES grew by %0d",
+                     window_miss_edges, total_misses - transfers_begin, misses_end - misses_begin));
+
+    recycle = 1'b0;
+    wait_idle(400000, "occupancy drain");
+    check_counters("occupancy");
+    expect_reg(REG_ERROR, 32'h0, "occupancy");
   endtask

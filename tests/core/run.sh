@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 models="tests/core/fakeram7_256x256.sv tests/core/fakeram7_256x32.sv tests/core/fakeram7_64x21.sv tests/core/ICGx1_ASAP7_75t_R.sv"
-checks="tests/checks/rnc_window_checks.sv tests/checks/rnc_line_checks.sv"
+checks="tests/checks/rnc_window_checks.sv tests/checks/rnc_line_checks.sv tests/checks/rnc_park_checks.sv"
 obj=build/core/test
 
 mkdir -p "$obj"
