@@ -16,7 +16,7 @@ kept. The first check found twelve faults (DR-01 to DR-12). Their fixes
 changed the architecture, so the changed plan was checked again in the same
 way, which found six more (R2-1 to R2-6). Every fix is part of the
 specification. Faults found later in the RTL and the flow are listed after
-them (I-01 to I-15). The change of the clock plan for run R10 (delay chains
+them (I-01 to I-16). The change of the clock plan for run R10 (delay chains
 on early clock gates and leaf buffers, section 8.1 of the specification) was
 checked in the same way before its first run, on the probe databases of the
 R09 placement, which found seven faults (C-01 to C-07). The delay cells and
@@ -616,29 +616,29 @@ sign-off bench may not reach inside the design and also runs on netlists.
        tree over 80 ps at SS (up to 105.2 ps, under the tree's 120 ps)
        (records of B0 on R14, section 5, and B0 on R17, section 5)
    * - I-13
-     - A park blocked at six write edges holds the decision slot two cycles
-       ahead, to free the write edge of its cycle 14 (specification, section
-       5.7), but nothing checks whether the park already goes through at the
-       next write edge. In the workload run the relaunches park behind 239
-       parked rays while shallow stacks push into levels 0 and 1, and twice
-       in 91,250 cycles (cycles 21,000 and 83,858, seed 1) the park went
-       through at the edge before the held slot, which then issued nothing
-       with eight entries eligible and credits free: 2.0001 cycles per node
-       test against 2.0.
+     - A park blocked at six write edges held the decision slot two cycles
+       ahead, to free the write edge of its cycle 14, and the read-ahead of
+       the parked head held one after 8 refused read edges, whether or not
+       the wait would have ended without it. Under full occupancy the held
+       slot then issued nothing with entries eligible and credits free:
+       2.0001 cycles per node test in the workload run, and 99,996 to
+       100,000 node tests in 100,000 slots of the full-occupancy run.
      - moderate
-     - Hold the slot for a blocked park only when the next write edge also
-       carries a push into level 0 or 1 (the stack unit's levels written at
-       cycle 13), with an assertion that a held slot's park could not go
-       through at that edge. A park blocked at seven edges still costs one
-       slot.
-     - Bench test=workload over an exact 91,250-cycle window, and the
-       assertion in every bench run.
-     - open: found on the RTL of af300b6 with a probe bench, outside the
-       repository. A scratch copy with the change counted 15,042 node tests
-       in 15,042 slots (45,667 in 45,667 over 91,250 cycles) and passed the
-       twelve bench runs; the assertion fails on the present RTL in
-       test=workload, core_reset, misses and one random seed. Not
-       synthesized or timed, and not in the RTL, which would need a new A0
+     - The park hold is armed at the seventh blocked edge and taken only if
+       the next edge, known from the stack unit's levels of cycle 13, blocks
+       the park again; the read-ahead holds no slot, because a slot with no
+       ray comes within 7 slots once 6 or fewer rays are active
+       (specification, section 5.7).
+     - Bench test=workload; test=occupancy, 200,000 cycles at full
+       occupancy with node tests counted against decision slots
+       (extra bench run, seed 7, and seeds 1 to 12 in
+       tests/occupancy/run.sh with the park checks bound).
+     - closed in the RTL of d0e18a3: workload 2.0000 cycles per node test,
+       and 100,000 node tests in 100,000 slots at seeds 1 to 12. A park
+       blocked at its eighth edge that goes through before the freed edge
+       still costs the held slot; the park checks count two such holds in
+       each occupancy run, all outside the measured window. Not yet laid
+       out
    * - I-14
      - Yosys numbers its pass-through buffers in an order that changes from
        run to run. Two syntheses of one RTL wrote the same netlist lines in
@@ -676,6 +676,21 @@ sign-off bench may not reach inside the design and also runs on netlists.
      - passes in run R18: the second pass edited nothing, and the gate read
        no tree pin over 75.0 ps at SS (record of R18). The clean build of
        53f23d3 cannot be made again, so the fix is not shown on it
+   * - I-16
+     - The ECO mends pins over the 120 ps transition limit by threshold swaps
+       and repair_design, but its swaps skip port names and repair_design
+       leaves the net of an output port alone. R18's miss_addr[1], driven by
+       a BUFx4 53 um from its pin, read 126.3 ps at SS from the detailed
+       route on, in the flow's extraction and in the sign-off's electrical
+       check alike.
+     - moderate
+     - After repair_design, the buffer of each output port over 108 ps goes
+       to SLVT and then up one drive at a time until the port is under
+       108 ps (specification, section 10.3).
+     - Sign-off electrical check; the ECO log lists each port buffer grown.
+     - fix in commit 0d4628a, replayed on R18's detailed route only
+       (miss_addr[1] 126.3 to 104.8 ps with a BUFx6f in SLVT); not yet
+       through a routed run
    * - V-01
      - The reset tests that the requirements ask for were spread over the
        bench runs, and none started from a random state at the minimum

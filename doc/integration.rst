@@ -525,12 +525,16 @@ the sign-off installation, which is not among the views (section 9).
 9 Open items
 ============
 
-A0 of the current RTL is not signed off. Run R17 built it from synthesis on
-the RTL of commit af300b6, which mends two reset faults, and its sign-off
-ended in SIGNOFF OPEN with 27 checks passed and the goals check open on the
-workload figure (first item below). The own checks (188 of 188), the scan
-flush and the four-state reset of run R17 passed on the same final
-database. Every A0 figure of sections 1 to 8 comes from run R17. On the RTL
+A0 of the current RTL is not signed off and has not been laid out. The RTL
+changed at commits 378aa38 and d0e18a3, which hold a decision slot for a
+blocked park only when the park needs it and none for the read-ahead of the
+parked head. Run R17 built A0 from synthesis on the RTL of commit af300b6,
+and its sign-off ended in SIGNOFF OPEN with 27 checks passed and the goals
+check open on the workload figure, which the RTL of d0e18a3 meets in the
+testbench (2.0000 cycles per node test). The own checks (188 of 188), the
+scan flush and the four-state reset of run R17 passed on the same final
+database. Every A0 figure of sections 1 to 8 comes from run R17, so the
+figures are of the RTL before 378aa38. On the RTL
 before af300b6, A0 was signed off in run R14 (SIGNOFF PASS, 27 checks
 passed, no pending row).
 
@@ -543,13 +547,6 @@ as in the specification (section 6). The grid with the sparser rail cuts has
 been routed since run R11 and is the grid of the R17 database. The items
 below are still open for A0.
 
-- The workload run of the testbench gives 2.0001 cycles per node test
-  (15,041 node tests in 15,042 decision slots) against the specification's
-  2.0 at most. The loss is a decision slot held for a blocked park that
-  went through at the edge before it (design review, I-13), which the RTL
-  before af300b6 shows as well. A change of the park hold gave 2.0000 in a
-  scratch copy of the RTL and is not in the design. The item stands in the
-  sign-off's pending list for A0 and B0.
 - The sign-off's clocks check allows the port registers 58.8 ps from the
   port reference, and the specification 30 ps. The 30 ps budget is checked
   only by reading the sign-off's figure (section 4.2).

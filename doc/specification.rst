@@ -268,8 +268,8 @@ the pipeline, and it is either the next ray of the streaming group or the
 first ray of a new decision. At most one entry streams, and it takes every
 slot that admits a ray until its streamed rays have entered. A new decision
 picks the oldest waiting or ready entry. A ray enters only if five result
-credits are free (section 5.9) and the slot is not held for a park or an
-activation (section 5.7). The decision, with the entry's state change,
+credits are free (section 5.9) and the slot is not held for a park
+(section 5.7). The decision, with the entry's state change,
 completes in one cycle, so decisions in consecutive slots never name the same
 line. An eligible entry is passed by at most two new decisions for every entry
 older than it, so at most 2 (``WINDOW_ENTRIES`` - 1) times in all.
@@ -403,11 +403,22 @@ inserted into the window, the link names the new head, and the ray's
 distance-table row starts empty.
 
 A park needs a write edge at which no push is written into levels 0 and 1
-(cycle 14), and the read-ahead needs a read edge that the issued ray leaves
-free (cycle 1). Both waits are bounded. After 8 refused read edges, or 6 write
-edges at which a park was blocked, the core holds one decision slot, which
-leaves the read edge of its cycle 1 or the write edge of its cycle 14 free. A
-blocked park therefore lets ray_ready return within 32 cycles.
+(cycle 14). After 7 write edges at which a park was blocked, the next
+decision slot is held only if the pushes of that slot's own edge, which the
+stack unit knows in the cycle before, block the park again. A park that
+goes through at that edge therefore costs no slot. The held slot issues no
+ray, so the write edge of its cycle 14 is free. That edge is the last from
+which ray_ready returns within 32 cycles (30 cycles low at most). A ray's
+pushes are known only in its cycle 13, so a park that is blocked at the held
+slot's edge and goes through at one of the six edges after it still costs
+the held slot.
+
+The read-ahead needs a read edge that the issued ray leaves free (cycle 1),
+and it holds no decision slot. While it waits, no ray enters the window, so
+the active rays can only complete. With 7 or more rays active every slot can
+be filled without an activation. With 6 or fewer, each ray issues at most
+once in 7 slots, so at least one slot in 7 issues no ray and leaves both
+levels free.
 
 5.8 Fill engine and miss queue
 ------------------------------
@@ -1095,6 +1106,12 @@ repairs data nets to 80 ps at placement and after the tree, while A0 is
 signed off at 120 ps. The routed A0 database still has a few hundred data
 nets between 80 and 120 ps (353 in run R14, none over 120 ps), since later
 stages judge routed nets against the A0 limit, and B0 repairs them.
+
+The net from a port buffer to its output pin is not repaired by the
+resizer's design repair. After that repair, the ECO therefore takes the
+buffer of each output port still over 108 ps at SS to SLVT, and then up one
+drive at a time (BUFx4, BUFx4f, BUFx5, BUFx6f and on), until the port reads
+under 108 ps.
 
 SLVT cells may make up at most 32% of the cells, and RVT and LVT are free. The
 A0 flow holds SLVT to 28%, so that B0, which changes at most 4% of the cells,

@@ -217,13 +217,56 @@ standard cells green, hold buffers orange, clock cells black, pins red.
 
 .. image:: r18_final.png
 
-6 Not run, and open
+6 Sign-off
+----------
+
+R18's final database was signed off by ``signoff run signoff/rnc.toml -j 6``
+from a worktree of commit 0e003fb, outside the Makefile and beside the
+placement of the next run, so the lock check had nothing to compare. It
+ended in SIGNOFF FAIL with 25 checks passed, two failed and the goals check
+open on its pending row.
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 950 s
+            fail slew/func/SS: 1 pins over; worst miss_addr[1] 0.1263 ns (at most 0.12)
+    FAIL  rtl          3 of 6 items passed, 3363 s
+            note: 484 registers of the RTL have no partner: result.entry[2500], ...
+            note: 26 registers of the final netlist have no partner: _192211_, ...
+    SIGNOFF FAIL rnc (not signed off): 25 passed; failed: rtl, electrical; open: goals
+
+The transition miss is a port net. miss_addr[1] is driven by a BUFx4 in
+LVT 53 um from its pin, and reads 126.3 ps at SS in the flow's own
+extraction of every stage from the detailed route on, as in the sign-off.
+The ECO's threshold swaps take only instance pins, and repair_design left
+the net alone in a replay on the detailed route. The ECO now grows the
+buffer of an output port over 108 ps (design review, I-16), which took
+miss_addr[1] to 104.8 ps with a BUFx6f in SLVT in that replay.
+
+The rtl check's unpaired result-bank registers are the fault listed for B0
+in ``signoff/pending``. ``signoff run --only rtl`` on the same database,
+beside the next run's global route, passed 6 of 6 items in a second run, so
+the check gave two verdicts on one database.
+
+The table gives the sign-off's figures of R18 against R17's.
+
+=============================  ==============  ==============
+Figure                         R17             R18
+=============================  ==============  ==============
+Setup at SS                    +16.9 ps        +7.9 ps
+Hold at FF                     +4.0 ps         +2.7 ps
+Cells after synthesis          113,302         113,302
+Cell area                      17,594 um2      17,508 um2
+Power (estimate)               113.3 mW        113.0 mW
+Transition over 120 ps         none            miss_addr[1], 126.3 ps
+=============================  ==============  ==============
+
+7 Not run, and open
 -------------------
 
-- The A0 sign-off of R18, its views, scan flush and four-state reset, and
-  every B0 stage have not run. No sign-off has run on a database of the
-  current flow, so neither revision is signed off, and the R17 figures of
-  ``runs/signoff.csv`` stand for a database that cannot be built again.
+- R18's views, scan flush and four-state reset, and every B0 stage, have
+  not run. R18 is of the RTL before commit 378aa38, so it will not be
+  signed off; the next A0 is built from the RTL of d0e18a3.
 - The second build stopped at the gate; the stages after it were not
   run twice, so their repeatability is not shown. The router's result
   depends on its thread count, which the stages pin.
@@ -237,6 +280,3 @@ standard cells green, hold buffers orange, clock cells black, pins red.
   their pin lines. A Yosys change that renumbers nets too would leave the
   netlist in another order; two syntheses compared by ``--check`` would
   show it.
-- The B0 change cap in ``signoff/rnc_b0.limits.toml`` (5,001) is 4% of
-  R17's final database; 4% of R18's is 4,968, and the limit has not been
-  changed.

@@ -18,4 +18,4 @@ r16,2026-12-27,detailed route (development; before the ECO),-17.4,,-9.5,0,0,,
 r17,2026-12-28,final (sign-off OPEN; database not rebuilt),16.9,0.0,4.0,0,0,17594,125032
 r18,2026-12-29,tree stage,-0.5,-0.6,4.1,,,17138,120701
 r18,2026-12-29,gate (passed),-14.1,-98.3,-7.4,0,,,
-r18,2026-12-29,final (sign-off not run),7.9,0.0,2.7,0,0,17508,124204
+r18,2026-12-29,final (sign-off FAIL: electrical and rtl; RTL before 378aa38),7.9,0.0,2.7,0,0,17508,124204

@@ -17,57 +17,57 @@ green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-Neither revision of the current RTL is signed off, and no database that
-the committed flow builds has been through a sign-off. The sign-off
-figures in this section and in `runs/signoff.csv` are those of run R17 and
-of B0 on R17. Their databases were built before the flow put the
-synthesized netlist in a fixed order, and no build of the committed files
-gives them again: Yosys numbered its pass-through buffers in another order
-in each run, and the placer takes cells in file order, so each clean build
-placed, clocked and routed another design (design review, I-14). A clean
-build of commit 53f23d3 on two other machines stopped at the gate before
-the detailed route with three misses at SS, so `make signoff` made no
-sign-off:
+Neither revision of the current RTL (commit d0e18a3) has been laid out or
+signed off, and no database that the committed flow builds has been
+through a sign-off that passed. The RTL changed at commits 378aa38 and
+d0e18a3 for the sustained rate (design review, I-13). A blocked park now
+holds a decision slot only after seven blocked write edges and only when
+the next edge blocks it again, and the read-ahead of the parked head holds
+none. The bench's workload run gives 2.0000 cycles per node test, and the
+full-occupancy run (`+test=occupancy`, 200,000 cycles) counts 100,000 node
+tests in 100,000 decision slots at each of seeds 1 to 12, against 99,996 to
+100,000 on the RTL before 378aa38. Run R19 builds A0 of this RTL with
+`make signoff` from an empty build folder; it has not reached a final
+database.
 
-| Gate item (own, global-route estimate) | Limit | Clean build of 53f23d3 |
-|---|---|---|
-| Skew over the core_clk registers | 72 ps | 73.4 ps, miss |
-| Macro offset against the register mean | -20 to +14 ps | +14.0 ps at stack level 6, miss |
-| Tree pins | 77 ps | 107.1 ps at clkbuf_route_slew_3/A (6 pins over), miss |
+A clean build of commit 53f23d3 on two other machines stopped at the gate
+before the detailed route with three misses at SS, so `make signoff` made
+no sign-off. Each clean build placed another design, because Yosys numbered
+its pass-through buffers in another order in each run (design review,
+I-14). The flow now puts the netlist in a fixed order, mirrors cells after
+the tree only in a session that has made none, and repeats the
+global-route tree-slew repair until a pass edits nothing (I-15). Run R18
+(`runs/r18_fixed_order.rst`) built A0 of the RTL before 378aa38 with that
+flow and passed the gate at SS, TT and FF.
 
-Run R18 (`runs/r18_fixed_order.rst`) builds A0 with the flow of commit
-2a159f5, which puts the netlist in a fixed order, mirrors cells after the
-tree only in a session that has made none, and repeats the global-route
-tree-slew repair until a pass edits nothing (design review, I-15). A
-second build of the same commits beside it gave byte-equal databases
-through the tree stage, and the same logs, timing reports, route guides,
-DEF and gate report at the global-route and macro stages. R18 passed the
-gate at SS, TT and FF: skew 62.8 ps at SS, macros within -13.2 to +6.7 ps at any corner,
-no tree pin over 75.0 ps, setup -14.1 ps at SS on the global routes
-against the floor of -46.3 ps. Its final database reads setup +7.9 ps at
-SS and hold +2.7 ps at FF (the flow's own report), with no router marker,
-and its own checks passed 188 of 188. Its sign-off and B0 have not run.
+| Gate item (own, global-route estimate) | Limit | Clean build of 53f23d3 | R18 |
+|---|---|---|---|
+| Skew over the core_clk registers | 72 ps | 73.4 ps, miss | 62.8 ps |
+| Macro offset against the register mean | -20 to +14 ps | +14.0 ps at stack level 6, miss | -13.2 to +6.7 ps |
+| Tree pins | 77 ps | 107.1 ps at clkbuf_route_slew_3/A (6 pins over), miss | 75.0 ps |
 
-The RTL changed at
-commit af300b6, which mends two reset bugs (section 4). Run R17
-(`runs/r17_reset_mends.rst`) built A0 from it, from synthesis to GDS, with
-the flow of commit b835c59. Its sign-off (`signoff run signoff/rnc.toml
+A second build of R18's commits gave byte-equal databases through the tree
+stage, and the same logs, timing reports, route guides, DEF and gate report
+at the global-route and macro stages. R18's final database reads setup +7.9
+ps at SS and hold +2.7 ps at FF, with no router marker, and its own checks
+passed 188 of 188. Its sign-off, run outside the Makefile beside other
+work, ended in SIGNOFF FAIL on two checks. The electrical check found
+miss_addr[1] at 126.3 ps against 120 ps, a port net that the ECO did not
+repair; the ECO now grows such a port's buffer (commit 0d4628a, design
+review I-16). The rtl check left 484 result-bank registers without a
+partner, and passed 7 of 7 items when run alone on the same database.
+
+The figures of the table below, and `runs/signoff.csv`, are those of run
+R17 and of B0 on R17, on the RTL of commit af300b6. Their databases were
+built before the netlist order was fixed, and no build of the committed
+files gives them again. R17's sign-off (`signoff run signoff/rnc.toml
 --record`, commit 24bbfb9) ended in SIGNOFF OPEN: 27 checks passed, and the
-goals check is open only on the workload item of `signoff/pending`. It
-reads setup +16.9 ps at SS and hold +4.0 ps at FF, clock-pin slew 44.1 ps
-at TT, port registers within 25.0 ps of the mean, IR drop 2.17% and power
-113.3 mW (estimate). Its own checks passed 188 of 188, the scan flush of
-its netlist passed on all 8 chains (14,807 flops), and the four-state reset
-of its netlist passed.
-
-The workload run of the bench gives 2.0001 cycles per node test against
-the goal of 2.0. The loss is a decision slot that a blocked park holds
-although the park goes through at the edge before it, twice in 91,250
-cycles (design review, I-13). The RTL does what the specification's park
-rule asks, and the RTL before af300b6 loses the same slots. A change that
-holds the slot only when the next write edge also pushes into levels 0
-and 1 gave 2.0000 and passed the twelve bench runs in a scratch copy. It is
-not in the RTL, because it needs a new A0.
+goals check was open only on the workload item, which is no longer pending.
+It reads setup +16.9 ps at SS and hold +4.0 ps at FF, clock-pin slew 44.1
+ps at TT, port registers within 25.0 ps of the mean, IR drop 2.17% and
+power 113.3 mW (estimate). Its own checks passed 188 of 188, the scan flush
+of its netlist passed on all 8 chains (14,807 flops), and the four-state
+reset of its netlist passed.
 
 B0 on R17 (`runs/b0_r17.rst`) changed 1,888 cells against the cap of
 5,001 by its stages' count (1,878 by the sign-off's), closes setup at +3.5
@@ -77,7 +77,7 @@ stages mend what the threshold swaps leave: `flow/b0_size.tcl` grew six
 drivers into empty sites over their own wires, and `flow/b0_reroute.tcl`
 gave the last net a BUFx24 and a new route with no marker. Its sign-off
 ended in SIGNOFF FAIL with 27 checks passed, the electrical check among
-them. The goals check is open on the workload item, and the rtl check
+them. The goals check was open on the workload item, and the rtl check
 failed: it leaves 485 result-bank registers unpaired, although the equiv
 check of the same run proves the netlist equal to the synthesized one that
 A0's rtl check matches to the RTL. The rtl items now stand in
@@ -97,11 +97,11 @@ inputs. Against R14, its tree at SS has an insertion of 335.6 ps, a skew of
 66.5 ps and no tree pin over 71.2 ps (R14: 343.4, 76.5 and 104.2 ps), own
 clock check. Release 1.0 has not been made.
 
-The table gives each target against its measured figure and the run that gave it. R17 and B0 on R17 are of the current RTL, on databases that the committed flow does not build again. R17's figures are in its run record (`runs/r17_reset_mends.rst`), sections 6 and 7, and B0's in `runs/b0_r17.rst`.
+The table gives each target against its measured figure and the run that gave it. R17 and B0 on R17 are of the RTL before 378aa38, on databases that the committed flow does not build again; the rate is measured on the current RTL. R17's figures are in its run record (`runs/r17_reset_mends.rst`), sections 6 and 7, and B0's in `runs/b0_r17.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 2.0 cycles per node test at most | 2.0001, pending: two decision slots held for a park that was no longer blocked (design review, I-13) | bench `test=workload`, R17 sign-off |
+| Sustained rate | 2.0 cycles per node test at most | 2.0000; 100,000 node tests in 100,000 decision slots at full occupancy, seeds 1 to 12 | bench `test=workload` and `test=occupancy`, RTL of d0e18a3 (R17: 2.0001) |
 | Next fetch of a lone ray | 13 cycles | 13 cycles | bench `test=latency` |
 | Standard cells | 113,928 after synthesis (specification, section 7.1) | 113,302 (sign-off count), 125,032 in the final database | R17 |
 | Utilization at floorplan | 52% | 52.39% (51.98% in the floorplan log, difference not traced) | R17, own check |
@@ -143,7 +143,7 @@ SIGNOFF OPEN, with its checks as listed below.
 | drc | pass | DRC deck on 134 of 667 windows; 78,804 markers in 16 rules that stock blocks break too, not judged |
 | mutants | pass | 26 of 30, and 19 of 20 in control logic; the two survivors are now caught by the extra bench runs test=ratio and test=replay (27 of 30 and 20 of 20 in a run of the bench and mutants checks alone) |
 | rtl | pass | 10 of 47,325 compare points rest on random cycles |
-| goals | open | workload 2.0001 cycles per node test, pending (section 1) |
+| goals | open | workload 2.0001 cycles per node test on the RTL of af300b6; the current RTL gives 2.0000 and the pending row is removed (section 1) |
 | levels, faults, record | not applicable | the block is flat; no fault is listed; `--record` wrote `runs/signoff.csv` |
 | lock | pass in the project folder and in CI | not applicable in a worktree outside it |
 | antenna, frozen, rebuilt | not applicable | the kit has no antenna rules; no freeze or rebuilt view is listed |
@@ -197,6 +197,14 @@ flag, address and data in cfg_clk flops with the request, so that a cfg
 reset during an access cannot turn it into another access. The SDC's bound
 on the register fields and the sign-off's crossing entry changed with it.
 
+Commits 378aa38 and d0e18a3 changed the RTL for the sustained rate, which
+the workload run missed (2.0001 cycles per node test) and the
+full-occupancy run missed at 11 of 12 seeds. The launch unit arms a park's
+hold at the seventh blocked write edge, and the ray-state unit holds the
+slot only if the stack unit's new output push_low_next shows that the next
+write edge blocks the park too. The read-ahead's refusal counter and its
+hold are removed (specification, section 5.7).
+
 ## 5 Tools
 
 The build uses the tools installed on the ASAP7 machine: Yosys with its built-in
@@ -210,7 +218,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 |---|---|
 | `bash .ci/run` | landing checks (the test command): `make ci` |
 | `make ci` | own tests, `signoff run --only lock,design,bench,coverage,mutants`, flow to detailed placement, floorplan check, early sign-off |
-| `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window and line-register checks, slab proof, bench resets from random starts (about 2.5 minutes) |
+| `make test` | own tests: reference model, exact-arithmetic test, tester, fetch and core unit tests with the window, line-register and park checks, slab proof, bench resets from random starts, full-occupancy runs of seeds 1 to 12 with the park checks (about 16 minutes) |
 | `make model` | Murphi protocol models (outside CI) |
 | `make place` | synthesis and the own stages to detailed placement, under `build/rnc/` |
 | `make final` | scan stitching, clock tree with its own slew, branch-sink and macro-offset repair, global route on the calibrated layer RC with a last tree-slew check, delay cells on macros still early on the global routes (`flow/macro_balance.tcl`), the clock gate (`make gate`), detailed route, the ECO stages and GDS |
@@ -219,7 +227,7 @@ Verilator 5, Icarus Verilog, Python 3 with KLayout, and the sign-off command
 | `make b0`, `make views_b0` | B0 timing ECO on the A0 final database (`flow/b0.tcl` repair, `flow/b0_route.tcl` route, `flow/b0_vt.tcl` threshold swaps on the route's extraction, `flow/b0_size.tcl` drivers grown in place over their wires, `flow/b0_reroute.tcl` a larger driver and a new route for a net still over, `flow/b0_final.tcl`), and its hand-off views |
 | `make checks CHECK_DB=...` | own checks on any database |
 | `make scan_flush`, `make reset_x` | gate-level scan flush and four-state reset |
-| `make eco` | on the detailed route's extraction (`flow/extract.tcl`), one ECO (`flow/eco.tcl`): threshold swaps from LVT to SLVT for setup and for nets over 120 ps, a late macro's own delay cell taken out and delay cells on macros more than 12 ps early (kept only if setup and hold hold), then buffers and sizing only for what the swaps leave and hold buffers only below -6 ps, with an incremental route of the nets that changed; a full route from the kept global routes only if that route leaves markers (`flow/eco_markers.tcl`); then hold to 5 ps by threshold swaps to RVT on the extraction, with no reroute (`flow/eco_vt.tcl`) |
+| `make eco` | on the detailed route's extraction (`flow/extract.tcl`), one ECO (`flow/eco.tcl`): threshold swaps from LVT to SLVT for setup and for nets over 120 ps, a late macro's own delay cell taken out and delay cells on macros more than 12 ps early (kept only if setup and hold hold), then buffers and sizing only for what the swaps leave, the buffer of an output port over 108 ps grown, and hold buffers only below -6 ps, with an incremental route of the nets that changed; a full route from the kept global routes only if that route leaves markers (`flow/eco_markers.tcl`); then hold to 5 ps by threshold swaps to RVT on the extraction, with no reroute (`flow/eco_vt.tcl`) |
 | `make calibrate CAL_DB=... CAL_SPEF=...` | estimated against extracted wire RC and tree-pin slews on a routed database (`scripts/calibrate_rc.tcl`); `scripts/fit_rc.py` writes `flow/rc_calibration.tcl` from its output |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
