@@ -245,8 +245,12 @@ miss_addr[1] to 104.8 ps with a BUFx6f in SLVT in that replay.
 
 The rtl check's unpaired result-bank registers are the fault listed for B0
 in ``signoff/pending``. ``signoff run --only rtl`` on the same database,
-beside the next run's global route, passed 6 of 6 items in a second run, so
-the check gave two verdicts on one database.
+beside the next run's placement, passed 7 of 7 items in 581 s, against 3 of
+6 items in 3,363 s within the full run, so the check gave two verdicts on
+one database. The unpaired registers are the result bank's records. The
+check's RTL reader names them result.entry[N], after the array that the
+records drive, while the netlist keeps result.g_bank[B].g_row[R].record[K],
+so they can be paired only by structure.
 
 The table gives the sign-off's figures of R18 against R17's.
 

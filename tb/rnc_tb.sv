@@ -41,7 +41,7 @@ module rnc_tb;
   // lasts until the third edge after the release, and the core's tag walk
   // follows for 64 cycles, during which ray_ready stays low. ray_ready must
   // be back within 80 cycles, reg_ack within 8 cfg cycles of the request
-  // (9 sampled edges), and ray_ready must not stay low for more than 32
+  // (9 sampled edges), and ray_ready must be high at least once in every 32
   // cycles while launches are allowed.
   localparam int RESET_GRACE   = 3;
   localparam int CFG_GRACE     = 3;
@@ -874,8 +874,8 @@ module rnc_tb;
       ready_gap = 0;
     else
       ready_gap = ready_gap + 1;
-    if (ready_gap == READY_GAP + 1)
-      fail($sformatf("ray_ready low for more than %0d cycles with launches enabled", READY_GAP));
+    if (ready_gap == READY_GAP)
+      fail($sformatf("ray_ready low for %0d cycles in a row with launches enabled", READY_GAP));
 
     // outputs at the third and fourth low edges
     if (core_low_edges == RESET_GRACE)
