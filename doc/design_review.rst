@@ -637,8 +637,8 @@ sign-off bench may not reach inside the design and also runs on netlists.
        and 100,000 node tests in 100,000 slots at seeds 1 to 12. A park
        blocked at its eighth edge that goes through before the freed edge
        still costs the held slot; the park checks count two such holds in
-       each occupancy run, all outside the measured window. Not yet laid
-       out
+       each occupancy run, all outside the measured window. Run R19 of this
+       RTL passed the gate; no final layout yet
    * - I-14
      - Yosys numbers its pass-through buffers in an order that changes from
        run to run. Two syntheses of one RTL wrote the same netlist lines in

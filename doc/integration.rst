@@ -525,7 +525,7 @@ the sign-off installation, which is not among the views (section 9).
 9 Open items
 ============
 
-A0 of the current RTL is not signed off and has not been laid out. The RTL
+A0 of the current RTL is not signed off and has no final layout yet. The RTL
 changed at commits 378aa38 and d0e18a3, which hold a decision slot for a
 blocked park only when the park needs it and none for the read-ahead of the
 parked head. Run R17 built A0 from synthesis on the RTL of commit af300b6,

@@ -90,3 +90,53 @@ Worst tree pin                 70.9 ps         103.2 ps (FF)
 Own checks                     188 of 188      174 of 188
 Stage time                     1,000 s         1,137 s
 =============================  ==============  ==============
+
+4 Global route and gate
+-----------------------
+
+The global route had no overflow. Its tree-slew repair on the global routes
+needed three passes (5, 2 and 0 edits) and left no pin over 77 ps, so the
+tree stage's three pins were mended there. The macro stage added no delay
+cell. The gate passed at SS, TT and FF:
+
+.. code-block:: text
+
+   corner slow (insertion less 30.3 ps)
+   PASS  insertion/core_clk     317.1 ps  <= 340 ps
+   PASS  skew/core_clk           69.4 ps  <= 72 ps     earliest c3_pop_line[25]$_DFF_P_/CLK
+   PASS  clock_slew/core_clk     76.9 ps  <= 77 ps     0 of 18675 pins over, worst clkbuf_leaf_149_core_clk/A
+   PASS  setup at SS -23.6 ps (floor -46.3 ps)
+   GATE PASS
+
+The macros read -10.4 to +13.1 ps against the register mean at SS (ray
+store +13.1 ps, g_stack[7] +10.7 ps, tag bank 1 way 0 -10.4 ps), against
+the gate's -20 to +14 ps. The table gives the gate against R18's.
+
+=============================  ==============  ==============
+Figure (gate, SS)              R18             R19
+=============================  ==============  ==============
+Skew, core_clk                 62.8 ps         69.4 ps
+Worst tree pin                 75.0 ps         76.9 ps
+Macros against the mean        -13.2 to +6.7   -10.4 to +13.1
+Setup                          -14.1 ps        -23.6 ps
+Hold at FF                     -7.4 ps         -11.1 ps
+Global-route stage time        4,035 s         4,228 s
+=============================  ==============  ==============
+
+5 Not run, and open
+-------------------
+
+- The detailed route started after the gate; the ECO stages, the final
+  database, the A0 sign-off with its views, own checks, scan flush and
+  four-state reset, and every B0 stage and B0's sign-off have not run in
+  this record.
+- Skew (69.4 ps against 72), the worst tree pin (76.9 ps against 77) and
+  the ray store (+13.1 ps against +14) pass the gate with little room; the
+  ECO's clock edits and the final own checks will show where they end.
+- The tree stage's last slew pass runs once and leaves the clones' input
+  nets untimed, as the global-route stage did before I-15 was mended; the
+  global-route stage mended them here, so the tree stage is not changed.
+- The B0 change cap in ``signoff/rnc_b0.limits.toml`` (5,001) is 4% of
+  R17's final database and waits for R19's final cell count.
+- Synthesis gave 111,443 cells against 113,323 for the RTL before 378aa38.
+  The difference is spread over the cell types and was not traced.

@@ -11,14 +11,14 @@ and transition rules.
 
 ![Final layout](runs/r18_final.png)
 
-The picture is the final layout of run R18, the A0 of the current RTL and
-flow, which has not been through a sign-off (macros blue, standard cells
+The picture is the final layout of run R18, of the RTL before commit
+378aa38, whose sign-off failed (section 1) (macros blue, standard cells
 green, hold buffers orange, clock cells black, pins red).
 
 ## 1 Status
 
-Neither revision of the current RTL (commit d0e18a3) has been laid out or
-signed off, and no database that the committed flow builds has been
+Neither revision of the current RTL (commit d0e18a3) has a final layout
+or a sign-off, and no database that the committed flow builds has been
 through a sign-off that passed. The RTL changed at commits 378aa38 and
 d0e18a3 for the sustained rate (design review, I-13). A blocked park now
 holds a decision slot only after seven blocked write edges and only when
@@ -26,9 +26,12 @@ the next edge blocks it again, and the read-ahead of the parked head holds
 none. The bench's workload run gives 2.0000 cycles per node test, and the
 full-occupancy run (`+test=occupancy`, 200,000 cycles) counts 100,000 node
 tests in 100,000 decision slots at each of seeds 1 to 12, against 99,996 to
-100,000 on the RTL before 378aa38. Run R19 builds A0 of this RTL with
-`make signoff` from an empty build folder; it has not reached a final
-database.
+100,000 on the RTL before 378aa38. Run R19 (`runs/r19_rate_mends.rst`)
+builds A0 of this RTL with `make signoff` from an empty build folder. It
+passed the gate before the detailed route at SS, TT and FF (skew 69.4 ps
+against 72, no tree pin over 76.9 ps against 77, macros within -10.4 to
++13.1 ps against -20 to +14, setup -23.6 ps at SS against the floor of
+-46.3 ps) and has not reached a final database.
 
 A clean build of commit 53f23d3 on two other machines stopped at the gate
 before the detailed route with three misses at SS, so `make signoff` made
