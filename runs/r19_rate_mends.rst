@@ -123,6 +123,13 @@ Hold at FF                     -7.4 ps         -11.1 ps
 Global-route stage time        4,035 s         4,228 s
 =============================  ==============  ==============
 
+The picture below is R19's macro-stage database, the input of the
+detailed route (``flow/final_boxes.tcl`` pointed at
+``route/5_1_macros.odb``, and ``flow/layout_image.py``): macros blue,
+standard cells green, hold buffers orange, clock cells black, pins red.
+
+.. image:: r19_route.png
+
 5 Not run, and open
 -------------------
 
