@@ -133,7 +133,8 @@ standard cells green, hold buffers orange, clock cells black, pins red.
 5 Not run, and open
 -------------------
 
-- The detailed route started after the gate; the ECO stages, the final
+- The detailed route ended with no violation (3,019 s, 36.8 GB peak) and
+  its extraction was made; the ECO stages, the final
   database, the A0 sign-off with its views, own checks, scan flush and
   four-state reset, and every B0 stage and B0's sign-off have not run in
   this record.

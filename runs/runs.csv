@@ -21,3 +21,4 @@ r18,2026-12-29,gate (passed),-14.1,-98.3,-7.4,0,,,
 r18,2026-12-29,final (sign-off FAIL: electrical and rtl; RTL before 378aa38),7.9,0.0,2.7,0,0,17508,124204
 r19,2026-12-30,tree stage,0.2,0.0,3.8,,,,
 r19,2026-12-30,gate (passed),-23.6,-130.3,-11.1,0,,,
+r19,2026-12-30,detailed route,,,,,0,,
